@@ -1,0 +1,2 @@
+include = "signoff/iq_top.limits.toml"
+design = "design.json"
