@@ -237,6 +237,11 @@ One issue port per slice. Port s is fed by slice s.
      - out
      - 8 x 18
      - dependence vector of the op when it was picked; a load includes its own slot
+   * - ``iss_slot``
+     - out
+     - 2 x 4
+     - slot (0 to 8, within its port) of the load on issue port 4+p; the slot's
+       global number is 9p plus this value
 
 Load pipe (east edge)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -411,8 +416,9 @@ and the slices apply the verdict at the end of I+6. From then on:
   keeps its entry, marked as missed with ``ld_miss_id``, and does not request.
   If the load was itself cancelled by another miss applied at the same edge or
   earlier, it is not marked missed and simply waits to be picked again.
-- Ops on ``iss_`` between the load's issue and the verdict whose vector holds
-  the slot are speculative. After a miss they are issued again, each with a
+- Ops on ``iss_`` from the load's issue in I up to I+8 whose vector holds the
+  slot are speculative (the last of them were picked in the cycle in which the
+  verdict is applied). After a miss they are issued again, each with a
   fresh vector, so an op can appear on ``iss_`` more than once. Only its last
   issue is not cancelled.
 
@@ -484,7 +490,7 @@ access to a core register completes with ERROR and has no effect.
      - ``LATENCY``
      - core
      - RW
-     - bits 4c+3 to 4c: predicted latency of op class c; reset value 0xC351_1111
+     - bits 4c+3 to 4c: predicted latency of op class c; reset value 0xC314_1111
    * - 0x00C
      - ``CONTROL``
      - core
