@@ -30,7 +30,7 @@ package iq_pkg;
   // Latency of a replayed load: its dependents wait for its own verdict
   localparam logic [LAT_W-1:0] REPLAY_LAT = 4'd9;
 
-  localparam logic [31:0] LATENCY_RESET = 32'hC351_1111;
+  localparam logic [31:0] LATENCY_RESET = 32'hC314_1111;
   localparam logic [31:0] ID_VALUE      = 32'h4C49_5131;
 
 endpackage
