@@ -535,7 +535,8 @@ Resets
   the credit counts, the latency table (to its reset value) and the counters.
   While the core domain is in reset, ``iss_valid``, ``disp_done_valid`` and
   ``disp_credit_*`` are zero and ``disp_`` inputs are ignored. The first cycle
-  after the synchronized reset ends carries the initial credits. The fabric
+  after the synchronized reset ends carries the initial credits, three rising
+  edges of ``clk_core`` after ``rst_core_n`` rises. The fabric
   side sees the core in reset within three fabric cycles of the synchronized
   reset, and any core-register access in flight then completes with ERROR and
   leaves no effect once the core leaves reset. ``STATUS`` bit 0 shows the state.
@@ -546,8 +547,13 @@ Resets
   A core-register write that the core side had taken before the reset is
   performed, one that it had not is not; the bus master sees no response to
   either, because the bus itself is reset. While the fabric domain is in reset
-  ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0. A transfer in the first cycle
-  after the reset ends is served normally.
+  ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0. The reset reaches the slave
+  through a two-stage synchronizer, so the slave leaves reset at the second
+  rising edge of ``clk_fabric`` after ``rst_fabric_n`` rises. A transfer whose
+  address phase is sampled at that edge or before is ignored, and one sampled
+  at the next edge, the first cycle after the reset ends, is served normally.
+  The master must be held off for those two cycles, as it usually is by the
+  fabric's own reset synchronizer.
 
 Both resets at once clear both domains. The order in which the two domains
 leave reset is free.
