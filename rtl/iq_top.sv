@@ -33,6 +33,7 @@ module iq_top
   output logic [SLICES*TAG_W-1:0]       iss_src1,
   output logic [SLICES*PAYLOAD_W-1:0]   iss_payload,
   output logic [SLICES*SLOTS-1:0]       iss_vec,
+  output logic [2*SLOT_W-1:0]           iss_slot,
 
   input  logic [1:0]                    ld_valid,
   input  logic [1:0]                    ld_hit,
@@ -196,13 +197,15 @@ module iq_top
     .slice_iss_src1(slice_iss_src1),
     .slice_iss_payload(slice_iss_payload),
     .slice_iss_vec(slice_iss_vec),
+    .slice_iss_slot(load_iss_slot),
     .iss_valid(iss_valid),
     .iss_class(iss_class),
     .iss_dst(iss_dst),
     .iss_src0(iss_src0),
     .iss_src1(iss_src1),
     .iss_payload(iss_payload),
-    .iss_vec(iss_vec)
+    .iss_vec(iss_vec),
+    .iss_slot(iss_slot)
   );
 
   // LOAD VERDICTS

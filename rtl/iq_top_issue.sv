@@ -12,6 +12,7 @@ module iq_top_issue
   input  logic [SLICES*TAG_W-1:0]        slice_iss_src1,
   input  logic [SLICES*PAYLOAD_W-1:0]    slice_iss_payload,
   input  logic [SLICES*SLOTS-1:0]        slice_iss_vec,
+  input  logic [2*SLOT_W-1:0]            slice_iss_slot,   // load slices 4 and 5
 
   output logic [SLICES-1:0]              iss_valid,
   output logic [SLICES*CLASS_W-1:0]      iss_class,
@@ -19,7 +20,8 @@ module iq_top_issue
   output logic [SLICES*TAG_W-1:0]        iss_src0,
   output logic [SLICES*TAG_W-1:0]        iss_src1,
   output logic [SLICES*PAYLOAD_W-1:0]    iss_payload,
-  output logic [SLICES*SLOTS-1:0]        iss_vec
+  output logic [SLICES*SLOTS-1:0]        iss_vec,
+  output logic [2*SLOT_W-1:0]            iss_slot
 );
 
   always_ff @(posedge clk) begin
@@ -37,6 +39,7 @@ module iq_top_issue
     iss_src1 <= slice_iss_src1;
     iss_payload <= slice_iss_payload;
     iss_vec <= slice_iss_vec;
+    iss_slot <= slice_iss_slot;
   end
 
 endmodule
