@@ -346,10 +346,12 @@ sends in cycle D is steered to a slice of its class in cycle D+1 and is written
 into an entry at the end of D+2. The earliest pick is in D+3 and the earliest
 appearance on ``iss_`` is in D+5.
 
-Steering spreads the lanes of each port class over that class's slices, ranked
-by free entries (most free first, lower slice number first on a tie), giving
-each slice at most its free entries. Which slice gets a given micro-op is
-otherwise free, and is not visible except through ``iss_`` and timing. Within a
+Steering ranks the slices of each port class by free entries (most free first,
+lower slice number first on a tie) and fills them in rank order, each up to its
+free entries, with that class's lanes in lane order. So in one cycle every lane
+of a class goes to the slice with the most free entries while it has room. The
+free counts are the top's own, which count an entry free from the cycle in
+which its completion is on ``disp_done_``. Within a
 slice, micro-ops sent in one cycle are older in lane order (lane 0 oldest), and
 micro-ops sent in an earlier cycle are older than later ones.
 
@@ -414,8 +416,10 @@ and the slices apply the verdict at the end of I+6. From then on:
   loses its picked state and is picked again once its sources are woken again.
   A broadcast in flight whose vector holds the slot is dropped. The load itself
   keeps its entry, marked as missed with ``ld_miss_id``, and does not request.
-  If the load was itself cancelled by another miss applied at the same edge or
-  earlier, it is not marked missed and simply waits to be picked again.
+  A miss marks a load missed only if its entry is picked and holds the
+  verdict's slot as its own. A load that was cancelled by another miss (at the
+  same edge or earlier) is not marked missed and waits to be picked again, with
+  a new slot. The verdict for its old slot only frees that slot.
 - Ops on ``iss_`` from the load's issue in I up to I+8 whose vector holds the
   slot are speculative (the last of them were picked in the cycle in which the
   verdict is applied). After a miss they are issued again, each with a
@@ -425,13 +429,17 @@ and the slices apply the verdict at the end of I+6. From then on:
 The load pipe may signal a fill for a fill buffer only in or after the cycle of
 the miss report that names it. A fill on ``ld_fill_`` re-arms every missed load
 that holds its identifier, even if the fill arrives in the cycle of the report
-or the cycles before the verdict is applied. A re-armed load is replayed once:
+or the cycles before the verdict is applied. The top registers ``ld_fill_``
+twice, so a fill in cycle F acts in the slices at the end of F+2. A fill in the
+cycle of the miss report that names its identifier is folded into that verdict,
+and a later one reaches the slices after the verdict. A re-armed load is replayed once:
 it requests again, and on its next pick it broadcasts a latency of
 max(L, 9), so that its dependents are picked only after that pick's own verdict
 and can never be cancelled twice. A fill that names no missed load is ignored.
 
 A miss identifier is held by at most one missed load at a time. The load pipe
-must not name an identifier in a miss report while a load still holds it.
+may name an identifier in a new miss report only from the cycle after the fill
+for its previous miss was on ``ld_fill_``.
 
 Completions
 ~~~~~~~~~~~
@@ -447,8 +455,9 @@ slice and in the dispatch pipeline, and returns one credit in the same cycle.
 Precedence at one edge
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- A source that matches a pick and a completion of its tag at one edge is
-  ready.
+- A completion makes every source that names its tag ready with an empty
+  vector, whether or not it was already woken. A source that matches a pick and
+  a completion of its tag at one edge is ready.
 - A miss verdict overrides a wake by a pick that carries the missed slot.
 - A hit and a new wake of the same slot at one edge: the wake takes the vector
   without the slot.
