@@ -2,7 +2,7 @@
 package iq_pkg;
 
   // SIZES
-  localparam int ENTRIES   = 32;            // entries per slice, 24 to 36
+  localparam int ENTRIES   = 24;            // entries per slice, 24 to 36
 
   // WIDTHS
   localparam int TAG_W     = 9;
