@@ -342,9 +342,10 @@ count on ``disp_credit_*`` is added to rename's count at the end of that cycle.
 
 Lanes are independent. Any mix of classes, in any lanes, may be sent in one
 cycle, and lanes with ``disp_valid`` low are ignored. A micro-op that rename
-sends in cycle D is steered to a slice of its class in cycle D+1 and is written
-into an entry at the end of D+2. The earliest pick is in D+3 and the earliest
-appearance on ``iss_`` is in D+5.
+sends in cycle D is steered to a slice of its class in cycle D+1, is registered
+at the slice's input at the end of D+2 and is written into an entry at the end
+of D+3. The earliest pick is in D+4 and the earliest appearance on ``iss_`` is
+in D+6.
 
 Steering ranks the slices of each port class by free entries (most free first,
 lower slice number first on a tie) and fills them in rank order, each up to its
@@ -724,13 +725,16 @@ the boundary. Its reset ``rst_n`` is synchronous and active low.
 Slice timing
 ~~~~~~~~~~~~
 
-- ``dsp_`` lanes with ``dsp_valid`` high are written into free entries at the
-  end of the cycle. The top never sends more lanes than the slice has free
-  entries, counting entries freed by completions that it has seen on
-  ``done_out_``.
-- A lane being written compares its not-ready sources with the same picks and
-  completions that the entries compare in that cycle (the own pick and the
-  registered ``bc_in_`` and ``done_in_``).
+- ``dsp_`` lanes are registered at the slice's input at the end of the cycle in
+  which they are driven, and the lanes with ``dsp_valid`` high are written into
+  free entries at the end of the next cycle (the write cycle). The top never
+  sends more lanes than the slice has free entries, counting entries freed by
+  completions that it has seen on ``done_out_``.
+- A lane in its write cycle compares its not-ready sources with the same picks
+  and completions that the entries compare in that cycle (the own pick and the
+  registered ``bc_in_`` and ``done_in_``). A pick or completion compared in the
+  cycle before the write cycle is not seen by the lane, which then waits for
+  the next wake of that source (for a pick, the producer's completion).
 - An op picked in cycle P is on ``iss_`` and ``bc_out_`` in P+1. A matching
   source in the same slice loads countdown L-1 at the end of P.
 - ``bc_in_`` and ``done_in_`` are registered inside the slice. A pick on
