@@ -422,8 +422,10 @@ and the slices apply the verdict at the end of I+6. From then on:
   same edge or earlier) is not marked missed and waits to be picked again, with
   a new slot. The verdict for its old slot only frees that slot.
 - Ops on ``iss_`` from the load's issue in I up to I+8 whose vector holds the
-  slot are speculative (the last of them were picked in the cycle in which the
-  verdict is applied). After a miss they are issued again, each with a
+  slot are speculative. The last of them were picked in the cycle in which the
+  verdict is applied, and the verdict reaches their issue record at the same
+  edge: a hit clears the slot's bit, and a missed slot's bit stays set, so the
+  execution side discards the op, which is issued again later. After a miss they are issued again, each with a
   fresh vector, so an op can appear on ``iss_`` more than once. Only its last
   issue is not cancelled.
 

@@ -1,0 +1,1963 @@
+// Self-checking testbench of iq_top, written from the port and cycle contract.
+module iq_top_tb;
+  import iq_top_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real  core_period_ns = 1.25;
+  logic clk_core       = 1'b0;
+  logic clk_fabric     = 1'b0;
+  logic rst_core_n     = 1'b0;
+  logic rst_fabric_n   = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.25;
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // The fabric clock starts away from the core edges because the two are asynchronous
+  initial begin
+    #0.37;
+    forever #1.0 clk_fabric = ~clk_fabric;
+  end
+
+  // DUT PORTS
+  logic         scan_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  wire  [7:0]   scan_out;
+
+  logic [5:0]   disp_valid;
+  logic [17:0]  disp_class;
+  logic [53:0]  disp_dst;
+  logic [53:0]  disp_src0;
+  logic [53:0]  disp_src1;
+  logic [5:0]   disp_src0_ready;
+  logic [5:0]   disp_src1_ready;
+  logic [191:0] disp_payload;
+  wire  [7:0]   disp_credit_alu;
+  wire  [7:0]   disp_credit_load;
+  wire  [7:0]   disp_credit_store;
+  wire  [7:0]   disp_credit_complex;
+  wire  [7:0]   disp_done_valid;
+  wire  [71:0]  disp_done_tag;
+
+  wire  [7:0]   iss_valid;
+  wire  [23:0]  iss_class;
+  wire  [71:0]  iss_dst;
+  wire  [71:0]  iss_src0;
+  wire  [71:0]  iss_src1;
+  wire  [255:0] iss_payload;
+  wire  [143:0] iss_vec;
+  wire  [7:0]   iss_slot;
+
+  logic [1:0]   ld_valid;
+  logic [1:0]   ld_hit;
+  logic [5:0]   ld_miss_id;
+  logic         ld_fill_valid;
+  logic [2:0]   ld_fill_id;
+
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = 2'b00;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  wire          ahb_hready;
+  wire          ahb_hreadyout;
+  wire          ahb_hresp;
+  wire  [31:0]  ahb_hrdata;
+
+  // A single slave on the bus, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  iq_top dut (
+    .clk_core            (clk_core),
+    .clk_fabric          (clk_fabric),
+    .rst_core_n          (rst_core_n),
+    .rst_fabric_n        (rst_fabric_n),
+    .scan_mode           (scan_mode),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .disp_valid          (disp_valid),
+    .disp_class          (disp_class),
+    .disp_dst            (disp_dst),
+    .disp_src0           (disp_src0),
+    .disp_src1           (disp_src1),
+    .disp_src0_ready     (disp_src0_ready),
+    .disp_src1_ready     (disp_src1_ready),
+    .disp_payload        (disp_payload),
+    .disp_credit_alu     (disp_credit_alu),
+    .disp_credit_load    (disp_credit_load),
+    .disp_credit_store   (disp_credit_store),
+    .disp_credit_complex (disp_credit_complex),
+    .disp_done_valid     (disp_done_valid),
+    .disp_done_tag       (disp_done_tag),
+    .iss_valid           (iss_valid),
+    .iss_class           (iss_class),
+    .iss_dst             (iss_dst),
+    .iss_src0            (iss_src0),
+    .iss_src1            (iss_src1),
+    .iss_payload         (iss_payload),
+    .iss_vec             (iss_vec),
+    .iss_slot            (iss_slot),
+    .ld_valid            (ld_valid),
+    .ld_hit              (ld_hit),
+    .ld_miss_id          (ld_miss_id),
+    .ld_fill_valid       (ld_fill_valid),
+    .ld_fill_id          (ld_fill_id),
+    .ahb_hsel            (ahb_hsel),
+    .ahb_haddr           (ahb_haddr),
+    .ahb_htrans          (ahb_htrans),
+    .ahb_hwrite          (ahb_hwrite),
+    .ahb_hsize           (ahb_hsize),
+    .ahb_hwdata          (ahb_hwdata),
+    .ahb_hready          (ahb_hready),
+    .ahb_hreadyout       (ahb_hreadyout),
+    .ahb_hresp           (ahb_hresp),
+    .ahb_hrdata          (ahb_hrdata)
+  );
+
+  // RUN CONTROL
+  string test_name = "sustained";
+  int    seed = 1;
+  int    cycle = 0;
+  int    max_cycles = 40000;
+  int    errors = 0;
+  bit    shift_active = 1'b0;
+  bit    trace = 1'b0;
+
+  localparam int RESET_GRACE = 6;       // cycles from rst_core_n low to quiet outputs
+  localparam int CREDIT_WAIT = 8;       // cycles from rst_core_n high to the initial credits
+  localparam int FABRIC_GRACE = 3;      // fabric cycles from rst_fabric_n low to an idle slave
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 25) $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  // RANDOM NUMBERS
+  // The bench keeps its own generator so that a seed gives the same run in every simulator.
+  bit [31:0] rng = 32'h1F2E_3D4C;
+
+  function automatic int rand_below(int n);
+    rng ^= rng << 13;
+    rng ^= rng >> 17;
+    rng ^= rng << 5;
+    if (n <= 1) return 0;
+    return int'(rng % 32'(n));
+  endfunction
+
+  // MODEL STATE
+  op_t   ops [MAX_OPS];
+  int    op_refs [MAX_OPS][SLOTS];   // load issue behind each bit of the last issue vector
+  int    next_uid = 0;
+  load_t loads [MAX_LOADS];
+  int    load_refs [MAX_LOADS][SLOTS];
+  int    next_load = 0;
+  int    slot_last [SLOTS];
+
+  int    capacity [4];
+  int    credits [4];
+  int    inflight [4];
+  int    entries = 0;
+
+  int    tag_owner [TAGS];
+  int    tag_free [$];
+
+  logic [31:0] lat_table = LATENCY_RESET;
+
+  localparam int CORE_RESET = 0;
+  localparam int CORE_WAIT  = 1;
+  localparam int CORE_RUN   = 2;
+  int    core_state = CORE_RESET;
+  int    reset_cycle = 0;
+  int    release_cycle = 0;
+
+  // DIRECTED QUEUE
+  int    dq_uid [$];
+  int    dq_group [$];
+  int    group_id = 0;
+
+  // LOAD PIPE
+  int    report_queue [$];
+  int    fill_due [$];
+  int    fill_id [$];
+  int    id_busy [MISS_IDS];
+  int    id_holder [MISS_IDS];
+  int    id_free_at [MISS_IDS];
+  int    inject_report [2];          // spurious reports wanted on each load port
+  int    inject_fill = 0;            // fills wanted for identifiers that no load holds
+  int    last_period_miss = -100;
+  int    virus_victim = NONE;
+
+  // STREAMS
+  localparam int STREAM_OFF       = 0;
+  localparam int STREAM_SUSTAINED = 1;
+  localparam int STREAM_VIRUS     = 2;
+  localparam int STREAM_RANDOM    = 3;
+  int    stream_mode = STREAM_OFF;
+  int    stream_miss_pct = 0;
+  bit    stream_no_div = 1'b0;
+  int    recent_ops [$];
+  int    recent_loads [$];
+
+  // COUNTS AND FIGURES
+  int    cnt_picks = 0;
+  int    cnt_misses = 0;
+  int    cnt_fills = 0;
+  int    cnt_completions = 0;
+  int    cnt_reissues = 0;
+  bit    window_on = 1'b0;
+  int    window_picks = 0;
+  int    window_cycles = 0;
+  int    peak_picks = 0;
+  int    local_gap_max = -1;
+  int    remote_gap_max = -1;
+  int    link_producer [$];
+  int    link_consumer [$];
+
+  // OP RECORDS
+  function automatic int new_op(logic [2:0] cls, int src0 = NONE, int src1 = NONE);
+    int u = next_uid;
+    if (u >= MAX_OPS) begin
+      fail("bench ran out of op records");
+      $finish;
+    end
+    next_uid++;
+    ops[u].sent = 1'b0;
+    ops[u].done = 1'b0;
+    ops[u].lost = 1'b0;
+    ops[u].cls = cls;
+    ops[u].pclass = port_class_of(cls);
+    ops[u].tag = '0;
+    ops[u].src0 = src0;
+    ops[u].src1 = src1;
+    ops[u].src0_tag = '0;
+    ops[u].src1_tag = '0;
+    ops[u].src0_ready = 1'b1;
+    ops[u].src1_ready = 1'b1;
+    ops[u].lat = 1;
+    ops[u].sent_cycle = NONE;
+    ops[u].issues = 0;
+    ops[u].first_issue = NONE;
+    ops[u].last_issue = NONE;
+    ops[u].slice = NONE;
+    ops[u].last_vec = '0;
+    ops[u].last_replay = 1'b0;
+    ops[u].rearmed = 1'b0;
+    ops[u].done_cycle = NONE;
+    ops[u].miss_plan = 0;
+    ops[u].fill_delay = 8;
+    for (int b = 0; b < SLOTS; b++) op_refs[u][b] = NONE;
+    return u;
+  endfunction
+
+  function automatic void add(int u);
+    dq_uid.push_back(u);
+    dq_group.push_back(group_id);
+  endfunction
+
+  function automatic void next_group();
+    group_id++;
+  endfunction
+
+  function automatic int alloc_tag();
+    int index;
+    int tag;
+    if (tag_free.size() == 0) return NONE;
+
+    // Half of the time take the newest free tag to exercise reuse right after a completion
+    if (rand_below(2) == 0) index = tag_free.size() - 1;
+    else index = rand_below(tag_free.size());
+    tag = tag_free[index];
+    tag_free.delete(index);
+    return tag;
+  endfunction
+
+  // SENDING
+  function automatic void source_of(int producer, output bit ready, output bit [8:0] tag);
+    if (producer == NONE) begin
+      ready = 1'b1;
+      tag = 9'(rand_below(TAGS));
+    end else if (!ops[producer].sent || ops[producer].lost) begin
+      fail($sformatf("bench names producer %0d that is not in flight", producer));
+      ready = 1'b1;
+      tag = '0;
+    end else if (ops[producer].done) begin
+      ready = 1'b1;
+      tag = ops[producer].tag;
+    end else begin
+      ready = 1'b0;
+      tag = ops[producer].tag;
+    end
+  endfunction
+
+  function automatic void send_op(int lane, int u);
+    int pc = ops[u].pclass;
+    int tag;
+    bit ready0;
+    bit ready1;
+    bit [8:0] tag0;
+    bit [8:0] tag1;
+
+    if (credits[pc] <= 0) fail("bench sent without a credit");
+    tag = alloc_tag();
+    if (tag == NONE) begin
+      fail("bench ran out of tags");
+      return;
+    end
+    source_of(ops[u].src0, ready0, tag0);
+    source_of(ops[u].src1, ready1, tag1);
+
+    ops[u].tag = 9'(tag);
+    ops[u].src0_ready = ready0;
+    ops[u].src1_ready = ready1;
+    ops[u].src0_tag = tag0;
+    ops[u].src1_tag = tag1;
+    ops[u].lat = latency_of(lat_table, ops[u].cls);
+    ops[u].sent = 1'b1;
+    ops[u].sent_cycle = cycle;
+    tag_owner[tag] = u;
+
+    disp_valid[lane] = 1'b1;
+    disp_class[3*lane +: 3] = ops[u].cls;
+    disp_dst[9*lane +: 9] = 9'(tag);
+    disp_src0[9*lane +: 9] = tag0;
+    disp_src1[9*lane +: 9] = tag1;
+    disp_src0_ready[lane] = ready0;
+    disp_src1_ready[lane] = ready1;
+    disp_payload[32*lane +: 32] = payload_of(u);
+
+    credits[pc]--;
+    inflight[pc]++;
+    recent_ops.push_back(u);
+    if (recent_ops.size() > 32) void'(recent_ops.pop_front());
+    if (ops[u].cls == CLS_LOAD) begin
+      recent_loads.push_back(u);
+      if (recent_loads.size() > 8) void'(recent_loads.pop_front());
+    end
+  endfunction
+
+  function automatic void send_directed();
+    int g = dq_group[0];
+    int n = 0;
+    int need [4];
+    for (int c = 0; c < 4; c++) need[c] = 0;
+    while (n < dq_uid.size() && dq_group[n] == g) begin
+      need[ops[dq_uid[n]].pclass]++;
+      n++;
+    end
+    if (n > LANES) begin
+      fail("bench group wider than the dispatch lanes");
+      n = LANES;
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (need[c] > credits[c]) return;
+    end
+    for (int lane = 0; lane < n; lane++) begin
+      send_op(lane, dq_uid.pop_front());
+      void'(dq_group.pop_front());
+    end
+  endfunction
+
+  function automatic int pick_recent(int depth);
+    int n = recent_ops.size();
+    int span = (n < depth) ? n : depth;
+    if (n == 0) return NONE;
+    return recent_ops[n - 1 - rand_below(span)];
+  endfunction
+
+  function automatic int pick_recent_load(int depth);
+    int n = recent_loads.size();
+    int span = (n < depth) ? n : depth;
+    if (n == 0) return NONE;
+    return recent_loads[n - 1 - rand_below(span)];
+  endfunction
+
+  function automatic logic [2:0] random_class(bit weighted);
+    int r;
+    if (!weighted) begin
+      r = rand_below(stream_no_div ? 7 : 8);
+      return 3'(r);
+    end
+
+    // Weights follow the slices: four ALU, two load, one store, one complex
+    r = rand_below(8);
+    if (r < 4) return 3'(rand_below(4));
+    if (r < 6) return CLS_LOAD;
+    if (r == 6) return CLS_STORE;
+    return (rand_below(4) == 0 && !stream_no_div) ? CLS_DIV : CLS_MUL;
+  endfunction
+
+  function automatic void send_stream();
+    logic [2:0] plan [LANES];
+    int n = 0;
+    int used [4];
+    int lane = 0;
+    int u;
+    int src0;
+    int src1;
+    int r;
+
+    for (int c = 0; c < 4; c++) used[c] = 0;
+    case (stream_mode)
+      STREAM_SUSTAINED: begin
+        for (int i = 0; i < 4; i++) plan[i] = 3'(rand_below(4));
+        plan[4] = CLS_LOAD;
+        plan[5] = cycle[0] ? CLS_STORE : CLS_MUL;
+        n = 6;
+      end
+      STREAM_VIRUS: begin
+        for (int i = 0; i < LANES; i++) plan[i] = random_class(1'b1);
+        n = 6;
+
+        // Every 16 cycles a load that will miss heads a wave of dependents in every slice
+        if (cycle - last_period_miss >= 16 && credits[PC_LOAD] > 0) begin
+          virus_victim = new_op(CLS_LOAD);
+          ops[virus_victim].miss_plan = 1;
+          ops[virus_victim].fill_delay = 10;
+          send_op(lane, virus_victim);
+          used[PC_LOAD]++;
+          lane++;
+          n = LANES - 1;
+          last_period_miss = cycle;
+        end
+      end
+      default: begin
+        n = rand_below(LANES + 1);
+        for (int i = 0; i < n; i++) plan[i] = random_class(1'b0);
+      end
+    endcase
+
+    for (int i = 0; i < n; i++) begin
+      int pc = port_class_of(plan[i]);
+      if (credits[pc] - used[pc] <= 0) continue;
+      used[pc]++;
+
+      src0 = NONE;
+      src1 = NONE;
+      if (stream_mode == STREAM_VIRUS) begin
+        if (virus_victim != NONE && cycle - ops[virus_victim].sent_cycle < 7) src0 = virus_victim;
+        else if (rand_below(100) < 50) src0 = pick_recent_load(4);
+        if (rand_below(100) < 40) src1 = pick_recent(24);
+      end else if (stream_mode == STREAM_RANDOM) begin
+        r = rand_below(100);
+        if (r < 35) src0 = pick_recent(32);
+        else if (r < 55) src0 = pick_recent_load(8);
+        if (rand_below(100) < 30) src1 = pick_recent(32);
+      end
+      u = new_op(plan[i], src0, src1);
+
+      r = rand_below(100);
+      if (stream_mode == STREAM_VIRUS) ops[u].fill_delay = 8 + rand_below(6);
+      else if (r < 70) ops[u].fill_delay = rand_below(7);
+      else if (r < 95) ops[u].fill_delay = 7 + rand_below(24);
+      else ops[u].fill_delay = 31 + rand_below(50);
+
+      send_op(lane, u);
+      lane++;
+    end
+  endfunction
+
+  // LOAD PIPE
+  function automatic int take_miss_id();
+    int start = rand_below(MISS_IDS);
+    for (int k = 0; k < MISS_IDS; k++) begin
+      int id = (start + k) % MISS_IDS;
+      if (id_busy[id] == 0 && cycle >= id_free_at[id]) return id;
+    end
+    return NONE;
+  endfunction
+
+  function automatic bit decide_miss(int li);
+    int u = loads[li].uid;
+
+    // A replay is served from the filled buffer
+    if (loads[li].replay) return 1'b0;
+    if (ops[u].miss_plan > 0) begin
+      ops[u].miss_plan--;
+      return 1'b1;
+    end
+    case (stream_mode)
+      STREAM_RANDOM: begin
+        if (rand_below(100) < stream_miss_pct) return 1'b1;
+      end
+      default: ;
+    endcase
+    return 1'b0;
+  endfunction
+
+  function automatic void report_load(int li);
+    int  u = loads[li].uid;
+    int  p = loads[li].port;
+    bit  miss = decide_miss(li);
+    int  id = NONE;
+    bit  held = 1'b1;
+
+    if (miss) id = take_miss_id();
+    ld_valid[p] = 1'b1;
+    if (trace) $display("%0d report port %0d load %0d slot %0d %s", cycle, p, u, loads[li].slot, (miss && id != NONE) ? "miss" : "hit");
+    if (!miss || id == NONE) begin
+      ld_hit[p] = 1'b1;
+      loads[li].verdict = VERDICT_HIT;
+      return;
+    end
+    ld_hit[p] = 1'b0;
+    ld_miss_id[3*p +: 3] = 3'(id);
+    loads[li].verdict = VERDICT_MISS;
+    loads[li].miss_id = id;
+    cnt_misses++;
+
+    // A load already cancelled through its own vector does not take the identifier
+    for (int b = 0; b < SLOTS; b++) begin
+      int r = load_refs[li][b];
+      if (r != NONE && r != li && loads[r].verdict == VERDICT_MISS) held = 1'b0;
+    end
+    loads[li].held = held;
+    id_busy[id] = 1;
+    id_holder[id] = held ? u : NONE;
+    fill_id.push_back(id);
+    if (ops[u].fill_delay == NONE) fill_due.push_back(NONE);
+    else fill_due.push_back(cycle + ops[u].fill_delay);
+  endfunction
+
+  function automatic void drive_reports();
+    bit reported [2];
+    reported[0] = 1'b0;
+    reported[1] = 1'b0;
+    while (report_queue.size() > 0 && loads[report_queue[0]].cycle + 4 <= cycle) begin
+      int li = report_queue.pop_front();
+      if (loads[li].cycle + 4 < cycle) fail("bench missed a load report");
+      report_load(li);
+      reported[loads[li].port] = 1'b1;
+    end
+
+    // Reports in a cycle with no load four cycles before must be ignored
+    for (int p = 0; p < 2; p++) begin
+      if (inject_report[p] > 0 && !reported[p] && !load_due_in(p, cycle)) begin
+        int id = take_miss_id();
+        inject_report[p]--;
+        ld_valid[p] = 1'b1;
+        ld_hit[p] = 1'(rand_below(2));
+        ld_miss_id[3*p +: 3] = (id == NONE) ? 3'd0 : 3'(id);
+      end
+    end
+  endfunction
+
+  function automatic bit load_due_in(int p, int when);
+    foreach (report_queue[i]) begin
+      if (loads[report_queue[i]].port == p && loads[report_queue[i]].cycle + 4 == when) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void drive_fill();
+    int best = NONE;
+    int id;
+    foreach (fill_due[i]) begin
+      if (fill_due[i] != NONE && fill_due[i] <= cycle) begin
+        if (best == NONE || fill_due[i] < fill_due[best]) best = i;
+      end
+    end
+    if (best != NONE) begin
+      id = fill_id[best];
+      fill_due.delete(best);
+      fill_id.delete(best);
+      ld_fill_valid = 1'b1;
+      ld_fill_id = 3'(id);
+      cnt_fills++;
+      if (trace) $display("%0d fill %0d for op %0d", cycle, id, id_holder[id]);
+      if (id_holder[id] != NONE) ops[id_holder[id]].rearmed = 1'b1;
+      id_holder[id] = NONE;
+      id_busy[id] = 0;
+      id_free_at[id] = cycle + 4;
+      return;
+    end
+
+    // A fill that names no missed load is ignored
+    if (inject_fill > 0) begin
+      id = take_miss_id();
+      if (id != NONE) begin
+        inject_fill--;
+        ld_fill_valid = 1'b1;
+        ld_fill_id = 3'(id);
+        cnt_fills++;
+        id_free_at[id] = cycle + 4;
+      end
+    end
+  endfunction
+
+  function automatic void release_fills();
+    int k = 0;
+    foreach (fill_due[i]) begin
+      if (fill_due[i] == NONE) begin
+        fill_due[i] = cycle + 1 + k;
+        k++;
+      end
+    end
+  endfunction
+
+  // DRIVE ONE CYCLE
+  function automatic void drive_cycle();
+    disp_valid = '0;
+    disp_class = '0;
+    disp_dst = '0;
+    disp_src0 = '0;
+    disp_src1 = '0;
+    disp_src0_ready = '0;
+    disp_src1_ready = '0;
+    disp_payload = '0;
+    ld_valid = '0;
+    ld_hit = '0;
+    ld_miss_id = '0;
+    ld_fill_valid = 1'b0;
+    ld_fill_id = '0;
+    if (core_state != CORE_RUN || shift_active) return;
+
+    drive_reports();
+    drive_fill();
+    if (dq_uid.size() > 0) send_directed();
+    else if (stream_mode != STREAM_OFF) send_stream();
+  endfunction
+
+  // MODEL RESET
+  function automatic void flush_model();
+    for (int u = 0; u < next_uid; u++) begin
+      if (!ops[u].done) ops[u].lost = 1'b1;
+    end
+    dq_uid.delete();
+    dq_group.delete();
+    for (int c = 0; c < 4; c++) begin
+      credits[c] = 0;
+      inflight[c] = 0;
+    end
+    tag_free.delete();
+    for (int t = 0; t < TAGS; t++) begin
+      tag_owner[t] = NONE;
+      tag_free.push_back(t);
+    end
+    for (int b = 0; b < SLOTS; b++) slot_last[b] = NONE;
+    report_queue.delete();
+    fill_due.delete();
+    fill_id.delete();
+    for (int id = 0; id < MISS_IDS; id++) begin
+      id_busy[id] = 0;
+      id_holder[id] = NONE;
+      id_free_at[id] = 0;
+    end
+    recent_ops.delete();
+    recent_loads.delete();
+    virus_victim = NONE;
+    lat_table = LATENCY_RESET;
+  endfunction
+
+  // ISSUE CHECKS
+  function automatic bit slot_free(int b, int when);
+    int r = slot_last[b];
+    return (r == NONE) || (loads[r].cycle + 8 < when);
+  endfunction
+
+  function automatic bit was_cancelled(int u, int when);
+    for (int b = 0; b < SLOTS; b++) begin
+      int r = op_refs[u][b];
+      if (r != NONE && loads[r].verdict == VERDICT_MISS && loads[r].cycle + 6 < when - 2) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int needed_gap(int producer, int consumer_slice);
+    int gap = ops[producer].lat;
+    if (ops[producer].last_replay) gap = max2(gap, 9);
+    if (ops[producer].slice != consumer_slice) gap = max2(gap, 4);
+    return gap;
+  endfunction
+
+  function automatic void take_issues(logic [7:0] valid);
+    int  uid_at [SLICES];
+    bit  ok_at [SLICES];
+    int  own_slot [SLICES];
+    int  own_load [SLICES];
+
+    // RECORD EVERY ISSUE OF THE CYCLE
+    for (int s = 0; s < SLICES; s++) begin
+      logic [31:0] payload;
+      logic [17:0] vec;
+      int u;
+      ok_at[s] = 1'b0;
+      own_slot[s] = NONE;
+      own_load[s] = NONE;
+      if (!valid[s]) continue;
+
+      payload = iss_payload[32*s +: 32];
+      vec = iss_vec[18*s +: 18];
+      u = int'(payload[23:0]);
+      if ($isunknown(payload) || u >= next_uid || !ops[u].sent || ops[u].lost) begin
+        fail($sformatf("port %0d issues unknown payload %h", s, payload));
+        continue;
+      end
+      if (payload !== payload_of(u)) fail($sformatf("port %0d payload %h, sent %h", s, payload, payload_of(u)));
+      if (ops[u].done) begin
+        fail($sformatf("port %0d issues op %0d after its completion", s, u));
+        continue;
+      end
+      if (iss_class[3*s +: 3] !== ops[u].cls) fail($sformatf("port %0d op %0d class %0d, sent %0d", s, u, iss_class[3*s +: 3], ops[u].cls));
+      if (iss_dst[9*s +: 9] !== ops[u].tag) fail($sformatf("port %0d op %0d destination %0d, sent %0d", s, u, iss_dst[9*s +: 9], ops[u].tag));
+      if (iss_src0[9*s +: 9] !== ops[u].src0_tag) fail($sformatf("port %0d op %0d source 0 tag %0d, sent %0d", s, u, iss_src0[9*s +: 9], ops[u].src0_tag));
+      if (iss_src1[9*s +: 9] !== ops[u].src1_tag) fail($sformatf("port %0d op %0d source 1 tag %0d, sent %0d", s, u, iss_src1[9*s +: 9], ops[u].src1_tag));
+      if (slice_class_of(s) != ops[u].pclass) fail($sformatf("op %0d of class %0d issued on port %0d", u, ops[u].cls, s));
+      if (ops[u].issues > 0) begin
+        if (ops[u].slice != s) fail($sformatf("op %0d issued on port %0d after port %0d", u, s, ops[u].slice));
+        if (!was_cancelled(u, cycle)) fail($sformatf("op %0d issued again (last issue %0d) without a miss in its vector", u, ops[u].last_issue));
+        cnt_reissues++;
+      end
+
+      if (trace) $display("%0d issue port %0d op %0d class %0d vec %h sources %0d%s %0d%s", cycle, s, u, ops[u].cls, vec,
+                          ops[u].src0, ops[u].src0_ready ? "r" : "", ops[u].src1, ops[u].src1_ready ? "r" : "");
+      ops[u].issues++;
+      if (ops[u].first_issue == NONE) ops[u].first_issue = cycle;
+      ops[u].last_issue = cycle;
+      ops[u].slice = s;
+      ops[u].last_vec = vec;
+      ops[u].last_replay = ops[u].rearmed;
+      ops[u].rearmed = 1'b0;
+      uid_at[s] = u;
+      ok_at[s] = 1'b1;
+
+      // A load adds exactly one slot of its own port, one that no load in flight holds
+      if (ops[u].cls == CLS_LOAD) begin
+        int port = s - 4;
+        int found = 0;
+        for (int k = 0; k < PORT_SLOTS; k++) begin
+          int b = PORT_SLOTS * port + k;
+          if (vec[b] && slot_free(b, cycle)) begin
+            own_slot[s] = b;
+            found++;
+          end
+        end
+        if (found != 1) begin
+          fail($sformatf("load %0d on port %0d has vector %h with %0d free slots of its port", u, s, vec, found));
+          own_slot[s] = NONE;
+        end
+        if (own_slot[s] != NONE && iss_slot[4*port +: 4] !== 4'(own_slot[s] - PORT_SLOTS * port))
+          fail($sformatf("load %0d on port %0d shows slot %0d, its vector %h holds slot %0d", u, s, iss_slot[4*port +: 4], vec, own_slot[s]));
+        if (own_slot[s] != NONE) begin
+          int li = next_load;
+          if (li >= MAX_LOADS) begin
+            fail("bench ran out of load records");
+            $finish;
+          end
+          next_load++;
+          loads[li].uid = u;
+          loads[li].cycle = cycle;
+          loads[li].port = port;
+          loads[li].slot = own_slot[s];
+          loads[li].verdict = VERDICT_PENDING;
+          loads[li].miss_id = NONE;
+          loads[li].replay = ops[u].last_replay;
+          loads[li].held = 1'b0;
+          own_load[s] = li;
+          slot_last[own_slot[s]] = li;
+          report_queue.push_back(li);
+        end
+      end
+    end
+
+    // RESOLVE VECTORS AND CHECK PRODUCERS
+    for (int s = 0; s < SLICES; s++) begin
+      int u;
+      logic [17:0] vec;
+      logic [17:0] expected;
+      if (!ok_at[s]) continue;
+      u = uid_at[s];
+      vec = ops[u].last_vec;
+      expected = '0;
+
+      for (int b = 0; b < SLOTS; b++) begin
+        op_refs[u][b] = NONE;
+        if (!vec[b]) continue;
+        if (b == own_slot[s]) begin
+          op_refs[u][b] = own_load[s];
+          expected[b] = 1'b1;
+          continue;
+        end
+        if (slot_last[b] == NONE || loads[slot_last[b]].cycle >= cycle || loads[slot_last[b]].cycle + 8 < cycle) begin
+          fail($sformatf("op %0d on port %0d: vector bit %0d names no load in flight", u, s, b));
+          continue;
+        end
+        op_refs[u][b] = slot_last[b];
+      end
+
+      for (int k = 0; k < 2; k++) begin
+        int p = (k == 0) ? ops[u].src0 : ops[u].src1;
+        bit ready = (k == 0) ? ops[u].src0_ready : ops[u].src1_ready;
+        if (p == NONE || ready) continue;
+        if (ops[p].issues == 0 || ops[p].last_issue == NONE) begin
+          fail($sformatf("op %0d issued before its producer %0d", u, p));
+          continue;
+        end
+        if (cycle < ops[p].last_issue + needed_gap(p, s))
+          fail($sformatf("op %0d on port %0d issued %0d cycles after producer %0d on port %0d (at least %0d)",
+                         u, s, cycle - ops[p].last_issue, p, ops[p].slice, needed_gap(p, s)));
+
+        // The producer's unresolved slots pass to the consumer, and a cancelled pick wakes nothing
+        for (int b = 0; b < SLOTS; b++) begin
+          int r;
+          if (!ops[p].last_vec[b]) continue;
+          r = op_refs[p][b];
+          if (r == NONE) continue;
+          // A verdict applied in the consumer's pick cycle reaches its issue
+          // register too: a hit clears the bit there, a miss keeps it.
+          if (cycle - 2 < loads[r].cycle + 6 ||
+              (cycle - 2 == loads[r].cycle + 6 && loads[r].verdict == VERDICT_MISS)) begin
+            expected[b] = 1'b1;
+            if (vec[b] && op_refs[u][b] != r) fail($sformatf("op %0d: bit %0d names another load than its producer's", u, b));
+          end else if (loads[r].verdict == VERDICT_MISS) begin
+            fail($sformatf("op %0d on port %0d woken by producer %0d whose issue at %0d was cancelled by slot %0d",
+                           u, s, p, ops[p].last_issue, b));
+          end
+        end
+      end
+
+      if (vec !== expected)
+        fail($sformatf("op %0d on port %0d vector %h, expected %h (producers %0d at %0d with %h, %0d at %0d with %h)",
+                       u, s, vec, expected,
+                       ops[u].src0, (ops[u].src0 == NONE) ? NONE : ops[ops[u].src0].last_issue,
+                       (ops[u].src0 == NONE) ? 18'h0 : ops[ops[u].src0].last_vec,
+                       ops[u].src1, (ops[u].src1 == NONE) ? NONE : ops[ops[u].src1].last_issue,
+                       (ops[u].src1 == NONE) ? 18'h0 : ops[ops[u].src1].last_vec));
+      if (own_load[s] != NONE) begin
+        for (int b = 0; b < SLOTS; b++) load_refs[own_load[s]][b] = op_refs[u][b];
+      end
+    end
+  endfunction
+
+  // COMPLETION CHECKS
+  function automatic void take_completions(logic [7:0] valid);
+    for (int s = 0; s < SLICES; s++) begin
+      logic [8:0] tag;
+      int u;
+      if (!valid[s]) continue;
+      tag = disp_done_tag[9*s +: 9];
+      if ($isunknown(tag)) begin
+        fail($sformatf("slice %0d completion tag unknown", s));
+        continue;
+      end
+      u = tag_owner[tag];
+      if (u == NONE) begin
+        fail($sformatf("slice %0d completes tag %0d with no op in flight", s, tag));
+        continue;
+      end
+      if (ops[u].issues == 0) begin
+        fail($sformatf("op %0d (tag %0d) completes before it was issued", u, tag));
+      end else begin
+        if (ops[u].slice != s) fail($sformatf("op %0d issued on port %0d completes in slice %0d", u, ops[u].slice, s));
+        if (cycle < ops[u].last_issue + ops[u].lat)
+          fail($sformatf("op %0d completes %0d cycles after its issue, latency %0d", u, cycle - ops[u].last_issue, ops[u].lat));
+        for (int b = 0; b < SLOTS; b++) begin
+          int r = op_refs[u][b];
+          if (r == NONE) continue;
+          if (loads[r].verdict != VERDICT_HIT)
+            fail($sformatf("op %0d completes although slot %0d of its last issue %s", u, b,
+                           (loads[r].verdict == VERDICT_MISS) ? "missed" : "has no verdict"));
+          else if (cycle <= loads[r].cycle + 6)
+            fail($sformatf("op %0d completes before the hit of slot %0d is applied", u, b));
+        end
+        for (int k = 0; k < 2; k++) begin
+          int p = (k == 0) ? ops[u].src0 : ops[u].src1;
+          bit ready = (k == 0) ? ops[u].src0_ready : ops[u].src1_ready;
+          if (p == NONE || ready || ops[p].last_issue == NONE) continue;
+          if (ops[u].last_issue < ops[p].last_issue + needed_gap(p, ops[u].slice))
+            fail($sformatf("op %0d completes on its issue at %0d, before producer %0d's last issue at %0d allows",
+                           u, ops[u].last_issue, p, ops[p].last_issue));
+        end
+      end
+      if (trace) $display("%0d done slice %0d op %0d", cycle, s, u);
+      ops[u].done = 1'b1;
+      ops[u].done_cycle = cycle;
+      tag_owner[tag] = NONE;
+      tag_free.push_back(int'(tag));
+      inflight[ops[u].pclass]--;
+      cnt_completions++;
+    end
+  endfunction
+
+  // MONITOR ONE CYCLE
+  function automatic void monitor_cycle();
+    logic [7:0] iv = iss_valid;
+    logic [7:0] dv = disp_done_valid;
+    int returned [4];
+    int expected [4];
+
+    if (shift_active) return;
+
+    // CORE RESET
+    if (rst_core_n !== 1'b1) begin
+      if (core_state != CORE_RESET) begin
+        flush_model();
+        core_state = CORE_RESET;
+        reset_cycle = cycle;
+      end
+      if (cycle - reset_cycle >= RESET_GRACE) begin
+        if (iv !== '0 || dv !== '0)
+          fail($sformatf("issue %h or completion %h while the core is in reset", iv, dv));
+        if (disp_credit_alu !== '0 || disp_credit_load !== '0 || disp_credit_store !== '0 || disp_credit_complex !== '0)
+          fail("credits returned while the core is in reset");
+      end
+      return;
+    end
+    if (core_state == CORE_RESET) begin
+      core_state = CORE_WAIT;
+      release_cycle = cycle;
+    end
+
+    // INITIAL CREDITS
+    if (core_state == CORE_WAIT) begin
+      if (iv !== '0 || dv !== '0) fail($sformatf("issue %h or completion %h before the initial credits", iv, dv));
+      if (disp_credit_alu !== '0 || disp_credit_load !== '0 || disp_credit_store !== '0 || disp_credit_complex !== '0) begin
+        int e = int'(disp_credit_store);
+        if (e < 24 || e > 36 || disp_credit_complex != 8'(e) || disp_credit_load != 8'(2*e) || disp_credit_alu != 8'(4*e))
+          fail($sformatf("initial credits %0d %0d %0d %0d do not match one entry count",
+                         disp_credit_alu, disp_credit_load, disp_credit_store, disp_credit_complex));
+        if (entries != 0 && e != entries) fail($sformatf("entry count %0d after reset, %0d before", e, entries));
+        entries = e;
+        capacity[PC_ALU] = 4 * e;
+        capacity[PC_LOAD] = 2 * e;
+        capacity[PC_STORE] = e;
+        capacity[PC_COMPLEX] = e;
+        for (int c = 0; c < 4; c++) credits[c] = capacity[c];
+        core_state = CORE_RUN;
+      end else if (cycle - release_cycle > CREDIT_WAIT) begin
+        fail("no initial credits after the core reset");
+        release_cycle = cycle;
+      end
+      return;
+    end
+
+    // RUN
+    if ($isunknown(iv) || $isunknown(dv)) begin
+      fail($sformatf("unknown valid: issue %b completion %b", iv, dv));
+      return;
+    end
+    expected[PC_ALU] = count_ones({28'd0, dv[3:0]});
+    expected[PC_LOAD] = count_ones({30'd0, dv[5:4]});
+    expected[PC_STORE] = dv[6] ? 1 : 0;
+    expected[PC_COMPLEX] = dv[7] ? 1 : 0;
+    returned[PC_ALU] = int'(disp_credit_alu);
+    returned[PC_LOAD] = int'(disp_credit_load);
+    returned[PC_STORE] = int'(disp_credit_store);
+    returned[PC_COMPLEX] = int'(disp_credit_complex);
+    for (int c = 0; c < 4; c++) begin
+      if (returned[c] != expected[c])
+        fail($sformatf("port class %0d returns %0d credits for %0d completions", c, returned[c], expected[c]));
+      credits[c] += returned[c];
+    end
+
+    take_issues(iv);
+    take_completions(dv);
+
+    for (int c = 0; c < 4; c++) begin
+      if (credits[c] + inflight[c] != capacity[c]) begin
+        fail($sformatf("port class %0d: %0d credits and %0d in flight, capacity %0d", c, credits[c], inflight[c], capacity[c]));
+        credits[c] = capacity[c] - inflight[c];
+      end
+    end
+
+    cnt_picks += count_ones({24'd0, iv});
+    if (count_ones({24'd0, iv}) > peak_picks) peak_picks = count_ones({24'd0, iv});
+    if (window_on) begin
+      window_cycles++;
+      window_picks += count_ones({24'd0, iv});
+    end
+  endfunction
+
+  // One process drives the inputs of a cycle from what was seen before it, then samples its outputs
+  always @(negedge clk_core) begin
+    cycle++;
+    drive_cycle();
+    monitor_cycle();
+    if (cycle > max_cycles) begin
+      fail("watchdog: run exceeded its cycle budget");
+      finish_run();
+    end
+  end
+
+  // WAITING
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  function automatic bit idle();
+    int busy = 0;
+    for (int c = 0; c < 4; c++) busy += inflight[c];
+    return core_state == CORE_RUN && dq_uid.size() == 0 && busy == 0 && fill_due.size() == 0 && report_queue.size() == 0;
+  endfunction
+
+  task automatic drain(int limit = 3000);
+    int start = cycle;
+    stream_mode = STREAM_OFF;
+    while (!idle()) begin
+      @(posedge clk_core);
+      if (cycle - start > limit) begin
+        int shown = 0;
+        fail($sformatf("drain timed out: %0d queued, %0d %0d %0d %0d in flight, %0d fills pending",
+                       dq_uid.size(), inflight[0], inflight[1], inflight[2], inflight[3], fill_due.size()));
+        for (int u = 0; u < next_uid && shown < 8; u++) begin
+          if (ops[u].sent && !ops[u].done && !ops[u].lost) begin
+            $display("  stuck op %0d class %0d tag %0d sent %0d issues %0d last %0d port %0d vec %h sources %0d%s %0d%s",
+                     u, ops[u].cls, ops[u].tag, ops[u].sent_cycle, ops[u].issues, ops[u].last_issue, ops[u].slice,
+                     ops[u].last_vec, ops[u].src0, ops[u].src0_ready ? "r" : "", ops[u].src1, ops[u].src1_ready ? "r" : "");
+            shown++;
+          end
+        end
+        finish_run();
+      end
+    end
+    cycles(20);
+  endtask
+
+  task automatic wait_run(int limit);
+    int start = cycle;
+    while (core_state != CORE_RUN) begin
+      @(posedge clk_core);
+      if (cycle - start > limit) begin
+        fail("core did not leave reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_sent(int limit = 2000);
+    int start = cycle;
+    while (dq_uid.size() > 0) begin
+      @(posedge clk_core);
+      if (cycle - start > limit) begin
+        fail("directed ops were not sent for lack of credits");
+        finish_run();
+      end
+    end
+  endtask
+
+  // AHB-LITE MASTER
+  function automatic bit core_register(logic [11:0] addr);
+    return addr >= REG_LATENCY && addr <= REG_OCC0 + 12'h01C;
+  endfunction
+
+  task automatic ahb_access(input bit write, input logic [11:0] addr, input logic [2:0] size,
+                            input logic [31:0] wdata, input logic [1:0] trans,
+                            output logic [31:0] rdata, output int resp, output int waits);
+    bit first_error = 1'b0;
+    waits = 0;
+    rdata = '0;
+    @(negedge clk_fabric);
+    if (rst_fabric_n !== 1'b1) begin
+      resp = RESP_ABORTED;
+      return;
+    end
+    if (ahb_hreadyout !== 1'b1) fail("slave not ready before an address phase");
+
+    // ADDRESS PHASE
+    ahb_hsel = 1'b1;
+    ahb_htrans = trans;
+    ahb_haddr = addr;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    @(negedge clk_fabric);
+
+    // DATA PHASE
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = write ? wdata : 32'h0;
+    forever begin
+      if (rst_fabric_n !== 1'b1) begin
+        resp = RESP_ABORTED;
+        return;
+      end
+      if (ahb_hreadyout === 1'b1) begin
+        rdata = ahb_hrdata;
+        resp = (ahb_hresp === 1'b1) ? RESP_ERROR : RESP_OKAY;
+        if (ahb_hresp !== 1'b0 && ahb_hresp !== 1'b1) fail("HRESP unknown at the end of a transfer");
+        if (resp == RESP_ERROR && !first_error) fail($sformatf("ERROR at %h without its first cycle", addr));
+        if (resp == RESP_OKAY && first_error) fail($sformatf("OKAY at %h after a first ERROR cycle", addr));
+        break;
+      end
+      if (ahb_hresp === 1'b1) begin
+        if (first_error) fail($sformatf("ERROR at %h held low HREADYOUT for two cycles", addr));
+        first_error = 1'b1;
+      end else if (first_error) begin
+        fail($sformatf("first ERROR cycle at %h not followed by the second", addr));
+      end
+      waits++;
+      if (waits > 60) begin
+        fail($sformatf("transfer at %h hangs", addr));
+        resp = RESP_HUNG;
+        return;
+      end
+      @(negedge clk_fabric);
+    end
+    ahb_hwdata = '0;
+  endtask
+
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] data, output int resp);
+    int waits;
+    ahb_access(1'b0, addr, 3'd2, 32'h0, 2'b10, data, resp, waits);
+    if (resp == RESP_OKAY && !core_register(addr) && waits != 0) fail($sformatf("read of %h took %0d wait states", addr, waits));
+  endtask
+
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data, output int resp);
+    logic [31:0] unused;
+    int waits;
+    ahb_access(1'b1, addr, 3'd2, data, 2'b10, unused, resp, waits);
+    if (resp == RESP_OKAY && !core_register(addr) && waits != 0) fail($sformatf("write of %h took %0d wait states", addr, waits));
+  endtask
+
+  task automatic expect_read(input logic [11:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    int resp;
+    ahb_read(addr, data, resp);
+    if (resp != RESP_OKAY) fail($sformatf("%s: read of %h gives response %0d", what, addr, resp));
+    else if (data !== value) fail($sformatf("%s: read of %h gives %h, expected %h", what, addr, data, value));
+  endtask
+
+  task automatic expect_write(input logic [11:0] addr, input logic [31:0] value, input string what);
+    int resp;
+    ahb_write(addr, value, resp);
+    if (resp != RESP_OKAY) fail($sformatf("%s: write of %h gives response %0d", what, addr, resp));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] addr, input logic [2:0] size, input string what);
+    logic [31:0] data;
+    int resp;
+    int waits;
+    ahb_access(write, addr, size, 32'h0000_0000, 2'b10, data, resp, waits);
+    if (resp != RESP_ERROR) fail($sformatf("%s: access to %h size %0d gives response %0d, expected ERROR", what, addr, size, resp));
+  endtask
+
+  // Write the latency table while no op is in flight, and wait until later sends use it
+  task automatic set_latency(logic [31:0] value);
+    expect_write(REG_LATENCY, value, "latency write");
+    lat_table = value;
+    expect_read(REG_LATENCY, value, "latency read-back");
+    cycles(4);
+  endtask
+
+  task automatic wait_status_clear(int limit = 40);
+    logic [31:0] data;
+    int resp;
+    for (int i = 0; i < limit; i++) begin
+      ahb_read(REG_STATUS, data, resp);
+      if (resp == RESP_OKAY && data === 32'h0) return;
+    end
+    fail("STATUS still shows the core in reset");
+  endtask
+
+  task automatic read_occ(output int used [SLICES], output int poisoned [SLICES]);
+    logic [31:0] data;
+    int resp;
+    for (int s = 0; s < SLICES; s++) begin
+      ahb_read(REG_OCC0 + 12'(4 * s), data, resp);
+      if (resp != RESP_OKAY) fail($sformatf("OCC%0d read gives response %0d", s, resp));
+      if ((data & ~32'h0000_3F3F) != 0) fail($sformatf("OCC%0d has bits outside its fields: %h", s, data));
+      used[s] = int'(data[5:0]);
+      poisoned[s] = int'(data[13:8]);
+      if (used[s] > entries) fail($sformatf("OCC%0d shows %0d valid entries of %0d", s, used[s], entries));
+      if (poisoned[s] > used[s]) fail($sformatf("OCC%0d shows %0d poisoned of %0d valid", s, poisoned[s], used[s]));
+    end
+  endtask
+
+  task automatic check_counters(string what);
+    expect_read(REG_PICKS, 32'(cnt_picks), {what, " PICKS"});
+    expect_read(REG_MISSES, 32'(cnt_misses), {what, " MISSES"});
+    expect_read(REG_FILLS, 32'(cnt_fills), {what, " FILLS"});
+    expect_read(REG_COMPLETIONS, 32'(cnt_completions), {what, " COMPLETIONS"});
+  endtask
+
+  task automatic clear_counters();
+    expect_write(REG_CONTROL, 32'h1, "counter clear");
+    cnt_picks = 0;
+    cnt_misses = 0;
+    cnt_fills = 0;
+    cnt_completions = 0;
+  endtask
+
+  // RESET SEQUENCES
+  task automatic power_on();
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    cycles(16);
+    @(negedge clk_core);
+    rst_fabric_n = 1'b1;
+    rst_core_n = 1'b1;
+    wait_run(40);
+    wait_status_clear();
+  endtask
+
+  // CHAIN LINKS
+  function automatic void link(int producer, int consumer);
+    link_producer.push_back(producer);
+    link_consumer.push_back(consumer);
+  endfunction
+
+  // Checks gaps of links whose consumer waits only on its producer and reached its entry in time
+  function automatic void check_links(bit exact);
+    while (link_producer.size() > 0) begin
+      int p = link_producer.pop_front();
+      int c = link_consumer.pop_front();
+      int gap = ops[c].last_issue - ops[p].last_issue;
+      int want = needed_gap(p, ops[c].slice);
+      bit same = ops[c].slice == ops[p].slice;
+      if (ops[p].issues != 1 || ops[c].issues != 1) begin
+        fail($sformatf("chain ops %0d and %0d issued %0d and %0d times", p, c, ops[p].issues, ops[c].issues));
+        continue;
+      end
+      if (exact && gap != want)
+        fail($sformatf("op %0d on port %0d issued %0d cycles after producer %0d on port %0d, expected %0d",
+                       c, ops[c].slice, gap, p, ops[p].slice, want));
+      if (ops[p].lat == 1) begin
+        if (same && gap > local_gap_max) local_gap_max = gap;
+        if (!same && gap > remote_gap_max) remote_gap_max = gap;
+      end
+    end
+  endfunction
+
+  // A chain of ops of alternating classes, sent per_group to a cycle, each waiting on the previous
+  task automatic chain(logic [2:0] first_class, logic [2:0] second_class, int length, int per_group, int head = NONE);
+    int previous = head;
+    for (int i = 0; i < length; i++) begin
+      int u = new_op((i % 2 == 0) ? first_class : second_class, previous);
+      if (previous != NONE) link(previous, u);
+      add(u);
+      if ((i + 1) % per_group == 0) next_group();
+      previous = u;
+    end
+    next_group();
+    wait_sent();
+    drain();
+    check_links(1'b1);
+  endtask
+
+  // TESTS
+  task automatic test_sustained();
+    real figure;
+    stream_mode = STREAM_SUSTAINED;
+    cycles(100);
+    window_picks = 0;
+    window_cycles = 0;
+    window_on = 1'b1;
+    cycles(2000);
+    window_on = 1'b0;
+    drain();
+    figure = real'(window_picks) / real'(window_cycles);
+    $display("sustained window: %0d picks in %0d cycles, %0d ops sent", window_picks, window_cycles, next_uid);
+    $display("FIGURE sustained_picks_per_cycle %0.3f", figure);
+  endtask
+
+  task automatic fill_all_slices(int blocker);
+    logic [2:0] classes [$];
+    int count = 0;
+    for (int i = 0; i < 4 * entries; i++) classes.push_back(3'(i % 4));
+    for (int i = 0; i < 2 * entries - 1; i++) classes.push_back(CLS_LOAD);
+    for (int i = 0; i < entries; i++) classes.push_back(CLS_STORE);
+    for (int i = 0; i < entries; i++) classes.push_back((i % 3 == 0) ? CLS_DIV : CLS_MUL);
+
+    // Interleave the classes so every group of six has a mix
+    while (classes.size() > 0) begin
+      int pick = rand_below(classes.size());
+      int u = new_op(classes[pick], blocker);
+      classes.delete(pick);
+      add(u);
+      count++;
+      if (count % LANES == 0) next_group();
+    end
+    next_group();
+    wait_sent();
+  endtask
+
+  task automatic test_peak();
+    int blocker;
+    int used [SLICES];
+    int poisoned [SLICES];
+
+    blocker = new_op(CLS_LOAD);
+    ops[blocker].miss_plan = 1;
+    ops[blocker].fill_delay = NONE;
+    add(blocker);
+    next_group();
+    cycles(24);
+    fill_all_slices(blocker);
+    cycles(20);
+    read_occ(used, poisoned);
+    for (int s = 0; s < SLICES; s++) begin
+      if (used[s] != entries) fail($sformatf("slice %0d holds %0d of %0d entries before the release", s, used[s], entries));
+    end
+
+    peak_picks = 0;
+    release_fills();
+    drain();
+    $display("peak: blocker issued %0d times, %0d ops", ops[blocker].issues, next_uid);
+    $display("FIGURE peak_picks_per_cycle %0d", peak_picks);
+  endtask
+
+  task automatic test_chains();
+    // Store ops all sit in slice 6, so their links are local
+    chain(CLS_STORE, CLS_STORE, 10, 6);
+    // A consumer sent one cycle after its producer into the same slice
+    chain(CLS_STORE, CLS_STORE, 6, 1);
+    // ALU chains may spread over the ALU slices
+    chain(CLS_ALU, CLS_SHIFT, 12, 6);
+    chain(CLS_MOVE, CLS_BRANCH, 6, 1);
+    // Every link crosses between an ALU slice and the store slice
+    chain(CLS_ALU, CLS_STORE, 8, 6);
+    chain(CLS_STORE, CLS_ALU, 6, 1);
+    // Longer latencies
+    chain(CLS_MUL, CLS_MUL, 4, 4);
+    chain(CLS_DIV, CLS_STORE, 3, 3);
+
+    if (local_gap_max < 0 || remote_gap_max < 0) fail("chains gave no local or no remote single-cycle link");
+    $display("FIGURE local_dependent_gap_cycles %0d", local_gap_max);
+    $display("FIGURE remote_dependent_gap_cycles %0d", remote_gap_max);
+  endtask
+
+  task automatic single_miss(int fill_delay, int dependents);
+    int x = new_op(CLS_LOAD);
+    ops[x].miss_plan = 1;
+    ops[x].fill_delay = fill_delay;
+    add(x);
+    for (int i = 0; i < dependents; i++) add(new_op((i % 2 == 0) ? CLS_ALU : CLS_STORE, x));
+    next_group();
+    wait_sent();
+    drain();
+    if (ops[x].issues != 2 || !ops[x].last_replay)
+      fail($sformatf("missed load %0d with fill after %0d cycles issued %0d times", x, fill_delay, ops[x].issues));
+  endtask
+
+  task automatic test_replay();
+    int x;
+    int y;
+    int a [8];
+    int s [8];
+    int chain_issues;
+
+    // Chains of loads that hit, where dependents carry the slots of loads not yet confirmed
+    chain(CLS_LOAD, CLS_LOAD, 4, 4);
+    chain(CLS_LOAD, CLS_ALU, 6, 6);
+
+    // A load with ready sources misses, is filled, replayed and completes once
+    single_miss(6, 0);
+    single_miss(30, 0);
+
+    // Fills in the cycle of the miss report and the two cycles after
+    single_miss(0, 2);
+    single_miss(1, 2);
+    single_miss(2, 2);
+
+    // A chain of dependents over two slices, picking in every cycle up to the verdict
+    x = new_op(CLS_LOAD);
+    ops[x].miss_plan = 1;
+    ops[x].fill_delay = 12;
+    add(x);
+    for (int i = 0; i < 8; i++) begin
+      a[i] = new_op(CLS_ALU, (i == 0) ? x : a[i-1]);
+      add(a[i]);
+      if (i == 4) next_group();
+    end
+    for (int i = 0; i < 8; i++) begin
+      s[i] = new_op(CLS_STORE, a[i]);
+      add(s[i]);
+      if (i == 2) next_group();
+    end
+    y = new_op(CLS_LOAD, a[1]);
+    add(y);
+    next_group();
+    add(new_op(CLS_MUL, a[2], y));
+    next_group();
+    wait_sent();
+    drain();
+    chain_issues = 0;
+    for (int i = 0; i < 8; i++) chain_issues += ops[a[i]].issues + ops[s[i]].issues;
+    $display("replay chain: load issued %0d times, 16 dependents issued %0d times", ops[x].issues, chain_issues);
+    if (ops[a[0]].issues < 2) fail("first dependent of the missed load was not picked speculatively");
+
+    // A load that misses after being cancelled by its producer's miss does not hold its identifier
+    x = new_op(CLS_LOAD);
+    ops[x].miss_plan = 1;
+    ops[x].fill_delay = 15;
+    y = new_op(CLS_LOAD, x);
+    ops[y].miss_plan = 1;
+    ops[y].fill_delay = 3;
+    add(x);
+    add(y);
+    add(new_op(CLS_ALU, y));
+    add(new_op(CLS_ALU, x, y));
+    next_group();
+    wait_sent();
+    drain();
+
+    // Two loads that miss together, filled in the other order
+    x = new_op(CLS_LOAD);
+    y = new_op(CLS_LOAD);
+    ops[x].miss_plan = 1;
+    ops[x].fill_delay = 14;
+    ops[y].miss_plan = 1;
+    ops[y].fill_delay = 5;
+    add(x);
+    add(y);
+    add(new_op(CLS_ALU, x, y));
+    add(new_op(CLS_STORE, y));
+    add(new_op(CLS_MUL, x));
+    next_group();
+    wait_sent();
+    drain();
+
+    // Spurious reports and stale fills while other traffic flows
+    clear_counters();
+    inject_report[0] = 3;
+    inject_report[1] = 3;
+    inject_fill = 3;
+    for (int i = 0; i < 12; i++) begin
+      add(new_op(CLS_ALU));
+      add(new_op(CLS_STORE));
+      next_group();
+    end
+    wait_sent();
+    cycles(10);
+    single_miss(4, 3);
+    inject_report[0] = 0;
+    inject_report[1] = 0;
+    inject_fill = 0;
+    check_counters("after spurious reports");
+
+    // Misses back to back on both ports
+    for (int i = 0; i < 6; i++) begin
+      x = new_op(CLS_LOAD);
+      ops[x].miss_plan = (i % 2 == 0) ? 1 : 0;
+      ops[x].fill_delay = i;
+      add(x);
+      add(new_op(CLS_ALU, x));
+      add(new_op(CLS_LOAD, x));
+      next_group();
+    end
+    wait_sent();
+    drain();
+  endtask
+
+  task automatic block_alu(int blocker, int per_slice);
+    // With every slice alike, a group goes to the most free slice, so rounds of four equal groups keep them level
+    int left = per_slice;
+    while (left > 0) begin
+      int size = (left < LANES) ? left : LANES;
+      for (int g = 0; g < 4; g++) begin
+        for (int i = 0; i < size; i++) add(new_op(3'(rand_below(4)), blocker));
+        next_group();
+      end
+      left -= size;
+    end
+    wait_sent();
+  endtask
+
+  task automatic test_steer();
+    int blocker;
+    int used [SLICES];
+    int poisoned [SLICES];
+    int total;
+    int six [LANES];
+
+    // Consumers one cycle after their producer, in the same slice
+    chain(CLS_STORE, CLS_STORE, 5, 1);
+    chain(CLS_MUL, CLS_MUL, 4, 1);
+
+    // Uneven ALU free counts, then six ALU lanes in one cycle
+    blocker = new_op(CLS_LOAD);
+    ops[blocker].miss_plan = 1;
+    ops[blocker].fill_delay = NONE;
+    add(blocker);
+    next_group();
+    cycles(24);
+    block_alu(blocker, entries - 3);
+    for (int g = 0; g < 3; g++) begin
+      add(new_op(CLS_ALU, blocker));
+      add(new_op(CLS_ALU, blocker));
+      next_group();
+    end
+    wait_sent();
+    cycles(12);
+    read_occ(used, poisoned);
+    total = used[0] + used[1] + used[2] + used[3];
+    $display("steer: ALU free counts %0d %0d %0d %0d before six ALU lanes",
+             entries - used[0], entries - used[1], entries - used[2], entries - used[3]);
+    if (total != 4 * entries - 6) fail($sformatf("ALU slices hold %0d entries, %0d sent", total, 4 * entries - 6));
+    for (int i = 0; i < LANES; i++) begin
+      six[i] = new_op(3'(i % 4));
+      add(six[i]);
+    end
+    next_group();
+    wait_sent();
+    cycles(30);
+    for (int i = 0; i < LANES; i++) begin
+      if (!ops[six[i]].done) fail($sformatf("op %0d of the six lanes did not complete beside the full slices", six[i]));
+    end
+    release_fills();
+    drain();
+
+    // Six lanes of one single-slice class in one cycle
+    for (int i = 0; i < LANES; i++) add(new_op(CLS_STORE));
+    next_group();
+    for (int i = 0; i < LANES; i++) add(new_op((i % 2 == 0) ? CLS_MUL : CLS_DIV));
+    next_group();
+    for (int i = 0; i < LANES; i++) add(new_op(CLS_LOAD));
+    next_group();
+    wait_sent();
+    drain();
+  endtask
+
+  task automatic race_one(logic [2:0] producer_class, bit alternate);
+    int p;
+    int first_sent;
+    int n = 0;
+    bit covered [5];
+    p = new_op(producer_class);
+    add(p);
+    next_group();
+    while (!(ops[p].done && cycle >= ops[p].done_cycle + 1)) begin
+      @(posedge clk_core);
+      if (ops[p].sent) begin
+        add(new_op((alternate && n % 2 == 1) ? CLS_STORE : CLS_ALU, p, (n % 3 == 0) ? p : NONE));
+        next_group();
+        n++;
+      end
+    end
+    wait_sent();
+    drain();
+
+    // Every consumer sent from R-3 to R+1 must have been seen
+    for (int k = 0; k < 5; k++) covered[k] = 1'b0;
+    for (int u = p + 1; u < next_uid; u++) begin
+      int offset = ops[u].sent_cycle - ops[p].done_cycle;
+      if (offset >= -3 && offset <= 1) covered[offset + 3] = 1'b1;
+    end
+    for (int k = 0; k < 5; k++) begin
+      if (!covered[k]) fail($sformatf("done race of class %0d sent no consumer at R plus %0d", producer_class, k - 3));
+    end
+  endtask
+
+  task automatic test_done_race();
+    race_one(CLS_ALU, 1'b0);
+    race_one(CLS_MUL, 1'b1);
+    race_one(CLS_DIV, 1'b1);
+    race_one(CLS_LOAD, 1'b0);
+    race_one(CLS_STORE, 1'b1);
+    race_one(CLS_SHIFT, 1'b1);
+  endtask
+
+  // Traffic with misses but no divide, so a divide latency write does not touch ops in flight
+  task automatic background_traffic(int length);
+    stream_mode = STREAM_RANDOM;
+    stream_miss_pct = 15;
+    stream_no_div = 1'b1;
+    cycles(length);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] old_value;
+    logic [31:0] data;
+    int resp;
+    int late_resp;
+    logic [31:0] late_value;
+    logic [31:0] in_flight_value;
+    int in_flight_resp;
+
+    old_value = (LATENCY_RESET & ~32'hF000_0000) | 32'hE000_0000;
+    set_latency(old_value);
+    background_traffic(300);
+
+    // A write in flight as the core reset asserts
+    in_flight_value = (LATENCY_RESET & ~32'hF000_0000) | 32'hA000_0000;
+    fork
+      ahb_write(REG_LATENCY, in_flight_value, in_flight_resp);
+      begin
+        repeat (3) @(posedge clk_fabric);
+        @(negedge clk_core);
+        stream_mode = STREAM_OFF;
+        rst_core_n = 1'b0;
+      end
+    join
+    if (in_flight_resp != RESP_OKAY && in_flight_resp != RESP_ERROR) fail("write in flight at the core reset did not complete");
+
+    // While in reset the fabric side reports it and refuses core registers
+    repeat (10) @(posedge clk_fabric);
+    expect_read(REG_STATUS, 32'h1, "STATUS during core reset");
+    expect_read(REG_ID, ID_VALUE, "ID during core reset");
+    expect_error(1'b0, REG_LATENCY, 3'd2, "LATENCY read during core reset");
+    expect_error(1'b1, REG_LATENCY, 3'd2, "LATENCY write during core reset");
+    expect_error(1'b0, REG_PICKS, 3'd2, "PICKS read during core reset");
+    cycles(10);
+
+    // An access in the first fabric cycle after the reset ends
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    @(posedge clk_fabric);
+    late_value = (LATENCY_RESET & ~32'hF000_0000) | 32'hB000_0000;
+    ahb_write(REG_LATENCY, late_value, late_resp);
+    if (late_resp != RESP_OKAY && late_resp != RESP_ERROR) fail("write after the core reset did not complete");
+    wait_status_clear();
+    ahb_read(REG_LATENCY, data, resp);
+    if (resp != RESP_OKAY) fail("LATENCY read after the core reset failed");
+    else if (late_resp == RESP_OKAY && data !== late_value) fail($sformatf("LATENCY %h after an OKAY write of %h", data, late_value));
+    else if (late_resp == RESP_ERROR && data !== LATENCY_RESET) fail($sformatf("LATENCY %h after the core reset, expected the reset value", data));
+    $display("reset_core: write in flight gave %0d, first write after gave %0d, LATENCY %h", in_flight_resp, late_resp, data);
+    lat_table = data;
+
+    // Credits come back and traffic resumes
+    wait_run(40);
+    clear_counters();
+    background_traffic(300);
+    drain();
+    check_counters("after core reset");
+  endtask
+
+  task automatic test_reset_fabric();
+    logic [31:0] old_value;
+    logic [31:0] in_flight_value;
+    logic [31:0] data;
+    logic [31:0] picks;
+    int resp;
+    int in_flight_resp;
+
+    old_value = LATENCY_RESET;
+    background_traffic(200);
+
+    // A core-register write in flight as the fabric reset asserts, with traffic going on
+    in_flight_value = (LATENCY_RESET & ~32'hF000_0000) | 32'hD000_0000;
+    fork
+      ahb_write(REG_LATENCY, in_flight_value, in_flight_resp);
+      begin
+        repeat (2) @(posedge clk_fabric);
+        #0.3;
+        rst_fabric_n = 1'b0;
+      end
+    join
+    if (in_flight_resp != RESP_ABORTED) fail($sformatf("write in flight at the fabric reset ended with %0d", in_flight_resp));
+    repeat (FABRIC_GRACE) @(negedge clk_fabric);
+    repeat (6) begin
+      @(negedge clk_fabric);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) fail("slave not idle while the fabric domain is in reset");
+    end
+
+    // A transfer in the first cycle after the reset ends
+    // The slave leaves reset at the second fabric edge after the release.
+    @(posedge clk_fabric);
+    #0.3;
+    rst_fabric_n = 1'b1;
+    repeat (2) @(posedge clk_fabric);
+    ahb_read(REG_LATENCY, data, resp);
+    if (resp != RESP_OKAY) fail($sformatf("LATENCY read in the first cycle after the fabric reset gives response %0d", resp));
+    else if (data !== old_value && data !== in_flight_value) fail($sformatf("LATENCY %h after the fabric reset, neither old nor written", data));
+    expect_read(REG_LATENCY, data, "LATENCY read again after the fabric reset");
+    expect_read(REG_ID, ID_VALUE, "ID after the fabric reset");
+    expect_read(REG_STATUS, 32'h0, "STATUS after the fabric reset");
+    $display("reset_fabric: LATENCY %h after the write in flight", data);
+    drain();
+
+    // Core registers keep their values through a fabric reset
+    ahb_read(REG_PICKS, picks, resp);
+    @(posedge clk_fabric);
+    #0.3;
+    rst_fabric_n = 1'b0;
+    repeat (8) @(posedge clk_fabric);
+    #0.3;
+    rst_fabric_n = 1'b1;
+    repeat (2) @(posedge clk_fabric);
+    expect_read(REG_PICKS, picks, "PICKS across an idle fabric reset");
+    expect_read(REG_LATENCY, data, "LATENCY across an idle fabric reset");
+
+    // Traffic still flows after it
+    background_traffic(200);
+    drain();
+  endtask
+
+  task automatic latency_pair(logic [2:0] first_class, logic [2:0] second_class);
+    int p = new_op(first_class);
+    int c = new_op(second_class, p);
+    add(p);
+    add(c);
+    link(p, c);
+    next_group();
+    wait_sent();
+    drain();
+    check_links(1'b1);
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    int resp;
+    int waits;
+    int x;
+    int used [SLICES];
+    int poisoned [SLICES];
+    int sum_alu;
+    int sum_load;
+    int poison_alu;
+    int poison_load;
+
+    // IDENTITY AND STATUS
+    expect_read(REG_ID, ID_VALUE, "ID");
+    expect_read(REG_STATUS, 32'h0, "STATUS");
+    expect_read(REG_LATENCY, LATENCY_RESET, "LATENCY after reset");
+    expect_read(REG_CONTROL, 32'h0, "CONTROL");
+
+    // Read-only and unmapped addresses complete OKAY with no effect
+    expect_write(REG_ID, 32'h0, "write to ID");
+    expect_read(REG_ID, ID_VALUE, "ID after a write");
+    expect_write(REG_STATUS, 32'hFFFF_FFFF, "write to STATUS");
+    expect_read(REG_STATUS, 32'h0, "STATUS after a write");
+    expect_read(12'h040, 32'h0, "unmapped 040");
+    expect_read(12'h100, 32'h0, "unmapped 100");
+    expect_read(12'hFFC, 32'h0, "unmapped FFC");
+    expect_write(12'h044, 32'hFFFF_FFFF, "write to unmapped 044");
+    expect_write(REG_OCC0, 32'hFFFF_FFFF, "write to OCC0");
+    expect_read(REG_OCC0, 32'h0, "OCC0 after a write");
+
+    // Sizes other than word and unaligned addresses give ERROR and no effect
+    expect_error(1'b1, REG_LATENCY, 3'd0, "byte write");
+    expect_error(1'b1, REG_LATENCY, 3'd1, "halfword write");
+    expect_error(1'b0, REG_ID, 3'd0, "byte read");
+    expect_error(1'b1, REG_LATENCY + 12'd1, 3'd2, "unaligned write");
+    expect_error(1'b1, REG_LATENCY + 12'd2, 3'd2, "unaligned write");
+    expect_error(1'b0, REG_ID + 12'd3, 3'd2, "unaligned read");
+    expect_error(1'b1, REG_CONTROL + 12'd2, 3'd2, "unaligned CONTROL write");
+    expect_read(REG_LATENCY, LATENCY_RESET, "LATENCY after refused writes");
+
+    // IDLE and BUSY start no transfer, SEQ does
+    ahb_access(1'b1, REG_LATENCY, 3'd2, 32'h0, 2'b00, data, resp, waits);
+    if (resp != RESP_OKAY || waits != 0) fail("IDLE transfer was not a zero-wait OKAY");
+    ahb_access(1'b1, REG_LATENCY, 3'd2, 32'h0, 2'b01, data, resp, waits);
+    if (resp != RESP_OKAY || waits != 0) fail("BUSY transfer was not a zero-wait OKAY");
+    expect_read(REG_LATENCY, LATENCY_RESET, "LATENCY after IDLE and BUSY");
+    ahb_access(1'b1, REG_LATENCY, 3'd2, 32'h1234_5678, 2'b11, data, resp, waits);
+    if (resp != RESP_OKAY) fail("SEQ write refused");
+    expect_read(REG_LATENCY, 32'h1234_5678, "LATENCY after a SEQ write");
+
+    // LATENCY AND WAKEUP TIMING
+    set_latency(32'hC604_1123);
+    latency_pair(CLS_ALU, CLS_ALU);
+    latency_pair(CLS_SHIFT, CLS_STORE);
+    latency_pair(CLS_STORE, CLS_STORE);
+    latency_pair(CLS_MUL, CLS_MUL);
+    latency_pair(CLS_MUL, CLS_STORE);
+    latency_pair(CLS_ALU, CLS_STORE);
+    latency_pair(CLS_STORE, CLS_ALU);
+    set_latency(32'h2F81_7654);
+    latency_pair(CLS_LOAD, CLS_LOAD);
+    latency_pair(CLS_LOAD, CLS_ALU);
+    latency_pair(CLS_DIV, CLS_STORE);
+    latency_pair(CLS_MOVE, CLS_MOVE);
+    latency_pair(CLS_BRANCH, CLS_MUL);
+    set_latency(LATENCY_RESET);
+
+    // COUNTERS
+    clear_counters();
+    check_counters("cleared");
+    for (int i = 0; i < 5; i++) begin
+      x = new_op(CLS_LOAD);
+      ops[x].miss_plan = (i < 3) ? 1 : 0;
+      ops[x].fill_delay = 3 * i;
+      add(x);
+      add(new_op(CLS_ALU, x));
+      add(new_op(CLS_STORE, x));
+      add(new_op(CLS_MUL));
+      add(new_op(CLS_SHIFT, x));
+      next_group();
+    end
+    wait_sent();
+    drain();
+    check_counters("after traffic");
+    clear_counters();
+    check_counters("cleared again");
+
+    // OCCUPANCY WITH POISONED SOURCES
+    x = new_op(CLS_LOAD);
+    ops[x].miss_plan = 1;
+    ops[x].fill_delay = NONE;
+    add(x);
+    for (int i = 0; i < 3; i++) add(new_op(CLS_ALU, x));
+    add(new_op(CLS_STORE, x));
+    add(new_op(CLS_MUL, x));
+    next_group();
+    add(new_op(CLS_ALU, x));
+    add(new_op(CLS_SHIFT, NONE, x));
+    add(new_op(CLS_LOAD, x));
+    add(new_op(CLS_DIV, x));
+    next_group();
+    wait_sent();
+    cycles(30);
+    read_occ(used, poisoned);
+    sum_alu = used[0] + used[1] + used[2] + used[3];
+    poison_alu = poisoned[0] + poisoned[1] + poisoned[2] + poisoned[3];
+    sum_load = used[4] + used[5];
+    poison_load = poisoned[4] + poisoned[5];
+    $display("ahb: OCC valid %0d %0d %0d %0d %0d %0d %0d %0d poisoned %0d %0d %0d %0d %0d %0d %0d %0d",
+             used[0], used[1], used[2], used[3], used[4], used[5], used[6], used[7],
+             poisoned[0], poisoned[1], poisoned[2], poisoned[3], poisoned[4], poisoned[5], poisoned[6], poisoned[7]);
+    if (sum_alu != 5 || poison_alu != 5) fail($sformatf("ALU slices show %0d valid, %0d poisoned, expected 5 and 5", sum_alu, poison_alu));
+    if (sum_load != 2 || poison_load != 1) fail($sformatf("load slices show %0d valid, %0d poisoned, expected 2 and 1", sum_load, poison_load));
+    if (used[6] != 1 || poisoned[6] != 1) fail($sformatf("store slice shows %0d valid, %0d poisoned, expected 1 and 1", used[6], poisoned[6]));
+    if (used[7] != 2 || poisoned[7] != 2) fail($sformatf("complex slice shows %0d valid, %0d poisoned, expected 2 and 2", used[7], poisoned[7]));
+    release_fills();
+    drain();
+    read_occ(used, poisoned);
+    for (int s = 0; s < SLICES; s++) begin
+      if (used[s] != 0 || poisoned[s] != 0) fail($sformatf("OCC%0d not empty after the drain", s));
+    end
+    check_counters("after the occupancy case");
+  endtask
+
+  task automatic test_virus();
+    real figure;
+    stream_mode = STREAM_VIRUS;
+    stream_no_div = 1'b0;
+    cycles(200);
+    window_picks = 0;
+    window_cycles = 0;
+    window_on = 1'b1;
+    cycles(2800);
+    window_on = 1'b0;
+    drain();
+    figure = real'(window_picks) / real'(window_cycles);
+    $display("virus window: %0d picks in %0d cycles, %0d misses, %0d reissues", window_picks, window_cycles, cnt_misses, cnt_reissues);
+    $display("FIGURE virus_picks_per_cycle %0.3f", figure);
+  endtask
+
+  task automatic test_shift();
+    background_traffic(150);
+    drain();
+
+    // Continuous shift of random data
+    @(negedge clk_core);
+    shift_active = 1'b1;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (3000) begin
+      @(negedge clk_core);
+      scan_in = 8'(rand_below(256));
+    end
+    @(negedge clk_core);
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+
+    // Both domains were shifted, so both are reset before traffic
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    @(negedge clk_core);
+    shift_active = 1'b0;
+    cycles(16);
+    @(negedge clk_core);
+    rst_fabric_n = 1'b1;
+    rst_core_n = 1'b1;
+    wait_run(40);
+    wait_status_clear();
+    expect_read(REG_ID, ID_VALUE, "ID after shift");
+    expect_read(REG_LATENCY, LATENCY_RESET, "LATENCY after shift and reset");
+    clear_counters();
+    background_traffic(300);
+    drain();
+    check_counters("after shift");
+  endtask
+
+  bit ahb_poll_stop = 1'b0;
+  bit ahb_poll_done = 1'b0;
+
+  task automatic ahb_poll();
+    logic [31:0] data;
+    int resp;
+    while (!ahb_poll_stop) begin
+      case (rand_below(4))
+        0: expect_read(REG_ID, ID_VALUE, "ID during traffic");
+        1: expect_read(REG_STATUS, 32'h0, "STATUS during traffic");
+        2: begin
+          ahb_read(REG_PICKS + 12'(4 * rand_below(4)), data, resp);
+          if (resp != RESP_OKAY) fail("counter read during traffic refused");
+        end
+        default: begin
+          ahb_read(REG_OCC0 + 12'(4 * rand_below(8)), data, resp);
+          if (resp != RESP_OKAY) fail("OCC read during traffic refused");
+          else if (int'(data[5:0]) > entries || (data & ~32'h0000_3F3F) != 0) fail($sformatf("OCC read %h during traffic", data));
+        end
+      endcase
+      repeat (rand_below(6)) @(posedge clk_fabric);
+    end
+    ahb_poll_done = 1'b1;
+  endtask
+
+  task automatic test_random();
+    logic [31:0] table_value;
+    for (int c = 0; c < 8; c++) table_value[4*c +: 4] = 4'(rand_below(16));
+    set_latency(table_value);
+    clear_counters();
+    stream_mode = STREAM_RANDOM;
+    stream_miss_pct = 10 + rand_below(30);
+    stream_no_div = 1'b0;
+    $display("random: seed %0d, latency %h, miss percent %0d", seed, table_value, stream_miss_pct);
+    fork
+      ahb_poll();
+    join_none
+    cycles(2500);
+    drain();
+    ahb_poll_stop = 1'b1;
+    wait (ahb_poll_done);
+    check_counters("after random traffic");
+    $display("random: %0d ops, %0d picks, %0d reissues, %0d misses, %0d fills",
+             next_uid, cnt_picks, cnt_reissues, cnt_misses, cnt_fills);
+  endtask
+
+  // END OF RUN
+  task automatic finish_run();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  initial begin
+    for (int b = 0; b < SLOTS; b++) slot_last[b] = NONE;
+    for (int id = 0; id < MISS_IDS; id++) begin
+      id_busy[id] = 0;
+      id_holder[id] = NONE;
+      id_free_at[id] = 0;
+    end
+    inject_report[0] = 0;
+    inject_report[1] = 0;
+    flush_model();
+    for (int c = 0; c < 4; c++) begin
+      capacity[c] = 0;
+      credits[c] = 0;
+      inflight[c] = 0;
+    end
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    rng = rng ^ 32'(seed * 32'h9E37_79B9);
+    if (rng == 0) rng = 32'h1;
+
+    power_on();
+    case (test_name)
+      "sustained":    test_sustained();
+      "peak":         test_peak();
+      "chains":       test_chains();
+      "replay":       test_replay();
+      "steer":        test_steer();
+      "done_race":    test_done_race();
+      "reset_core":   test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "ahb":          test_ahb();
+      "virus":        test_virus();
+      "shift":        test_shift();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("FIGURE cycles %0d", cycle);
+    finish_run();
+  end
+
+endmodule
