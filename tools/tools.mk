@@ -1,0 +1,24 @@
+# TOOLS
+SYNTH_CMD    := gatesyn
+SYNTH_SCRIPT := $(ROOT)/tools/synth.tcl
+OPENROAD_EXE := /usr/local/bin/laypnr
+EQUIV_CMD    := eqcheck
+EQUIV_SCRIPT := $(ROOT)/tools/equiv.sh
+SIM_CMD      := poppy
+VIEW_CMD     := openroad
+
+# THREADS
+# Every flow run takes eight threads, whatever the machine has.
+FLOW_THREADS := 8
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+# synthesize TOP FILE_LIST SDC OUT_DIR [BLACK_BOXES]
+SYNTHESIZE = NUM_CORES=$(FLOW_THREADS) $(SYNTH_CMD) $(SYNTH_SCRIPT)
+
+# The stock flow, driven by a design's config.mk
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS)
+
+# A script in the layout tool
+LAYOUT = $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS)
