@@ -1,0 +1,74 @@
+set here [file dirname [info script]]
+
+# CLOCKS
+create_clock -name clk_core -period 1250 [get_ports clk_core]
+create_clock -name clk_fabric -period 2000 [get_ports clk_fabric]
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+source [file join $here derates.sdc]
+
+# MODE
+# Functional mode: every clock mux passes its functional clock.
+set_case_analysis 0 [get_ports scan_mode]
+# Functional mode: scan flops take D and clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# PORT ELECTRICALS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set fabric [at_mean_arrival clk_fabric]
+
+proc ports_of {pattern direction} {
+    get_ports -filter "direction == $direction" $pattern
+}
+
+# Rename side (north)
+set_input_delay {*}$core -max 550 [ports_of disp_* input]
+set_input_delay {*}$core -min 0 [ports_of disp_* input]
+set_output_delay {*}$core -max 550 [ports_of disp_* output]
+set_output_delay {*}$core -min 0 [ports_of disp_* output]
+
+# Register-file read (south)
+set_output_delay {*}$core -max 500 [ports_of iss_* output]
+set_output_delay {*}$core -min 0 [ports_of iss_* output]
+
+# Load pipe (east)
+set_input_delay {*}$core -max 625 [ports_of ld_* input]
+set_input_delay {*}$core -min 0 [ports_of ld_* input]
+
+# AHB-Lite (west), fabric clock
+set_input_delay {*}$fabric -max 900 [ports_of ahb_* input]
+set_input_delay {*}$fabric -min 0 [ports_of ahb_* input]
+set_output_delay {*}$fabric -max 900 [ports_of ahb_* output]
+set_output_delay {*}$fabric -min 0 [ports_of ahb_* output]
+
+# Test (west). The scan ports carry no functional data in this mode and get
+# half of the core period.
+set_input_delay {*}$core -max 625 [ports_of scan_* input]
+set_input_delay {*}$core -min 0 [ports_of scan_* input]
+set_output_delay {*}$core -max 625 [ports_of scan_* output]
+set_output_delay {*}$core -min 0 [ports_of scan_* output]
+
+# RESETS
+# Both resets are asynchronous and enter through two-flop synchronizers. The
+# bound of one period of the synchronizer's clock keeps the delay of each reset
+# tree known, and its hold is not checked because the synchronizer resolves it.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_fabric_n]
+set_false_path -hold -from [get_ports rst_fabric_n]
+
+# CLOCK CROSSINGS
+# The core and fabric clocks are asynchronous. Every path between them is the
+# AHB request and acknowledge handshake, the address and data that it holds
+# steady, or a reset status into its synchronizer. One core period bounds the
+# held words against their request, and hold has no meaning across the crossing.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]

@@ -1,0 +1,83 @@
+set here [file dirname [info script]]
+
+# CLOCKS
+create_clock -name clk_core -period 1250 [get_ports clk_core]
+
+# MODE
+# Shift mode: every clock mux passes its shift phase.
+set_case_analysis 1 [get_ports scan_mode]
+# Shift mode: every scan flop takes SI and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+
+# SHIFT PHASES
+# The two-flop Johnson counter on clk_core divides it by four, and its outputs
+# and their complements are the four phases, a quarter of the shift period
+# apart. Each phase is defined at the output of the clock muxes that pass it,
+# since a clock on the counter's own output stops the clock tree builder. The
+# mux holds one library cell, whose output is the clock.
+proc mux_outputs {patterns} {
+    set pins {}
+    foreach pattern $patterns {
+        lappend pins {*}[get_pins -of_objects [get_cells $pattern] -filter "direction == output"]
+    }
+    return $pins
+}
+
+# Phase 0 clocks slices 0 and 4 and the top's own core and fabric registers.
+create_generated_clock -name shift_ph0 -source [get_ports clk_core] -master_clock clk_core -edges {1 5 9} \
+    [mux_outputs {*g_slice_clock[0].u_clock_mux.* *g_slice_clock[4].u_clock_mux.* *u_clock_mux_core.* *u_clock_mux_fabric.*}]
+# Phase 1, a core period after phase 0, clocks slices 1 and 5.
+create_generated_clock -name shift_ph1 -source [get_ports clk_core] -master_clock clk_core -edges {3 7 11} \
+    [mux_outputs {*g_slice_clock[1].u_clock_mux.* *g_slice_clock[5].u_clock_mux.*}]
+# Phase 2, the complement of phase 0, clocks slices 2 and 6.
+create_generated_clock -name shift_ph2 -source [get_ports clk_core] -master_clock clk_core -edges {5 9 13} \
+    [mux_outputs {*g_slice_clock[2].u_clock_mux.* *g_slice_clock[6].u_clock_mux.*}]
+# Phase 3, the complement of phase 1, clocks slices 3 and 7.
+create_generated_clock -name shift_ph3 -source [get_ports clk_core] -master_clock clk_core -edges {7 11 15} \
+    [mux_outputs {*g_slice_clock[3].u_clock_mux.* *g_slice_clock[7].u_clock_mux.*}]
+
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+source [file join $here derates.sdc]
+
+# PORT ELECTRICALS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# PORT BUDGETS
+# Every register of the top shifts on phase 0, so the functional ports keep
+# their budgets against it. Chains leave through slice 7, on phase 3.
+source /opt/signoff/sdc.tcl
+set first [at_mean_arrival shift_ph0]
+set last [at_mean_arrival shift_ph3]
+
+proc ports_of {pattern direction} {
+    get_ports -filter "direction == $direction" $pattern
+}
+
+set_input_delay {*}$first -max 550 [ports_of disp_* input]
+set_input_delay {*}$first -min 0 [ports_of disp_* input]
+set_output_delay {*}$first -max 550 [ports_of disp_* output]
+set_output_delay {*}$first -min 0 [ports_of disp_* output]
+set_output_delay {*}$first -max 500 [ports_of iss_* output]
+set_output_delay {*}$first -min 0 [ports_of iss_* output]
+set_input_delay {*}$first -max 625 [ports_of ld_* input]
+set_input_delay {*}$first -min 0 [ports_of ld_* input]
+set_input_delay {*}$first -max 900 [ports_of ahb_* input]
+set_input_delay {*}$first -min 0 [ports_of ahb_* input]
+set_output_delay {*}$first -max 900 [ports_of ahb_* output]
+set_output_delay {*}$first -min 0 [ports_of ahb_* output]
+
+# Scan data get half of the shift period.
+set_input_delay {*}$first -max 2500 [ports_of scan_* input]
+set_input_delay {*}$first -min 0 [ports_of scan_* input]
+set_output_delay {*}$last -max 2500 [ports_of scan_* output]
+set_output_delay {*}$last -min 0 [ports_of scan_* output]
+
+# RESETS
+# Both resets are asynchronous and enter through two-flop synchronizers, which
+# shift on phase 0 in this mode. A core period bounds each reset tree, and hold
+# is not checked because the synchronizer resolves it.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]

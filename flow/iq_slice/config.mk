@@ -1,0 +1,32 @@
+export DESIGN_NAME = iq_slice
+export DESIGN_NICKNAME = iq_slice
+export PLATFORM = asap7
+
+# SYNTHESIS
+# Synthesis runs ahead of the flow and leaves 1_2_yosys.v and 1_2_yosys.sdc.
+export SYNTH_NETLIST_FILES = $(SLICE_NETLIST)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/iq_slice_func.sdc
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+# FLOORPLAN
+include $(SLICE_OUTLINE_MK)
+export SLICE_FLOW_DIR = $(PROJECT_ROOT)/flow/iq_slice
+export FLOW_COMMON_DIR = $(PROJECT_ROOT)/flow/common
+export PRE_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/pre_floorplan.tcl
+export FOOTPRINT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/post_floorplan.tcl
+export SLICE_BAND_PERIOD_TRACKS = 168
+
+# POWER GRID
+export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/check_place.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
