@@ -1,2 +1,38 @@
 include = "signoff/iq_slice.limits.toml"
 design = "designs/iq_slice.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iq_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iq_slice_shift.sdc"]
+
+# Verdicts and fills act in the cycle they arrive, so the top drives them
+# straight from its spine register and their hop is held to 600 ps.
+[[timing.port]]
+name = "ver_*"
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "fill_*"
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Every other slice port is registered, with 850 ps for the top's hop.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.85]
+output_ns = [0.0, 0.85]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched after the first global placement; the RTL ties scan_out low"

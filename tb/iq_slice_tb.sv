@@ -1,0 +1,2333 @@
+`timescale 1ns/1ps
+// Self-checking testbench of one scheduler slice, with the bench in the place of the top.
+module iq_slice_tb;
+  import iq_pkg::*;
+
+  localparam int VEC_W = SLOTS;
+  localparam int TAGS  = 1 << TAG_W;
+  localparam int MAXE  = 64;                // model entries, above any legal ENTRIES
+  localparam int HIST  = 32;                // cycles of port history
+  localparam int RMAX  = 160;               // ops of the other slices in flight
+  localparam int IDS   = 1 << MISSID_W;
+  localparam int POLICY_HIT  = -1000;       // verdict policies besides a fill offset
+  localparam int POLICY_RATE = -999;
+
+  typedef logic [VEC_W-1:0] vec_t;
+
+  // PORT RECORDS
+  typedef struct packed {
+    logic                       rst_n;
+    logic [LANES-1:0]           dsp_valid;
+    logic [LANES*CLASS_W-1:0]   dsp_class;
+    logic [LANES*TAG_W-1:0]     dsp_dst;
+    logic [LANES*LAT_W-1:0]     dsp_lat;
+    logic [LANES*TAG_W-1:0]     dsp_src0;
+    logic [LANES*TAG_W-1:0]     dsp_src1;
+    logic [LANES-1:0]           dsp_src0_ready;
+    logic [LANES-1:0]           dsp_src1_ready;
+    logic [LANES*PAYLOAD_W-1:0] dsp_payload;
+    logic [REMOTES-1:0]         bc_in_valid;
+    logic [REMOTES*TAG_W-1:0]   bc_in_tag;
+    logic [REMOTES*LAT_W-1:0]   bc_in_lat;
+    logic [REMOTES*VEC_W-1:0]   bc_in_vec;
+    logic [SLICES-1:0]          done_in_valid;
+    logic [SLICES*TAG_W-1:0]    done_in_tag;
+    logic [VEC_W-1:0]           ver_hit;
+    logic [VEC_W-1:0]           ver_miss;
+    logic [2*MISSID_W-1:0]      ver_miss_id;
+    logic [1:0]                 ver_filled;
+    logic                       fill_valid;
+    logic [MISSID_W-1:0]        fill_id;
+    logic                       cfg_load_port;
+    logic                       scan_en;
+    logic [7:0]                 scan_in;
+  } inrec_t;
+
+  typedef struct packed {
+    logic                 bc_out_valid;
+    logic [TAG_W-1:0]     bc_out_tag;
+    logic [LAT_W-1:0]     bc_out_lat;
+    logic [VEC_W-1:0]     bc_out_vec;
+    logic                 done_out_valid;
+    logic [TAG_W-1:0]     done_out_tag;
+    logic                 iss_valid;
+    logic [CLASS_W-1:0]   iss_class;
+    logic [TAG_W-1:0]     iss_dst;
+    logic [TAG_W-1:0]     iss_src0;
+    logic [TAG_W-1:0]     iss_src1;
+    logic [PAYLOAD_W-1:0] iss_payload;
+    logic [VEC_W-1:0]     iss_vec;
+    logic [SLOT_W-1:0]    iss_slot;
+    logic [5:0]           occ_used;
+    logic [5:0]           occ_poison;
+  } outrec_t;
+
+  typedef struct packed {
+    logic [CLASS_W-1:0]   cls;
+    logic [TAG_W-1:0]     dst;
+    logic [LAT_W-1:0]     lat;
+    logic [TAG_W-1:0]     src0;
+    logic [TAG_W-1:0]     src1;
+    logic                 rdy0;
+    logic                 rdy1;
+    logic [PAYLOAD_W-1:0] payload;
+  } uop_t;
+
+  // verdict of a load of this slice, decided at its miss report
+  typedef struct {
+    int          at;
+    int          slot;
+    logic [31:0] payload;
+    int          pick;
+    bit          decided;
+    bit          miss;
+    int          id;
+    bit          merged;
+  } verdict_t;
+
+  // DUT
+  logic clk = 1'b0;
+  inrec_t drv = '0;
+
+  logic                 bc_out_valid;
+  logic [TAG_W-1:0]     bc_out_tag;
+  logic [LAT_W-1:0]     bc_out_lat;
+  logic [VEC_W-1:0]     bc_out_vec;
+  logic                 done_out_valid;
+  logic [TAG_W-1:0]     done_out_tag;
+  logic                 iss_valid;
+  logic [CLASS_W-1:0]   iss_class;
+  logic [TAG_W-1:0]     iss_dst;
+  logic [TAG_W-1:0]     iss_src0;
+  logic [TAG_W-1:0]     iss_src1;
+  logic [PAYLOAD_W-1:0] iss_payload;
+  logic [VEC_W-1:0]     iss_vec;
+  logic [SLOT_W-1:0]    iss_slot;
+  logic [5:0]           occ_used;
+  logic [5:0]           occ_poison;
+  logic [7:0]           scan_out;
+
+  iq_slice dut (
+    .clk            (clk),
+    .rst_n          (drv.rst_n),
+    .dsp_valid      (drv.dsp_valid),
+    .dsp_class      (drv.dsp_class),
+    .dsp_dst        (drv.dsp_dst),
+    .dsp_lat        (drv.dsp_lat),
+    .dsp_src0       (drv.dsp_src0),
+    .dsp_src1       (drv.dsp_src1),
+    .dsp_src0_ready (drv.dsp_src0_ready),
+    .dsp_src1_ready (drv.dsp_src1_ready),
+    .dsp_payload    (drv.dsp_payload),
+    .bc_out_valid   (bc_out_valid),
+    .bc_out_tag     (bc_out_tag),
+    .bc_out_lat     (bc_out_lat),
+    .bc_out_vec     (bc_out_vec),
+    .bc_in_valid    (drv.bc_in_valid),
+    .bc_in_tag      (drv.bc_in_tag),
+    .bc_in_lat      (drv.bc_in_lat),
+    .bc_in_vec      (drv.bc_in_vec),
+    .done_out_valid (done_out_valid),
+    .done_out_tag   (done_out_tag),
+    .done_in_valid  (drv.done_in_valid),
+    .done_in_tag    (drv.done_in_tag),
+    .ver_hit        (drv.ver_hit),
+    .ver_miss       (drv.ver_miss),
+    .ver_miss_id    (drv.ver_miss_id),
+    .ver_filled     (drv.ver_filled),
+    .fill_valid     (drv.fill_valid),
+    .fill_id        (drv.fill_id),
+    .iss_valid      (iss_valid),
+    .iss_class      (iss_class),
+    .iss_dst        (iss_dst),
+    .iss_src0       (iss_src0),
+    .iss_src1       (iss_src1),
+    .iss_payload    (iss_payload),
+    .iss_vec        (iss_vec),
+    .iss_slot       (iss_slot),
+    .occ_used       (occ_used),
+    .occ_poison     (occ_poison),
+    .cfg_load_port  (drv.cfg_load_port),
+    .scan_en        (drv.scan_en),
+    .scan_in        (drv.scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // RUN SETTINGS
+  real   period_ns = 1.25;
+  real   half_ns   = 0.625;
+  string test_name = "basic";
+  int    seed      = 1;
+  int    max_cycles = 20000;
+  int    errors    = 0;
+  int    cyc       = 0;
+
+  // STIMULUS STATE
+  bit       tb_rst_n     = 1'b0;
+  bit       tb_scan_en   = 1'b0;
+  bit       tb_port      = 1'b0;
+  bit       reset_noise  = 1'b0;     // drive random lanes while in reset
+  int       own_lane     = 4;        // done_in lane that carries this slice's completions
+  int       remote_load_lane = 0;    // bc_in lane of the other load port
+  bit       hold_verdicts = 1'b0;
+  bit       auto_traffic = 1'b0;
+  bit       auto_remote  = 1'b0;
+  bit       virus_mode   = 1'b0;
+  int       miss_permille = 0;
+  int       remote_miss_permille = 0;
+  int       depth_target = ENTRIES;
+
+  // traffic mix, in percent or per mille
+  int       load_share = 35;
+  int       ready_share = 30;
+  int       remote_rate = 250;
+  int       remote_long = 300;
+  int       remote_vec_rate = 400;
+  int       burst_rate = 0;
+  int       compare_rate = 0;
+
+  uop_t     lane_q[$];
+  int       lane_pos_q[$];
+  int       fill_now_q[$];
+
+  inrec_t   hin  [HIST];
+  outrec_t  hout [HIST];
+
+  // RANDOM NUMBERS
+  longint unsigned rng = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned rnd();
+    longint unsigned z;
+    rng = rng + 64'h9E37_79B9_7F4A_7C15;
+    z = rng;
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    z = z ^ (z >> 31);
+    return z[63:32];
+  endfunction
+
+  function automatic int urange(int lo, int hi);
+    return lo + int'(rnd() % unsigned'(hi - lo + 1));
+  endfunction
+
+  function automatic bit chance(int permille);
+    return int'(rnd() % 1000) < permille;
+  endfunction
+
+  // REPORTING
+  function automatic void err(string msg);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR cycle %0d: %s", cyc, msg);
+  endfunction
+
+  function automatic int uid_of(logic [31:0] payload);
+    return int'(payload[19:0]);
+  endfunction
+
+  function automatic bit is_load(logic [CLASS_W-1:0] cls);
+    return cls == OP_LOAD;
+  endfunction
+
+  function automatic int lat_min1(int lat);
+    return (lat == 0) ? 1 : lat;
+  endfunction
+
+  function automatic int max2(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // TAGS
+  // Tag 0 is kept for unused sources, which are always sent ready.
+  bit  tag_busy    [TAGS];
+  int  tag_done_at [TAGS];
+  int  tag_free_at [TAGS];
+  int  tag_ptr = 1;
+
+  function automatic logic [TAG_W-1:0] alloc_tag();
+    for (int n = 0; n < TAGS; n++) begin
+      int t = tag_ptr;
+      tag_ptr = (tag_ptr == TAGS - 1) ? 1 : tag_ptr + 1;
+      if (!tag_busy[t] && tag_free_at[t] <= cyc) begin
+        tag_busy[t] = 1'b1;
+        tag_done_at[t] = -1000;
+        return TAG_W'(t);
+      end
+    end
+    err("bench ran out of tags");
+    return '0;
+  endfunction
+
+  function automatic void tag_completed(int t, int at);
+    tag_busy[t] = 1'b0;
+    tag_done_at[t] = at;
+    tag_free_at[t] = at + 8;
+  endfunction
+
+  function automatic void tags_reset();
+    for (int t = 0; t < TAGS; t++) begin
+      tag_busy[t] = 1'b0;
+      tag_done_at[t] = -1000;
+      tag_free_at[t] = 0;
+    end
+  endfunction
+
+  // UOP BUILDERS
+  int next_uid = 1;
+
+  function automatic uop_t make_op(logic [CLASS_W-1:0] cls, int lat,
+                                   logic [TAG_W-1:0] src0, bit rdy0,
+                                   logic [TAG_W-1:0] src1, bit rdy1);
+    uop_t u;
+    u.cls = cls;
+    u.lat = LAT_W'(lat);
+    u.dst = alloc_tag();
+    u.src0 = src0;
+    u.rdy0 = rdy0;
+    u.src1 = src1;
+    u.rdy1 = rdy1;
+    u.payload = {12'(rnd()), 20'(next_uid)};
+    next_uid++;
+    return u;
+  endfunction
+
+  function automatic uop_t ready_op(logic [CLASS_W-1:0] cls, int lat);
+    return make_op(cls, lat, '0, 1'b1, '0, 1'b1);
+  endfunction
+
+  function automatic uop_t dep_op(logic [CLASS_W-1:0] cls, int lat, logic [TAG_W-1:0] src);
+    return make_op(cls, lat, src, 1'b0, '0, 1'b1);
+  endfunction
+
+  function automatic uop_t dep2_op(logic [CLASS_W-1:0] cls, int lat, logic [TAG_W-1:0] src0,
+                                   logic [TAG_W-1:0] src1);
+    return make_op(cls, lat, src0, 1'b0, src1, 1'b0);
+  endfunction
+
+  function automatic void send_at(int lane, uop_t u);
+    lane_q.push_back(u);
+    lane_pos_q.push_back(lane);
+  endfunction
+
+  function automatic void send(uop_t u);
+    send_at(-1, u);
+  endfunction
+
+  // PER-UOP RECORD
+  int u_disp   [int];
+  int u_iss_n  [int];
+  int u_iss1   [int];
+  int u_iss_at [int];
+  int u_done_n [int];
+  int u_done_at[int];
+  int u_misses [int];
+  int u_fill_pol [int];    // verdict of the first pick: fill offset, 100 for a merged fill alone, or POLICY_HIT
+  int picks_seen = 0;
+
+  function automatic int iss_first(uop_t u);
+    int id = uid_of(u.payload);
+    return u_iss1.exists(id) ? u_iss1[id] : -1;
+  endfunction
+
+  function automatic int iss_last(uop_t u);
+    int id = uid_of(u.payload);
+    return u_iss_at.exists(id) ? u_iss_at[id] : -1;
+  endfunction
+
+  function automatic int iss_count(uop_t u);
+    int id = uid_of(u.payload);
+    return u_iss_n.exists(id) ? u_iss_n[id] : 0;
+  endfunction
+
+  function automatic int done_count(uop_t u);
+    int id = uid_of(u.payload);
+    return u_done_n.exists(id) ? u_done_n[id] : 0;
+  endfunction
+
+  function automatic int done_at(uop_t u);
+    int id = uid_of(u.payload);
+    return u_done_at.exists(id) ? u_done_at[id] : -1;
+  endfunction
+
+  function automatic void expect_eq(string what, int got, int want);
+    if (got != want)
+      err($sformatf("%s: got %0d, expected %0d", what, got, want));
+  endfunction
+
+  // MODEL OF THE SLICE
+  bit          m_valid  [MAXE];
+  longint      m_seq    [MAXE];
+  logic [2:0]  m_cls    [MAXE];
+  logic [8:0]  m_dst    [MAXE];
+  logic [3:0]  m_lat    [MAXE];
+  logic [31:0] m_pay    [MAXE];
+  logic [8:0]  m_src    [MAXE][2];
+  bit          m_woken  [MAXE][2];
+  int          m_cnt    [MAXE][2];
+  vec_t        m_vec    [MAXE][2];
+  int          m_pois   [MAXE][2];      // 0 clear, 1 set, 2 either
+  bit          m_fresh  [MAXE][2];
+  bit          m_picked [MAXE];
+  int          m_pickc  [MAXE];
+  bit          m_missed [MAXE];
+  logic [2:0]  m_mid    [MAXE];
+  bit          m_replay [MAXE];
+  int          m_repick [MAXE];
+  int          m_slot   [MAXE];         // slot of the current pick
+  vec_t        m_own    [MAXE];         // own slot bits not yet resolved
+  int          m_elig   [MAXE];
+  longint      next_seq = 0;
+  int          slot_owner [PORT_SLOTS];
+
+  logic [REMOTES-1:0]        bcr_valid;
+  logic [REMOTES*TAG_W-1:0]  bcr_tag;
+  logic [REMOTES*LAT_W-1:0]  bcr_lat;
+  logic [REMOTES*VEC_W-1:0]  bcr_vec;
+  logic [SLICES-1:0]         dnr_valid;
+  logic [SLICES*TAG_W-1:0]   dnr_tag;
+
+  bit   check_en = 1'b0;
+  bit   strict_completion = 1'b1;
+  int   reset_at = 0;
+  int   used_h [HIST];
+  int   pmin_h [HIST];
+  int   pmax_h [HIST];
+  bit   occ_used_ok [2];
+  bit   occ_pois_ok [2];
+  bit   occ_reported = 1'b0;
+
+  // wake sources of this cycle
+  bit          w_pick_v;
+  logic [8:0]  w_pick_tag;
+  int          w_pick_cnt;
+  vec_t        w_pick_vec;
+  vec_t        w_hit;
+  vec_t        w_miss;
+
+  function automatic void model_reset();
+    for (int e = 0; e < MAXE; e++) begin
+      m_valid[e] = 1'b0;
+      m_picked[e] = 1'b0;
+      m_missed[e] = 1'b0;
+      m_own[e] = '0;
+    end
+    for (int k = 0; k < PORT_SLOTS; k++)
+      slot_owner[k] = -1;
+    bcr_valid = '0;
+    dnr_valid = '0;
+  endfunction
+
+  function automatic int model_count();
+    int n = 0;
+    for (int e = 0; e < MAXE; e++)
+      n += int'(m_valid[e]);
+    return n;
+  endfunction
+
+  function automatic bit entry_vec_empty(int e);
+    return ((m_vec[e][0] | m_vec[e][1] | m_own[e]) == '0);
+  endfunction
+
+  function automatic bit requests(int e, int free_slots);
+    return m_valid[e] && !m_picked[e] && !m_missed[e] &&
+           m_woken[e][0] && m_woken[e][1] && m_cnt[e][0] == 0 && m_cnt[e][1] == 0 &&
+           (!is_load(m_cls[e]) || free_slots > 0);
+  endfunction
+
+  function automatic void wake(int e, int j);
+    logic [8:0] t = m_src[e][j];
+
+    // completion first, since it wins over a pick of the same tag
+    for (int k = 0; k < SLICES; k++)
+      if (dnr_valid[k] && dnr_tag[k*TAG_W +: TAG_W] == t) begin
+        m_woken[e][j] = 1'b1;
+        m_cnt[e][j] = 0;
+        m_vec[e][j] = '0;
+        m_pois[e][j] = 0;
+        m_fresh[e][j] = 1'b1;
+        return;
+      end
+    if (m_woken[e][j])
+      return;
+
+    // own pick
+    if (w_pick_v && w_pick_tag == t) begin
+      if ((w_pick_vec & w_miss) != '0) begin
+        if (m_pois[e][j] == 0)
+          m_pois[e][j] = 2;
+      end else begin
+        m_woken[e][j] = 1'b1;
+        m_cnt[e][j] = w_pick_cnt;
+        m_vec[e][j] = w_pick_vec & ~w_hit;
+        m_pois[e][j] = 0;
+        m_fresh[e][j] = 1'b1;
+      end
+      return;
+    end
+
+    // registered remote picks
+    for (int k = 0; k < REMOTES; k++)
+      if (bcr_valid[k] && bcr_tag[k*TAG_W +: TAG_W] == t) begin
+        vec_t bv = bcr_vec[k*VEC_W +: VEC_W];
+        if ((bv & w_miss) != '0) begin
+          if (m_pois[e][j] == 0)
+            m_pois[e][j] = 2;
+        end else begin
+          m_woken[e][j] = 1'b1;
+          m_cnt[e][j] = max2(int'(bcr_lat[k*LAT_W +: LAT_W]) - 4, 0);
+          m_vec[e][j] = bv & ~w_hit;
+          m_pois[e][j] = 0;
+          m_fresh[e][j] = 1'b1;
+        end
+        return;
+      end
+  endfunction
+
+  function automatic int find_payload(logic [31:0] payload);
+    for (int e = 0; e < MAXE; e++)
+      if (m_valid[e] && m_pay[e] === payload)
+        return e;
+    return -1;
+  endfunction
+
+  function automatic int find_free_entry();
+    for (int e = 0; e < MAXE; e++)
+      if (!m_valid[e])
+        return e;
+    return -1;
+  endfunction
+
+  // One cycle of the model: inputs of cycle m, outputs of cycle m+1.
+  function automatic void model_step(int m);
+    inrec_t  in   = hin[m % HIST];
+    outrec_t o    = hout[(m + 1) % HIST];
+    bit      look = check_en && (hin[(m + 1) % HIST].rst_n === 1'b1);
+    int      port = int'(in.cfg_load_port);
+    int      free_slots = 0;
+    int      pred = -1;
+    int      act = -1;
+    int      xdone = -1;
+    int      slot = -1;
+    int      used = 0;
+    int      pmin = 0;
+    int      pmax = 0;
+    int      blat = 0;
+    vec_t    pv = '0;
+    vec_t    hit = in.ver_hit;
+    vec_t    miss = in.ver_miss;
+
+    // RESET
+    if (in.rst_n !== 1'b1) begin
+      if (check_en && (o.iss_valid !== 1'b0 || o.bc_out_valid !== 1'b0 || o.done_out_valid !== 1'b0))
+        err($sformatf("valid output after a reset cycle (iss %b bc_out %b done_out %b)",
+                      o.iss_valid, o.bc_out_valid, o.done_out_valid));
+      model_reset();
+      check_en = 1'b1;
+      reset_at = m;
+      used_h[m % HIST] = 0;
+      pmin_h[m % HIST] = 0;
+      pmax_h[m % HIST] = 0;
+      return;
+    end
+
+    // OCCUPANCY
+    for (int e = 0; e < MAXE; e++)
+      if (m_valid[e]) begin
+        bit p1 = (m_pois[e][0] == 1) || (m_pois[e][1] == 1);
+        bit p2 = (m_pois[e][0] != 0) || (m_pois[e][1] != 0);
+        used++;
+        pmin += int'(p1);
+        pmax += int'(p2);
+      end
+    used_h[m % HIST] = used;
+    pmin_h[m % HIST] = pmin;
+    pmax_h[m % HIST] = pmax;
+    if (used > ENTRIES)
+      err($sformatf("bench wrote %0d entries into a slice of %0d", used, ENTRIES));
+    if (check_en && m >= reset_at + 3) begin
+      outrec_t oc = hout[m % HIST];
+      for (int lag = 0; lag < 2; lag++) begin
+        int h = (m - lag) % HIST;
+        if (int'(oc.occ_used) != used_h[h] || $isunknown(oc.occ_used))
+          occ_used_ok[lag] = 1'b0;
+        if (int'(oc.occ_poison) < pmin_h[h] || int'(oc.occ_poison) > pmax_h[h] || $isunknown(oc.occ_poison))
+          occ_pois_ok[lag] = 1'b0;
+      end
+      if (!occ_reported && !occ_used_ok[0] && !occ_used_ok[1]) begin
+        err($sformatf("occ_used %0d, the slice holds %0d (%0d a cycle before)",
+                      oc.occ_used, used, used_h[(m - 1) % HIST]));
+        occ_reported = 1'b1;
+      end
+      if (!occ_reported && !occ_pois_ok[0] && !occ_pois_ok[1]) begin
+        err($sformatf("occ_poison %0d, the slice holds %0d to %0d poisoned entries",
+                      oc.occ_poison, pmin, pmax));
+        occ_reported = 1'b1;
+      end
+    end
+
+    // COMPLETION ELIGIBILITY
+    for (int e = 0; e < MAXE; e++)
+      if (m_valid[e] && m_picked[e] && m_elig[e] < 0 &&
+          m >= m_pickc[e] + lat_min1(int'(m_lat[e])) && entry_vec_empty(e))
+        m_elig[e] = m;
+
+    // SELECT
+    for (int k = 0; k < PORT_SLOTS; k++)
+      free_slots += int'(slot_owner[k] < 0);
+    for (int e = 0; e < MAXE; e++)
+      if (requests(e, free_slots) && (pred < 0 || m_seq[e] < m_seq[pred]))
+        pred = e;
+
+    act = pred;
+    if (look) begin
+      if (o.iss_valid === 1'b1) begin
+        int e = find_payload(o.iss_payload);
+        if (e < 0)
+          err($sformatf("iss_ shows payload %h, which is in no entry", o.iss_payload));
+        else if (pred < 0)
+          err($sformatf("uid %0d picked, but no entry requests (it waits on %s)", uid_of(o.iss_payload),
+                        m_picked[e] ? "nothing, it is picked" : m_missed[e] ? "its fill" : "a source"));
+        else if (e != pred)
+          err($sformatf("uid %0d picked, expected the oldest requesting uid %0d", uid_of(o.iss_payload),
+                        uid_of(m_pay[pred])));
+        act = e;
+      end else begin
+        if (o.iss_valid !== 1'b0)
+          err("iss_valid unknown");
+        if (pred >= 0)
+          err($sformatf("no pick, expected uid %0d", uid_of(m_pay[pred])));
+        act = -1;
+      end
+    end
+
+    if (act >= 0) begin
+      // slot of a load
+      if (is_load(m_cls[act])) begin
+        if (look && o.iss_valid === 1'b1) begin
+          slot = int'(o.iss_slot);
+          if (slot >= PORT_SLOTS || $isunknown(o.iss_slot)) begin
+            err($sformatf("load uid %0d on iss_slot %0d", uid_of(m_pay[act]), o.iss_slot));
+            slot = -1;
+          end else if (slot_owner[slot] >= 0) begin
+            err($sformatf("load uid %0d given slot %0d, which uid %0d holds", uid_of(m_pay[act]), slot,
+                          uid_of(m_pay[slot_owner[slot]])));
+            slot = -1;
+          end
+        end
+        if (slot < 0)
+          for (int k = PORT_SLOTS - 1; k >= 0; k--)
+            if (slot_owner[k] < 0)
+              slot = k;
+      end
+      pv = m_vec[act][0] | m_vec[act][1];
+      if (slot >= 0)
+        pv[9 * port + slot] = 1'b1;
+      blat = int'(m_lat[act]);
+      if (is_load(m_cls[act]) && m_replay[act])
+        blat = max2(blat, int'(REPLAY_LAT));
+
+      // issue record
+      if (look && o.iss_valid === 1'b1) begin
+        if (o.iss_class !== m_cls[act] || o.iss_dst !== m_dst[act] ||
+            o.iss_src0 !== m_src[act][0] || o.iss_src1 !== m_src[act][1])
+          err($sformatf("uid %0d issue record class %0d dst %0d src %0d %0d, dispatched %0d %0d %0d %0d",
+                        uid_of(m_pay[act]), o.iss_class, o.iss_dst, o.iss_src0, o.iss_src1,
+                        m_cls[act], m_dst[act], m_src[act][0], m_src[act][1]));
+        // a hit applied at the pick's own edge may or may not be in the record
+        if (((o.iss_vec ^ pv) & ~hit) != '0 || (o.iss_vec & ~pv) != '0 || $isunknown(o.iss_vec))
+          err($sformatf("uid %0d iss_vec %h, expected %h", uid_of(m_pay[act]), o.iss_vec, pv));
+      end
+
+      // broadcast
+      if (look) begin
+        bit want = (pv & miss) == '0;
+        if (o.bc_out_valid !== want)
+          err($sformatf("uid %0d bc_out_valid %b, expected %b", uid_of(m_pay[act]), o.bc_out_valid, want));
+        else if (want) begin
+          bit lat_ok = int'(o.bc_out_lat) == blat;
+          if (blat == 0 && o.bc_out_lat == 1)
+            lat_ok = 1'b1;
+          if (is_load(m_cls[act]) && m_replay[act] && m_repick[act] > 0 && o.bc_out_lat == m_lat[act])
+            lat_ok = 1'b1;
+          if (o.bc_out_tag !== m_dst[act] || o.bc_out_vec !== (pv & ~hit) || !lat_ok)
+            err($sformatf("uid %0d bc_out tag %0d lat %0d vec %h, expected %0d %0d %h", uid_of(m_pay[act]),
+                          o.bc_out_tag, o.bc_out_lat, o.bc_out_vec, m_dst[act], blat, pv & ~hit));
+          else
+            blat = int'(o.bc_out_lat);
+        end
+      end
+    end else if (look && o.bc_out_valid !== 1'b0) begin
+      err("bc_out_valid without a pick");
+    end
+
+    // COMPLETION
+    if (look) begin
+      int oldest = -1;
+      for (int e = 0; e < MAXE; e++)
+        if (m_valid[e] && m_elig[e] >= 0 && (oldest < 0 || m_seq[e] < m_seq[oldest]))
+          oldest = e;
+      if (o.done_out_valid === 1'b1) begin
+        for (int e = 0; e < MAXE; e++)
+          if (m_valid[e] && m_dst[e] === o.done_out_tag)
+            xdone = e;
+        if (xdone < 0)
+          err($sformatf("done_out tag %0d names no entry", o.done_out_tag));
+        else if (m_elig[xdone] < 0)
+          err($sformatf("uid %0d completed early (picked %s at %0d, latency %0d, vector %h, %s)",
+                        uid_of(m_pay[xdone]), m_picked[xdone] ? "" : "and cancelled", m_pickc[xdone],
+                        m_lat[xdone], m_vec[xdone][0] | m_vec[xdone][1] | m_own[xdone],
+                        m_missed[xdone] ? "missed" : "not missed"));
+        else if (m_seq[oldest] < m_seq[xdone] && m_elig[oldest] <= m_elig[xdone])
+          err($sformatf("uid %0d completed before the older uid %0d, complete since %0d",
+                        uid_of(m_pay[xdone]), uid_of(m_pay[oldest]), m_elig[oldest]));
+      end else begin
+        if (o.done_out_valid !== 1'b0)
+          err("done_out_valid unknown");
+        else if (strict_completion && oldest >= 0)
+          err($sformatf("uid %0d complete since %0d, but no completion reported", uid_of(m_pay[oldest]),
+                        m_elig[oldest]));
+      end
+    end
+
+    // WAKE
+    w_pick_v = act >= 0;
+    w_pick_tag = (act >= 0) ? m_dst[act] : '0;
+    w_pick_cnt = lat_min1(blat) - 1;
+    w_pick_vec = pv;
+    w_hit = hit;
+    w_miss = miss;
+    for (int e = 0; e < MAXE; e++) begin
+      m_fresh[e][0] = 1'b0;
+      m_fresh[e][1] = 1'b0;
+    end
+    for (int e = 0; e < MAXE; e++)
+      if (m_valid[e])
+        for (int j = 0; j < 2; j++) begin
+          wake(e, j);
+          if (!m_fresh[e][j] && m_woken[e][j] && m_cnt[e][j] > 0)
+            m_cnt[e][j]--;
+        end
+
+    // PICK AND FREE
+    if (act >= 0) begin
+      m_picked[act] = 1'b1;
+      m_pickc[act] = m;
+      m_elig[act] = -1;
+      if (m_replay[act])
+        m_repick[act]++;
+      m_slot[act] = slot;
+      if (slot >= 0) begin
+        slot_owner[slot] = act;
+        m_own[act][9 * port + slot] = 1'b1;
+      end
+      picks_seen++;
+    end
+    if (xdone >= 0)
+      m_valid[xdone] = 1'b0;
+
+    // ALLOCATION
+    for (int i = 0; i < LANES; i++)
+      if (in.dsp_valid[i]) begin
+        int e = find_free_entry();
+        if (e < 0) begin
+          err("model out of entries");
+          break;
+        end
+        m_valid[e] = 1'b1;
+        m_seq[e] = next_seq++;
+        m_cls[e] = in.dsp_class[i*CLASS_W +: CLASS_W];
+        m_dst[e] = in.dsp_dst[i*TAG_W +: TAG_W];
+        m_lat[e] = in.dsp_lat[i*LAT_W +: LAT_W];
+        m_pay[e] = in.dsp_payload[i*PAYLOAD_W +: PAYLOAD_W];
+        m_src[e][0] = in.dsp_src0[i*TAG_W +: TAG_W];
+        m_src[e][1] = in.dsp_src1[i*TAG_W +: TAG_W];
+        m_picked[e] = 1'b0;
+        m_missed[e] = 1'b0;
+        m_replay[e] = 1'b0;
+        m_repick[e] = 0;
+        m_slot[e] = -1;
+        m_own[e] = '0;
+        m_elig[e] = -1;
+        for (int j = 0; j < 2; j++) begin
+          m_woken[e][j] = (j == 0) ? in.dsp_src0_ready[i] : in.dsp_src1_ready[i];
+          m_cnt[e][j] = 0;
+          m_vec[e][j] = '0;
+          m_pois[e][j] = 0;
+          m_fresh[e][j] = 1'b0;
+          wake(e, j);
+        end
+      end
+
+    // HIT
+    for (int k = 0; k < PORT_SLOTS; k++)
+      if ((hit[9 * port + k] || miss[9 * port + k]) && slot_owner[k] < 0)
+        err($sformatf("bench gave a verdict to the free slot %0d", k));
+    for (int e = 0; e < MAXE; e++)
+      if (m_valid[e]) begin
+        m_vec[e][0] &= ~hit;
+        m_vec[e][1] &= ~hit;
+        m_own[e] &= ~hit;
+      end
+    for (int k = 0; k < PORT_SLOTS; k++)
+      if (hit[9 * port + k])
+        slot_owner[k] = -1;
+
+    // MISS
+    for (int e = 0; e < MAXE; e++)
+      if (m_valid[e]) begin
+        bit cancel = 1'b0;
+        for (int j = 0; j < 2; j++)
+          if ((m_vec[e][j] & miss) != '0) begin
+            m_woken[e][j] = 1'b0;
+            m_cnt[e][j] = 0;
+            m_vec[e][j] = '0;
+            m_pois[e][j] = 1;
+            cancel = 1'b1;
+          end
+        if (cancel && m_picked[e]) begin
+          m_picked[e] = 1'b0;
+          m_elig[e] = -1;
+        end
+      end
+    for (int k = 0; k < PORT_SLOTS; k++)
+      if (miss[9 * port + k] && slot_owner[k] >= 0) begin
+        int l = slot_owner[k];
+        slot_owner[k] = -1;
+        m_own[l][9 * port + k] = 1'b0;
+        if (m_picked[l] && m_slot[l] == k) begin
+          m_picked[l] = 1'b0;
+          m_elig[l] = -1;
+          m_missed[l] = 1'b1;
+          m_mid[l] = in.ver_miss_id[port*MISSID_W +: MISSID_W];
+          if (in.ver_filled[port]) begin
+            m_missed[l] = 1'b0;
+            m_replay[l] = 1'b1;
+            m_repick[l] = 0;
+          end
+        end
+      end
+
+    // FILL
+    if (in.fill_valid)
+      for (int e = 0; e < MAXE; e++)
+        if (m_valid[e] && m_missed[e] && m_mid[e] == in.fill_id) begin
+          m_missed[e] = 1'b0;
+          m_replay[e] = 1'b1;
+          m_repick[e] = 0;
+        end
+
+    // INPUT REGISTERS
+    for (int k = 0; k < REMOTES; k++) begin
+      vec_t bv = in.bc_in_vec[k*VEC_W +: VEC_W];
+      bcr_valid[k] = in.bc_in_valid[k] && ((bv & miss) == '0);
+      bcr_tag[k*TAG_W +: TAG_W] = in.bc_in_tag[k*TAG_W +: TAG_W];
+      bcr_lat[k*LAT_W +: LAT_W] = in.bc_in_lat[k*LAT_W +: LAT_W];
+      bcr_vec[k*VEC_W +: VEC_W] = bv & ~hit;
+    end
+    dnr_valid = in.done_in_valid;
+    dnr_tag = in.done_in_tag;
+  endfunction
+
+  // OTHER SLICES
+  bit          r_used    [RMAX];
+  logic [8:0]  r_tag     [RMAX];
+  logic [3:0]  r_lat     [RMAX];
+  vec_t        r_vec     [RMAX];
+  int          r_lane    [RMAX];
+  int          r_state   [RMAX];    // 0 waits to broadcast, 1 broadcast, 2 missed load waiting for its fill
+  int          r_bc_at   [RMAX];
+  int          r_sent_at [RMAX];
+  int          r_done_at [RMAX];    // -1 when ready, -2 held by the test, else not before that cycle
+  int          r_done_min[RMAX];
+  int          r_hit_at  [RMAX];
+  bit          r_load    [RMAX];
+  bit          r_replay  [RMAX];
+  bit          r_autovec [RMAX];
+  int          r_pol     [RMAX];    // first verdict of a load: POLICY_RATE, POLICY_HIT or a fill offset
+  int          r_mid     [RMAX];
+
+  int          rs_owner   [PORT_SLOTS];
+  int          rs_pick    [PORT_SLOTS];
+  int          rs_verdict [PORT_SLOTS];
+  int          rs_release [PORT_SLOTS];
+  bit          rs_decided [PORT_SLOTS];
+  bit          rs_miss    [PORT_SLOTS];
+  int          rs_mid     [PORT_SLOTS];
+  bit          rs_merged  [PORT_SLOTS];
+
+  // LOAD PIPE
+  verdict_t    ov_q[$];
+  int          fq_at[$];
+  int          fq_id[$];
+  bit          fq_optional[$];
+  bit          id_busy    [IDS];
+  int          id_free_at [IDS];
+  int          id_verdict [IDS];
+
+  // TOP VIEW OF THE SLICE
+  int          outstanding = 0;
+  int          own_uid [int];         // by destination tag
+  int          own_tags[$];
+  int          u_slot  [int];
+
+  function automatic int done_lane(int lane);
+    return (lane < own_lane) ? lane : lane + 1;
+  endfunction
+
+  function automatic int remote_new(logic [8:0] tag, int lat, vec_t vec, int lane, int bc_at, int done_cycle, bit load);
+    for (int r = 0; r < RMAX; r++)
+      if (!r_used[r]) begin
+        r_used[r] = 1'b1;
+        r_tag[r] = tag;
+        r_lat[r] = LAT_W'(lat);
+        r_vec[r] = vec;
+        r_lane[r] = lane;
+        r_state[r] = 0;
+        r_bc_at[r] = bc_at;
+        r_sent_at[r] = -100;
+        r_done_at[r] = done_cycle;
+        r_done_min[r] = 0;
+        r_hit_at[r] = -100;
+        r_load[r] = load;
+        r_replay[r] = 1'b0;
+        r_autovec[r] = 1'b0;
+        r_pol[r] = POLICY_RATE;
+        r_mid[r] = 0;
+        tag_busy[tag] = 1'b1;
+        return r;
+      end
+    err("bench ran out of remote ops");
+    return 0;
+  endfunction
+
+  function automatic int remote_count();
+    int n = 0;
+    for (int r = 0; r < RMAX; r++)
+      n += int'(r_used[r]);
+    return n;
+  endfunction
+
+  function automatic int alloc_id();
+    int start = urange(0, IDS - 1);
+    for (int k = 0; k < IDS; k++) begin
+      int id = (start + k) % IDS;
+      if (!id_busy[id] && id_free_at[id] <= cyc) begin
+        id_busy[id] = 1'b1;
+        return id;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void release_id(int id, int at);
+    id_busy[id] = 1'b0;
+    id_free_at[id] = at + 1;
+  endfunction
+
+  // fill offset from the verdict: negative or 0 with a fill on fill_, 100 merged alone, positive later
+  function automatic int random_fill_offset();
+    case (urange(0, 9))
+      0: return -2;
+      1: return -1;
+      2: return 0;
+      3: return 100;
+      default: return urange(1, 14);
+    endcase
+  endfunction
+
+  function automatic void schedule_fill(int at, int id, bit optional);
+    fq_at.push_back(at);
+    fq_id.push_back(id);
+    fq_optional.push_back(optional);
+  endfunction
+
+  function automatic void top_reset();
+    foreach (own_tags[i]) begin
+      int t = own_tags[i];
+      if (own_uid.exists(t)) begin
+        u_disp.delete(own_uid[t]);
+        own_uid.delete(t);
+      end
+      tag_busy[t] = 1'b0;
+    end
+    own_tags.delete();
+    outstanding = 0;
+    ov_q.delete();
+    fq_at.delete();
+    fq_id.delete();
+    fq_optional.delete();
+    for (int id = 0; id < IDS; id++) begin
+      id_busy[id] = 1'b0;
+      id_free_at[id] = 0;
+    end
+    for (int r = 0; r < RMAX; r++)
+      if (r_used[r]) begin
+        tag_busy[r_tag[r]] = 1'b0;
+        r_used[r] = 1'b0;
+      end
+    for (int k = 0; k < PORT_SLOTS; k++) begin
+      rs_owner[k] = -1;
+      rs_release[k] = -100;
+    end
+  endfunction
+
+  // slots that a broadcast of cycle n may carry: picked six cycles before at the latest, not yet resolved
+  function automatic vec_t live_slots(int n);
+    vec_t v = '0;
+    int port = int'(tb_port);
+    foreach (ov_q[i])
+      if (ov_q[i].pick <= n - 6 && ov_q[i].at >= n)
+        v[9 * port + ov_q[i].slot] = 1'b1;
+    for (int k = 0; k < PORT_SLOTS; k++)
+      if (rs_owner[k] >= 0 && rs_pick[k] <= n - 6 && rs_verdict[k] >= n)
+        v[9 * (1 - port) + k] = 1'b1;
+    return v;
+  endfunction
+
+  function automatic int remote_rebroadcast_delay();
+    return urange(10, 18);
+  endfunction
+
+  // verdicts of the last cycle seen by the other slices
+  function automatic void remote_apply_verdicts(int n);
+    inrec_t p = hin[(n - 1) % HIST];
+    if (p.rst_n !== 1'b1)
+      return;
+    for (int r = 0; r < RMAX; r++)
+      if (r_used[r]) begin
+        if ((r_vec[r] & p.ver_hit) != '0) begin
+          r_vec[r] &= ~p.ver_hit;
+          r_hit_at[r] = n - 1;
+        end
+        if ((r_vec[r] & p.ver_miss) != '0) begin
+          r_state[r] = 0;
+          r_vec[r] = '0;
+          r_bc_at[r] = n + remote_rebroadcast_delay();
+        end
+      end
+  endfunction
+
+  function automatic void remote_broadcasts(ref inrec_t d, input int n);
+    int port = int'(tb_port);
+    for (int r = 0; r < RMAX; r++)
+      if (r_used[r] && r_state[r] == 0 && r_bc_at[r] >= 0 && r_bc_at[r] <= n && !d.bc_in_valid[r_lane[r]]) begin
+        int lat = int'(r_lat[r]);
+        vec_t v = r_vec[r];
+        if (r_load[r]) begin
+          int k = -1;
+          bit holds = 1'b0;
+          for (int s = 0; s < PORT_SLOTS; s++)
+            holds |= (rs_owner[s] == r);
+          for (int s = 0, first = urange(0, PORT_SLOTS - 1); s < PORT_SLOTS; s++)
+            if (k < 0 && rs_owner[(first + s) % PORT_SLOTS] < 0 && rs_release[(first + s) % PORT_SLOTS] <= n - 3)
+              k = (first + s) % PORT_SLOTS;
+          if (k < 0 || holds)
+            continue;
+          rs_owner[k] = r;
+          rs_pick[k] = n - 2;
+          rs_verdict[k] = n + 6;
+          rs_decided[k] = 1'b0;
+          v[9 * (1 - port) + k] = 1'b1;
+          if (r_replay[r])
+            lat = max2(lat, int'(REPLAY_LAT));
+        end
+        if (r_autovec[r] && !r_replay[r] && chance(remote_vec_rate))
+          v |= live_slots(n) & vec_t'({rnd(), rnd()}) & vec_t'({rnd(), rnd()});
+        r_vec[r] = v;
+        r_state[r] = 1;
+        r_sent_at[r] = n;
+        r_done_min[r] = n + lat_min1(lat);
+        if (r_load[r])
+          r_done_min[r] = max2(r_done_min[r], n + 9);
+        d.bc_in_valid[r_lane[r]] = 1'b1;
+        d.bc_in_tag[r_lane[r]*TAG_W +: TAG_W] = r_tag[r];
+        d.bc_in_lat[r_lane[r]*LAT_W +: LAT_W] = LAT_W'(lat);
+        d.bc_in_vec[r_lane[r]*VEC_W +: VEC_W] = v;
+      end
+  endfunction
+
+  function automatic void remote_completions(ref inrec_t d, input int n);
+    for (int r = 0; r < RMAX; r++)
+      if (r_used[r] && r_state[r] == 1 && r_vec[r] == '0 && n >= r_done_min[r] && n >= r_hit_at[r] + 3 &&
+          !d.done_in_valid[done_lane(r_lane[r])] && r_done_at[r] != -2 &&
+          (r_done_at[r] >= 0 ? n >= r_done_at[r] : chance(500))) begin
+        int lane = done_lane(r_lane[r]);
+        d.done_in_valid[lane] = 1'b1;
+        d.done_in_tag[lane*TAG_W +: TAG_W] = r_tag[r];
+        tag_completed(int'(r_tag[r]), n);
+        r_used[r] = 1'b0;
+      end
+  endfunction
+
+  function automatic int rate_offset(int at, int permille);
+    if (virus_mode)
+      return (at % 16 == 0) ? 3 : POLICY_HIT;
+    return chance(permille) ? random_fill_offset() : POLICY_HIT;
+  endfunction
+
+  // miss report two cycles before the verdict: take a fill buffer and plan the fill
+  function automatic bit plan_miss(int offset, int at, output int id, output bit merged);
+    merged = 1'b0;
+    id = -1;
+    if (offset == POLICY_HIT)
+      return 1'b0;
+    id = alloc_id();
+    if (id < 0)
+      return 1'b0;
+    id_verdict[id] = at;
+    if (offset == 100) begin
+      merged = 1'b1;
+    end else if (offset < 0) begin
+      merged = 1'b1;
+      schedule_fill(at + offset, id, 1'b1);
+    end else begin
+      schedule_fill(at + offset, id, 1'b0);
+    end
+    if (merged)
+      release_id(id, at);
+    return 1'b1;
+  endfunction
+
+  function automatic void own_verdicts(ref inrec_t d, input int n);
+    int port = int'(tb_port);
+    for (int i = 0; i < ov_q.size(); i++) begin
+      int uid = uid_of(ov_q[i].payload);
+      if (hold_verdicts && ov_q[i].at <= n + 2) begin
+        ov_q[i].at = n + 3;
+        ov_q[i].decided = 1'b1;
+        ov_q[i].miss = 1'b0;
+      end
+      if (!ov_q[i].decided && ov_q[i].at - 2 <= n) begin
+        int offset;
+        int id;
+        bit merged;
+        ov_q[i].decided = 1'b1;
+        if (u_misses.exists(uid) && u_misses[uid] > 0)
+          offset = POLICY_HIT;
+        else if (u_fill_pol.exists(uid))
+          offset = u_fill_pol[uid];
+        else
+          offset = rate_offset(ov_q[i].at, miss_permille);
+        ov_q[i].miss = plan_miss(offset, ov_q[i].at, id, merged);
+        ov_q[i].id = id;
+        ov_q[i].merged = merged;
+        if (ov_q[i].miss) begin
+          if (!u_misses.exists(uid))
+            u_misses[uid] = 0;
+          u_misses[uid]++;
+        end
+      end
+    end
+    for (int i = ov_q.size() - 1; i >= 0; i--)
+      if (ov_q[i].at == n) begin
+        int b = 9 * port + ov_q[i].slot;
+        if (ov_q[i].miss) begin
+          d.ver_miss[b] = 1'b1;
+          d.ver_miss_id[port*MISSID_W +: MISSID_W] = MISSID_W'(ov_q[i].id);
+          d.ver_filled[port] = ov_q[i].merged;
+        end else begin
+          d.ver_hit[b] = 1'b1;
+        end
+        ov_q.delete(i);
+      end
+  endfunction
+
+  function automatic void remote_verdicts(ref inrec_t d, input int n);
+    int other = 1 - int'(tb_port);
+    for (int k = 0; k < PORT_SLOTS; k++)
+      if (rs_owner[k] >= 0) begin
+        int r = rs_owner[k];
+        if (!rs_decided[k] && rs_verdict[k] - 2 <= n) begin
+          int offset;
+          int id;
+          bit merged;
+          rs_decided[k] = 1'b1;
+          if (r_replay[r])
+            offset = POLICY_HIT;
+          else if (r_pol[r] != POLICY_RATE)
+            offset = r_pol[r];
+          else
+            offset = rate_offset(rs_verdict[k], remote_miss_permille);
+          rs_miss[k] = plan_miss(offset, rs_verdict[k], id, merged);
+          rs_mid[k] = id;
+          rs_merged[k] = merged;
+        end
+        if (rs_verdict[k] == n) begin
+          int b = 9 * other + k;
+          if (rs_miss[k]) begin
+            d.ver_miss[b] = 1'b1;
+            d.ver_miss_id[other*MISSID_W +: MISSID_W] = MISSID_W'(rs_mid[k]);
+            d.ver_filled[other] = rs_merged[k];
+          end else begin
+            d.ver_hit[b] = 1'b1;
+          end
+          rs_owner[k] = -1;
+          rs_release[k] = n;
+        end
+      end
+  endfunction
+
+  // missed loads of the other port, once every verdict of the cycle is known
+  function automatic void remote_mark_missed(ref inrec_t d, input int n);
+    int other = 1 - int'(tb_port);
+    for (int k = 0; k < PORT_SLOTS; k++) begin
+      int b = 9 * other + k;
+      if (d.ver_miss[b])
+        for (int r = 0; r < RMAX; r++)
+          if (r_used[r] && r_load[r] && r_state[r] == 1 && r_vec[r][b] &&
+              ((r_vec[r] & ~(vec_t'(1) << b) & d.ver_miss) == '0)) begin
+            r_vec[r][b] = 1'b0;
+            r_replay[r] = 1'b1;
+            if (d.ver_filled[other]) begin
+              r_state[r] = 0;
+              r_bc_at[r] = n + urange(3, 5);
+            end else begin
+              r_state[r] = 2;
+              r_mid[r] = int'(d.ver_miss_id[other*MISSID_W +: MISSID_W]);
+            end
+          end
+    end
+  endfunction
+
+  function automatic void drive_fills(ref inrec_t d, input int n);
+    int pick = -1;
+    if (fill_now_q.size() > 0) begin
+      d.fill_valid = 1'b1;
+      d.fill_id = MISSID_W'(fill_now_q[0]);
+      fill_now_q.delete();
+    end
+    pick = -1;
+    for (int i = 0; i < fq_at.size(); i++)
+      if (pick < 0 && fq_at[i] <= n)
+        pick = i;
+    if (pick >= 0 && !d.fill_valid) begin
+      int id = fq_id[pick];
+      d.fill_valid = 1'b1;
+      d.fill_id = MISSID_W'(id);
+      if (!fq_optional[pick])
+        release_id(id, max2(n, id_verdict[id]));
+      for (int r = 0; r < RMAX; r++)
+        if (r_used[r] && r_state[r] == 2 && r_mid[r] == id) begin
+          r_state[r] = 0;
+          r_bc_at[r] = n + urange(3, 6);
+        end
+      fq_at.delete(pick);
+      fq_id.delete(pick);
+      fq_optional.delete(pick);
+    end
+    // an optional fill that found the port busy is simply not sent
+    for (int i = fq_at.size() - 1; i >= 0; i--)
+      if (fq_optional[i] && fq_at[i] < n) begin
+        fq_at.delete(i);
+        fq_id.delete(i);
+        fq_optional.delete(i);
+      end
+  endfunction
+
+  // RANDOM TRAFFIC
+  function automatic logic [TAG_W-1:0] pick_source(int n, output bit ready);
+    int kind = urange(0, 99);
+    ready = 1'b1;
+    if (kind < ready_share)
+      return '0;
+    if (kind < ready_share + 35 && own_tags.size() > 0) begin
+      int t = own_tags[urange(0, own_tags.size() - 1)];
+      ready = 1'b0;
+      return TAG_W'(t);
+    end
+    // a producer on bc_in in the last cycle, compared as the lane is written
+    if (chance(compare_rate))
+      for (int r = 0; r < RMAX; r++)
+        if (r_used[r] && r_state[r] == 1 && r_sent_at[r] == n - 1) begin
+          ready = 1'b0;
+          return r_tag[r];
+        end
+    if (!virus_mode && kind < 90) begin
+      int r = urange(0, RMAX - 1);
+      for (int k = 0; k < RMAX; k++) begin
+        int q = (r + k) % RMAX;
+        if (r_used[q]) begin
+          ready = 1'b0;
+          return r_tag[q];
+        end
+      end
+    end
+    // a recently completed producer: ready unless its completion is on done_in in the last cycle
+    for (int k = 0; k < 16; k++) begin
+      int t = urange(1, TAGS - 1);
+      if (!tag_busy[t] && tag_done_at[t] >= n - 6 && tag_done_at[t] <= n - 1) begin
+        ready = (tag_done_at[t] <= n - 2) ? 1'b1 : bit'(urange(0, 1));
+        return TAG_W'(t);
+      end
+    end
+    return '0;
+  endfunction
+
+  function automatic uop_t random_uop(int n);
+    uop_t u;
+    logic [CLASS_W-1:0] cls;
+    int lat;
+    int kind = urange(0, 99);
+    bit r0;
+    bit r1;
+    logic [TAG_W-1:0] s0;
+    logic [TAG_W-1:0] s1;
+    if (kind < load_share)
+      cls = OP_LOAD;
+    else if (kind < 80)
+      cls = CLASS_W'(urange(0, 3));
+    else if (kind < 88)
+      cls = OP_STORE;
+    else if (kind < 96)
+      cls = OP_MUL;
+    else
+      cls = OP_DIV;
+    case (cls)
+      OP_LOAD: lat = chance(800) ? 4 : urange(0, 12);
+      OP_MUL:  lat = 3;
+      OP_DIV:  lat = virus_mode ? 12 : urange(5, 15);
+      default: lat = chance(800) ? 1 : urange(0, 3);
+    endcase
+    s0 = pick_source(n, r0);
+    s1 = chance(500) ? pick_source(n, r1) : '0;
+    if (s1 == '0)
+      r1 = 1'b1;
+    u = make_op(cls, lat, s0, r0, s1, r1);
+    return u;
+  endfunction
+
+  function automatic void random_remote(int n);
+    for (int k = 0; k < 3; k++)
+      if (remote_count() < 60 && chance(remote_rate)) begin
+        int lane = urange(0, REMOTES - 1);
+        bit load = (lane == remote_load_lane);
+        int lat = load ? 4 : (chance(remote_long) ? urange(0, 15) : 1);
+        int r = remote_new(alloc_tag(), lat, '0, lane, n + urange(0, 6), -1, load);
+        r_autovec[r] = 1'b1;
+      end
+  endfunction
+
+  function automatic void random_lanes(int n);
+    int room = ENTRIES - outstanding - lane_q.size();
+    int want = urange(0, LANES);
+    if (!virus_mode && outstanding > depth_target)
+      want = 0;
+    if (burst_rate > 0)
+      want = (room >= LANES && chance(burst_rate)) ? LANES : 0;
+    if (want > room)
+      want = room;
+    for (int i = 0; i < want; i++)
+      send(random_uop(n));
+  endfunction
+
+  // DRIVER
+  function automatic void place_lanes(ref inrec_t d, input int n);
+    bit used [LANES];
+    int free = ENTRIES - outstanding;
+    for (int i = 0; i < LANES; i++)
+      used[i] = 1'b0;
+    if (lane_q.size() > free)
+      err($sformatf("test sends %0d ops into a slice with %0d free entries", lane_q.size(), free));
+    for (int q = 0; q < lane_q.size(); q++) begin
+      int lane = lane_pos_q[q];
+      uop_t u = lane_q[q];
+      if (lane < 0)
+        for (int i = LANES - 1; i >= 0; i--)
+          if (!used[i] && (lane < 0 || i < lane))
+            lane = i;
+      // a requested lane keeps its place and the others fill round it
+      if (lane < 0 || used[lane]) begin
+        err("test sends more than six ops in one cycle");
+        break;
+      end
+      used[lane] = 1'b1;
+      if (!u.rdy0 && !tag_busy[u.src0] && tag_done_at[u.src0] < n - 1)
+        err($sformatf("bench fault: source %0d sent not ready after its completion", u.src0));
+      if (!u.rdy1 && !tag_busy[u.src1] && tag_done_at[u.src1] < n - 1)
+        err($sformatf("bench fault: source %0d sent not ready after its completion", u.src1));
+      d.dsp_valid[lane] = 1'b1;
+      d.dsp_class[lane*CLASS_W +: CLASS_W] = u.cls;
+      d.dsp_dst[lane*TAG_W +: TAG_W] = u.dst;
+      d.dsp_lat[lane*LAT_W +: LAT_W] = u.lat;
+      d.dsp_src0[lane*TAG_W +: TAG_W] = u.src0;
+      d.dsp_src1[lane*TAG_W +: TAG_W] = u.src1;
+      d.dsp_src0_ready[lane] = u.rdy0;
+      d.dsp_src1_ready[lane] = u.rdy1;
+      d.dsp_payload[lane*PAYLOAD_W +: PAYLOAD_W] = u.payload;
+      outstanding++;
+      own_uid[int'(u.dst)] = uid_of(u.payload);
+      own_tags.push_back(int'(u.dst));
+      tag_busy[u.dst] = 1'b1;
+      u_disp[uid_of(u.payload)] = n;
+    end
+    lane_q.delete();
+    lane_pos_q.delete();
+  endfunction
+
+  function automatic void drive_cycle();
+    inrec_t d = '0;
+    int n = cyc;
+    bit trust = check_en && !tb_scan_en;
+    d.rst_n = tb_rst_n;
+    d.cfg_load_port = tb_port;
+    d.scan_en = tb_scan_en;
+    if (tb_scan_en)
+      d.scan_in = 8'(rnd());
+
+    if (!tb_rst_n) begin
+      top_reset();
+      lane_q.delete();
+      lane_pos_q.delete();
+      if (reset_noise) begin
+        d.dsp_valid = LANES'(rnd());
+        d.dsp_class = (LANES*CLASS_W)'(rnd());
+        d.dsp_dst = (LANES*TAG_W)'({rnd(), rnd()});
+        d.dsp_lat = (LANES*LAT_W)'(rnd());
+        d.dsp_src0 = (LANES*TAG_W)'({rnd(), rnd()});
+        d.dsp_src1 = (LANES*TAG_W)'({rnd(), rnd()});
+        d.dsp_src0_ready = LANES'(rnd());
+        d.dsp_src1_ready = LANES'(rnd());
+        d.dsp_payload = {rnd(), rnd(), rnd(), rnd(), rnd(), rnd()};
+      end
+    end else begin
+      // relay of this slice's own completion
+      if (trust && hin[(n - 1) % HIST].rst_n === 1'b1 && hout[(n - 1) % HIST].done_out_valid === 1'b1) begin
+        int t = int'(hout[(n - 1) % HIST].done_out_tag);
+        d.done_in_valid[own_lane] = 1'b1;
+        d.done_in_tag[own_lane*TAG_W +: TAG_W] = TAG_W'(t);
+        tag_completed(t, n);
+      end
+
+      // the entry is free once done_out reports it
+      if (trust && hin[(n - 1) % HIST].rst_n === 1'b1 && done_out_valid === 1'b1) begin
+        int t = int'(done_out_tag);
+        if (own_uid.exists(t)) begin
+          int id = own_uid[t];
+          if (!u_done_n.exists(id))
+            u_done_n[id] = 0;
+          u_done_n[id]++;
+          u_done_at[id] = n;
+        end
+        outstanding--;
+        for (int i = own_tags.size() - 1; i >= 0; i--)
+          if (own_tags[i] == t)
+            own_tags.delete(i);
+        own_uid.delete(t);
+      end
+
+      remote_apply_verdicts(n);
+      if (auto_remote)
+        random_remote(n);
+      remote_broadcasts(d, n);
+      remote_completions(d, n);
+      own_verdicts(d, n);
+      remote_verdicts(d, n);
+      remote_mark_missed(d, n);
+      drive_fills(d, n);
+      if (auto_traffic)
+        random_lanes(n);
+      place_lanes(d, n);
+    end
+
+    drv = d;
+    hin[n % HIST] = d;
+  endfunction
+
+  // MONITOR
+  function automatic void note_outputs(int n, outrec_t o);
+    bit trust = check_en && !tb_scan_en && hin[n % HIST].rst_n === 1'b1 && hin[(n + HIST - 1) % HIST].rst_n === 1'b1;
+    if (!trust)
+      return;
+    if (o.iss_valid === 1'b1) begin
+      int id = uid_of(o.iss_payload);
+      if (!u_iss_n.exists(id)) begin
+        u_iss_n[id] = 0;
+        u_iss1[id] = n;
+      end
+      u_iss_n[id]++;
+      u_iss_at[id] = n;
+      if (is_load(o.iss_class) && !$isunknown(o.iss_slot) && int'(o.iss_slot) < PORT_SLOTS) begin
+        verdict_t v;
+        v.at = n + 7;
+        v.slot = int'(o.iss_slot);
+        v.payload = o.iss_payload;
+        v.pick = n - 1;
+        v.decided = 1'b0;
+        v.miss = 1'b0;
+        v.id = 0;
+        v.merged = 1'b0;
+        ov_q.push_back(v);
+        u_slot[id] = v.slot;
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    outrec_t o;
+    o.bc_out_valid = bc_out_valid;
+    o.bc_out_tag = bc_out_tag;
+    o.bc_out_lat = bc_out_lat;
+    o.bc_out_vec = bc_out_vec;
+    o.done_out_valid = done_out_valid;
+    o.done_out_tag = done_out_tag;
+    o.iss_valid = iss_valid;
+    o.iss_class = iss_class;
+    o.iss_dst = iss_dst;
+    o.iss_src0 = iss_src0;
+    o.iss_src1 = iss_src1;
+    o.iss_payload = iss_payload;
+    o.iss_vec = iss_vec;
+    o.iss_slot = iss_slot;
+    o.occ_used = occ_used;
+    o.occ_poison = occ_poison;
+    hout[cyc % HIST] = o;
+    note_outputs(cyc, o);
+    if (cyc >= 1)
+      model_step(cyc - 1);
+    cyc = cyc + 1;
+    if (cyc > max_cycles) begin
+      err($sformatf("watchdog: run still going after %0d cycles", max_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  always @(negedge clk)
+    drive_cycle();
+
+  initial forever begin
+    #(half_ns);
+    clk = ~clk;
+  end
+
+  // TEST STEPS
+  task automatic tick(int n = 1);
+    repeat (n) begin
+      @(posedge clk);
+      #(half_ns / 2.0);
+    end
+  endtask
+
+  task automatic do_reset(int cycles);
+    tb_rst_n = 1'b0;
+    tick(cycles);
+    tb_rst_n = 1'b1;
+  endtask
+
+  function automatic int free_entries();
+    return ENTRIES - outstanding - lane_q.size();
+  endfunction
+
+  task automatic wait_free(int n, int limit = 2000);
+    for (int i = 0; i < limit && free_entries() < n; i++)
+      tick();
+  endtask
+
+  task automatic wait_issued(uop_t u, int limit = 500);
+    for (int i = 0; i < limit && iss_first(u) < 0; i++)
+      tick();
+    if (iss_first(u) < 0)
+      err($sformatf("uid %0d never issued", uid_of(u.payload)));
+  endtask
+
+  task automatic drain(int limit);
+    auto_traffic = 1'b0;
+    auto_remote = 1'b0;
+    for (int i = 0; i < limit; i++) begin
+      tick();
+      if (outstanding == 0 && model_count() == 0 && remote_count() == 0 && ov_q.size() == 0 && fq_at.size() == 0)
+        break;
+    end
+    tick(4);
+    if (outstanding != 0 || model_count() != 0)
+      err($sformatf("drain: %0d ops still in the slice after %0d cycles", outstanding, limit));
+    if (remote_count() != 0)
+      err($sformatf("drain: %0d ops of other slices never completed", remote_count()));
+    if (occ_used !== 6'd0)
+      err($sformatf("drain: occ_used %0d in an empty slice", occ_used));
+  endtask
+
+  task automatic check_all_done();
+    foreach (u_disp[id]) begin
+      int n = u_done_n.exists(id) ? u_done_n[id] : 0;
+      if (n != 1)
+        err($sformatf("uid %0d completed %0d times", id, n));
+    end
+  endtask
+
+  // BASIC
+  task automatic test_basic();
+    uop_t a;
+    uop_t p;
+    uop_t q;
+    uop_t c;
+    uop_t w[5];
+    int   start;
+    int   t;
+
+    do_reset(4);
+
+    // one op through the slice
+    a = ready_op(OP_ALU, 1);
+    send(a);
+    start = cyc;
+    tick(8);
+    expect_eq("lone op on iss_", iss_first(a), start + 2);
+    expect_eq("lone op on done_out", done_at(a), start + 3);
+
+    // every class with its reset latency
+    for (int k = 0; k < 8; k++) begin
+      int lat = (k == int'(OP_DIV)) ? 12 : (k == int'(OP_MUL)) ? 3 : (k == int'(OP_LOAD)) ? 4 : 1;
+      send(ready_op(CLASS_W'(k), lat));
+      if (k == 5)
+        tick();
+    end
+    tick(30);
+
+    // a local chain and a source from another slice
+    t = int'(alloc_tag());
+    p = ready_op(OP_MUL, 3);
+    q = dep_op(OP_ALU, 1, p.dst);
+    c = dep2_op(OP_SHIFT, 2, q.dst, TAG_W'(t));
+    send(p);
+    send(q);
+    send(c);
+    start = cyc + 4;
+    void'(remote_new(TAG_W'(t), 1, '0, 2, start, -1, 1'b0));
+    tick(30);
+    expect_eq("multiply to dependent", iss_first(q) - iss_first(p), 3);
+    expect_eq("dependent of a remote op and a local op", iss_first(c), max2(iss_first(q) + 1, start + 3));
+
+    // occupancy while ops wait, and the entries returned
+    t = int'(alloc_tag());
+    for (int k = 0; k < 5; k++) begin
+      w[k] = dep_op(OP_ALU, 1, TAG_W'(t));
+      send(w[k]);
+    end
+    tick(4);
+    expect_eq("occ_used with five waiting ops", int'(occ_used), 5);
+    void'(remote_new(TAG_W'(t), 1, '0, 5, cyc, -1, 1'b0));
+    tick(20);
+    for (int k = 1; k < 5; k++)
+      expect_eq("waiting ops issue in age order", iss_first(w[k]) - iss_first(w[k - 1]), 1);
+    expect_eq("occ_used once they leave", int'(occ_used), 0);
+    expect_eq("entries the top still counts", outstanding, 0);
+
+    // a stream of independent ops, one pick a cycle
+    for (int k = 0; k < 60; k++) begin
+      for (int i = 0; i < 2; i++)
+        if (free_entries() > 0)
+          send(ready_op(OP_ALU, 1));
+      tick();
+    end
+    drain(300);
+  endtask
+
+  // LOCAL DEPENDENT GAP
+  task automatic test_local_gap();
+    uop_t a;
+    uop_t b;
+    uop_t chain[6];
+    int   gap;
+    int   worst = 0;
+
+    do_reset(4);
+
+    // consumer in the same group
+    a = ready_op(OP_ALU, 1);
+    b = dep_op(OP_ALU, 1, a.dst);
+    send(a);
+    send(b);
+    tick(10);
+    gap = iss_first(b) - iss_first(a);
+    expect_eq("gap, consumer in the same group", gap, 1);
+    worst = max2(worst, gap);
+
+    // consumer written in the cycle of its producer's pick
+    a = ready_op(OP_ALU, 1);
+    send(a);
+    tick();
+    b = dep_op(OP_ALU, 1, a.dst);
+    send(b);
+    tick(10);
+    gap = iss_first(b) - iss_first(a);
+    expect_eq("gap, consumer one group later", gap, 1);
+    worst = max2(worst, gap);
+
+    // a chain of six in one group
+    chain[0] = ready_op(OP_ALU, 1);
+    for (int k = 1; k < 6; k++)
+      chain[k] = dep_op(CLASS_W'(k % 4), 1, chain[k - 1].dst);
+    for (int k = 0; k < 6; k++)
+      send(chain[k]);
+    tick(14);
+    for (int k = 1; k < 6; k++) begin
+      gap = iss_first(chain[k]) - iss_first(chain[k - 1]);
+      expect_eq("gap in a chain", gap, 1);
+      worst = max2(worst, gap);
+    end
+
+    // a chain sent one op a cycle, each written as its producer is picked
+    chain[0] = ready_op(OP_ALU, 1);
+    send(chain[0]);
+    for (int k = 1; k < 6; k++) begin
+      tick();
+      chain[k] = dep_op(OP_ALU, 1, chain[k - 1].dst);
+      send(chain[k]);
+    end
+    tick(12);
+    for (int k = 1; k < 6; k++) begin
+      gap = iss_first(chain[k]) - iss_first(chain[k - 1]);
+      expect_eq("gap in a chain sent a cycle apart", gap, 1);
+      worst = max2(worst, gap);
+    end
+
+    // latencies 0 and 2 to 12
+    for (int lat = 0; lat <= 12; lat++) begin
+      if (lat == 1)
+        continue;
+      a = ready_op(lat >= 5 ? OP_DIV : OP_MUL, lat);
+      b = dep_op(OP_ALU, 1, a.dst);
+      send(a);
+      send(b);
+      tick(lat + 8);
+      expect_eq($sformatf("gap after latency %0d", lat), iss_first(b) - iss_first(a), lat_min1(lat));
+      a = ready_op(OP_MUL, lat);
+      send(a);
+      tick();
+      b = dep_op(OP_ALU, 1, a.dst);
+      send(b);
+      tick(lat + 8);
+      expect_eq($sformatf("gap after latency %0d, consumer one group later", lat),
+                iss_first(b) - iss_first(a), lat_min1(lat));
+    end
+
+    // a consumer written after the pick is woken by the completion
+    a = ready_op(OP_ALU, 1);
+    send(a);
+    tick(3);
+    b = dep_op(OP_ALU, 1, a.dst);
+    send(b);
+    tick(12);
+    expect_eq("consumer woken by the own completion", iss_first(b) - done_at(a), 4);
+
+    $display("FIGURE local_dependent_gap_cycles %0d", worst);
+    drain(200);
+  endtask
+
+  // ALLOCATION AND AGE
+  task automatic test_alloc();
+    uop_t u[6];
+    uop_t g1[6];
+    uop_t g2[6];
+    uop_t fill[$];
+    uop_t late[$];
+    int   tags[8];
+    int   rids[8];
+    int   order[8];
+    int   t;
+    int   start;
+
+    do_reset(4);
+
+    // six ready lanes in one cycle issue in lane order
+    for (int k = 0; k < 6; k++) begin
+      u[k] = ready_op(OP_ALU, 1);
+      send_at(k, u[k]);
+    end
+    start = cyc;
+    tick(12);
+    for (int k = 0; k < 6; k++)
+      expect_eq($sformatf("lane %0d of a full group", k), iss_first(u[k]), start + 2 + k);
+
+    // holes in the lanes
+    u[0] = ready_op(OP_ALU, 1);
+    u[1] = ready_op(OP_ALU, 1);
+    u[2] = ready_op(OP_ALU, 1);
+    send_at(5, u[0]);
+    send_at(1, u[1]);
+    send_at(3, u[2]);
+    start = cyc;
+    tick(8);
+    expect_eq("lane 1 first", iss_first(u[1]), start + 2);
+    expect_eq("lane 3 second", iss_first(u[2]), start + 3);
+    expect_eq("lane 5 third", iss_first(u[0]), start + 4);
+
+    // two groups woken at once keep their age across cycles
+    t = int'(alloc_tag());
+    for (int k = 0; k < 6; k++) begin
+      g1[k] = dep_op(OP_ALU, 1, TAG_W'(t));
+      send_at(5 - k, g1[k]);
+    end
+    tick();
+    for (int k = 0; k < 6; k++) begin
+      g2[k] = dep_op(OP_ALU, 1, TAG_W'(t));
+      send_at(k, g2[k]);
+    end
+    tick(2);
+    start = cyc;
+    void'(remote_new(TAG_W'(t), 1, '0, 3, start, -1, 1'b0));
+    tick(20);
+    for (int k = 0; k < 6; k++) begin
+      expect_eq("older group first, by lane", iss_first(g1[k]), start + 3 + (5 - k));
+      expect_eq("younger group after", iss_first(g2[k]), start + 9 + k);
+    end
+    drain(200);
+
+    // a full slice, emptied in a scattered order and filled again
+    for (int k = 0; k < 8; k++) begin
+      tags[k] = int'(alloc_tag());
+      rids[k] = remote_new(TAG_W'(tags[k]), 1, '0, k % REMOTES, -1, -2, 1'b0);
+    end
+    for (int k = 0; k < ENTRIES; k++) begin
+      uop_t x = dep_op(CLASS_W'(k % 4), 1, TAG_W'(tags[urange(0, 7)]));
+      fill.push_back(x);
+      send(x);
+      if (k % 6 == 5)
+        tick();
+    end
+    tick(4);
+    expect_eq("occ_used of a full slice", int'(occ_used), ENTRIES);
+    expect_eq("free entries seen by the top", free_entries(), 0);
+    for (int k = 0; k < 8; k++)
+      order[k] = k;
+    for (int k = 7; k > 0; k--) begin
+      int j = urange(0, k);
+      int x = order[k];
+      order[k] = order[j];
+      order[j] = x;
+    end
+    t = int'(alloc_tag());
+    for (int k = 0; k < 8; k++) begin
+      r_bc_at[rids[order[k]]] = cyc;
+      r_done_at[rids[order[k]]] = -1;
+      for (int i = 0; i < 3; i++) begin
+        tick();
+        while (free_entries() > 0 && lane_q.size() < LANES) begin
+          uop_t x = dep_op(OP_ALU, 1, TAG_W'(t));
+          late.push_back(x);
+          send(x);
+        end
+      end
+    end
+    tick(10);
+    void'(remote_new(TAG_W'(t), 1, '0, 6, cyc, -1, 1'b0));
+    tick(2);
+    // the refilled slice wakes at once and drains oldest first
+    drain(400);
+    for (int k = 1; k < late.size(); k++)
+      if (iss_first(late[k]) <= iss_first(late[k - 1]))
+        err($sformatf("refilled entries issued out of age order at uid %0d", uid_of(late[k].payload)));
+  endtask
+
+  // WAKEUP FROM OTHER SLICES
+  task automatic test_remote();
+    uop_t c;
+    uop_t cs[7];
+    int   t;
+    int   ts[7];
+    int   rs[7];
+    int   r;
+    int   start;
+    int   finish;
+
+    do_reset(4);
+
+    // countdown max(L-4, 0) after the input register
+    for (int lat = 0; lat <= 12; lat++) begin
+      t = int'(alloc_tag());
+      c = dep_op(OP_ALU, 1, TAG_W'(t));
+      send(c);
+      tick(2);
+      start = cyc + 1;
+      void'(remote_new(TAG_W'(t), lat, '0, lat % REMOTES, start, -1, 1'b0));
+      tick(20);
+      expect_eq($sformatf("remote wake after latency %0d", lat), iss_first(c), start + 3 + max2(lat - 4, 0));
+    end
+
+    // a lane written in the cycle its producer's broadcast is compared
+    t = int'(alloc_tag());
+    start = cyc + 1;
+    void'(remote_new(TAG_W'(t), 6, '0, 4, start, -1, 1'b0));
+    tick(2);
+    c = dep_op(OP_ALU, 1, TAG_W'(t));
+    send(c);
+    tick(14);
+    expect_eq("lane written as the broadcast is compared", iss_first(c), start + 5);
+
+    // a lane written after the compare waits for the completion
+    t = int'(alloc_tag());
+    r = remote_new(TAG_W'(t), 1, '0, 1, cyc, -2, 1'b0);
+    tick(3);
+    c = dep_op(OP_ALU, 1, TAG_W'(t));
+    send(c);
+    tick(6);
+    expect_eq("consumer that missed the broadcast has not issued", iss_count(c), 0);
+    finish = cyc + 1;
+    r_done_at[r] = finish;
+    tick(10);
+    expect_eq("consumer woken by done_in", iss_first(c), finish + 3);
+
+    // a lane written in the cycle the completion is compared
+    t = int'(alloc_tag());
+    r = remote_new(TAG_W'(t), 1, '0, 2, cyc, -2, 1'b0);
+    tick(4);
+    finish = cyc + 1;
+    r_done_at[r] = finish;
+    tick(2);
+    c = dep_op(OP_ALU, 1, TAG_W'(t));
+    send(c);
+    tick(8);
+    expect_eq("lane written as the completion is compared", iss_first(c), finish + 3);
+
+    // seven broadcasts in one cycle
+    for (int k = 0; k < 7; k++) begin
+      ts[k] = int'(alloc_tag());
+      cs[k] = dep_op(OP_ALU, 1, TAG_W'(ts[k]));
+      send(cs[k]);
+      if (k == 5)
+        tick();
+    end
+    tick(3);
+    start = cyc + 1;
+    for (int k = 0; k < 7; k++)
+      void'(remote_new(TAG_W'(ts[k]), 1, '0, k, start, -1, 1'b0));
+    tick(16);
+    for (int k = 0; k < 7; k++)
+      expect_eq("seven broadcasts at once", iss_first(cs[k]), start + 3 + k);
+
+    // seven completions in one cycle
+    for (int k = 0; k < 7; k++) begin
+      ts[k] = int'(alloc_tag());
+      rs[k] = remote_new(TAG_W'(ts[k]), 1, '0, k, cyc, -2, 1'b0);
+    end
+    tick(3);
+    for (int k = 0; k < 7; k++) begin
+      cs[k] = dep_op(OP_ALU, 1, TAG_W'(ts[k]));
+      send(cs[k]);
+      if (k == 5)
+        tick();
+    end
+    tick(3);
+    finish = cyc + 1;
+    for (int k = 0; k < 7; k++)
+      r_done_at[rs[k]] = finish;
+    tick(14);
+    for (int k = 0; k < 7; k++)
+      expect_eq("seven completions at once", iss_first(cs[k]), finish + 3 + k);
+
+    // two remote sources, the later one decides
+    ts[0] = int'(alloc_tag());
+    ts[1] = int'(alloc_tag());
+    c = dep2_op(OP_ALU, 1, TAG_W'(ts[0]), TAG_W'(ts[1]));
+    send(c);
+    tick(2);
+    start = cyc + 1;
+    void'(remote_new(TAG_W'(ts[0]), 1, '0, 0, start, -1, 1'b0));
+    void'(remote_new(TAG_W'(ts[1]), 7, '0, 5, start + 2, -1, 1'b0));
+    tick(20);
+    expect_eq("two remote sources", iss_first(c), start + 2 + 3 + 3);
+
+    // a load of the other port, with its slot in the vector
+    t = int'(alloc_tag());
+    c = dep_op(OP_ALU, 1, TAG_W'(t));
+    send(c);
+    tick(2);
+    start = cyc + 1;
+    r = remote_new(TAG_W'(t), 4, '0, remote_load_lane, start, -1, 1'b1);
+    r_pol[r] = POLICY_HIT;
+    tick(20);
+    expect_eq("consumer of a remote load", iss_first(c), start + 3);
+
+    // background traffic from every other slice
+    auto_remote = 1'b1;
+    auto_traffic = 1'b1;
+    tick(600);
+    drain(800);
+  endtask
+
+  // LOADS, VERDICTS AND REPLAY
+  task automatic test_replay();
+    uop_t ld;
+    uop_t dp;
+    uop_t ld2;
+    uop_t loads[10];
+    int   first;
+    int   release_at;
+    int   offsets[4] = '{-2, -1, 100, 0};
+
+    for (int port = 0; port < 2; port++) begin
+      tb_port = bit'(port);
+      remote_load_lane = 6 - port;
+      do_reset(3);
+
+      // hit
+      ld = ready_op(OP_LOAD, 4);
+      dp = dep_op(OP_ALU, 1, ld.dst);
+      send(ld);
+      send(dp);
+      tick(25);
+      first = iss_first(ld);
+      expect_eq("dependent of a load", iss_first(dp), first + 4);
+      expect_eq("load completes after its hit", done_at(ld), first + 9);
+      expect_eq("speculative dependent completes after the hit", done_at(dp), first + 10);
+
+      // miss, filled five cycles after the verdict
+      ld = ready_op(OP_LOAD, 4);
+      dp = dep_op(OP_ALU, 1, ld.dst);
+      u_fill_pol[uid_of(ld.payload)] = 5;
+      send(ld);
+      send(dp);
+      tick(50);
+      first = iss_first(ld);
+      expect_eq("missed load issued twice", iss_count(ld), 2);
+      expect_eq("replay after the fill", iss_last(ld), first + 14);
+      expect_eq("cancelled dependent issued twice", iss_count(dp), 2);
+      expect_eq("dependent of a replayed load", iss_last(dp) - iss_last(ld), 9);
+
+      // a load with ready sources misses and completes once
+      ld = ready_op(OP_LOAD, 4);
+      u_fill_pol[uid_of(ld.payload)] = 3;
+      send(ld);
+      tick(40);
+      expect_eq("lone missed load issued twice", iss_count(ld), 2);
+      expect_eq("lone missed load completed once", done_count(ld), 1);
+      expect_eq("lone missed load completes after its second hit", done_at(ld), iss_last(ld) + 9);
+
+      // fills before the verdict and at its edge
+      foreach (offsets[i]) begin
+        ld = ready_op(OP_LOAD, 4);
+        u_fill_pol[uid_of(ld.payload)] = offsets[i];
+        send(ld);
+        tick(30);
+        first = iss_first(ld);
+        expect_eq($sformatf("replay with the fill at offset %0d", offsets[i]), iss_last(ld), first + 9);
+      end
+
+      // replayed latency max(L, 9)
+      ld = ready_op(OP_LOAD, 12);
+      dp = dep_op(OP_ALU, 1, ld.dst);
+      u_fill_pol[uid_of(ld.payload)] = 2;
+      send(ld);
+      send(dp);
+      tick(70);
+      expect_eq("dependent of a replayed load of latency 12", iss_last(dp) - iss_last(ld), 12);
+      ld = ready_op(OP_LOAD, 2);
+      dp = dep_op(OP_ALU, 1, ld.dst);
+      u_fill_pol[uid_of(ld.payload)] = 2;
+      send(ld);
+      send(dp);
+      tick(50);
+      expect_eq("dependent of a replayed load of latency 2", iss_last(dp) - iss_last(ld), 9);
+
+      // a fill that names no missed load
+      ld = ready_op(OP_LOAD, 4);
+      u_fill_pol[uid_of(ld.payload)] = 20;
+      send(ld);
+      wait_issued(ld);
+      tick(10);
+      for (int id = 0; id < IDS; id++)
+        if (!id_busy[id] && fill_now_q.size() == 0)
+          fill_now_q.push_back(id);
+      tick(6);
+      expect_eq("missed load ignores another fill", iss_count(ld), 1);
+      tick(30);
+      expect_eq("missed load replayed on its own fill", iss_count(ld), 2);
+
+      // nine loads in flight, the tenth waits for a slot
+      hold_verdicts = 1'b1;
+      for (int k = 0; k < 10; k++) begin
+        loads[k] = ready_op(OP_LOAD, 4);
+        send(loads[k]);
+        if (k == 5)
+          tick();
+      end
+      tick(20);
+      for (int k = 0; k < 9; k++)
+        expect_eq("load with a free slot", iss_count(loads[k]), 1);
+      expect_eq("tenth load without a slot", iss_count(loads[9]), 0);
+      release_at = cyc;
+      hold_verdicts = 1'b0;
+      tick(10);
+      expect_eq("tenth load after the verdicts", iss_first(loads[9]), release_at + 4);
+
+      // a load cancelled by another miss is not marked missed by its own
+      for (int v = 0; v < 2; v++) begin
+        ld = ready_op(OP_LOAD, 4);
+        ld2 = dep_op(OP_LOAD, 4, ld.dst);
+        u_fill_pol[uid_of(ld.payload)] = 6;
+        u_fill_pol[uid_of(ld2.payload)] = (v == 0) ? 100 : 30;
+        send(ld);
+        send(ld2);
+        tick(60);
+        expect_eq("cancelled load issued twice", iss_count(ld2), 2);
+        expect_eq("cancelled load waits only for its source", iss_last(ld2) - iss_last(ld), 9);
+      end
+
+      drain(300);
+    end
+  endtask
+
+  // VERDICTS IN FLIGHT
+  task automatic test_inflight();
+    uop_t ld;
+    uop_t chain[5];
+    uop_t cons[3];
+    uop_t late[3];
+    uop_t z;
+    int   tags[3];
+    int   first;
+    int   b;
+    int   ty;
+    int   ry;
+    vec_t v;
+
+    tb_port = 1'b1;
+    remote_load_lane = 2;
+    do_reset(3);
+
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int k = 0; k < 3; k++)
+        tags[k] = int'(alloc_tag());
+      ld = ready_op(OP_LOAD, 4);
+      u_fill_pol[uid_of(ld.payload)] = (variant == 0) ? 6 : POLICY_HIT;
+      chain[0] = dep_op(OP_ALU, 1, ld.dst);
+      for (int k = 1; k < 5; k++)
+        chain[k] = dep_op(OP_ALU, 1, chain[k - 1].dst);
+      send(ld);
+      for (int k = 0; k < 5; k++)
+        send(chain[k]);
+      tick();
+      for (int k = 0; k < 3; k++) begin
+        cons[k] = dep_op(OP_ALU, 1, TAG_W'(tags[k]));
+        send(cons[k]);
+      end
+      wait_issued(ld);
+      first = iss_first(ld);
+      b = 9 * int'(tb_port) + u_slot[uid_of(ld.payload)];
+      v = '0;
+      v[b] = 1'b1;
+
+      // broadcasts with the slot in bc_in, in the input register and compared in the verdict cycle
+      for (int k = 0; k < 3; k++)
+        void'(remote_new(TAG_W'(tags[k]), 1, v, k, first + 5 + k, -1, 1'b0));
+      while (cyc < first + 7)
+        tick();
+
+      // lanes written in the verdict cycle
+      late[0] = dep_op(OP_ALU, 1, chain[4].dst);
+      late[1] = dep_op(OP_ALU, 1, TAG_W'(tags[1]));
+      late[2] = dep_op(OP_ALU, 1, TAG_W'(tags[2]));
+      for (int k = 0; k < 3; k++)
+        send(late[k]);
+      tick(3);
+      if (hout[(first + 8) % HIST].iss_valid !== 1'b1)
+        err("inflight: no issue in the cycle after the verdict");
+      if (variant == 0 && hout[(first + 8) % HIST].bc_out_valid !== 1'b0)
+        err("inflight: bc_out not dropped by the miss");
+      if (variant == 1 && (hout[(first + 8) % HIST].bc_out_valid !== 1'b1 || hout[(first + 8) % HIST].bc_out_vec[b] !== 1'b0))
+        err("inflight: bc_out lost or kept the slot after the hit");
+      tick(80);
+      for (int k = 0; k < 5; k++)
+        expect_eq("chain op issues", iss_count(chain[k]), 2 - variant);
+      drain(300);
+    end
+
+    // misses of both ports at one edge, with an op that depends on both loads
+    ld = ready_op(OP_LOAD, 4);
+    ty = int'(alloc_tag());
+    z = dep2_op(OP_ALU, 1, ld.dst, TAG_W'(ty));
+    u_fill_pol[uid_of(ld.payload)] = 4;
+    send(ld);
+    send(z);
+    wait_issued(ld);
+    first = iss_first(ld);
+    ry = remote_new(TAG_W'(ty), 4, '0, remote_load_lane, first + 1, -1, 1'b1);
+    r_pol[ry] = 5;
+    tick(80);
+    expect_eq("op on two missed loads issued twice", iss_count(z), 2);
+    drain(300);
+
+    // misses everywhere
+    miss_permille = 300;
+    remote_miss_permille = 300;
+    auto_remote = 1'b1;
+    auto_traffic = 1'b1;
+    tick(1500);
+    drain(1500);
+  endtask
+
+  // RESET
+  task automatic test_reset();
+    uop_t loads[9];
+    uop_t dp;
+    int   start;
+
+    tb_port = 1'b0;
+    do_reset(3);
+    miss_permille = 200;
+    remote_miss_permille = 200;
+
+    for (int round = 0; round < 2; round++) begin
+      auto_remote = 1'b1;
+      auto_traffic = 1'b1;
+      tick(300 + 37 * round);
+      auto_remote = 1'b0;
+      auto_traffic = 1'b0;
+      reset_noise = (round == 0);
+      do_reset(round == 0 ? 3 : 1);
+      reset_noise = 1'b0;
+
+      // the first cycle after the reset: every entry and slot is free
+      start = cyc;
+      for (int k = 0; k < 6; k++) begin
+        loads[k] = ready_op(OP_LOAD, 4);
+        send(loads[k]);
+      end
+      tick();
+      for (int k = 6; k < 9; k++) begin
+        loads[k] = ready_op(OP_LOAD, 4);
+        send(loads[k]);
+      end
+      dp = dep_op(OP_ALU, 1, loads[0].dst);
+      send(dp);
+      tick(14);
+      if (hout[start % HIST].occ_used !== 6'd0)
+        err($sformatf("occ_used %0d in the first cycle after reset", hout[start % HIST].occ_used));
+      for (int k = 0; k < 9; k++)
+        expect_eq("load sent in the first cycle after reset", iss_first(loads[k]), start + 2 + k);
+      drain(300);
+    end
+  endtask
+
+  // POWER VIRUS
+  task automatic test_virus();
+    int picks0;
+    int start;
+    int picks;
+    longint occupancy = 0;
+
+    tb_port = 1'b0;
+    do_reset(3);
+    virus_mode = 1'b1;
+    ready_share = 75;
+    remote_rate = 700;
+    auto_remote = 1'b1;
+    auto_traffic = 1'b1;
+    tick(200);
+    picks0 = picks_seen;
+    start = cyc;
+    for (int k = 0; k < 3000; k++) begin
+      tick();
+      occupancy += longint'(occ_used);
+    end
+    picks = picks_seen - picks0;
+    $display("virus: %0d picks in %0d cycles, mean occupancy %0d of %0d", picks, cyc - start,
+             int'(occupancy / 3000), ENTRIES);
+    if (picks * 100 < (cyc - start) * 98)
+      err("virus: the slice did not pick in nearly every cycle");
+    virus_mode = 1'b0;
+    drain(1500);
+  endtask
+
+  // SCAN SHIFT
+  task automatic test_shift();
+    tb_port = 1'b0;
+    do_reset(3);
+    miss_permille = 100;
+    remote_miss_permille = 100;
+    auto_remote = 1'b1;
+    auto_traffic = 1'b1;
+    tick(200);
+    drain(600);
+
+    // shift at the phase clock, 5 ns, with the functional inputs idle
+    check_en = 1'b0;
+    tb_scan_en = 1'b1;
+    half_ns = 2.0 * period_ns;
+    tick(3000);
+    tb_scan_en = 1'b0;
+    half_ns = period_ns / 2.0;
+    do_reset(3);
+
+    auto_remote = 1'b1;
+    auto_traffic = 1'b1;
+    tick(300);
+    drain(800);
+  endtask
+
+  // CONSTRAINED RANDOM
+  task automatic test_random();
+    tb_port = bit'(seed % 2);
+    own_lane = urange(0, SLICES - 1);
+    remote_load_lane = urange(0, REMOTES - 1);
+    miss_permille = 150;
+    remote_miss_permille = 150;
+    $display("random: seed %0d, load port %0d, own done lane %0d", seed, tb_port, own_lane);
+    do_reset(3);
+    auto_remote = 1'b1;
+    auto_traffic = 1'b1;
+    for (int phase = 0; phase < 8; phase++) begin
+      depth_target = chance(500) ? ENTRIES : urange(2, ENTRIES);
+      load_share = urange(5, 80);
+      ready_share = urange(10, 70);
+      remote_rate = urange(100, 900);
+      remote_long = urange(0, 1000);
+      remote_vec_rate = urange(0, 1000);
+      miss_permille = urange(0, 400);
+      remote_miss_permille = urange(0, 400);
+      burst_rate = chance(300) ? urange(300, 1000) : 0;
+      compare_rate = urange(0, 500);
+      $display("random phase %0d: depth %0d, loads %0d%%, ready %0d%%, remote %0d, misses %0d %0d", phase,
+               depth_target, load_share, ready_share, remote_rate, miss_permille, remote_miss_permille);
+      tick(800);
+    end
+    drain(2000);
+  endtask
+
+  // RUN
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    half_ns = period_ns / 2.0;
+    rng = rng ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    tags_reset();
+    model_reset();
+    for (int k = 0; k < PORT_SLOTS; k++) begin
+      rs_owner[k] = -1;
+      rs_release[k] = -100;
+    end
+    for (int lag = 0; lag < 2; lag++) begin
+      occ_used_ok[lag] = 1'b1;
+      occ_pois_ok[lag] = 1'b1;
+    end
+    for (int i = 0; i < HIST; i++)
+      hin[i] = '0;
+
+    case (test_name)
+      "basic":     test_basic();
+      "local_gap": test_local_gap();
+      "alloc":     test_alloc();
+      "remote":    test_remote();
+      "replay":    test_replay();
+      "inflight":  test_inflight();
+      "reset":     test_reset();
+      "virus":     test_virus();
+      "shift":     test_shift();
+      "random":    test_random();
+      default:     err($sformatf("unknown test %s", test_name));
+    endcase
+
+    check_all_done();
+    $display("run %s: %0d cycles, %0d picks, %0d errors", test_name, cyc, picks_seen, errors);
+    $display("occupancy outputs match the entries of this cycle: used %0d poison %0d, of the last cycle: used %0d poison %0d",
+             occ_used_ok[0], occ_pois_ok[0], occ_used_ok[1], occ_pois_ok[1]);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish(0);
+  end
+
+endmodule
