@@ -5,7 +5,7 @@ ROOT  := $(abspath .)
 BUILD := $(ROOT)/build
 NUM_CORES ?= 8
 
-.PHONY: all test model slice top signoff clean
+.PHONY: all ci model slice top signoff clean top-early
 
 all: slice top
 
@@ -17,3 +17,13 @@ include tools/tools.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# LANDING CHECKS
+ci:
+	scripts/ci.sh
+
+# EARLY SIGN-OFF OF THE TOP
+# Constraints of both modes against the synthesized top, with the slices as
+# black boxes until their views exist.
+top-early: top-synth
+	signoff run signoff/iq_top.toml --early $(BUILD)/flow_top/synth/iq_top.v --out $(BUILD)/flow_top/early

@@ -1,0 +1,91 @@
+Runs
+====
+
+Every run of the flow or of a sign-off group that decided something gets a row
+here and, where it changed the plan, a short record beside this file. Timing is
+at the slow corner (SS, 0.63 V, 100 C) with 40 ps setup uncertainty and 5%
+derates, in ps. "GPL" is global placement before any repair. Hold, overflow
+and DRC are given once a run reaches the stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit of inputs
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Notes
+   * - s01
+     - slice
+     - ea7da61 (RTL at 32 entries)
+     - synthesis, GPL
+     - -350.9
+     - -1,021,870
+     - not run
+     - not read
+     - not run
+     - not read
+     - 54,841 cells, 5,147 flops; loop -323.9 (:doc:`entries`)
+   * - s02
+     - slice
+     - ea7da61
+     - synthesis, GPL
+     - -323.2
+     - -639,303
+     - not run
+     - not read
+     - not run
+     - not read
+     - 24 entries; 38,855 cells; loop -285.9; SLVT 0.3%
+   * - s03
+     - slice
+     - 45bddc5
+     - synthesis, GPL
+     - -271.7
+     - -548,513
+     - not run
+     - not read
+     - not run
+     - 5,839 placed
+     - 24 entries; 36,508 cells, 3,879 flops; die 72.9 x 145.8 um; loop -193.9; SLVT 11.1% (:doc:`slice_first_placement`)
+   * - s03r
+     - slice
+     - 45bddc5
+     - GPL, then timing repair
+     - -208.2
+     - -491,973
+     - not run
+     - not read
+     - not run
+     - not read
+     - diagnostic only; SLVT 17.6%
+   * - t01
+     - top
+     - 0cdd4ee
+     - synthesis
+     - met by estimate
+     - 0
+     - not run
+     - none
+     - not run
+     - not read
+     - 11,339 cells, 2,518 flops, slices as black boxes
+   * - t02
+     - top
+     - 45bddc5
+     - floorplan, GPL
+     - +137.0
+     - 0
+     - -561.6 (ideal clocks)
+     - 0.0995 (placement density)
+     - not run
+     - 2,008 (cells of the top)
+     - on a stand-in slice abstract of 62.1 x 124.2 um (:doc:`top_standin_floorplan`)
+
+Function runs are listed with their figures in the README's target table.
