@@ -1,0 +1,195 @@
+Leuser-IQ project checks
+========================
+
+Sign-off judges timing, power, the layout and the function of both levels, but
+it does not measure some targets of the specification, and it does not move
+data through the scan chains. We cover these with a script that reads the
+layouts and netlists (``scripts/check_targets.py``) and two testbenches that
+run in the simulator (``tests/cases/xcheck_tb.sv`` and
+``tests/cases/shift_tb.sv``). The make targets are in ``scripts/checks.mk``
+and every input is a make variable, with its default at the build path.
+
+A check that cannot run fails. A missing or unreadable file, an unparsed line,
+a crash of the script, a time-out of the simulator or a missing result line
+gives FAIL, never PASS or zero.
+
+
+Targets
+-------
+
+``make check-targets`` copies its inputs into ``build/checks/targets`` first,
+because the flows may rewrite them during a run. It prints one line per key,
+``KEY VALUE LIMIT PASS|FAIL``, with ``-`` for a value that could not be
+judged, and it exits with 1 if any line fails. The reasons and the figures
+behind each value go to ``detail.txt`` beside the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Reads
+     - Limit
+   * - ``slvt_share_pct_slice``, ``_top``, and ``slvt_share_pct`` for the whole design
+     - slice DEF, top DEF, cell LEF
+     - at most 25
+   * - ``hold_buffer_area_pct_slice``, ``_top``, and ``hold_buffer_area_pct``
+     - slice DEF, top DEF, cell LEF
+     - under 8
+   * - ``channel_um``
+     - top DEF, slice LEF
+     - at most 10
+   * - ``chain_count``, ``chain_balance_pct``, ``scan_flops_off_chain``
+     - slice netlist, cell Liberty
+     - 8, at most 5, 0
+   * - ``slice_phases``, ``lockup_crossings``, ``chain_order``, ``top_flops_off_chain``
+     - top netlist, cell Liberty, slice netlist if given
+     - 0 each
+
+The rules behind the figures are these.
+
+- Shares count placed standard cells. Well taps, fill and decap are left out,
+  by their LEF class (``CORE WELLTAP``, ``CORE SPACER``) or their name. SLVT
+  cells are those whose name ends in ``_SL``. The whole design counts each
+  slice instance in the top DEF once, so it is eight slices plus the top.
+- Hold buffers are the cells that the router's hold repair inserts, found by
+  instance name (``hold`` and a number). We saw that name on a small trial run
+  of ``repair_timing -hold``. Before the clock tree there is no hold repair, so
+  a DEF without hold buffers in which one net clocks more than 100 registers
+  directly is not judged.
+- The channel is the largest vertical gap between a slice and the next slice
+  above it whose horizontal extent overlaps its own. The spine between the two
+  columns is not a channel. Overlapping slices fail.
+- Chain j is traced from ``scan_in[j]`` to ``scan_out[j]`` through the SI and
+  QN pins of scan flops and through buffers and inverters, as Liberty defines
+  them. A chain that forks, loops or ends anywhere else is broken. Balance is
+  (longest - shortest) / longest. Every slice flop must be on a chain.
+- At the top, the shift phase of every slice, flop and latch is found by
+  evaluating its clock pin in shift mode (``scan_mode`` and ``scan_en`` at 1)
+  over the four states of the phase counter, with the counter's own
+  next-state logic giving their order. Phases are numbered from the phase of
+  ``u_slice0``. Slice s must be on phase s mod 4. Every step of a chain from
+  phase k to phase k+1 must pass through exactly one ``DLLx1``-type latch on
+  phase k, and no other step may change phase. Each chain has three such
+  crossings. Chain j must pass chain j of ``u_slice0``, 4, 1, 5, 2, 6, 3 and 7
+  in that order. Every top flop must be on a chain except the phase counter
+  and the first stages of the reset synchronizers.
+
+The script also writes a chain report (``chain J length L inversions N``),
+which the shift simulation reads. At the top, a slice's chain adds its own
+length and inversions when the slice's netlist is given.
+
+
+Four-state simulation
+---------------------
+
+``make check-xcheck`` runs ``xcheck_tb`` on the files in ``XCHECK_FILES``, the
+RTL file lists by default and the netlists of both levels later, with the kit's
+cell models (the LVT and SLVT models are renamed copies of the RVT ones).
+
+Both resets are held low for 16 core cycles with idle inputs. From 8 core
+cycles after they fall, every control output is sampled at the falling edge of
+its own clock and must be 0 or 1: ``iss_valid``, ``disp_done_valid``, the four
+``disp_credit_`` outputs and ``scan_out`` on the core clock, ``ahb_hreadyout``
+and ``ahb_hresp`` on the fabric clock. The run then has 40 idle cycles and 600
+cycles of random traffic that keeps to the interface rules (credits, free
+tags, a load report four cycles after each load issue, misses and their
+fills, single word bus transfers). During the traffic the core reset and then
+the fabric reset are each asserted alone for 6 cycles. The run passes only if
+it ends with ``XCHECK PASS``, and it also fails if nothing was issued or no bus
+transfer completed.
+
+
+Shift simulation
+----------------
+
+``make check-shift-slice`` and ``make check-shift-top`` trace the chains of
+the netlist, then run ``shift_slice_tb`` or ``shift_top_tb``. Each chain gets
+its own pseudo-random pattern for its length plus 256 shifts. After the first
+L shifts of a chain of length L, every bit at its ``scan_out`` must equal the
+bit sent L shifts earlier, inverted if the trace counted an odd number of
+inversions. So both the length and the inversion are checked, and a chain
+that comes out early, late or not at all fails with the delay at which the
+pattern was found, if any.
+
+The slice runs with ``scan_en`` at 1 and ``clk`` at 200 MHz. The top runs
+with ``scan_mode`` and ``scan_en`` at 1 and the core clock at 800 MHz, so
+the phases come from the top's own counter. The testbench first resets the
+core in func mode, which holds the counter at zero, and then raises
+``scan_mode``. The first core edge after that is the first rising edge of
+phase 0, and the testbench samples and drives once every four core cycles,
+half a core cycle before phase 0 rises. A lockup latch holds its bit for half
+a shift period, so a chain with every latch in place is exactly as long as
+its flops. A missing latch lets a bit pass two phases in one period, and the
+pattern comes out one shift early.
+
+``check-shift-top`` reads the top's final netlist and the slice's final
+netlist, which do not exist yet. The same target runs on the synthesized top
+and the placed slice when ``SHIFT_TOP_NETLIST`` and ``SHIFT_TOP_SLICE`` name
+them, without the top's own chain segments, which are stitched at layout.
+
+
+Bad inputs
+----------
+
+``make check-bad-inputs`` runs every check on small cases in ``tests/cases``
+and passes only if each bad case fails with the expected line and each good
+case passes. The lines below are what the checks printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Seen
+   * - ``slvt_heavy.def``
+     - half the cells SLVT
+     - ``slvt_share_pct_slice 50.0 25.0 FAIL``
+   * - ``hold_heavy.def``
+     - two large hold buffers
+     - ``hold_buffer_area_pct_slice 21.88 8.0 FAIL``
+   * - ``slvt_heavy.def`` read for hold
+     - no nets, so no way to tell the stage
+     - ``hold_buffer_area_pct_slice - 8.0 FAIL``
+   * - ``channel_wide.def``
+     - 12 um between slices
+     - ``channel_um 12.0 10.0 FAIL``
+   * - a DEF that does not exist
+     - missing input
+     - ``slvt_share_pct_slice - 25.0 FAIL``
+   * - ``chains_cut.v``
+     - one chain link broken
+     - ``chain_count 7 8 FAIL`` and ``scan_flops_off_chain 2 0 FAIL``
+   * - ``chains_unbalanced.v``
+     - one chain a flop short
+     - ``chain_balance_pct 33.33 5.0 FAIL``
+   * - ``lockup_missing.v``
+     - no latch from slice 4 to slice 1 on chain 5
+     - ``lockup_crossings 1 0 FAIL``
+   * - ``chain_crossed.v``
+     - chains 6 and 7 swapped into slice 4
+     - ``chain_order 2 0 FAIL``
+   * - ``slice_phase_wrong.v``
+     - slice 6 on phase 1
+     - ``slice_phases 1 0 FAIL``
+   * - ``top_flop_unchained.v``
+     - a top flop off the chains
+     - ``top_flops_off_chain 1 0 FAIL``
+   * - ``xcheck_bad_top.sv``
+     - a bus response flop with no reset
+     - ``XCHECK FAIL 10.370 ns: ahb_hresp = 0000000x``
+   * - ``chains_cut.v`` in the slice shift run
+     - one chain link broken
+     - ``SHIFT FAIL slice chain 5 ... it never comes out``
+   * - ``chains_cut.v`` under ``lockup_good.v``
+     - one chain link broken in a slice
+     - ``SHIFT FAIL top chain 5 ... it never comes out``
+   * - ``lockup_missing.v`` in the top shift run
+     - a missing lockup latch
+     - ``SHIFT FAIL top chain 5 ... it comes out after 23 shifts``
+   * - a chain report that does not exist
+     - missing input
+     - ``SHIFT FAIL: cannot open ...``
+
+The good cases are ``chains_good.v`` (eight chains of three flops, one with an
+inverter inside) and ``lockup_good.v`` (the top's phase counter, eight slices
+and 24 lockup latches around ``chains_good.v``).
