@@ -9,9 +9,13 @@ set_load 4.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# The static strap cfg_load_port is timed like the other inputs and needs no
-# exception. The top ties it to a constant, so its budget is only a bound.
 set_input_delay {*}$outside -max 850 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 850 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# VERDICTS AND FILLS
+# ver_ and fill_ act in the cycle they arrive, so the top drives them straight
+# from its spine register. Their hop is held to 600 ps, which leaves the slice
+# 650 ps to apply them to the entries, the wakes and the broadcast registers.
+set_input_delay {*}$outside -max 600 [get_ports {ver_* fill_*}]

@@ -14,7 +14,8 @@ module iq_slice
     iq_pkg::SLOT_W,
     iq_pkg::OP_LOAD;
 #(
-  parameter int ENTRIES = iq_pkg::ENTRIES
+  parameter int ENTRIES = iq_pkg::ENTRIES,
+  parameter int INDEX_W = $clog2(ENTRIES)
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
@@ -78,12 +79,22 @@ module iq_slice
 );
 
   // LANES
+  logic [LANES-1:0]                       lane_valid;
   logic [LANES-1:0][CLASS_W-1:0]          lane_class;
   logic [LANES-1:0][TAG_W-1:0]            lane_dst;
   logic [LANES-1:0][LAT_W-1:0]            lane_lat;
   logic [LANES-1:0][TAG_W-1:0]            lane_src0;
   logic [LANES-1:0][TAG_W-1:0]            lane_src1;
+  logic [LANES-1:0]                       lane_src0_ready;
+  logic [LANES-1:0]                       lane_src1_ready;
   logic [LANES-1:0][PAYLOAD_W-1:0]        lane_payload;
+  logic [LANES-1:0][1:0][TAG_W-1:0]       lane_source;
+  logic [LANES-1:0][1:0]                  lane_waiting;
+  logic [LANES-1:0][1:0][ENTRIES-1:0]     lane_entry_producer;
+  logic [LANES-1:0][1:0][LANES-1:0]       lane_group_producer;
+  logic [LANES-1:0][INDEX_W-1:0]          lane_entry;
+  logic [LANES-1:0][1:0]                  lane_producer_valid;
+  logic [LANES-1:0][1:0][INDEX_W-1:0]     lane_producer;
   logic [LANES-1:0][1:0]                  lane_local_match;
   logic [LANES-1:0][1:0][REMOTES-1:0]     lane_remote_match;
   logic [LANES-1:0][1:0]                  lane_done_match;
@@ -109,6 +120,7 @@ module iq_slice
   logic [SLICES-1:0][TAG_W-1:0]           done_tag;
 
   // VERDICTS OF THIS PORT
+  logic                                   load_port;
   logic [PORT_SLOTS-1:0]                  port_hit;
   logic [PORT_SLOTS-1:0]                  port_miss;
   logic [MISSID_W-1:0]                    port_miss_id;
@@ -130,6 +142,7 @@ module iq_slice
   logic [ENTRIES-1:0][LAT_W-1:0]          entry_broadcast_lat;
   logic [ENTRIES-1:0][LAT_W-1:0]          entry_broadcast_countdown;
   logic [ENTRIES-1:0]                     entry_broadcast_ready;
+  logic [ENTRIES-1:0][ENTRIES-1:0]        older;
   logic [ENTRIES-1:0]                     grant;
   logic [ENTRIES-1:0]                     complete_grant;
 
@@ -146,6 +159,7 @@ module iq_slice
   logic [LAT_W-1:0]                       winner_countdown;
   logic                                   winner_ready;
   logic                                   pick_valid;
+  logic                                   pick_ready;
   logic [SLOTS-1:0]                       pick_vector;
   logic                                   complete_any;
   logic [TAG_W-1:0]                       complete_tag;
@@ -156,18 +170,40 @@ module iq_slice
   logic [SLOT_W-1:0]                      slot_index;
   logic [SLOTS-1:0]                       slot_vector;
   logic [PORT_SLOTS-1:0]                  slot_free_next;
+  logic                                   slot_free_one;
+  logic                                   slot_free_two;
+  logic                                   load_requested;
   logic                                   slot_available_next;
 
   // OCCUPANCY
   logic [5:0]                             used_count;
   logic [5:0]                             poison_count;
 
-  assign lane_class = dsp_class;
-  assign lane_dst = dsp_dst;
-  assign lane_lat = dsp_lat;
-  assign lane_src0 = dsp_src0;
-  assign lane_src1 = dsp_src1;
-  assign lane_payload = dsp_payload;
+  // DISPATCH REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+    end else begin
+      lane_valid <= dsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_class <= dsp_class;
+    lane_dst <= dsp_dst;
+    lane_lat <= dsp_lat;
+    lane_src0 <= dsp_src0;
+    lane_src1 <= dsp_src1;
+    lane_src0_ready <= dsp_src0_ready;
+    lane_src1_ready <= dsp_src1_ready;
+    lane_payload <= dsp_payload;
+  end
+
+  // The strap is static. Its register keeps it off the verdict and slot paths.
+  always_ff @(posedge clk) begin
+    load_port <= cfg_load_port;
+  end
+
   assign bc_in_tag_lanes = bc_in_tag;
   assign bc_in_lat_lanes = bc_in_lat;
   assign bc_in_vec_lanes = bc_in_vec;
@@ -220,54 +256,91 @@ module iq_slice
   end
 
   // VERDICTS OF THIS PORT
-  assign port_hit = cfg_load_port ? ver_hit[SLOTS-1:PORT_SLOTS] : ver_hit[PORT_SLOTS-1:0];
-  assign port_miss = cfg_load_port ? ver_miss[SLOTS-1:PORT_SLOTS] : ver_miss[PORT_SLOTS-1:0];
-  assign port_miss_id = cfg_load_port ? ver_miss_id[2*MISSID_W-1:MISSID_W] : ver_miss_id[MISSID_W-1:0];
-  assign port_filled = (cfg_load_port ? ver_filled[1] : ver_filled[0]) | (fill_valid & (fill_id == port_miss_id));
+  assign port_hit = load_port ? ver_hit[SLOTS-1:PORT_SLOTS] : ver_hit[PORT_SLOTS-1:0];
+  assign port_miss = load_port ? ver_miss[SLOTS-1:PORT_SLOTS] : ver_miss[PORT_SLOTS-1:0];
+  assign port_miss_id = load_port ? ver_miss_id[2*MISSID_W-1:MISSID_W] : ver_miss_id[MISSID_W-1:0];
+  assign port_filled = (load_port ? ver_filled[1] : ver_filled[0]) | (fill_valid & (fill_id == port_miss_id));
 
   // ALLOCATION
   iq_slice_alloc #(
     .ENTRIES (ENTRIES)
   ) u_alloc (
     .valid       (entry_valid),
-    .dsp_valid   (dsp_valid),
+    .dsp_valid   (lane_valid),
     .lane_select (lane_select),
     .write       (entry_write)
   );
 
-  // LANE COMPARES
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_entry[i] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        lane_entry[i] = lane_entry[i] | ({INDEX_W{lane_select[e][i]}} & INDEX_W'(e));
+      end
+    end
+  end
+
+  // PRODUCERS OF THE LANES
+  // A waiting source of a lane finds its producer among the valid entries or
+  // the older lanes of its group. Tags are unique among producers in flight,
+  // so at most one matches, and the index it leaves in the entry stays exact
+  // while both entries are valid.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
+    assign lane_source[i][0] = lane_src0[i];
+    assign lane_source[i][1] = lane_src1[i];
+    assign lane_waiting[i][0] = ~lane_src0_ready[i];
+    assign lane_waiting[i][1] = ~lane_src1_ready[i];
+
+    for (genvar s = 0; s < 2; s++) begin : g_source
+      always_comb begin
+        for (int j = 0; j < ENTRIES; j++) begin
+          lane_entry_producer[i][s][j] = lane_waiting[i][s] & entry_valid[j] & (lane_source[i][s] == entry_dst[j]);
+        end
+        for (int k = 0; k < LANES; k++) begin
+          lane_group_producer[i][s][k] = (k < i) & lane_waiting[i][s] & lane_valid[k] & (lane_source[i][s] == lane_dst[k]);
+        end
+      end
+
+      always_comb begin
+        lane_producer[i][s] = '0;
+        for (int j = 0; j < ENTRIES; j++) begin
+          lane_producer[i][s] = lane_producer[i][s] | ({INDEX_W{lane_entry_producer[i][s][j]}} & INDEX_W'(j));
+        end
+        for (int k = 0; k < LANES; k++) begin
+          lane_producer[i][s] = lane_producer[i][s] | ({INDEX_W{lane_group_producer[i][s][k]}} & lane_entry[k]);
+        end
+      end
+
+      assign lane_producer_valid[i][s] = |lane_entry_producer[i][s] | |lane_group_producer[i][s];
+      assign lane_local_match[i][s] = |(grant & lane_entry_producer[i][s]);
+    end
+
+    // LANE COMPARES
     iq_slice_match u_match0 (
-      .waiting      (~dsp_src0_ready[i]),
+      .waiting      (lane_waiting[i][0]),
       .tag          (lane_src0[i]),
-      .pick_valid   (pick_valid),
-      .pick_tag     (winner_dst),
       .remote_valid (remote_valid),
       .remote_tag   (remote_tag),
       .done_valid   (done_valid),
       .done_tag     (done_tag),
-      .local_match  (lane_local_match[i][0]),
       .remote_match (lane_remote_match[i][0]),
       .done_match   (lane_done_compare[i][0])
     );
 
     iq_slice_match u_match1 (
-      .waiting      (~dsp_src1_ready[i]),
+      .waiting      (lane_waiting[i][1]),
       .tag          (lane_src1[i]),
-      .pick_valid   (pick_valid),
-      .pick_tag     (winner_dst),
       .remote_valid (remote_valid),
       .remote_tag   (remote_tag),
       .done_valid   (done_valid),
       .done_tag     (done_tag),
-      .local_match  (lane_local_match[i][1]),
       .remote_match (lane_remote_match[i][1]),
       .done_match   (lane_done_compare[i][1])
     );
 
     // A source sent ready enters as if its producer had just completed.
-    assign lane_done_match[i][0] = lane_done_compare[i][0] | dsp_src0_ready[i];
-    assign lane_done_match[i][1] = lane_done_compare[i][1] | dsp_src1_ready[i];
+    assign lane_done_match[i][0] = lane_done_compare[i][0] | lane_src0_ready[i];
+    assign lane_done_match[i][1] = lane_done_compare[i][1] | lane_src1_ready[i];
 
     // Request of the new entry, formed here to keep it off the lane select.
     for (genvar s = 0; s < 2; s++) begin : g_ready
@@ -287,7 +360,9 @@ module iq_slice
 
   // ENTRY ARRAY
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    iq_slice_entry u_entry (
+    iq_slice_entry #(
+      .ENTRIES (ENTRIES)
+    ) u_entry (
       .clk                 (clk),
       .rst_n               (rst_n),
       .scan_en             (scan_en),
@@ -299,14 +374,17 @@ module iq_slice
       .dsp_src0            (lane_src0),
       .dsp_src1            (lane_src1),
       .dsp_payload         (lane_payload),
+      .lane_producer_valid (lane_producer_valid),
+      .lane_producer       (lane_producer),
       .lane_local_match    (lane_local_match),
       .lane_remote_match   (lane_remote_match),
       .lane_done_match     (lane_done_match),
       .lane_request        (lane_request),
-      .pick_valid          (pick_valid),
-      .pick_tag            (winner_dst),
+      .grant_vector        (grant),
+      .older               (older[e]),
       .pick_countdown      (winner_countdown),
-      .pick_ready          (winner_ready),
+      .pick_valid          (pick_valid),
+      .pick_ready          (pick_ready),
       .pick_vector         (pick_vector),
       .remote_valid        (remote_valid),
       .remote_tag          (remote_tag),
@@ -353,7 +431,8 @@ module iq_slice
     .request          (entry_request),
     .complete_request (entry_complete),
     .grant            (grant),
-    .complete_grant   (complete_grant)
+    .complete_grant   (complete_grant),
+    .older            (older)
   );
 
   // WINNER MUX
@@ -387,8 +466,11 @@ module iq_slice
   assign picked_any = |entry_request;
   assign complete_any = |entry_complete;
 
-  // A pick whose vector meets a miss at this edge wakes nobody and is not broadcast.
+  // A pick whose vector meets a miss at this edge wakes nobody and is not
+  // broadcast. The compare sits after the winner's vector mux, where the late
+  // verdict meets the select, and stays out of each source's wake.
   assign pick_valid = picked_any & ~|(winner_vector & ver_miss);
+  assign pick_ready = winner_ready & pick_valid;
   assign pick_vector = (winner_vector | ({SLOTS{winner_load}} & slot_vector)) & ~ver_hit;
 
   // LOAD SLOTS
@@ -405,9 +487,24 @@ module iq_slice
     end
   end
 
-  assign slot_vector = cfg_load_port ? {slot_first, {PORT_SLOTS{1'b0}}} : {{PORT_SLOTS{1'b0}}, slot_first};
+  assign slot_vector = load_port ? {slot_first, {PORT_SLOTS{1'b0}}} : {{PORT_SLOTS{1'b0}}, slot_first};
   assign slot_free_next = (slot_free & ~({PORT_SLOTS{winner_load}} & slot_first)) | port_hit | port_miss;
-  assign slot_available_next = |slot_free_next;
+
+  // Loads request for the next cycle as if a requesting load took a slot in
+  // this one, which keeps the select off this path. A load then waits a cycle
+  // only when one slot is free and the load that requested was not picked.
+  always_comb begin
+    int free_count;
+    free_count = 0;
+    for (int k = 0; k < PORT_SLOTS; k++) begin
+      free_count = free_count + int'(slot_free[k]);
+    end
+    slot_free_one = (free_count >= 1);
+    slot_free_two = (free_count >= 2);
+  end
+
+  assign load_requested = |(entry_request & entry_load);
+  assign slot_available_next = slot_free_two | (slot_free_one & ~load_requested) | |port_hit | |port_miss;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -7,10 +7,9 @@ module iq_slice_age #(
   input  logic [ENTRIES-1:0] request,
   input  logic [ENTRIES-1:0] complete_request,
   output logic [ENTRIES-1:0] grant,
-  output logic [ENTRIES-1:0] complete_grant
+  output logic [ENTRIES-1:0] complete_grant,
+  output logic [ENTRIES-1:0][ENTRIES-1:0] older  // older[i][j]: entry j is older than entry i
 );
-
-  logic [ENTRIES-1:0][ENTRIES-1:0] older;        // older[i][j]: entry j is older than entry i
 
   // MATRIX
   // Only the upper triangle is stored. Lanes go to free entries in index order,

@@ -1,7 +1,23 @@
 // One scheduler entry: its fields, two sources, request, pick, replay and completion state.
 module iq_slice_entry
-  import iq_pkg::*;
-(
+  import
+    iq_pkg::TAG_W,
+    iq_pkg::LAT_W,
+    iq_pkg::CLASS_W,
+    iq_pkg::PAYLOAD_W,
+    iq_pkg::MISSID_W,
+    iq_pkg::LANES,
+    iq_pkg::SLICES,
+    iq_pkg::REMOTES,
+    iq_pkg::PORT_SLOTS,
+    iq_pkg::SLOTS,
+    iq_pkg::SLOT_W,
+    iq_pkg::OP_LOAD,
+    iq_pkg::REPLAY_LAT;
+#(
+  parameter int ENTRIES = iq_pkg::ENTRIES,
+  parameter int INDEX_W = $clog2(ENTRIES)
+) (
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                scan_en,
@@ -15,15 +31,18 @@ module iq_slice_entry
   input  logic [LANES-1:0][TAG_W-1:0]         dsp_src0,
   input  logic [LANES-1:0][TAG_W-1:0]         dsp_src1,
   input  logic [LANES-1:0][PAYLOAD_W-1:0]     dsp_payload,
+  input  logic [LANES-1:0][1:0]               lane_producer_valid,
+  input  logic [LANES-1:0][1:0][INDEX_W-1:0]  lane_producer,
   input  logic [LANES-1:0][1:0]               lane_local_match,
   input  logic [LANES-1:0][1:0][REMOTES-1:0]  lane_remote_match,
   input  logic [LANES-1:0][1:0]               lane_done_match,
   input  logic [LANES-1:0]                    lane_request,
 
   // PICKS AND COMPLETIONS
-  input  logic                                pick_valid,
-  input  logic [TAG_W-1:0]                    pick_tag,
+  input  logic [ENTRIES-1:0]                  grant_vector,
+  input  logic [ENTRIES-1:0]                  older,
   input  logic [LAT_W-1:0]                    pick_countdown,
+  input  logic                                pick_valid,
   input  logic                                pick_ready,
   input  logic [SLOTS-1:0]                    pick_vector,
   input  logic [REMOTES-1:0]                  remote_valid,
@@ -74,12 +93,17 @@ module iq_slice_entry
   logic [TAG_W-1:0]      lane_src0;
   logic [TAG_W-1:0]      lane_src1;
   logic [PAYLOAD_W-1:0]  lane_payload;
+  logic [1:0]            lane_has_producer;
+  logic [1:0][INDEX_W-1:0] lane_producer_index;
   logic [1:0]            lane_local;
   logic [1:0][REMOTES-1:0] lane_remote;
   logic [1:0]            lane_done;
 
   logic [LAT_W-1:0]      lat;
   logic [1:0][TAG_W-1:0] source_tag;
+  logic [1:0]            has_producer;
+  logic [1:0][INDEX_W-1:0] producer;
+  logic [1:0][ENTRIES-1:0] producer_select;
   logic [1:0]            woken;
   logic [1:0]            poison;
   logic [1:0][SLOTS-1:0] source_vector;
@@ -120,6 +144,8 @@ module iq_slice_entry
     lane_src0 = '0;
     lane_src1 = '0;
     lane_payload = '0;
+    lane_has_producer = '0;
+    lane_producer_index = '0;
     lane_local = '0;
     lane_remote = '0;
     lane_done = '0;
@@ -130,6 +156,8 @@ module iq_slice_entry
       lane_src0 = lane_src0 | ({TAG_W{lane_select[i]}} & dsp_src0[i]);
       lane_src1 = lane_src1 | ({TAG_W{lane_select[i]}} & dsp_src1[i]);
       lane_payload = lane_payload | ({PAYLOAD_W{lane_select[i]}} & dsp_payload[i]);
+      lane_has_producer = lane_has_producer | ({2{lane_select[i]}} & lane_producer_valid[i]);
+      lane_producer_index = lane_producer_index | ({2 * INDEX_W{lane_select[i]}} & lane_producer[i]);
       lane_local = lane_local | ({2{lane_select[i]}} & lane_local_match[i]);
       lane_remote = lane_remote | ({2 * REMOTES{lane_select[i]}} & lane_remote_match[i]);
       lane_done = lane_done | ({2{lane_select[i]}} & lane_done_match[i]);
@@ -154,6 +182,8 @@ module iq_slice_entry
     source_tag[0] <= lane_src0;
     source_tag[1] <= lane_src1;
     payload <= lane_payload;
+    has_producer <= lane_has_producer;
+    producer <= lane_producer_index;
   end
 
   assign src0 = source_tag[0];
@@ -162,16 +192,22 @@ module iq_slice_entry
 
   // SOURCES
   for (genvar s = 0; s < 2; s++) begin : g_source
+    // The producer's index counts only while its entry is older than this one.
+    // Once the producer completes and its entry is written again, the new
+    // occupant is younger, so a stale index never wakes the source.
+    for (genvar j = 0; j < ENTRIES; j++) begin : g_producer
+      assign producer_select[s][j] = has_producer[s] & (producer[s] == INDEX_W'(j)) & older[j];
+    end
+
+    assign entry_local[s] = ~woken[s] & |(grant_vector & producer_select[s]);
+
     iq_slice_match u_match (
       .waiting      (~woken[s]),
       .tag          (source_tag[s]),
-      .pick_valid   (pick_valid),
-      .pick_tag     (pick_tag),
       .remote_valid (remote_valid),
       .remote_tag   (remote_tag),
       .done_valid   (done_valid),
       .done_tag     (done_tag),
-      .local_match  (entry_local[s]),
       .remote_match (entry_remote[s]),
       .done_match   (entry_done[s])
     );
@@ -192,6 +228,7 @@ module iq_slice_entry
       .lane_remote      (lane_remote[s]),
       .lane_done        (lane_done[s]),
       .pick_countdown   (pick_countdown),
+      .pick_valid       (pick_valid),
       .pick_ready       (pick_ready),
       .pick_vector      (pick_vector),
       .remote_countdown (remote_countdown),

@@ -1,23 +1,18 @@
-// Tag compares of one waiting source against the picks and completions of the cycle.
+// Tag compares of one waiting source against the registered remote picks and completions.
 module iq_slice_match
   import iq_pkg::*;
 (
   input  logic                          waiting,
   input  logic [TAG_W-1:0]              tag,
-  input  logic                          pick_valid,
-  input  logic [TAG_W-1:0]              pick_tag,
   input  logic [REMOTES-1:0]            remote_valid,
   input  logic [REMOTES-1:0][TAG_W-1:0] remote_tag,
   input  logic [SLICES-1:0]             done_valid,
   input  logic [SLICES-1:0][TAG_W-1:0]  done_tag,
-  output logic                          local_match,
   output logic [REMOTES-1:0]            remote_match,
   output logic                          done_match
 );
 
   logic [SLICES-1:0] done_equal;
-
-  assign local_match = waiting & pick_valid & (tag == pick_tag);
 
   always_comb begin
     for (int k = 0; k < REMOTES; k++) begin

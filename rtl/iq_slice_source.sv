@@ -13,6 +13,7 @@ module iq_slice_source
   input  logic [REMOTES-1:0]            lane_remote,
   input  logic                          lane_done,
 
+  input  logic                          pick_valid,
   input  logic [LAT_W-1:0]              pick_countdown,
   input  logic                          pick_ready,
   input  logic [SLOTS-1:0]              pick_vector,
@@ -66,9 +67,14 @@ module iq_slice_source
   // entry drops its sources, which is how a new entry starts with none woken.
   assign cancel = valid & woken & |(vector & ver_miss);
   assign keep = valid & woken & ~cancel;
+
+  // A local pick dropped by a miss still loads the countdown and vector, to
+  // keep the verdict off those paths. The source stays not woken, and a
+  // source that is not woken has its countdown and vector loaded again by
+  // the wake that sets it.
   assign wake_local = local_match & ~done_match;
   assign wake_remote = |remote_match & ~done_match & ~local_match;
-  assign wake = done_match | local_match | (|remote_match);
+  assign wake = done_match | (local_match & pick_valid) | (|remote_match);
 
   // NEXT STATE
   assign countdown_held = (countdown == '0) ? '0 : countdown - 1'b1;
@@ -115,7 +121,7 @@ module iq_slice_source
 
   // A source reset by a miss stays poisoned until it is woken again.
   always_ff @(posedge clk) begin
-    poison <= valid & ~held_done & ~held_local & ~|held_remote & (poison | cancel);
+    poison <= valid & ~held_done & ~(held_local & pick_valid) & ~|held_remote & (poison | cancel);
   end
 
 endmodule

@@ -13,7 +13,7 @@ BAND_SHARE = 1.0 / 3.0  # of the M6 tracks, kept for the top
 CHAINS = 8
 CHAIN_BALANCE = 0.05
 
-# Order of the port groups along the west edge, north to south
+# Order of the port groups along the east edge, north to south
 PIN_GROUPS = ["dsp_", "bc_in_", "bc_out_", "done_in_", "done_out_", "ver_", "fill_",
               "iss_", "occ_", "cfg_", "scan_", "clk", "rst_n"]
 
@@ -179,8 +179,8 @@ def main():
             continue
         pins.append((name, layers, int(place.group(1)), int(place.group(2))))
     failures.check(supply_layers == {"M6"}, "supply pins on %s" % (sorted(supply_layers) or "nothing"))
-    west = [p for p in pins if abs(p[2] - die[0]) <= 0.2 * units]
-    failures.check(len(west) == len(pins), "pins on the west edge: %d of %d" % (len(west), len(pins)))
+    east = [p for p in pins if abs(p[2] - die[2]) <= 0.2 * units]
+    failures.check(len(east) == len(pins), "pins on the east edge, which faces the spine: %d of %d" % (len(east), len(pins)))
     bad_layers = [p[0] for p in pins if not p[1] <= PIN_LAYERS or len(p[1]) != 1]
     failures.check(not bad_layers, "pins on M4 or M6 (others: %s)" % (bad_layers[:5] or "none"))
     banded = [p[0] for p in pins if "M6" in p[1] and in_band(p[3] - 16, p[3] + 16)]

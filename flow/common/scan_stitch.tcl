@@ -1,8 +1,8 @@
 # Chains are stitched by location after a first global placement. The die is
 # cut into as many horizontal stripes as there are chains, each with an equal
-# share of the scan flops (lengths differ by one at most). A chain runs east
-# along the lower half of its stripe and back west along the upper half, so it
-# starts and ends near its pins on the west edge.
+# share of the scan flops (lengths differ by one at most). A chain runs away
+# from the pin edge along the lower half of its stripe and back along the upper
+# half, so it starts and ends near its pins.
 set block [ord::get_db_block]
 set database [ord::get_db]
 set chains $::env(SCAN_CHAINS)
@@ -23,14 +23,18 @@ if {$count < $chains} { error "only $count scan flops for $chains chains" }
 set flops [lsort -integer -index 2 $flops]
 
 # CHAIN ORDER
+set die [$block getDieArea]
+set pin_box [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
+set away [expr {[$pin_box xMin] > ([$die xMin] + [$die xMax]) / 2 ? "-decreasing" : "-increasing"}]
+set back_sort [expr {$away eq "-decreasing" ? "-increasing" : "-decreasing"}]
 set orders {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
     set stripe [lrange $flops $first $last]
     set middle [expr {[llength $stripe] / 2}]
-    set outward [lsort -integer -index 1 [lrange $stripe 0 [expr {$middle - 1}]]]
-    set back [lsort -integer -decreasing -index 1 [lrange $stripe $middle end]]
+    set outward [lsort -integer $away -index 1 [lrange $stripe 0 [expr {$middle - 1}]]]
+    set back [lsort -integer $back_sort -index 1 [lrange $stripe $middle end]]
     lappend orders [concat $outward $back]
 }
 

@@ -1,5 +1,5 @@
-# Reports and checks on the globally placed slice, with the functional
-# constraints, derates and uncertainty as read, at the slow corner.
+# Reports and checks on the placed slice, with the functional constraints,
+# derates and uncertainty as read, at the slow corner.
 set out $::env(SLICE_PLACED_DIR)
 file mkdir $out
 set block [ord::get_db_block]
@@ -40,6 +40,19 @@ foreach inst [$block getInsts] {
         lappend failures "macro [$inst getName] is unplaced or outside the die"
     }
 }
+
+# THRESHOLD MIX
+set counts [dict create R 0 L 0 SL 0]
+foreach inst [$block getInsts] {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} { dict incr counts $vt }
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+set vt_file [open $out/vt.txt w]
+dict for {vt count} $counts {
+    puts $vt_file [format "%-3s %7d %5.1f%%" $vt $count [expr {100.0 * $count / max($total, 1)}]]
+}
+puts $vt_file [format "all %7d" $total]
+close $vt_file
 
 # VIEWS
 # The DEF serves the early sign-off and the floorplan check, the netlist the

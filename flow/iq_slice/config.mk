@@ -26,6 +26,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/check_place.tcl
+export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/check_place.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

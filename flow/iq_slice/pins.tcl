@@ -1,9 +1,10 @@
 source $::env(SLICE_FLOW_DIR)/bands.tcl
 
 # PIN ORDER
-# Every port sits on the west edge, which faces the spine, in the order of the
-# data flow from north to south. Buses that carry lanes or slices are laid out
-# lane by lane, so each lane's fields stay together.
+# Every port sits on the east edge, in the order of the data flow from north to
+# south. The west column of the top places the slice as drawn and the east
+# column mirrors it, so this edge faces the spine in both. Buses that carry
+# lanes or slices are laid out lane by lane, so each lane's fields stay together.
 set groups {
     dsp_   {valid 1 class 3 dst 9 lat 4 src0 9 src1 9 src0_ready 1 src1_ready 1 payload 32}
     bc_in_ {valid 1 tag 9 lat 4 vec 18}
@@ -56,14 +57,14 @@ set top [expr {[$die yMax] - $margin}]
 set span [expr {[$die dy] - 2 * $margin}]
 set count [llength $ordered]
 set bands [m6_bands]
-set west [expr {[$die xMin] / double($dbu)}]
+set east [expr {[$die xMax] / double($dbu)}]
 
 set index 0
 foreach name $ordered {
     set y [expr {round($top - ($index + 0.5) * $span / $count)}]
     set layer M4
     if {$index % 2 && ![in_band $y $bands]} { set layer M6 }
-    place_pin -pin_name $name -layer $layer -location [list $west [expr {$y / double($dbu)}]] -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location [list $east [expr {$y / double($dbu)}]] -force_to_die_boundary
     incr index
 }
-puts "Placed $count pins on the west edge"
+puts "Placed $count pins on the east edge"

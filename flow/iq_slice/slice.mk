@@ -3,6 +3,7 @@ SLICE_SYNTH   := $(SLICE_BUILD)/synth
 SLICE_WORK    := $(SLICE_BUILD)/orfs
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/iq_slice/base
 SLICE_PLACED  := $(SLICE_BUILD)/placed
+SLICE_DETAILED := $(SLICE_BUILD)/detailed
 SLICE_NETLIST := $(SLICE_SYNTH)/iq_slice.v
 SLICE_DIR     := $(ROOT)/flow/iq_slice
 SLICE_RTL     := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/iq_slice.f 2>/dev/null))
@@ -16,7 +17,7 @@ SLICE_FLOW = $(FLOW) DESIGN_CONFIG=$(SLICE_DIR)/config.mk WORK_HOME=$(SLICE_WORK
 	PROJECT_ROOT=$(ROOT) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_OUTLINE_MK=$(SLICE_BUILD)/outline.mk \
 	DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
-.PHONY: slice slice-synth slice-floorplan slice-place slice-check slice-equiv slice-ci slice-early slice-picture
+.PHONY: slice slice-synth slice-floorplan slice-place slice-detail slice-check slice-equiv slice-ci slice-early slice-picture
 
 slice: slice-place
 
@@ -52,6 +53,14 @@ $(SLICE_PLACED)/timing.txt: $(SLICE_RESULTS)/2_floorplan.odb
 	$(SLICE_FLOW) SLICE_PLACED_DIR=$(SLICE_PLACED) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	@echo "Constraints that match nothing:"
 	! grep -E 'STA-0(36|47)[0-9]|SDC-002\] [^ ]*\.sdc:' $(SLICE_SYNTH)/synth.log $(SLICE_WORK)/logs/asap7/iq_slice/base/1_synth.log
+	test -s $@
+
+# The rest of the placement stage: its repair and the detailed placement,
+# with the same reports. CI stops at global placement.
+slice-detail: $(SLICE_DETAILED)/timing.txt
+
+$(SLICE_DETAILED)/timing.txt: $(SLICE_PLACED)/timing.txt
+	$(SLICE_FLOW) SLICE_PLACED_DIR=$(SLICE_DETAILED) do-3_4_place_resized do-3_5_place_dp
 	test -s $@
 
 # CHECKS
