@@ -67,6 +67,11 @@ set placed {}
 foreach cell [get_cells -hierarchical *] {
     if {[regexp {^(ICG|DLL|DHL)} [get_property $cell ref_name]]} { lappend placed $cell }
 }
+# The clock mux is two plain kit cells, which synthesis would otherwise merge
+# into the logic around them.
+foreach cell [get_cells -hierarchical *u_clock_mux*/*] {
+    if {[regexp {_ASAP7_75t_} [get_property $cell ref_name]]} { lappend placed $cell }
+}
 if {[llength $placed]} { set_dont_touch $placed }
 
 synthesize -effort $effort -stages $out_dir/stages

@@ -5,6 +5,7 @@ OPENROAD_EXE := /usr/local/bin/laypnr
 EQUIV_CMD    := eqcheck
 EQUIV_SCRIPT := $(ROOT)/tools/equiv.sh
 SIM_CMD      := poppy
+SIM_SCRIPT   := $(ROOT)/tools/sim.sh
 VIEW_CMD     := openroad
 
 # THREADS
