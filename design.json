@@ -30,6 +30,6 @@
            "plusargs": ["+test=sustained", "+test=peak", "+test=chains", "+test=replay",
                         "+test=steer", "+test=done_race", "+test=reset_core", "+test=reset_fabric",
                         "+test=ahb", "+test=virus", "+test=shift", "+test=random +seed=1"]},
- "spec": "doc/spec.rst", "model": "model/iq_model.py", "macros": [], "platform": "asap7",
+ "spec": "doc/spec.rst", "model": "model/iq_model.py", "macros": ["iq_slice"], "platform": "asap7",
  "flow": null,
  "goal": null, "lineage": {"kind": "own", "documents": []}}
