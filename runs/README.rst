@@ -65,6 +65,61 @@ and DRC are given once a run reaches the stage that measures them.
      - not run
      - not read
      - diagnostic only; SLVT 17.6%
+   * - s04
+     - slice
+     - ea7da61 plus the dispatch register
+     - GPL, detailed placement
+     - -179.9
+     - -191,407
+     - not run
+     - not read
+     - not run
+     - not read
+     - 37,488 cells; loop -140.3; SLVT 10.3% (:doc:`slice_timing_closure`)
+   * - s04b
+     - slice
+     - s04 plus the producer-index wakeup
+     - GPL, detailed placement
+     - -287.7
+     - -334,236
+     - not run
+     - not read
+     - not run
+     - not read
+     - 45,415 cells; loop -152.1; verdicts still at 850 ps
+   * - s04c
+     - slice
+     - s04b with verdicts on a 600 ps hop
+     - GPL, detailed placement
+     - -28.1
+     - -4,178
+     - not run
+     - not read
+     - not run
+     - not read
+     - 46,021 cells; loop +14.3; SLVT 11.1%
+   * - s04d
+     - slice
+     - s04c with the pick's miss check after the winner's vector
+     - GPL, detailed placement
+     - +47.9
+     - 0
+     - not run
+     - not read
+     - not run
+     - not read
+     - 45,131 cells; loop +71.8; SLVT 8.3%
+   * - s05
+     - slice
+     - 90052c6
+     - GPL, detailed placement
+     - +46.6
+     - 0
+     - not run
+     - not read
+     - not run
+     - not read
+     - 45,131 cells; pins on the east edge; die 79.65 x 159.3 um; loop +98.4; SLVT 8.0%; 57.0% utilization
    * - t01
      - top
      - 0cdd4ee
