@@ -171,6 +171,9 @@ Writing the models forced these choices, which the interface must state:
 - The fill path has one register (``ld_`` to ``fill_``) and the verdict path
   two, so a fill in the report's own cycle is merged into the verdict by the
   top, and a fill one cycle later meets the verdict at the same edge and wins.
+  The RTL registers the fill twice, so there a fill one cycle after the report
+  reaches the slices a cycle after the verdict, and the same-edge case does
+  not arise. The pipeline model has not been rerun with the second register.
 - A miss identifier is free for a new miss report from the cycle after its fill
   is on ``ld_fill_``. In the same cycle the top would fold the old fill into the
   new verdict.
