@@ -348,7 +348,7 @@ module iq_slice
         if (lane_done_match[i][s]) begin
           lane_ready[i][s] = 1'b1;
         end else if (lane_local_match[i][s]) begin
-          lane_ready[i][s] = winner_ready;
+          lane_ready[i][s] = pick_ready;
         end else begin
           lane_ready[i][s] = |(lane_remote_match[i][s] & remote_ready);
         end
