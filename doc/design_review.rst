@@ -4,9 +4,16 @@ Leuser-IQ design review
 The plan was reviewed against the requirements and the plan alone, by readers
 who had no part in the plan. They worked concrete cases through it step by
 step, recomputed its budgets, and reported only faults that they could show
-with a failing case. Every fault below was fixed in the plan before design work
-began, and the specification describes the fixed design. A later change to the
-architecture gets the same review.
+with a failing case. Faults R1 to R8 were fixed in the plan before design work
+began, and the specification describes the fixed design.
+
+Rows R9 to R16 review the change that closed the slice's placed timing: the
+dispatch lanes registered at the slice's input, the producer-index wakeup with
+its age check, the load slot rule, ``ver_`` and ``fill_`` on a 600 ps hop, the
+registered strap and the pins on the slice's east edge. The change was reviewed
+against the requirements, the plan and the interface specification by a reader
+who had no part in it, in the same way. Rows that found no fault record the
+case that was worked and why it holds.
 
 Cycle P is the pick of a load, whose verdict the slices apply at the end of
 P+8. Cycle R is the cycle in which a completion is on ``disp_done_``.
@@ -113,11 +120,121 @@ P+8. Cycle R is the cycle in which a completion is on ``disp_done_``.
      - Top bench runs ``steer`` and ``chains`` (``local_dependent_gap_cycles``
        with the consumer sent in the same group and one group later), and
        slice bench run ``local_gap``.
+   * - R9
+     - A load picked in P misses. In P+8 the slice picks a single-cycle ALU
+       op whose vector holds the load's slot, and a consumer of that op is in
+       its write cycle in the same slice. The pick is dropped by the miss, so
+       the lane's source is not woken, but the lane's request is formed from
+       the winner's latency alone and is set. The consumer is picked in P+9 with its source not woken,
+       leaves on ``iss_`` and ``bc_out_`` in P+10 with the missed slot's bit
+       after that slot may have been given to another load, and completes in
+       P+10 without its producer's result. Its consumers are woken on wrong
+       data and it is never issued again.
+     - serious
+     - Open. The lane's request must use the pick's readiness after the miss
+       check, as the entries' requests do. The proposed RTL change is in the
+       lane's ready term of the slice: the winner's ready bit is replaced by
+       the ready bit of the pick that survived the verdict.
+     - Slice bench run ``inflight``, which fails on this change at cycle 15
+       (a lane in its write cycle in the verdict cycle).
+   * - R10
+     - No fault found. Completion on ``disp_done_`` in R, consumers sent from
+       R-3 to R+1 with the dispatch registers in. Sent in R or R-1, the
+       consumer is in steering in R+1 or R, which holds the completions of
+       this cycle and the last. Sent in R-2, it is in its write cycle in R+1
+       and compares the registered ``done_in_``. Sent in R-3 or earlier, it is
+       in its entry by R+1. Sent in R+1, it may be sent ready. Every
+       completion still reaches every consumer.
+     - none
+     - None needed. R5 holds with the extra stage.
+     - Top bench run ``done_race``.
+   * - R11
+     - No fault found. A consumer in lane 1 whose source names the
+       destination tag of lane 3 of the same group. Lane 3 is younger, so it
+       can only be a new producer of a tag whose last producer has completed,
+       and rename gives it the tag no earlier than the cycle after it saw that
+       completion. A consumer sent in that cycle or later may be sent ready,
+       and one sent not ready names no producer in flight, a fault of rename.
+       The slice compares only older lanes, so lane 3 is never stored as the
+       producer.
+     - none
+     - None needed.
+     - Slice bench run ``alloc``.
+   * - R12
+     - No fault found. Consumer C holds the index of entry e, whose producer
+       completes in cycle t and frees e. C is woken by the completion in t+3.
+       Entry e can be written from t+1 on, and its new occupant is younger
+       than C, so the age check keeps its grant from waking C. An occupant
+       older than C would have to be written no later than C, while e still
+       held the producer. A woken source never takes a local wake, so a late
+       grant cannot reload a ready source either.
+     - none
+     - None needed. The age check and the rule that rename reuses a tag only
+       after its completion cover tag reuse.
+     - Slice bench runs ``random`` (three seeds) and ``replay``.
+   * - R13
+     - No fault found, a cost. A producer picked in D+2, while its consumer
+       (sent in D) is being taken into the dispatch registers, is seen
+       neither by the lane nor by the entries. The consumer stores the index
+       of a producer that has already been picked and waits for its
+       completion: for a single-cycle producer it is picked in D+7 instead of
+       D+4, and behind a load that hits in D+15 instead of D+6. If the
+       producer is cancelled and picked again, its grant wakes the consumer
+       through the stored index.
+     - none (cost)
+     - None. The interface specification states the case (section Slice
+       timing), and no throughput target depends on it. The gap figures are
+       measured with the consumer in its entry or its write cycle.
+     - No directed case yet. A ``local_gap`` case with the consumer sent two
+       cycles after its producer would measure it.
+   * - R14
+     - No fault found. Load slot rule at a pick every cycle: in each cycle the
+       port has eight slots held and one free, a load requests, and the
+       verdict of the load picked eight cycles before is applied, so the load
+       may request again. With one slot free, no verdict and a load
+       requesting, that load is granted, because only loads go to a load
+       slice, and it takes the last slot. Every held slot gets its verdict
+       eight cycles after its pick, so the port never deadlocks and no load
+       waits while a slot will be free. Nine slots still suffice, because the
+       verdict still acts in the cycle it arrives and a slot's life stays at
+       nine cycles.
+     - none
+     - None needed. R4 holds.
+     - Top bench runs ``sustained`` and ``virus`` (picks in slices 4 and 5),
+       slice bench runs ``virus``, ``replay`` and ``random``.
+   * - R15
+     - No fault found, little margin. The verdict registers sit near the
+       ``ld_`` pins, in the middle of the die. With the slice at
+       79.65 x 159.3 um the ``ver_`` pins of slices 3 and 7 are about 300 um
+       down the spine and 15 um across, and about 265 um from the middle of
+       all eight slices' ``ver_`` pins. On the stand-in floorplan (run t02) a
+       verdict wire of about 260 um arrived at 492 ps at SS with derate,
+       which scales to about 510 to 590 ps against the 600 ps hop.
+     - none (margin)
+     - None yet. Hold the verdict and fill registers near the middle of the
+       ``ver_`` pins when the top is placed on the slice's own abstract, and
+       read the hop there.
+     - Top placement on the slice's abstract and flat timing, not yet run.
+   * - R16
+     - No fault found. A consumer sent one cycle after its single-cycle
+       producer into the same slice is in its write cycle when the producer is
+       picked at the earliest (D+4), takes the producer's index and its grant,
+       and is picked in D+5. A consumer in the same group takes the older
+       lane's new entry as its producer. The local gap stays at 1, so R8
+       holds.
+     - none
+     - None needed.
+     - Slice bench run ``local_gap`` (1 on this change) and top bench run
+       ``chains``.
 
 The models are the two Murphi models of the replay rules described in the
-specification, section Model checking. None of the bench runs or model runs
-named here had been made when this table was written, and their results are
-kept with the run records.
+specification, section Model checking. The slice bench runs named for R9 to
+R16 were made on this change with the bench's model being brought up to the
+registered lanes. Every run passed except ``inflight``, which shows R9. Of the
+top bench, only the virus run has been recorded on this change (5.82 picks a
+cycle, down from 5.954 because of the extra dispatch cycle). The other runs
+named here have not yet been made on this change, and their results are kept
+with the run records.
 
 Budgets
 -------
@@ -131,3 +248,10 @@ slice at 32 entries, or about 640 a chain). The same count puts the
 slice at about 40,000 cells with 32 entries and about 30,000 with 24, against
 a target of 26,000, so the entry count and the slice outline are set after the
 first synthesis.
+
+For the change, the budgets were read again. The slice has 4,582 flops, about
+573 a chain, and 45,131 cells at 24 entries, 6,869 under the 52,000-cell
+ceiling but 74% over the target. The die grows to about 201.5 by 664.2 um. The
+925 pins fit the 159.3 um east edge with 3,318 M4 tracks. The dispatch, relay
+and issue hops keep 850 ps for paths of about 250 um from a register in the
+middle of its loads, and the verdict hop is the tight one (R15).

@@ -4,14 +4,34 @@ Leuser-IQ integration notes
 Leuser-IQ is the issue scheduler of one core. It sits between rename and the
 register-file read, and it listens to the load pipe. Its top, ``iq_top``,
 contains eight hardened slices (``iq_slice``) and is delivered as one hard
-block of roughly 180 by 530 um in ASAP7, running at 800 MHz. The port and
-cycle contract is the interface specification, *Leuser-IQ interface*, and the
-design is described in the *Leuser-IQ specification*. Neither is repeated
-here.
+block in ASAP7, running at 800 MHz. With the slice at 79.65 by 159.3 um the
+block comes to about 201.5 by 664.2 um. That is derived from the floorplan
+and not yet from a placement on the slice's own abstract, so it may still
+move. The port and cycle contract is the interface specification,
+*Leuser-IQ interface*, and the design is described in the
+*Leuser-IQ specification*. Neither is repeated here.
 
 The design is not yet signed off. Until one sign-off run passes at every level,
 the README's table of targets against measured results and the run records
 show where it stands.
+
+Pins
+----
+
+=======  ==================================================================
+Edge     Pins
+=======  ==================================================================
+north    ``disp_``, over the spine and the inner half of the slices beside it
+south    ``iss_`` including ``iss_slot``, over the same span
+east     ``ld_``, in the channel between the second and third slice rows
+west     ``ahb_`` in the first channel from the north, the clocks, resets,
+         ``scan_mode``, ``scan_en`` and ``scan_in`` in the second, and
+         ``scan_out`` in the third
+=======  ==================================================================
+
+Inside the block every slice has its pins on its east edge. The west column
+places the slice as drawn and the east column mirrors it, so all slice pins
+face the central spine. None of this changes the block's own pin edges.
 
 
 Deliverables
@@ -79,7 +99,13 @@ Rename talks to the north edge. It sends up to six micro-ops a cycle on
 - A source sent not ready with a tag that names no producer in flight is never
   woken. That is a fault of rename.
 
-A micro-op sent in cycle D reaches ``iss_`` in D+5 at the earliest.
+A micro-op sent in cycle D reaches ``iss_`` in D+6 at the earliest. The
+slices register the dispatch lanes at their input and write them into entries
+one cycle later, which closed the slice's timing at the cost of one cycle of
+dispatch latency. The credit loop grows by the same cycle. A source whose
+producer is picked while the micro-op is still on its way in is woken by the
+producer's completion instead, so such a consumer can issue a few cycles later
+than its producer's latency alone would allow.
 
 
 Register-file read
@@ -98,9 +124,12 @@ discarded. The block issues it again later with a fresh vector. An op can
 therefore appear on ``iss_`` more than once, and only its last issue is not
 cancelled.
 
-The issue port does not carry a load's own slot, and a load's vector may hold
-other slots of its own port. The interface specification does not yet say how
-the execution side finds which bit a report stands for.
+The two load ports also carry the load's own slot on ``iss_slot``, four bits
+for each load port. For a load on issue port 4+p the slot's number in
+``iss_vec`` is 9p plus ``iss_slot[4p+3:4p]``. A load's vector may hold other
+slots of its own port, so the execution side should take the report's slot
+from ``iss_slot`` and not from the vector. ``iss_slot`` is zero on cycles
+without a load.
 
 
 Load pipe
@@ -121,6 +150,13 @@ The east edge takes the load pipe's reports and fills.
 After a miss the load waits in the block for its fill and is then issued once
 more, with a longer predicted latency so that its dependents follow its second
 report.
+
+Inside the block the reports are registered at the east edge, turned into
+slot verdicts in the spine and driven from there to all eight slices, which
+apply them in the cycle they arrive. That hop is held to 600 ps, so the
+``ld_`` budget of 625 ps outside the block cannot be traded against it. The
+four-cycle report rule belongs to the same timing, because a later report
+would hold each load slot longer than the nine slots of a port allow.
 
 
 AHB-Lite
@@ -167,8 +203,9 @@ shift  1              1            ``clk_core`` only, shift at 200 MHz
 
 ``scan_mode`` is static within a mode. The block has eight chains, from
 ``scan_in[j]`` to ``scan_out[j]``. Chain j passes through the top's own segment
-j and then chain j of slices 0, 4, 1, 5, 2, 6, 3 and 7, in that order. At 32
-entries each slice contributes about 640 flops to each chain.
+j and then chain j of slices 0, 4, 1, 5, 2, 6, 3 and 7, in that order. At 24
+entries each slice has 4,582 scan flops and contributes about 573 of them to
+each chain.
 
 In shift mode the block divides ``clk_core`` by four into four phases, a
 quarter of the 5 ns shift period apart. Phase 0 clocks the top and slices 0 and
@@ -187,8 +224,8 @@ Power
 -----
 
 The block is fed through bumps at a 40 um pitch over its whole area,
-alternating VDD and VSS. On the present die estimate that is a grid of 4 by 13
-bumps, 26 of each net. M8 and M9 of the block carry power only, with each bump
+alternating VDD and VSS. On the present die estimate that is a grid of 5 by 16
+bumps, 40 of each net. M8 and M9 of the block carry power only, with each bump
 landing on the M9 strap of its net. The block has no other supply pins.
 
 The static IR drop inside the block, from the bumps to the cell rails, is held

@@ -386,7 +386,9 @@ whose last source is that producer's result is on ``iss_`` no earlier than:
 - I+max(L, 4), if it sits in another slice.
 
 If the consumer is waiting only for that source, it reaches ``iss_`` exactly
-then, unless an older entry of its slice is picked in that cycle. These two
+then, unless an older entry of its slice is picked in that cycle, or its
+producer was picked before the consumer's write cycle, in which case the
+consumer is woken by the producer's completion. These two
 figures are ``local_dependent_gap_cycles`` (1) and
 ``remote_dependent_gap_cycles`` (4) for L = 1.
 

@@ -64,7 +64,8 @@ Eight op classes (a 3-bit code) map onto these four port classes, as listed in
 the interface specification, section Parameters and encodings. The top keeps a
 4-bit predicted latency for each op class and attaches it to each micro-op at
 steering. The only strap, ``cfg_load_port``, tells slices 4 and 5 which nine of
-the 18 load slots they own.
+the 18 load slots they own. The slice registers it before use, so it takes
+effect one clock after the strap settles, which is well inside any reset.
 
 
 Entry
@@ -129,12 +130,24 @@ An entry is held in flops. Its fields are listed below.
    * - completion countdown
      - 4
      - select
+   * - request
+     - 1
+     - every cycle
+   * - producer index (two)
+     - 2 x 5
+     - allocation
+   * - producer valid (two)
+     - 2 x 1
+     - allocation
    * - **total**
-     - **130**
+     - **143**
      -
 
-The class, destination, latency, payload and source tags (66 bits) load only at
-allocation, so they sit behind one clock gate per entry. The entry's own
+The class, destination, latency, payload, source tags and producer indices
+(78 bits) load only at allocation, so they sit behind one clock gate per entry.
+The gate is open while the entry is free, because the write enable comes too
+late for the gate. The request bit is the entry's request for the next cycle,
+formed one cycle ahead so that select starts from a flop. The entry's own
 dependence vector is not stored. It is the OR of its sources' vectors and, for
 a picked load, its own slot bit while the slot is held. The completion
 countdown is loaded with the latency at the pick and reaches zero when the
@@ -142,30 +155,34 @@ latency has passed.
 
 The age matrix keeps one bit for each pair of entries, N(N-1)/2 in all,
 because the order of j against i is the complement of i against j. Outside the
-entries the slice holds the input registers of ``bc_in_`` and ``done_in_``, the
-output registers of ``bc_out_``, ``iss_``, ``done_out_`` and ``occ_``, and a
-busy bit for each of its nine slots, 452 flops in all. The ``dsp_``, ``ver_``
-and ``fill_`` inputs are registered in the top.
+entries the slice holds the six dispatch lane registers (414 flops), the input
+registers of ``bc_in_`` and ``done_in_``, the output registers of ``bc_out_``,
+``iss_``, ``done_out_`` and ``occ_``, the strap register and a busy bit for
+each of its nine slots, 874 flops in all. ``ver_`` and ``fill_`` are not
+registered in the slice.
 
-=======================================  ===========  ===========
-Flops                                    24 entries   32 entries
-=======================================  ===========  ===========
-entries (130 each)                       3,120        4,160
+=======================================  ===========  =====================
+Flops                                    24 entries   32 entries (estimate)
+=======================================  ===========  =====================
+entries (143 each)                       3,432        4,576
 age matrix                               276          496
-port registers and slot busy bits        452          452
-**slice**                                **3,848**    **5,108**
-per scan chain (eight chains)            481          639
-=======================================  ===========  ===========
+port registers and slot busy bits        874          874
+**slice**                                **4,582**    **5,946**
+per scan chain (eight chains)            573          743
+=======================================  ===========  =====================
 
-The tag compares dominate the logic. Every waiting source compares its tag with
-16 others each cycle (the slice's own pick, seven remote picks and eight
-completions), and so do the 12 sources of the six lanes being written. That
-gives 1,216 nine-bit compares at 32 entries and 960 at 24, each about ten
-cells, or about 12,000 and 9,600 cells. With the six-way write port of every
-entry, the select, the countdowns and the vector logic we estimate about
-40,000 cells a slice at 32 entries and about 30,000 at 24. Both estimates are
-above the 26,000-cell target, which is why the entry count is left open until
-the first synthesis (see Size).
+The 24-entry column matches the 4,582 scan flops of run s05.
+
+The compares dominate the logic. Every waiting source compares its tag with
+15 others each cycle (seven remote picks and eight completions), and so do the
+12 sources of the lanes in their write cycle. Each lane source also compares
+with the destination tags of the valid entries and of the older lanes of its
+group to find its producer. At 24 entries that is 900 wakeup compares and 303
+allocation compares of nine bits. Each source in turn decodes its producer
+index against the grant vector. The slice came to 36,508 cells at 24 entries
+with the winner's tag compared in every source (run s03) and to 45,131 cells
+with the producer index and the dispatch registers (run s05). Size gives the
+count against the target.
 
 
 Pipeline
@@ -173,8 +190,16 @@ Pipeline
 
 Cycle numbers below count edges of the core clock as the interface
 specification does. A micro-op sent by rename in cycle D is steered in D+1,
-written into an entry at the end of D+2, and picked in D+3 at the earliest.
-An op picked in cycle P leaves its slice in P+1 and appears on ``iss_`` in P+2.
+driven on ``dsp_`` in D+2 and taken into the slice's dispatch registers at the
+end of that cycle, written into an entry at the end of D+3 (its write cycle),
+and picked in D+4 at the earliest. An op picked in cycle P leaves its slice in
+P+1 and appears on ``iss_`` in P+2, so a micro-op reaches ``iss_`` in D+6 at
+the earliest.
+
+The dispatch registers were added because the six-lane write and the
+write-cycle compares took 600 to 650 ps after the ``dsp_`` pins, against the
+400 ps that the slice's side of a hop allows. No target limits the dispatch
+latency.
 
 Dispatch and steering
 ~~~~~~~~~~~~~~~~~~~~~
@@ -197,53 +222,97 @@ lowered by the lanes it steers and raised by the completions it sees on
 ``done_out_``.
 
 In D+2 the top drives the six-lane dispatch bus ``dsp_`` to all eight slices,
-with ``dsp_valid`` raised only on the lanes for that slice.
+with ``dsp_valid`` raised only on the lanes for that slice. Each slice
+registers the bus at its input.
 
 Allocation
 ~~~~~~~~~~
 
-A slice writes its lanes into free entries at the end of D+2. Every entry has a
-six-way write port, because the top may send all six lanes to one slice. The
-age matrix is written at the same edge, making the new entries younger than
-every valid entry and ordered among themselves by lane.
+In D+3 the slice writes the registered lanes into free entries, the k-th valid
+lane into the k-th free entry by index. An entry is free only if it is not
+valid in that cycle, so an entry freed by a completion is written at the
+earliest one cycle later. Every entry has a six-way write port, because the top
+may send all six lanes to one slice. The age matrix is written at the same
+edge, making the new entries younger than every valid entry and ordered among
+themselves by lane.
 
-The lanes being written compare their not-ready sources with the same picks and
-completions as the entries in that cycle (the slice's own pick and the
-registered ``bc_in_`` and ``done_in_``). Without this compare a consumer
-written in the cycle of its producer's pick would miss the pick and wait for
-the completion, four cycles later.
+In the write cycle each not-ready source of a lane finds its producer. It
+compares its tag with the destination tags of the valid entries and of the
+older lanes of its group, and the entry that matches is stored as the
+source's producer index with a valid bit. At most one can match, because rename
+gives a tag to a new producer only after the completion of the tag's last
+producer, and that completion frees its entry. A source whose producer is in
+another slice, or has completed, stores no index.
+
+In the same cycle the lane compares with the wakes of that cycle, as the
+entries do: the grant of its producer's entry, and by tag the registered
+``bc_in_`` and ``done_in_``. A consumer sent one cycle after its producer is in
+its write cycle when the producer is picked at the earliest, so it still
+follows it by L cycles.
+
+A pick in D+2, while the lane is on its way into the dispatch registers, is
+seen neither by the lane nor by the entries. The consumer then stores the
+index of a producer that has already been picked and is woken by the
+completion. For a single-cycle producer picked in D+2 the consumer is picked in
+D+7 instead of D+4. Behind a load that hits, it is picked in D+15 instead of
+D+6. Picks in D and D+1, before the lane reaches the slice, are likewise
+covered only by the completion. No throughput target depends on these cases,
+and the two gap figures are measured with the consumer in its entry or its
+write cycle.
 
 Wakeup and select
 ~~~~~~~~~~~~~~~~~
 
-Each waiting source compares its tag with the 16 tags of the cycle.
+A waiting source is woken in one of three ways.
 
-- A match with the slice's own pick loads the countdown with L-1.
-- A match with a remote pick loads max(L-4, 0).
-- Either pick match sets the source woken and stores the broadcast's
-  dependence vector.
-- A match with a completion makes the source ready at once, with an empty
-  vector.
+- Local pick. The grant of the entry named by the source's producer index
+  wakes the source and loads its countdown with L-1. The grant counts only
+  while the age matrix holds that entry as older than the source's own entry.
+- Remote pick. A tag match with one of the seven registered remote picks loads
+  max(L-4, 0).
+- Completion. A tag match with one of the eight registered completions makes
+  the source ready at once, with an empty vector.
+
+Either pick wake sets the source woken and stores the broadcast's dependence
+vector. Only a source that is not woken can be woken, so a ready source is
+never reloaded.
+
+The age check keeps a stale index from firing. Once a producer completes, its
+entry can be written again, and the new occupant is always younger than every
+valid entry, including the consumers that still hold the index. Its grant
+therefore never wakes them, and they are woken by the producer's completion.
+Live sources are not compared with the tags of new lanes, because within a
+slice a consumer is never written before its producer (lane order and cycle
+order are program order, and no op changes entry).
 
 A woken countdown steps down by one a cycle until it reaches zero. An entry
 requests when it is valid, not picked and not missed, both of its sources are
-woken with zero countdowns, and, for a load, its port has a free slot. Select
-grants the oldest requesting entry through the age matrix. The winner's tag,
-latency and vector go back to the slice's own compares in the same cycle.
+woken with zero countdowns, and, for a load, the slot rule below allows it. The
+request is registered, so it is formed from the next state of the entry.
+Select grants the oldest requesting entry through the age matrix. The grant
+wakes the local consumers in the same cycle, and the winner's latency and
+vector are multiplexed to them.
 
-This single-cycle loop (request, age select, the winner's tag mux, the 64 tag
-compares and the countdown load) is the critical path of the design. It sets
-the slice floorplan, which keeps the entry array compact with the select logic
-at its centre. We expect it to close at SS only with SLVT cells on its cone, an
-estimated 17% of a slice's cells against the 25% limit.
+This single-cycle loop (request flop, age select, the grant's AND-OR into each
+source, the winner's latency and vector, and the countdown load) is the
+critical path of the design. The winner's tag is not compared in the loop.
+After placement at run s05 the worst loop path has 98.4 ps of slack at SS,
+with 8.0% SLVT cells in the slice against the 25% limit.
+
+A pick whose vector meets a miss verdict of the same cycle wakes nobody and is
+not broadcast, and a lane in its write cycle does not request on it either.
+The check is made once, on the winner's vector, to keep the verdict out of
+every source's wake.
 
 Issue
 ~~~~~
 
 The winner's record is loaded into the slice's ``iss_`` register (P+1) and
 from there into the top's issue register at the south edge (P+2), which drives
-``iss_``. A load also leaves its slot on ``iss_slot``, which the top keeps for
-the report four cycles later.
+``iss_``. A load also leaves its slot within its port on ``iss_slot``. The top
+keeps it for the report four cycles later and drives it on the block's
+``iss_slot`` for load port p (issue port 4+p), so the execution side can tie a
+vector bit to the load whose report names it.
 
 Remote wakeup
 ~~~~~~~~~~~~~
@@ -286,10 +355,13 @@ dispatch pipeline. Let the completion be on ``disp_done_`` in cycle R.
 - A micro-op sent in R is in steering in R+1 and one sent in R-1 is there in R.
   Steering holds the relay's completions of this cycle and the last, so both
   see it.
-- A micro-op sent in R-1 also meets it at allocation in R+1, from the
-  registered ``done_in_``.
-- A micro-op sent in R-2 or earlier is in its entry by R+1, when the slice
-  compares the registered completion.
+- A micro-op sent in R-2 is in its write cycle in R+1, when the slice compares
+  the registered completion.
+- A micro-op sent in R-3 or earlier is in its entry by R+1.
+
+The dispatch registers moved the write cycle one cycle later, and the case list
+still closes: the cycle in which a lane sits in no compare (R+1 for a micro-op
+sent in R-1) is covered by steering.
 
 Rename must not give a tag to a new producer before the cycle after it has
 seen the completion of the tag's last producer, or a late compare could wake a
@@ -327,7 +399,23 @@ load every cycle therefore has nine loads in flight, so each load port owns
 nine slots and the dependence vector has 18 bits. With eight slots a port
 could pick only eight loads in nine cycles, and a stream of four ALU ops and
 two loads a cycle would sustain 4 + 2 x 8/9 = 5.78 picks a cycle, short of six.
-A load with no free slot does not request.
+The verdicts act in the cycle they reach the slice to keep this life at nine
+cycles. A registered verdict would need ten slots and a 20-bit vector.
+
+Because the request is registered, a load's request for the next cycle is
+formed before this cycle's grant is known. A load requests in the next cycle
+when one of the following holds in this one:
+
+- two or more of its port's slots are free,
+- one slot is free and no load requests,
+- a verdict for one of its port's slots is applied.
+
+Only loads go to a load slice, and its oldest request is always granted, so the
+rule never lets a load be picked with no free slot. It never holds a load back
+while a slot will be free in the next cycle either. At a pick every cycle the
+port has one free slot and one verdict each cycle, and the third case keeps the
+picks going. Every held slot has a verdict eight cycles after its pick, so the
+port cannot run out of slots for good.
 
 Dependence vector
 ~~~~~~~~~~~~~~~~~
@@ -350,9 +438,12 @@ At the end of P+8 the slices apply the verdict for the slot.
   itself keeps its entry, sets its missed bit with the miss identifier from
   the report, and stops requesting.
 
+``ver_`` and ``fill_`` are not registered in the slice. The top drives them
+from its spine registers and the slice applies them in the cycle they arrive.
 The verdict acts at that one edge on everything that holds a vector: the
-entries, the wakes computed in P+8 (including those of the lanes being
-written), the ``bc_out_`` registers, the relay and the ``bc_in_`` registers. A
+entries, the wakes computed in P+8 (including those of the lanes in their
+write cycle), the ``bc_out_`` registers, the relay and the ``bc_in_``
+registers. A
 broadcast in flight that holds a missed slot is dropped, and a hit clears the
 bit in passing. No copy of the slot's bit is left after that edge, so the slot
 can be allocated again in P+9. The issue registers are not cleared. Ops picked
@@ -472,7 +563,7 @@ Scan
 
 Every flop is a scan flop with a synchronous reset, because ASAP7 has no scan
 flop with an asynchronous one. Each slice has eight chains, equal in length
-within 5% (about 639 flops each at 32 entries, so within about 32 flops).
+within 5% (about 573 flops each at 24 entries, so within about 28 flops).
 
 Top chain j runs from ``scan_in[j]`` through the top's segment j, then chain j
 of slices 0, 4, 1, 5, 2, 6, 3 and 7, to ``scan_out[j]``. The order follows the
@@ -532,36 +623,50 @@ Slice outline
 ~~~~~~~~~~~~~
 
 The slice is a 1:2 rectangle (width to height) at 52% starting utilization,
-kept low because the design is wire-bound. Its area follows from the cell count
-and the ASAP7 cells, which are 0.27 um tall. A scan flop (SDFHx1) is
-1.35 um wide, or 0.36 um², and common logic cells take 0.06 to 0.13 um². A mix
-of one flop to about six logic cells of 0.12 um² averages 0.154 um² a cell.
+kept low because the design is wire-bound. The outline is derived from the
+synthesized netlist at 24 entries (run s05), with the growth of the flops that
+become scan flops added, and a 1.08 um margin (four rows) around the core.
 
-==========================  ===============  ===============
-                            26,000 cells     40,000 cells
-==========================  ===============  ===============
-cell area                   4,000 um²        6,160 um²
-outline at 52%              7,700 um²        11,850 um²
-width x height (1:2)        62 x 124 um      77 x 154 um
-==========================  ===============  ===============
+==============================  ======================
+Item                            Run s05
+==============================  ======================
+cells after synthesis           45,131
+cell area after synthesis       5,992.8 um²
+scan flops                      4,582
+area added by scan flops        334.0 um²
+core at 52%                     77.49 x 157.14 um
+die                             79.65 x 159.3 um
+==============================  ======================
 
-The outline is re-derived from the first synthesis, together with the entry
-count. Inside the slice the entry array is kept compact around the select
-logic, to keep the wakeup loop short.
+The plan's first estimate, 62 x 124 um from 26,000 cells, was too small by the
+cells that the slice took over its target (see Size). After placement the
+utilization is 57.0%, with the buffers of timing repair and the tap cells. The
+placer keeps the 24 request flops together near the middle of the entry array,
+so no region or padding is set for the wakeup loop.
 
 Slice pins
 ~~~~~~~~~~
 
-Every slice port is on the long edge that faces the spine, on M4 and M6, the
-horizontal layers. The interface specification's port list gives 925 pins.
-The 124 um edge offers 2,583 M4 tracks at the 48 nm pitch and about 1,290 M6
-tracks outside the reserved bands, so the pins fit on M4 with room to spare.
+Every slice port is on the slice's east edge, which faces the spine in both
+columns (see Top). The interface specification's port list gives 925 pins.
+They are spread evenly along the 159.3 um edge, about 0.17 um apart, and
+alternate between M4 and M6, with M6 taken only outside the reserved bands.
+The edge offers 3,318 M4 tracks at the 48 nm pitch, so the pins fit with room
+to spare.
 
-In the slice, bands of M6 that make up a third of its tracks (about 645 of
-1,937 over 124 um) are kept free of wiring for the top, and the slice abstract
-shows them open. They carry the top's horizontal wiring across the slice: the
-turns of the vertical buses on M7 towards the spine, the load-pipe signals from
-the east edge, and the AHB-Lite and test signals from the west edge.
+The pins follow the data flow from north to south: ``dsp_``, ``bc_in_``,
+``bc_out_``, ``done_in_``, ``done_out_``, ``ver_``, ``fill_``, ``iss_``,
+``occ_``, the strap, scan, clock and reset. A lane's or a slice's fields stay
+together. The ``dsp_`` pins take the northern 70 um of the edge, and the
+``ver_`` and ``fill_`` pins sit between about 21 and 29 um above the slice's
+south edge, with ``iss_`` below them.
+
+In the slice, bands of M6 that make up a third of its tracks (about 830 of
+2,489 over 159.3 um) are kept free of wiring for the top, and the slice
+abstract shows them open. They carry the top's horizontal wiring across the
+slice: the turns of the vertical buses on M7 towards the spine, the load-pipe
+signals from the east edge, and the AHB-Lite and test signals from the west
+edge.
 
 Top
 ~~~
@@ -584,22 +689,36 @@ Instance      Column   Row    Orientation
 ``u_slice7``  east     4      MY
 ============  =======  =====  ===========
 
-Rows are numbered from the north. The spine, about 40 um wide, holds the top's
-logic and its vertical buses. The die comes to about 62 + 40 + 62 = 164 um
-plus room at the east and west edges for the ports, roughly 180 um, by
-4 x 124 + 3 x 10 = 526 um, roughly 530 um.
+Rows are numbered from the north. The spine, 40.014 um wide, holds the top's
+logic and its vertical buses. With the s05 outline, 5.4 um channels, a row
+band of 4.32 um at the north and south ends and a 1.08 um margin, the die
+comes to 2 x 79.65 + 40.01 + 2.16 = 201.5 um by
+4 x 159.3 + 3 x 5.4 + 8.64 + 2.16 = 664.2 um. The top has not yet been placed
+on this outline. Its only placement (run t02) used a stand-in slice of
+62.1 x 124.2 um.
 
 At the most loaded section of the spine, near the south edge, about 1,450 wires
 run vertically: the dispatch bus (414), the relayed picks and completions
 (336), the verdicts and fills (48) and the issue records of all eight slices
 (656, with the slots of the load slices). A 40 um spine has about 833 M5 and
 625 M7 tracks, and its own logic needs part of them. The top therefore spreads
-its buses on M7 over the slices, which route only to M6 and add about 1,900
+its buses on M7 over the slices, which route only to M6 and add about 2,490
 free M7 tracks.
 
-The longest hops of the top are the dispatch bus, from the steering registers
-at the north end of the spine to slices 3 and 7, and the issue records, from
-slices 0 and 4 to the south edge. Each is about 470 um.
+Between the north and the south row, pins of the same kind are
+3 x 164.7 = 494 um apart. A register that drives all eight slices therefore
+reaches at least about 250 um from the middle of its loads, and the dispatch,
+relay and issue registers are placed by the placer between their sources and
+loads. On the stand-in floorplan of run t02 the placer put them near the
+middle of the spine.
+
+The tightest hop is the verdict fan-out, because ``ver_`` and ``fill_`` act in
+the cycle they arrive (see Budgets). The ``ld_`` pins are in the east channel
+between rows 2 and 3, so the verdict registers sit near the middle of the die.
+From there the longest wire runs to the ``ver_`` pins of slices 3 and 7, about
+300 um down and 15 um across. If the registers are placed at the middle of the
+``ver_`` pins instead, the longest wire is about 265 um. These lengths are
+estimates until the top is placed on the slice's own abstract.
 
 ============  ===========================================================
 Top edge      Ports
@@ -639,8 +758,8 @@ slice's supply pins.
 The top drops the supplies onto those pins with vertical M7 straps. M8 and M9
 carry power alone. Bumps sit at a 40 um pitch over the whole top, alternating
 VDD and VSS, and each is a feed point on the M9 strap of its net beneath it.
-On a die of about 180 by 530 um that is a grid of 4 by 13 bumps, 26 of each
-net, an estimate until the die is fixed.
+On a die of about 201.5 by 664.2 um that is a grid of 5 by 16 bumps, 40 of
+each net, an estimate until the top is placed on the slice's own abstract.
 
 
 Budgets
@@ -675,13 +794,22 @@ Ports                          Clock         External  Left inside
 Slice ports
 ~~~~~~~~~~~
 
-Every slice port is registered, so each hop between the top and a slice is a
-single-cycle path between two registers. The top's side of the hop (its
-register, the spine wire of up to about 470 um and the slice pin) gets 850 ps,
-and the slice's side gets 400 ps. The slice constraints therefore set 850 ps
-input and output delays on every port but ``clk``, which leaves the slice
-360 ps after uncertainty between a pin and its port register. Flat timing
-across the hierarchy checks the whole hop.
+Each hop between the top and a slice is a single-cycle path between two
+registers. For every port but ``clk``, ``ver_`` and ``fill_``, the top's side
+(its register, the spine wire and the slice pin) gets 850 ps and the slice's
+side 400 ps, so the slice constraints set 850 ps input and output delays. That
+leaves the slice 360 ps after uncertainty between a pin and its port register.
+
+``ver_`` and ``fill_`` are not registered in the slice, because a registered
+verdict would lengthen a slot's life (see Load slots). Their top side is held
+to 600 ps, which leaves the slice 650 ps, or 610 ps after uncertainty, to
+apply them to the entries, the wakes, the requests and the broadcast
+registers. On the stand-in floorplan of run t02 the verdict register's path to
+the farthest ``ver_`` pin, about 260 um, arrived at 492 ps at SS with the 5%
+derate, after placement with estimated wires and ideal clocks. At the same
+rate of about 1.6 ps per um, the 265 to 315 um of the s05 floorplan come to
+about 510 to 590 ps, an estimate with little margin. Flat timing across the
+hierarchy checks the whole hop.
 
 IR drop
 ~~~~~~~
@@ -711,15 +839,32 @@ placed in all (8 x 26,000 + 15,000)         223,000 cells
 ==========================================  ==============  =================
 
 The number of entries per slice (``ENTRIES``) sets the slice's size. It may be
-24 to 36, and it is set after the first synthesis to the count that brings the
-slice nearest 26,000 cells. The RTL starts at 32. The estimates above point to
-the floor of 24.
+24 to 36, and it is set to the count that brings the slice nearest 26,000
+cells. At the planned 32 entries the first synthesis gave 54,841 cells (run
+s01), so ``ENTRIES`` is 24, the floor.
 
-================================  ======================================
-``ENTRIES``                       set after the first synthesis: (open)
-slice cells at that count         from the first synthesis: (open)
-slice outline at 52%              re-derived from that count: (open)
-================================  ======================================
+=====================================  =====================================
+``ENTRIES``                            24
+slice cells after synthesis            45,131 (run s05), 36,508 before the
+                                       timing changes (run s03)
+against the 26,000-cell target         19,131 over (74%)
+against the 52,000-cell ceiling        6,869 under
+slice outline at 52%                   79.65 x 159.3 um
+=====================================  =====================================
+
+The plan estimated about 30,000 cells at 24 entries. The s03 netlist was
+already 36,508 cells, mostly in the tag compares, the six-lane write and the
+source state, and a synthesis at a relaxed clock needed about as many, so the
+excess comes from the function. The changes that closed the slice's timing
+added about 8,600 cells, most of them in the producer-index wakeup: the
+allocation compares of each lane source with every entry and the older lanes,
+the six-way write of the indices, and the decode of each index against the
+grant. Nothing was cut or padded to approach the target.
+
+With eight slices of 45,131 cells and the top's 11,339 after synthesis (run
+t01), the block comes to about 372,000 cells before placement, against the
+223,000 of the plan. The die grows from the plan's 180 by 530 um to about
+201.5 by 664.2 um.
 
 
 Power workloads
