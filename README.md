@@ -24,21 +24,22 @@ top is placed around a stand-in slice while the slice's timing is closed.
 | Peak picks per cycle | 8 | 8 | top bench, run `peak` | 5408bb6 |
 | Local dependent gap | at most 1 cycle | 1 | top bench `chains`, slice bench `local_gap` | 5408bb6 |
 | Remote dependent gap | at most 4 cycles | 4 | top bench, run `chains` | 5408bb6 |
-| Cells per slice | about 26,000 | 36,508 at 24 entries | s03 | 45bddc5 |
-| Cells in the top | about 15,000 | 11,339 | t01 | 0cdd4ee |
-| Setup at SS, 40 ps uncertainty | slack at least 0 | slice -271.7 ps at global placement | s03 | 45bddc5 |
+| Cells per slice | about 26,000 | 45,131 at 24 entries, after synthesis | s05 | 90052c6 |
+| Cells in the top | about 15,000 | 11,339, after synthesis | t01 | 0cdd4ee |
+| Setup at SS, 40 ps uncertainty | slack at least 0 | slice +46.6 ps after placement, ideal clocks | s05 | 90052c6 |
 | Hold at SS and FF, 8 ps, both modes | slack at least 0 | not run | | |
-| SLVT share | at most 25% of cells | slice 11.1% at placement | s03 | 45bddc5 |
+| SLVT share | at most 25% of cells | slice 8.0% at placement | s05 | 90052c6 |
 | Port budgets | dispatch 550, issue 500, load pipe 625, AHB 900 ps | in the constraints; early sign-off of the slice passes | | |
 | Hold buffers | under 8% of cell area | not run | | |
 | Static IR drop at 1.25 times power | at most 3% per rail | not run (top estimate 1.17% on a stand-in) | t02 | 45bddc5 |
 | Channels between slices | at most 10 um | 5.4 um on the stand-in floorplan | t02 | 45bddc5 |
-| Scan chains per slice | eight, within 5% | eight of 484 to 485 flops | s03 | 45bddc5 |
+| Scan chains per slice | eight, within 5% | eight of 572 to 573 flops | s05 | 90052c6 |
 | Lockup latches | at every phase crossing | three per top chain in the RTL, not yet checked on a layout | | |
 
 The runs are described in [runs/](runs/README.rst). The slice's size is
-explained in runs/entries.rst, and its first placement in
-runs/slice_first_placement.rst.
+explained in runs/entries.rst, its first placement in
+runs/slice_first_placement.rst and the timing closure at placement in
+runs/slice_timing_closure.rst.
 
 ## Documents
 
@@ -79,7 +80,7 @@ model's tests, outside CI. Other targets: `slice-synth`, `slice-floorplan`,
 
 ## Status
 
-Open: the slice's setup timing (being restructured in the RTL), the slice's
+Open: the slice's size (74% over its estimate, runs/entries.rst), the slice's
 abstract and the top on it, clock trees, routing, the full sign-off and the
 project's own checks for shift simulation, four-state simulation, flat timing
 and the targets that sign-off does not measure. The RTL is not frozen.
