@@ -25,7 +25,7 @@
  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
  "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": false}],
  "bench": {"top": "iq_top_tb",
-           "files": ["tb/iq_top_tb_pkg.sv", "tb/iq_top_tb.sv"],
+           "files": ["tb/iq_top_tb_pkg.sv", "tb/iq_top_tb_model.sv", "tb/iq_top_tb.sv"],
            "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
            "plusargs": ["+test=sustained", "+test=peak", "+test=chains", "+test=replay",
                         "+test=steer", "+test=done_race", "+test=reset_core", "+test=reset_fabric",

@@ -351,8 +351,8 @@ Steering ranks the slices of each port class by free entries (most free first,
 lower slice number first on a tie) and fills them in rank order, each up to its
 free entries, with that class's lanes in lane order. So in one cycle every lane
 of a class goes to the slice with the most free entries while it has room. The
-free counts are the top's own, which count an entry free from the cycle in
-which its completion is on ``disp_done_``. Within a
+free counts are the top's own, which count an entry free from the cycle after
+the one in which its completion is on ``disp_done_``. Within a
 slice, micro-ops sent in one cycle are older in lane order (lane 0 oldest), and
 micro-ops sent in an earlier cycle are older than later ones.
 

@@ -173,6 +173,9 @@ module iq_top_tb;
   int    core_state = CORE_RESET;
   int    reset_cycle = 0;
   int    release_cycle = 0;
+  int    release_edges = 0;             // rising edges of clk_core since rst_core_n rose
+
+  always @(posedge clk_core) release_edges = (rst_core_n === 1'b1) ? release_edges + 1 : 0;
 
   // DIRECTED QUEUE
   int    dq_uid [$];
@@ -198,6 +201,7 @@ module iq_top_tb;
   localparam int STREAM_RANDOM    = 3;
   int    stream_mode = STREAM_OFF;
   int    stream_miss_pct = 0;
+  int    stream_long_fill_pct = 5;
   bit    stream_no_div = 1'b0;
   int    recent_ops [$];
   int    recent_loads [$];
@@ -216,6 +220,44 @@ module iq_top_tb;
   int    remote_gap_max = -1;
   int    link_producer [$];
   int    link_consumer [$];
+  int    count_history [4][256];        // PICKS, MISSES, FILLS and COMPLETIONS by cycle
+
+  // CYCLE MODEL
+  bit   model_run;
+  int   model_errors;
+
+  iq_top_tb_model model (
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .scan_mode       (scan_mode),
+    .run             (model_run),
+    .entries         (entries),
+    .lat_table       (lat_table),
+    .disp_valid      (disp_valid),
+    .disp_class      (disp_class),
+    .disp_dst        (disp_dst),
+    .disp_src0       (disp_src0),
+    .disp_src1       (disp_src1),
+    .disp_src0_ready (disp_src0_ready),
+    .disp_src1_ready (disp_src1_ready),
+    .disp_payload    (disp_payload),
+    .disp_done_valid (disp_done_valid),
+    .disp_done_tag   (disp_done_tag),
+    .iss_valid       (iss_valid),
+    .iss_class       (iss_class),
+    .iss_dst         (iss_dst),
+    .iss_src0        (iss_src0),
+    .iss_src1        (iss_src1),
+    .iss_payload     (iss_payload),
+    .iss_vec         (iss_vec),
+    .iss_slot        (iss_slot),
+    .ld_valid        (ld_valid),
+    .ld_hit          (ld_hit),
+    .ld_miss_id      (ld_miss_id),
+    .ld_fill_valid   (ld_fill_valid),
+    .ld_fill_id      (ld_fill_id),
+    .errors          (model_errors)
+  );
 
   // OP RECORDS
   function automatic int new_op(logic [2:0] cls, int src0 = NONE, int src1 = NONE);
@@ -329,6 +371,7 @@ module iq_top_tb;
     disp_src1_ready[lane] = ready1;
     disp_payload[32*lane +: 32] = payload_of(u);
 
+    if (trace) $display("%0d send lane %0d op %0d class %0d tag %0d", cycle, lane, u, ops[u].cls, tag);
     credits[pc]--;
     inflight[pc]++;
     recent_ops.push_back(u);
@@ -452,7 +495,7 @@ module iq_top_tb;
       r = rand_below(100);
       if (stream_mode == STREAM_VIRUS) ops[u].fill_delay = 8 + rand_below(6);
       else if (r < 70) ops[u].fill_delay = rand_below(7);
-      else if (r < 95) ops[u].fill_delay = 7 + rand_below(24);
+      else if (r < 100 - stream_long_fill_pct) ops[u].fill_delay = 7 + rand_below(24);
       else ops[u].fill_delay = 31 + rand_below(50);
 
       send_op(lane, u);
@@ -916,6 +959,7 @@ module iq_top_tb;
       if (iv !== '0 || dv !== '0) fail($sformatf("issue %h or completion %h before the initial credits", iv, dv));
       if (disp_credit_alu !== '0 || disp_credit_load !== '0 || disp_credit_store !== '0 || disp_credit_complex !== '0) begin
         int e = int'(disp_credit_store);
+        if (release_edges != 3) fail($sformatf("initial credits %0d rising edges after the core reset ends, expected 3", release_edges));
         if (e < 24 || e > 36 || disp_credit_complex != 8'(e) || disp_credit_load != 8'(2*e) || disp_credit_alu != 8'(4*e))
           fail($sformatf("initial credits %0d %0d %0d %0d do not match one entry count",
                          disp_credit_alu, disp_credit_load, disp_credit_store, disp_credit_complex));
@@ -964,6 +1008,10 @@ module iq_top_tb;
     end
 
     cnt_picks += count_ones({24'd0, iv});
+    count_history[0][cycle % 256] = cnt_picks;
+    count_history[1][cycle % 256] = cnt_misses;
+    count_history[2][cycle % 256] = cnt_fills;
+    count_history[3][cycle % 256] = cnt_completions;
     if (count_ones({24'd0, iv}) > peak_picks) peak_picks = count_ones({24'd0, iv});
     if (window_on) begin
       window_cycles++;
@@ -976,6 +1024,7 @@ module iq_top_tb;
     cycle++;
     drive_cycle();
     monitor_cycle();
+    model_run = core_state == CORE_RUN && !shift_active;
     if (cycle > max_cycles) begin
       fail("watchdog: run exceeded its cycle budget");
       finish_run();
@@ -1152,12 +1201,22 @@ module iq_top_tb;
     fail("STATUS still shows the core in reset");
   endtask
 
+  // An OCC value must match the model at some cycle of the read, allowing for the crossing
+  task automatic check_occ(int s, logic [31:0] data, int first);
+    if (!model.occ_seen(s, int'(data[5:0]), int'(data[13:8]), first - 8, cycle))
+      fail($sformatf("OCC%0d reads %0d valid, %0d poisoned, which the slice did not hold from cycle %0d", s,
+                     data[5:0], data[13:8], first - 8));
+  endtask
+
   task automatic read_occ(output int used [SLICES], output int poisoned [SLICES]);
     logic [31:0] data;
     int resp;
+    int first;
     for (int s = 0; s < SLICES; s++) begin
+      first = cycle;
       ahb_read(REG_OCC0 + 12'(4 * s), data, resp);
       if (resp != RESP_OKAY) fail($sformatf("OCC%0d read gives response %0d", s, resp));
+      else check_occ(s, data, first);
       if ((data & ~32'h0000_3F3F) != 0) fail($sformatf("OCC%0d has bits outside its fields: %h", s, data));
       used[s] = int'(data[5:0]);
       poisoned[s] = int'(data[13:8]);
@@ -1667,7 +1726,11 @@ module iq_top_tb;
     repeat (8) @(posedge clk_fabric);
     #0.3;
     rst_fabric_n = 1'b1;
-    repeat (2) @(posedge clk_fabric);
+
+    // A write sampled at the second edge, as the slave leaves reset, is ignored
+    @(posedge clk_fabric);
+    ahb_write(REG_LATENCY, ~data, resp);
+    if (resp != RESP_OKAY) fail($sformatf("write sampled as the fabric reset ends gives response %0d", resp));
     expect_read(REG_PICKS, picks, "PICKS across an idle fabric reset");
     expect_read(REG_LATENCY, data, "LATENCY across an idle fabric reset");
 
@@ -1876,13 +1939,27 @@ module iq_top_tb;
         0: expect_read(REG_ID, ID_VALUE, "ID during traffic");
         1: expect_read(REG_STATUS, 32'h0, "STATUS during traffic");
         2: begin
-          ahb_read(REG_PICKS + 12'(4 * rand_below(4)), data, resp);
+          int k = rand_below(4);
+          int first = cycle;
+          bit seen = 1'b0;
+          ahb_read(REG_PICKS + 12'(4 * k), data, resp);
           if (resp != RESP_OKAY) fail("counter read during traffic refused");
+
+          // The counters run a few cycles ahead of or behind the bench's own, so any value of the read's span will do
+          for (int c = first - 6; c <= cycle; c++) begin
+            if (c >= 0 && data == 32'(count_history[k][c % 256])) seen = 1'b1;
+          end
+          if (resp == RESP_OKAY && !seen)
+            fail($sformatf("counter %h reads %0d during traffic, the bench counted %0d to %0d", REG_PICKS + 12'(4 * k), data,
+                           count_history[k][(first - 6) % 256], count_history[k][cycle % 256]));
         end
         default: begin
-          ahb_read(REG_OCC0 + 12'(4 * rand_below(8)), data, resp);
+          int s = rand_below(8);
+          int first = cycle;
+          ahb_read(REG_OCC0 + 12'(4 * s), data, resp);
           if (resp != RESP_OKAY) fail("OCC read during traffic refused");
           else if (int'(data[5:0]) > entries || (data & ~32'h0000_3F3F) != 0) fail($sformatf("OCC read %h during traffic", data));
+          else check_occ(s, data, first);
         end
       endcase
       repeat (rand_below(6)) @(posedge clk_fabric);
@@ -1903,16 +1980,40 @@ module iq_top_tb;
       ahb_poll();
     join_none
     cycles(2500);
+
+    // Half the loads miss and many fills come late, so dependents pile up in every slice
+    stream_miss_pct = 50;
+    stream_long_fill_pct = 40;
+    cycles(2500);
     drain();
     ahb_poll_stop = 1'b1;
     wait (ahb_poll_done);
     check_counters("after random traffic");
+
+    // Latencies at both ends of the range: loads and multiplies outlast their own verdict, and 0 counts as 1
+    table_value = {4'hF, 4'(9 + rand_below(7)), 4'h0, 4'(10 + rand_below(6)), 4'h1, 4'h5, 4'h2, 4'h0};
+    set_latency(table_value);
+    $display("random: latency %h", table_value);
+    stream_mode = STREAM_RANDOM;
+    stream_miss_pct = 25;
+    stream_long_fill_pct = 10;
+    ahb_poll_stop = 1'b0;
+    ahb_poll_done = 1'b0;
+    fork
+      ahb_poll();
+    join_none
+    cycles(2000);
+    drain();
+    ahb_poll_stop = 1'b1;
+    wait (ahb_poll_done);
+    check_counters("after traffic with long latencies");
     $display("random: %0d ops, %0d picks, %0d reissues, %0d misses, %0d fills",
              next_uid, cnt_picks, cnt_reissues, cnt_misses, cnt_fills);
   endtask
 
   // END OF RUN
   task automatic finish_run();
+    errors += model_errors;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
     $finish;
@@ -1956,6 +2057,7 @@ module iq_top_tb;
       "random":       test_random();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+    $display("highest valid/poisoned entries by slice:%s", model.occupancy_summary());
     $display("FIGURE cycles %0d", cycle);
     finish_run();
   end
