@@ -131,12 +131,11 @@ P+8. Cycle R is the cycle in which a completion is on ``disp_done_``.
        P+10 without its producer's result. Its consumers are woken on wrong
        data and it is never issued again.
      - serious
-     - Open. The lane's request must use the pick's readiness after the miss
-       check, as the entries' requests do. The proposed RTL change is in the
-       lane's ready term of the slice: the winner's ready bit is replaced by
-       the ready bit of the pick that survived the verdict.
-     - Slice bench run ``inflight``, which fails on this change at cycle 15
-       (a lane in its write cycle in the verdict cycle).
+     - Fixed in the slice (commit 2a9e64b): the lane's request uses the
+       readiness of the pick that survived the verdict, as the entries'
+       requests do.
+     - Slice bench run ``inflight``, which failed before the fix at cycle 15
+       (a lane in its write cycle in the verdict cycle) and passes after it.
    * - R10
      - No fault found. Completion on ``disp_done_`` in R, consumers sent from
        R-3 to R+1 with the dispatch registers in. Sent in R or R-1, the
@@ -185,8 +184,9 @@ P+8. Cycle R is the cycle in which a completion is on ``disp_done_``.
      - None. The interface specification states the case (section Slice
        timing), and no throughput target depends on it. The gap figures are
        measured with the consumer in its entry or its write cycle.
-     - No directed case yet. A ``local_gap`` case with the consumer sent two
-       cycles after its producer would measure it.
+     - Slice bench runs ``local_gap`` and ``replay`` (a consumer driven in its
+       producer's pick cycle, woken by the completion, also behind a load
+       and its replay).
    * - R14
      - No fault found. Load slot rule at a pick every cycle: in each cycle the
        port has eight slots held and one free, a load requests, and the
@@ -228,13 +228,14 @@ P+8. Cycle R is the cycle in which a completion is on ``disp_done_``.
        ``chains``.
 
 The models are the two Murphi models of the replay rules described in the
-specification, section Model checking. The slice bench runs named for R9 to
-R16 were made on this change with the bench's model being brought up to the
-registered lanes. Every run passed except ``inflight``, which shows R9. Of the
-top bench, only the virus run has been recorded on this change (5.82 picks a
-cycle, down from 5.954 because of the extra dispatch cycle). The other runs
-named here have not yet been made on this change, and their results are kept
-with the run records.
+specification, section Model checking; they have not been rerun with the
+dispatch register. The slice bench, brought up to the registered lanes, passes
+every run on the fixed RTL, and its ``inflight`` run still fails on the RTL
+before the R9 fix. The slice bench's ``local_gap`` and ``replay`` runs now
+hold a directed case for R13 (a consumer driven in its producer's pick cycle,
+woken by the completion). All twelve runs of the top bench pass on the fixed
+RTL; its virus run gives 5.82 picks a cycle, down from 5.954 because of the
+extra dispatch cycle.
 
 Budgets
 -------

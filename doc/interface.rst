@@ -596,7 +596,7 @@ the boundary. Its reset ``rst_n`` is synchronous and active low.
    * - ``dsp_valid``
      - in
      - 6
-     - lane i is written into this slice at the end of this cycle
+     - lane i is taken by this slice (registered, then written one cycle later)
    * - ``dsp_class``
      - in
      - 6 x 3

@@ -62,7 +62,9 @@ module iq_slice_tb;
     logic [5:0]           occ_poison;
   } outrec_t;
 
-  typedef struct packed {
+  // Kept unpacked because the simulator can evaluate a builder call that
+  // returns a wide packed struct once per word, taking several tags for one uop.
+  typedef struct {
     logic [CLASS_W-1:0]   cls;
     logic [TAG_W-1:0]     dst;
     logic [LAT_W-1:0]     lat;
@@ -158,7 +160,7 @@ module iq_slice_tb;
   real   half_ns   = 0.625;
   string test_name = "basic";
   int    seed      = 1;
-  int    max_cycles = 20000;
+  int    max_cycles = 50000;
   int    errors    = 0;
   int    cyc       = 0;
 
@@ -302,6 +304,14 @@ module iq_slice_tb;
   function automatic uop_t dep2_op(logic [CLASS_W-1:0] cls, int lat, logic [TAG_W-1:0] src0,
                                    logic [TAG_W-1:0] src1);
     return make_op(cls, lat, src0, 1'b0, src1, 1'b0);
+  endfunction
+
+  // a uop given a tag that the test chose, its own tag returned
+  function automatic uop_t renamed(uop_t u, logic [TAG_W-1:0] dst);
+    uop_t r = u;
+    tag_busy[u.dst] = 1'b0;
+    r.dst = dst;
+    return r;
   endfunction
 
   function automatic void send_at(int lane, uop_t u);
@@ -500,6 +510,7 @@ module iq_slice_tb;
   // One cycle of the model: inputs of cycle m, outputs of cycle m+1.
   function automatic void model_step(int m);
     inrec_t  in   = hin[m % HIST];
+    inrec_t  lanes = hin[(m + HIST - 1) % HIST];
     outrec_t o    = hout[(m + 1) % HIST];
     bit      look = check_en && (hin[(m + 1) % HIST].rst_n === 1'b1);
     int      port = int'(in.cfg_load_port);
@@ -633,9 +644,9 @@ module iq_slice_tb;
           err($sformatf("uid %0d issue record class %0d dst %0d src %0d %0d, dispatched %0d %0d %0d %0d",
                         uid_of(m_pay[act]), o.iss_class, o.iss_dst, o.iss_src0, o.iss_src1,
                         m_cls[act], m_dst[act], m_src[act][0], m_src[act][1]));
-        // a hit applied at the pick's own edge may or may not be in the record
-        if (((o.iss_vec ^ pv) & ~hit) != '0 || (o.iss_vec & ~pv) != '0 || $isunknown(o.iss_vec))
-          err($sformatf("uid %0d iss_vec %h, expected %h", uid_of(m_pay[act]), o.iss_vec, pv));
+        // a verdict of the pick cycle reaches the record, a hit clearing its bit and a miss keeping it
+        if (o.iss_vec !== (pv & ~hit))
+          err($sformatf("uid %0d iss_vec %h, expected %h", uid_of(m_pay[act]), o.iss_vec, pv & ~hit));
       end
 
       // broadcast
@@ -726,8 +737,10 @@ module iq_slice_tb;
       m_valid[xdone] = 1'b0;
 
     // ALLOCATION
+    // Lanes are written one cycle after they are driven, so they take the
+    // input register's content and compare with this cycle's wakes.
     for (int i = 0; i < LANES; i++)
-      if (in.dsp_valid[i]) begin
+      if (lanes.rst_n === 1'b1 && lanes.dsp_valid[i]) begin
         int e = find_free_entry();
         if (e < 0) begin
           err("model out of entries");
@@ -735,12 +748,12 @@ module iq_slice_tb;
         end
         m_valid[e] = 1'b1;
         m_seq[e] = next_seq++;
-        m_cls[e] = in.dsp_class[i*CLASS_W +: CLASS_W];
-        m_dst[e] = in.dsp_dst[i*TAG_W +: TAG_W];
-        m_lat[e] = in.dsp_lat[i*LAT_W +: LAT_W];
-        m_pay[e] = in.dsp_payload[i*PAYLOAD_W +: PAYLOAD_W];
-        m_src[e][0] = in.dsp_src0[i*TAG_W +: TAG_W];
-        m_src[e][1] = in.dsp_src1[i*TAG_W +: TAG_W];
+        m_cls[e] = lanes.dsp_class[i*CLASS_W +: CLASS_W];
+        m_dst[e] = lanes.dsp_dst[i*TAG_W +: TAG_W];
+        m_lat[e] = lanes.dsp_lat[i*LAT_W +: LAT_W];
+        m_pay[e] = lanes.dsp_payload[i*PAYLOAD_W +: PAYLOAD_W];
+        m_src[e][0] = lanes.dsp_src0[i*TAG_W +: TAG_W];
+        m_src[e][1] = lanes.dsp_src1[i*TAG_W +: TAG_W];
         m_picked[e] = 1'b0;
         m_missed[e] = 1'b0;
         m_replay[e] = 1'b0;
@@ -749,7 +762,7 @@ module iq_slice_tb;
         m_own[e] = '0;
         m_elig[e] = -1;
         for (int j = 0; j < 2; j++) begin
-          m_woken[e][j] = (j == 0) ? in.dsp_src0_ready[i] : in.dsp_src1_ready[i];
+          m_woken[e][j] = (j == 0) ? lanes.dsp_src0_ready[i] : lanes.dsp_src1_ready[i];
           m_cnt[e][j] = 0;
           m_vec[e][j] = '0;
           m_pois[e][j] = 0;
@@ -845,6 +858,7 @@ module iq_slice_tb;
   bit          r_autovec [RMAX];
   int          r_pol     [RMAX];    // first verdict of a load: POLICY_RATE, POLICY_HIT or a fill offset
   int          r_mid     [RMAX];
+  int          r_slot    [RMAX];    // slot a test asks for, or -1
 
   int          rs_owner   [PORT_SLOTS];
   int          rs_pick    [PORT_SLOTS];
@@ -893,6 +907,7 @@ module iq_slice_tb;
         r_autovec[r] = 1'b0;
         r_pol[r] = POLICY_RATE;
         r_mid[r] = 0;
+        r_slot[r] = -1;
         tag_busy[tag] = 1'b1;
         return r;
       end
@@ -1021,6 +1036,8 @@ module iq_slice_tb;
           for (int s = 0, first = urange(0, PORT_SLOTS - 1); s < PORT_SLOTS; s++)
             if (k < 0 && rs_owner[(first + s) % PORT_SLOTS] < 0 && rs_release[(first + s) % PORT_SLOTS] <= n - 3)
               k = (first + s) % PORT_SLOTS;
+          if (r_slot[r] >= 0)
+            k = (rs_owner[r_slot[r]] < 0 && rs_release[r_slot[r]] <= n - 3) ? r_slot[r] : -1;
           if (k < 0 || holds)
             continue;
           rs_owner[k] = r;
@@ -1032,7 +1049,7 @@ module iq_slice_tb;
             lat = max2(lat, int'(REPLAY_LAT));
         end
         if (r_autovec[r] && !r_replay[r] && chance(remote_vec_rate))
-          v |= live_slots(n) & vec_t'({rnd(), rnd()}) & vec_t'({rnd(), rnd()});
+          v |= live_slots(n) & vec_t'(rnd()) & vec_t'(rnd());
         r_vec[r] = v;
         r_state[r] = 1;
         r_sent_at[r] = n;
@@ -1235,13 +1252,17 @@ module iq_slice_tb;
       ready = 1'b0;
       return TAG_W'(t);
     end
-    // a producer on bc_in in the last cycle, compared as the lane is written
-    if (chance(compare_rate))
+    // a producer on bc_in in this cycle, compared as the lane is written, or
+    // in the last cycle, compared while the lane is in the input register
+    if (chance(compare_rate)) begin
+      int sent;
+      sent = n - urange(0, 1);
       for (int r = 0; r < RMAX; r++)
-        if (r_used[r] && r_state[r] == 1 && r_sent_at[r] == n - 1) begin
+        if (r_used[r] && r_state[r] == 1 && r_sent_at[r] == sent) begin
           ready = 1'b0;
           return r_tag[r];
         end
+    end
     if (!virus_mode && kind < 90) begin
       int r = urange(0, RMAX - 1);
       for (int k = 0; k < RMAX; k++) begin
@@ -1252,11 +1273,11 @@ module iq_slice_tb;
         end
       end
     end
-    // a recently completed producer: ready unless its completion is on done_in in the last cycle
+    // a recently completed producer: ready unless its completion is on done_in in this cycle
     for (int k = 0; k < 16; k++) begin
       int t = urange(1, TAGS - 1);
-      if (!tag_busy[t] && tag_done_at[t] >= n - 6 && tag_done_at[t] <= n - 1) begin
-        ready = (tag_done_at[t] <= n - 2) ? 1'b1 : bit'(urange(0, 1));
+      if (!tag_busy[t] && tag_done_at[t] >= n - 6 && tag_done_at[t] <= n) begin
+        ready = (tag_done_at[t] <= n - 1) ? 1'b1 : bit'(urange(0, 1));
         return TAG_W'(t);
       end
     end
@@ -1316,8 +1337,13 @@ module iq_slice_tb;
       want = (room >= LANES && chance(burst_rate)) ? LANES : 0;
     if (want > room)
       want = room;
-    for (int i = 0; i < want; i++)
-      send(random_uop(n));
+
+    // any subset of the lanes, as steering leaves holes for other classes
+    for (int lane = 0, left = want; lane < LANES && left > 0; lane++)
+      if (urange(0, LANES - lane - 1) < left) begin
+        send_at(lane, random_uop(n));
+        left--;
+      end
   endfunction
 
   // DRIVER
@@ -1341,9 +1367,11 @@ module iq_slice_tb;
         break;
       end
       used[lane] = 1'b1;
-      if (!u.rdy0 && !tag_busy[u.src0] && tag_done_at[u.src0] < n - 1)
+      // A completion on done_in before this cycle is compared before the lane's
+      // write cycle, so the top must send that source ready.
+      if (!u.rdy0 && !tag_busy[u.src0] && tag_done_at[u.src0] < n)
         err($sformatf("bench fault: source %0d sent not ready after its completion", u.src0));
-      if (!u.rdy1 && !tag_busy[u.src1] && tag_done_at[u.src1] < n - 1)
+      if (!u.rdy1 && !tag_busy[u.src1] && tag_done_at[u.src1] < n)
         err($sformatf("bench fault: source %0d sent not ready after its completion", u.src1));
       d.dsp_valid[lane] = 1'b1;
       d.dsp_class[lane*CLASS_W +: CLASS_W] = u.cls;
@@ -1572,8 +1600,8 @@ module iq_slice_tb;
     send(a);
     start = cyc;
     tick(8);
-    expect_eq("lone op on iss_", iss_first(a), start + 2);
-    expect_eq("lone op on done_out", done_at(a), start + 3);
+    expect_eq("lone op on iss_", iss_first(a), start + 3);
+    expect_eq("lone op on done_out", done_at(a), start + 4);
 
     // every class with its reset latency
     for (int k = 0; k < 8; k++) begin
@@ -1702,6 +1730,16 @@ module iq_slice_tb;
                 iss_first(b) - iss_first(a), lat_min1(lat));
     end
 
+    // a consumer in the input register as its producer is picked misses the pick
+    a = ready_op(OP_ALU, 1);
+    send(a);
+    tick(2);
+    b = dep_op(OP_ALU, 1, a.dst);
+    send(b);
+    tick(12);
+    expect_eq("consumer driven in its producer's pick cycle", u_disp[uid_of(b.payload)], iss_first(a) - 1);
+    expect_eq("consumer that missed the pick, woken by the own completion", iss_first(b) - done_at(a), 4);
+
     // a consumer written after the pick is woken by the completion
     a = ready_op(OP_ALU, 1);
     send(a);
@@ -1711,8 +1749,198 @@ module iq_slice_tb;
     tick(12);
     expect_eq("consumer woken by the own completion", iss_first(b) - done_at(a), 4);
 
+    // a consumer written as the relayed completion is compared
+    a = ready_op(OP_ALU, 1);
+    send(a);
+    tick(5);
+    b = dep_op(OP_ALU, 1, a.dst);
+    send(b);
+    tick(12);
+    expect_eq("consumer driven with the relayed completion", u_disp[uid_of(b.payload)], done_at(a) + 1);
+    expect_eq("consumer written as the completion is compared", iss_first(b) - done_at(a), 4);
+
     $display("FIGURE local_dependent_gap_cycles %0d", worst);
     drain(200);
+  endtask
+
+  // LOCAL PRODUCERS IN AN IDLE SLICE
+  // Consumers of a producer that waits on another slice must stay asleep
+  // through many cycles without a pick, wherever the producer sits.
+  task automatic idle_producer(int fillers);
+    logic [TAG_W-1:0] hold_tag = alloc_tag();
+    logic [TAG_W-1:0] wait_tag = alloc_tag();
+    int   hold = remote_new(hold_tag, 1, '0, 0, -1, -2, 1'b0);
+    int   wait_op = remote_new(wait_tag, 1, '0, 1, -1, -2, 1'b0);
+    int   picks;
+    int   start;
+    uop_t p;
+    uop_t c[$];
+    uop_t all[$];
+
+    for (int k = 0; k < fillers; k++)
+      all.push_back(dep_op(CLASS_W'(k % 4), 1, hold_tag));
+    p = dep_op(OP_MUL, 3, wait_tag);
+    all.push_back(p);
+    for (int k = 0; k < ENTRIES - fillers - 1; k++) begin
+      uop_t x;
+      case (k % 3)
+        0: x = dep_op(OP_ALU, 1, p.dst);
+        1: x = make_op(OP_ALU, 1, '0, 1'b1, p.dst, 1'b0);
+        default: x = dep2_op(OP_ALU, 1, p.dst, p.dst);
+      endcase
+      c.push_back(x);
+      all.push_back(x);
+    end
+    foreach (all[k]) begin
+      send(all[k]);
+      if (lane_q.size() == LANES)
+        tick();
+    end
+    tick(2);
+    picks = picks_seen;
+    tick(30);
+    expect_eq("picks in a slice where every entry waits", picks_seen - picks, 0);
+
+    start = cyc;
+    r_bc_at[wait_op] = start;
+    r_done_at[wait_op] = -1;
+    tick(ENTRIES + 12);
+    expect_eq("producer after its remote source", iss_first(p), start + 3);
+    foreach (c[k])
+      expect_eq("consumers of the producer in age order", iss_first(c[k]), start + 6 + k);
+    r_bc_at[hold] = cyc;
+    r_done_at[hold] = -1;
+    drain(300);
+  endtask
+
+  // TAG REUSE AFTER A COMPLETION
+  // A reader of a completed tag is sent ready and must not take the wake of
+  // the tag's next producer, in a later lane of its group or a later group.
+  task automatic reused_tag(bit same_group);
+    logic [TAG_W-1:0] old_tag = alloc_tag();
+    logic [TAG_W-1:0] hold_tag = alloc_tag();
+    int   hold = remote_new(hold_tag, 1, '0, 3, -1, -2, 1'b0);
+    int   start;
+    uop_t c;
+    uop_t y;
+
+    // the tag's last producer completes in another slice
+    void'(remote_new(old_tag, 1, '0, 2, cyc, cyc + 2, 1'b0));
+    while (tag_busy[old_tag] || tag_free_at[old_tag] > cyc)
+      tick();
+
+    // reader, two ready ops and the new producer, in lanes 0 to 3
+    c = make_op(OP_ALU, 1, old_tag, 1'b1, hold_tag, 1'b0);
+    y = renamed(ready_op(OP_DIV, 12), old_tag);
+    send_at(0, c);
+    send_at(1, ready_op(OP_ALU, 1));
+    send_at(2, ready_op(OP_ALU, 1));
+    if (!same_group)
+      tick();
+    send_at(3, y);
+    tick(8);
+    start = cyc;
+    r_bc_at[hold] = start;
+    r_done_at[hold] = -1;
+    tick(20);
+    expect_eq($sformatf("reader of a reused tag, producer in %s", same_group ? "its group" : "the next group"),
+              iss_first(c), start + 3);
+    drain(100);
+  endtask
+
+  // WRITE-CYCLE COMPARES LANE BY LANE
+  // One lane of a full group matches a remote pick, a completion or the own
+  // pick compared in its write cycle, and the other five wait on a held
+  // producer. Held entries written before the group vary where it is placed.
+  task automatic write_compare(int fillers);
+    logic [TAG_W-1:0] fill_tag = alloc_tag();
+    int   fill_op = remote_new(fill_tag, 1, '0, 0, -1, -2, 1'b0);
+
+    for (int k = 0; k < fillers; k++) begin
+      send(dep_op(OP_ALU, 1, fill_tag));
+      if (lane_q.size() == LANES)
+        tick();
+    end
+    tick(4);
+    for (int kind = 0; kind < 3; kind++)
+      for (int lane = 0; lane < LANES; lane++)
+        for (int case_index = 0; case_index < ((kind == 2) ? 2 : REMOTES); case_index++) begin
+          logic [TAG_W-1:0] wait_tag = alloc_tag();
+          logic [TAG_W-1:0] match_tag = alloc_tag();
+          int   remote = case_index;
+          int   source = (kind == 2) ? case_index : (lane + remote + fillers) % 2;
+          int   waiter = remote_new(wait_tag, 1, '0, (remote + 1) % REMOTES, -1, -2, 1'b0);
+          int   producer = -1;
+          int   start;
+          uop_t x;
+          uop_t match;
+          string what;
+
+          // producer on bc_in with the group, completing with it, or picked in its write cycle
+          case (kind)
+            0: what = $sformatf("broadcast on bc_in lane %0d", remote);
+            1: what = $sformatf("completion on done_in lane %0d", done_lane(remote));
+            default: what = "own pick";
+          endcase
+          if (kind == 1) begin
+            producer = remote_new(match_tag, 1, '0, remote, cyc, -2, 1'b0);
+            tick(3);
+          end else if (kind == 2) begin
+            send(renamed(ready_op(OP_ALU, 1), match_tag));
+            tick();
+          end
+          start = cyc;
+          if (kind == 0)
+            void'(remote_new(match_tag, 1, '0, remote, start, -1, 1'b0));
+          if (kind == 1) begin
+            r_done_at[producer] = start;
+            r_done_min[producer] = 0;
+          end
+
+          for (int i = 0; i < LANES; i++) begin
+            if (i != lane)
+              x = dep_op(OP_ALU, 1, wait_tag);
+            else if (source % 2 == 0)
+              x = make_op(OP_ALU, 1, match_tag, 1'b0, '0, 1'b1);
+            else
+              x = make_op(OP_ALU, 1, '0, 1'b1, match_tag, 1'b0);
+            if (i == lane)
+              match = x;
+            send_at(i, x);
+          end
+          tick(6);
+          expect_eq($sformatf("lane %0d, source %0d, woken by the %s in its write cycle", lane, source % 2, what),
+                    iss_first(match), start + 3);
+
+          r_bc_at[waiter] = cyc;
+          r_done_at[waiter] = -1;
+          for (int i = 0; i < 60 && outstanding > fillers; i++)
+            tick();
+        end
+
+    // every lane woken in its write cycle by its own broadcast, with its own countdown
+    for (int first = 0; first < REMOTES; first++)
+      for (int source = 0; source < 2; source++) begin
+        uop_t group[LANES];
+        int   start = cyc;
+        for (int i = 0; i < LANES; i++) begin
+          logic [TAG_W-1:0] t = alloc_tag();
+          int lat = 4 + (3 * i + first) % 8;
+          void'(remote_new(t, lat, '0, (first + i) % REMOTES, start, -1, 1'b0));
+          group[i] = ((source + i) % 2 == 0) ? make_op(OP_ALU, 1, t, 1'b0, '0, 1'b1) :
+                                               make_op(OP_ALU, 1, '0, 1'b1, t, 1'b0);
+          send_at(i, group[i]);
+        end
+        tick();
+        for (int i = 0; i < 40 && outstanding > fillers; i++)
+          tick();
+        foreach (group[i])
+          if (iss_first(group[i]) < start + 3)
+            err($sformatf("lane %0d woken by its broadcast in %0d issued in %0d", i, start, iss_first(group[i])));
+      end
+    r_bc_at[fill_op] = cyc;
+    r_done_at[fill_op] = -1;
+    drain(300);
   endtask
 
   // ALLOCATION AND AGE
@@ -1738,7 +1966,7 @@ module iq_slice_tb;
     start = cyc;
     tick(12);
     for (int k = 0; k < 6; k++)
-      expect_eq($sformatf("lane %0d of a full group", k), iss_first(u[k]), start + 2 + k);
+      expect_eq($sformatf("lane %0d of a full group", k), iss_first(u[k]), start + 3 + k);
 
     // holes in the lanes
     u[0] = ready_op(OP_ALU, 1);
@@ -1749,9 +1977,9 @@ module iq_slice_tb;
     send_at(3, u[2]);
     start = cyc;
     tick(8);
-    expect_eq("lane 1 first", iss_first(u[1]), start + 2);
-    expect_eq("lane 3 second", iss_first(u[2]), start + 3);
-    expect_eq("lane 5 third", iss_first(u[0]), start + 4);
+    expect_eq("lane 1 first", iss_first(u[1]), start + 3);
+    expect_eq("lane 3 second", iss_first(u[2]), start + 4);
+    expect_eq("lane 5 third", iss_first(u[0]), start + 5);
 
     // two groups woken at once keep their age across cycles
     t = int'(alloc_tag());
@@ -1773,6 +2001,14 @@ module iq_slice_tb;
       expect_eq("younger group after", iss_first(g2[k]), start + 9 + k);
     end
     drain(200);
+
+    // producers that wait while nothing is picked, and reused tags
+    for (int fillers = 0; fillers < ENTRIES - 1; fillers += 5)
+      idle_producer(fillers);
+    reused_tag(1'b1);
+    reused_tag(1'b0);
+    for (int fillers = 0; fillers <= ENTRIES - LANES - 1; fillers++)
+      write_compare(fillers);
 
     // a full slice, emptied in a scattered order and filled again
     for (int k = 0; k < 8; k++) begin
@@ -1845,15 +2081,31 @@ module iq_slice_tb;
       expect_eq($sformatf("remote wake after latency %0d", lat), iss_first(c), start + 3 + max2(lat - 4, 0));
     end
 
-    // a lane written in the cycle its producer's broadcast is compared
+    // a lane driven with its producer's broadcast is written as it is compared
     t = int'(alloc_tag());
     start = cyc + 1;
     void'(remote_new(TAG_W'(t), 6, '0, 4, start, -1, 1'b0));
-    tick(2);
+    tick();
     c = dep_op(OP_ALU, 1, TAG_W'(t));
     send(c);
     tick(14);
+    expect_eq("lane driven with the broadcast", u_disp[uid_of(c.payload)], start);
     expect_eq("lane written as the broadcast is compared", iss_first(c), start + 5);
+
+    // a lane in the input register as the broadcast is compared waits for the completion
+    t = int'(alloc_tag());
+    start = cyc + 1;
+    r = remote_new(TAG_W'(t), 1, '0, 1, start, -2, 1'b0);
+    tick(2);
+    c = dep_op(OP_ALU, 1, TAG_W'(t));
+    send(c);
+    tick(8);
+    expect_eq("lane driven a cycle after the broadcast", u_disp[uid_of(c.payload)], start + 1);
+    expect_eq("consumer that missed the broadcast has not issued", iss_count(c), 0);
+    finish = cyc + 1;
+    r_done_at[r] = finish;
+    tick(10);
+    expect_eq("consumer woken by done_in", iss_first(c), finish + 3);
 
     // a lane written after the compare waits for the completion
     t = int'(alloc_tag());
@@ -1862,23 +2114,36 @@ module iq_slice_tb;
     c = dep_op(OP_ALU, 1, TAG_W'(t));
     send(c);
     tick(6);
-    expect_eq("consumer that missed the broadcast has not issued", iss_count(c), 0);
+    expect_eq("consumer written after the broadcast has not issued", iss_count(c), 0);
     finish = cyc + 1;
     r_done_at[r] = finish;
     tick(10);
     expect_eq("consumer woken by done_in", iss_first(c), finish + 3);
 
-    // a lane written in the cycle the completion is compared
+    // a lane driven with the completion is written as it is compared
     t = int'(alloc_tag());
     r = remote_new(TAG_W'(t), 1, '0, 2, cyc, -2, 1'b0);
     tick(4);
     finish = cyc + 1;
     r_done_at[r] = finish;
-    tick(2);
+    tick();
     c = dep_op(OP_ALU, 1, TAG_W'(t));
     send(c);
     tick(8);
+    expect_eq("lane driven with the completion", u_disp[uid_of(c.payload)], finish);
     expect_eq("lane written as the completion is compared", iss_first(c), finish + 3);
+
+    // a lane driven a cycle after the completion is sent ready by the top
+    t = int'(alloc_tag());
+    r = remote_new(TAG_W'(t), 1, '0, 3, cyc, -2, 1'b0);
+    tick(4);
+    finish = cyc + 1;
+    r_done_at[r] = finish;
+    tick(2);
+    c = make_op(OP_ALU, 1, TAG_W'(t), 1'b1, '0, 1'b1);
+    send(c);
+    tick(8);
+    expect_eq("ready lane after the completion", iss_first(c), finish + 4);
 
     // seven broadcasts in one cycle
     for (int k = 0; k < 7; k++) begin
@@ -1939,6 +2204,9 @@ module iq_slice_tb;
     tick(20);
     expect_eq("consumer of a remote load", iss_first(c), start + 3);
 
+    // the other port's slots in remote wakes
+    slot_sweep();
+
     // background traffic from every other slice
     auto_remote = 1'b1;
     auto_traffic = 1'b1;
@@ -1971,6 +2239,28 @@ module iq_slice_tb;
       expect_eq("dependent of a load", iss_first(dp), first + 4);
       expect_eq("load completes after its hit", done_at(ld), first + 9);
       expect_eq("speculative dependent completes after the hit", done_at(dp), first + 10);
+
+      // a dependent in the input register as its load is picked waits for the completion
+      ld = ready_op(OP_LOAD, 4);
+      send(ld);
+      tick(2);
+      dp = dep_op(OP_ALU, 1, ld.dst);
+      send(dp);
+      tick(25);
+      expect_eq("dependent driven in its load's pick cycle", u_disp[uid_of(dp.payload)], iss_first(ld) - 1);
+      expect_eq("dependent that missed the load's pick, after the completion", iss_first(dp) - done_at(ld), 4);
+
+      // or for the pick after a miss
+      ld = ready_op(OP_LOAD, 4);
+      u_fill_pol[uid_of(ld.payload)] = 2;
+      send(ld);
+      tick(2);
+      dp = dep_op(OP_ALU, 1, ld.dst);
+      send(dp);
+      tick(40);
+      expect_eq("dependent driven in its missed load's pick cycle", u_disp[uid_of(dp.payload)], iss_first(ld) - 1);
+      expect_eq("dependent that missed the first pick, issued once", iss_count(dp), 1);
+      expect_eq("dependent woken by the replayed pick", iss_first(dp) - iss_last(ld), 9);
 
       // miss, filled five cycles after the verdict
       ld = ready_op(OP_LOAD, 4);
@@ -2068,13 +2358,76 @@ module iq_slice_tb;
     end
   endtask
 
+  // REMOTE VECTORS SLOT BY SLOT
+  // A dependent of the other port's load is on bc_in two cycles before the
+  // load's verdict, one cycle before and in the verdict cycle. Six consumers
+  // take it through either source or both, behind a varying number of held
+  // entries.
+  task automatic slot_sweep();
+    int other = 1 - int'(tb_port);
+    for (int fillers = 0; fillers <= ENTRIES - LANES; fillers += LANES) begin
+      logic [TAG_W-1:0] fill_tag = alloc_tag();
+      int   fill_op = remote_new(fill_tag, 1, '0, (remote_load_lane + 1) % REMOTES, -1, -2, 1'b0);
+
+      for (int k = 0; k < fillers; k++) begin
+        send(dep_op(OP_ALU, 1, fill_tag));
+        if (lane_q.size() == LANES)
+          tick();
+      end
+      tick();
+      for (int k = 0; k < PORT_SLOTS; k++)
+        for (int offset = 4; offset <= 6; offset++)
+          for (int variant = 0; variant < ((offset == 4) ? 2 * (REMOTES - 1) : 2); variant++) begin
+            bit   miss = variant % 2;
+            int   dep_lane = (remote_load_lane + 1 + (variant / 2 + k + fillers) % (REMOTES - 1)) % REMOTES;
+            uop_t c[LANES];
+            vec_t v = '0;
+            logic [TAG_W-1:0] load_tag = alloc_tag();
+            logic [TAG_W-1:0] dep_tag = alloc_tag();
+            int load;
+            int start;
+
+            for (int i = 0; i < LANES; i++) begin
+              case ((i + k) % 3)
+                0: c[i] = dep2_op(OP_ALU, 1, dep_tag, dep_tag);
+                1: c[i] = dep_op(OP_ALU, 1, dep_tag);
+                default: c[i] = make_op(OP_ALU, 1, '0, 1'b1, dep_tag, 1'b0);
+              endcase
+              send(c[i]);
+            end
+            tick(3);
+            start = cyc + 1;
+            load = remote_new(load_tag, 4, '0, remote_load_lane, start, -1, 1'b1);
+            r_slot[load] = k;
+            r_pol[load] = miss ? 3 : POLICY_HIT;
+            v[9 * other + k] = 1'b1;
+            void'(remote_new(dep_tag, 1, v, dep_lane, start + offset, -1, 1'b0));
+            for (int i = 0; i < 80 && done_count(c[LANES - 1]) == 0; i++)
+              tick();
+
+            // only the oldest consumer is picked in the verdict cycle, and only it is issued twice
+            foreach (c[i])
+              expect_eq($sformatf("consumer %0d of slot %0d, broadcast %0d cycles after the load, %s", i,
+                                  9 * other + k, offset, miss ? "miss" : "hit"),
+                        iss_count(c[i]), (miss && offset == 4 && i == 0) ? 2 : 1);
+          end
+      r_bc_at[fill_op] = cyc;
+      r_done_at[fill_op] = -1;
+      drain(200);
+    end
+  endtask
+
   // VERDICTS IN FLIGHT
   task automatic test_inflight();
     uop_t ld;
     uop_t chain[5];
     uop_t cons[3];
-    uop_t late[3];
+    uop_t late[4];
+    uop_t tail[2];
     uop_t z;
+    bit   miss;
+    int   hold_tag;
+    int   hold;
     int   tags[3];
     int   first;
     int   b;
@@ -2086,22 +2439,39 @@ module iq_slice_tb;
     remote_load_lane = 2;
     do_reset(3);
 
-    for (int variant = 0; variant < 2; variant++) begin
+    // the second pair of variants links through the other source, behind held entries
+    for (int variant = 0; variant < 4; variant++) begin
+      miss = (variant % 2) == 0;
+      hold_tag = int'(alloc_tag());
+      hold = remote_new(TAG_W'(hold_tag), 1, '0, 6, -1, -2, 1'b0);
+      if (variant >= 2) begin
+        for (int k = 0; k < 3; k++)
+          send(dep_op(OP_ALU, 1, TAG_W'(hold_tag)));
+        tick();
+      end
       for (int k = 0; k < 3; k++)
         tags[k] = int'(alloc_tag());
       ld = ready_op(OP_LOAD, 4);
-      u_fill_pol[uid_of(ld.payload)] = (variant == 0) ? 6 : POLICY_HIT;
-      chain[0] = dep_op(OP_ALU, 1, ld.dst);
+      u_fill_pol[uid_of(ld.payload)] = miss ? 6 : POLICY_HIT;
+      chain[0] = (variant < 2) ? dep_op(OP_ALU, 1, ld.dst) : make_op(OP_ALU, 1, '0, 1'b1, ld.dst, 1'b0);
       for (int k = 1; k < 5; k++)
-        chain[k] = dep_op(OP_ALU, 1, chain[k - 1].dst);
+        chain[k] = (variant < 2) ? dep_op(OP_ALU, 1, chain[k - 1].dst) :
+                                   make_op(OP_ALU, 1, '0, 1'b1, chain[k - 1].dst, 1'b0);
       send(ld);
       for (int k = 0; k < 5; k++)
         send(chain[k]);
       tick();
       for (int k = 0; k < 3; k++) begin
-        cons[k] = dep_op(OP_ALU, 1, TAG_W'(tags[k]));
+        cons[k] = (variant < 2) ? dep_op(OP_ALU, 1, TAG_W'(tags[k])) :
+                                  make_op(OP_ALU, 1, '0, 1'b1, TAG_W'(tags[k]), 1'b0);
         send(cons[k]);
       end
+
+      // entries that wait on the pick of the verdict cycle
+      tail[0] = dep_op(OP_ALU, 1, chain[4].dst);
+      tail[1] = make_op(OP_ALU, 1, '0, 1'b1, chain[4].dst, 1'b0);
+      send(tail[0]);
+      send(tail[1]);
       wait_issued(ld);
       first = iss_first(ld);
       b = 9 * int'(tb_port) + u_slot[uid_of(ld.payload)];
@@ -2111,7 +2481,7 @@ module iq_slice_tb;
       // broadcasts with the slot in bc_in, in the input register and compared in the verdict cycle
       for (int k = 0; k < 3; k++)
         void'(remote_new(TAG_W'(tags[k]), 1, v, k, first + 5 + k, -1, 1'b0));
-      while (cyc < first + 7)
+      while (cyc < first + 6)
         tick();
 
       // lanes written in the verdict cycle
@@ -2120,16 +2490,36 @@ module iq_slice_tb;
       late[2] = dep_op(OP_ALU, 1, TAG_W'(tags[2]));
       for (int k = 0; k < 3; k++)
         send(late[k]);
+      tick();
+
+      // a lane in the input register in the verdict cycle
+      late[3] = dep_op(OP_ALU, 1, TAG_W'(tags[2]));
+      send(late[3]);
       tick(3);
       if (hout[(first + 8) % HIST].iss_valid !== 1'b1)
         err("inflight: no issue in the cycle after the verdict");
-      if (variant == 0 && hout[(first + 8) % HIST].bc_out_valid !== 1'b0)
+      else if (hout[(first + 8) % HIST].iss_vec[b] !== miss)
+        err($sformatf("inflight: issue record after the %s holds slot bit %b", miss ? "miss" : "hit",
+                      hout[(first + 8) % HIST].iss_vec[b]));
+      if (miss && hout[(first + 8) % HIST].bc_out_valid !== 1'b0)
         err("inflight: bc_out not dropped by the miss");
-      if (variant == 1 && (hout[(first + 8) % HIST].bc_out_valid !== 1'b1 || hout[(first + 8) % HIST].bc_out_vec[b] !== 1'b0))
+      if (!miss && (hout[(first + 8) % HIST].bc_out_valid !== 1'b1 || hout[(first + 8) % HIST].bc_out_vec[b] !== 1'b0))
         err("inflight: bc_out lost or kept the slot after the hit");
       tick(80);
       for (int k = 0; k < 5; k++)
-        expect_eq("chain op issues", iss_count(chain[k]), 2 - variant);
+        expect_eq("chain op issues", iss_count(chain[k]), miss ? 2 : 1);
+      expect_eq("lane woken by the own pick of the verdict cycle, issues", iss_count(late[0]), 1);
+      if (miss && iss_first(late[0]) <= iss_last(chain[4]))
+        err($sformatf("uid %0d, written in the verdict cycle, issued in %0d on the missed pick of uid %0d",
+                      uid_of(late[0].payload), iss_first(late[0]), uid_of(chain[4].payload)));
+      foreach (tail[k]) begin
+        expect_eq("entry woken by the own pick of the verdict cycle, issues", iss_count(tail[k]), 1);
+        if (miss && iss_first(tail[k]) <= iss_last(chain[4]))
+          err($sformatf("uid %0d issued in %0d on the missed pick of uid %0d", uid_of(tail[k].payload),
+                        iss_first(tail[k]), uid_of(chain[4].payload)));
+      end
+      r_bc_at[hold] = cyc;
+      r_done_at[hold] = -1;
       drain(300);
     end
 
@@ -2147,6 +2537,7 @@ module iq_slice_tb;
     tick(80);
     expect_eq("op on two missed loads issued twice", iss_count(z), 2);
     drain(300);
+    slot_sweep();
 
     // misses everywhere
     miss_permille = 300;
@@ -2195,7 +2586,7 @@ module iq_slice_tb;
       if (hout[start % HIST].occ_used !== 6'd0)
         err($sformatf("occ_used %0d in the first cycle after reset", hout[start % HIST].occ_used));
       for (int k = 0; k < 9; k++)
-        expect_eq("load sent in the first cycle after reset", iss_first(loads[k]), start + 2 + k);
+        expect_eq("load sent in the first cycle after reset", iss_first(loads[k]), start + 3 + k);
       drain(300);
     end
   endtask
