@@ -1,5 +1,17 @@
-include = "signoff/iq_top.limits.toml"
+include = ["signoff/iq_top.limits.toml", "signoff/iq_top_$variant.toml", "signoff/iq_top_bumps.toml"]
+name = "iq_top-$variant"
 design = "design.json"
+
+[vars]
+variant = "virus"
+stage = "6_final"
+results = "build/flow_top/results/asap7/iq_top/base"
+slice = "build/flow_slice/orfs/results/asap7/iq_slice/base"
+
+[files]
+synth = "build/flow_top/synth/iq_top.v"
+def = "$results/$stage.def"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -14,11 +26,107 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# Scan data carry nothing in functional mode and get half the core period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+# In shift mode every register of the top shifts on phase 0, and the
+# functional ports keep their budgets against it. Scan data get half the
+# shift period.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "disp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "iss_*"
+modes = ["shift"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "ld_*"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+
+[[macro]]
+name = "iq_slice"
+lef = "$slice/iq_slice.lef"
+gds = "$slice/iq_slice.gds"
+lib = { slow = "$slice/iq_slice_slow.lib", typical = "$slice/iq_slice_typ.lib", fast = "$slice/iq_slice_fast.lib" }
+report = "build/signoff/iq_slice-$variant/report.json"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own chain segments are stitched after the first global placement; the slices' scan_out are low in the RTL"
+reason = "the top's chain segments are stitched in front of u_slice0 after the first global placement, and the slices' own chains are stitched in the slice's layout"
 
-[[macro]]
-name = "iq_slice"
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_test.u_sync_core_reset.first_stage"]
+reason = "the core reset is asynchronous at the pin and leaves reset through a two-stage synchronizer on the core clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_test.u_sync_fabric_reset.first_stage"]
+reason = "the fabric reset is asynchronous at the pin and leaves reset through a two-stage synchronizer on the fabric clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_test.u_sync_fabric_reset.second_stage"]
+reason = "the synchronized fabric reset is brought into the core domain through its own two-stage synchronizer, which clears the core side of the AHB handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test.core_status"]
+reason = "the core reset status, held for three core cycles after reset, reaches the fabric side through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request"]
+reason = "request of the four-phase AHB handshake, a level held until the core side acknowledges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge"]
+reason = "acknowledge of the four-phase AHB handshake, a level held until the fabric side drops its request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_write", "u_ahb.request_index", "u_ahb.request_wdata"]
+reason = "the fabric side holds the access steady while request is high, and the core side takes it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.acknowledge_rdata"]
+reason = "the core side holds the read data steady while acknowledge is high, and the fabric side takes it only on the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["g_chain*u_lockup_phase*"]
+reason = "lockup latches between the shift phases of the scan chains, transparent while the launching phase is low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer starts on NONSEQ or SEQ, which share bit 1 of the transfer type, so bit 0 is never needed"

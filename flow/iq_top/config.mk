@@ -12,6 +12,14 @@ export ASAP7_USE_VT        = RVT LVT SLVT
 # SLICE VIEWS
 export ADDITIONAL_LEFS = $(TOP_SLICE_LEF)
 export ADDITIONAL_LIBS = $(TOP_SLICE_LIB)
+export ADDITIONAL_GDS  = $(TOP_SLICE_GDS)
+
+# CORNERS
+# Repairs see setup and hold at SS and FF. The slice enters each corner with
+# its own timing view.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_LIB_SLOW)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_LIB_FAST)
 
 # FLOORPLAN
 include $(TOP_BUILD)/floorplan.mk
@@ -27,13 +35,49 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO  = 2.16 1.08
 
+# REGIONS AND SCAN FLOPS
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
+# The phase counter keeps counting while the chains shift, and a
+# synchronizer's first stage keeps its settling time only if nothing else
+# loads it, so these stay plain flops.
+export SCAN_SKIP_PATTERN  = ^u_test\.johnson|first_stage
+export SCAN_CHAINS        = 8
+
 # POWER GRID
 export PDN_TCL      = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
 export TOP_BUMPS   ?= $(TOP_BUILD)/bumps.toml
 
 # PLACEMENT
-export PLACE_DENSITY    = 0.45
+export PLACE_DENSITY     = 0.45
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export TNS_END_PERCENT  = 100
+export TNS_END_PERCENT   = 100
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL   = $(TOP_FLOW_DIR)/post_resize.tcl
+
+# CLOCK TREE
+# Port budgets count from the mean arrival at the registers, so timing is
+# repaired only once the constraints are read again behind the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+export TOP_CTS_SDC            = $(TOP_SDC)
+# Hold is repaired to 10 ps beyond the uncertainty, which covers the step from
+# estimated to extracted wires.
+export HOLD_SLACK_MARGIN      = 10
+# Setup is repaired to 30 ps, about as far as the long hops to slices 3 and 7
+# moved between global routes and extraction.
+export SETUP_SLACK_MARGIN     = 30
+
+# ROUTING
+# The repair on global routes also buffers most nets that enter or cross the
+# slices, about 19,600 buffers here, though slew and load do not ask for it.
+# It stays on because the slew and hold repairs on global routes need it.
+export MIN_CLK_ROUTING_LAYER = M4
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final.tcl
+export SKIP_REPORT_METRICS  = 1

@@ -6,8 +6,8 @@ foreach vt {R L SL} {
 read_lef $::env(TOP_SLICE_LEF)
 read_def $::env(TOP_DEF)
 
-# The picture shows the floorplan and the placed cells. The supply straps cover
-# everything else, so they are taken out of this copy only.
+# The supply straps would cover the cells and the signal wires, so they are
+# taken out of this copy only.
 foreach name {VDD VSS} {
   foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
     odb::dbSWire_destroy $swire

@@ -30,8 +30,10 @@ foreach name {VDD VSS} {
 }
 
 # DROP
-report_power
+# The flow loads the slow and fast corners only. The slow one, with the
+# highest leakage, stands in for the typical corner that sign-off reads.
+report_power -scene slow
 foreach name {VDD VSS} {
-  analyze_power_grid -net $name -vsrc $folder/$name.vsrc \
+  analyze_power_grid -net $name -corner slow -vsrc $folder/$name.vsrc \
     -voltage_file $folder/$name.voltage.csv
 }

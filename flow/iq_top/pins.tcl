@@ -44,7 +44,11 @@ proc channel_region {edge channel} {
 }
 
 # Chains start in the spine and enter slice 0 and end at slice 7, so scan_in
-# shares the middle channel with the clocks and scan_out takes the south one.
+# shares the middle channel with the clocks. scan_out leaves from the strip
+# below slice 3, the nearest part of the west edge to slice 7's scan pins at
+# its south end.
+set south_strip [format "left:%.3f-%.3f" [expr {[$die yMin] / $dbu}] \
+  [expr {[tcl::mathfunc::min {*}[lmap box $west_boxes {lindex $box 1}]] / $dbu}]]
 set groups [list \
   disp_*      top:$north_south \
   iss_*       bottom:$north_south \
@@ -52,7 +56,7 @@ set groups [list \
   ahb_*       [channel_region left [lindex $west_channels 0]] \
   {clk_core clk_fabric rst_core_n rst_fabric_n scan_mode scan_en scan_in*} \
               [channel_region left [lindex $west_channels 1]] \
-  scan_out*   [channel_region left [lindex $west_channels 2]]]
+  scan_out*   $south_strip]
 
 set placed {}
 foreach {patterns region} $groups {

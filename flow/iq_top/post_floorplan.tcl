@@ -1,0 +1,82 @@
+# CLOCK SOURCE REGION
+# The phase counter, the ten clock muxes and the inverters between them are
+# kept in one small box in the middle of the spine, level with the clock pin. The
+# phase wires are then short and alike, so the shift phases reach every mux
+# at the same time, and the functional trees start from one place.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set columns $::env(TOP_SLICE_COLUMNS)
+set rows $::env(TOP_SLICE_ROWS)
+set spine_lo [expr {[lindex $columns 0] + $::env(TOP_SLICE_WIDTH)}]
+set spine_hi [lindex $columns 1]
+set channel_lo [expr {[lindex $rows 2] + $::env(TOP_SLICE_HEIGHT)}]
+set channel_hi [lindex $rows 1]
+set centre_x [expr {($spine_lo + $spine_hi) / 2}]
+set centre_y [expr {($channel_lo + $channel_hi) / 2}]
+set half 8.0
+
+set clock_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_test.johnson* $name] || [string match *u_clock_mux* $name]} {
+    lappend clock_cells $inst
+  }
+}
+
+# Inverters and buffers on the phase wires, from the counter to the muxes
+set frontier {}
+foreach inst $clock_cells {
+  if {[string match u_test.johnson* [$inst getName]]} {
+    lappend frontier [[$inst findITerm QN] getNet]
+  }
+}
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {$inst in $clock_cells} continue
+    if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} continue
+    lappend clock_cells $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} { lappend frontier [$output getNet] }
+    }
+  }
+}
+
+set region [odb::dbRegion_create $block clock_source]
+odb::dbBox_create $region [expr {round(($centre_x - $half) * $dbu)}] [expr {round(($centre_y - $half) * $dbu)}] \
+  [expr {round(($centre_x + $half) * $dbu)}] [expr {round(($centre_y + $half) * $dbu)}]
+set group [odb::dbGroup_create $region clock_source]
+foreach inst $clock_cells {
+  $group addInst $inst
+}
+utl::info FLW 943 [format "%d clock source cells kept in %.0f um around %.1f %.1f" \
+  [llength $clock_cells] [expr {2 * $half}] $centre_x $centre_y]
+
+# LOCKUP LATCHES
+# Each latch opens on the falling edge of the slice before it, so in
+# functional mode its output has half a cycle to reach the next slice. The
+# eight latches into slice k are kept beside that slice's scan pins, at the
+# south end of its spine edge, so that half cycle is spent on a short wire.
+for {set phase 1} {$phase < 4} {incr phase} {
+  set bottom [lindex $rows $phase]
+  set region [odb::dbRegion_create $block lockup_phase$phase]
+  odb::dbBox_create $region [expr {round(($spine_lo + 2.16) * $dbu)}] [expr {round(($bottom - 2.0) * $dbu)}] \
+    [expr {round(($spine_lo + 14.0) * $dbu)}] [expr {round(($bottom + 8.0) * $dbu)}]
+  set group [odb::dbGroup_create $region lockup_phase$phase]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match "g_chain*.u_lockup_phase$phase.*" [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count != 8} {
+    utl::error FLW 944 "expected 8 lockup latches into slice $phase, found $count"
+  }
+}
+
+# SCAN FLOPS
+source $::env(TOP_FLOW_DIR)/../common/scan_replace.tcl

@@ -1,0 +1,5 @@
+# Functional power virus: every slice full and picking every cycle, a miss
+# every 16 cycles.
+[power]
+mode = "func"
+workload = "test=virus"
