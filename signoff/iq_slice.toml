@@ -1,5 +1,15 @@
-include = "signoff/iq_slice.limits.toml"
+include = ["signoff/iq_slice.limits.toml", "signoff/iq_slice_$variant.toml"]
+name = "iq_slice-$variant"
 design = "designs/iq_slice.json"
+
+[vars]
+variant = "virus"
+results = "build/flow_slice/orfs/results/asap7/iq_slice/base"
+
+[files]
+synth = "build/flow_slice/synth/iq_slice.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -36,3 +46,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched after the first global placement; the RTL ties scan_out low"
+
+# The slice's abstract is kept under views for the top and for integration.
+[[rebuilt]]
+committed = "views/iq_slice.lef"
+built = "$results/iq_slice.lef"

@@ -28,6 +28,21 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/check_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/check_place.tcl
 
+# CORNERS
+# Placement was closed at the slow corner alone. From the clock tree on, the
+# make targets set SLICE_CORNERS to slow and fast, so both are repaired.
+export CORNERS = $(SLICE_CORNERS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(SLICE_FLOW_DIR)/rc.tcl
+
+# CLOCK TREE
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_FLOW_DIR)/post_cts.tcl
+export SLICE_SDC_FILE = $(PROJECT_ROOT)/constraints/iq_slice_func.sdc
+export HOLD_SLACK_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -59,11 +59,17 @@ set count [llength $ordered]
 set bands [m6_bands]
 set east [expr {[$die xMax] / double($dbu)}]
 
+# The band's blockage also takes the spacing of the M6 track next to it, which
+# leaves a pin there without access, so M6 pins keep a track clear of the band.
+set m6_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY]
+set m6_pitch [expr {[lindex $m6_tracks 1] - [lindex $m6_tracks 0]}]
+set keep_out [lmap band $bands { list [expr {[lindex $band 0] - $m6_pitch}] [expr {[lindex $band 1] + $m6_pitch}] }]
+
 set index 0
 foreach name $ordered {
     set y [expr {round($top - ($index + 0.5) * $span / $count)}]
     set layer M4
-    if {$index % 2 && ![in_band $y $bands]} { set layer M6 }
+    if {$index % 2 && ![in_band $y $keep_out]} { set layer M6 }
     place_pin -pin_name $name -layer $layer -location [list $east [expr {$y / double($dbu)}]] -force_to_die_boundary
     incr index
 }
