@@ -1,6 +1,10 @@
 # PORT ELECTRICALS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4.0 [all_outputs]
+# The top's wire from a slice pin to its first buffer loads the output driver,
+# and the slice's timing model must leave the top room within the kit's slew
+# limit, so outputs carry a wire's load and a tighter transition limit.
+set_load 10.0 [all_outputs]
+set_max_transition 120 [all_outputs]
 
 # PORT BUDGETS
 # The top's hop (its register, the spine wire, the slice pin) takes 850 ps of the

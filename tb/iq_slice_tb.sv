@@ -155,6 +155,21 @@ module iq_slice_tb;
     .scan_out       (scan_out)
   );
 
+  // SCAN ENABLE STABILITY
+  // The layout gives scan_en four cycles to settle, so the bench never
+  // changes it sooner than four cycles after its last change.
+  logic scan_en_seen = 1'b0;
+  int   scan_en_age  = 4;
+  always @(posedge clk) begin
+    if (drv.scan_en !== scan_en_seen) begin
+      if (scan_en_age < 4) $error("scan_en changed %0d cycles after its last change", scan_en_age);
+      scan_en_age = 0;
+    end else if (scan_en_age < 4) begin
+      scan_en_age = scan_en_age + 1;
+    end
+    scan_en_seen = drv.scan_en;
+  end
+
   // RUN SETTINGS
   real   period_ns = 1.25;
   real   half_ns   = 0.625;

@@ -177,6 +177,21 @@ module iq_top_tb;
 
   always @(posedge clk_core) release_edges = (rst_core_n === 1'b1) ? release_edges + 1 : 0;
 
+  // SCAN ENABLE STABILITY
+  // The layout gives scan_en four core cycles to settle, so the bench never
+  // changes it sooner than four cycles after its last change.
+  logic scan_en_seen = 1'b0;
+  int   scan_en_age  = 4;
+  always @(posedge clk_core) begin
+    if (scan_en !== scan_en_seen) begin
+      if (scan_en_age < 4) $error("scan_en changed %0d core cycles after its last change", scan_en_age);
+      scan_en_age = 0;
+    end else if (scan_en_age < 4) begin
+      scan_en_age = scan_en_age + 1;
+    end
+    scan_en_seen = scan_en;
+  end
+
   // DIRECTED QUEUE
   int    dq_uid [$];
   int    dq_group [$];
