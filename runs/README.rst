@@ -142,5 +142,39 @@ and DRC are given once a run reaches the stage that measures them.
      - not run
      - 2,008 (cells of the top)
      - on a stand-in slice abstract of 62.1 x 124.2 um (:doc:`top_standin_floorplan`)
+   * - c03
+     - slice
+     - 2a9e64b
+     - sign-off, both workloads
+     - +36.4
+     - 0
+     - +9.3 (FF)
+     - 0 short of real tracks
+     - 0
+     - 7,371.6
+     - 57,916 cells; IR 0.422% virus, 0.210% shift (:doc:`slice_back_end`)
+   * - c04
+     - slice
+     - 2020868
+     - sign-off, both workloads
+     - +38.9
+     - 0
+     - +9.0 (FF)
+     - 70 edges over the derated capacity, none short of real tracks
+     - 0
+     - 7,256.3
+     - 56,172 cells; IR 0.349% virus, 0.177% shift; hold buffers 2.76%; all checks but the record pass
+   * - t03
+     - top
+     - c3ad900 with slice views of c03
+     - route, GDS, partial sign-off
+     - 0.0 (a lockup latch borrowing 54 ps)
+     - 0
+     - +11.2 (FF)
+     - none
+     - 0
+     - 4,804.8 (cells of the top)
+     - die 202.0 x 666.4 um; channels at most 5.47 um; 70 slew misses at the slices' issue outputs (:doc:`top_back_end`)
+
 
 Function runs are listed with their figures in the README's target table.
