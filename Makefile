@@ -22,6 +22,10 @@ clean:
 ci:
 	scripts/ci.sh
 
+# SIGN-OFF OF EVERY LEVEL, FROM A CLEAN CHECKOUT
+signoff:
+	scripts/signoff.sh
+
 # EARLY SIGN-OFF OF THE TOP
 # Constraints of both modes against the synthesized top, with the slices as
 # black boxes until their views exist.
