@@ -128,6 +128,99 @@ and the placed slice when ``SHIFT_TOP_NETLIST`` and ``SHIFT_TOP_SLICE`` name
 them, without the top's own chain segments, which are stitched at layout.
 
 
+Flat timing
+-----------
+
+Each level is signed off alone, and the top sees the slices only through
+their timing views. ``make check-flat-timing`` times the whole design flat.
+It reads the top's final netlist, links the slice's final netlist into the
+eight instances ``u_slice0`` to ``u_slice7``, and reads the top's SPEF and one
+copy of the slice's SPEF under each instance (``read_spef -path``). It runs
+the script ``scripts/flat_timing.tcl`` in one session for each mode and
+corner, with the top's constraints of that mode and the SS or FF libraries of
+all three thresholds. The kit's extraction rules have a single corner, so the
+top's one SPEF from its final stage serves both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF_SS``, ``FLAT_TOP_SPEF_FF``
+     - ``6_final.v`` and ``6_final.spef`` of the top's flow results
+   * - ``FLAT_SLICE_NETLIST``, ``FLAT_SLICE_SPEF_SS``, ``FLAT_SLICE_SPEF_FF``
+     - ``6_final.v``, ``iq_slice_slow.spef`` and ``iq_slice_fast.spef`` of the
+       slice's flow results
+   * - ``FLAT_SDC_func``, ``FLAT_SDC_shift``
+     - ``constraints/iq_top_func.sdc`` and ``constraints/iq_top_shift.sdc``
+
+The inputs are copied into ``build/flat/inputs`` first, and their dates go to
+``inputs.txt``, because the two flows rewrite them. Both netlists and SPEFs
+must come from the same pair of layouts, since the top's wires end at the
+slice pins of the slice that it was routed with.
+
+The port budgets count from the mean clock arrival at the top's own
+registers, as in the top's flow and sign-off. Read flat, the mean would also
+take in the slice registers, and at FF it then moved the output reference
+into ``u_slice0`` and failed hold at ``disp_credit_load[4]`` by 9.7 ps. The
+script therefore first reads the constraints on the top alone, with the slices
+left empty, writes them out with the chosen reference pins
+(``MODE_CORNER.sdc``), and times the flat design against that file.
+
+Each session prints these lines, and the target fails if any of the 20 lines
+fails or is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Limit
+   * - ``flat_setup_slack_MODE_CORNER``, ``flat_setup_tns_MODE_CORNER`` (ps)
+     - at least 0
+   * - ``flat_hold_slack_MODE_CORNER``, ``flat_hold_tns_MODE_CORNER`` (ps)
+     - at least 0
+   * - ``flat_unannotated_MODE_CORNER``, drivers whose loaded net has no
+       parasitics
+     - 0
+
+A driver whose net has no load is listed in the log but not counted, because
+no path is timed through it. On the top these have been unused carry outputs
+of adder cells and buffers that repair left driving nothing. A file that cannot be
+read, a link that leaves a cell or a slice out, a missing instance, a report
+line that cannot be parsed or an error in the constraints gives
+``FLAT FAIL MODE CORNER: reason`` and ``-`` in every result line not yet
+judged. Beside the results, ``MODE_CORNER.setup.txt`` and ``.hold.txt`` hold
+the worst paths, and ``MODE_CORNER.ends.txt`` the worst endpoint inside the
+slices and in the top's own logic, for comparison with each level's sign-off.
+
+``make check-flat-timing-bad`` runs the script on small cases of eight
+one-flop slices in a chain (``flat_top.v``, ``flat_block.v``,
+``flat_top.spef``, ``flat_block.spef`` and ``flat_case.sdc``). The good case
+must pass, and each bad case must fail with the line below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Seen
+   * - ``flat_block_short.spef``
+     - net ``qn`` left out of the slice's SPEF
+     - ``flat_unannotated_func_SS 8 0 FAIL``
+   * - ``flat_top_slice_missing.v``
+     - ``u_slice7`` removed from the top
+     - ``FLAT FAIL func SS: iq_top has no instance u_slice7``
+   * - ``flat_case_tight.sdc``
+     - a 60 ps clock
+     - ``flat_setup_slack_func_SS -265.985 0 FAIL``
+   * - a SPEF that does not exist
+     - missing input
+     - ``FLAT FAIL func SS: cannot read .../absent.spef``
+   * - constraints that do not exist
+     - missing mode
+     - ``FLAT FAIL func SS: cannot read .../absent.sdc``
+
+
 Bad inputs
 ----------
 

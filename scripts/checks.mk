@@ -188,3 +188,5 @@ check-bad-inputs: $(CELL_MODELS)
 
 	@if [ -s $(BAD_DIR)/missed ]; then echo "check-bad-inputs: $$(wc -l <$(BAD_DIR)/missed) cases not as expected"; exit 1; fi
 	@echo "check-bad-inputs: every bad input was caught"
+
+-include $(ROOT)/scripts/flat_timing.mk

@@ -47,6 +47,7 @@ step shift_top make check-shift-top SHIFT_TOP_NETLIST=$top/6_final.v SHIFT_TOP_S
 step xcheck_netlist make check-xcheck XCHECK_FILES="$top/6_final.v $slice/6_final.v"
 step flat_timing make check-flat-timing
 step bad_inputs make check-bad-inputs
+step bad_flat_timing make check-flat-timing-bad
 
 # SUMMARY
 passed=$(grep -l PASS "$out"/*.status | wc -l)
