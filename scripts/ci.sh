@@ -21,8 +21,8 @@ step() {
 }
 
 # FUNCTION, BOTH LEVELS, BESIDE THE SLICE FLOW
-step slice_function signoff run signoff/iq_slice.toml -j 3 --only lock,design,bench,mutants --out "$out/slice_function" &
-step top_function signoff run signoff/iq_top.toml -j 3 --only lock,design,bench,mutants --out "$out/top_function" &
+step slice_function signoff run signoff/iq_slice.toml -j 3 --only lock,design,bench,coverage,mutants --out "$out/slice_function" &
+step top_function signoff run signoff/iq_top.toml -j 3 --only lock,design,bench,coverage,mutants --out "$out/top_function" &
 
 # SLICE FLOW, EQUIVALENCE, FLOORPLAN TARGETS, EARLY SIGN-OFF
 step slice_flow make slice-ci NUM_CORES=8
