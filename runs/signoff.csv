@@ -1,0 +1,27 @@
+name,figure,value
+iq_slice-shift,bench_local_dependent_gap_cycles,1
+iq_slice-shift,cell_area_um2,7258.55
+iq_slice-shift,core_area_um2,12176.8
+iq_slice-shift,die_area_um2,12688.2
+iq_slice-shift,excepted_endpoints,0
+iq_slice-shift,exceptions,2
+iq_slice-shift,hold_slack_ns,0.007093
+iq_slice-shift,period_ns,1.25
+iq_slice-shift,power_mw,7.06039
+iq_slice-shift,setup_slack_ns,0.030509
+iq_slice-shift,synth_cells,45481
+iq_slice-shift,timed_endpoints,18666
+iq_slice-shift,wire_length_um,554186
+iq_slice-virus,bench_local_dependent_gap_cycles,1
+iq_slice-virus,cell_area_um2,7258.55
+iq_slice-virus,core_area_um2,12176.8
+iq_slice-virus,die_area_um2,12688.2
+iq_slice-virus,excepted_endpoints,0
+iq_slice-virus,exceptions,2
+iq_slice-virus,hold_slack_ns,0.007093
+iq_slice-virus,period_ns,1.25
+iq_slice-virus,power_mw,9.21262
+iq_slice-virus,setup_slack_ns,0.030509
+iq_slice-virus,synth_cells,45481
+iq_slice-virus,timed_endpoints,18666
+iq_slice-virus,wire_length_um,554186
