@@ -71,8 +71,11 @@ gds = "$slice/iq_slice.gds"
 lib = { slow = "$slice/iq_slice_slow.lib", typical = "$slice/iq_slice_typ.lib", fast = "$slice/iq_slice_fast.lib" }
 report = "build/signoff/iq_slice-$variant/report.json"
 
+# The top's chain segments sit between scan_in and the first slice, so in the
+# layout u_slice0's scan inputs come from the segments' last flops. With
+# scan_en low the slice ignores them, so the comparison holds them at 0.
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_slice0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chain segments are stitched in front of u_slice0 after the first global placement, and the slices' own chains are stitched in the slice's layout"
