@@ -176,5 +176,28 @@ and DRC are given once a run reaches the stage that measures them.
      - 4,804.8 (cells of the top)
      - die 202.0 x 666.4 um; channels at most 5.47 um; 70 slew misses at the slices' issue outputs (:doc:`top_back_end`)
 
+   * - c05
+     - slice
+     - e7af641
+     - whole sign-off, both workloads
+     - +30.5
+     - 0
+     - +7.1 (FF)
+     - none short of real tracks
+     - 0
+     - 7,258.6
+     - SIGNOFF PASS for the virus and for shift; 56,596 placed cells; IR 0.409% virus, 0.221% shift (:doc:`first_signoff`)
+   * - t04
+     - top
+     - e7af641
+     - whole sign-off, both workloads
+     - +62.6
+     - 0
+     - +11.5 (FF)
+     - none
+     - 0
+     - 4,659.6 (cells of the top)
+     - virus: 27 checks pass, equiv and rtl failed on the first slice's scan inputs, fixed in the configuration; IR 1.034%; 93.6 mW (:doc:`first_signoff`)
+
 
 Function runs are listed with their figures in the README's target table.
