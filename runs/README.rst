@@ -197,7 +197,7 @@ and DRC are given once a run reaches the stage that measures them.
      - none
      - 0
      - 4,659.6 (cells of the top)
-     - virus: 27 checks pass, equiv and rtl failed on the first slice's scan inputs, fixed in the configuration; IR 1.034%; 93.6 mW (:doc:`first_signoff`)
+     - SIGNOFF PASS for the virus (rerun) and for shift; the first virus run failed equiv and rtl on the first slice's scan inputs; IR 1.034% virus, 0.533% shift (:doc:`first_signoff`)
 
 
 Function runs are listed with their figures in the README's target table.

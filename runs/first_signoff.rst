@@ -18,8 +18,8 @@ for its level check and its power.
    * - Verdict
      - PASS
      - PASS
-     - FAIL (equiv, rtl)
-     - see below
+     - PASS on the rerun (the first run failed equiv and rtl)
+     - PASS
    * - Setup, SS (ps)
      - +30.5
      - +30.5
@@ -34,19 +34,22 @@ for its level check and its power.
      - 9.21
      - 7.06
      - 93.6, of which 73.7 in the slices
-     - see below
+     - 66.5, of which 56.5 in the slices
    * - Static drop (limit)
      - 0.409% (0.6%)
      - 0.221% (0.6%)
      - 1.034% (1.8%)
-     - see below
+     - 0.533% (1.8%)
    * - Placed cells
      - 56,596
      - 56,596
      - 40,610 in the top
      - 40,610 in the top
 
-The top's virus run passed 27 checks, DRC, LVS, the level check and the
+The top's shift run and a second virus run, both on the corrected
+configuration below, passed every check (29 each); the verdict lines of the
+four passing runs are kept in ``runs/excerpts``. The top's first virus run
+passed 27 checks, DRC, LVS, the level check and the
 mutants among them. Equivalence and the RTL check failed on one item each:
 
 ::
@@ -57,9 +60,9 @@ mutants among them. Equivalence and the RTL check failed on one item each:
 In the layout the top's chain segments sit between ``scan_in`` and the first
 slice, so ``u_slice0``'s scan inputs come from the segments' last flops, where
 the RTL wires them to the ports. With ``scan_en`` low the slice ignores them.
-The configuration now holds them at 0 during both comparisons, and a run of
-the two checks alone then passed (equiv 6 of 6, rtl 7 of 7, with 8 of 14,526
-compare points resting on random cycles).
+The configuration now holds them at 0 during both comparisons, and the rerun
+passed both (equiv 6 of 6, rtl 7 of 7, with 8 of 14,526 compare points
+resting on random cycles).
 
 The DRC deck ran on 282 of the top's 1,407 windows (36 of 128 for the slice)
 and does not judge 15 rules that stock blocks break too. ASAP7 has no LVS

@@ -25,6 +25,25 @@ iq_slice-virus,setup_slack_ns,0.030509
 iq_slice-virus,synth_cells,45481
 iq_slice-virus,timed_endpoints,18666
 iq_slice-virus,wire_length_um,554186
+iq_top-shift,bench_cycles,3678
+iq_top-shift,bench_local_dependent_gap_cycles,1
+iq_top-shift,bench_peak_picks_per_cycle,8
+iq_top-shift,bench_remote_dependent_gap_cycles,4
+iq_top-shift,bench_sustained_picks_per_cycle,6
+iq_top-shift,bench_virus_picks_per_cycle,5.82
+iq_top-shift,cell_area_um2,4659.64
+iq_top-shift,core_area_um2,131954
+iq_top-shift,die_area_um2,133819
+iq_top-shift,excepted_endpoints,594
+iq_top-shift,exceptions,14
+iq_top-shift,hold_slack_ns,0.011469
+iq_top-shift,max_delays_ns,3.25
+iq_top-shift,period_ns,1.25
+iq_top-shift,power_mw,66.5248
+iq_top-shift,setup_slack_ns,0.062589
+iq_top-shift,synth_cells,10872
+iq_top-shift,timed_endpoints,24004
+iq_top-shift,wire_length_um,947649
 iq_top-virus,bench_cycles,3116
 iq_top-virus,bench_local_dependent_gap_cycles,1
 iq_top-virus,bench_peak_picks_per_cycle,8

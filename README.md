@@ -12,9 +12,10 @@ staggered scan shift mode.
 
 <img src="doc/images/iq_top_routed.png" alt="The routed top with its eight slices" width="140">
 
-The design is **not signed off**: the slice passes the whole sign-off for both
-workloads, and the top's misses are listed in `signoff/pending` and below. The
-RTL is frozen at commit 2a9e64b.
+The design is **not signed off**. Both levels give SIGNOFF PASS for both
+workloads, but one of the project's own target checks misses: the top's own
+hold buffers are 9.44% of its cell area against 8% (2.98% over the whole
+design), as `signoff/pending` says. The RTL is frozen at commit 2a9e64b.
 
 ## Targets and results
 
@@ -35,7 +36,7 @@ and later.
 | SLVT share | at most 25% of cells | 9.5% of the whole design (slice 9.8%, top 5.6%) | targets |
 | Port budgets | dispatch 550, issue 500, load pipe 625, AHB 900 ps | in the constraints; sign-off's sdc and slack checks pass | c05, t04 |
 | Hold buffers | under 8% of cell area | 3.0% of the whole design; the top alone 9.4% | targets |
-| Static IR drop at 1.25 times power | at most 3% (slice 0.6%, top 1.8% at the workload's power) | slice 0.41% virus, 0.22% shift; top TOP_IR | c05, t04 |
+| Static IR drop at 1.25 times power | at most 3% (slice 0.6%, top 1.8% at the workload's power) | slice 0.41% virus, 0.22% shift; top 1.03% virus, 0.53% shift; the two levels add to 1.44% for the virus, 1.80% at 1.25 times its power | c05, t04 |
 | Channels between slices | at most 10 um | 5.44 um | targets |
 | Scan chains per slice | eight, within 5% | eight of 572 to 573 flops | targets |
 | Lockup latches | at every phase crossing | 24 of 24 crossings | targets |
@@ -105,7 +106,7 @@ from a report, a review or a failing test, written in its commit.
 
 ## Open
 
-- The items in `signoff/pending`, each with its figure and cause.
+- The item in `signoff/pending`, with its figure and cause.
 - The slice's size (runs/entries.rst).
 - The top's repair at global routing buffers about 19,600 nets that cross the
   slices, which no limit asks for (runs/top_back_end.rst).
