@@ -141,6 +141,10 @@ Clocks, resets and test (west edge)
      - out
      - 8
      - scan chain outputs
+   * - ``scan_phase``
+     - out
+     - 1
+     - toggles at every rising edge of ``shift_ph0``, which captures ``scan_in``
 
 Dispatch from rename (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,10 +164,14 @@ Dispatch from rename (north edge)
      - in
      - 6 x 3
      - op class
+   * - ``disp_dst_valid``
+     - in
+     - 6
+     - the op writes a destination tag; 0 for an op without a result
    * - ``disp_dst``
      - in
      - 6 x 9
-     - destination tag
+     - destination tag, ignored when ``disp_dst_valid`` is 0
    * - ``disp_src0``, ``disp_src1``
      - in
      - 6 x 9
@@ -195,7 +203,7 @@ Dispatch from rename (north edge)
    * - ``disp_done_valid``
      - out
      - 8
-     - slice s reports a completion in this cycle
+     - slice s reports the completion of an op with a destination in this cycle
    * - ``disp_done_tag``
      - out
      - 8 x 9
@@ -221,6 +229,10 @@ One issue port per slice. Port s is fed by slice s.
      - out
      - 8 x 3
      - op class
+   * - ``iss_dst_valid``
+     - out
+     - 8
+     - the op writes its destination tag
    * - ``iss_dst``
      - out
      - 8 x 9
@@ -336,8 +348,10 @@ class's port class, and spends one credit per micro-op. Credits start at zero
 in rename. In the first cycle after the core domain leaves reset the top
 returns the whole capacity: ``4*ENTRIES`` on ``disp_credit_alu``, ``2*ENTRIES``
 on ``disp_credit_load``, and ``ENTRIES`` on each of the other two. After that, a
-credit is returned in the cycle in which the completion that freed the entry is
-on ``disp_done_``, one per completion of a slice of that port class. A credit
+credit is returned for every completion of a slice of that port class, in the
+cycle in which the completion of an op with a destination is on
+``disp_done_``. An op without a destination returns its credit in the same
+cycle after its completion, but is not shown on ``disp_done_``. A credit
 count on ``disp_credit_*`` is added to rename's count at the end of that cycle.
 
 Lanes are independent. Any mix of classes, in any lanes, may be sent in one
@@ -362,14 +376,22 @@ issued at least once, is completed exactly once, and returns exactly one credit.
 Sources and readiness
 ~~~~~~~~~~~~~~~~~~~~~
 
-Rename may send a source as ready only if its producer's completion was on
-``disp_done_`` in an earlier cycle, or if the source is unused. Any other source
-must be sent not ready, and the scheduler wakes it from its producer's pick or
-completion, whenever the producer was picked or completed relative to the
-consumer's dispatch. Rename must not give a tag to a new producer before the
-cycle after it has seen the completion of the tag's last producer. A source tag
-that names no producer in flight and is sent not ready waits for ever: that is
-a fault of rename.
+A source must be sent ready if its producer's completion was on
+``disp_done_`` in an earlier cycle than the one in which the micro-op is sent,
+and may be sent ready if it is unused. Every other source must be sent not
+ready. So a completion on ``disp_done_`` in cycle R makes rename mark the tag
+ready for every micro-op that it sends from R+1 on. The scheduler wakes a
+source sent not ready from its producer's pick, or from its producer's
+completion on ``disp_done_`` in the cycle in which the micro-op is sent or
+later. A source sent not ready whose producer's completion came earlier is
+never woken, and its micro-op waits for ever: that is a fault of rename.
+
+A producer is an op with ``disp_dst_valid`` high. Rename must not give a tag to
+a new producer before the cycle after it has seen the completion of the tag's
+last producer, so tags are unique among producers in flight. An op without a
+destination (a store, for example) may carry any value on ``disp_dst``: its
+pick and its completion wake no source and its completion is not on
+``disp_done_``. A source must name a producer's tag.
 
 Wakeup, select and issue
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,7 +417,7 @@ figures are ``local_dependent_gap_cycles`` (1) and
 The dependence vector on ``iss_`` is the OR of the vectors that woke the op's
 sources and, for a load, its own slot. It names every load whose hit the op's
 inputs still wait on. A slot bit is cleared everywhere when its load's hit is
-applied, so an op issued after that carries no bit for the slot.
+applied, so an op picked after that carries no bit for the slot.
 
 Loads, verdicts and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -422,14 +444,27 @@ and the slices apply the verdict at the end of I+6. From then on:
   A miss marks a load missed only if its entry is picked and holds the
   verdict's slot as its own. A load that was cancelled by another miss (at the
   same edge or earlier) is not marked missed and waits to be picked again, with
-  a new slot. The verdict for its old slot only frees that slot.
+  a new slot. The verdict for its old slot only frees that slot, whether the
+  report for it was a hit, a miss or missing, so every slot is free again nine
+  cycles after its pick.
 - Ops on ``iss_`` from the load's issue in I up to I+8 whose vector holds the
   slot are speculative. The last of them were picked in the cycle in which the
   verdict is applied, and the verdict reaches their issue record at the same
-  edge: a hit clears the slot's bit, and a missed slot's bit stays set, so the
-  execution side discards the op, which is issued again later. After a miss they are issued again, each with a
-  fresh vector, so an op can appear on ``iss_`` more than once. Only its last
-  issue is not cancelled.
+  edge: a hit clears the slot's bit, and a missed slot's bit stays set. Ops
+  picked before that edge reach ``iss_`` with the bit set whatever the
+  verdict. After a miss they are issued again, each with a fresh vector, so an
+  op can appear on ``iss_`` more than once. Only its last issue is not
+  cancelled.
+
+The execution side judges an op's vector once, in the cycle in which the op is
+on ``iss_``. Bit s names the load that was last on ``iss_`` with slot s, and
+that load's report has come on ``ld_`` by then, since the op was picked at
+least four cycles after the load. The execution side keeps the last report of
+each slot from the report until the slot's next load is on ``iss_``, and
+applies it to every op that arrives with the bit: a hit clears the bit, a miss
+discards the op. A later report for the same slot never discards an op that is
+already executing. The slot's next load is on ``iss_`` in I+9 at the earliest,
+after the last op that can carry the old bit (I+8).
 
 The load pipe may signal a fill for a fill buffer only in or after the cycle of
 the miss report that names it. A fill on ``ld_fill_`` re-arms every missed load
@@ -456,6 +491,8 @@ latency L and an empty vector is on ``disp_done_`` in I+L at the earliest. A
 load completes no earlier than the cycle after its hit is applied.
 The completion frees the entry, wakes every source that names the tag in every
 slice and in the dispatch pipeline, and returns one credit in the same cycle.
+The completion of an op without a destination frees its entry and returns its
+credit in the same way, wakes nothing and is not on ``disp_done_``.
 
 Precedence at one edge
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -469,6 +506,34 @@ Precedence at one edge
 - A miss and a fill for the same identifier at one edge: the load is re-armed.
 - A completion, a pick and the allocation of a new entry may fall in one cycle
   in a slice; none waits for another.
+
+Scan shift
+~~~~~~~~~~
+
+Shift runs in bursts of whole shift periods. A period takes four rising edges
+of ``clk_core``, E0 to E3: ``shift_ph0`` rises at E0, ``shift_ph1`` at E1,
+``shift_ph2`` at E2 and ``shift_ph3`` at E3, and each phase stays high for two
+core cycles. The top's registers and slices 0 and 4 shift at E0, slices 1 and 5
+at E1, slices 2 and 6 at E2, and slices 3 and 7 at E3.
+
+- A period starts at a core edge at which ``scan_mode`` and ``scan_en`` are
+  both 1, either from rest or at the edge after the previous period's E3.
+  Otherwise the phases fall in turn and rest low. Two core edges after a
+  burst's last E3 all four phases are low.
+- In functional mode the phases rest low. ``rst_core_n`` in functional mode
+  also brings them to rest at once.
+- ``scan_mode`` may change only while ``clk_core`` is low and the phases are at
+  rest, so that no slice clock sees an edge. A capture is a functional-mode
+  cycle between two bursts.
+- ``scan_en`` must stay 1 from a period's E0 through its E3. A burst ends when
+  ``scan_en`` falls after an E3 and before the next core edge.
+- ``scan_phase`` toggles at every E0, so the tester finds E0 as the core edge
+  before the one at which it first samples the new value. In functional mode it
+  toggles every core cycle and carries no meaning, and the core reset clears it.
+- ``scan_in`` is captured at E0. The next bit may be driven after E0 and must
+  be stable from E2 of that period until the next E0.
+- ``scan_out`` changes after E3 and is valid from E1 of the next period through
+  its E3.
 
 AHB-Lite registers
 ------------------
@@ -601,6 +666,10 @@ the boundary. Its reset ``rst_n`` is synchronous and active low.
      - in
      - 6 x 3
      - op class
+   * - ``dsp_dst_valid``
+     - in
+     - 6
+     - the op writes its destination tag
    * - ``dsp_dst``
      - in
      - 6 x 9
@@ -624,7 +693,7 @@ the boundary. Its reset ``rst_n`` is synchronous and active low.
    * - ``bc_out_valid``
      - out
      - 1
-     - this slice picked an op in the previous cycle
+     - this slice picked an op with a destination in the previous cycle
    * - ``bc_out_tag``
      - out
      - 9
@@ -657,6 +726,10 @@ the boundary. Its reset ``rst_n`` is synchronous and active low.
      - out
      - 1
      - this slice completed an op
+   * - ``done_out_dst_valid``
+     - out
+     - 1
+     - the completed op has a destination
    * - ``done_out_tag``
      - out
      - 9
@@ -664,7 +737,7 @@ the boundary. Its reset ``rst_n`` is synchronous and active low.
    * - ``done_in_valid``
      - in
      - 8
-     - completions of all eight slices, from the relay
+     - completions of ops with a destination in all eight slices, from the relay
    * - ``done_in_tag``
      - in
      - 8 x 9
@@ -697,9 +770,9 @@ the boundary. Its reset ``rst_n`` is synchronous and active low.
      - out
      - 1
      - this slice picked an op in the previous cycle
-   * - ``iss_class``, ``iss_dst``, ``iss_src0``, ``iss_src1``, ``iss_payload``, ``iss_vec``
+   * - ``iss_class``, ``iss_dst_valid``, ``iss_dst``, ``iss_src0``, ``iss_src1``, ``iss_payload``, ``iss_vec``
      - out
-     - 3, 9, 9, 9, 32, 18
+     - 3, 1, 9, 9, 9, 32, 18
      - the picked op's record
    * - ``iss_slot``
      - out
@@ -754,5 +827,9 @@ Slice timing
 - An op picked in P with latency L may complete in P+L at the earliest. Its
   entry is freed at the end of that cycle and ``done_out_`` reports it in the
   next.
+- An op with ``dsp_dst_valid`` low is no producer. Its pick wakes no source in
+  this slice and is not on ``bc_out_``, and its completion is on ``done_out_``
+  with ``done_out_dst_valid`` low. The top passes only completions with a
+  destination to ``done_in_``.
 - While ``rst_n`` is low, every ``*_valid`` output is zero and ``dsp_`` is
   ignored. Every entry and slot is free in the first cycle after reset.

@@ -85,6 +85,9 @@ An entry is held in flops. Its fields are listed below.
    * - op class
      - 3
      - allocation
+   * - destination valid
+     - 1
+     - allocation
    * - destination tag
      - 9
      - allocation
@@ -342,16 +345,27 @@ Completion and credits
 An op is complete when it has been picked and not cancelled, its predicted
 latency has passed, and its vector is empty. Each slice reports at most one
 completion a cycle, oldest first, on ``done_out_``, and frees the entry. The
-relay registers the eight completions and sends them to every slice on
-``done_in_`` and to rename on ``disp_done_``. The credit unit returns one
-credit of the slice's port class in the same cycle. After reset the top returns
-the whole capacity, as the interface specification states in section Dispatch
-and credits.
+relay registers the eight completions and sends those of ops with a
+destination to every slice on ``done_in_`` and to rename on ``disp_done_``.
+The credit unit returns one credit of the slice's port class in the same
+cycle for every completion. After reset the top returns the whole capacity, as
+the interface specification states in section Dispatch and credits.
+
+Stores, and any other op that writes no register, are sent with
+``disp_dst_valid`` low. Such an op is no producer. Its entry is never chosen as
+a lane's producer, its pick is not broadcast and wakes no local source, and its
+completion frees the entry and returns the credit but reaches no compare.
+Rename may leave its tag field at any value, even the tag of a producer in
+flight, so the valid bit has to gate every place where a destination tag is
+matched.
 
 A completion must reach every consumer, wherever the consumer is in the
 dispatch pipeline. Let the completion be on ``disp_done_`` in cycle R.
 
-- A micro-op sent in R+1 or later may be sent with the source ready.
+- A micro-op sent in R+1 or later must be sent with the source ready. Rename's
+  ready table takes the completion at the end of R. Nothing in the scheduler
+  compares a completion with a micro-op sent after it, so a source sent not
+  ready then would never be woken.
 - A micro-op sent in R is in steering in R+1 and one sent in R-1 is there in R.
   Steering holds the relay's completions of this cycle and the last, so both
   see it.
@@ -446,9 +460,14 @@ write cycle), the ``bc_out_`` registers, the relay and the ``bc_in_``
 registers. A
 broadcast in flight that holds a missed slot is dropped, and a hit clears the
 bit in passing. No copy of the slot's bit is left after that edge, so the slot
-can be allocated again in P+9. The issue registers are not cleared. Ops picked
-up to P+8 leave with the bit set, and the execution side discards those whose
-vector meets a miss.
+can be allocated again in P+9. The issue registers are not cleared, so ops
+picked from P+4 to P+7 leave with the bit set whatever the verdict. The
+execution side judges each op once, as it arrives on ``iss_``, against the
+last report for each slot in its vector, and keeps that report until the
+slot's next load is on ``iss_``. That load arrives in P+11 at the earliest,
+one cycle after the last op that can carry the old bit. A report never cancels
+an op that is already executing, so an op that arrived with a stale bit of a
+hit slot is not discarded when the slot's next load misses.
 
 Fill merge
 ~~~~~~~~~~
@@ -510,7 +529,7 @@ Clock                               Mode    Source                              
 ==================================  ======  ==================================  ========
 ``clk_core``                        both    port                                1.25 ns
 ``clk_fabric``                      func    port, asynchronous to the core      2.0 ns
-``shift_ph0`` to ``shift_ph3``      shift   Johnson counter on ``clk_core``     5.0 ns
+``shift_ph0`` to ``shift_ph3``      shift   phase registers on ``clk_core``     5.0 ns
 ==================================  ======  ==================================  ========
 
 =====  =============  ===========  ==============================================
@@ -525,11 +544,33 @@ Shift phases
 
 Shift runs at 200 MHz in four phases a quarter period apart, so that only two
 slices switch at each edge and the simultaneous switching stays within the
-package's budget. A two-flop Johnson counter on ``clk_core`` steps through 00,
-10, 11 and 01. The first flop gives ``shift_ph0``, the second ``shift_ph1``,
-and their complements ``shift_ph2`` and ``shift_ph3``. Each phase has a period
-of four core cycles, is high for half of it, and rises one core cycle after the
-phase before.
+package's budget. Each phase comes straight from a register of its own on
+``clk_core``, so it is free of glitches and can rest low. Each phase has a
+period of four core cycles, is high for half of it, and rises one core cycle
+after the phase before. The four registers step through the states below
+(phases 3 to 0).
+
+==========  ===========================  ==========================================
+State       Next state                   Meaning
+==========  ===========================  ==========================================
+0000        0001 if running, else 0000   at rest
+0001        0011                         first period of a burst, phase 0 risen
+1001        0011                         later period, phase 0 risen
+0011        0110                         phase 1 risen
+0110        1100                         phase 2 risen
+1100        1001 if running, else 1000   phase 3 risen
+1000        0000                         phase 3 falls, end of the burst
+==========  ===========================  ==========================================
+
+"Running" is ``scan_mode`` and ``scan_en`` both high. So a burst always runs
+whole periods from phase 0 to phase 3, and the phases rest low between bursts
+and in func mode. The registers are cleared by the core reset in func mode
+only, because in shift mode phase 0 clocks the reset synchronizer.
+
+The tester sees the phase on ``scan_phase``, a register on the top's core clock
+that toggles at every rising edge of ``shift_ph0``. Without it the tester could
+not tell which of four core edges captures ``scan_in``. The protocol at the
+ports is given in the interface specification, section Scan shift.
 
 =============  ================  ==========================  ==============
 Phase          Rising edge (ns)  Flops                       Floorplan row
@@ -546,8 +587,11 @@ Clock muxes
 A clock mux in front of each slice, selected by ``scan_mode``, passes
 ``clk_core`` in func and the slice's phase in shift. Slices k and k+4 share a
 phase and form one row of the floorplan. Two more muxes put the top's own core
-and fabric flops on ``shift_ph0`` in shift. ``scan_mode`` is static within a
-mode.
+and fabric flops on ``shift_ph0`` in shift. The muxes are plain AND-OR cells,
+so ``scan_mode`` may change only while ``clk_core`` is low and the phases are
+at rest. Both mux inputs are then low and no slice sees an edge. A capture
+between two bursts is a func-mode cycle, and it leaves the phase registers at
+rest, so the next burst starts with phase 0 in every slice.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -591,8 +635,9 @@ see these paths.
 Flops not scanned
 ~~~~~~~~~~~~~~~~~
 
-- The Johnson counter, because it makes the shift clocks and must keep running
-  while the chains shift.
+- The four phase registers, because they make the shift clocks and must keep
+  running while the chains shift.
+- The ``scan_phase`` register, which must keep toggling while the chains shift.
 - The first stage of each reset synchronizer, so that only the second stage
   loads its output and the synchronizer keeps its settling time. The second
   stage is scanned.

@@ -23,6 +23,7 @@ module iq_slice
   // DISPATCH LANES
   input  logic [LANES-1:0]               dsp_valid,
   input  logic [LANES*CLASS_W-1:0]       dsp_class,
+  input  logic [LANES-1:0]               dsp_dst_valid,
   input  logic [LANES*TAG_W-1:0]         dsp_dst,
   input  logic [LANES*LAT_W-1:0]         dsp_lat,
   input  logic [LANES*TAG_W-1:0]         dsp_src0,
@@ -43,6 +44,7 @@ module iq_slice
 
   // COMPLETIONS
   output logic                           done_out_valid,
+  output logic                           done_out_dst_valid,
   output logic [TAG_W-1:0]               done_out_tag,
   input  logic [SLICES-1:0]              done_in_valid,
   input  logic [SLICES*TAG_W-1:0]        done_in_tag,
@@ -58,6 +60,7 @@ module iq_slice
   // ISSUE
   output logic                           iss_valid,
   output logic [CLASS_W-1:0]             iss_class,
+  output logic                           iss_dst_valid,
   output logic [TAG_W-1:0]               iss_dst,
   output logic [TAG_W-1:0]               iss_src0,
   output logic [TAG_W-1:0]               iss_src1,
@@ -81,6 +84,7 @@ module iq_slice
   // LANES
   logic [LANES-1:0]                       lane_valid;
   logic [LANES-1:0][CLASS_W-1:0]          lane_class;
+  logic [LANES-1:0]                       lane_dst_valid;
   logic [LANES-1:0][TAG_W-1:0]            lane_dst;
   logic [LANES-1:0][LAT_W-1:0]            lane_lat;
   logic [LANES-1:0][TAG_W-1:0]            lane_src0;
@@ -134,6 +138,7 @@ module iq_slice
   logic [ENTRIES-1:0]                     entry_poisoned;
   logic [ENTRIES-1:0]                     entry_load;
   logic [ENTRIES-1:0][CLASS_W-1:0]        entry_class;
+  logic [ENTRIES-1:0]                     entry_dst_valid;
   logic [ENTRIES-1:0][TAG_W-1:0]          entry_dst;
   logic [ENTRIES-1:0][TAG_W-1:0]          entry_src0;
   logic [ENTRIES-1:0][TAG_W-1:0]          entry_src1;
@@ -150,6 +155,7 @@ module iq_slice
   logic                                   picked_any;
   logic                                   winner_load;
   logic [CLASS_W-1:0]                     winner_class;
+  logic                                   winner_dst_valid;
   logic [TAG_W-1:0]                       winner_dst;
   logic [TAG_W-1:0]                       winner_src0;
   logic [TAG_W-1:0]                       winner_src1;
@@ -162,6 +168,7 @@ module iq_slice
   logic                                   pick_ready;
   logic [SLOTS-1:0]                       pick_vector;
   logic                                   complete_any;
+  logic                                   complete_dst_valid;
   logic [TAG_W-1:0]                       complete_tag;
 
   // LOAD SLOTS
@@ -190,6 +197,7 @@ module iq_slice
 
   always_ff @(posedge clk) begin
     lane_class <= dsp_class;
+    lane_dst_valid <= dsp_dst_valid;
     lane_dst <= dsp_dst;
     lane_lat <= dsp_lat;
     lane_src0 <= dsp_src0;
@@ -282,9 +290,9 @@ module iq_slice
 
   // PRODUCERS OF THE LANES
   // A waiting source of a lane finds its producer among the valid entries or
-  // the older lanes of its group. Tags are unique among producers in flight,
-  // so at most one matches, and the index it leaves in the entry stays exact
-  // while both entries are valid.
+  // the older lanes of its group that write a destination. Tags are unique
+  // among producers in flight, so at most one matches, and the index it leaves
+  // in the entry stays exact while both entries are valid.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     assign lane_source[i][0] = lane_src0[i];
     assign lane_source[i][1] = lane_src1[i];
@@ -294,10 +302,10 @@ module iq_slice
     for (genvar s = 0; s < 2; s++) begin : g_source
       always_comb begin
         for (int j = 0; j < ENTRIES; j++) begin
-          lane_entry_producer[i][s][j] = lane_waiting[i][s] & entry_valid[j] & (lane_source[i][s] == entry_dst[j]);
+          lane_entry_producer[i][s][j] = lane_waiting[i][s] & entry_valid[j] & entry_dst_valid[j] & (lane_source[i][s] == entry_dst[j]);
         end
         for (int k = 0; k < LANES; k++) begin
-          lane_group_producer[i][s][k] = (k < i) & lane_waiting[i][s] & lane_valid[k] & (lane_source[i][s] == lane_dst[k]);
+          lane_group_producer[i][s][k] = (k < i) & lane_waiting[i][s] & lane_valid[k] & lane_dst_valid[k] & (lane_source[i][s] == lane_dst[k]);
         end
       end
 
@@ -369,6 +377,7 @@ module iq_slice
       .write               (entry_write[e]),
       .lane_select         (lane_select[e]),
       .dsp_class           (lane_class),
+      .dsp_dst_valid       (lane_dst_valid),
       .dsp_dst             (lane_dst),
       .dsp_lat             (lane_lat),
       .dsp_src0            (lane_src0),
@@ -411,6 +420,7 @@ module iq_slice
       .poisoned            (entry_poisoned[e]),
       .is_load             (entry_load[e]),
       .op_class            (entry_class[e]),
+      .dst_valid           (entry_dst_valid[e]),
       .dst                 (entry_dst[e]),
       .src0                (entry_src0[e]),
       .src1                (entry_src1[e]),
@@ -439,6 +449,7 @@ module iq_slice
   always_comb begin
     winner_load = 1'b0;
     winner_class = '0;
+    winner_dst_valid = 1'b0;
     winner_dst = '0;
     winner_src0 = '0;
     winner_src1 = '0;
@@ -447,10 +458,12 @@ module iq_slice
     winner_lat = '0;
     winner_countdown = '0;
     winner_ready = 1'b0;
+    complete_dst_valid = 1'b0;
     complete_tag = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       winner_load = winner_load | (grant[e] & entry_load[e]);
       winner_class = winner_class | ({CLASS_W{grant[e]}} & entry_class[e]);
+      winner_dst_valid = winner_dst_valid | (grant[e] & entry_dst_valid[e]);
       winner_dst = winner_dst | ({TAG_W{grant[e]}} & entry_dst[e]);
       winner_src0 = winner_src0 | ({TAG_W{grant[e]}} & entry_src0[e]);
       winner_src1 = winner_src1 | ({TAG_W{grant[e]}} & entry_src1[e]);
@@ -459,6 +472,7 @@ module iq_slice
       winner_lat = winner_lat | ({LAT_W{grant[e]}} & entry_broadcast_lat[e]);
       winner_countdown = winner_countdown | ({LAT_W{grant[e]}} & entry_broadcast_countdown[e]);
       winner_ready = winner_ready | (grant[e] & entry_broadcast_ready[e]);
+      complete_dst_valid = complete_dst_valid | (complete_grant[e] & entry_dst_valid[e]);
       complete_tag = complete_tag | ({TAG_W{complete_grant[e]}} & entry_dst[e]);
     end
   end
@@ -522,13 +536,14 @@ module iq_slice
       done_out_valid <= 1'b0;
     end else begin
       iss_valid <= picked_any;
-      bc_out_valid <= pick_valid;
+      bc_out_valid <= pick_valid & winner_dst_valid;
       done_out_valid <= complete_any;
     end
   end
 
   always_ff @(posedge clk) begin
     iss_class <= winner_class;
+    iss_dst_valid <= winner_dst_valid;
     iss_dst <= winner_dst;
     iss_src0 <= winner_src0;
     iss_src1 <= winner_src1;
@@ -538,6 +553,7 @@ module iq_slice
     bc_out_tag <= winner_dst;
     bc_out_lat <= winner_lat;
     bc_out_vec <= pick_vector;
+    done_out_dst_valid <= complete_dst_valid;
     done_out_tag <= complete_tag;
   end
 

@@ -26,6 +26,7 @@ module iq_slice_entry
   input  logic                                write,
   input  logic [LANES-1:0]                    lane_select,
   input  logic [LANES-1:0][CLASS_W-1:0]       dsp_class,
+  input  logic [LANES-1:0]                    dsp_dst_valid,
   input  logic [LANES-1:0][TAG_W-1:0]         dsp_dst,
   input  logic [LANES-1:0][LAT_W-1:0]         dsp_lat,
   input  logic [LANES-1:0][TAG_W-1:0]         dsp_src0,
@@ -76,6 +77,7 @@ module iq_slice_entry
   output logic                                poisoned,
   output logic                                is_load,
   output logic [CLASS_W-1:0]                  op_class,
+  output logic                                dst_valid,
   output logic [TAG_W-1:0]                    dst,
   output logic [TAG_W-1:0]                    src0,
   output logic [TAG_W-1:0]                    src1,
@@ -88,6 +90,7 @@ module iq_slice_entry
 
   logic                  gated_clk;
   logic [CLASS_W-1:0]    lane_class;
+  logic                  lane_dst_valid;
   logic [TAG_W-1:0]      lane_dst;
   logic [LAT_W-1:0]      lane_lat;
   logic [TAG_W-1:0]      lane_src0;
@@ -139,6 +142,7 @@ module iq_slice_entry
   // LANE WRITE PORT
   always_comb begin
     lane_class = '0;
+    lane_dst_valid = 1'b0;
     lane_dst = '0;
     lane_lat = '0;
     lane_src0 = '0;
@@ -151,6 +155,7 @@ module iq_slice_entry
     lane_done = '0;
     for (int i = 0; i < LANES; i++) begin
       lane_class = lane_class | ({CLASS_W{lane_select[i]}} & dsp_class[i]);
+      lane_dst_valid = lane_dst_valid | (lane_select[i] & dsp_dst_valid[i]);
       lane_dst = lane_dst | ({TAG_W{lane_select[i]}} & dsp_dst[i]);
       lane_lat = lane_lat | ({LAT_W{lane_select[i]}} & dsp_lat[i]);
       lane_src0 = lane_src0 | ({TAG_W{lane_select[i]}} & dsp_src0[i]);
@@ -177,6 +182,7 @@ module iq_slice_entry
 
   always_ff @(posedge gated_clk) begin
     op_class <= lane_class;
+    dst_valid <= lane_dst_valid;
     dst <= lane_dst;
     lat <= lane_lat;
     source_tag[0] <= lane_src0;

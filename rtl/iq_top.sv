@@ -10,9 +10,11 @@ module iq_top
   input  logic                          scan_en,
   input  logic [7:0]                    scan_in,
   output logic [7:0]                    scan_out,
+  output logic                          scan_phase,
 
   input  logic [LANES-1:0]              disp_valid,
   input  logic [LANES*CLASS_W-1:0]      disp_class,
+  input  logic [LANES-1:0]              disp_dst_valid,
   input  logic [LANES*TAG_W-1:0]        disp_dst,
   input  logic [LANES*TAG_W-1:0]        disp_src0,
   input  logic [LANES*TAG_W-1:0]        disp_src1,
@@ -28,6 +30,7 @@ module iq_top
 
   output logic [SLICES-1:0]             iss_valid,
   output logic [SLICES*CLASS_W-1:0]     iss_class,
+  output logic [SLICES-1:0]             iss_dst_valid,
   output logic [SLICES*TAG_W-1:0]       iss_dst,
   output logic [SLICES*TAG_W-1:0]       iss_src0,
   output logic [SLICES*TAG_W-1:0]       iss_src1,
@@ -70,9 +73,11 @@ module iq_top
     .rst_core_n(rst_core_n),
     .rst_fabric_n(rst_fabric_n),
     .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .slice_clk(slice_clk),
     .core_clk(core_clk),
     .fabric_clk(fabric_clk),
+    .scan_phase(scan_phase),
     .slice_rst_n(slice_rst_n),
     .core_reset(core_reset),
     .core_reset_next(core_reset_next),
@@ -84,6 +89,7 @@ module iq_top
   // SLICE SIGNALS
   logic [SLICES*LANES-1:0]            dsp_valid;
   logic [LANES*CLASS_W-1:0]           dsp_class;
+  logic [LANES-1:0]                   dsp_dst_valid;
   logic [LANES*TAG_W-1:0]             dsp_dst;
   logic [LANES*LAT_W-1:0]             dsp_lat;
   logic [LANES*TAG_W-1:0]             dsp_src0;
@@ -101,8 +107,10 @@ module iq_top
   logic [SLICES*REMOTES*LAT_W-1:0]    bc_in_lat;
   logic [SLICES*REMOTES*SLOTS-1:0]    bc_in_vec;
   logic [SLICES-1:0]                  done_out_valid;
+  logic [SLICES-1:0]                  done_out_dst_valid;
   logic [SLICES*TAG_W-1:0]            done_out_tag;
   logic [SLICES-1:0]                  done_valid;
+  logic [SLICES-1:0]                  done_wake;
   logic [SLICES*TAG_W-1:0]            done_tag;
 
   logic [SLOTS-1:0]                   ver_hit;
@@ -114,6 +122,7 @@ module iq_top
 
   logic [SLICES-1:0]                  slice_iss_valid;
   logic [SLICES*CLASS_W-1:0]          slice_iss_class;
+  logic [SLICES-1:0]                  slice_iss_dst_valid;
   logic [SLICES*TAG_W-1:0]            slice_iss_dst;
   logic [SLICES*TAG_W-1:0]            slice_iss_src0;
   logic [SLICES*TAG_W-1:0]            slice_iss_src1;
@@ -132,6 +141,7 @@ module iq_top
     .reset(core_reset),
     .disp_valid(disp_valid),
     .disp_class(disp_class),
+    .disp_dst_valid(disp_dst_valid),
     .disp_dst(disp_dst),
     .disp_src0(disp_src0),
     .disp_src1(disp_src1),
@@ -140,9 +150,11 @@ module iq_top
     .disp_payload(disp_payload),
     .latency_table(latency_table),
     .done_valid(done_valid),
+    .done_wake(done_wake),
     .done_tag(done_tag),
     .dsp_valid(dsp_valid),
     .dsp_class(dsp_class),
+    .dsp_dst_valid(dsp_dst_valid),
     .dsp_dst(dsp_dst),
     .dsp_lat(dsp_lat),
     .dsp_src0(dsp_src0),
@@ -172,6 +184,7 @@ module iq_top
     .bc_out_lat(bc_out_lat),
     .bc_out_vec(bc_out_vec),
     .done_out_valid(done_out_valid),
+    .done_out_dst_valid(done_out_dst_valid),
     .done_out_tag(done_out_tag),
     .ver_hit(ver_hit),
     .ver_miss(ver_miss),
@@ -180,10 +193,11 @@ module iq_top
     .bc_in_lat(bc_in_lat),
     .bc_in_vec(bc_in_vec),
     .done_valid(done_valid),
+    .done_wake(done_wake),
     .done_tag(done_tag)
   );
 
-  assign disp_done_valid = done_valid;
+  assign disp_done_valid = done_wake;
   assign disp_done_tag = done_tag;
 
   // ISSUE
@@ -192,6 +206,7 @@ module iq_top
     .reset(core_reset),
     .slice_iss_valid(slice_iss_valid),
     .slice_iss_class(slice_iss_class),
+    .slice_iss_dst_valid(slice_iss_dst_valid),
     .slice_iss_dst(slice_iss_dst),
     .slice_iss_src0(slice_iss_src0),
     .slice_iss_src1(slice_iss_src1),
@@ -200,6 +215,7 @@ module iq_top
     .slice_iss_slot(load_iss_slot),
     .iss_valid(iss_valid),
     .iss_class(iss_class),
+    .iss_dst_valid(iss_dst_valid),
     .iss_dst(iss_dst),
     .iss_src0(iss_src0),
     .iss_src1(iss_src1),
@@ -323,6 +339,7 @@ module iq_top
     .rst_n(slice_rst_n[0]),
     .dsp_valid(dsp_valid[0*LANES +: LANES]),
     .dsp_class(dsp_class),
+    .dsp_dst_valid(dsp_dst_valid),
     .dsp_dst(dsp_dst),
     .dsp_lat(dsp_lat),
     .dsp_src0(dsp_src0),
@@ -339,8 +356,9 @@ module iq_top
     .bc_in_lat(bc_in_lat[0*REMOTES*LAT_W +: REMOTES*LAT_W]),
     .bc_in_vec(bc_in_vec[0*REMOTES*SLOTS +: REMOTES*SLOTS]),
     .done_out_valid(done_out_valid[0]),
+    .done_out_dst_valid(done_out_dst_valid[0]),
     .done_out_tag(done_out_tag[0*TAG_W +: TAG_W]),
-    .done_in_valid(done_valid),
+    .done_in_valid(done_wake),
     .done_in_tag(done_tag),
     .ver_hit(ver_hit),
     .ver_miss(ver_miss),
@@ -350,6 +368,7 @@ module iq_top
     .fill_id(fill_id),
     .iss_valid(slice_iss_valid[0]),
     .iss_class(slice_iss_class[0*CLASS_W +: CLASS_W]),
+    .iss_dst_valid(slice_iss_dst_valid[0]),
     .iss_dst(slice_iss_dst[0*TAG_W +: TAG_W]),
     .iss_src0(slice_iss_src0[0*TAG_W +: TAG_W]),
     .iss_src1(slice_iss_src1[0*TAG_W +: TAG_W]),
@@ -369,6 +388,7 @@ module iq_top
     .rst_n(slice_rst_n[1]),
     .dsp_valid(dsp_valid[1*LANES +: LANES]),
     .dsp_class(dsp_class),
+    .dsp_dst_valid(dsp_dst_valid),
     .dsp_dst(dsp_dst),
     .dsp_lat(dsp_lat),
     .dsp_src0(dsp_src0),
@@ -385,8 +405,9 @@ module iq_top
     .bc_in_lat(bc_in_lat[1*REMOTES*LAT_W +: REMOTES*LAT_W]),
     .bc_in_vec(bc_in_vec[1*REMOTES*SLOTS +: REMOTES*SLOTS]),
     .done_out_valid(done_out_valid[1]),
+    .done_out_dst_valid(done_out_dst_valid[1]),
     .done_out_tag(done_out_tag[1*TAG_W +: TAG_W]),
-    .done_in_valid(done_valid),
+    .done_in_valid(done_wake),
     .done_in_tag(done_tag),
     .ver_hit(ver_hit),
     .ver_miss(ver_miss),
@@ -396,6 +417,7 @@ module iq_top
     .fill_id(fill_id),
     .iss_valid(slice_iss_valid[1]),
     .iss_class(slice_iss_class[1*CLASS_W +: CLASS_W]),
+    .iss_dst_valid(slice_iss_dst_valid[1]),
     .iss_dst(slice_iss_dst[1*TAG_W +: TAG_W]),
     .iss_src0(slice_iss_src0[1*TAG_W +: TAG_W]),
     .iss_src1(slice_iss_src1[1*TAG_W +: TAG_W]),
@@ -415,6 +437,7 @@ module iq_top
     .rst_n(slice_rst_n[2]),
     .dsp_valid(dsp_valid[2*LANES +: LANES]),
     .dsp_class(dsp_class),
+    .dsp_dst_valid(dsp_dst_valid),
     .dsp_dst(dsp_dst),
     .dsp_lat(dsp_lat),
     .dsp_src0(dsp_src0),
@@ -431,8 +454,9 @@ module iq_top
     .bc_in_lat(bc_in_lat[2*REMOTES*LAT_W +: REMOTES*LAT_W]),
     .bc_in_vec(bc_in_vec[2*REMOTES*SLOTS +: REMOTES*SLOTS]),
     .done_out_valid(done_out_valid[2]),
+    .done_out_dst_valid(done_out_dst_valid[2]),
     .done_out_tag(done_out_tag[2*TAG_W +: TAG_W]),
-    .done_in_valid(done_valid),
+    .done_in_valid(done_wake),
     .done_in_tag(done_tag),
     .ver_hit(ver_hit),
     .ver_miss(ver_miss),
@@ -442,6 +466,7 @@ module iq_top
     .fill_id(fill_id),
     .iss_valid(slice_iss_valid[2]),
     .iss_class(slice_iss_class[2*CLASS_W +: CLASS_W]),
+    .iss_dst_valid(slice_iss_dst_valid[2]),
     .iss_dst(slice_iss_dst[2*TAG_W +: TAG_W]),
     .iss_src0(slice_iss_src0[2*TAG_W +: TAG_W]),
     .iss_src1(slice_iss_src1[2*TAG_W +: TAG_W]),
@@ -461,6 +486,7 @@ module iq_top
     .rst_n(slice_rst_n[3]),
     .dsp_valid(dsp_valid[3*LANES +: LANES]),
     .dsp_class(dsp_class),
+    .dsp_dst_valid(dsp_dst_valid),
     .dsp_dst(dsp_dst),
     .dsp_lat(dsp_lat),
     .dsp_src0(dsp_src0),
@@ -477,8 +503,9 @@ module iq_top
     .bc_in_lat(bc_in_lat[3*REMOTES*LAT_W +: REMOTES*LAT_W]),
     .bc_in_vec(bc_in_vec[3*REMOTES*SLOTS +: REMOTES*SLOTS]),
     .done_out_valid(done_out_valid[3]),
+    .done_out_dst_valid(done_out_dst_valid[3]),
     .done_out_tag(done_out_tag[3*TAG_W +: TAG_W]),
-    .done_in_valid(done_valid),
+    .done_in_valid(done_wake),
     .done_in_tag(done_tag),
     .ver_hit(ver_hit),
     .ver_miss(ver_miss),
@@ -488,6 +515,7 @@ module iq_top
     .fill_id(fill_id),
     .iss_valid(slice_iss_valid[3]),
     .iss_class(slice_iss_class[3*CLASS_W +: CLASS_W]),
+    .iss_dst_valid(slice_iss_dst_valid[3]),
     .iss_dst(slice_iss_dst[3*TAG_W +: TAG_W]),
     .iss_src0(slice_iss_src0[3*TAG_W +: TAG_W]),
     .iss_src1(slice_iss_src1[3*TAG_W +: TAG_W]),
@@ -507,6 +535,7 @@ module iq_top
     .rst_n(slice_rst_n[4]),
     .dsp_valid(dsp_valid[4*LANES +: LANES]),
     .dsp_class(dsp_class),
+    .dsp_dst_valid(dsp_dst_valid),
     .dsp_dst(dsp_dst),
     .dsp_lat(dsp_lat),
     .dsp_src0(dsp_src0),
@@ -523,8 +552,9 @@ module iq_top
     .bc_in_lat(bc_in_lat[4*REMOTES*LAT_W +: REMOTES*LAT_W]),
     .bc_in_vec(bc_in_vec[4*REMOTES*SLOTS +: REMOTES*SLOTS]),
     .done_out_valid(done_out_valid[4]),
+    .done_out_dst_valid(done_out_dst_valid[4]),
     .done_out_tag(done_out_tag[4*TAG_W +: TAG_W]),
-    .done_in_valid(done_valid),
+    .done_in_valid(done_wake),
     .done_in_tag(done_tag),
     .ver_hit(ver_hit),
     .ver_miss(ver_miss),
@@ -534,6 +564,7 @@ module iq_top
     .fill_id(fill_id),
     .iss_valid(slice_iss_valid[4]),
     .iss_class(slice_iss_class[4*CLASS_W +: CLASS_W]),
+    .iss_dst_valid(slice_iss_dst_valid[4]),
     .iss_dst(slice_iss_dst[4*TAG_W +: TAG_W]),
     .iss_src0(slice_iss_src0[4*TAG_W +: TAG_W]),
     .iss_src1(slice_iss_src1[4*TAG_W +: TAG_W]),
@@ -553,6 +584,7 @@ module iq_top
     .rst_n(slice_rst_n[5]),
     .dsp_valid(dsp_valid[5*LANES +: LANES]),
     .dsp_class(dsp_class),
+    .dsp_dst_valid(dsp_dst_valid),
     .dsp_dst(dsp_dst),
     .dsp_lat(dsp_lat),
     .dsp_src0(dsp_src0),
@@ -569,8 +601,9 @@ module iq_top
     .bc_in_lat(bc_in_lat[5*REMOTES*LAT_W +: REMOTES*LAT_W]),
     .bc_in_vec(bc_in_vec[5*REMOTES*SLOTS +: REMOTES*SLOTS]),
     .done_out_valid(done_out_valid[5]),
+    .done_out_dst_valid(done_out_dst_valid[5]),
     .done_out_tag(done_out_tag[5*TAG_W +: TAG_W]),
-    .done_in_valid(done_valid),
+    .done_in_valid(done_wake),
     .done_in_tag(done_tag),
     .ver_hit(ver_hit),
     .ver_miss(ver_miss),
@@ -580,6 +613,7 @@ module iq_top
     .fill_id(fill_id),
     .iss_valid(slice_iss_valid[5]),
     .iss_class(slice_iss_class[5*CLASS_W +: CLASS_W]),
+    .iss_dst_valid(slice_iss_dst_valid[5]),
     .iss_dst(slice_iss_dst[5*TAG_W +: TAG_W]),
     .iss_src0(slice_iss_src0[5*TAG_W +: TAG_W]),
     .iss_src1(slice_iss_src1[5*TAG_W +: TAG_W]),
@@ -599,6 +633,7 @@ module iq_top
     .rst_n(slice_rst_n[6]),
     .dsp_valid(dsp_valid[6*LANES +: LANES]),
     .dsp_class(dsp_class),
+    .dsp_dst_valid(dsp_dst_valid),
     .dsp_dst(dsp_dst),
     .dsp_lat(dsp_lat),
     .dsp_src0(dsp_src0),
@@ -615,8 +650,9 @@ module iq_top
     .bc_in_lat(bc_in_lat[6*REMOTES*LAT_W +: REMOTES*LAT_W]),
     .bc_in_vec(bc_in_vec[6*REMOTES*SLOTS +: REMOTES*SLOTS]),
     .done_out_valid(done_out_valid[6]),
+    .done_out_dst_valid(done_out_dst_valid[6]),
     .done_out_tag(done_out_tag[6*TAG_W +: TAG_W]),
-    .done_in_valid(done_valid),
+    .done_in_valid(done_wake),
     .done_in_tag(done_tag),
     .ver_hit(ver_hit),
     .ver_miss(ver_miss),
@@ -626,6 +662,7 @@ module iq_top
     .fill_id(fill_id),
     .iss_valid(slice_iss_valid[6]),
     .iss_class(slice_iss_class[6*CLASS_W +: CLASS_W]),
+    .iss_dst_valid(slice_iss_dst_valid[6]),
     .iss_dst(slice_iss_dst[6*TAG_W +: TAG_W]),
     .iss_src0(slice_iss_src0[6*TAG_W +: TAG_W]),
     .iss_src1(slice_iss_src1[6*TAG_W +: TAG_W]),
@@ -645,6 +682,7 @@ module iq_top
     .rst_n(slice_rst_n[7]),
     .dsp_valid(dsp_valid[7*LANES +: LANES]),
     .dsp_class(dsp_class),
+    .dsp_dst_valid(dsp_dst_valid),
     .dsp_dst(dsp_dst),
     .dsp_lat(dsp_lat),
     .dsp_src0(dsp_src0),
@@ -661,8 +699,9 @@ module iq_top
     .bc_in_lat(bc_in_lat[7*REMOTES*LAT_W +: REMOTES*LAT_W]),
     .bc_in_vec(bc_in_vec[7*REMOTES*SLOTS +: REMOTES*SLOTS]),
     .done_out_valid(done_out_valid[7]),
+    .done_out_dst_valid(done_out_dst_valid[7]),
     .done_out_tag(done_out_tag[7*TAG_W +: TAG_W]),
-    .done_in_valid(done_valid),
+    .done_in_valid(done_wake),
     .done_in_tag(done_tag),
     .ver_hit(ver_hit),
     .ver_miss(ver_miss),
@@ -672,6 +711,7 @@ module iq_top
     .fill_id(fill_id),
     .iss_valid(slice_iss_valid[7]),
     .iss_class(slice_iss_class[7*CLASS_W +: CLASS_W]),
+    .iss_dst_valid(slice_iss_dst_valid[7]),
     .iss_dst(slice_iss_dst[7*TAG_W +: TAG_W]),
     .iss_src0(slice_iss_src0[7*TAG_W +: TAG_W]),
     .iss_src1(slice_iss_src1[7*TAG_W +: TAG_W]),

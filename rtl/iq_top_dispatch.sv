@@ -7,6 +7,7 @@ module iq_top_dispatch
 
   input  logic [LANES-1:0]            disp_valid,
   input  logic [LANES*CLASS_W-1:0]    disp_class,
+  input  logic [LANES-1:0]            disp_dst_valid,
   input  logic [LANES*TAG_W-1:0]      disp_dst,
   input  logic [LANES*TAG_W-1:0]      disp_src0,
   input  logic [LANES*TAG_W-1:0]      disp_src1,
@@ -15,11 +16,13 @@ module iq_top_dispatch
   input  logic [LANES*PAYLOAD_W-1:0]  disp_payload,
 
   input  logic [8*LAT_W-1:0]          latency_table,
-  input  logic [SLICES-1:0]           done_valid,       // relay registers
+  input  logic [SLICES-1:0]           done_valid,       // relay registers, every completion
+  input  logic [SLICES-1:0]           done_wake,        // relay registers, completions with a destination
   input  logic [SLICES*TAG_W-1:0]     done_tag,
 
   output logic [SLICES*LANES-1:0]     dsp_valid,
   output logic [LANES*CLASS_W-1:0]    dsp_class,
+  output logic [LANES-1:0]            dsp_dst_valid,
   output logic [LANES*TAG_W-1:0]      dsp_dst,
   output logic [LANES*LAT_W-1:0]      dsp_lat,
   output logic [LANES*TAG_W-1:0]      dsp_src0,
@@ -37,6 +40,7 @@ module iq_top_dispatch
   // Port classes: 0 ALU (slices 0 to 3), 1 LOAD (4, 5), 2 STORE (6), 3 COMPLEX (7).
   logic [LANES-1:0]           in_class [4];
   logic [CLASS_W-1:0]         lane_class   [LANES];
+  logic [LANES-1:0]           lane_dst_valid;
   logic [TAG_W-1:0]           lane_dst     [LANES];
   logic [TAG_W-1:0]           lane_src0    [LANES];
   logic [TAG_W-1:0]           lane_src1    [LANES];
@@ -70,6 +74,7 @@ module iq_top_dispatch
       lane_src1[i] <= disp_src1[i*TAG_W +: TAG_W];
       lane_payload[i] <= disp_payload[i*PAYLOAD_W +: PAYLOAD_W];
     end
+    lane_dst_valid <= disp_dst_valid;
     lane_ready0 <= disp_src0_ready;
     lane_ready1 <= disp_src1_ready;
   end
@@ -280,14 +285,14 @@ module iq_top_dispatch
   end
 
   // COMPLETIONS OF THIS CYCLE AND THE LAST
-  logic [SLICES-1:0]  done_valid_last;
+  logic [SLICES-1:0]  done_wake_last;
   logic [TAG_W-1:0]   done_tag_last [SLICES];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      done_valid_last <= '0;
+      done_wake_last <= '0;
     end else begin
-      done_valid_last <= done_valid;
+      done_wake_last <= done_wake;
     end
   end
 
@@ -321,9 +326,9 @@ module iq_top_dispatch
     end
     for (int i = 0; i < LANES; i++) begin
       ready0[i] = lane_ready0[i]
-               || completed(lane_src0[i], done_valid, done_tag, done_valid_last, done_tag_last_flat);
+               || completed(lane_src0[i], done_wake, done_tag, done_wake_last, done_tag_last_flat);
       ready1[i] = lane_ready1[i]
-               || completed(lane_src1[i], done_valid, done_tag, done_valid_last, done_tag_last_flat);
+               || completed(lane_src1[i], done_wake, done_tag, done_wake_last, done_tag_last_flat);
     end
   end
 
@@ -347,6 +352,7 @@ module iq_top_dispatch
       dsp_src1[i*TAG_W +: TAG_W] <= lane_src1[i];
       dsp_payload[i*PAYLOAD_W +: PAYLOAD_W] <= lane_payload[i];
     end
+    dsp_dst_valid <= lane_dst_valid;
     dsp_src0_ready <= ready0;
     dsp_src1_ready <= ready1;
   end

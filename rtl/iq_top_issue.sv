@@ -7,6 +7,7 @@ module iq_top_issue
 
   input  logic [SLICES-1:0]              slice_iss_valid,
   input  logic [SLICES*CLASS_W-1:0]      slice_iss_class,
+  input  logic [SLICES-1:0]              slice_iss_dst_valid,
   input  logic [SLICES*TAG_W-1:0]        slice_iss_dst,
   input  logic [SLICES*TAG_W-1:0]        slice_iss_src0,
   input  logic [SLICES*TAG_W-1:0]        slice_iss_src1,
@@ -16,6 +17,7 @@ module iq_top_issue
 
   output logic [SLICES-1:0]              iss_valid,
   output logic [SLICES*CLASS_W-1:0]      iss_class,
+  output logic [SLICES-1:0]              iss_dst_valid,
   output logic [SLICES*TAG_W-1:0]        iss_dst,
   output logic [SLICES*TAG_W-1:0]        iss_src0,
   output logic [SLICES*TAG_W-1:0]        iss_src1,
@@ -34,6 +36,7 @@ module iq_top_issue
 
   always_ff @(posedge clk) begin
     iss_class <= slice_iss_class;
+    iss_dst_valid <= slice_iss_dst_valid;
     iss_dst <= slice_iss_dst;
     iss_src0 <= slice_iss_src0;
     iss_src1 <= slice_iss_src1;

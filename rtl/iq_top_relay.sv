@@ -10,6 +10,7 @@ module iq_top_relay
   input  logic [SLICES*LAT_W-1:0]             bc_out_lat,
   input  logic [SLICES*SLOTS-1:0]             bc_out_vec,
   input  logic [SLICES-1:0]                   done_out_valid,
+  input  logic [SLICES-1:0]                   done_out_dst_valid,
   input  logic [SLICES*TAG_W-1:0]             done_out_tag,
 
   input  logic [SLOTS-1:0]                    ver_hit,       // verdict applied at this edge
@@ -19,7 +20,8 @@ module iq_top_relay
   output logic [SLICES*REMOTES*TAG_W-1:0]     bc_in_tag,
   output logic [SLICES*REMOTES*LAT_W-1:0]     bc_in_lat,
   output logic [SLICES*REMOTES*SLOTS-1:0]     bc_in_vec,
-  output logic [SLICES-1:0]                   done_valid,
+  output logic [SLICES-1:0]                   done_valid,      // every completion
+  output logic [SLICES-1:0]                   done_wake,       // completions with a destination
   output logic [SLICES*TAG_W-1:0]             done_tag
 );
 
@@ -60,8 +62,10 @@ module iq_top_relay
   always_ff @(posedge clk) begin
     if (reset) begin
       done_valid <= '0;
+      done_wake <= '0;
     end else begin
       done_valid <= done_out_valid;
+      done_wake <= done_out_valid & done_out_dst_valid;
     end
   end
 

@@ -5,9 +5,11 @@ module iq_top_test (
   input  logic       rst_core_n,
   input  logic       rst_fabric_n,
   input  logic       scan_mode,
+  input  logic       scan_en,
   output logic [7:0] slice_clk,
   output logic       core_clk,
   output logic       fabric_clk,
+  output logic       scan_phase,
   output logic [7:0] slice_rst_n,
   output logic       core_reset,        // synchronized, registered
   output logic       core_reset_next,   // value of core_reset in the next cycle
@@ -17,24 +19,37 @@ module iq_top_test (
 );
 
   // SHIFT PHASES
-  // The counter runs from the raw core clock and is reset only in func mode,
-  // because in shift mode its own phase clocks the reset synchronizer.
-  logic [1:0] johnson;
+  // Each phase is a register of its own on the raw core clock, so that all four
+  // rest low outside a burst and a change of scan_mode makes no edge on any
+  // slice clock. A burst runs whole periods, phase 0 to phase 3, and a period
+  // starts only while scan_mode and scan_en are both high. The register is
+  // cleared only in func mode, because in shift mode its own phase clocks the
+  // reset synchronizer.
+  logic       shift_run;
   logic [3:0] shift_phase;
+  logic [3:0] shift_phase_next;
+
+  assign shift_run = scan_mode & scan_en;
+
+  always_comb begin
+    case (shift_phase)
+      4'b0000: shift_phase_next = shift_run ? 4'b0001 : 4'b0000;
+      4'b0001: shift_phase_next = 4'b0011;
+      4'b1001: shift_phase_next = 4'b0011;
+      4'b0011: shift_phase_next = 4'b0110;
+      4'b0110: shift_phase_next = 4'b1100;
+      4'b1100: shift_phase_next = shift_run ? 4'b1001 : 4'b1000;
+      default: shift_phase_next = 4'b0000;
+    endcase
+  end
 
   always_ff @(posedge clk_core) begin
     if (core_reset && !scan_mode) begin
-      johnson <= 2'b00;
+      shift_phase <= 4'b0000;
     end else begin
-      johnson[0] <= ~johnson[1];
-      johnson[1] <= johnson[0];
+      shift_phase <= shift_phase_next;
     end
   end
-
-  assign shift_phase[0] = johnson[0];
-  assign shift_phase[1] = johnson[1];
-  assign shift_phase[2] = ~johnson[0];
-  assign shift_phase[3] = ~johnson[1];
 
   // CLOCK SELECTION
   for (genvar s = 0; s < 8; s++) begin : g_slice_clock
@@ -75,6 +90,17 @@ module iq_top_test (
   end
 
   assign core_reset_next = ~core_release;
+
+  // PHASE MARK
+  // The tester finds the capture edge of scan_in from this toggle, since the
+  // phase counter's state is not seen at the boundary.
+  always_ff @(posedge core_clk) begin
+    if (core_reset && !scan_mode) begin
+      scan_phase <= 1'b0;
+    end else begin
+      scan_phase <= ~scan_phase;
+    end
+  end
 
   // FABRIC RESET
   logic fabric_release;
