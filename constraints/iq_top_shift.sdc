@@ -10,11 +10,11 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # SHIFT PHASES
-# The two-flop Johnson counter on clk_core divides it by four, and its outputs
-# and their complements are the four phases, a quarter of the shift period
-# apart. Each phase is defined at the output of the clock muxes that pass it,
-# since a clock on the counter's own output stops the clock tree builder. The
-# mux holds one library cell, whose output is the clock.
+# Four registers on clk_core make the phases, a quarter of the shift period
+# apart, each high for two core cycles. Each phase is defined at the output of
+# the clock muxes that pass it, since a clock on the register's own output stops
+# the clock tree builder. The mux holds one library cell, whose output is the
+# clock.
 proc mux_outputs {patterns} {
     set pins {}
     foreach pattern $patterns {
@@ -29,10 +29,10 @@ create_generated_clock -name shift_ph0 -source [get_ports clk_core] -master_cloc
 # Phase 1, a core period after phase 0, clocks slices 1 and 5.
 create_generated_clock -name shift_ph1 -source [get_ports clk_core] -master_clock clk_core -edges {3 7 11} \
     [mux_outputs {*g_slice_clock[1].u_clock_mux.* *g_slice_clock[5].u_clock_mux.*}]
-# Phase 2, the complement of phase 0, clocks slices 2 and 6.
+# Phase 2, two core periods after phase 0, clocks slices 2 and 6.
 create_generated_clock -name shift_ph2 -source [get_ports clk_core] -master_clock clk_core -edges {5 9 13} \
     [mux_outputs {*g_slice_clock[2].u_clock_mux.* *g_slice_clock[6].u_clock_mux.*}]
-# Phase 3, the complement of phase 1, clocks slices 3 and 7.
+# Phase 3, three core periods after phase 0, clocks slices 3 and 7.
 create_generated_clock -name shift_ph3 -source [get_ports clk_core] -master_clock clk_core -edges {7 11 15} \
     [mux_outputs {*g_slice_clock[3].u_clock_mux.* *g_slice_clock[7].u_clock_mux.*}]
 
@@ -72,8 +72,12 @@ set_output_delay {*}$first -min 0 [ports_of ahb_* output]
 # Scan data get half of the shift period.
 set_input_delay {*}$first -max 2500 [ports_of scan_* input]
 set_input_delay {*}$first -min 0 [ports_of scan_* input]
-set_output_delay {*}$last -max 2500 [ports_of scan_* output]
-set_output_delay {*}$last -min 0 [ports_of scan_* output]
+set_output_delay {*}$last -max 2500 [ports_of scan_out* output]
+set_output_delay {*}$last -min 0 [ports_of scan_out* output]
+# The phase mark toggles at phase 0 and is read at the next core edge, a core
+# period later, so it gets three quarters of the shift period.
+set_output_delay {*}$first -max 3750 [get_ports scan_phase]
+set_output_delay {*}$first -min 0 [get_ports scan_phase]
 
 # RESETS
 # Both resets are asynchronous and enter through two-flop synchronizers, which

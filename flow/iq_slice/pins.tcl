@@ -6,14 +6,14 @@ source $::env(SLICE_FLOW_DIR)/bands.tcl
 # column mirrors it, so this edge faces the spine in both. Buses that carry
 # lanes or slices are laid out lane by lane, so each lane's fields stay together.
 set groups {
-    dsp_   {valid 1 class 3 dst 9 lat 4 src0 9 src1 9 src0_ready 1 src1_ready 1 payload 32}
+    dsp_   {valid 1 class 3 dst_valid 1 dst 9 lat 4 src0 9 src1 9 src0_ready 1 src1_ready 1 payload 32}
     bc_in_ {valid 1 tag 9 lat 4 vec 18}
     bc_out_ {valid 1 tag 9 lat 4 vec 18}
     done_in_ {valid 1 tag 9}
-    done_out_ {valid 1 tag 9}
+    done_out_ {valid 1 dst_valid 1 tag 9}
     ver_   {hit 9 miss 9 miss_id 3 filled 1}
     fill_  {valid 1 id 3}
-    iss_   {valid 1 class 3 dst 9 src0 9 src1 9 payload 32 vec 18 slot 4}
+    iss_   {valid 1 class 3 dst_valid 1 dst 9 src0 9 src1 9 payload 32 vec 18 slot 4}
     occ_   {used 6 poison 6}
     cfg_   {load_port 1}
     scan_  {en 1 in 1 out 1}

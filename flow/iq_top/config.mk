@@ -40,7 +40,7 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
 # The phase counter keeps counting while the chains shift, and a
 # synchronizer's first stage keeps its settling time only if nothing else
 # loads it, so these stay plain flops.
-export SCAN_SKIP_PATTERN  = ^u_test\.johnson|first_stage
+export SCAN_SKIP_PATTERN  = ^u_test\.(shift_phase|scan_phase)|first_stage
 export SCAN_CHAINS        = 8
 
 # POWER GRID

@@ -44,7 +44,7 @@ proc channel_region {edge channel} {
 }
 
 # Chains start in the spine and enter slice 0 and end at slice 7, so scan_in
-# shares the middle channel with the clocks. scan_out leaves from the strip
+# and the phase mark share the middle channel with the clocks. scan_out leaves from the strip
 # below slice 3, the nearest part of the west edge to slice 7's scan pins at
 # its south end.
 set south_strip [format "left:%.3f-%.3f" [expr {[$die yMin] / $dbu}] \
@@ -54,7 +54,7 @@ set groups [list \
   iss_*       bottom:$north_south \
   ld_*        [channel_region right [lindex $east_channels 1]] \
   ahb_*       [channel_region left [lindex $west_channels 0]] \
-  {clk_core clk_fabric rst_core_n rst_fabric_n scan_mode scan_en scan_in*} \
+  {clk_core clk_fabric rst_core_n rst_fabric_n scan_mode scan_en scan_in* scan_phase} \
               [channel_region left [lindex $west_channels 1]] \
   scan_out*   $south_strip]
 

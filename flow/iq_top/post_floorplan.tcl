@@ -18,7 +18,7 @@ set half 8.0
 set clock_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match u_test.johnson* $name] || [string match *u_clock_mux* $name]} {
+  if {[string match u_test.shift_phase* $name] || [string match *u_clock_mux* $name]} {
     lappend clock_cells $inst
   }
 }
@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 # Inverters and buffers on the phase wires, from the counter to the muxes
 set frontier {}
 foreach inst $clock_cells {
-  if {[string match u_test.johnson* [$inst getName]]} {
+  if {[string match u_test.shift_phase* [$inst getName]]} {
     lappend frontier [[$inst findITerm QN] getNet]
   }
 }
