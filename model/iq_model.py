@@ -32,6 +32,13 @@ class Uop:
     src0_ready: bool = True
     src1_ready: bool = True
     payload: int = 0
+    dst_valid: bool = True
+    src0_used: bool = True
+    src1_used: bool = True
+
+
+class RenameFault(Exception):
+    """Rename broke the readiness or tag rules, so the scheduler would wait for ever or wake early."""
 
 
 @dataclass
@@ -71,6 +78,12 @@ class Broadcast:
 
 
 @dataclass
+class Completion:
+    tag: int
+    dst_valid: bool
+
+
+@dataclass
 class Lane:
     seq: int
     uop: Uop
@@ -95,6 +108,10 @@ class Outputs:
 
 def effective(latency):
     return max(latency, 1)
+
+
+def wake_tags(completions):
+    return [c.tag if c is not None and c.dst_valid else None for c in completions]
 
 
 def filter_vector(vec, verdict):
@@ -150,6 +167,44 @@ class Slice:
         return min(ready, key=lambda e: e.seq)
 
 
+class ExecutionSide:
+    """Which issues the execution side discards, from iss_ and ld_ alone."""
+
+    def __init__(self):
+        self.report = [None] * SLOTS     # last report of each slot, True for a hit
+        self.loads = {}                  # (port, cycle on iss_) -> slot
+        self.discarded = {}              # (cycle on iss_, port) -> discarded
+
+    def observe(self, cycle, records, ld_valid, ld_hit):
+        # reports of this cycle, a missing one counts as a hit
+        for port in range(2):
+            slot = self.loads.pop((port, cycle - REPORT_DELAY), None)
+            if slot is not None:
+                self.report[slot] = ld_hit[port] if ld_valid[port] else True
+
+        # a new load of the slot ends the old report
+        for port in range(2):
+            record = records[4 + port]
+            if record is not None:
+                self.report[record["slot"]] = None
+                self.loads[(port, cycle)] = record["slot"]
+
+        for s, record in enumerate(records):
+            if record is None:
+                continue
+            vec = record["vec"]
+            if record["slot"] is not None:
+                vec &= ~(1 << record["slot"])
+            missed = False
+            for slot in range(SLOTS):
+                if not vec >> slot & 1:
+                    continue
+                if self.report[slot] is None:
+                    raise AssertionError(f"cycle {cycle}: port {s} carries slot {slot}, which has no report")
+                missed |= not self.report[slot]
+            self.discarded[(cycle, s)] = missed
+
+
 class IqTop:
     def __init__(self, entries=ENTRIES):
         self.entries = entries
@@ -175,9 +230,37 @@ class IqTop:
         self.load_issues = {}               # (port, cycle on iss_) -> slot
         self.ld_reg = None
         self.ver_reg = None
+        self.producers = {}                 # tag -> cycle of its completion on disp_done_, None in flight
+        self.execution = ExecutionSide()
 
     def set_latency(self, cls, value):
         self.latency[cls] = value & 0xF
+
+    # RENAME RULES
+    def check_rename(self, dispatch):
+        for uop in dispatch:
+            if uop is None:
+                continue
+            sources = ((uop.src0, uop.src0_ready, uop.src0_used), (uop.src1, uop.src1_ready, uop.src1_used))
+            for tag, ready, used in sources:
+                if not used:
+                    continue
+                if tag not in self.producers:
+                    if not ready:
+                        raise RenameFault(f"cycle {self.cycle}: source {tag} names no producer and is sent not ready")
+                    continue
+                done = self.producers[tag]
+                completed = done is not None and done < self.cycle
+                if ready and not completed:
+                    raise RenameFault(f"cycle {self.cycle}: source {tag} sent ready before its producer's completion")
+                if completed and not ready:
+                    raise RenameFault(f"cycle {self.cycle}: source {tag} sent not ready after its producer's "
+                                      f"completion in cycle {done}")
+            if uop.dst_valid:
+                done = self.producers.get(uop.dst, -1)
+                if done is None or done >= self.cycle:
+                    raise RenameFault(f"cycle {self.cycle}: tag {uop.dst} given to a new producer too early")
+                self.producers[uop.dst] = None
 
     # STEERING
     def steer(self, lanes):
@@ -207,12 +290,17 @@ class IqTop:
         # OUTPUTS OF THIS CYCLE
         out.iss = list(self.iss_top)
         for s in range(SLICES):
-            if self.relay_done[s] is not None:
-                out.done[s] = self.relay_done[s]
+            done = self.relay_done[s]
+            if done is not None:
+                if done.dst_valid:
+                    out.done[s] = done.tag
+                    self.producers[done.tag] = self.cycle
                 out.credit[SLICE_PORT[s]] += 1
         if self.first_cycle:
             out.credit = [4 * self.entries, 2 * self.entries, self.entries, self.entries]
             self.first_cycle = False
+        self.execution.observe(self.cycle, out.iss, ld_valid, ld_hit)
+        self.check_rename(dispatch)
 
         verdict = self.ver_reg
         fill_now = self.ld_reg["fill"] if self.ld_reg else None
@@ -225,7 +313,7 @@ class IqTop:
         for sl in self.slices:
             done_entry = sl.complete()
             if done_entry is not None:
-                completions[sl.index] = done_entry.uop.dst
+                completions[sl.index] = Completion(done_entry.uop.dst, done_entry.uop.dst_valid)
             winner = sl.select(self.slots_held)
 
             # countdowns
@@ -247,11 +335,18 @@ class IqTop:
                 winner.picked = True
                 winner.timer = lat - 1
                 winner.slot = slot
-                picks[sl.index] = Broadcast(winner.uop.dst, lat, vec)
+                if winner.uop.dst_valid:
+                    picks[sl.index] = Broadcast(winner.uop.dst, lat, vec)
+
+                # A hit applied at this edge already reaches the record of this pick.
+                record_vec = vec
+                for v in verdict or ():
+                    if v.hit:
+                        record_vec &= ~(1 << v.slot)
                 new_iss[sl.index] = {
-                    "cls": winner.uop.cls, "dst": winner.uop.dst,
+                    "cls": winner.uop.cls, "dst_valid": winner.uop.dst_valid, "dst": winner.uop.dst,
                     "src0": winner.uop.src0, "src1": winner.uop.src1,
-                    "payload": winner.uop.payload, "vec": vec, "slot": slot,
+                    "payload": winner.uop.payload, "vec": record_vec, "slot": slot,
                 }
 
             if done_entry is not None:
@@ -329,7 +424,7 @@ class IqTop:
             choice, taken = self.steer(lanes)
             for lane, target in zip(lanes, choice):
                 for i, tag in enumerate((lane.uop.src0, lane.uop.src1)):
-                    seen = self.relay_done + self.relay_done_last
+                    seen = wake_tags(self.relay_done + self.relay_done_last)
                     if not lane.ready[i] and tag in seen:
                         lane.ready[i] = True
                 new_alloc[target].append(lane)
@@ -349,7 +444,7 @@ class IqTop:
         # EDGE
         for sl in self.slices:
             sl.bc_in = new_bc_in[sl.index]
-            sl.done_in = list(self.relay_done)
+            sl.done_in = wake_tags(self.relay_done)
         self.relay_done_last = self.relay_done
         self.relay_done = self.done_out
         self.done_out = completions

@@ -1,6 +1,7 @@
 import unittest
 
-from iq_model import (ALU, DIV, ENTRIES, LOAD, MUL, IqTop, REPLAY_LATENCY, RESET_LATENCY, Uop)
+from iq_model import (ALU, DIV, ENTRIES, LOAD, MUL, PORT_SLOTS, PORT_STORE, STORE, IqTop, REPLAY_LATENCY,
+                      RESET_LATENCY, RenameFault, Uop)
 
 
 class Bench:
@@ -39,9 +40,12 @@ class Bench:
     def done(self, tag):
         return [(cycle, s) for cycle, s, t in self.dones if t == tag]
 
+    def discards(self, tag):
+        return [self.top.execution.discarded[(cycle, s)] for cycle, s, _ in self.issued(tag)]
+
 
 def alu(dst, src0=0, ready=True, cls=ALU):
-    return Uop(cls, dst, src0=src0, src0_ready=ready)
+    return Uop(cls, dst, src0=src0, src0_ready=ready, src1_used=False)
 
 
 class InterfaceExamples(unittest.TestCase):
@@ -154,6 +158,162 @@ class InterfaceExamples(unittest.TestCase):
             self.assertEqual(len(bench.done(20)), 1)
             self.assertEqual(len(bench.done(21)), 1)
 
+
+class NoDestination(unittest.TestCase):
+
+    def test_store_with_a_producer_tag_wakes_nothing(self):
+        # The store is picked and completes long before the producer of tag 10 is picked.
+        bench = Bench()
+        d = bench.start
+        lanes = [Uop(DIV, 5), alu(10, src0=5, ready=False), alu(11, src0=10, ready=False),
+                 Uop(STORE, 10, dst_valid=False, payload=77)]
+        bench.run(40, dispatch={d: lanes})
+
+        store = [(cycle, r) for cycle, s, r in bench.issues if r["payload"] == 77]
+        self.assertEqual(len(store), 1)
+        self.assertFalse(store[0][1]["dst_valid"])
+        producer = bench.issued(10)
+        consumer = bench.issued(11)
+        self.assertEqual(len(producer), 2, "store and producer both carry dst 10")
+        self.assertLess(store[0][0], producer[1][0])
+        self.assertEqual(len(consumer), 1)
+        self.assertEqual(consumer[0][0] - producer[1][0], 1)
+
+        self.assertEqual(bench.done(10), [(producer[1][0] + 1, producer[1][1])])
+        self.assertEqual(len(bench.done(11)), 1)
+        store_credits = [cycle for cycle, counts in bench.credits if counts[PORT_STORE]]
+        self.assertEqual(store_credits, [store[0][0] + RESET_LATENCY[STORE]])
+
+
+class RenameReadiness(unittest.TestCase):
+    # Producer 10 sent in d is on disp_done_ in R = d+6.
+
+    def run_consumer(self, offset, ready, src=10):
+        bench = Bench()
+        d = bench.start
+        bench.run(30, dispatch={d: [alu(10)], d + 6 + offset: [alu(11, src0=src, ready=ready)]})
+        return bench
+
+    def test_ready_from_the_next_cycle(self):
+        for offset in (1, 2, 5):
+            bench = self.run_consumer(offset, True)
+            self.assertEqual(bench.done(10)[0][0], bench.start + 6)
+            self.assertEqual(len(bench.done(11)), 1, f"consumer sent ready at R+{offset}")
+
+    def test_not_ready_after_completion(self):
+        for offset in (1, 2, 5):
+            with self.assertRaisesRegex(RenameFault, "not ready after"):
+                self.run_consumer(offset, False)
+
+    def test_ready_too_early(self):
+        for offset in (-3, 0):
+            with self.assertRaisesRegex(RenameFault, "ready before"):
+                self.run_consumer(offset, True)
+
+    def test_source_without_producer(self):
+        with self.assertRaisesRegex(RenameFault, "no producer"):
+            self.run_consumer(0, False, src=12)
+
+    def test_tag_reused_in_flight(self):
+        bench = Bench()
+        d = bench.start
+        with self.assertRaisesRegex(RenameFault, "new producer"):
+            bench.run(20, dispatch={d: [alu(10)], d + 6: [alu(10)]})
+        bench = Bench()
+        bench.run(20, dispatch={d: [alu(10)], d + 7: [alu(10)], d + 8: [alu(11, src0=10, ready=False)]})
+        self.assertEqual(len(bench.done(10)), 2)
+        self.assertEqual(len(bench.done(11)), 1)
+
+
+class LoadSlots(unittest.TestCase):
+
+    def test_hit_reaches_the_record_at_its_edge(self):
+        # Load latency 7 puts the two consumers' picks at P+7 and P+8, the edge of the load's hit.
+        bench = Bench()
+        bench.top.set_latency(LOAD, 7)
+        d = bench.start
+        bench.run(30, dispatch={d: [Uop(LOAD, 20), alu(21, src0=20, ready=False), alu(22, src0=20, ready=False)]})
+        load = bench.issued(20)[0]
+        bit = 1 << load[2]["slot"]
+        early, late = bench.issued(21)[0], bench.issued(22)[0]
+        self.assertEqual([early[0], late[0]], [load[0] + 7, load[0] + 8])
+        self.assertTrue(early[2]["vec"] & bit)
+        self.assertFalse(late[2]["vec"] & bit)
+        self.assertEqual(bench.discards(21) + bench.discards(22), [False, False])
+
+    def test_stale_slot_bit_after_hit(self):
+        # Ten loads in slice 4 fill its nine slots, so the tenth takes the first one's slot 0 again.
+        # The divide picks up slot 0 before the first load's hit is applied and is still executing
+        # when the tenth load misses.
+        bench = Bench()
+        bench.top.set_latency(LOAD, 6)
+        d = bench.start
+        first = [Uop(LOAD, 20 + i) for i in range(5)] + [Uop(DIV, 40, src0=20, src0_ready=False)]
+        balance = [Uop(LOAD, 60 + i) for i in range(5)]     # slice 5, so the next group ties to slice 4
+        rest = [Uop(LOAD, 25 + i) for i in range(4)] + [Uop(LOAD, 30)]
+        report = d + 18
+        bench.run(60, dispatch={d: first, d + 1: balance, d + 2: rest},
+                  reports={report: {0: (False, 3)}}, fills={report + 4: 3})
+
+        load = bench.issued(20)
+        reuse = bench.issued(30)
+        divide = bench.issued(40)
+        self.assertEqual([(c, s, r["slot"]) for c, s, r in load], [(d + 5, 4, 0)])
+        self.assertEqual([(c, s, r["slot"]) for c, s, r in reuse[:1]], [(d + 14, 4, 0)])
+        self.assertEqual(report, reuse[0][0] + 4)
+        self.assertEqual(len(reuse), 2)
+        self.assertEqual(divide[0][0], load[0][0] + 6)
+        self.assertEqual(divide[0][2]["vec"], 1)
+
+        self.assertEqual(len(divide), 1)
+        self.assertEqual(bench.discards(40), [False])
+        self.assertEqual(bench.done(40), [(divide[0][0] + RESET_LATENCY[DIV], 7)])
+        self.assertGreater(bench.done(40)[0][0] - 2, report + 2, "divide left its entry before the miss")
+        self.assertEqual(len(bench.done(30)), 1)
+
+    def test_ten_loads_cancelled_back_to_back(self):
+        # Loads 100 and 105 in slice 4 miss. Each cancels the five loads of slice 5 that it woke,
+        # and those ten are picked back to back, so the tenth needs the first one's slot again.
+        for report_kind in ("hit", "miss", None):
+            with self.subTest(consumer_report=report_kind):
+                self.check_ten_cancelled(report_kind)
+
+    def check_ten_cancelled(self, report_kind):
+        bench = Bench()
+        d = bench.start
+        producers = [Uop(LOAD, 100 + i) for i in range(6)]
+        consumers = [Uop(LOAD, 200 + i, src0=100 if i < 5 else 105, src0_ready=False) for i in range(10)]
+        dispatch = {d: producers, d + 1: consumers[:5], d + 2: consumers[5:]}
+        reports = {d + 9: {0: (False, 0)}, d + 14: {0: (False, 1)}}
+        fills = {d + 9: 0, d + 23: 1}
+
+        # A miss of a cancelled load holds no identifier, and its fill in the same cycle frees the name.
+        for i in range(10):
+            report = d + 13 + i
+            if report_kind is not None:
+                reports.setdefault(report, {})[1] = (report_kind == "hit", 7)
+            if report_kind == "miss":
+                fills[report] = 7
+        bench.run(60, dispatch=dispatch, reports=reports, fills=fills)
+
+        self.assertEqual([c for c, _, _ in bench.issued(100)[:1] + bench.issued(105)[:1]], [d + 5, d + 10])
+        for i in range(10):
+            producer = bench.issued(100 if i < 5 else 105)
+            consumer = bench.issued(200 + i)
+            self.assertEqual(consumer[0][:2], (d + 9 + i, 5), f"consumer {i} first issue")
+            self.assertEqual(len(consumer), 2, f"consumer {i}")
+            self.assertEqual(consumer[1][0] - producer[1][0], REPLAY_LATENCY + i % 5)
+            self.assertEqual(bench.discards(200 + i), [True, False])
+            self.assertEqual(len(bench.done(200 + i)), 1)
+
+        port = [(cycle, r["slot"]) for cycle, s, r in bench.issues if s == 5]
+        first = bench.issued(200)[0]
+        tenth = bench.issued(209)[0]
+        self.assertEqual((tenth[0] - first[0], tenth[2]["slot"]), (PORT_SLOTS, first[2]["slot"]))
+        for index, (cycle, slot) in enumerate(port):
+            later = [c for c, s in port[index + 1:] if s == slot]
+            if later:
+                self.assertGreaterEqual(later[0] - cycle, PORT_SLOTS, f"slot {slot} reused early")
 
 if __name__ == "__main__":
     unittest.main()
