@@ -13,6 +13,7 @@ CHANNEL_LIMIT = 10.0        # um between neighbouring slices, at most
 CHAINS = 8                  # chains per slice, exactly
 BALANCE_LIMIT = 5.0         # percent, (longest - shortest) / longest
 SLICE_ORDER = [0, 4, 1, 5, 2, 6, 3, 7]
+PHASES = 4                  # shift phases, one register each
 
 # A net that clocks more registers than this directly has no clock tree yet
 TREE_FANOUT = 100
@@ -625,38 +626,39 @@ def block_chain_table(modules, cells, functions, names):
 
 # SHIFT PHASES
 class Phases:
-    """Clock of every register in shift mode, as the step of the Johnson count at which it rises."""
+    """Clock of every register in shift mode, as the step of the phase cycle at which it rises."""
 
-    # Environments: Johnson state (first, second) and the core clock
-    ENVIRONMENTS = list(itertools.product((0, 1), (0, 1), (0, 1)))
-
-    def __init__(self, design, functions, counter_pattern, settings):
+    def __init__(self, design, functions, register_pattern, settings):
         self.design = design
         self.functions = functions
         self.settings = settings
         self.values = {}
-        self.counter = {}
+        self.registers = {}
         for name in design.masters:
-            match = re.search(counter_pattern, name)
+            match = re.search(register_pattern, name)
             if match and design.kind(name) == "flop":
-                self.counter[name] = int(match.group(1))
-        if sorted(self.counter.values()) != [0, 1]:
-            raise Unjudged("the phase counter's two registers were not found (%s)" % sorted(self.counter))
-        self.order = self.sequence()
+                self.registers[name] = int(match.group(1))
+        if sorted(self.registers.values()) != list(range(PHASES)):
+            raise Unjudged("the %d phase registers were not found (%s)" % (PHASES, sorted(self.registers)))
+
+        # Environments: state of the phase registers, then the core clock
+        self.environments = list(itertools.product((0, 1), repeat=PHASES + 1))
+        self.unknown = (2,) * len(self.environments)
+        self.cycle = self.sequence()
 
     def value(self, net, depth=0):
         if net in self.values:
             return self.values[net]
         if depth > 400:
             raise Unjudged("clock cone deeper than 400 cells at %s" % net)
-        self.values[net] = (2,) * 8
+        self.values[net] = self.unknown
         if net.startswith("<"):
             bit = {"<0>": 0, "<1>": 1}.get(net, 2)
-            result = (bit,) * 8
+            result = (bit,) * len(self.environments)
         else:
             source = self.design.driver.get(net)
             if source is None:
-                result = (2,) * 8
+                result = self.unknown
             elif source[0] == "PORT":
                 result = self.port_value(source[1])
             else:
@@ -666,36 +668,36 @@ class Phases:
 
     def port_value(self, port):
         if port in self.settings:
-            return (self.settings[port],) * 8
+            return (self.settings[port],) * len(self.environments)
         if port == self.settings.get("clock"):
-            return tuple(environment[2] for environment in self.ENVIRONMENTS)
-        return (2,) * 8
+            return tuple(environment[PHASES] for environment in self.environments)
+        return self.unknown
 
     def cell_value(self, name, pin, depth):
         master = self.design.masters[name]
         kind = self.design.kind(name)
         pins = self.design.pins[name]
-        if name in self.counter and pin in ("QN", "Q"):
-            index = self.counter[name]
-            stored = tuple(environment[index] for environment in self.ENVIRONMENTS)
+        if name in self.registers and pin in ("QN", "Q"):
+            index = self.registers[name]
+            stored = tuple(environment[index] for environment in self.environments)
             return tuple(1 - bit for bit in stored) if pin == "QN" else stored
         if kind == "gate":
-            clock = self.value(pins.get("CLK"), depth + 1) if "CLK" in pins else (2,) * 8
+            clock = self.value(pins.get("CLK"), depth + 1) if "CLK" in pins else self.unknown
             enables = [self.value(pins[p], depth + 1) for p in ("ENA", "SE") if p in pins]
             result = []
-            for index in range(8):
+            for index in range(len(self.environments)):
                 enable = 1 if any(e[index] == 1 for e in enables) else (0 if all(e[index] == 0 for e in enables) else 2)
                 result.append(and3(clock[index], enable))
             return tuple(result)
         if kind != "logic":
-            return (2,) * 8
+            return self.unknown
         compiled = self.functions.get(master, pin)
         if compiled is None:
-            return (2,) * 8
+            return self.unknown
         function, inputs = compiled
-        columns = {p: self.value(pins[p], depth + 1) if p in pins else (2,) * 8 for p in inputs}
+        columns = {p: self.value(pins[p], depth + 1) if p in pins else self.unknown for p in inputs}
         result = []
-        for index in range(8):
+        for index in range(len(self.environments)):
             known = {p: columns[p][index] for p in inputs}
             unknown = [p for p in inputs if known[p] == 2]
             outcomes = set()
@@ -707,48 +709,62 @@ class Phases:
             result.append(outcomes.pop() if len(outcomes) == 1 else 2)
         return tuple(result)
 
+    def by_state(self, values):
+        """Value of a net in each state of the phase registers: 0, 1, 2 if unknown, or "clock"."""
+        table = {}
+        for position, environment in enumerate(self.environments):
+            state = environment[:PHASES]
+            if state not in table:
+                table[state] = values[position]
+            elif table[state] != values[position]:
+                table[state] = 2 if 2 in (table[state], values[position]) else "clock"
+        return table
+
     def sequence(self):
-        """Johnson states in count order, from the counter's own next-state logic."""
+        """States that repeat in shift mode, in order, from the registers' own D logic."""
         following = {}
-        for name, index in self.counter.items():
+        for name, index in self.registers.items():
             data = self.design.pins[name].get("D")
             if data is None:
-                raise Unjudged("counter register %s has no D" % name)
-            following[index] = self.value(data)
-        step = {}
-        for position, environment in enumerate(self.ENVIRONMENTS):
-            state = environment[:2]
-            after = (following[0][position], following[1][position])
-            if 2 in after:
-                raise Unjudged("the phase counter's next state is unknown in shift mode")
-            if step.get(state, after) != after:
-                raise Unjudged("the phase counter's next state follows the core clock")
-            step[state] = after
-        state = (0, 0)
+                raise Unjudged("phase register %s has no D" % name)
+            following[index] = self.by_state(self.value(data))
+
+        # Walk from rest until a state comes back. Only the states met are judged,
+        # so unknowns in unused states do not matter.
+        state = (0,) * PHASES
         order = []
         while state not in order:
             order.append(state)
-            state = step[state]
-        if len(order) != 4 or state != (0, 0):
-            raise Unjudged("the phase counter does not count through four states: %s" % order)
-        return order
+            after = tuple(following[index][state] for index in range(PHASES))
+            if "clock" in after:
+                raise Unjudged("the phase state after %s follows the core clock" % state_text(state))
+            if 2 in after:
+                raise Unjudged("the phase state after %s is unknown in shift mode" % state_text(state))
+            state = after
+        cycle = order[order.index(state):]
+        note("phase registers from rest: %s, repeating %s" % (
+            " ".join(map(state_text, order)), " ".join(map(state_text, cycle))))
+        if len(cycle) != PHASES:
+            raise Unjudged("the phase registers repeat %d states, not %d" % (len(cycle), PHASES))
+        return cycle
 
     def phase(self, net):
-        """Step of the count at which the net rises, or a reason why it has none."""
-        values = self.value(net)
-        by_state = {}
-        for position, environment in enumerate(self.ENVIRONMENTS):
-            state = environment[:2]
-            if values[position] == 2:
-                return None, "unknown in shift mode"
-            if by_state.get(state, values[position]) != values[position]:
-                return None, "follows the core clock in shift mode"
-            by_state[state] = values[position]
-        levels = [by_state[state] for state in self.order]
-        rises = [step for step in range(4) if levels[step - 1] == 0 and levels[step] == 1]
+        """Step of the cycle at which the net rises, or a reason why it has none."""
+        table = self.by_state(self.value(net))
+        levels = [table[state] for state in self.cycle]
+        if "clock" in levels:
+            return None, "follows the core clock in shift mode"
+        if 2 in levels:
+            return None, "unknown in shift mode"
+        rises = [step for step in range(PHASES) if levels[step - 1] == 0 and levels[step] == 1]
         if len(rises) != 1 or sum(levels) != 2:
             return None, "is not a shift phase (levels %s)" % levels
         return rises[0], None
+
+
+def state_text(state):
+    """Phase registers' state, highest index first."""
+    return "".join(str(bit) for bit in reversed(state))
 
 
 def and3(left, right):
@@ -1045,9 +1061,9 @@ def main():
     parser.add_argument("--top-module", default="iq_top")
     parser.add_argument("--clock-port", default="clk_core")
     parser.add_argument("--hold-pattern", default=r"^hold\d+$")
-    parser.add_argument("--phase-register", default=r"johnson\[(\d)\]")
+    parser.add_argument("--phase-register", default=r"shift_phase\[(\d)\]")
     parser.add_argument("--unscanned", default="^$", help="slice registers allowed off the chains")
-    parser.add_argument("--top-unscanned", default=r"johnson\[|first_stage",
+    parser.add_argument("--top-unscanned", default=r"^u_test\.(shift_phase|scan_phase)|first_stage",
                         help="top registers allowed off the chains")
     parser.add_argument("--chain-report", help="lengths and inversions of the slice's chains")
     parser.add_argument("--top-chain-report", help="lengths and inversions of the top's chains")

@@ -28,7 +28,7 @@ CELL_MODELS    := $(CELL_MODEL_DIR)/cells.f
 CHECK_TARGETS = python3 $(ROOT)/scripts/check_targets.py \
 	$(addprefix --lef ,$(CELL_LEFS)) $(addprefix --liberty ,$(CELL_LIBERTY))
 
-.PHONY: check-targets check-xcheck check-shift-slice check-shift-top check-bad-inputs
+.PHONY: check-targets check-xcheck check-shift-slice check-shift-top check-shift-modes check-bad-inputs
 
 # CELL MODELS
 # The kit has simulation models for RVT cells only. The LVT and SLVT cells get
@@ -101,6 +101,18 @@ check-shift-top: $(CELL_MODELS)
 	$(SIM_SCRIPT) shift_top_tb $(SHIFT_TOP_DIR)/sim.log $(CHECKS_CASES)/shift_tb.sv \
 	  $(SHIFT_TOP_DIR)/iq_top.v $(SHIFT_TOP_DIR)/iq_slice.v $(CELL_MODELS) +chains=$(SHIFT_TOP_REPORT)
 	grep -q '^SHIFT PASS' $(SHIFT_TOP_DIR)/sim.log
+
+# SHIFT MODES
+# Slice clocks of the RTL top across bursts, capture cycles and changes of
+# scan_mode. The clock muxes are kit cells, so the cell models are read too.
+SHIFT_MODES_DIR   ?= $(CHECKS_BUILD)/shift_modes
+SHIFT_MODES_FILES ?= $(ROOT)/rtl/iq_slice.f $(ROOT)/rtl/iq_top.f
+
+check-shift-modes: $(CELL_MODELS)
+	rm -f $(SHIFT_MODES_DIR)/sim.log
+	$(SIM_SCRIPT) shift_modes_tb $(SHIFT_MODES_DIR)/sim.log $(CHECKS_CASES)/shift_modes_tb.sv \
+	  $(SHIFT_MODES_FILES) $(CELL_MODELS)
+	grep -q '^SHIFT MODES PASS' $(SHIFT_MODES_DIR)/sim.log
 
 # BAD INPUTS
 # Each check runs on a small case in tests/cases that breaks its target, and
@@ -183,6 +195,11 @@ check-bad-inputs: $(CELL_MODELS)
 	$(call failing_case,shift_top_no_lockup,$(SUBMAKE) check-shift-top SHIFT_TOP_DIR=$(BAD_DIR)/shift_top_no_lockup \
 	  SHIFT_TOP_NETLIST=$(CHECKS_CASES)/lockup_missing.v SHIFT_TOP_SLICE=$(CHECKS_CASES)/chains_good.v \
 	  SHIFT_TOP_CHAINS=$(BAD_DIR)/top_chains.txt,^SHIFT FAIL top chain 5: .* after 23 shifts)
+	@sed 's|^rtl/iq_top_test.sv$$|$(CHECKS_CASES)/iq_top_test_free_running.sv|' $(ROOT)/rtl/iq_top.f \
+	  >$(BAD_DIR)/free_running.f
+	$(call passing_case,shift_modes_good,$(SUBMAKE) check-shift-modes SHIFT_MODES_DIR=$(BAD_DIR)/shift_modes_good,^SHIFT MODES PASS)
+	$(call failing_case,shift_modes_free_running,$(SUBMAKE) check-shift-modes SHIFT_MODES_DIR=$(BAD_DIR)/shift_modes_free_running \
+	  SHIFT_MODES_FILES="$(ROOT)/rtl/iq_slice.f $(BAD_DIR)/free_running.f",^SHIFT MODES FAIL slice [0-9]: rose .* without a core edge)
 	$(call failing_case,shift_no_report,$(SUBMAKE) check-shift-slice SHIFT_SLICE_DIR=$(BAD_DIR)/shift_no_report \
 	  SHIFT_SLICE_NETLIST=$(CHECKS_CASES)/chains_good.v SHIFT_SLICE_CHAINS=$(BAD_DIR)/absent.txt,SHIFT FAIL: cannot open)
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: function at both levels, the slice through global placement,
-# equivalence of that netlist, early sign-off of both levels, floorplan targets.
+# Landing checks: function at both levels, the shift clocks across mode changes,
+# the slice through global placement, equivalence of that netlist, early
+# sign-off of both levels, floorplan targets.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -23,6 +24,7 @@ step() {
 # FUNCTION, BOTH LEVELS, BESIDE THE SLICE FLOW
 step slice_function signoff run signoff/iq_slice.toml -j 3 --only lock,design,bench,coverage,mutants --out "$out/slice_function" &
 step top_function signoff run signoff/iq_top.toml -j 3 --only lock,design,bench,coverage,mutants --out "$out/top_function" &
+step shift_modes make check-shift-modes &
 
 # SLICE FLOW, EQUIVALENCE, FLOORPLAN TARGETS, EARLY SIGN-OFF
 step slice_flow make slice-ci NUM_CORES=8

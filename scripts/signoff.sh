@@ -45,6 +45,7 @@ step targets make check-targets CHECK_SLICE_DEF=$slice/6_final.def CHECK_SLICE_N
 step shift_slice make check-shift-slice SHIFT_SLICE_NETLIST=$slice/6_final.v
 step shift_top make check-shift-top SHIFT_TOP_NETLIST=$top/6_final.v SHIFT_TOP_SLICE=$slice/6_final.v
 step xcheck_netlist make check-xcheck XCHECK_FILES="$top/6_final.v $slice/6_final.v"
+step shift_modes make check-shift-modes
 step flat_timing make check-flat-timing
 step bad_inputs make check-bad-inputs
 step bad_flat_timing make check-flat-timing-bad

@@ -131,11 +131,9 @@ module shift_slice_tb;
 endmodule
 
 // TOP
-// The shift phases come from the top's own Johnson counter. It is held at
-// zero while the core is in reset in func mode, so the first core edge after
-// scan_mode rises is the first rising edge of phase 0. The testbench samples
-// and drives half a core cycle before each rising edge of phase 0, after
-// phase 3 has moved the last flop of every chain.
+// Only the top's ports are used. E0 is found from scan_phase, sampled half a
+// core cycle after each rising edge. The pattern is paused once, after an E3,
+// and a shift counts only when a period runs.
 module shift_top_tb;
   import shift_tb_pkg::*;
 
@@ -147,6 +145,7 @@ module shift_top_tb;
   logic       scan_en = 1'b0;
   logic [7:0] scan_in = '0;
   wire  [7:0] scan_out;
+  wire        scan_phase;
 
   iq_top dut (
     .clk_core(clk_core),
@@ -156,13 +155,31 @@ module shift_top_tb;
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .scan_phase(scan_phase)
   );
 
   localparam int PHASES = 4;            // core cycles a shift period
+  localparam int REST = 6;              // core cycles of the pause, phases at rest
+  localparam int SEARCH = 2 * PHASES;   // core cycles to wait for an E0
 
   always #0.625 clk_core = ~clk_core;
   always #1.0 clk_fabric = ~clk_fabric;
+
+  logic last_mark;
+
+  // Returns half a core cycle after E0
+  task automatic next_e0();
+    for (int cycle = 0; cycle < SEARCH; cycle++) begin
+      @(negedge clk_core);
+      if ($isunknown(scan_phase)) $fatal(1, "SHIFT FAIL top: scan_phase is unknown at %0t", $time);
+      if (scan_phase != last_mark) begin
+        last_mark = scan_phase;
+        return;
+      end
+    end
+    $fatal(1, "SHIFT FAIL top: no E0 on scan_phase in %0d core cycles", SEARCH);
+  endtask
 
   initial begin
     logic [31:0] state [CHAINS];
@@ -171,25 +188,47 @@ module shift_top_tb;
     total = shifts();
     foreach (state[j]) state[j] = 32'h1234_5678 + 32'h0101_0101 * (j + 1);
 
-    // core reset in func mode clears the phase counter
+    // core reset in func mode brings the phases to rest
     repeat (12) @(negedge clk_core);
 
-    // shift mode; the counter leaves zero at the next core edge
+    // shift mode, first bit ready for the first E0
+    last_mark = scan_phase;
     scan_mode = 1'b1;
     scan_en = 1'b1;
-    repeat (PHASES - 1) @(negedge clk_core);
-    rst_core_n = 1'b1;
-    rst_fabric_n = 1'b1;
+    for (int j = 0; j < CHAINS; j++) begin
+      state[j] = next_state(state[j]);
+      sent[j].push_back(state[j][0]);
+      scan_in[j] = state[j][0];
+    end
 
     for (int shift = 0; shift < total; shift++) begin
-      @(negedge clk_core);
+      next_e0();
+      if (shift == 0) begin
+        rst_core_n = 1'b1;
+        rst_fabric_n = 1'b1;
+      end
+
+      // bit for the next E0
       for (int j = 0; j < CHAINS; j++) begin
-        seen[j].push_back(scan_out[j]);
         state[j] = next_state(state[j]);
         sent[j].push_back(state[j][0]);
         scan_in[j] = state[j][0];
       end
-      repeat (PHASES - 1) @(negedge clk_core);
+
+      // scan_out holds the previous period's last shift from E1 to E3
+      repeat (2) @(negedge clk_core);
+      for (int j = 0; j < CHAINS; j++) seen[j].push_back(scan_out[j]);
+
+      // One pause in mid-pattern: scan_en falls after E3 and the phases come to rest.
+      @(negedge clk_core);
+      if (shift == total / 2) begin
+        scan_en = 1'b0;
+        repeat (REST) begin
+          @(negedge clk_core);
+          if (scan_phase !== last_mark) $fatal(1, "SHIFT FAIL top: scan_phase toggled during the pause");
+        end
+        scan_en = 1'b1;
+      end
     end
     judge("top");
     $finish;

@@ -22,9 +22,11 @@ module xcheck_tb;
   logic         scan_en   = 1'b0;
   logic [7:0]   scan_in   = '0;
   wire  [7:0]   scan_out;
+  wire          scan_phase;
 
   logic [5:0]   disp_valid      = '0;
   logic [17:0]  disp_class      = '0;
+  logic [5:0]   disp_dst_valid  = '1;
   logic [53:0]  disp_dst        = '0;
   logic [53:0]  disp_src0       = '0;
   logic [53:0]  disp_src1       = '0;
@@ -40,6 +42,7 @@ module xcheck_tb;
 
   wire  [7:0]   iss_valid;
   wire  [23:0]  iss_class;
+  wire  [7:0]   iss_dst_valid;
   wire  [71:0]  iss_dst;
   wire  [71:0]  iss_src0;
   wire  [71:0]  iss_src1;
@@ -96,6 +99,7 @@ module xcheck_tb;
       check_known("disp_credit_store", disp_credit_store);
       check_known("disp_credit_complex", disp_credit_complex);
       check_known("scan_out", scan_out);
+      check_known("scan_phase", {7'b0, scan_phase});
     end
   end
 
