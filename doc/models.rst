@@ -158,7 +158,7 @@ The figures are from one run of ``make model`` at the top of the checkout, with 
      - 5.6 s
 
 Every property held and every cover point was reached. The reference model's
-ten tests pass (``python3 -m unittest test_iq_model`` in ``model/``).
+19 tests pass (``python3 -m unittest test_iq_model`` in ``model/``).
 
 Decisions
 ---------
@@ -266,7 +266,8 @@ and credits. It holds the dispatch and steering stages (lanes of a class fill
 the ranked slices up to their free counts), the eight slices with countdown
 wakeup, oldest-first select, completion and the verdict and fill actions, the
 broadcast and completion relays, the issue registers and the load-report
-matching. It leaves out AHB-Lite (``set_latency`` stands for the ``LATENCY``
+matching, and an execution side that judges each issue once on ``iss_``
+against the last report of each slot in its vector. It leaves out AHB-Lite (``set_latency`` stands for the ``LATENCY``
 register), the occupancy registers other than a query, and the resets.
 
 The tests check these cycle numbers from the interface:
@@ -293,6 +294,28 @@ The tests check these cycle numbers from the interface:
        each completes once, the load after its second verdict
    * - fill near the report
      - fill 0, 1 and 2 cycles after the miss report, the load is replayed once
+   * - op without a destination
+     - a store carrying a waiting producer's tag wakes nothing by its pick or
+       completion, is not on ``disp_done_`` and returns its credit
+   * - rename's readiness rule
+     - sources sent ready from R+1 on are accepted; a source sent not ready
+       after its producer's completion, sent ready too early, naming no
+       producer, or a tag reused in flight raises a rename fault
+   * - hit at the pick's edge
+     - the issue record of an op picked at the verdict's edge carries no bit
+       for the hit slot
+   * - stale slot bit
+     - a divide on ``iss_`` with the bit of a slot that has hit is not
+       discarded when the slot's next load misses, and completes once
+   * - ten cancelled loads
+     - ten loads cancelled back to back by their producers' misses, with the
+       cancelled load's report a hit, a miss or missing: every slot is free
+       nine cycles after its pick and the port keeps picking
+
+The model predates the slice's dispatch register and the top's second fill
+register, so it puts an op on ``iss_`` in D+5 where the interface gives D+6,
+and a fill acts one cycle earlier than in the RTL. Its tests check the rules
+above at the model's own latencies, not those two figures.
 
 Dropping last cycle's completions from the steering compare made the
 consumer sent in cycle R of the completion wait for ever, and dropping the fill
