@@ -19,6 +19,7 @@ module iq_slice_tb;
     logic                       rst_n;
     logic [LANES-1:0]           dsp_valid;
     logic [LANES*CLASS_W-1:0]   dsp_class;
+    logic [LANES-1:0]           dsp_dst_valid;
     logic [LANES*TAG_W-1:0]     dsp_dst;
     logic [LANES*LAT_W-1:0]     dsp_lat;
     logic [LANES*TAG_W-1:0]     dsp_src0;
@@ -49,9 +50,11 @@ module iq_slice_tb;
     logic [LAT_W-1:0]     bc_out_lat;
     logic [VEC_W-1:0]     bc_out_vec;
     logic                 done_out_valid;
+    logic                 done_out_dst_valid;
     logic [TAG_W-1:0]     done_out_tag;
     logic                 iss_valid;
     logic [CLASS_W-1:0]   iss_class;
+    logic                 iss_dst_valid;
     logic [TAG_W-1:0]     iss_dst;
     logic [TAG_W-1:0]     iss_src0;
     logic [TAG_W-1:0]     iss_src1;
@@ -66,6 +69,7 @@ module iq_slice_tb;
   // returns a wide packed struct once per word, taking several tags for one uop.
   typedef struct {
     logic [CLASS_W-1:0]   cls;
+    logic                 dstv;             // 0 for an op without a destination
     logic [TAG_W-1:0]     dst;
     logic [LAT_W-1:0]     lat;
     logic [TAG_W-1:0]     src0;
@@ -96,9 +100,11 @@ module iq_slice_tb;
   logic [LAT_W-1:0]     bc_out_lat;
   logic [VEC_W-1:0]     bc_out_vec;
   logic                 done_out_valid;
+  logic                 done_out_dst_valid;
   logic [TAG_W-1:0]     done_out_tag;
   logic                 iss_valid;
   logic [CLASS_W-1:0]   iss_class;
+  logic                 iss_dst_valid;
   logic [TAG_W-1:0]     iss_dst;
   logic [TAG_W-1:0]     iss_src0;
   logic [TAG_W-1:0]     iss_src1;
@@ -114,6 +120,7 @@ module iq_slice_tb;
     .rst_n          (drv.rst_n),
     .dsp_valid      (drv.dsp_valid),
     .dsp_class      (drv.dsp_class),
+    .dsp_dst_valid  (drv.dsp_dst_valid),
     .dsp_dst        (drv.dsp_dst),
     .dsp_lat        (drv.dsp_lat),
     .dsp_src0       (drv.dsp_src0),
@@ -130,6 +137,7 @@ module iq_slice_tb;
     .bc_in_lat      (drv.bc_in_lat),
     .bc_in_vec      (drv.bc_in_vec),
     .done_out_valid (done_out_valid),
+    .done_out_dst_valid (done_out_dst_valid),
     .done_out_tag   (done_out_tag),
     .done_in_valid  (drv.done_in_valid),
     .done_in_tag    (drv.done_in_tag),
@@ -141,6 +149,7 @@ module iq_slice_tb;
     .fill_id        (drv.fill_id),
     .iss_valid      (iss_valid),
     .iss_class      (iss_class),
+    .iss_dst_valid  (iss_dst_valid),
     .iss_dst        (iss_dst),
     .iss_src0       (iss_src0),
     .iss_src1       (iss_src1),
@@ -202,6 +211,9 @@ module iq_slice_tb;
   int       remote_vec_rate = 400;
   int       burst_rate = 0;
   int       compare_rate = 0;
+  int       plain_rate = 0;          // ops without a destination, per mille
+  int       plain_sent = 0;
+  int       plain_shared = 0;        // of those, carrying the tag of a producer in flight
 
   uop_t     lane_q[$];
   int       lane_pos_q[$];
@@ -298,6 +310,7 @@ module iq_slice_tb;
     uop_t u;
     u.cls = cls;
     u.lat = LAT_W'(lat);
+    u.dstv = 1'b1;
     u.dst = alloc_tag();
     u.src0 = src0;
     u.rdy0 = rdy0;
@@ -326,6 +339,15 @@ module iq_slice_tb;
     uop_t r = u;
     tag_busy[u.dst] = 1'b0;
     r.dst = dst;
+    return r;
+  endfunction
+
+  // the same uop without a destination, carrying any value on dsp_dst
+  function automatic uop_t without_dst(uop_t u, logic [TAG_W-1:0] value);
+    uop_t r = u;
+    tag_busy[u.dst] = 1'b0;
+    r.dstv = 1'b0;
+    r.dst = value;
     return r;
   endfunction
 
@@ -383,6 +405,7 @@ module iq_slice_tb;
   bit          m_valid  [MAXE];
   longint      m_seq    [MAXE];
   logic [2:0]  m_cls    [MAXE];
+  bit          m_dstv   [MAXE];
   logic [8:0]  m_dst    [MAXE];
   logic [3:0]  m_lat    [MAXE];
   logic [31:0] m_pay    [MAXE];
@@ -547,6 +570,9 @@ module iq_slice_tb;
       if (check_en && (o.iss_valid !== 1'b0 || o.bc_out_valid !== 1'b0 || o.done_out_valid !== 1'b0))
         err($sformatf("valid output after a reset cycle (iss %b bc_out %b done_out %b)",
                       o.iss_valid, o.bc_out_valid, o.done_out_valid));
+      if (check_en && (o.iss_dst_valid !== 1'b0 || o.done_out_dst_valid !== 1'b0))
+        err($sformatf("dst_valid output after a reset cycle (iss_dst_valid %b done_out_dst_valid %b)",
+                      o.iss_dst_valid, o.done_out_dst_valid));
       model_reset();
       check_en = 1'b1;
       reset_at = m;
@@ -654,11 +680,11 @@ module iq_slice_tb;
 
       // issue record
       if (look && o.iss_valid === 1'b1) begin
-        if (o.iss_class !== m_cls[act] || o.iss_dst !== m_dst[act] ||
+        if (o.iss_class !== m_cls[act] || o.iss_dst_valid !== m_dstv[act] || o.iss_dst !== m_dst[act] ||
             o.iss_src0 !== m_src[act][0] || o.iss_src1 !== m_src[act][1])
-          err($sformatf("uid %0d issue record class %0d dst %0d src %0d %0d, dispatched %0d %0d %0d %0d",
-                        uid_of(m_pay[act]), o.iss_class, o.iss_dst, o.iss_src0, o.iss_src1,
-                        m_cls[act], m_dst[act], m_src[act][0], m_src[act][1]));
+          err($sformatf("uid %0d issue record class %0d dst %b %0d src %0d %0d, dispatched %0d %b %0d %0d %0d",
+                        uid_of(m_pay[act]), o.iss_class, o.iss_dst_valid, o.iss_dst, o.iss_src0, o.iss_src1,
+                        m_cls[act], m_dstv[act], m_dst[act], m_src[act][0], m_src[act][1]));
         // a verdict of the pick cycle reaches the record, a hit clearing its bit and a miss keeping it
         if (o.iss_vec !== (pv & ~hit))
           err($sformatf("uid %0d iss_vec %h, expected %h", uid_of(m_pay[act]), o.iss_vec, pv & ~hit));
@@ -666,7 +692,7 @@ module iq_slice_tb;
 
       // broadcast
       if (look) begin
-        bit want = (pv & miss) == '0;
+        bit want = ((pv & miss) == '0) && m_dstv[act];
         if (o.bc_out_valid !== want)
           err($sformatf("uid %0d bc_out_valid %b, expected %b", uid_of(m_pay[act]), o.bc_out_valid, want));
         else if (want) begin
@@ -693,11 +719,23 @@ module iq_slice_tb;
         if (m_valid[e] && m_elig[e] >= 0 && (oldest < 0 || m_seq[e] < m_seq[oldest]))
           oldest = e;
       if (o.done_out_valid === 1'b1) begin
-        for (int e = 0; e < MAXE; e++)
-          if (m_valid[e] && m_dst[e] === o.done_out_tag)
-            xdone = e;
+        // Ops without a destination may share a tag with each other and with
+        // a producer. The entry is the oldest with the tag that is complete
+        // and allowed by age, then complete, then any, each time with the
+        // reported dst_valid first.
+        for (int pass = 0; pass < 6 && xdone < 0; pass++)
+          for (int e = 0; e < MAXE; e++)
+            if (m_valid[e] && m_dst[e] === o.done_out_tag &&
+                (pass % 2 == 1 || m_dstv[e] === o.done_out_dst_valid) &&
+                (pass >= 4 || m_elig[e] >= 0) &&
+                (pass >= 2 || oldest < 0 || !(m_seq[oldest] < m_seq[e] && m_elig[oldest] <= m_elig[e])) &&
+                (xdone < 0 || m_seq[e] < m_seq[xdone]))
+              xdone = e;
         if (xdone < 0)
           err($sformatf("done_out tag %0d names no entry", o.done_out_tag));
+        else if (o.done_out_dst_valid !== m_dstv[xdone])
+          err($sformatf("uid %0d completed with done_out_dst_valid %b, dispatched with dsp_dst_valid %b",
+                        uid_of(m_pay[xdone]), o.done_out_dst_valid, m_dstv[xdone]));
         else if (m_elig[xdone] < 0)
           err($sformatf("uid %0d completed early (picked %s at %0d, latency %0d, vector %h, %s)",
                         uid_of(m_pay[xdone]), m_picked[xdone] ? "" : "and cancelled", m_pickc[xdone],
@@ -706,6 +744,13 @@ module iq_slice_tb;
         else if (m_seq[oldest] < m_seq[xdone] && m_elig[oldest] <= m_elig[xdone])
           err($sformatf("uid %0d completed before the older uid %0d, complete since %0d",
                         uid_of(m_pay[xdone]), uid_of(m_pay[oldest]), m_elig[oldest]));
+        if (xdone >= 0) begin
+          int id = uid_of(m_pay[xdone]);
+          if (!u_done_n.exists(id))
+            u_done_n[id] = 0;
+          u_done_n[id]++;
+          u_done_at[id] = m + 1;
+        end
       end else begin
         if (o.done_out_valid !== 1'b0)
           err("done_out_valid unknown");
@@ -716,7 +761,7 @@ module iq_slice_tb;
     end
 
     // WAKE
-    w_pick_v = act >= 0;
+    w_pick_v = (act >= 0) && m_dstv[act];
     w_pick_tag = (act >= 0) ? m_dst[act] : '0;
     w_pick_cnt = lat_min1(blat) - 1;
     w_pick_vec = pv;
@@ -764,6 +809,7 @@ module iq_slice_tb;
         m_valid[e] = 1'b1;
         m_seq[e] = next_seq++;
         m_cls[e] = lanes.dsp_class[i*CLASS_W +: CLASS_W];
+        m_dstv[e] = lanes.dsp_dst_valid[i];
         m_dst[e] = lanes.dsp_dst[i*TAG_W +: TAG_W];
         m_lat[e] = lanes.dsp_lat[i*LAT_W +: LAT_W];
         m_pay[e] = lanes.dsp_payload[i*PAYLOAD_W +: PAYLOAD_W];
@@ -895,8 +941,9 @@ module iq_slice_tb;
 
   // TOP VIEW OF THE SLICE
   int          outstanding = 0;
-  int          own_uid [int];         // by destination tag
+  int          own_uid [int];         // producers by destination tag
   int          own_tags[$];
+  int          own_plain[$];          // uids of ops without a destination
   int          u_slot  [int];
 
   function automatic int done_lane(int lane);
@@ -981,6 +1028,10 @@ module iq_slice_tb;
       tag_busy[t] = 1'b0;
     end
     own_tags.delete();
+    foreach (own_plain[i])
+      if (!u_done_n.exists(own_plain[i]))
+        u_disp.delete(own_plain[i]);
+    own_plain.delete();
     outstanding = 0;
     ov_q.delete();
     fq_at.delete();
@@ -1299,6 +1350,21 @@ module iq_slice_tb;
     return '0;
   endfunction
 
+  // any value on dsp_dst, most often the tag of a producer in flight
+  function automatic logic [TAG_W-1:0] plain_tag();
+    int r = urange(0, RMAX - 1);
+    case (urange(0, 4))
+      0: if (own_tags.size() > 0)
+           return TAG_W'(own_tags[urange(0, own_tags.size() - 1)]);
+      1: for (int k = 0; k < RMAX; k++)
+           if (r_used[(r + k) % RMAX])
+             return r_tag[(r + k) % RMAX];
+      2: return '0;
+      default: ;
+    endcase
+    return TAG_W'(rnd());
+  endfunction
+
   function automatic uop_t random_uop(int n);
     uop_t u;
     logic [CLASS_W-1:0] cls;
@@ -1329,6 +1395,8 @@ module iq_slice_tb;
     if (s1 == '0)
       r1 = 1'b1;
     u = make_op(cls, lat, s0, r0, s1, r1);
+    if (chance((cls == OP_STORE) ? 3 * plain_rate : plain_rate))
+      u = without_dst(u, plain_tag());
     return u;
   endfunction
 
@@ -1390,6 +1458,7 @@ module iq_slice_tb;
         err($sformatf("bench fault: source %0d sent not ready after its completion", u.src1));
       d.dsp_valid[lane] = 1'b1;
       d.dsp_class[lane*CLASS_W +: CLASS_W] = u.cls;
+      d.dsp_dst_valid[lane] = u.dstv;
       d.dsp_dst[lane*TAG_W +: TAG_W] = u.dst;
       d.dsp_lat[lane*LAT_W +: LAT_W] = u.lat;
       d.dsp_src0[lane*TAG_W +: TAG_W] = u.src0;
@@ -1398,9 +1467,15 @@ module iq_slice_tb;
       d.dsp_src1_ready[lane] = u.rdy1;
       d.dsp_payload[lane*PAYLOAD_W +: PAYLOAD_W] = u.payload;
       outstanding++;
-      own_uid[int'(u.dst)] = uid_of(u.payload);
-      own_tags.push_back(int'(u.dst));
-      tag_busy[u.dst] = 1'b1;
+      if (u.dstv) begin
+        own_uid[int'(u.dst)] = uid_of(u.payload);
+        own_tags.push_back(int'(u.dst));
+        tag_busy[u.dst] = 1'b1;
+      end else begin
+        own_plain.push_back(uid_of(u.payload));
+        plain_sent++;
+        plain_shared += int'(tag_busy[u.dst]);
+      end
       u_disp[uid_of(u.payload)] = n;
     end
     lane_q.delete();
@@ -1424,6 +1499,7 @@ module iq_slice_tb;
       if (reset_noise) begin
         d.dsp_valid = LANES'(rnd());
         d.dsp_class = (LANES*CLASS_W)'(rnd());
+        d.dsp_dst_valid = LANES'(rnd());
         d.dsp_dst = (LANES*TAG_W)'({rnd(), rnd()});
         d.dsp_lat = (LANES*LAT_W)'(rnd());
         d.dsp_src0 = (LANES*TAG_W)'({rnd(), rnd()});
@@ -1433,29 +1509,26 @@ module iq_slice_tb;
         d.dsp_payload = {rnd(), rnd(), rnd(), rnd(), rnd(), rnd()};
       end
     end else begin
-      // relay of this slice's own completion
-      if (trust && hin[(n - 1) % HIST].rst_n === 1'b1 && hout[(n - 1) % HIST].done_out_valid === 1'b1) begin
+      // relay of this slice's own completion, only for a producer
+      if (trust && hin[(n - 1) % HIST].rst_n === 1'b1 && hout[(n - 1) % HIST].done_out_valid === 1'b1 &&
+          hout[(n - 1) % HIST].done_out_dst_valid === 1'b1) begin
         int t = int'(hout[(n - 1) % HIST].done_out_tag);
         d.done_in_valid[own_lane] = 1'b1;
         d.done_in_tag[own_lane*TAG_W +: TAG_W] = TAG_W'(t);
         tag_completed(t, n);
       end
 
-      // the entry is free once done_out reports it
+      // The entry is free once done_out reports it. The model finds the uid,
+      // since ops without a destination cannot be told apart by their tag.
       if (trust && hin[(n - 1) % HIST].rst_n === 1'b1 && done_out_valid === 1'b1) begin
         int t = int'(done_out_tag);
-        if (own_uid.exists(t)) begin
-          int id = own_uid[t];
-          if (!u_done_n.exists(id))
-            u_done_n[id] = 0;
-          u_done_n[id]++;
-          u_done_at[id] = n;
-        end
         outstanding--;
-        for (int i = own_tags.size() - 1; i >= 0; i--)
-          if (own_tags[i] == t)
-            own_tags.delete(i);
-        own_uid.delete(t);
+        if (done_out_dst_valid === 1'b1) begin
+          for (int i = own_tags.size() - 1; i >= 0; i--)
+            if (own_tags[i] == t)
+              own_tags.delete(i);
+          own_uid.delete(t);
+        end
       end
 
       remote_apply_verdicts(n);
@@ -1512,9 +1585,11 @@ module iq_slice_tb;
     o.bc_out_lat = bc_out_lat;
     o.bc_out_vec = bc_out_vec;
     o.done_out_valid = done_out_valid;
+    o.done_out_dst_valid = done_out_dst_valid;
     o.done_out_tag = done_out_tag;
     o.iss_valid = iss_valid;
     o.iss_class = iss_class;
+    o.iss_dst_valid = iss_dst_valid;
     o.iss_dst = iss_dst;
     o.iss_src0 = iss_src0;
     o.iss_src1 = iss_src1;
@@ -2223,6 +2298,7 @@ module iq_slice_tb;
     slot_sweep();
 
     // background traffic from every other slice
+    plain_rate = 150;
     auto_remote = 1'b1;
     auto_traffic = 1'b1;
     tick(600);
@@ -2555,6 +2631,7 @@ module iq_slice_tb;
     slot_sweep();
 
     // misses everywhere
+    plain_rate = 150;
     miss_permille = 300;
     remote_miss_permille = 300;
     auto_remote = 1'b1;
@@ -2573,6 +2650,7 @@ module iq_slice_tb;
     do_reset(3);
     miss_permille = 200;
     remote_miss_permille = 200;
+    plain_rate = 150;
 
     for (int round = 0; round < 2; round++) begin
       auto_remote = 1'b1;
@@ -2603,6 +2681,172 @@ module iq_slice_tb;
       for (int k = 0; k < 9; k++)
         expect_eq("load sent in the first cycle after reset", iss_first(loads[k]), start + 3 + k);
       drain(300);
+    end
+  endtask
+
+  // OPS WITHOUT A DESTINATION
+  function automatic uop_t reader(int source, logic [TAG_W-1:0] tag);
+    case (source)
+      0: return dep_op(OP_ALU, 1, tag);
+      1: return make_op(OP_ALU, 1, '0, 1'b1, tag, 1'b0);
+      default: return dep2_op(OP_ALU, 1, tag, tag);
+    endcase
+  endfunction
+
+  function automatic uop_t plain_op(int kind, logic [TAG_W-1:0] tag);
+    case (kind % 3)
+      0: return without_dst(ready_op(OP_MUL, 3), tag);
+      1: return without_dst(ready_op(OP_STORE, 1), tag);
+      default: return without_dst(ready_op(OP_LOAD, 4), tag);
+    endcase
+  endfunction
+
+  // an op without a destination is picked with bc_out idle and completes without a destination
+  task automatic wait_plain_done(uop_t x, string what);
+    for (int i = 0; i < 40 && done_count(x) == 0; i++)
+      tick();
+    if (done_count(x) == 0) begin
+      err($sformatf("%s: op without a destination, uid %0d, never completed", what, uid_of(x.payload)));
+      return;
+    end
+    if (hout[iss_first(x) % HIST].iss_dst_valid !== 1'b0 || hout[iss_first(x) % HIST].bc_out_valid !== 1'b0)
+      err($sformatf("%s: pick of uid %0d shows iss_dst_valid %b bc_out_valid %b", what, uid_of(x.payload),
+                    hout[iss_first(x) % HIST].iss_dst_valid, hout[iss_first(x) % HIST].bc_out_valid));
+    if (hout[done_at(x) % HIST].done_out_dst_valid !== 1'b0)
+      err($sformatf("%s: completion of uid %0d shows done_out_dst_valid %b", what, uid_of(x.payload),
+                    hout[done_at(x) % HIST].done_out_dst_valid));
+  endtask
+
+  // A producer P waits on a held op of another slice. An op without a
+  // destination that carries P's tag is picked and completes first, and the
+  // reader of P must sleep until P's own pick, wherever the three are written.
+  task automatic plain_before_producer(int placement, int source);
+    logic [TAG_W-1:0] hold_tag = alloc_tag();
+    int   hold = remote_new(hold_tag, 1, '0, placement % REMOTES, -1, -2, 1'b0);
+    uop_t p = dep_op(OP_DIV, 12, hold_tag);
+    uop_t c = reader(source, p.dst);
+    uop_t x = plain_op(placement + source, p.dst);
+    int   start;
+    string what;
+
+    case (placement)
+      0: begin
+        what = "one group, reader older";
+        send(p);
+        send(c);
+        send(x);
+      end
+      1: begin
+        what = "one group, op without a destination oldest";
+        send(x);
+        send(p);
+        send(c);
+      end
+      2: begin
+        what = "op without a destination in an older lane of the reader's group";
+        send(p);
+        tick();
+        send(x);
+        send(c);
+      end
+      3: begin
+        what = "op without a destination in an entry as the reader is written";
+        send(p);
+        tick();
+        send(x);
+        tick();
+        send(c);
+      end
+      4: begin
+        what = "reader written as the op without a destination is picked";
+        send(p);
+        send(x);
+        tick();
+        send(c);
+      end
+      default: begin
+        what = "reader driven a cycle after the completion without a destination";
+        send(p);
+        send(x);
+        for (int i = 0; i < 40 && done_count(x) == 0; i++)
+          tick();
+        send(c);
+      end
+    endcase
+    what = $sformatf("%s, source %0d", what, source);
+    wait_plain_done(x, what);
+    tick(16);
+    if (placement == 5)
+      expect_eq($sformatf("%s: reader dispatched", what), u_disp[uid_of(c.payload)], done_at(x) + 1);
+    expect_eq($sformatf("%s: reader issued before its producer", what), iss_count(c), 0);
+    expect_eq($sformatf("%s: producer issued before its source", what), iss_count(p), 0);
+
+    start = cyc;
+    r_bc_at[hold] = start;
+    r_done_at[hold] = -1;
+    tick(20);
+    expect_eq($sformatf("%s: producer after its source", what), iss_first(p), start + 3);
+    expect_eq($sformatf("%s: reader after its producer's pick", what), iss_first(c) - iss_first(p), 12);
+    drain(200);
+  endtask
+
+  // The reader and the op without a destination are written after P's pick,
+  // so only P's completion can wake the reader.
+  task automatic plain_after_pick(int source);
+    uop_t p = ready_op(OP_DIV, 12);
+    uop_t c;
+    uop_t x;
+    string what = $sformatf("written after the producer's pick, source %0d", source);
+
+    send(p);
+    wait_issued(p);
+    x = plain_op(source % 2, p.dst);
+    c = reader(source, p.dst);
+    send(x);
+    if (source == 2)
+      tick();
+    send(c);
+    wait_plain_done(x, what);
+    tick(30);
+    if (done_at(x) >= done_at(p))
+      err($sformatf("%s: op without a destination completed in %0d, not before its producer in %0d", what,
+                    done_at(x), done_at(p)));
+    expect_eq($sformatf("%s: reader woken by the producer's completion", what), iss_first(c) - done_at(p), 4);
+    expect_eq($sformatf("%s: reader issued once", what), iss_count(c), 1);
+    drain(200);
+  endtask
+
+  // the op without a destination carries the tag of a producer in another slice
+  task automatic plain_remote_tag(int kind);
+    logic [TAG_W-1:0] remote_tag = alloc_tag();
+    int   remote = remote_new(remote_tag, 1, '0, (kind + 3) % REMOTES, -1, -2, 1'b0);
+    uop_t c = reader(kind, remote_tag);
+    uop_t x = plain_op(kind, remote_tag);
+    int   start;
+    string what = $sformatf("op without a destination on a remote tag, source %0d", kind);
+
+    send(c);
+    send(x);
+    wait_plain_done(x, what);
+    tick(16);
+    expect_eq($sformatf("%s: reader issued before its producer", what), iss_count(c), 0);
+    start = cyc;
+    r_bc_at[remote] = start;
+    r_done_at[remote] = -1;
+    tick(10);
+    expect_eq($sformatf("%s: reader after the remote pick", what), iss_first(c), start + 3);
+    drain(200);
+  endtask
+
+  task automatic test_no_destination();
+    tb_port = 1'b0;
+    do_reset(4);
+    for (int placement = 0; placement < 6; placement++)
+      for (int source = 0; source < 3; source++)
+        plain_before_producer(placement, source);
+    for (int source = 0; source < 3; source++) begin
+      plain_after_pick(source);
+      plain_remote_tag(source);
     end
   endtask
 
@@ -2684,14 +2928,33 @@ module iq_slice_tb;
       remote_miss_permille = urange(0, 400);
       burst_rate = chance(300) ? urange(300, 1000) : 0;
       compare_rate = urange(0, 500);
-      $display("random phase %0d: depth %0d, loads %0d%%, ready %0d%%, remote %0d, misses %0d %0d", phase,
-               depth_target, load_share, ready_share, remote_rate, miss_permille, remote_miss_permille);
+      plain_rate = urange(50, 300);
+      $display("random phase %0d: depth %0d, loads %0d%%, ready %0d%%, remote %0d, misses %0d %0d, no destination %0d",
+               phase, depth_target, load_share, ready_share, remote_rate, miss_permille, remote_miss_permille,
+               plain_rate);
       tick(800);
     end
     drain(2000);
   endtask
 
   // RUN
+  task automatic run_test(string name);
+    case (name)
+      "basic":          test_basic();
+      "local_gap":      test_local_gap();
+      "alloc":          test_alloc();
+      "remote":         test_remote();
+      "replay":         test_replay();
+      "inflight":       test_inflight();
+      "reset":          test_reset();
+      "virus":          test_virus();
+      "shift":          test_shift();
+      "random":         test_random();
+      "no_destination": test_no_destination();
+      default:          err($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
@@ -2711,22 +2974,17 @@ module iq_slice_tb;
     for (int i = 0; i < HIST; i++)
       hin[i] = '0;
 
-    case (test_name)
-      "basic":     test_basic();
-      "local_gap": test_local_gap();
-      "alloc":     test_alloc();
-      "remote":    test_remote();
-      "replay":    test_replay();
-      "inflight":  test_inflight();
-      "reset":     test_reset();
-      "virus":     test_virus();
-      "shift":     test_shift();
-      "random":    test_random();
-      default:     err($sformatf("unknown test %s", test_name));
-    endcase
+    // a run may name several tests, separated by commas
+    for (int i = 0, from = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
 
     check_all_done();
     $display("run %s: %0d cycles, %0d picks, %0d errors", test_name, cyc, picks_seen, errors);
+    $display("ops without a destination: %0d, %0d of them on the tag of a producer in flight", plain_sent,
+             plain_shared);
     $display("occupancy outputs match the entries of this cycle: used %0d poison %0d, of the last cycle: used %0d poison %0d",
              occ_used_ok[0], occ_pois_ok[0], occ_used_ok[1], occ_pois_ok[1]);
     if (errors == 0)
