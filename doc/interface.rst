@@ -612,8 +612,8 @@ Resets
   Is brought into the core domain through a two-stage synchronizer and clears
   every core-domain register: entries, slots, the dispatch and relay pipelines,
   the credit counts, the latency table (to its reset value) and the counters.
-  While the core domain is in reset, ``iss_valid``, ``disp_done_valid`` and
-  ``disp_credit_*`` are zero and ``disp_`` inputs are ignored. The first cycle
+  While the core domain is in reset, ``iss_valid``, ``iss_dst_valid``,
+  ``disp_done_valid`` and ``disp_credit_*`` are zero and ``disp_`` inputs are ignored. The first cycle
   after the synchronized reset ends carries the initial credits, three rising
   edges of ``clk_core`` after ``rst_core_n`` rises. The fabric
   side sees the core in reset within three fabric cycles of the synchronized

@@ -532,18 +532,21 @@ module iq_slice
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       iss_valid <= 1'b0;
+      iss_dst_valid <= 1'b0;
       bc_out_valid <= 1'b0;
       done_out_valid <= 1'b0;
+      done_out_dst_valid <= 1'b0;
     end else begin
       iss_valid <= picked_any;
+      iss_dst_valid <= winner_dst_valid;
       bc_out_valid <= pick_valid & winner_dst_valid;
       done_out_valid <= complete_any;
+      done_out_dst_valid <= complete_dst_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     iss_class <= winner_class;
-    iss_dst_valid <= winner_dst_valid;
     iss_dst <= winner_dst;
     iss_src0 <= winner_src0;
     iss_src1 <= winner_src1;
@@ -553,7 +556,6 @@ module iq_slice
     bc_out_tag <= winner_dst;
     bc_out_lat <= winner_lat;
     bc_out_vec <= pick_vector;
-    done_out_dst_valid <= complete_dst_valid;
     done_out_tag <= complete_tag;
   end
 

@@ -29,14 +29,15 @@ module iq_top_issue
   always_ff @(posedge clk) begin
     if (reset) begin
       iss_valid <= '0;
+      iss_dst_valid <= '0;
     end else begin
       iss_valid <= slice_iss_valid;
+      iss_dst_valid <= slice_iss_dst_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     iss_class <= slice_iss_class;
-    iss_dst_valid <= slice_iss_dst_valid;
     iss_dst <= slice_iss_dst;
     iss_src0 <= slice_iss_src0;
     iss_src1 <= slice_iss_src1;
