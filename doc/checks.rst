@@ -4,9 +4,9 @@ Leuser-IQ project checks
 Sign-off judges timing, power, the layout and the function of both levels, but
 it does not measure some targets of the specification, and it does not move
 data through the scan chains. We cover these with a script that reads the
-layouts and netlists (``scripts/check_targets.py``) and two testbenches that
-run in the simulator (``tests/cases/xcheck_tb.sv`` and
-``tests/cases/shift_tb.sv``). The make targets are in ``scripts/checks.mk``
+layouts and netlists (``scripts/check_targets.py``) and three testbenches that
+run in the simulator (``tests/cases/xcheck_tb.sv``,
+``tests/cases/shift_tb.sv`` and ``tests/cases/shift_modes_tb.sv``). The make targets are in ``scripts/checks.mk``
 and every input is a make variable, with its default at the build path.
 
 A check that cannot run fails. A missing or unreadable file, an unparsed line,
@@ -65,14 +65,17 @@ The rules behind the figures are these.
   (longest - shortest) / longest. Every slice flop must be on a chain.
 - At the top, the shift phase of every slice, flop and latch is found by
   evaluating its clock pin in shift mode (``scan_mode`` and ``scan_en`` at 1)
-  over the four states of the phase counter, with the counter's own
-  next-state logic giving their order. Phases are numbered from the phase of
+  over the states of the four phase registers (``u_test.shift_phase[k]``).
+  Their own next-state logic, followed from 0000 until a state repeats, gives
+  the order, and the repeating part must have four states. A clock pin must
+  rise at exactly one step of that cycle and stay high for two. Phases are numbered from the phase of
   ``u_slice0``. Slice s must be on phase s mod 4. Every step of a chain from
   phase k to phase k+1 must pass through exactly one ``DLLx1``-type latch on
   phase k, and no other step may change phase. Each chain has three such
   crossings. Chain j must pass chain j of ``u_slice0``, 4, 1, 5, 2, 6, 3 and 7
-  in that order. Every top flop must be on a chain except the phase counter
-  and the first stages of the reset synchronizers.
+  in that order. Every top flop must be on a chain except the phase
+  registers, the ``scan_phase`` register and the first stages of the reset
+  synchronizers.
 
 The script also writes a chain report (``chain J length L inversions N``),
 which the shift simulation reads. At the top, a slice's chain adds its own
@@ -89,7 +92,7 @@ cell models (the LVT and SLVT models are renamed copies of the RVT ones).
 Both resets are held low for 16 core cycles with idle inputs. From 8 core
 cycles after they fall, every control output is sampled at the falling edge of
 its own clock and must be 0 or 1: ``iss_valid``, ``disp_done_valid``, the four
-``disp_credit_`` outputs and ``scan_out`` on the core clock, ``ahb_hreadyout``
+``disp_credit_`` outputs, ``scan_out`` and ``scan_phase`` on the core clock, ``ahb_hreadyout``
 and ``ahb_hresp`` on the fabric clock. The run then has 40 idle cycles and 600
 cycles of random traffic that keeps to the interface rules (credits, free
 tags, a load report four cycles after each load issue, misses and their
@@ -113,19 +116,51 @@ pattern was found, if any.
 
 The slice runs with ``scan_en`` at 1 and ``clk`` at 200 MHz. The top runs
 with ``scan_mode`` and ``scan_en`` at 1 and the core clock at 800 MHz, so
-the phases come from the top's own counter. The testbench first resets the
-core in func mode, which holds the counter at zero, and then raises
-``scan_mode``. The first core edge after that is the first rising edge of
-phase 0, and the testbench samples and drives once every four core cycles,
-half a core cycle before phase 0 rises. A lockup latch holds its bit for half
+the phases come from the top's own phase registers. The testbench uses the
+top's ports alone, as a tester would. It resets the core in func mode, raises
+``scan_mode`` and ``scan_en``, and finds each capture edge of ``scan_in``
+(E0 in the interface specification, section Scan shift) from the toggle of
+``scan_phase``. It drives ``scan_in`` after E0 and samples ``scan_out``
+between E2 and E3. Halfway through the pattern it ends the burst by lowering
+``scan_en`` after an E3, waits six core cycles, in which ``scan_phase`` must
+not toggle, and starts again, so the pattern must come out unbroken across a
+stop and a restart. It fails if ``scan_phase`` is unknown or no E0 is found
+within eight core cycles. A lockup latch holds its bit for half
 a shift period, so a chain with every latch in place is exactly as long as
 its flops. A missing latch lets a bit pass two phases in one period, and the
 pattern comes out one shift early.
 
 ``check-shift-top`` reads the top's final netlist and the slice's final
-netlist, which do not exist yet. The same target runs on the synthesized top
+netlist. The same target runs on the synthesized top
 and the placed slice when ``SHIFT_TOP_NETLIST`` and ``SHIFT_TOP_SLICE`` name
 them, without the top's own chain segments, which are stitched at layout.
+
+
+Shift clocks across mode changes
+--------------------------------
+
+``make check-shift-modes`` runs ``shift_modes_tb`` on the RTL top with the
+kit's cell models, since the clock muxes are kit cells. It drives the core
+clock pulse by pulse and watches the eight slice clocks behind the muxes
+(``u_test.slice_clk``) and ``scan_phase``. After a reset in func mode it runs
+four bursts of 4, 3, 5 and 1 shift periods, with 1, 3 and 2 capture pulses in
+func mode between them. Before each capture the burst is ended, the core clock
+is stopped low and ``scan_mode`` falls, and after it ``scan_mode`` rises again
+with the clock low. The run fails, with ``SHIFT MODES FAIL`` and the first
+faults, if
+
+- a slice clock does not rise exactly once a period in a burst, or a
+  period's edges do not come in the order of phases 0, 1, 2 and 3 at
+  consecutive core edges,
+- a slice clock changes while the core clock does not (at a change of
+  ``scan_mode``, for example),
+- a slice clock does not follow the core clock in func mode,
+- ``scan_phase`` does not toggle exactly once a period in a burst.
+
+It passes only with the line ``SHIFT MODES PASS``. On a copy of the earlier
+free-running Johnson counter (``tests/cases/iq_top_test_free_running.sv``) it
+fails: slices 0, 4, 3 and 7 rise as ``scan_mode`` returns to 1 after a
+capture.
 
 
 Flat timing
@@ -282,7 +317,11 @@ case passes. The lines below are what the checks printed.
    * - a chain report that does not exist
      - missing input
      - ``SHIFT FAIL: cannot open ...``
+   * - ``iq_top_test_free_running.sv`` in place of the RTL's phase registers
+     - a free-running counter that steps on a capture pulse
+     - ``SHIFT MODES FAIL slice 0: rose at 26.2900 ns without a core edge (scan_mode 1)``
 
 The good cases are ``chains_good.v`` (eight chains of three flops, one with an
-inverter inside) and ``lockup_good.v`` (the top's phase counter, eight slices
-and 24 lockup latches around ``chains_good.v``).
+inverter inside), ``lockup_good.v`` (the top's four phase registers, the
+``scan_phase`` register, eight slices and 24 lockup latches around
+``chains_good.v``) and the RTL top for ``check-shift-modes``.
