@@ -25,7 +25,8 @@ north    ``disp_``, over the spine and the inner half of the slices beside it
 south    ``iss_`` including ``iss_slot``, over the same span
 east     ``ld_``, in the channel between the second and third slice rows
 west     ``ahb_`` in the first channel from the north, the clocks, resets,
-         ``scan_mode``, ``scan_en`` and ``scan_in`` in the second, and
+         ``scan_mode``, ``scan_en``, ``scan_in`` and ``scan_phase`` in the
+         second, and
          ``scan_out`` in the third
 =======  ==================================================================
 
@@ -90,10 +91,15 @@ Rename talks to the north edge. It sends up to six micro-ops a cycle on
 - Any class may go in any lane, and lanes with ``disp_valid`` low are ignored.
   Micro-ops sent in one cycle are taken as older in lane order, lane 0 first.
 - ``disp_done_`` carries up to eight completions a cycle, one per slice, as
-  destination tags. A source may be sent ready only if its producer's
-  completion was on ``disp_done_`` in an earlier cycle, or if it is unused.
-  Every other source is sent not ready, and the block wakes it whenever its
-  producer is picked or completes.
+  destination tags. A source must be sent ready if its producer's completion
+  was on ``disp_done_`` in an earlier cycle, and not ready otherwise (an
+  unused source may be sent ready). The block wakes a source sent not ready
+  from its producer's pick, or from a completion on ``disp_done_`` in the send
+  cycle or later, but never from an earlier one.
+- ``disp_dst_valid`` is low for an op that writes no register, such as a
+  store. Its ``disp_dst`` is ignored, it wakes nothing, and its completion
+  returns its credit but is not shown on ``disp_done_``. ``iss_dst_valid``
+  carries the bit to the register-file read.
 - A tag may be given to a new producer no earlier than the cycle after rename
   has seen the completion of the tag's last producer.
 - A source sent not ready with a tag that names no producer in flight is never
@@ -201,23 +207,29 @@ func   0              0            ``clk_core``, ``clk_fabric``
 shift  1              1            ``clk_core`` only, shift at 200 MHz
 =====  =============  ===========  ==========================================
 
-``scan_mode`` is static within a mode. The block has eight chains, from
+The block has eight chains, from
 ``scan_in[j]`` to ``scan_out[j]``. Chain j passes through the top's own segment
 j and then chain j of slices 0, 4, 1, 5, 2, 6, 3 and 7, in that order. At 24
 entries each slice has 4,582 scan flops and contributes about 573 of them to
 each chain.
 
-In shift mode the block divides ``clk_core`` by four into four phases, a
-quarter of the 5 ns shift period apart. Phase 0 clocks the top and slices 0 and
-4, phase 1 slices 1 and 5, phase 2 slices 2 and 6, and phase 3 slices 3 and 7.
-``scan_in`` is captured on phase 0 and ``scan_out`` is launched by phase 3,
-and each gets half the shift period outside the block. The chains cross from
-one phase to the next through lockup latches in the top, three on each chain.
-The latches add no shift stage, so a chain shifts like a plain register of its
-length. The chain definitions give the length and order of each chain.
+In shift mode the block makes four phases from ``clk_core``, a quarter of the
+5 ns shift period apart. Phase 0 clocks the top and slices 0 and 4, phase 1
+slices 1 and 5, phase 2 slices 2 and 6, and phase 3 slices 3 and 7. Shift runs
+in bursts of whole periods while ``scan_mode`` and ``scan_en`` are both 1, and
+the phases rest low between bursts and in func mode. ``scan_phase`` toggles
+at every rising edge of phase 0, which is the edge that captures ``scan_in``,
+so the tester aligns to it. ``scan_out`` is launched by phase 3. The timing
+of both, and the rules for ending a burst and for changing ``scan_mode`` (only
+with ``clk_core`` low and the phases at rest), are in the interface
+specification, section Scan shift. A capture is a func-mode cycle between two
+bursts. The chains cross from one phase to the next through lockup latches in
+the top, three on each chain. The latches add no shift stage, so a chain
+shifts like a plain register of its length. The chain definitions give the
+length and order of each chain.
 
-The two flops of the phase generator and the first stage of each reset
-synchronizer are not on any chain.
+The four phase registers, the ``scan_phase`` register and the first stage of
+each reset synchronizer are not on any chain.
 
 
 Power
