@@ -4,8 +4,8 @@
  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
  "reset": {"port": "rst_n", "active": "low", "sync": true},
  "bench": {"top": "iq_slice_tb", "files": ["tb/iq_slice_tb.sv"], "inc": [], "data": [], "seconds": 10,
-           "plusargs": ["+test=virus", "+test=basic,no_destination", "+test=local_gap", "+test=alloc", "+test=remote",
-                        "+test=replay", "+test=inflight", "+test=reset", "+test=shift",
+           "plusargs": ["+test=virus", "+test=basic,no_destination", "+test=local_gap", "+test=alloc,reused_entry",
+                        "+test=remote,held_wake", "+test=replay", "+test=inflight", "+test=reset", "+test=shift",
                         "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]},
  "spec": "doc/spec.rst", "model": "model/iq_model.py", "macros": [], "platform": "asap7",
  "flow": null,

@@ -2146,6 +2146,79 @@ module iq_slice_tb;
         err($sformatf("refilled entries issued out of age order at uid %0d", uid_of(late[k].payload)));
   endtask
 
+  // PRODUCER ENTRY WRITTEN AGAIN
+  // Consumers written after their producer's pick wait for its completion.
+  // In the completion cycle the top sends a ready op, which takes the freed
+  // entry and is picked a cycle before the completion is compared, so the
+  // consumers must let that pick pass. The ops sent ahead of the producer
+  // move it from entry to entry. With hold_next, an op sent just after the
+  // producer keeps its own entry until the consumers are written and then
+  // leaves it free, so that the consumers also take the last entry.
+  task automatic reused_entry(int ahead, bit hold_next, int source);
+    uop_t  p;
+    uop_t  y;
+    uop_t  n;
+    uop_t  c[$];
+    int    first;
+    string what = $sformatf("producer behind %0d ops, %s, source %0d", ahead,
+                            hold_next ? "an op held after it" : "nothing after it", source);
+
+    for (int k = 0; k < ahead; k++) begin
+      send(ready_op(OP_MUL, 3));
+      if (lane_q.size() == LANES)
+        tick();
+    end
+    p = ready_op(OP_DIV, 15);
+    send(p);
+    if (hold_next) begin
+      if (lane_q.size() == LANES)
+        tick();
+      y = ready_op(OP_MUL, 10);
+      send(y);
+    end
+    wait_issued(p);
+    first = iss_first(p);
+
+    // consumers in every other entry but one
+    while (c.size() < ENTRIES - 2) begin
+      int room = free_entries() - (hold_next ? 0 : 1);
+      for (int k = 0; k < LANES && k < room && c.size() < ENTRIES - 2; k++) begin
+        uop_t x = (source == 0) ? make_op(OP_ALU, 1, p.dst, 1'b0, '0, 1'b1) :
+                                  make_op(OP_ALU, 1, '0, 1'b1, p.dst, 1'b0);
+        c.push_back(x);
+        send(x);
+      end
+      tick();
+    end
+    if (hold_next && done_count(y) != 0)
+      err($sformatf("%s: bench sent the last consumer after the held op completed", what));
+
+    // new occupant, sent in the producer's completion cycle
+    while (cyc < first + 14)
+      tick();
+    expect_eq($sformatf("%s: free entries as the new occupant is sent", what), free_entries(), 1);
+    n = ready_op(OP_ALU, 1);
+    send(n);
+    tick(ENTRIES + 12);
+    expect_eq($sformatf("%s: producer's completion", what), done_at(p), first + 15);
+    expect_eq($sformatf("%s: new occupant", what), iss_first(n), first + 17);
+    expect_eq($sformatf("%s: oldest consumer after the completion", what), iss_first(c[0]), done_at(p) + 4);
+    foreach (c[k])
+      if (iss_first(c[k]) < done_at(p) + 4 || iss_count(c[k]) != 1)
+        err($sformatf("%s: consumer uid %0d issued %0d times, first in %0d, completion in %0d", what,
+                      uid_of(c[k].payload), iss_count(c[k]), iss_first(c[k]), done_at(p)));
+    drain(200);
+  endtask
+
+  task automatic test_reused_entry();
+    tb_port = 1'b0;
+    do_reset(4);
+    for (int ahead = 0; ahead < ENTRIES - 1; ahead++)
+      for (int hold_next = 0; hold_next < ((ahead < ENTRIES - 2) ? 2 : 1); hold_next++)
+        for (int source = 0; source < 2; source++)
+          reused_entry(ahead, bit'(hold_next), source);
+  endtask
+
   // WAKEUP FROM OTHER SLICES
   task automatic test_remote();
     uop_t c;
@@ -2303,6 +2376,44 @@ module iq_slice_tb;
     auto_traffic = 1'b1;
     tick(600);
     drain(800);
+  endtask
+
+  // WAKEUP OF HELD ENTRIES
+  // Every entry holds a consumer that waits through one source on its own op
+  // of another slice. The ops come on one bc_in lane, each as soon as the one
+  // before has been picked, so a consumer that requests early or late is the
+  // only entry that requests then, and shows on iss_.
+  task automatic test_held_wake();
+    do_reset(4);
+    for (int lane = 0; lane < REMOTES; lane++)
+      for (int source = 0; source < 2; source++)
+        for (int long_wait = 0; long_wait < 2; long_wait++) begin
+          int   lat = long_wait ? 5 + (lane + 7 * source) % 11 : (lane + source) % 5;
+          int   gap = max2(lat - 4, 0) + 2;
+          int   ops[ENTRIES];
+          uop_t c[ENTRIES];
+          int   start;
+
+          for (int e = 0; e < ENTRIES; e++) begin
+            logic [TAG_W-1:0] t = alloc_tag();
+            ops[e] = remote_new(t, lat, '0, lane, -1, -1, 1'b0);
+            c[e] = (source == 0) ? make_op(OP_ALU, 1, t, 1'b0, '0, 1'b1) :
+                                   make_op(OP_ALU, 1, '0, 1'b1, t, 1'b0);
+            send(c[e]);
+            if (lane_q.size() == LANES)
+              tick();
+          end
+          tick(3);
+          start = cyc + 1;
+          for (int e = 0; e < ENTRIES; e++)
+            r_bc_at[ops[e]] = start + gap * e;
+          tick(gap * ENTRIES + 4);
+          for (int e = 0; e < ENTRIES; e++)
+            expect_eq($sformatf("consumer %0d of a full slice, source %0d, woken from bc_in lane %0d with latency %0d",
+                                e, source, lane, lat),
+                      iss_first(c[e]), start + gap * e + 1 + gap);
+          drain(200);
+        end
   endtask
 
   // LOADS, VERDICTS AND REPLAY
@@ -2951,6 +3062,8 @@ module iq_slice_tb;
       "shift":          test_shift();
       "random":         test_random();
       "no_destination": test_no_destination();
+      "held_wake":      test_held_wake();
+      "reused_entry":   test_reused_entry();
       default:          err($sformatf("unknown test %s", name));
     endcase
   endtask
