@@ -25,9 +25,11 @@ module iq_top_tb;
   logic         scan_en = 1'b0;
   logic [7:0]   scan_in = '0;
   wire  [7:0]   scan_out;
+  wire          scan_phase;
 
   logic [5:0]   disp_valid;
   logic [17:0]  disp_class;
+  logic [5:0]   disp_dst_valid;
   logic [53:0]  disp_dst;
   logic [53:0]  disp_src0;
   logic [53:0]  disp_src1;
@@ -43,6 +45,7 @@ module iq_top_tb;
 
   wire  [7:0]   iss_valid;
   wire  [23:0]  iss_class;
+  wire  [7:0]   iss_dst_valid;
   wire  [71:0]  iss_dst;
   wire  [71:0]  iss_src0;
   wire  [71:0]  iss_src1;
@@ -79,8 +82,10 @@ module iq_top_tb;
     .scan_en             (scan_en),
     .scan_in             (scan_in),
     .scan_out            (scan_out),
+    .scan_phase          (scan_phase),
     .disp_valid          (disp_valid),
     .disp_class          (disp_class),
+    .disp_dst_valid      (disp_dst_valid),
     .disp_dst            (disp_dst),
     .disp_src0           (disp_src0),
     .disp_src1           (disp_src1),
@@ -95,6 +100,7 @@ module iq_top_tb;
     .disp_done_tag       (disp_done_tag),
     .iss_valid           (iss_valid),
     .iss_class           (iss_class),
+    .iss_dst_valid       (iss_dst_valid),
     .iss_dst             (iss_dst),
     .iss_src0            (iss_src0),
     .iss_src1            (iss_src1),
@@ -203,11 +209,26 @@ module iq_top_tb;
   int    fill_id [$];
   int    id_busy [MISS_IDS];
   int    id_holder [MISS_IDS];
+  int    id_load [MISS_IDS];
   int    id_free_at [MISS_IDS];
   int    inject_report [2];          // spurious reports wanted on each load port
   int    inject_fill = 0;            // fills wanted for identifiers that no load holds
   int    last_period_miss = -100;
   int    virus_victim = NONE;
+  int    discarded_reports = DISCARDED_REPORT;
+  int    stale_port = NONE;             // the next load of this port and slot misses
+  int    stale_slot = NONE;
+  int    stale_after = NONE;
+  int    stale_victim = NONE;
+  int    watch_tag = NONE;              // completions of this tag on disp_done_
+  int    watch_count = 0;
+
+  // EXECUTION SIDE
+  int    exec_report [SLOTS];
+  int    exec_report_load [SLOTS];
+  int    judge_queue [$];
+  int    quiet_credits [4];             // credits of ops without a destination not yet matched
+  int    quiet_credits_now [4];
 
   // STREAMS
   localparam int STREAM_OFF       = 0;
@@ -227,6 +248,7 @@ module iq_top_tb;
   int    cnt_fills = 0;
   int    cnt_completions = 0;
   int    cnt_reissues = 0;
+  int    cnt_quiet = 0;
   bit    window_on = 1'b0;
   int    window_picks = 0;
   int    window_cycles = 0;
@@ -250,6 +272,7 @@ module iq_top_tb;
     .lat_table       (lat_table),
     .disp_valid      (disp_valid),
     .disp_class      (disp_class),
+    .disp_dst_valid  (disp_dst_valid),
     .disp_dst        (disp_dst),
     .disp_src0       (disp_src0),
     .disp_src1       (disp_src1),
@@ -258,8 +281,13 @@ module iq_top_tb;
     .disp_payload    (disp_payload),
     .disp_done_valid (disp_done_valid),
     .disp_done_tag   (disp_done_tag),
+    .disp_credit_alu     (disp_credit_alu),
+    .disp_credit_load    (disp_credit_load),
+    .disp_credit_store   (disp_credit_store),
+    .disp_credit_complex (disp_credit_complex),
     .iss_valid       (iss_valid),
     .iss_class       (iss_class),
+    .iss_dst_valid   (iss_dst_valid),
     .iss_dst         (iss_dst),
     .iss_src0        (iss_src0),
     .iss_src1        (iss_src1),
@@ -274,6 +302,63 @@ module iq_top_tb;
     .errors          (model_errors)
   );
 
+  // READINESS AT DISPATCH
+  // Every used source that rename sends must be ready exactly when its
+  // producer's completion was on disp_done_ in an earlier cycle. Producers and
+  // completions are followed at the ports, from disp_dst and disp_done_tag.
+  int port_cycle = 0;
+  int port_producer [TAGS];
+  int port_tag [MAX_OPS];
+  int port_done_at [MAX_OPS];
+
+  initial begin
+    for (int t = 0; t < TAGS; t++) port_producer[t] = NONE;
+    for (int u = 0; u < MAX_OPS; u++) port_done_at[u] = NONE;
+  end
+
+  always @(negedge clk_core) begin
+    port_cycle++;
+    if (rst_core_n !== 1'b1) begin
+      for (int t = 0; t < TAGS; t++) port_producer[t] = NONE;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        int t;
+        t = int'(disp_done_tag[9*s +: 9]);
+        if (disp_done_valid[s] !== 1'b1 || $isunknown(disp_done_tag[9*s +: 9]) || port_producer[t] == NONE) continue;
+        port_done_at[port_producer[t]] = port_cycle;
+        port_producer[t] = NONE;
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      int u;
+      u = int'(disp_payload[32*lane +: 24]);
+      if (disp_valid[lane] !== 1'b1 || u >= next_uid) continue;
+      for (int k = 0; k < 2; k++) begin
+        int p;
+        logic ready;
+        logic [8:0] tag;
+        bit earlier;
+        p = (k == 0) ? ops[u].src0 : ops[u].src1;
+        ready = (k == 0) ? disp_src0_ready[lane] : disp_src1_ready[lane];
+        tag = (k == 0) ? disp_src0[9*lane +: 9] : disp_src1[9*lane +: 9];
+        if (p == NONE) continue;
+        earlier = port_done_at[p] != NONE && port_done_at[p] < port_cycle;
+        rename_readiness: assert (ready === earlier && int'(tag) == port_tag[p])
+          else fail($sformatf("rename sends source %0d of op %0d (tag %0d) %s in %0d, producer %0d (tag %0d) completed %s",
+                              k, u, tag, text_if(ready === 1'b1, "ready", "not ready"), port_cycle, p, port_tag[p],
+                              (port_done_at[p] == NONE) ? "not yet" : $sformatf("in %0d", port_done_at[p])));
+      end
+      if (disp_dst_valid[lane] === 1'b1) begin
+        port_producer[int'(disp_dst[9*lane +: 9])] = u;
+        port_tag[u] = int'(disp_dst[9*lane +: 9]);
+        port_done_at[u] = NONE;
+      end
+    end
+  end
+
   // OP RECORDS
   function automatic int new_op(logic [2:0] cls, int src0 = NONE, int src1 = NONE);
     int u = next_uid;
@@ -287,7 +372,9 @@ module iq_top_tb;
     ops[u].lost = 1'b0;
     ops[u].cls = cls;
     ops[u].pclass = port_class_of(cls);
+    ops[u].has_dst = 1'b1;
     ops[u].tag = '0;
+    ops[u].dst_of = NONE;
     ops[u].src0 = src0;
     ops[u].src1 = src1;
     ops[u].src0_tag = '0;
@@ -301,12 +388,23 @@ module iq_top_tb;
     ops[u].last_issue = NONE;
     ops[u].slice = NONE;
     ops[u].last_vec = '0;
+    ops[u].first_load = NONE;
+    ops[u].last_load = NONE;
+    ops[u].discards = 0;
+    ops[u].judgment = JUDGE_NONE;
+    ops[u].repick_after = NONE;
     ops[u].last_replay = 1'b0;
     ops[u].rearmed = 1'b0;
     ops[u].done_cycle = NONE;
     ops[u].miss_plan = 0;
     ops[u].fill_delay = 8;
     for (int b = 0; b < SLOTS; b++) op_refs[u][b] = NONE;
+    return u;
+  endfunction
+
+  function automatic int new_quiet_op(logic [2:0] cls, int src0 = NONE, int src1 = NONE);
+    int u = new_op(cls, src0, src1);
+    ops[u].has_dst = 1'b0;
     return u;
   endfunction
 
@@ -337,8 +435,8 @@ module iq_top_tb;
     if (producer == NONE) begin
       ready = 1'b1;
       tag = 9'(rand_below(TAGS));
-    end else if (!ops[producer].sent || ops[producer].lost) begin
-      fail($sformatf("bench names producer %0d that is not in flight", producer));
+    end else if (!ops[producer].sent || ops[producer].lost || !ops[producer].has_dst) begin
+      fail($sformatf("bench names producer %0d that is not in flight or has no destination", producer));
       ready = 1'b1;
       tag = '0;
     end else if (ops[producer].done) begin
@@ -350,6 +448,15 @@ module iq_top_tb;
     end
   endfunction
 
+  // An op without a destination carries a tag on disp_dst that must be ignored, often one of a producer in flight
+  function automatic int quiet_dst(int u);
+    int p;
+    if (ops[u].dst_of != NONE) return int'(ops[ops[u].dst_of].tag);
+    p = pick_recent(16);
+    if (p != NONE && !ops[p].done && rand_below(3) != 0) return int'(ops[p].tag);
+    return rand_below(TAGS);
+  endfunction
+
   function automatic void send_op(int lane, int u);
     int pc = ops[u].pclass;
     int tag;
@@ -359,7 +466,8 @@ module iq_top_tb;
     bit [8:0] tag1;
 
     if (credits[pc] <= 0) fail("bench sent without a credit");
-    tag = alloc_tag();
+    if (!ops[u].has_dst) tag = quiet_dst(u);
+    else tag = alloc_tag();
     if (tag == NONE) begin
       fail("bench ran out of tags");
       return;
@@ -375,10 +483,11 @@ module iq_top_tb;
     ops[u].lat = latency_of(lat_table, ops[u].cls);
     ops[u].sent = 1'b1;
     ops[u].sent_cycle = cycle;
-    tag_owner[tag] = u;
+    if (ops[u].has_dst) tag_owner[tag] = u;
 
     disp_valid[lane] = 1'b1;
     disp_class[3*lane +: 3] = ops[u].cls;
+    disp_dst_valid[lane] = ops[u].has_dst;
     disp_dst[9*lane +: 9] = 9'(tag);
     disp_src0[9*lane +: 9] = tag0;
     disp_src1[9*lane +: 9] = tag1;
@@ -386,9 +495,10 @@ module iq_top_tb;
     disp_src1_ready[lane] = ready1;
     disp_payload[32*lane +: 32] = payload_of(u);
 
-    if (trace) $display("%0d send lane %0d op %0d class %0d tag %0d", cycle, lane, u, ops[u].cls, tag);
+    if (trace) $display("%0d send lane %0d op %0d class %0d tag %0d%s", cycle, lane, u, ops[u].cls, tag, text_if(ops[u].has_dst, "", " ignored"));
     credits[pc]--;
     inflight[pc]++;
+    if (!ops[u].has_dst) return;
     recent_ops.push_back(u);
     if (recent_ops.size() > 32) void'(recent_ops.pop_front());
     if (ops[u].cls == CLS_LOAD) begin
@@ -507,6 +617,10 @@ module iq_top_tb;
       end
       u = new_op(plan[i], src0, src1);
 
+      // Stores and a third of the branches write no register
+      if (stream_mode != STREAM_VIRUS && (plan[i] == CLS_STORE || (plan[i] == CLS_BRANCH && rand_below(3) == 0)))
+        ops[u].has_dst = 1'b0;
+
       r = rand_below(100);
       if (stream_mode == STREAM_VIRUS) ops[u].fill_delay = 8 + rand_below(6);
       else if (r < 70) ops[u].fill_delay = rand_below(7);
@@ -531,6 +645,12 @@ module iq_top_tb;
   function automatic bit decide_miss(int li);
     int u = loads[li].uid;
 
+    if (loads[li].discarded && discarded_reports == DISCARDED_MISS) return 1'b1;
+    if (loads[li].port == stale_port && loads[li].slot == stale_slot && loads[li].cycle > stale_after && stale_victim == NONE) begin
+      stale_victim = li;
+      return 1'b1;
+    end
+
     // A replay is served from the filled buffer
     if (loads[li].replay) return 1'b0;
     if (ops[u].miss_plan > 0) begin
@@ -546,6 +666,18 @@ module iq_top_tb;
     return 1'b0;
   endfunction
 
+  function automatic void keep_report(int li);
+    int b = loads[li].slot;
+    if (exec_report_load[b] == li) exec_report[b] = loads[li].verdict;
+  endfunction
+
+  // The load pipe may leave out the report of a load that the execution side discarded
+  function automatic bit silent_report(int li);
+    if (!loads[li].discarded) return 1'b0;
+    if (discarded_reports == DISCARDED_SILENT) return 1'b1;
+    return stream_mode == STREAM_RANDOM && discarded_reports == DISCARDED_REPORT && rand_below(4) == 0;
+  endfunction
+
   function automatic void report_load(int li);
     int  u = loads[li].uid;
     int  p = loads[li].port;
@@ -559,12 +691,14 @@ module iq_top_tb;
     if (!miss || id == NONE) begin
       ld_hit[p] = 1'b1;
       loads[li].verdict = VERDICT_HIT;
+      keep_report(li);
       return;
     end
     ld_hit[p] = 1'b0;
     ld_miss_id[3*p +: 3] = 3'(id);
     loads[li].verdict = VERDICT_MISS;
     loads[li].miss_id = id;
+    keep_report(li);
     cnt_misses++;
 
     // A load already cancelled through its own vector does not take the identifier
@@ -575,6 +709,7 @@ module iq_top_tb;
     loads[li].held = held;
     id_busy[id] = 1;
     id_holder[id] = held ? u : NONE;
+    id_load[id] = li;
     fill_id.push_back(id);
     if (ops[u].fill_delay == NONE) fill_due.push_back(NONE);
     else fill_due.push_back(cycle + ops[u].fill_delay);
@@ -587,8 +722,14 @@ module iq_top_tb;
     while (report_queue.size() > 0 && loads[report_queue[0]].cycle + 4 <= cycle) begin
       int li = report_queue.pop_front();
       if (loads[li].cycle + 4 < cycle) fail("bench missed a load report");
-      report_load(li);
       reported[loads[li].port] = 1'b1;
+      if (silent_report(li)) begin
+        if (trace) $display("%0d no report for discarded load %0d", cycle, loads[li].uid);
+        loads[li].verdict = VERDICT_NONE;
+        keep_report(li);
+        continue;
+      end
+      report_load(li);
     end
 
     // Reports in a cycle with no load four cycles before must be ignored
@@ -627,7 +768,9 @@ module iq_top_tb;
       cnt_fills++;
       if (trace) $display("%0d fill %0d for op %0d", cycle, id, id_holder[id]);
       if (id_holder[id] != NONE) ops[id_holder[id]].rearmed = 1'b1;
+      if (id_load[id] != NONE) loads[id_load[id]].fill_cycle = cycle;
       id_holder[id] = NONE;
+      id_load[id] = NONE;
       id_busy[id] = 0;
       id_free_at[id] = cycle + 4;
       return;
@@ -660,6 +803,7 @@ module iq_top_tb;
   function automatic void drive_cycle();
     disp_valid = '0;
     disp_class = '0;
+    disp_dst_valid = '0;
     disp_dst = '0;
     disp_src0 = '0;
     disp_src1 = '0;
@@ -695,13 +839,20 @@ module iq_top_tb;
       tag_owner[t] = NONE;
       tag_free.push_back(t);
     end
-    for (int b = 0; b < SLOTS; b++) slot_last[b] = NONE;
+    for (int b = 0; b < SLOTS; b++) begin
+      slot_last[b] = NONE;
+      exec_report[b] = VERDICT_PENDING;
+      exec_report_load[b] = NONE;
+    end
+    for (int c = 0; c < 4; c++) quiet_credits[c] = 0;
+    judge_queue.delete();
     report_queue.delete();
     fill_due.delete();
     fill_id.delete();
     for (int id = 0; id < MISS_IDS; id++) begin
       id_busy[id] = 0;
       id_holder[id] = NONE;
+      id_load[id] = NONE;
       id_free_at[id] = 0;
     end
     recent_ops.delete();
@@ -710,18 +861,87 @@ module iq_top_tb;
     lat_table = LATENCY_RESET;
   endfunction
 
+  // EXECUTION-SIDE JUDGMENT
+  // The execution side judges every issue once. For each slot in the vector it
+  // uses the last report of that slot, which it keeps from the report until the
+  // slot's next load is on iss_: a hit clears the bit, a miss discards the op,
+  // and a report that never came counts as a hit, as it does for the top.
+  // Later reports never touch an op that it has judged.
+  //
+  // A load of latency below four can wake a local dependent that reaches iss_
+  // before the load's report, so that judgment waits for the report.
+  function automatic int judge(int u, int when);
+    bit waiting = 1'b0;
+    bit discard = 1'b0;
+    int after = NONE;
+    for (int b = 0; b < SLOTS; b++) begin
+      int r = op_refs[u][b];
+      if (!ops[u].last_vec[b] || r == NONE || r == ops[u].last_load) continue;
+      if (loads[r].cycle + 4 > when) begin
+        waiting = 1'b1;
+        continue;
+      end
+      if (exec_report_load[b] != r) begin
+        fail($sformatf("op %0d: slot %0d names load %0d, but the slot's last load on iss_ is %0d", u, b,
+                       loads[r].uid, (exec_report_load[b] == NONE) ? NONE : loads[exec_report_load[b]].uid));
+        continue;
+      end
+      if (exec_report[b] == VERDICT_MISS) begin
+        discard = 1'b1;
+        after = max2(after, loads[r].cycle + 6);
+      end
+    end
+    if (discard) begin
+      ops[u].repick_after = after;
+      return JUDGE_DISCARD;
+    end
+    return waiting ? JUDGE_PENDING : JUDGE_EXECUTE;
+  endfunction
+
+  function automatic void set_judgment(int u, int judgment);
+    ops[u].judgment = judgment;
+    if (judgment == JUDGE_DISCARD) ops[u].discards++;
+    if (ops[u].last_load != NONE) loads[ops[u].last_load].discarded = judgment == JUDGE_DISCARD;
+    if (trace && judgment != JUDGE_PENDING)
+      $display("%0d judge op %0d issued at %0d: %s", cycle, u, ops[u].last_issue, text_if(judgment == JUDGE_DISCARD, "discard", "execute"));
+  endfunction
+
+  function automatic void judge_waiting();
+    int keep [$];
+    foreach (judge_queue[i]) begin
+      int u = judge_queue[i];
+      int judgment;
+      if (ops[u].judgment != JUDGE_PENDING) continue;
+      judgment = judge(u, cycle);
+      set_judgment(u, judgment);
+      if (judgment == JUDGE_PENDING) keep.push_back(u);
+    end
+    judge_queue = keep;
+  endfunction
+
+  // A new issue is allowed only after a discarded one, or after the op's own load missed
+  function automatic void check_reissue(int u, int s);
+    int own = ops[u].last_load;
+    case (ops[u].judgment)
+      JUDGE_DISCARD: begin
+        if (cycle - 2 <= ops[u].repick_after)
+          fail($sformatf("op %0d picked again in %0d, before the miss that discarded its issue at %0d was applied",
+                         u, cycle - 2, ops[u].last_issue));
+      end
+      JUDGE_EXECUTE: begin
+        if (own == NONE || loads[own].verdict != VERDICT_MISS)
+          fail($sformatf("op %0d issued again on port %0d, although its issue at %0d is executing", u, s, ops[u].last_issue));
+        else if (cycle - 2 <= loads[own].cycle + 6)
+          fail($sformatf("load %0d picked again in %0d, before its own miss was applied", u, cycle - 2));
+      end
+      default: fail($sformatf("op %0d issued again before its issue at %0d was judged", u, ops[u].last_issue));
+    endcase
+  endfunction
+
   // ISSUE CHECKS
   function automatic bit slot_free(int b, int when);
     int r = slot_last[b];
     return (r == NONE) || (loads[r].cycle + 8 < when);
-  endfunction
-
-  function automatic bit was_cancelled(int u, int when);
-    for (int b = 0; b < SLOTS; b++) begin
-      int r = op_refs[u][b];
-      if (r != NONE && loads[r].verdict == VERDICT_MISS && loads[r].cycle + 6 < when - 2) return 1'b1;
-    end
-    return 1'b0;
   endfunction
 
   function automatic int needed_gap(int producer, int consumer_slice);
@@ -760,13 +980,16 @@ module iq_top_tb;
         continue;
       end
       if (iss_class[3*s +: 3] !== ops[u].cls) fail($sformatf("port %0d op %0d class %0d, sent %0d", s, u, iss_class[3*s +: 3], ops[u].cls));
-      if (iss_dst[9*s +: 9] !== ops[u].tag) fail($sformatf("port %0d op %0d destination %0d, sent %0d", s, u, iss_dst[9*s +: 9], ops[u].tag));
+      if (iss_dst_valid[s] !== ops[u].has_dst)
+        fail($sformatf("port %0d op %0d destination valid %b, sent %b", s, u, iss_dst_valid[s], ops[u].has_dst));
+      else if (ops[u].has_dst && iss_dst[9*s +: 9] !== ops[u].tag)
+        fail($sformatf("port %0d op %0d destination %0d, sent %0d", s, u, iss_dst[9*s +: 9], ops[u].tag));
       if (iss_src0[9*s +: 9] !== ops[u].src0_tag) fail($sformatf("port %0d op %0d source 0 tag %0d, sent %0d", s, u, iss_src0[9*s +: 9], ops[u].src0_tag));
       if (iss_src1[9*s +: 9] !== ops[u].src1_tag) fail($sformatf("port %0d op %0d source 1 tag %0d, sent %0d", s, u, iss_src1[9*s +: 9], ops[u].src1_tag));
       if (slice_class_of(s) != ops[u].pclass) fail($sformatf("op %0d of class %0d issued on port %0d", u, ops[u].cls, s));
       if (ops[u].issues > 0) begin
         if (ops[u].slice != s) fail($sformatf("op %0d issued on port %0d after port %0d", u, s, ops[u].slice));
-        if (!was_cancelled(u, cycle)) fail($sformatf("op %0d issued again (last issue %0d) without a miss in its vector", u, ops[u].last_issue));
+        check_reissue(u, s);
         cnt_reissues++;
       end
 
@@ -777,6 +1000,8 @@ module iq_top_tb;
       ops[u].last_issue = cycle;
       ops[u].slice = s;
       ops[u].last_vec = vec;
+      ops[u].last_load = NONE;
+      ops[u].judgment = JUDGE_NONE;
       ops[u].last_replay = ops[u].rearmed;
       ops[u].rearmed = 1'b0;
       uid_at[s] = u;
@@ -814,7 +1039,11 @@ module iq_top_tb;
           loads[li].miss_id = NONE;
           loads[li].replay = ops[u].last_replay;
           loads[li].held = 1'b0;
+          loads[li].discarded = 1'b0;
+          loads[li].fill_cycle = NONE;
           own_load[s] = li;
+          ops[u].last_load = li;
+          if (ops[u].first_load == NONE) ops[u].first_load = li;
           slot_last[own_slot[s]] = li;
           report_queue.push_back(li);
         end
@@ -888,9 +1117,60 @@ module iq_top_tb;
         for (int b = 0; b < SLOTS; b++) load_refs[own_load[s]][b] = op_refs[u][b];
       end
     end
+
+    // JUDGE EVERY ISSUE OF THE CYCLE
+    for (int s = 0; s < SLICES; s++) begin
+      int judgment;
+      if (!ok_at[s]) continue;
+      judgment = judge(uid_at[s], cycle);
+      set_judgment(uid_at[s], judgment);
+      if (judgment == JUDGE_PENDING) judge_queue.push_back(uid_at[s]);
+    end
+
+    // A new load of a slot ends the report kept for its previous load
+    for (int s = 4; s < 6; s++) begin
+      if (own_slot[s] == NONE) continue;
+      exec_report[own_slot[s]] = VERDICT_PENDING;
+      exec_report_load[own_slot[s]] = own_load[s];
+    end
   endfunction
 
   // COMPLETION CHECKS
+  function automatic void complete_op(int u, int s, int when);
+    if (ops[u].issues == 0) begin
+      fail($sformatf("op %0d completes before it was issued", u));
+    end else begin
+      if (ops[u].slice != s) fail($sformatf("op %0d issued on port %0d completes in slice %0d", u, ops[u].slice, s));
+      if (when < ops[u].last_issue + ops[u].lat)
+        fail($sformatf("op %0d completes %0d cycles after its issue, latency %0d", u, when - ops[u].last_issue, ops[u].lat));
+      if (ops[u].judgment != JUDGE_EXECUTE)
+        fail($sformatf("op %0d completes although the execution side %s its issue at %0d", u,
+                       text_if(ops[u].judgment == JUDGE_DISCARD, "discarded", "has not judged"), ops[u].last_issue));
+      for (int b = 0; b < SLOTS; b++) begin
+        int r = op_refs[u][b];
+        if (r == NONE) continue;
+        if (loads[r].verdict == VERDICT_MISS || loads[r].verdict == VERDICT_PENDING)
+          fail($sformatf("op %0d completes although slot %0d of its last issue %s", u, b,
+                         text_if(loads[r].verdict == VERDICT_MISS, "missed", "has no verdict")));
+        else if (when <= loads[r].cycle + 6)
+          fail($sformatf("op %0d completes before the hit of slot %0d is applied", u, b));
+      end
+      for (int k = 0; k < 2; k++) begin
+        int p = (k == 0) ? ops[u].src0 : ops[u].src1;
+        bit ready = (k == 0) ? ops[u].src0_ready : ops[u].src1_ready;
+        if (p == NONE || ready || ops[p].last_issue == NONE) continue;
+        if (ops[u].last_issue < ops[p].last_issue + needed_gap(p, ops[u].slice))
+          fail($sformatf("op %0d completes on its issue at %0d, before producer %0d's last issue at %0d allows",
+                         u, ops[u].last_issue, p, ops[p].last_issue));
+      end
+    end
+    if (trace) $display("%0d done slice %0d op %0d%s", when, s, u, text_if(ops[u].has_dst, "", " without a destination"));
+    ops[u].done = 1'b1;
+    ops[u].done_cycle = when;
+    inflight[ops[u].pclass]--;
+    cnt_completions++;
+  endfunction
+
   function automatic void take_completions(logic [7:0] valid);
     for (int s = 0; s < SLICES; s++) begin
       logic [8:0] tag;
@@ -906,37 +1186,33 @@ module iq_top_tb;
         fail($sformatf("slice %0d completes tag %0d with no op in flight", s, tag));
         continue;
       end
-      if (ops[u].issues == 0) begin
-        fail($sformatf("op %0d (tag %0d) completes before it was issued", u, tag));
-      end else begin
-        if (ops[u].slice != s) fail($sformatf("op %0d issued on port %0d completes in slice %0d", u, ops[u].slice, s));
-        if (cycle < ops[u].last_issue + ops[u].lat)
-          fail($sformatf("op %0d completes %0d cycles after its issue, latency %0d", u, cycle - ops[u].last_issue, ops[u].lat));
-        for (int b = 0; b < SLOTS; b++) begin
-          int r = op_refs[u][b];
-          if (r == NONE) continue;
-          if (loads[r].verdict != VERDICT_HIT)
-            fail($sformatf("op %0d completes although slot %0d of its last issue %s", u, b,
-                           (loads[r].verdict == VERDICT_MISS) ? "missed" : "has no verdict"));
-          else if (cycle <= loads[r].cycle + 6)
-            fail($sformatf("op %0d completes before the hit of slot %0d is applied", u, b));
-        end
-        for (int k = 0; k < 2; k++) begin
-          int p = (k == 0) ? ops[u].src0 : ops[u].src1;
-          bit ready = (k == 0) ? ops[u].src0_ready : ops[u].src1_ready;
-          if (p == NONE || ready || ops[p].last_issue == NONE) continue;
-          if (ops[u].last_issue < ops[p].last_issue + needed_gap(p, ops[u].slice))
-            fail($sformatf("op %0d completes on its issue at %0d, before producer %0d's last issue at %0d allows",
-                           u, ops[u].last_issue, p, ops[p].last_issue));
-        end
-      end
-      if (trace) $display("%0d done slice %0d op %0d", cycle, s, u);
-      ops[u].done = 1'b1;
-      ops[u].done_cycle = cycle;
+      if (int'(tag) == watch_tag) watch_count++;
+      complete_op(u, s, cycle);
       tag_owner[tag] = NONE;
       tag_free.push_back(int'(tag));
-      inflight[ops[u].pclass]--;
-      cnt_completions++;
+    end
+  endfunction
+
+  // Ops without a destination complete unseen. The cycle model names them one
+  // cycle later, and each must match a credit returned in its cycle.
+  function automatic void take_quiet_completions();
+    while (model.quiet_uid.size() > 0 && model.quiet_cycle[0] < cycle) begin
+      int u = model.quiet_uid.pop_front();
+      int when = model.quiet_cycle.pop_front();
+      if (u >= next_uid || !ops[u].sent || ops[u].lost || ops[u].done || ops[u].has_dst) begin
+        fail($sformatf("op %0d completes in %0d without a destination, but no such op is in flight", u, when));
+        continue;
+      end
+      if (quiet_credits[ops[u].pclass] <= 0) begin
+        fail($sformatf("op %0d completes in %0d without a destination, but its credit did not come back", u, when));
+        continue;
+      end
+      quiet_credits[ops[u].pclass]--;
+      cnt_quiet++;
+      complete_op(u, ops[u].slice, when);
+
+      // The counter history of the cycles already recorded includes this completion
+      for (int c = max2(when, cycle - 255); c < cycle; c++) count_history[3][c % 256]++;
     end
   endfunction
 
@@ -1006,19 +1282,28 @@ module iq_top_tb;
     returned[PC_LOAD] = int'(disp_credit_load);
     returned[PC_STORE] = int'(disp_credit_store);
     returned[PC_COMPLEX] = int'(disp_credit_complex);
+    // Credits beyond the completions on disp_done_ belong to ops without a destination
     for (int c = 0; c < 4; c++) begin
-      if (returned[c] != expected[c])
+      if (returned[c] < expected[c])
         fail($sformatf("port class %0d returns %0d credits for %0d completions", c, returned[c], expected[c]));
+      quiet_credits_now[c] = max2(returned[c] - expected[c], 0);
+      quiet_credits[c] += quiet_credits_now[c];
       credits[c] += returned[c];
     end
 
+    judge_waiting();
     take_issues(iv);
     take_completions(dv);
+    take_quiet_completions();
 
     for (int c = 0; c < 4; c++) begin
-      if (credits[c] + inflight[c] != capacity[c]) begin
+      if (quiet_credits[c] > quiet_credits_now[c]) begin
+        fail($sformatf("port class %0d returned %0d credits with no completion", c, quiet_credits[c] - quiet_credits_now[c]));
+        quiet_credits[c] = quiet_credits_now[c];
+      end
+      if (credits[c] + inflight[c] - quiet_credits[c] != capacity[c]) begin
         fail($sformatf("port class %0d: %0d credits and %0d in flight, capacity %0d", c, credits[c], inflight[c], capacity[c]));
-        credits[c] = capacity[c] - inflight[c];
+        credits[c] = capacity[c] - inflight[c] + quiet_credits[c];
       end
     end
 
@@ -1323,7 +1608,8 @@ module iq_top_tb;
     window_on = 1'b0;
     drain();
     figure = real'(window_picks) / real'(window_cycles);
-    $display("sustained window: %0d picks in %0d cycles, %0d ops sent", window_picks, window_cycles, next_uid);
+    $display("sustained window: %0d picks in %0d cycles, %0d ops sent, %0d without a destination", window_picks, window_cycles,
+             next_uid, cnt_quiet);
     $display("FIGURE sustained_picks_per_cycle %0.3f", figure);
   endtask
 
@@ -1514,6 +1800,230 @@ module iq_top_tb;
     end
     wait_sent();
     drain();
+  endtask
+
+  // A DIV woken by a load A is picked 4+older cycles after A, so it reaches
+  // iss_ with A's slot after A's hit report. The load that takes A's slot next
+  // misses while the DIV executes, and must not cancel it.
+  task automatic stale_one(int older);
+    int a;
+    int m;
+    int la;
+    int lb;
+    int slot;
+
+    a = new_op(CLS_LOAD);
+    add(a);
+    add(new_op(CLS_LOAD));
+    for (int i = 0; i < older; i++) add(new_op(CLS_MUL, a));
+    m = new_op(CLS_DIV, a);
+    add(m);
+    next_group();
+
+    // Two loads a cycle go to the two load slices in turn, so A's port picks a
+    // load in every cycle and its tenth load finds only A's slot free.
+    for (int g = 0; g < 9; g++) begin
+      add(new_op(CLS_LOAD));
+      add(new_op(CLS_LOAD));
+      next_group();
+    end
+    while (ops[a].issues == 0) @(posedge clk_core);
+    la = ops[a].first_load;
+    stale_port = loads[la].port;
+    stale_slot = loads[la].slot;
+    stale_after = loads[la].cycle;
+    stale_victim = NONE;
+    wait_sent();
+    drain();
+    stale_port = NONE;
+
+    slot = PORT_SLOTS * loads[la].port + loads[la].slot;
+    lb = stale_victim;
+    if (lb == NONE) begin
+      fail($sformatf("stale_slot %0d: no later load took slot %0d of load %0d", older, slot, a));
+      return;
+    end
+    $display("stale_slot %0d: A on iss_ at %0d slot %0d, M at %0d with vector %h, B (op %0d) at %0d misses, M completes at %0d",
+             older, loads[la].cycle, slot, ops[m].first_issue, ops[m].last_vec, loads[lb].uid, loads[lb].cycle, ops[m].done_cycle);
+    if (ops[a].issues != 1 || loads[la].verdict != VERDICT_HIT) fail($sformatf("stale_slot %0d: load A did not hit once", older));
+    if (ops[m].first_issue - ops[a].first_issue != 4 + older)
+      fail($sformatf("stale_slot %0d: M reached iss_ %0d cycles after A, planned %0d", older,
+                     ops[m].first_issue - ops[a].first_issue, 4 + older));
+    if (!ops[m].last_vec[slot]) fail($sformatf("stale_slot %0d: M carries no bit of slot %0d", older, slot));
+    if (loads[lb].verdict != VERDICT_MISS || loads[lb].cycle + 6 >= ops[m].done_cycle)
+      fail($sformatf("stale_slot %0d: B's miss was not applied while M executed", older));
+    if (ops[m].issues != 1 || !ops[m].done || ops[m].judgment != JUDGE_EXECUTE)
+      fail($sformatf("stale_slot %0d: M issued %0d times, judged %0d", older, ops[m].issues, ops[m].judgment));
+  endtask
+
+  task automatic test_stale_slot();
+    for (int older = 0; older < 4; older++) stale_one(older);
+  endtask
+
+  // Pointer chase: B takes its address from A, is picked while A's verdict is
+  // pending and is cancelled by A's miss.
+  task automatic cancelled_round(int answer, int pairs);
+    int a [$];
+    int b [$];
+    int cancelled [2];
+
+    discarded_reports = answer;
+    for (int i = 0; i < pairs; i++) begin
+      int x = new_op(CLS_LOAD);
+      int y = new_op(CLS_LOAD, x);
+      ops[x].miss_plan = 1;
+      ops[x].fill_delay = 6;
+
+      // The fill for the cancelled load's own miss comes after the load was
+      // picked again, which it must not wait for.
+      ops[y].fill_delay = 24;
+      add(x);
+      add(y);
+      next_group();
+      a.push_back(x);
+      b.push_back(y);
+      wait_sent();
+      cycles(7);
+    end
+    drain();
+    discarded_reports = DISCARDED_REPORT;
+
+    cancelled[0] = 0;
+    cancelled[1] = 0;
+    for (int i = 0; i < pairs; i++) begin
+      int lb = ops[b[i]].first_load;
+      if (ops[a[i]].slice != ops[b[i]].slice) fail($sformatf("cancelled_loads: ops %0d and %0d on two ports", a[i], b[i]));
+      if (ops[a[i]].issues != 2 || !ops[a[i]].last_replay)
+        fail($sformatf("cancelled_loads: load A %0d issued %0d times", a[i], ops[a[i]].issues));
+      if (ops[b[i]].discards != 1 || ops[b[i]].issues != 2 || lb == NONE) begin
+        fail($sformatf("cancelled_loads: load B %0d issued %0d times, %0d discarded", b[i], ops[b[i]].issues, ops[b[i]].discards));
+        continue;
+      end
+      cancelled[ops[b[i]].slice - 4]++;
+      if (answer == DISCARDED_SILENT && loads[lb].verdict != VERDICT_NONE)
+        fail($sformatf("cancelled_loads: load B %0d was reported", b[i]));
+      if (answer == DISCARDED_MISS) begin
+        if (loads[lb].verdict != VERDICT_MISS || loads[lb].held)
+          fail($sformatf("cancelled_loads: load B %0d was not reported as a miss of a cancelled load", b[i]));
+        else if (loads[lb].fill_cycle == NONE || ops[b[i]].last_issue >= loads[lb].fill_cycle)
+          fail($sformatf("cancelled_loads: load B %0d issued again at %0d, not before the fill of its own miss at %0d",
+                         b[i], ops[b[i]].last_issue, loads[lb].fill_cycle));
+      end
+    end
+    $display("cancelled_loads: answer %0d, %0d and %0d loads cancelled on ports 0 and 1", answer, cancelled[0], cancelled[1]);
+    for (int p = 0; p < 2; p++) begin
+      if (cancelled[p] <= PORT_SLOTS) fail($sformatf("cancelled_loads: only %0d cancelled loads on port %0d", cancelled[p], p));
+    end
+  endtask
+
+  task automatic test_cancelled_loads();
+    cancelled_round(DISCARDED_SILENT, 24);
+    cancelled_round(DISCARDED_MISS, 24);
+  endtask
+
+  // A consumer sent in every cycle from the producer's send to R+4, where R is
+  // the cycle of the producer's completion on disp_done_
+  task automatic window_one(logic [2:0] producer_class, logic [2:0] consumer_class);
+    int p;
+    int consumers [$];
+    bit covered [7];
+
+    p = new_op(producer_class);
+    add(p);
+    next_group();
+    while (!(ops[p].done && cycle >= ops[p].done_cycle + 3)) begin
+      @(posedge clk_core);
+      if (ops[p].sent) begin
+        int c = new_op((consumers.size() % 2 == 0) ? consumer_class : CLS_ALU, p);
+        add(c);
+        next_group();
+        consumers.push_back(c);
+      end
+    end
+    wait_sent();
+    drain();
+
+    $display("ready_window: producer %0d of class %0d completes at %0d, %0d consumers sent from %0d to %0d", p, producer_class,
+             ops[p].done_cycle, consumers.size(), ops[consumers[0]].sent_cycle, ops[consumers[consumers.size() - 1]].sent_cycle);
+    for (int k = 0; k < 7; k++) covered[k] = 1'b0;
+    foreach (consumers[i]) begin
+      int c = consumers[i];
+      int offset = ops[c].sent_cycle - ops[p].done_cycle;
+      if (offset >= -3 && offset <= 3) covered[offset + 3] = 1'b1;
+      if (ops[c].src0_ready !== (offset >= 1))
+        fail($sformatf("ready_window: consumer %0d sent at R%s%0d with ready %b", c, text_if(offset < 0, "", "+"), offset, ops[c].src0_ready));
+      if (!ops[c].done || ops[c].issues != 1)
+        fail($sformatf("ready_window: consumer %0d issued %0d times, %s", c, ops[c].issues, text_if(ops[c].done, "completed", "not completed")));
+      else if (ops[c].first_issue < ops[c].sent_cycle + 6)
+        fail($sformatf("ready_window: consumer %0d on iss_ %0d cycles after it was sent", c, ops[c].first_issue - ops[c].sent_cycle));
+      else if (!ops[c].src0_ready && ops[c].first_issue < ops[p].last_issue + needed_gap(p, ops[c].slice))
+        fail($sformatf("ready_window: consumer %0d on iss_ %0d cycles after its producer", c, ops[c].first_issue - ops[p].last_issue));
+    end
+    for (int k = 0; k < 7; k++) begin
+      if (!covered[k]) fail($sformatf("ready_window: producer class %0d, no consumer sent at R%s%0d", producer_class, text_if(k < 3, "", "+"), k - 3));
+    end
+  endtask
+
+  task automatic test_ready_window();
+    window_one(CLS_ALU, CLS_ALU);
+    window_one(CLS_MUL, CLS_STORE);
+    window_one(CLS_DIV, CLS_MUL);
+    window_one(CLS_LOAD, CLS_LOAD);
+    window_one(CLS_STORE, CLS_STORE);
+    window_one(CLS_SHIFT, CLS_LOAD);
+  endtask
+
+  // Ops without a destination carry the tag T of a DIV that waits, and are
+  // picked and completed before it. They must wake no reader of T.
+  task automatic quiet_round(logic [2:0] consumer_class);
+    int first;
+    int divide;
+    int reader;
+    int quiet [3];
+
+    first = new_op(CLS_DIV);
+    divide = new_op(CLS_DIV, first);
+    reader = new_op(consumer_class, divide);
+    quiet[0] = new_quiet_op(CLS_STORE);
+    quiet[1] = new_quiet_op(CLS_BRANCH);
+    quiet[2] = new_quiet_op(CLS_MUL);
+    add(first);
+    add(divide);
+    add(reader);
+    for (int i = 0; i < 3; i++) begin
+      ops[quiet[i]].dst_of = divide;
+      add(quiet[i]);
+    end
+    next_group();
+    while (!ops[divide].sent) @(posedge clk_core);
+    watch_tag = int'(ops[divide].tag);
+    watch_count = 0;
+    drain();
+    watch_tag = NONE;
+
+    $display("no_destination: DIV on iss_ at %0d with tag %0d, reader on port %0d at %0d, quiet ops at %0d %0d %0d",
+             ops[divide].first_issue, ops[divide].tag, ops[reader].slice, ops[reader].first_issue,
+             ops[quiet[0]].first_issue, ops[quiet[1]].first_issue, ops[quiet[2]].first_issue);
+    for (int i = 0; i < 3; i++) begin
+      if (!ops[quiet[i]].done || ops[quiet[i]].issues != 1)
+        fail($sformatf("no_destination: op %0d without a destination issued %0d times, %s", quiet[i], ops[quiet[i]].issues,
+                       text_if(ops[quiet[i]].done, "completed", "not completed")));
+      else if (ops[quiet[i]].done_cycle >= ops[divide].first_issue)
+        fail($sformatf("no_destination: op %0d completed at %0d, not before the DIV's issue", quiet[i], ops[quiet[i]].done_cycle));
+    end
+    if (ops[reader].issues != 1 || ops[reader].first_issue < ops[divide].first_issue + max2(ops[divide].lat, 4))
+      fail($sformatf("no_destination: reader of tag %0d on iss_ at %0d, DIV at %0d with latency %0d",
+                     ops[divide].tag, ops[reader].first_issue, ops[divide].first_issue, ops[divide].lat));
+    if (watch_count != 1) fail($sformatf("no_destination: tag %0d completed %0d times on disp_done_", ops[divide].tag, watch_count));
+    for (int c = 0; c < 4; c++) begin
+      if (credits[c] != capacity[c]) fail($sformatf("no_destination: port class %0d holds %0d of %0d credits", c, credits[c], capacity[c]));
+    end
+  endtask
+
+  task automatic test_no_destination();
+    quiet_round(CLS_ALU);
+    quiet_round(CLS_STORE);
+    quiet_round(CLS_MUL);
   endtask
 
   task automatic block_alu(int blocker, int per_slice);
@@ -1906,21 +2416,89 @@ module iq_top_tb;
     $display("FIGURE virus_picks_per_cycle %0.3f", figure);
   endtask
 
+  // SCAN SHIFT
+  // The tester sees the shift phases only through scan_phase: an edge after
+  // which scan_phase reads a new value is E0, and the next three edges are E1
+  // to E3.
+  logic phase_seen;
+
+  task automatic shift_edge(output bit toggled);
+    @(negedge clk_core);
+    toggled = scan_phase !== phase_seen;
+    phase_seen = scan_phase;
+  endtask
+
+  // Called just after a falling edge, with scan_mode high and the phases at rest
+  task automatic shift_burst(int periods, string name);
+    bit toggled;
+    int found = 0;
+    int since = 0;
+    logic [7:0] out_e1;
+
+    phase_seen = scan_phase;
+    scan_en = 1'b1;
+
+    // A period starts at the first edge with scan_mode and scan_en high
+    shift_edge(toggled);
+    if (!toggled) fail($sformatf("%s: scan_phase did not toggle at the first edge of the burst", name));
+    while (found < periods) begin
+      if (toggled) begin
+        if (found > 0 && since != 4) fail($sformatf("%s: scan_phase toggled %0d core edges after the previous E0", name, since));
+        found++;
+        since = 0;
+        scan_in = 8'(rand_below(256));
+      end else if (since >= 4) begin
+        fail($sformatf("%s: no toggle of scan_phase 4 core edges after the E0 of period %0d", name, found));
+        found++;
+        since = 0;
+      end
+      if (found == periods) break;
+      shift_edge(toggled);
+      since++;
+
+      // scan_out holds from E1 to E3 of each period
+      if (since == 1) out_e1 = scan_out;
+      if (since == 2 && scan_out !== out_e1) fail($sformatf("%s: scan_out changed between E1 and E2 of period %0d", name, found));
+    end
+
+    // E1 to E3 of the last period, then scan_en falls before the next edge
+    for (int k = 1; k < 4; k++) begin
+      shift_edge(toggled);
+      if (toggled) fail($sformatf("%s: scan_phase toggled at E%0d of the last period", name, k));
+    end
+    scan_en = 1'b0;
+
+    // The phases fall in turn and rest, so scan_phase holds
+    for (int k = 1; k <= 4; k++) begin
+      shift_edge(toggled);
+      if (toggled) fail($sformatf("%s: scan_phase toggled %0d core edges after the burst ended", name, k));
+    end
+    $display("%s: %0d shift periods", name, found);
+  endtask
+
   task automatic test_shift();
+    bit toggled;
+
     background_traffic(150);
     drain();
 
-    // Continuous shift of random data
+    // scan_mode changes with clk_core low and the phases at rest
     @(negedge clk_core);
     shift_active = 1'b1;
     scan_mode = 1'b1;
-    scan_en = 1'b1;
-    repeat (3000) begin
-      @(negedge clk_core);
-      scan_in = 8'(rand_below(256));
-    end
-    @(negedge clk_core);
-    scan_en = 1'b0;
+    phase_seen = scan_phase;
+    shift_edge(toggled);
+    if (toggled) fail("scan_phase toggled in shift mode with scan_en low");
+
+    // Continuous shift of random data, a capture cycle and a second burst
+    shift_burst(700, "first burst");
+    scan_mode = 1'b0;
+    shift_edge(toggled);
+    if (!toggled) fail("scan_phase did not toggle at the capture edge in functional mode");
+    scan_mode = 1'b1;
+    shift_edge(toggled);
+    if (toggled) fail("scan_phase toggled in shift mode after the capture");
+    shift_burst(40, "second burst");
     scan_mode = 1'b0;
     scan_in = '0;
 
@@ -1929,7 +2507,12 @@ module iq_top_tb;
     rst_fabric_n = 1'b0;
     @(negedge clk_core);
     shift_active = 1'b0;
-    cycles(16);
+    cycles(RESET_GRACE);
+    repeat (4) begin
+      @(negedge clk_core);
+      if (scan_phase !== 1'b0) fail("scan_phase not cleared by the core reset");
+    end
+    cycles(6);
     @(negedge clk_core);
     rst_fabric_n = 1'b1;
     rst_core_n = 1'b1;
@@ -2022,8 +2605,30 @@ module iq_top_tb;
     ahb_poll_stop = 1'b1;
     wait (ahb_poll_done);
     check_counters("after traffic with long latencies");
-    $display("random: %0d ops, %0d picks, %0d reissues, %0d misses, %0d fills",
-             next_uid, cnt_picks, cnt_reissues, cnt_misses, cnt_fills);
+    $display("random: %0d ops, %0d without a destination, %0d picks, %0d reissues, %0d misses, %0d fills",
+             next_uid, cnt_quiet, cnt_picks, cnt_reissues, cnt_misses, cnt_fills);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "sustained":       test_sustained();
+      "peak":            test_peak();
+      "chains":          test_chains();
+      "replay":          test_replay();
+      "steer":           test_steer();
+      "done_race":       test_done_race();
+      "reset_core":      test_reset_core();
+      "reset_fabric":    test_reset_fabric();
+      "ahb":             test_ahb();
+      "virus":           test_virus();
+      "shift":           test_shift();
+      "random":          test_random();
+      "stale_slot":      test_stale_slot();
+      "cancelled_loads": test_cancelled_loads();
+      "ready_window":    test_ready_window();
+      "no_destination":  test_no_destination();
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
   endtask
 
   // END OF RUN
@@ -2039,6 +2644,7 @@ module iq_top_tb;
     for (int id = 0; id < MISS_IDS; id++) begin
       id_busy[id] = 0;
       id_holder[id] = NONE;
+      id_load[id] = NONE;
       id_free_at[id] = 0;
     end
     inject_report[0] = 0;
@@ -2057,21 +2663,19 @@ module iq_top_tb;
     if (rng == 0) rng = 32'h1;
 
     power_on();
-    case (test_name)
-      "sustained":    test_sustained();
-      "peak":         test_peak();
-      "chains":       test_chains();
-      "replay":       test_replay();
-      "steer":        test_steer();
-      "done_race":    test_done_race();
-      "reset_core":   test_reset_core();
-      "reset_fabric": test_reset_fabric();
-      "ahb":          test_ahb();
-      "virus":        test_virus();
-      "shift":        test_shift();
-      "random":       test_random();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // A run may name several tests, separated by commas, which run in turn
+    begin
+      string tests [$];
+      int from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+      foreach (tests[i]) run_test(tests[i]);
+    end
     $display("highest valid/poisoned entries by slice:%s", model.occupancy_summary());
     $display("FIGURE cycles %0d", cycle);
     finish_run();

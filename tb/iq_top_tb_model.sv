@@ -10,6 +10,7 @@ module iq_top_tb_model
   input  logic [31:0]  lat_table,
   input  logic [5:0]   disp_valid,
   input  logic [17:0]  disp_class,
+  input  logic [5:0]   disp_dst_valid,
   input  logic [53:0]  disp_dst,
   input  logic [53:0]  disp_src0,
   input  logic [53:0]  disp_src1,
@@ -18,8 +19,13 @@ module iq_top_tb_model
   input  logic [191:0] disp_payload,
   input  logic [7:0]   disp_done_valid,
   input  logic [71:0]  disp_done_tag,
+  input  logic [7:0]   disp_credit_alu,
+  input  logic [7:0]   disp_credit_load,
+  input  logic [7:0]   disp_credit_store,
+  input  logic [7:0]   disp_credit_complex,
   input  logic [7:0]   iss_valid,
   input  logic [23:0]  iss_class,
+  input  logic [7:0]   iss_dst_valid,
   input  logic [71:0]  iss_dst,
   input  logic [71:0]  iss_src0,
   input  logic [71:0]  iss_src1,
@@ -42,6 +48,7 @@ module iq_top_tb_model
   typedef struct packed {
     logic [5:0]   valid;
     logic [17:0]  cls;
+    logic [5:0]   dst_valid;
     logic [53:0]  dst;
     logic [53:0]  src0;
     logic [53:0]  src1;
@@ -59,6 +66,7 @@ module iq_top_tb_model
   typedef struct packed {
     logic [7:0]   iss_valid;
     logic [23:0]  iss_class;
+    logic [7:0]   iss_dst_valid;
     logic [71:0]  iss_dst;
     logic [71:0]  iss_src0;
     logic [71:0]  iss_src1;
@@ -67,10 +75,12 @@ module iq_top_tb_model
     logic [7:0]   iss_slot;
     logic [7:0]   done_valid;
     logic [71:0]  done_tag;
+    logic [31:0]  credits;
   } out_t;
 
   typedef struct packed {
     logic [2:0]  cls;
+    logic        dst_valid;
     logic [8:0]  dst;
     logic [3:0]  lat;
     logic [8:0]  src0;
@@ -92,6 +102,7 @@ module iq_top_tb_model
   bit          e_valid  [SLICES][MAXE];
   longint      e_seq    [SLICES][MAXE];
   logic [2:0]  e_cls    [SLICES][MAXE];
+  bit          e_dv     [SLICES][MAXE];
   logic [8:0]  e_dst    [SLICES][MAXE];
   logic [3:0]  e_lat    [SLICES][MAXE];
   logic [31:0] e_pay    [SLICES][MAXE];
@@ -125,6 +136,7 @@ module iq_top_tb_model
   vec_t  pick_vec [HIST][SLICES];
   bit    done_v   [HIST][SLICES];
   logic [8:0] done_tag [HIST][SLICES];
+  bit    quiet_h  [HIST][SLICES];           // by output cycle: a completion without a destination
   vec_t  hit_h  [HIST];
   vec_t  miss_h [HIST];
   logic [2:0] miss_id_h [HIST][2];
@@ -137,6 +149,7 @@ module iq_top_tb_model
   int    pmin_h  [HIST][SLICES];
   int    pmax_h  [HIST][SLICES];
   int    last_step = -1;
+  int    completions [4];
   int    used_max [SLICES];
   int    poison_max [SLICES];
 
@@ -153,6 +166,10 @@ module iq_top_tb_model
   logic [8:0]  w_done_tag[SLICES];
   vec_t        w_hit;
   vec_t        w_miss;
+
+  // Completions without a destination, by output cycle, for the bench's credit count
+  int    quiet_uid [$];
+  int    quiet_cycle [$];
 
   initial begin
     errors = 0;
@@ -191,6 +208,8 @@ module iq_top_tb_model
     next_step = c;
     last_step = c - 1;
     next_seq = 0;
+    quiet_uid.delete();
+    quiet_cycle.delete();
     for (int s = 0; s < SLICES; s++) begin
       steered[s] = 0;
       freed[s] = 0;
@@ -211,6 +230,7 @@ module iq_top_tb_model
       for (int s = 0; s < SLICES; s++) begin
         pick_v[h][s] = 1'b0;
         done_v[h][s] = 1'b0;
+        quiet_h[h][s] = 1'b0;
         lane_n[h][s] = 0;
         used_h[h][s] = 0;
         pmin_h[h][s] = 0;
@@ -229,7 +249,8 @@ module iq_top_tb_model
   endfunction
 
   // Lanes sent in k-1 are steered in k. Steering counts an entry free from the cycle after
-  // its completion is on disp_done_, one cycle later than the interface text reads.
+  // its completion is on disp_done_. A completion without a destination frees its entry
+  // in the same cycle as one with a destination would.
   function automatic void steer(int k);
     in_t  d = in_at(k - 1);
     out_t o = out_at(k - 1);
@@ -239,7 +260,7 @@ module iq_top_tb_model
     int   h = k % HIST;
 
     for (int s = 0; s < SLICES; s++) begin
-      if (o.done_valid[s]) freed[s]++;
+      if (o.done_valid[s] || quiet_h[(k - 1) % HIST][s]) freed[s]++;
       free[s] = entries - steered[s] + freed[s];
       lane_n[h][s] = 0;
     end
@@ -274,6 +295,7 @@ module iq_top_tb_model
           continue;
         end
         l.cls = d.cls[3*lane +: 3];
+        l.dst_valid = d.dst_valid[lane];
         l.dst = d.dst[9*lane +: 9];
         l.lat = d.lat_table[4*l.cls +: 4];
         l.src0 = d.src0[9*lane +: 9];
@@ -434,7 +456,9 @@ module iq_top_tb_model
       if (e_cls[s][act] == CLS_LOAD && e_replay[s][act] && blat < 9) blat = 9;
 
       // Issue record
-      if (o.iss_class[3*s +: 3] !== e_cls[s][act] || o.iss_dst[9*s +: 9] !== e_dst[s][act] ||
+      if (o.iss_dst_valid[s] !== e_dv[s][act])
+        err($sformatf("uid %0d on port %0d destination valid %b, sent %b", uid_of(e_pay[s][act]), s, o.iss_dst_valid[s], e_dv[s][act]));
+      if (o.iss_class[3*s +: 3] !== e_cls[s][act] || (e_dv[s][act] && o.iss_dst[9*s +: 9] !== e_dst[s][act]) ||
           o.iss_src0[9*s +: 9] !== e_src[s][act][0] || o.iss_src1[9*s +: 9] !== e_src[s][act][1])
         err($sformatf("uid %0d record class %0d dst %0d sources %0d %0d, sent %0d %0d %0d %0d", uid_of(e_pay[s][act]),
                       o.iss_class[3*s +: 3], o.iss_dst[9*s +: 9], o.iss_src0[9*s +: 9], o.iss_src1[9*s +: 9],
@@ -449,10 +473,18 @@ module iq_top_tb_model
       for (int e = 0; e < entries; e++) begin
         if (e_valid[s][e] && e_elig[s][e] >= 0 && (oldest < 0 || e_seq[s][e] < e_seq[s][oldest])) oldest = e;
       end
-      if (o.done_valid[s] === 1'b1) begin
+      if (oldest >= 0 && !e_dv[s][oldest]) begin
+        // Without a destination the completion only frees the entry and returns the credit
+        if (o.done_valid[s] !== 1'b0)
+          err($sformatf("slice %0d shows a completion with tag %0d, expected the quiet completion of uid %0d (no destination)",
+                        s, o.done_tag[9*s +: 9], uid_of(e_pay[s][oldest])));
+        xdone = oldest;
+        quiet_uid.push_back(uid_of(e_pay[s][oldest]));
+        quiet_cycle.push_back(m + 2);
+      end else if (o.done_valid[s] === 1'b1) begin
         logic [8:0] tag = o.done_tag[9*s +: 9];
         for (int e = 0; e < entries; e++) begin
-          if (e_valid[s][e] && e_dst[s][e] === tag) xdone = e;
+          if (e_valid[s][e] && e_dv[s][e] && e_dst[s][e] === tag) xdone = e;
         end
         if (xdone < 0) err($sformatf("slice %0d completes tag %0d, which is in no entry", s, tag));
         else if (e_elig[s][xdone] < 0)
@@ -471,8 +503,11 @@ module iq_top_tb_model
       end
     end
 
+    quiet_h[(m + 2) % HIST][s] = xdone >= 0 && !e_dv[s][xdone];
+    if (xdone >= 0) completions[slice_class_of(s)]++;
+
     // WAKE
-    w_pick_v = act >= 0;
+    w_pick_v = act >= 0 && e_dv[s][act];
     w_pick_tag = (act >= 0) ? e_dst[s][act] : '0;
     w_pick_count = blat - 1;
     w_pick_vec = pv;
@@ -489,7 +524,7 @@ module iq_top_tb_model
     end
 
     // PICK AND FREE
-    pick_v[h][s] = (act >= 0) && ((pv & miss) == '0);
+    pick_v[h][s] = w_pick_v && ((pv & miss) == '0);
     pick_tag[h][s] = w_pick_tag;
     pick_lat[h][s] = blat;
     pick_vec[h][s] = pv & ~hit;
@@ -504,7 +539,7 @@ module iq_top_tb_model
         e_own[s][act][PORT_SLOTS * port + slot] = 1'b1;
       end
     end
-    done_v[h][s] = xdone >= 0;
+    done_v[h][s] = xdone >= 0 && e_dv[s][xdone];
     done_tag[h][s] = (xdone >= 0) ? e_dst[s][xdone] : '0;
     if (xdone >= 0) e_valid[s][xdone] = 1'b0;
 
@@ -524,6 +559,7 @@ module iq_top_tb_model
         e_valid[s][e] = 1'b1;
         e_seq[s][e] = next_seq++;
         e_cls[s][e] = l.cls;
+        e_dv[s][e] = l.dst_valid;
         e_dst[s][e] = l.dst;
         e_lat[s][e] = l.lat;
         e_pay[s][e] = l.payload;
@@ -659,7 +695,18 @@ module iq_top_tb_model
     w_hit = hit;
     w_miss = miss;
 
+    for (int c = 0; c < 4; c++) completions[c] = 0;
     for (int s = 0; s < SLICES; s++) slice_step(s, m);
+
+    // One credit for every completion, with or without a destination
+    begin
+      out_t o = out_at(m + 2);
+      for (int c = 0; c < 4; c++) begin
+        logic [7:0] returned = o.credits[8*c +: 8];
+        if (returned !== 8'(completions[c]))
+          err($sformatf("port class %0d returns %0d credits in %0d for %0d completions", c, returned, m + 2, completions[c]));
+      end
+    end
     last_step = m;
   endfunction
 
@@ -689,6 +736,7 @@ module iq_top_tb_model
     in_t d;
     d.valid = disp_valid;
     d.cls = disp_class;
+    d.dst_valid = disp_dst_valid;
     d.dst = disp_dst;
     d.src0 = disp_src0;
     d.src1 = disp_src1;
@@ -716,6 +764,7 @@ module iq_top_tb_model
     now++;
     o.iss_valid = iss_valid;
     o.iss_class = iss_class;
+    o.iss_dst_valid = iss_dst_valid;
     o.iss_dst = iss_dst;
     o.iss_src0 = iss_src0;
     o.iss_src1 = iss_src1;
@@ -724,6 +773,7 @@ module iq_top_tb_model
     o.iss_slot = iss_slot;
     o.done_valid = disp_done_valid;
     o.done_tag = disp_done_tag;
+    o.credits = {disp_credit_complex, disp_credit_store, disp_credit_load, disp_credit_alu};
     out_h[now % HIST] = o;
     if (active) begin
       while (next_step <= now - 2) begin

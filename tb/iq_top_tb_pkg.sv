@@ -52,6 +52,18 @@ package iq_top_tb_pkg;
   localparam int VERDICT_PENDING = 0;
   localparam int VERDICT_HIT     = 1;
   localparam int VERDICT_MISS    = 2;
+  localparam int VERDICT_NONE    = 3;   // no report came, which the top takes as a hit
+
+  // EXECUTION-SIDE JUDGMENT OF AN ISSUE
+  localparam int JUDGE_NONE     = 0;
+  localparam int JUDGE_PENDING  = 1;    // a slot of its vector has no report yet
+  localparam int JUDGE_EXECUTE  = 2;
+  localparam int JUDGE_DISCARD  = 3;
+
+  // LOAD PIPE ANSWER TO A DISCARDED LOAD
+  localparam int DISCARDED_REPORT = 0;  // reported as any other load
+  localparam int DISCARDED_SILENT = 1;  // no report
+  localparam int DISCARDED_MISS   = 2;  // reported as a miss with a fill buffer
 
   // One micro-op, from creation by a test to its completion
   typedef struct {
@@ -60,7 +72,9 @@ package iq_top_tb_pkg;
     bit        lost;          // dropped by a core reset
     bit [2:0]  cls;
     int        pclass;
+    bit        has_dst;       // a producer, with disp_dst_valid high
     bit [8:0]  tag;
+    int        dst_of;        // without a destination: send this op's tag on disp_dst, or NONE
     int        src0;          // producer, or NONE
     int        src1;
     bit [8:0]  src0_tag;
@@ -74,6 +88,11 @@ package iq_top_tb_pkg;
     int        last_issue;
     int        slice;
     bit [17:0] last_vec;
+    int        first_load;    // load record of the first issue of a load
+    int        last_load;     // load record of the last issue of a load
+    int        discards;      // issues that the execution side discarded
+    int        judgment;      // execution side's judgment of the last issue
+    int        repick_after;  // a reissue is picked after this cycle
     bit        last_replay;   // last issue was the pick after a fill
     bit        rearmed;       // a fill has re-armed this missed load
     int        done_cycle;
@@ -91,6 +110,8 @@ package iq_top_tb_pkg;
     int miss_id;
     bit replay;
     bit held;                 // the load took the miss identifier
+    bit discarded;            // the execution side discarded this issue
+    int fill_cycle;           // fill of its miss identifier
   } load_t;
 
   function automatic int port_class_of(logic [2:0] cls);
@@ -123,6 +144,11 @@ package iq_top_tb_pkg;
   function automatic int latency_of(logic [31:0] table_value, logic [2:0] cls);
     int nibble = int'(table_value[4*cls +: 4]);
     return (nibble == 0) ? 1 : nibble;
+  endfunction
+
+  // A conditional of two string literals would pad the shorter one
+  function automatic string text_if(bit condition, string when_true, string when_false);
+    return condition ? when_true : when_false;
   endfunction
 
   // Payload carries the uid and a check byte
