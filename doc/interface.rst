@@ -236,7 +236,7 @@ One issue port per slice. Port s is fed by slice s.
    * - ``iss_dst``
      - out
      - 8 x 9
-     - destination tag
+     - destination tag, as sent on ``disp_dst`` even when ``iss_dst_valid`` is 0
    * - ``iss_src0``, ``iss_src1``
      - out
      - 8 x 9
@@ -366,8 +366,8 @@ lower slice number first on a tie) and fills them in rank order, each up to its
 free entries, with that class's lanes in lane order. So in one cycle every lane
 of a class goes to the slice with the most free entries while it has room. The
 free counts are the top's own, which count an entry free from the cycle after
-the one in which its completion is on ``disp_done_``. Within a
-slice, micro-ops sent in one cycle are older in lane order (lane 0 oldest), and
+the one in which its completion returns its credit, with or without a
+destination. Within a slice, micro-ops sent in one cycle are older in lane order (lane 0 oldest), and
 micro-ops sent in an earlier cycle are older than later ones.
 
 A micro-op is never lost or duplicated. Every micro-op sent with credits is
@@ -456,15 +456,18 @@ and the slices apply the verdict at the end of I+6. From then on:
   op can appear on ``iss_`` more than once. Only its last issue is not
   cancelled.
 
-The execution side judges an op's vector once, in the cycle in which the op is
-on ``iss_``. Bit s names the load that was last on ``iss_`` with slot s, and
-that load's report has come on ``ld_`` by then, since the op was picked at
-least four cycles after the load. The execution side keeps the last report of
-each slot from the report until the slot's next load is on ``iss_``, and
-applies it to every op that arrives with the bit: a hit clears the bit, a miss
-discards the op. A later report for the same slot never discards an op that is
-already executing. The slot's next load is on ``iss_`` in I+9 at the earliest,
-after the last op that can carry the old bit (I+8).
+The execution side judges an op's vector once. Bit s names the load that was
+last on ``iss_`` with slot s. With a load latency of 4 or more in the
+``LATENCY`` register, the op was picked at least four cycles after that load,
+so the load's report has come on ``ld_`` by the cycle in which the op is on
+``iss_``, and the op is judged then. With a shorter load latency an op can
+reach ``iss_`` before the report, and it is judged when the report comes. The
+execution side keeps the last report of each slot from the report until the
+slot's next load is on ``iss_``, and applies it to every op that carries the
+bit: a hit clears the bit, a miss discards the op. A later report for the same
+slot never discards an op that has been judged. The slot's next load is on
+``iss_`` in I+9 at the earliest, after the last op that can carry the old bit
+(I+8).
 
 The load pipe may signal a fill for a fill buffer only in or after the cycle of
 the miss report that names it. A fill on ``ld_fill_`` re-arms every missed load
