@@ -92,20 +92,17 @@ top-place: top-floorplan
 # database of the one before, so a stage can be run again alone.
 top-cts: | $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) TOP_CTS_SDC=$(TOP_SDC) do-4_1_cts
-	echo "source $(TOP_SHIFT_SDC)" > $(TOP_RESULTS)/4_shift.sdc
-	$(TOP_ORFS) TOP_SHIFT_INPUT=4_1_cts.odb TOP_SHIFT_SDC_FILE=4_shift.sdc TOP_SHIFT_PARASITICS=placement TOP_SHIFT_HOLD_MARGIN=10 \
-	  TOP_SHIFT_OUTPUT=4_2_shift_hold.odb RUN_SCRIPT=$(TOP_FLOW_DIR)/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold run
-	cp $(TOP_RESULTS)/4_2_shift_hold.odb $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb
 
 # ROUTING
-# Shift hold is repaired again on the global routes, to 3 ps, since the
-# 10 ps kept after the tree has covered most of the step to routed wires.
+# Hold is repaired only on the global routes, in func mode by the flow and in
+# shift mode here, both to 10 ps, which covers the step to extracted wires.
 # Both modes are then reported, the shift mode from its own constraints.
 top-grt: | $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-5_1_grt
 	echo "source $(TOP_SHIFT_SDC)" > $(TOP_RESULTS)/5_1_shift.sdc
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_func.odb
-	$(TOP_ORFS) TOP_SHIFT_INPUT=5_1_grt_func.odb TOP_SHIFT_SDC_FILE=5_1_shift.sdc TOP_SHIFT_PARASITICS=global_routing TOP_SHIFT_HOLD_MARGIN=3 \
+	$(TOP_ORFS) TOP_SHIFT_INPUT=5_1_grt_func.odb TOP_SHIFT_SDC_FILE=5_1_shift.sdc TOP_SHIFT_PARASITICS=global_routing TOP_SHIFT_HOLD_MARGIN=10 \
 	  TOP_SHIFT_OUTPUT=5_1_grt.odb RUN_SCRIPT=$(TOP_FLOW_DIR)/shift_hold.tcl RUN_LOG_NAME_STEM=5_1_shift_hold run
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile top-report-grt
 
