@@ -226,6 +226,78 @@ P+8. Cycle R is the cycle in which a completion is on ``disp_done_``.
      - None needed.
      - Slice bench run ``local_gap`` (1 on this change) and top bench run
        ``chains``.
+   * - R17
+     - Load A hits and a divide M that depends on it is picked in P+4 to P+7,
+       so M reaches ``iss_`` with A's slot bit set after A's hit report. The
+       slot is allocated again in P+9 to load B, which misses while M still
+       executes. An execution side that holds M's vector against every report
+       discards M, while its entry completes and wakes its consumers, so M's
+       result is never written.
+     - serious
+     - The interface now fixes the execution side's rule: an op's vector is
+       judged once, on arrival at ``iss_``, against each slot's last report,
+       kept until the slot's next load is on ``iss_``. No design change.
+     - Top bench run ``stale_slot``; reference model test.
+   * - R18
+     - In a pointer chase, load B is picked on A's predicted hit and
+       cancelled by A's miss. If no verdict came for B's slot the slot would
+       stay held, and after nine such cancels the port could pick no load. If
+       B's own report were a miss, B's cancelled entry could take a miss
+       identifier whose fill never comes.
+     - serious
+     - Already handled. The top forms a verdict for every issued load four
+       cycles after its issue, with or without a report, and a miss marks only
+       a picked load that still owns the slot. The interface states both.
+     - Top bench run ``cancelled_loads`` (24 back-to-back cancels over both
+       load ports, 12 on each, with no report and with a miss report);
+       reference model test.
+   * - R19
+     - A completion is on ``disp_done_`` in R, and rename's ready table marks
+       the tag in R+2. A consumer sent not ready in R+1 is compared in
+       steering with the completions of R+2 and R+1 only, and its producer's
+       pick is long past, so its source is never woken.
+     - serious
+     - The interface now requires rename to send such a source ready from
+       R+1 on, and the top bench asserts the rule at ``disp_``. The scheduler
+       wakes sources sent not ready up to R. No design change.
+     - Top bench run ``ready_window`` (consumers sent in R-3 to R+3) and the
+       bench's assertion on every source sent; reference model test.
+   * - R20
+     - A store carries a destination tag field that rename leaves at, say,
+       0. A divide producing tag 0 waits, and an add reads tag 0. The store's
+       pick wakes the add before the divide has run, and its completion marks
+       tag 0 ready in rename.
+     - serious
+     - A destination valid bit on ``disp_``, in the entry, on ``iss_`` and
+       with the completion. Without it the op is no producer: its entry is
+       never a lane's producer, its pick is not broadcast, and its completion
+       reaches no compare and is not on ``disp_done_``, though it still frees
+       the entry and returns the credit.
+     - Top bench run ``no_destination`` and ops without a destination in the
+       random streams; slice bench run ``no_destination``.
+   * - R21
+     - ``scan_in`` is captured on phase 0, which rises on one of every four
+       core edges, but no port shows which. In one alignment the tester
+       changes ``scan_in`` as phase 0 rises, and the chain takes the old or the
+       new bit.
+     - serious
+     - A ``scan_phase`` output that toggles at every rising edge of phase 0,
+       constrained in both modes, and a shift protocol in the interface. The
+       shift simulation aligns itself only from that port.
+     - Shift simulation of the final top netlist.
+   * - R22
+     - After a burst the counter runs on with every core edge. A capture
+       pulse in func mode steps it, so phases 0 and 3 are high when
+       ``scan_mode`` returns to 1, and slices 0, 4, 3 and 7 see an edge at
+       once. The bit at the crossing from phase 2 to phase 3 is duplicated and
+       a response bit is lost.
+     - serious
+     - Each phase is a register of its own that rests low outside a burst. A
+       burst runs whole periods, phase 0 to phase 3, while ``scan_mode`` and
+       ``scan_en`` are high, and ``scan_mode`` changes only at rest.
+     - RTL check ``check-shift-modes`` (edges of every slice clock across
+       shift, capture and shift), which fails on the earlier counter; the
+       shift simulation with a burst stopped and restarted.
 
 The models are the two Murphi models of the replay rules described in the
 specification, section Model checking; they have not been rerun with the
@@ -236,6 +308,13 @@ hold a directed case for R13 (a consumer driven in its producer's pick cycle,
 woken by the completion). All twelve runs of the top bench pass on the fixed
 RTL; its virus run gives 5.82 picks a cycle, down from 5.954 because of the
 extra dispatch cycle.
+
+Rows R17 to R22 come from a second read of the plan against the requirements,
+which worked cases through the speculation rules, rename's ready rule, the
+entry's fields and the shift clocks. Every case held for the plan. R18 was
+already handled by the interface specification and the RTL, R17 and R19 were
+left open by the specification and are now settled there and in the reference
+model, and R20 to R22 changed the design.
 
 Budgets
 -------
