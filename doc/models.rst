@@ -315,7 +315,11 @@ The tests check these cycle numbers from the interface:
 The model predates the slice's dispatch register and the top's second fill
 register, so it puts an op on ``iss_`` in D+5 where the interface gives D+6,
 and a fill acts one cycle earlier than in the RTL. Its tests check the rules
-above at the model's own latencies, not those two figures.
+above at the model's own latencies, not those two figures. Its execution side
+also expects each slot's report by the cycle in which an op with that slot's
+bit is on ``iss_``, which holds only for load latencies of 4 or more. It stops
+with an error on an earlier op rather than judging it when the report comes,
+as the interface specification does for shorter load latencies.
 
 Dropping last cycle's completions from the steering compare made the
 consumer sent in cycle R of the completion wait for ever, and dropping the fill

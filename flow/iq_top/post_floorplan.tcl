@@ -60,11 +60,14 @@ utl::info FLW 943 [format "%d clock source cells kept in %.0f um around %.1f %.1
 # functional mode its output has half a cycle to reach the next slice. The
 # eight latches into slice k are kept beside that slice's scan pins, at the
 # south end of its spine edge, so that half cycle is spent on a short wire.
+# The box into slice 1 lies in the same channel as the clock source box, and
+# stops a micron short of it, since a cell in both fails the placement check.
+set lockup_east [expr {min($spine_lo + 14.0, $centre_x - $half - 1.0)}]
 for {set phase 1} {$phase < 4} {incr phase} {
   set bottom [lindex $rows $phase]
   set region [odb::dbRegion_create $block lockup_phase$phase]
   odb::dbBox_create $region [expr {round(($spine_lo + 2.16) * $dbu)}] [expr {round(($bottom - 2.0) * $dbu)}] \
-    [expr {round(($spine_lo + 14.0) * $dbu)}] [expr {round(($bottom + 8.0) * $dbu)}]
+    [expr {round($lockup_east * $dbu)}] [expr {round(($bottom + 8.0) * $dbu)}]
   set group [odb::dbGroup_create $region lockup_phase$phase]
   set count 0
   foreach inst [$block getInsts] {

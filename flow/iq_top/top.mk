@@ -87,9 +87,9 @@ top-place: top-floorplan
 	$(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW_DIR)/report.tcl RUN_LOG_NAME_STEM=3_place_report run
 
 # CLOCK TREE
-# The tree, then the functional repair in its hook, then hold in shift mode
-# with the shift constraints. Each later stage starts from the saved
-# database of the one before, so a stage can be run again alone.
+# The tree, then the balancing and the setup repair in its hook. Each later
+# stage starts from the saved database of the one before, so a stage can be
+# run again alone.
 top-cts: | $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) TOP_CTS_SDC=$(TOP_SDC) do-4_1_cts
 	cp $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb
