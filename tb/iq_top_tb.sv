@@ -621,6 +621,10 @@ module iq_top_tb;
       if (stream_mode != STREAM_VIRUS && (plan[i] == CLS_STORE || (plan[i] == CLS_BRANCH && rand_below(3) == 0)))
         ops[u].has_dst = 1'b0;
 
+      // In random traffic a quarter of the complex ops write no register either
+      if (stream_mode == STREAM_RANDOM && port_class_of(plan[i]) == PC_COMPLEX && rand_below(4) == 0)
+        ops[u].has_dst = 1'b0;
+
       r = rand_below(100);
       if (stream_mode == STREAM_VIRUS) ops[u].fill_delay = 8 + rand_below(6);
       else if (r < 70) ops[u].fill_delay = rand_below(7);
@@ -797,6 +801,17 @@ module iq_top_tb;
         k++;
       end
     end
+  endfunction
+
+  // Releases only the held fill of one missed load
+  function automatic void release_fill_of(int u);
+    foreach (fill_due[i]) begin
+      if (fill_due[i] == NONE && id_holder[fill_id[i]] == u) begin
+        fill_due[i] = cycle + 1;
+        return;
+      end
+    end
+    fail($sformatf("bench holds no fill for load %0d", u));
   endfunction
 
   // DRIVE ONE CYCLE
@@ -1613,25 +1628,44 @@ module iq_top_tb;
     $display("FIGURE sustained_picks_per_cycle %0.3f", figure);
   endtask
 
-  task automatic fill_all_slices(int blocker);
+  // Every entry of every slice, in a random mix of classes, less one load entry for the blocker
+  function automatic void mixed_classes(output logic [2:0] order [$]);
     logic [2:0] classes [$];
-    int count = 0;
     for (int i = 0; i < 4 * entries; i++) classes.push_back(3'(i % 4));
     for (int i = 0; i < 2 * entries - 1; i++) classes.push_back(CLS_LOAD);
     for (int i = 0; i < entries; i++) classes.push_back(CLS_STORE);
     for (int i = 0; i < entries; i++) classes.push_back((i % 3 == 0) ? CLS_DIV : CLS_MUL);
 
     // Interleave the classes so every group of six has a mix
+    order.delete();
     while (classes.size() > 0) begin
       int pick = rand_below(classes.size());
-      int u = new_op(classes[pick], blocker);
+      order.push_back(classes[pick]);
       classes.delete(pick);
+    end
+  endfunction
+
+  // Sends the ops in groups of six behind the blocker. With quiet_parity set,
+  // the ops of each port class whose count has that parity carry no destination.
+  task automatic fill_in_order(int blocker, logic [2:0] order [$], int quiet_parity = NONE);
+    int seen [4];
+    for (int c = 0; c < 4; c++) seen[c] = 0;
+    foreach (order[i]) begin
+      int u = new_op(order[i], blocker);
+      int pc = port_class_of(order[i]);
+      if (quiet_parity != NONE && seen[pc] % 2 == quiet_parity) ops[u].has_dst = 1'b0;
+      seen[pc]++;
       add(u);
-      count++;
-      if (count % LANES == 0) next_group();
+      if ((i + 1) % LANES == 0) next_group();
     end
     next_group();
     wait_sent();
+  endtask
+
+  task automatic fill_all_slices(int blocker);
+    logic [2:0] order [$];
+    mixed_classes(order);
+    fill_in_order(blocker, order);
   endtask
 
   task automatic test_peak();
@@ -1921,6 +1955,57 @@ module iq_top_tb;
     cancelled_round(DISCARDED_MISS, 24);
   endtask
 
+  // Both load slices full behind a blocker, with half of the loads set to miss
+  // and their fills due in the cycle of the report, so that the entry is
+  // re-armed by a fill folded into its own verdict. A reader of each load
+  // checks the replay's latency of at least nine. The second round sends
+  // the same loads with the other half missing, which gives a miss to every
+  // load entry but the blocker's, and keeps the miss identifiers from running out.
+  task automatic test_deep_miss();
+    int used [SLICES];
+    int poisoned [SLICES];
+
+    for (int parity = 0; parity < 2; parity++) begin
+      int blocker = new_op(CLS_LOAD);
+      int sent [$];
+      int missed = 0;
+      ops[blocker].miss_plan = 1;
+      ops[blocker].fill_delay = NONE;
+      add(blocker);
+      next_group();
+      cycles(24);
+      for (int i = 0; i < 2 * entries - 1; i++) begin
+        int u = new_op(CLS_LOAD, blocker);
+        int reader = new_op(CLS_ALU, u);
+        ops[u].miss_plan = (i % 2 == parity) ? 1 : 0;
+        ops[u].fill_delay = 0;
+        sent.push_back(u);
+        add(u);
+        add(reader);
+        if ((i + 1) % (LANES / 2) == 0) next_group();
+      end
+      next_group();
+      wait_sent();
+      cycles(12);
+      read_occ(used, poisoned);
+      if (used[4] != entries || used[5] != entries)
+        fail($sformatf("deep_miss: load slices hold %0d and %0d of %0d entries", used[4], used[5], entries));
+      release_fills();
+      drain();
+
+      foreach (sent[i]) begin
+        int u = sent[i];
+        bit planned = i % 2 == parity;
+        bit miss = ops[u].first_load != NONE && loads[ops[u].first_load].verdict == VERDICT_MISS;
+        if (miss) missed++;
+        if (planned && !miss) fail($sformatf("deep_miss: load %0d got no miss identifier", u));
+        if (!ops[u].done || ops[u].issues != (miss ? 2 : 1) || ops[u].last_replay != miss)
+          fail($sformatf("deep_miss: load %0d issued %0d times, %s", u, ops[u].issues, text_if(ops[u].done, "completed", "not completed")));
+      end
+      $display("deep_miss: %0d of %0d loads missed with the fill in the report cycle", missed, sent.size());
+    end
+  endtask
+
   // A consumer sent in every cycle from the producer's send to R+4, where R is
   // the cycle of the producer's completion on disp_done_
   task automatic window_one(logic [2:0] producer_class, logic [2:0] consumer_class);
@@ -2020,10 +2105,138 @@ module iq_top_tb;
     end
   endtask
 
+  // Every slice full behind a blocker, half of each port class without a
+  // destination. The second fill sends the same classes in the same order, so
+  // each entry gets the same op position and the other half of the ops, and
+  // every entry completes once an op with and once an op without a destination.
+  task automatic quiet_fill();
+    logic [2:0] order [$];
+    int used [SLICES];
+    int poisoned [SLICES];
+
+    mixed_classes(order);
+    for (int parity = 0; parity < 2; parity++) begin
+      int blocker = new_op(CLS_LOAD);
+      int quiet = 0;
+      ops[blocker].miss_plan = 1;
+      ops[blocker].fill_delay = NONE;
+      add(blocker);
+      next_group();
+      cycles(24);
+      fill_in_order(blocker, order, parity);
+      cycles(20);
+      read_occ(used, poisoned);
+      for (int s = 0; s < SLICES; s++) begin
+        if (used[s] != entries) fail($sformatf("no_destination: slice %0d holds %0d of %0d entries", s, used[s], entries));
+      end
+      release_fills();
+      drain();
+
+      for (int u = blocker + 1; u < next_uid; u++) begin
+        if (!ops[u].has_dst) quiet++;
+        if (!ops[u].done || ops[u].issues != 1)
+          fail($sformatf("no_destination: op %0d of the full slices issued %0d times, %s", u, ops[u].issues,
+                         text_if(ops[u].done, "completed", "not completed")));
+      end
+      $display("no_destination: full slices, %0d of %0d ops without a destination", quiet, next_uid - blocker - 1);
+    end
+  endtask
+
   task automatic test_no_destination();
     quiet_round(CLS_ALU);
     quiet_round(CLS_STORE);
     quiet_round(CLS_MUL);
+    quiet_fill();
+  endtask
+
+  // Each ALU slice holds 17 ops. Those in entries 0, 2, 4, 6 and 8 wait on an
+  // early load and the rest on a late one. Once the five holes are free again,
+  // a group of six goes to each slice and must fill the holes and entry 17,
+  // while every occupied entry in between, with one to five free entries
+  // below it, stays as it is.
+  task automatic test_refill();
+    int early;
+    int late;
+    int sizes [3];
+    int first [$];
+    int waiting [$];
+    int refill [$];
+    int used [SLICES];
+    int poisoned [SLICES];
+    int start;
+
+    early = new_op(CLS_LOAD);
+    late = new_op(CLS_LOAD);
+    ops[early].miss_plan = 1;
+    ops[early].fill_delay = NONE;
+    ops[late].miss_plan = 1;
+    ops[late].fill_delay = NONE;
+    add(early);
+    add(late);
+    next_group();
+    cycles(24);
+
+    // With the ALU slices level, rounds of four equal groups go to slices 0 to
+    // 3 in turn, and lane i of round r takes entry 6r+i of its slice.
+    sizes = '{6, 6, 5};
+    for (int r = 0; r < 3; r++) begin
+      for (int g = 0; g < 4; g++) begin
+        for (int i = 0; i < sizes[r]; i++) begin
+          int entry = 6 * r + i;
+          bit hole = entry < 10 && entry % 2 == 0;
+          int u = new_op(3'(rand_below(4)), hole ? early : late);
+          if (hole) first.push_back(u);
+          else waiting.push_back(u);
+          add(u);
+        end
+        next_group();
+      end
+    end
+    wait_sent();
+    cycles(12);
+    read_occ(used, poisoned);
+    for (int s = 0; s < 4; s++) begin
+      if (used[s] != 17) fail($sformatf("refill: slice %0d holds %0d entries, 17 sent", s, used[s]));
+    end
+
+    release_fill_of(early);
+    start = cycle;
+    foreach (first[i]) begin
+      while (!ops[first[i]].done) begin
+        @(posedge clk_core);
+        if (cycle - start > 200) begin
+          fail($sformatf("refill: op %0d behind the early load did not complete", first[i]));
+          finish_run();
+        end
+      end
+    end
+    read_occ(used, poisoned);
+    for (int s = 0; s < 4; s++) begin
+      if (used[s] != 12) fail($sformatf("refill: slice %0d holds %0d entries after the holes were freed, expected 12", s, used[s]));
+    end
+
+    for (int g = 0; g < 4; g++) begin
+      for (int i = 0; i < LANES; i++) begin
+        int u = new_op(3'(i % 4));
+        refill.push_back(u);
+        add(u);
+      end
+      next_group();
+    end
+    wait_sent();
+    cycles(30);
+    foreach (refill[i]) begin
+      if (!ops[refill[i]].done || ops[refill[i]].issues != 1)
+        fail($sformatf("refill: op %0d sent into the holes issued %0d times, %s", refill[i], ops[refill[i]].issues,
+                       text_if(ops[refill[i]].done, "completed", "not completed")));
+    end
+    foreach (waiting[i]) begin
+      if (ops[waiting[i]].issues != 0) fail($sformatf("refill: op %0d behind the late load issued before its fill", waiting[i]));
+    end
+    $display("refill: %0d ops sent into five holes and above entry 16 of each ALU slice", refill.size());
+
+    release_fill_of(late);
+    drain();
   endtask
 
   task automatic block_alu(int blocker, int per_slice);
@@ -2428,6 +2641,26 @@ module iq_top_tb;
     phase_seen = scan_phase;
   endtask
 
+  // The AHB outputs come from the top's registers, which in shift mode change
+  // only at E0. The bench moves the address bus, with no transfer, in every
+  // cycle of a burst, since in shift mode the read data register loads from it
+  // on every edge of its clock.
+  logic [33:0] bus_at_e0;
+
+  function automatic logic [33:0] ahb_outputs();
+    return {ahb_hreadyout, ahb_hresp, ahb_hrdata};
+  endfunction
+
+  function automatic void move_address();
+    logic [11:0] addresses [4] = '{REG_ID, REG_STATUS, REG_LATENCY, 12'h040};
+    ahb_haddr = addresses[rand_below(4)];
+  endfunction
+
+  function automatic void check_held(string name, string when);
+    if (ahb_outputs() !== bus_at_e0)
+      fail($sformatf("%s: AHB outputs %h changed %s, %h after E0", name, ahb_outputs(), when, bus_at_e0));
+  endfunction
+
   // Called just after a falling edge, with scan_mode high and the phases at rest
   task automatic shift_burst(int periods, string name);
     bit toggled;
@@ -2447,11 +2680,13 @@ module iq_top_tb;
         found++;
         since = 0;
         scan_in = 8'(rand_below(256));
+        bus_at_e0 = ahb_outputs();
       end else if (since >= 4) begin
         fail($sformatf("%s: no toggle of scan_phase 4 core edges after the E0 of period %0d", name, found));
         found++;
         since = 0;
       end
+      move_address();
       if (found == periods) break;
       shift_edge(toggled);
       since++;
@@ -2459,20 +2694,26 @@ module iq_top_tb;
       // scan_out holds from E1 to E3 of each period
       if (since == 1) out_e1 = scan_out;
       if (since == 2 && scan_out !== out_e1) fail($sformatf("%s: scan_out changed between E1 and E2 of period %0d", name, found));
+      if (since >= 1 && since <= 3) check_held(name, $sformatf("at E%0d of period %0d", since, found));
     end
 
     // E1 to E3 of the last period, then scan_en falls before the next edge
     for (int k = 1; k < 4; k++) begin
       shift_edge(toggled);
       if (toggled) fail($sformatf("%s: scan_phase toggled at E%0d of the last period", name, k));
+      check_held(name, $sformatf("at E%0d of the last period", k));
+      move_address();
     end
     scan_en = 1'b0;
 
-    // The phases fall in turn and rest, so scan_phase holds
+    // The phases fall in turn and rest, so scan_phase and the top's registers hold
     for (int k = 1; k <= 4; k++) begin
       shift_edge(toggled);
       if (toggled) fail($sformatf("%s: scan_phase toggled %0d core edges after the burst ended", name, k));
+      check_held(name, $sformatf("%0d core edges after the burst ended", k));
+      move_address();
     end
+    ahb_haddr = '0;
     $display("%s: %0d shift periods", name, found);
   endtask
 
@@ -2627,6 +2868,8 @@ module iq_top_tb;
       "cancelled_loads": test_cancelled_loads();
       "ready_window":    test_ready_window();
       "no_destination":  test_no_destination();
+      "refill":          test_refill();
+      "deep_miss":       test_deep_miss();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
