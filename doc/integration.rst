@@ -210,7 +210,7 @@ shift  1              1            ``clk_core`` only, shift at 200 MHz
 The block has eight chains, from
 ``scan_in[j]`` to ``scan_out[j]``. Chain j passes through the top's own segment
 j and then chain j of slices 0, 4, 1, 5, 2, 6, 3 and 7, in that order. At 24
-entries each slice has 4,582 scan flops and contributes about 573 of them to
+entries each slice has 4,614 scan flops and contributes 576 or 577 of them to
 each chain.
 
 In shift mode the block makes four phases from ``clk_core``, a quarter of the

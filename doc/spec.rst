@@ -143,11 +143,11 @@ An entry is held in flops. Its fields are listed below.
      - 2 x 1
      - allocation
    * - **total**
-     - **143**
+     - **144**
      -
 
-The class, destination, latency, payload, source tags and producer indices
-(78 bits) load only at allocation, so they sit behind one clock gate per entry.
+The class, destination with its valid bit, latency, payload, source tags and
+producer indices (79 bits) load only at allocation, so they sit behind one clock gate per entry.
 The gate is open while the entry is free, because the write enable comes too
 late for the gate. The request bit is the entry's request for the next cycle,
 formed one cycle ahead so that select starts from a flop. The entry's own
@@ -158,29 +158,30 @@ latency has passed.
 
 The age matrix keeps one bit for each pair of entries, N(N-1)/2 in all,
 because the order of j against i is the complement of i against j. Outside the
-entries the slice holds the six dispatch lane registers (414 flops), the input
+entries the slice holds the six dispatch lane registers (420 flops), the input
 registers of ``bc_in_`` and ``done_in_``, the output registers of ``bc_out_``,
 ``iss_``, ``done_out_`` and ``occ_``, the strap register and a busy bit for
-each of its nine slots, 874 flops in all. ``ver_`` and ``fill_`` are not
+each of its nine slots, 882 flops in all. ``ver_`` and ``fill_`` are not
 registered in the slice.
 
 =======================================  ===========  =====================
 Flops                                    24 entries   32 entries (estimate)
 =======================================  ===========  =====================
-entries (143 each)                       3,432        4,576
+entries (144 each)                       3,456        4,608
 age matrix                               276          496
-port registers and slot busy bits        874          874
-**slice**                                **4,582**    **5,946**
-per scan chain (eight chains)            573          743
+port registers and slot busy bits        882          882
+**slice**                                **4,614**    **5,986**
+per scan chain (eight chains)            577          749
 =======================================  ===========  =====================
 
-The 24-entry column matches the 4,582 scan flops of run s05.
+The 24-entry column matches the 4,614 registers of the slice's synthesis in
+run c06.
 
 The compares dominate the logic. Every waiting source compares its tag with
 15 others each cycle (seven remote picks and eight completions), and so do the
 12 sources of the lanes in their write cycle. Each lane source also compares
 with the destination tags of the valid entries and of the older lanes of its
-group to find its producer. At 24 entries that is 900 wakeup compares and 303
+group that write a destination, to find its producer. At 24 entries that is 900 wakeup compares and 303
 allocation compares of nine bits. Each source in turn decodes its producer
 index against the grant vector. The slice came to 36,508 cells at 24 entries
 with the winner's tag compared in every source (run s03) and to 45,131 cells
@@ -607,7 +608,7 @@ Scan
 
 Every flop is a scan flop with a synchronous reset, because ASAP7 has no scan
 flop with an asynchronous one. Each slice has eight chains, equal in length
-within 5% (about 573 flops each at 24 entries, so within about 28 flops).
+within 5% (about 577 flops each at 24 entries, so within about 28 flops).
 
 Top chain j runs from ``scan_in[j]`` through the top's segment j, then chain j
 of slices 0, 4, 1, 5, 2, 6, 3 and 7, to ``scan_out[j]``. The order follows the
@@ -693,7 +694,7 @@ Slice pins
 ~~~~~~~~~~
 
 Every slice port is on the slice's east edge, which faces the spine in both
-columns (see Top). The interface specification's port list gives 925 pins.
+columns (see Top). The interface specification's port list gives 933 pins.
 They are spread evenly along the 159.3 um edge, about 0.17 um apart, and
 alternate between M4 and M6, with M6 taken only outside the reserved bands.
 The edge offers 3,318 M4 tracks at the 48 nm pitch, so the pins fit with room
