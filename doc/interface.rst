@@ -533,6 +533,8 @@ at E1, slices 2 and 6 at E2, and slices 3 and 7 at E3.
 - ``scan_phase`` toggles at every E0, so the tester finds E0 as the core edge
   before the one at which it first samples the new value. In functional mode it
   toggles every core cycle and carries no meaning, and the core reset clears it.
+  The registered core reset is on a chain, so after a burst it holds shifted
+  data, and a capture edge may clear ``scan_phase`` instead of toggling it.
 - ``scan_in`` is captured at E0. The next bit may be driven after E0 and must
   be stable from E2 of that period until the next E0.
 - ``scan_out`` changes after E3 and is valid from E1 of the next period through

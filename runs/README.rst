@@ -199,5 +199,83 @@ and DRC are given once a run reaches the stage that measures them.
      - 4,659.6 (cells of the top)
      - SIGNOFF PASS for the virus (rerun) and for shift; the first virus run failed equiv and rtl on the first slice's scan inputs; IR 1.034% virus, 0.533% shift (:doc:`first_signoff`)
 
+   * - c06
+     - slice
+     - 22d55fc
+     - whole sign-off, both workloads
+     - +12.8
+     - 0
+     - +7.3 (FF)
+     - none short of real tracks
+     - 0
+     - 7,301.5
+     - SIGNOFF PASS for the virus and for shift; destination valid bit; 45,344 cells after synthesis, 56,726 placed; IR 0.323% virus, 0.173% shift
+   * - t05
+     - top
+     - 22d55fc with slice views of c06
+     - route, partial sign-off
+     - -289.4 at global route
+     - -1,746.6
+     - +11.8 (global route)
+     - none
+     - 0
+     - 4,575.6 (cells of the top)
+     - sign-off slack failed 1 of 36 items; 5,517 hold buffers, 9.87% of the top (:doc:`top_clock_rework`)
+   * - t06
+     - top
+     - t05 with gates moved and branches balanced behind the muxes
+     - global route
+     - -7.1
+     - not read
+     - +10.7
+     - not read
+     - not run
+     - not read
+     - 5,174 hold buffers inserted over four repairs (:doc:`top_clock_rework`)
+   * - t07
+     - top
+     - t06 with hold repaired on global routes only
+     - route, targets
+     - +9.8 at global route
+     - 0
+     - +11.3
+     - none
+     - 0
+     - 4,740.9 (cells of the top)
+     - 4,899 hold buffers, 9.21% of the top (:doc:`top_clock_rework`)
+   * - t08
+     - top
+     - t06 with a tree skew bound of 10 ps
+     - global route
+     - -0.1
+     - not read
+     - +11.9
+     - not read
+     - not run
+     - not read
+     - dropped: 6,823 hold buffers inserted
+   * - t09
+     - top
+     - t07 with the dispatch registers one tree level earlier
+     - global route
+     - -23.2
+     - not read
+     - +12.6
+     - not read
+     - not run
+     - not read
+     - dropped: 6,021 hold buffers inserted
+   * - t10
+     - top
+     - a184720 (t07 from the committed scripts)
+     - route, partial sign-off
+     - +9.8 at global route
+     - 0
+     - +11.3
+     - none
+     - 0
+     - 4,740.9 (cells of the top)
+     - sign-off placement failed: lockup latch box overlapping the clock source box (:doc:`top_clock_rework`)
+
 
 Function runs are listed with their figures in the README's target table.
