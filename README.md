@@ -12,10 +12,13 @@ staggered scan shift mode.
 
 <img src="doc/images/iq_top_routed.png" alt="The routed top with its eight slices" width="140">
 
-The design is **not signed off**. Both levels give SIGNOFF PASS for both
-workloads, but one of the project's own target checks misses: the top's own
-hold buffers are 8.76% of its cell area against 8% (3.37% over the whole
-design), as `signoff/pending` says. The RTL was frozen at commit 2a9e64b and
+The design is **not signed off**. The slice gives SIGNOFF PASS for both
+workloads. The top's whole runs of the final layout (t11) failed one item, the
+gate-level shift run, on a wrong expectation of the testbench that was then
+corrected; that check alone then passed for both workloads, and the top's
+DRC check had not finished at the time of writing. One of the project's own
+target checks misses: the top's own hold buffers are 8.76% of its cell area
+against 8% (3.37% over the whole design), as `signoff/pending` says. The RTL was frozen at commit 2a9e64b and
 changed since for three findings of a second review of the plan (rows R20 to
 R22 of doc/design_review.rst): a destination valid bit, shift phases that rest
 between bursts, and the `scan_phase` output.
@@ -33,12 +36,12 @@ slice, t11 for the top); function figures from the benches at that commit.
 | Remote dependent gap | at most 4 cycles | 4 | top bench `chains` |
 | Cells per slice | about 26,000 | 45,344 after synthesis, 56,726 placed | c06 |
 | Cells in the top | about 15,000 | 11,032 after synthesis | t11 |
-| Setup at SS, 40 ps uncertainty | slack at least 0 | slice +12.8 ps; top TOP_SETUP ps; flat +6.2 ps | c06, t11, flat |
-| Hold at SS and FF, 8 ps, both modes | slack at least 0 | slice +7.3 ps; top TOP_HOLD ps; flat +11.2 ps | c06, t11, flat |
+| Setup at SS, 40 ps uncertainty | slack at least 0 | slice +12.8 ps; top +30.7 ps; flat +6.2 ps | c06, t11, flat |
+| Hold at SS and FF, 8 ps, both modes | slack at least 0 | slice +7.3 ps; top +11.8 ps; flat +11.2 ps | c06, t11, flat |
 | SLVT share | at most 25% of cells | 5.2% of the whole design (slice 4.9%, top 8.2%) | targets |
 | Port budgets | dispatch 550, issue 500, load pipe 625, AHB 900 ps | in the constraints; sign-off's sdc and slack checks pass | c06, t11 |
 | Hold buffers | under 8% of cell area | 3.4% of the whole design; the top alone 8.8% | targets |
-| Static IR drop at 1.25 times power | at most 3% (slice 0.6%, top 1.8% at the workload's power) | slice 0.32% virus, 0.17% shift; top TOP_IR_V% virus, TOP_IR_S% shift; the two levels add to SUM_V% for the virus, SUM_V125% at 1.25 times its power | c06, t11 |
+| Static IR drop at 1.25 times power | at most 3% (slice 0.6%, top 1.8% at the workload's power) | slice 0.32% virus, 0.17% shift; top 1.00% virus (the shift run of t11 had not reached its IR check at the time of writing; 0.53% at t04); the two levels add to 1.32% for the virus, 1.65% at 1.25 times its power | c06, t11 |
 | Channels between slices | at most 10 um | 5.47 um | targets |
 | Scan chains per slice | eight, within 5% | eight of 576 to 577 flops | targets |
 | Lockup latches | at every phase crossing | 24 of 24 crossings | targets |
