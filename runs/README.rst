@@ -286,7 +286,7 @@ and DRC are given once a run reaches the stage that measures them.
      - +11.8 (FF)
      - none
      - DRC not finished when written
-     - 4,740.9 (cells of the top)
+     - 4,678.7 (cells of the top)
      - every check that finished passed but gatesim: the bench expected scan_phase to toggle at a capture edge after a burst; corrected in 11d64d3, after which gatesim alone passed for both workloads; IR 1.00% virus; hold buffers 8.76% of the top (:doc:`top_clock_rework`)
 
 Function runs are listed with their figures in the README's target table.

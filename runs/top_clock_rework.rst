@@ -111,6 +111,11 @@ registers around them then needed more.
      - 10, 0, 3,764, 1,125
      - +9.8
      - 4,899 (9.21%)
+   * - t11
+     - t10 with the lockup latch box clear of the clock source box
+     - 5, 0, 3,161, 1,779
+     - +3.7
+     - 4,945 (8.76%)
 
 The inserted counts overlap, since later repairs remove some buffers and the
 leakage recovery others; only the final layouts were counted by
