@@ -285,8 +285,8 @@ and DRC are given once a run reaches the stage that measures them.
      - 0
      - +11.8 (FF)
      - none
-     - DRC not finished when written
+     - 0 (virus run)
      - 4,678.7 (cells of the top)
-     - every check that finished passed but gatesim: the bench expected scan_phase to toggle at a capture edge after a burst; corrected in 11d64d3, after which gatesim alone passed for both workloads; IR 1.00% virus; hold buffers 8.76% of the top (:doc:`top_clock_rework`)
+     - virus run SIGNOFF FAIL on gatesim and on routing, whose tile 17 was killed (exit -9) with four sign-off runs on the machine; the shift run unfinished when written; gatesim: the bench expected scan_phase to toggle at a capture edge after a burst; corrected in 11d64d3, after which gatesim alone passed for both workloads; IR 1.00% virus; hold buffers 8.76% of the top (:doc:`top_clock_rework`)
 
 Function runs are listed with their figures in the README's target table.

@@ -50,16 +50,16 @@ iq_top-virus,bench_peak_picks_per_cycle,8
 iq_top-virus,bench_remote_dependent_gap_cycles,4
 iq_top-virus,bench_sustained_picks_per_cycle,6
 iq_top-virus,bench_virus_picks_per_cycle,5.82
-iq_top-virus,cell_area_um2,4659.64
-iq_top-virus,core_area_um2,131954
-iq_top-virus,die_area_um2,133819
-iq_top-virus,excepted_endpoints,594
+iq_top-virus,cell_area_um2,4678.66
+iq_top-virus,core_area_um2,132743
+iq_top-virus,die_area_um2,134614
+iq_top-virus,excepted_endpoints,546
 iq_top-virus,exceptions,14
-iq_top-virus,hold_slack_ns,0.011469
+iq_top-virus,hold_slack_ns,0.011804
 iq_top-virus,max_delays_ns,3.25
 iq_top-virus,period_ns,1.25
-iq_top-virus,power_mw,93.5915
-iq_top-virus,setup_slack_ns,0.062589
-iq_top-virus,synth_cells,10872
-iq_top-virus,timed_endpoints,24004
-iq_top-virus,wire_length_um,947649
+iq_top-virus,power_mw,94.4971
+iq_top-virus,setup_slack_ns,0.030691
+iq_top-virus,synth_cells,11024
+iq_top-virus,timed_endpoints,24236
+iq_top-virus,wire_length_um,969382

@@ -13,10 +13,12 @@ staggered scan shift mode.
 <img src="doc/images/iq_top_routed.png" alt="The routed top with its eight slices" width="140">
 
 The design is **not signed off**. The slice gives SIGNOFF PASS for both
-workloads. The top's whole runs of the final layout (t11) failed one item, the
-gate-level shift run, on a wrong expectation of the testbench that was then
-corrected; that check alone then passed for both workloads, and the top's
-DRC check had not finished at the time of writing. One of the project's own
+workloads. The top's whole run of the final layout (t11) for the virus ended
+SIGNOFF FAIL on two items: the gate-level shift run, on a wrong expectation of
+the testbench that was then corrected, after which that check alone passed
+for both workloads; and the routing check, where one tile's run was killed
+(exit -9) while four sign-off runs shared the machine. Its DRC passed. The
+shift workload's whole run had not finished at the time of writing. One of the project's own
 target checks misses: the top's own hold buffers are 8.76% of its cell area
 against 8% (3.37% over the whole design), as `signoff/pending` says. The RTL was frozen at commit 2a9e64b and
 changed since for three findings of a second review of the plan (rows R20 to
