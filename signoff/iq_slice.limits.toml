@@ -24,3 +24,9 @@ uncertainty_ns = [0.008, 0.040]
 [[goal]]
 figure = "bench_local_dependent_gap_cycles"
 max = 1
+
+# Outline at RTL freeze: 52% starting utilization of the frozen RTL's
+# synthesized cells, 1:2, 79.92 x 159.84 um
+[[goal]]
+figure = "die_area_um2"
+max = 12775

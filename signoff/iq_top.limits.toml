@@ -64,3 +64,9 @@ max = 1
 [[goal]]
 figure = "bench_remote_dependent_gap_cycles"
 max = 4
+
+# Outline at RTL freeze: two columns of four slices of 79.92 x 159.84 um,
+# 5.4 um channels and a 40 um spine, 202.014 x 666.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 134615
