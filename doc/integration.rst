@@ -4,10 +4,8 @@ Leuser-IQ integration notes
 Leuser-IQ is the issue scheduler of one core. It sits between rename and the
 register-file read, and it listens to the load pipe. Its top, ``iq_top``,
 contains eight hardened slices (``iq_slice``) and is delivered as one hard
-block in ASAP7, running at 800 MHz. With the slice at 79.65 by 159.3 um the
-block comes to about 201.5 by 664.2 um. That is derived from the floorplan
-and not yet from a placement on the slice's own abstract, so it may still
-move. The port and cycle contract is the interface specification,
+block in ASAP7, running at 800 MHz. With the slice at 79.92 by 159.84 um the
+block is 202.014 by 666.36 um, the outline at RTL freeze. The port and cycle contract is the interface specification,
 *Leuser-IQ interface*, and the design is described in the
 *Leuser-IQ specification*. Neither is repeated here.
 

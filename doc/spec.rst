@@ -670,18 +670,20 @@ Slice outline
 
 The slice is a 1:2 rectangle (width to height) at 52% starting utilization,
 kept low because the design is wire-bound. The outline is derived from the
-synthesized netlist at 24 entries (run s05), with the growth of the flops that
-become scan flops added, and a 1.08 um margin (four rows) around the core.
+synthesized netlist of the frozen RTL at 24 entries (run c06), with the growth
+of the flops that become scan flops added, and a 1.08 um margin (four rows)
+around the core. It is the outline at RTL freeze, and the sign-off limits hold
+the die to it (12,775 um² at most).
 
 ==============================  ======================
-Item                            Run s05
+Item                            Run c06
 ==============================  ======================
-cells after synthesis           45,131
-cell area after synthesis       5,992.8 um²
-scan flops                      4,582
-area added by scan flops        334.0 um²
-core at 52%                     77.49 x 157.14 um
-die                             79.65 x 159.3 um
+cells after synthesis           45,344
+cell area after synthesis       6,012.1 um²
+scan flops                      4,614
+area added by scan flops        336.4 um²
+core at 52%                     77.76 x 157.68 um
+die                             79.92 x 159.84 um
 ==============================  ======================
 
 The plan's first estimate, 62 x 124 um from 26,000 cells, was too small by the
@@ -695,9 +697,9 @@ Slice pins
 
 Every slice port is on the slice's east edge, which faces the spine in both
 columns (see Top). The interface specification's port list gives 933 pins.
-They are spread evenly along the 159.3 um edge, about 0.17 um apart, and
+They are spread evenly along the 159.84 um edge, about 0.17 um apart, and
 alternate between M4 and M6, with M6 taken only outside the reserved bands.
-The edge offers 3,318 M4 tracks at the 48 nm pitch, so the pins fit with room
+The edge offers 3,330 M4 tracks at the 48 nm pitch, so the pins fit with room
 to spare.
 
 The pins follow the data flow from north to south: ``dsp_``, ``bc_in_``,
@@ -708,7 +710,7 @@ together. The ``dsp_`` pins take the northern 70 um of the edge, and the
 south edge, with ``iss_`` below them.
 
 In the slice, bands of M6 that make up a third of its tracks (about 830 of
-2,489 over 159.3 um) are kept free of wiring for the top, and the slice
+2,497 over 159.84 um) are kept free of wiring for the top, and the slice
 abstract shows them open. They carry the top's horizontal wiring across the
 slice: the turns of the vertical buses on M7 towards the spine, the load-pipe
 signals from the east edge, and the AHB-Lite and test signals from the west
@@ -736,12 +738,11 @@ Instance      Column   Row    Orientation
 ============  =======  =====  ===========
 
 Rows are numbered from the north. The spine, 40.014 um wide, holds the top's
-logic and its vertical buses. With the s05 outline, 5.4 um channels, a row
-band of 4.32 um at the north and south ends and a 1.08 um margin, the die
-comes to 2 x 79.65 + 40.01 + 2.16 = 201.5 um by
-4 x 159.3 + 3 x 5.4 + 8.64 + 2.16 = 664.2 um. The top has not yet been placed
-on this outline. Its only placement (run t02) used a stand-in slice of
-62.1 x 124.2 um.
+logic and its vertical buses. With the frozen slice outline, 5.4 um
+channels, a row band of 4.32 um at the north and south ends and a 1.08 um
+margin, the die comes to 2 x 79.92 + 40.014 + 2.16 = 202.014 um by
+4 x 159.84 + 3 x 5.4 + 8.64 + 2.16 = 666.36 um (134,615 um², the top's outline
+at RTL freeze).
 
 At the most loaded section of the spine, near the south edge, about 1,450 wires
 run vertically: the dispatch bus (414), the relayed picks and completions
@@ -891,11 +892,11 @@ s01), so ``ENTRIES`` is 24, the floor.
 
 =====================================  =====================================
 ``ENTRIES``                            24
-slice cells after synthesis            45,131 (run s05), 36,508 before the
+slice cells after synthesis            45,344 (run c06), 36,508 before the
                                        timing changes (run s03)
-against the 26,000-cell target         19,131 over (74%)
-against the 52,000-cell ceiling        6,869 under
-slice outline at 52%                   79.65 x 159.3 um
+against the 26,000-cell target         19,344 over (74%)
+against the 52,000-cell ceiling        6,656 under
+slice outline at 52%                   79.92 x 159.84 um
 =====================================  =====================================
 
 The plan estimated about 30,000 cells at 24 entries. The s03 netlist was
@@ -907,10 +908,10 @@ allocation compares of each lane source with every entry and the older lanes,
 the six-way write of the indices, and the decode of each index against the
 grant. Nothing was cut or padded to approach the target.
 
-With eight slices of 45,131 cells and the top's 11,339 after synthesis (run
-t01), the block comes to about 372,000 cells before placement, against the
-223,000 of the plan. The die grows from the plan's 180 by 530 um to about
-201.5 by 664.2 um.
+With eight slices of 45,344 cells and the top's 11,032 after synthesis (runs
+c06 and t11), the block comes to about 373,800 cells before placement, against
+the 223,000 of the plan. The die grows from the plan's 180 by 530 um to
+202.014 by 666.36 um.
 
 
 Power workloads
