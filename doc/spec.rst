@@ -689,8 +689,25 @@ die                             79.92 x 159.84 um
 The plan's first estimate, 62 x 124 um from 26,000 cells, was too small by the
 cells that the slice took over its target (see Size). After placement the
 utilization is 57.0%, with the buffers of timing repair and the tap cells. The
-placer keeps the 24 request flops together near the middle of the entry array,
-so no region or padding is set for the wakeup loop.
+placer keeps the 24 request flops together on the west side of the entry
+array, 30 to 70 um south of the age matrix, so no region or padding is set for
+the wakeup loop.
+
+.. figure:: images/iq_slice_cells.png
+   :alt: Placed slice with its cells coloured by group
+
+   The placed slice (``make slice-picture-cells``), with the power grid and
+   the wiring hidden. Blue is the entry array, red the age matrix and select,
+   yellow allocation, green the dispatch lanes, broadcast registers, winner
+   mux and issue registers, and magenta the 24 entry clock gates.
+
+The netlist is flat and only flops and clock gates keep their RTL names, so
+the picture sorts each logic cell by the registers that reach it and that it
+feeds. Allocation is the logic that sees only the valid bits of the entries
+and lanes, and the select is the logic after the age matrix that sees no entry
+field. The age matrix and select are placed in the north-west, allocation just
+south-east of them, and most of the lane and broadcast logic along the east
+edge, next to the slice pins.
 
 Slice pins
 ~~~~~~~~~~

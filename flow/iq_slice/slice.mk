@@ -178,3 +178,14 @@ slice-picture: $(SLICE_PLACED)/timing.txt
 slice-picture-routed: $(SLICE_RESULTS)/6_final.def
 	cd $(SLICE_RESULTS) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_RESULTS)/6_final.def \
 		PICTURE=$(ROOT)/doc/images/iq_slice_routed.png $(VIEW_CMD) -exit $(SLICE_DIR)/picture.tcl
+
+# The placed cells coloured by group, without the grid and the wiring. The
+# highlights need the GUI, which runs offscreen here. The image is then cut to
+# the web palette, which keeps the group colours exact and the file small.
+.PHONY: slice-picture-cells
+
+slice-picture-cells: $(SLICE_DETAILED)/iq_slice.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$(ROOT)/doc/images/iq_slice_cells.png \
+		$(VIEW_CMD) -gui -exit -no_init -threads 2 $(SLICE_DIR)/picture_cells.tcl
+	magick $(ROOT)/doc/images/iq_slice_cells.png -alpha off +dither -remap netscape: \
+		PNG8:$(ROOT)/doc/images/iq_slice_cells.png
