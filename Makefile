@@ -14,6 +14,7 @@ include tools/tools.mk
 -include flow/iq_slice/slice.mk
 -include flow/iq_top/top.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -33,47 +33,225 @@ places the slice as drawn and the east column mirrors it, so all slice pins
 face the central spine. None of this changes the block's own pin edges.
 
 
-Deliverables
-------------
+Hand-off views
+--------------
 
-Every hand-off view comes from the Makefile and is written under ``build/``,
-which is not part of the checkout. The constraints are kept in
-``constraints/``.
+``make handoff`` collects the views of the final layouts of both levels in
+``build/handoff/`` and writes a manifest beside them. It rebuilds no layout.
+The slice's views come from its own flow (``make slice-views``), and the top's
+GDS and netlist from its final stage. The top's SPEF per corner, its SDC per
+mode and the chain definitions are made by the target from the top's final
+database and the final netlists. A missing view fails the target, and so does
+a top GDS that does not place the slice's own layout exactly eight times.
+``build/`` is not part of the checkout, so none of these files is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
-     - State
+     - Slice, in ``iq_slice/``
+     - Top, in ``iq_top/``
    * - GDS
-     - slice, and the top with the slices merged
-     - not built yet
+     - ``iq_slice.gds``
+     - ``iq_top.gds``, with the slice's layout merged
+   * - netlist, with scan and the clock tree
+     - ``iq_slice.v``
+     - ``iq_top.v``
    * - LEF abstract
-     - slice, top
-     - not built yet
+     - ``iq_slice.lef``
+     - not part of the hand-off
    * - Liberty timing model
-     - slice, top
-     - not built yet
-   * - netlist
-     - slice, top
-     - not built yet
+     - ``iq_slice_slow.lib``, ``iq_slice_typ.lib``, ``iq_slice_fast.lib``
+     - not part of the hand-off
    * - SPEF
-     - slice, top
-     - not built yet
-   * - SDC, one per mode (``func``, ``shift``)
-     - slice, top
-     - source constraints written, hand-off copies not built yet
+     - ``iq_slice_slow.spef``, ``iq_slice_typ.spef``, ``iq_slice_fast.spef``
+     - ``iq_top_slow.spef``, ``iq_top_typ.spef``, ``iq_top_fast.spef``
+   * - SDC, one per mode
+     - ``iq_slice_func.sdc``, ``iq_slice_shift.sdc``
+     - ``iq_top_func.sdc``, ``iq_top_shift.sdc``
    * - scan chain definitions
-     - top
-     - not built yet
-   * - IR-drop results, for the power virus and continuous shift
-     - slice, top
-     - not built yet
-   * - timing results, both modes at SS and FF
-     - slice, top
-     - not built yet
+     - (in the top's file)
+     - ``iq_top.chains``
+   * - DEF ``SCANCHAINS`` section
+     - ``iq_slice_scan.def``
+     - ``iq_top_scan.def``
 
+Each corner of the top's SPEF is extracted from the final database in a
+session of its own, with the Liberty of that corner. The ASAP7 kit has one set
+of extraction rules, so the three SPEF files of a level hold the same
+parasitics, and the corners differ only in the Liberty that goes with them.
+
+The top's SDC of each mode is its source constraints read again on the final
+layout, at SS and FF with the extracted wires and propagated clocks, and
+written out. The port delays refer to the register clock pin nearest the mean
+arrival of the final tree. That pin can differ from the one in the flow's own
+final constraints, which was chosen when the tree was built.
+
+The inputs are make variables. We point them at another build when the views
+are collected from a run that was made elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``HANDOFF_RUN``
+     - ``unnamed``
+     - run label in the manifest
+   * - ``HANDOFF_SLICE_RESULTS``
+     - ``build/flow_slice/orfs/results/asap7/iq_slice/base``
+     - the slice's final results and views
+   * - ``HANDOFF_TOP_RESULTS``
+     - ``build/flow_top/results/asap7/iq_top/base``
+     - the top's final results
+   * - ``HANDOFF_TOP_VIEWS``
+     - ``build/flow_top/views``
+     - where the top's SPEF and SDC are written
+   * - ``CHAINS_DIR``
+     - ``build/chains``
+     - chain definitions and their check
+
+Manifest
+~~~~~~~~
+
+``build/handoff/MANIFEST`` has one line per view, with these fields separated
+by spaces:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Content
+   * - path
+     - relative to ``build/handoff/``
+   * - level
+     - ``slice`` or ``top``
+   * - kind
+     - ``gds``, ``netlist``, ``lef``, ``liberty_CORNER``, ``spef_CORNER``,
+       ``sdc_MODE``, ``chains`` or ``scan_def``
+   * - bytes
+     - file size
+   * - sha256
+     - digest of the file
+   * - run
+     - ``HANDOFF_RUN``
+   * - commit
+     - short hash of the checkout, with ``-dirty`` when a tracked file differs
+       from it
+
+For example::
+
+   iq_top/iq_top_shift.sdc top sdc_shift 557301 38039cd1...9db262 t11 95188de
+
+Note that the commit is that of the checkout when the views are collected. It
+is the commit of the layout only when the layout was built from the same
+checkout, so the run label should name the layout run.
+
+Chain definitions
+~~~~~~~~~~~~~~~~~
+
+``iq_top.chains`` is traced from the final netlists of the top and the slice.
+Each chain is followed from ``scan_in[j]`` through the SI pin and the Q or QN
+output of every scan flop, through the buffers and inverters that the flow
+inserted, through the lockup latches from D to Q, and through each slice from
+its ``scan_in[k]`` to the end of its chain k, to ``scan_out[j]``. A fork, a
+dead end or a loop stops the trace with an error. The phase of a flop, latch
+or slice is found by following its clock back through the clock tree and its
+clock mux to the phase register.
+
+The file is plain text with one record per line and fields separated by
+spaces. Lines that begin with ``#`` are comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Meaning
+   * - ``design TOP``
+     - the top module
+   * - ``netlist MODULE FILE sha256 DIGEST``
+     - a netlist that was traced (the top's line comes first)
+   * - ``slice_chain K in PORT out PORT length N inverted P``
+     - chain K of the slice
+   * - ``chain J in PORT out PORT length N inverted P lockups M``
+     - chain J of the top
+   * - ``segment J ORDER NAME phase K length N first POSITION inverted P [in PORT out PORT]``
+     - the segments of chain J in shift order, ``top`` for the top's own
+       flops and the instance name for a slice, with the slice's ports
+   * - ``lockup J INSTANCE phase K after SEGMENT before SEGMENT``
+     - a lockup latch of chain J and the segments on either side
+   * - ``flop J POSITION INSTANCE inverted P``
+     - a flop of the top's own segment of chain J
+   * - ``slice_flop K POSITION INSTANCE inverted P``
+     - a flop of the slice's chain K
+
+The fields follow these rules:
+
+- A length counts scan flops. The lockup latches add no shift stage.
+- Position 1 is the flop nearest ``scan_in``. A bit sent into the chain sits
+  at position p after p shifts and leaves ``scan_out`` after ``length``
+  shifts. ``first`` is the position of a segment's first flop in the top's
+  chain.
+- ``inverted`` is 1 where the bit arrives as its complement. For a flop it is
+  the value that the flop holds, for a segment the bit that enters it, and
+  for a chain the bit at ``scan_out``. A slice flop at slice position q sits
+  at position ``first + q - 1`` of the top's chain, and its inversion is that
+  of the segment and that of the ``slice_flop`` record, added modulo 2.
+- ``phase`` is the shift phase of the segment's clock, and ``-`` for an empty
+  segment. A lockup latch's phase is that of the clock that closes it, which
+  is the phase of the segment before it.
+
+The present final netlists give these chains. Each has the top's own segment
+on phase 0, then slices 0, 4, 1, 5, 2, 6, 3 and 7 on phases 0, 0, 1, 1, 2, 2,
+3 and 3, and three lockup latches, after slices 4, 5 and 6.
+
+=====  ============  ===========  ===============  ========
+Chain  Top's flops   Slice flops  Length in flops  Inverted
+=====  ============  ===========  ===============  ========
+0, 4   314           8 x 576      4,922            no
+1, 5   314           8 x 577      4,930            no
+2, 6   314           8 x 577      4,930            no
+3, 7   315           8 x 577      4,931            yes
+=====  ============  ===========  ===============  ========
+
+DEF scan chains
+~~~~~~~~~~~~~~~
+
+``iq_top_scan.def`` and ``iq_slice_scan.def`` hold a DEF ``SCANCHAINS``
+section each, to be read with the level's DEF. Chain j is named ``chainj``,
+starts at pin ``scan_in[j]`` and stops at pin ``scan_out[j]``, and lists its
+elements in shift order under ``ORDERED``. In the top a flop is
+``( IN SI ) ( OUT QN )``, a slice is one element with its ports and
+``( BITS N )``, and a lockup latch is ``( IN D ) ( OUT Q ) ( BITS 0 )``. DEF
+has no field for an inversion, which is given in the chain definitions only.
+
+Chain check
+~~~~~~~~~~~
+
+``make chains-check`` traces the definitions and gives each chain's length
+and inversion to the shift testbench, which runs on the final netlists
+through ``make check-shift-top``. The testbench passes a chain only when the
+pattern sent into ``scan_in[j]`` leaves ``scan_out[j]`` exactly that many
+shifts later, with that inversion, over 256 compared bits. The check then
+prints one line per chain and fails on any chain that differs, on a
+simulation that fails or gives no result, and on definitions that were traced
+from other netlists than the ones simulated::
+
+   chain 3: defined as 4931 flops, inverted, 3 lockups; simulation 4931 shifts, inverted
+   CHAINS PASS: 8 chains as defined
+
+``make chains-bad-inputs`` runs the check on a case in ``tests/cases`` whose
+lockup latch on chain 6 is clocked by the phase that it feeds. That latch is
+open when the slice before it launches, so the chain shifts one stage short
+(23 shifts for 24 flops), and the check must fail with::
+
+   chain 6: defined as 24 flops, 3 lockups; simulation 23 shifts  DIFFERS
+
+The same case runs with the latch on its own phase and must pass. Note that
+two flops swapped within a chain change neither its length nor its shift
+depth, so the check cannot see them. The order in the definitions is that of
+the netlist that was traced.
 
 Rename
 ------

@@ -200,6 +200,8 @@ check-bad-inputs: $(CELL_MODELS)
 	$(call passing_case,shift_modes_good,$(SUBMAKE) check-shift-modes SHIFT_MODES_DIR=$(BAD_DIR)/shift_modes_good,^SHIFT MODES PASS)
 	$(call failing_case,shift_modes_free_running,$(SUBMAKE) check-shift-modes SHIFT_MODES_DIR=$(BAD_DIR)/shift_modes_free_running \
 	  SHIFT_MODES_FILES="$(ROOT)/rtl/iq_slice.f $(BAD_DIR)/free_running.f",^SHIFT MODES FAIL slice [0-9]: rose .* without a core edge)
+	$(call failing_case,chains_lockup_late,$(SUBMAKE) chains-check CHAINS_DIR=$(BAD_DIR)/chains_lockup_late \
+	  CHAINS_TOP_NETLIST=$(CHECKS_CASES)/chains_lockup_late.v CHAINS_SLICE_NETLIST=$(CHECKS_CASES)/chains_good.v,^chain 6: defined as 24 flops.* simulation 23 shifts  DIFFERS)
 	$(call failing_case,shift_no_report,$(SUBMAKE) check-shift-slice SHIFT_SLICE_DIR=$(BAD_DIR)/shift_no_report \
 	  SHIFT_SLICE_NETLIST=$(CHECKS_CASES)/chains_good.v SHIFT_SLICE_CHAINS=$(BAD_DIR)/absent.txt,SHIFT FAIL: cannot open)
 
