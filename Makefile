@@ -15,6 +15,7 @@ include tools/tools.mk
 -include flow/iq_top/top.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
+-include scripts/account.mk
 
 clean:
 	rm -rf $(BUILD)/*
