@@ -65,16 +65,18 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_CTS_SDC            = $(TOP_SDC)
 # Hold is repaired to 10 ps beyond the uncertainty, which covers the step from
-# estimated to extracted wires.
+# estimated to extracted wires. The repair itself runs after global routing in
+# hold.tcl (top.mk), and this margin is also the ECO stage's.
 export HOLD_SLACK_MARGIN      = 10
 # Setup is repaired to 30 ps, about as far as the long hops to slices 3 and 7
 # moved between global routes and extraction.
 export SETUP_SLACK_MARGIN     = 30
 
 # ROUTING
-# The repair on global routes also buffers most nets that enter or cross the
-# slices, about 19,600 buffers here, though slew and load do not ask for it.
-# It stays on because the slew and hold repairs on global routes need it.
+# The repair on global routes also inserts about 19,250 buffers in some 17,200
+# nets longer than about 30 um, to hold their edges near 70 ps, though slew and
+# load limits do not ask for it (runs/placed_cells.rst). It stays on because
+# the slew repair on global routes needs it.
 export MIN_CLK_ROUTING_LAYER = M4
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
 

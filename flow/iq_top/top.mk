@@ -1,6 +1,6 @@
 TOP_FLOW_DIR := $(ROOT)/flow/iq_top
 TOP_BUILD    := $(BUILD)/flow_top
-TOP_THREADS  := 4
+TOP_THREADS  := 6
 
 # INPUTS
 TOP_SLICE_RESULTS ?= $(BUILD)/flow_slice/orfs/results/asap7/iq_slice/base
@@ -95,15 +95,23 @@ top-cts: | $(TOP_RESULTS)/3_place.odb
 	cp $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb
 
 # ROUTING
-# Hold is repaired only on the global routes, in func mode by the flow and in
-# shift mode here, both to 10 ps, which covers the step to extracted wires.
-# Both modes are then reported, the shift mode from its own constraints.
+# The flow's repair on global routes fixes setup only (its hold margin is set
+# out of reach). Hold is repaired after it on the same global routes, once
+# with the functional constraints and once with the shift constraints, each
+# to 10 ps, which covers the step to extracted wires. Both modes are then
+# reported, the shift mode from its own constraints.
+TOP_HOLD_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+TOP_HOLD = $(TOP_ORFS) TOP_HOLD_PARASITICS=global_routing TOP_HOLD_MARGIN=10 TOP_HOLD_CELLS='$(TOP_HOLD_CELLS)' \
+  RUN_SCRIPT=$(TOP_FLOW_DIR)/hold.tcl
+
 top-grt: | $(TOP_RESULTS)/4_cts.odb
-	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) HOLD_SLACK_MARGIN=-100000 do-5_1_grt
 	echo "source $(TOP_SHIFT_SDC)" > $(TOP_RESULTS)/5_1_shift.sdc
-	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_func.odb
-	$(TOP_ORFS) TOP_SHIFT_INPUT=5_1_grt_func.odb TOP_SHIFT_SDC_FILE=5_1_shift.sdc TOP_SHIFT_PARASITICS=global_routing TOP_SHIFT_HOLD_MARGIN=10 \
-	  TOP_SHIFT_OUTPUT=5_1_grt.odb RUN_SCRIPT=$(TOP_FLOW_DIR)/shift_hold.tcl RUN_LOG_NAME_STEM=5_1_shift_hold run
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_setup.odb
+	$(TOP_HOLD) TOP_HOLD_INPUT=5_1_grt_setup.odb TOP_HOLD_SDC_FILE=5_1_grt.sdc \
+	  TOP_HOLD_OUTPUT=5_1_grt_func.odb RUN_LOG_NAME_STEM=5_1_func_hold run
+	$(TOP_HOLD) TOP_HOLD_INPUT=5_1_grt_func.odb TOP_HOLD_SDC_FILE=5_1_shift.sdc \
+	  TOP_HOLD_OUTPUT=5_1_grt.odb RUN_LOG_NAME_STEM=5_1_shift_hold run
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile top-report-grt
 
 top-report-grt: | $(TOP_RESULTS)/5_1_grt.odb
