@@ -289,4 +289,16 @@ and DRC are given once a run reaches the stage that measures them.
      - 4,678.7 (cells of the top)
      - virus run SIGNOFF FAIL on gatesim and on routing, whose tile 17 was killed (exit -9) with four sign-off runs on the machine; the shift run unfinished when written; gatesim: the bench expected scan_phase to toggle at a capture edge after a burst; corrected in 11d64d3, after which gatesim alone passed for both workloads; IR 1.00% virus; hold buffers 8.76% of the top (:doc:`top_clock_rework`)
 
+   * - t12
+     - top
+     - t11 from its clock tree, with the hold repair of flow/iq_top/hold.tcl
+     - route, sign-off timing groups, targets
+     - +45.7
+     - 0
+     - +11.6 (FF)
+     - none
+     - 0 (router)
+     - 4,406.4 (cells of the top)
+     - hold repaired with the library's hold buffers after a setup-only repair on global routes; 3,717 hold cells, 5.75% of the top (was 8.76%); every target passes (:doc:`top_hold_cells`)
+
 Function runs are listed with their figures in the README's target table.
