@@ -87,8 +87,8 @@ class Completion:
 class Lane:
     seq: int
     uop: Uop
-    lat: int
     ready: list
+    lat: int = 0              # from the latency table at steering
 
 
 @dataclass
@@ -172,23 +172,46 @@ class ExecutionSide:
 
     def __init__(self):
         self.report = [None] * SLOTS     # last report of each slot, True for a hit
+        self.owed = [False] * SLOTS      # a load of the slot is on its way to its report
         self.loads = {}                  # (port, cycle on iss_) -> slot
-        self.discarded = {}              # (cycle on iss_, port) -> discarded
+        self.waiting = {}                # (cycle on iss_, port) -> slots still without a report
+        self.discarded = {}              # (cycle on iss_, port) -> discarded, None until judged
 
     def observe(self, cycle, records, ld_valid, ld_hit):
         # reports of this cycle, a missing one counts as a hit
         for port in range(2):
             slot = self.loads.pop((port, cycle - REPORT_DELAY), None)
-            if slot is not None:
-                self.report[slot] = ld_hit[port] if ld_valid[port] else True
+            if slot is None:
+                continue
+            hit = ld_hit[port] if ld_valid[port] else True
+            self.report[slot] = hit
+            self.owed[slot] = False
+            for key, pending in list(self.waiting.items()):
+                if not pending >> slot & 1:
+                    continue
+                pending &= ~(1 << slot)
+                if not hit:
+                    self.discarded[key] = True
+                    del self.waiting[key]
+                elif pending:
+                    self.waiting[key] = pending
+                else:
+                    self.discarded[key] = False
+                    del self.waiting[key]
 
         # a new load of the slot ends the old report
         for port in range(2):
             record = records[4 + port]
-            if record is not None:
-                self.report[record["slot"]] = None
-                self.loads[(port, cycle)] = record["slot"]
+            if record is None:
+                continue
+            slot = record["slot"]
+            if any(pending >> slot & 1 for pending in self.waiting.values()):
+                raise AssertionError(f"cycle {cycle}: slot {slot} loaded again while an op waits for its report")
+            self.report[slot] = None
+            self.owed[slot] = True
+            self.loads[(port, cycle)] = slot
 
+        # Below a load latency of 4 an op can arrive before its slot's report and is judged when it comes.
         for s, record in enumerate(records):
             if record is None:
                 continue
@@ -196,13 +219,21 @@ class ExecutionSide:
             if record["slot"] is not None:
                 vec &= ~(1 << record["slot"])
             missed = False
+            pending = 0
             for slot in range(SLOTS):
                 if not vec >> slot & 1:
                     continue
                 if self.report[slot] is None:
-                    raise AssertionError(f"cycle {cycle}: port {s} carries slot {slot}, which has no report")
-                missed |= not self.report[slot]
-            self.discarded[(cycle, s)] = missed
+                    if not self.owed[slot]:
+                        raise AssertionError(f"cycle {cycle}: port {s} carries slot {slot}, which names no load")
+                    pending |= 1 << slot
+                else:
+                    missed |= not self.report[slot]
+            if missed or not pending:
+                self.discarded[(cycle, s)] = missed
+            else:
+                self.discarded[(cycle, s)] = None
+                self.waiting[(cycle, s)] = pending
 
 
 class IqTop:
@@ -219,6 +250,7 @@ class IqTop:
         self.top_free = [self.entries] * SLICES
         self.steer_stage = []               # disp_ register
         self.alloc_stage = [[] for _ in range(SLICES)]   # dsp_ register
+        self.lane_stage = [[] for _ in range(SLICES)]    # slice dispatch register
         self.bc_out = [None] * SLICES
         self.relay_bc = [None] * SLICES
         self.done_out = [None] * SLICES
@@ -230,6 +262,7 @@ class IqTop:
         self.load_issues = {}               # (port, cycle on iss_) -> slot
         self.ld_reg = None
         self.ver_reg = None
+        self.fill_reg = None                # second fill register, drives fill_
         self.producers = {}                 # tag -> cycle of its completion on disp_done_, None in flight
         self.execution = ExecutionSide()
 
@@ -303,7 +336,7 @@ class IqTop:
         self.check_rename(dispatch)
 
         verdict = self.ver_reg
-        fill_now = self.ld_reg["fill"] if self.ld_reg else None
+        fill_now = self.fill_reg
 
         # SLICES
         picks = [None] * SLICES
@@ -353,27 +386,27 @@ class IqTop:
                 sl.entries.remove(done_entry)
 
             # allocation, lane order is age order
-            for lane in self.alloc_stage[sl.index]:
+            for lane in self.lane_stage[sl.index]:
                 sources = [Source(lane.uop.src0, lane.ready[0]), Source(lane.uop.src1, lane.ready[1])]
                 sl.entries.append(Entry(lane.seq, lane.uop, lane.lat, sources))
             if len(sl.entries) > sl.size:
-                raise AssertionError(f"slice {sl.index} written beyond its entries")
+                raise AssertionError(f"cycle {self.cycle}: slice {sl.index} written beyond its entries")
 
             # wakeup
+            # A pick or broadcast that meets a miss at this edge wakes nobody, so no source is poisoned by it.
+            own = self.filter(picks[sl.index], verdict)
+            remote = [self.filter(bc, verdict) if other != sl.index else None for other, bc in enumerate(sl.bc_in)]
             for e in sl.entries:
                 for src in e.src:
-                    own = picks[sl.index]
                     if own is not None and not src.woken and src.tag == own.tag and e is not winner:
                         src.woken, src.count, src.vec, src.poison = True, own.lat - 1, own.vec, False
-                    for other in range(SLICES):
-                        bc = sl.bc_in[other]
-                        if other != sl.index and bc is not None and not src.woken and src.tag == bc.tag:
+                    for bc in remote:
+                        if bc is not None and not src.woken and src.tag == bc.tag:
                             src.woken, src.count, src.vec, src.poison = True, max(bc.lat - 4, 0), bc.vec, False
                     for tag in sl.done_in:
                         if tag is not None and src.tag == tag:
                             src.woken, src.count, src.vec, src.poison = True, 0, 0, False
 
-            # verdict on entries
             if verdict is not None:
                 self.apply_verdict(sl, verdict)
 
@@ -409,7 +442,7 @@ class IqTop:
             if reports:
                 new_ver = reports
                 for v in reports:
-                    # A fill in the report's own cycle reaches the slices before the verdict.
+                    # A fill in the report's own cycle reaches the slices at the verdict's edge, before the miss marks the load.
                     if not v.hit and self.ld_reg["fill"] == v.miss_id:
                         v.filled = True
         for port in range(2):
@@ -422,23 +455,25 @@ class IqTop:
         lanes = self.steer_stage
         if lanes:
             choice, taken = self.steer(lanes)
+            seen = wake_tags(self.relay_done + self.relay_done_last)
             for lane, target in zip(lanes, choice):
+                lane.lat = effective(self.latency[lane.uop.cls])
                 for i, tag in enumerate((lane.uop.src0, lane.uop.src1)):
-                    seen = wake_tags(self.relay_done + self.relay_done_last)
                     if not lane.ready[i] and tag in seen:
                         lane.ready[i] = True
                 new_alloc[target].append(lane)
             for s in range(SLICES):
                 self.top_free[s] -= taken[s]
+
+        # An entry counts as free from the cycle after its credit.
         for s in range(SLICES):
-            if self.done_out[s] is not None:
+            if self.relay_done[s] is not None:
                 self.top_free[s] += 1
         new_steer = []
         for uop in dispatch:
             if uop is None:
                 continue
-            lat = effective(self.latency[uop.cls])
-            new_steer.append(Lane(self.seq, uop, lat, [uop.src0_ready, uop.src1_ready]))
+            new_steer.append(Lane(self.seq, uop, [uop.src0_ready, uop.src1_ready]))
             self.seq += 1
 
         # EDGE
@@ -453,8 +488,10 @@ class IqTop:
         self.iss_top = self.iss_slice
         self.iss_slice = new_iss
         self.slots_held = slots_next
+        self.lane_stage = self.alloc_stage
         self.alloc_stage = new_alloc
         self.steer_stage = new_steer
+        self.fill_reg = self.ld_reg["fill"] if self.ld_reg else None
         self.ld_reg = new_ld
         self.ver_reg = new_ver
         self.cycle += 1

@@ -4,8 +4,8 @@ MODEL_BUILD   := $(BUILD)/model
 MURPHI_MODELS := iq_messages iq_pipeline
 MODEL_THREADS ?= 2
 MODEL_TIMEOUT ?= 300
-MESSAGE_FAULTS  := 1 2 3 4 5 6
-PIPELINE_FAULTS := 1 2 3 4 5 6 7
+MESSAGE_FAULTS  := 1 2 3 4 5 6 7
+PIPELINE_FAULTS := 1 2 3 4 5 6 7 8 9
 
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck --max-errors 1
 
@@ -33,7 +33,7 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
 	@cat $(MODEL_BUILD)/$*.time
 
 model-python:
-	cd $(MODEL_DIR) && python3 -m unittest -v test_iq_model
+	cd $(MODEL_DIR) && PYTHONDONTWRITEBYTECODE=1 python3 -m unittest -v test_iq_model
 
 # Every fault variant must fail, or the property that guards its rule is not being checked.
 model-faults:
@@ -47,6 +47,8 @@ model-faults:
 	  if timeout $(MODEL_TIMEOUT) $$base > $$base.log 2>&1; then echo "$$name fault $$fault: passed, expected a failure"; exit 1; fi; \
 	  grep -q "error(s) found" $$base.log || { echo "$$name fault $$fault: unfinished"; exit 1; }; \
 	  message=$$(grep -A2 'error trace for' $$base.log | sed -n 3p); \
-	  [ -n "$$message" ] || message=$$(grep -m1 'violated' $$base.log); \
-	  echo "$$name fault $$fault:$$message"; \
+	  [ -n "$$message" ] || message=$$(grep -m1 'violated' $$base.log || true); \
+	  [ -n "$$message" ] || { echo "$$name fault $$fault: no property failed, only a cover point"; exit 1; }; \
+	  steps=$$(grep -c '^Rule' $$base.log || true); \
+	  echo "$$name fault $$fault:$$message ($$steps steps)"; \
 	done

@@ -1,7 +1,7 @@
 import unittest
 
-from iq_model import (ALU, DIV, ENTRIES, LOAD, MUL, PORT_SLOTS, PORT_STORE, STORE, IqTop, REPLAY_LATENCY,
-                      RESET_LATENCY, RenameFault, Uop)
+from iq_model import (ALU, DIV, ENTRIES, LOAD, MUL, PORT_LOAD, PORT_SLOTS, PORT_STORE, STORE, IqTop,
+                      REPLAY_LATENCY, RESET_LATENCY, RenameFault, Uop)
 
 
 class Bench:
@@ -60,7 +60,28 @@ class InterfaceExamples(unittest.TestCase):
         bench = Bench()
         d = bench.start
         bench.run(10, dispatch={d: [alu(10)]})
-        self.assertEqual([c for c, _, _ in bench.issued(10)], [d + 5])
+        self.assertEqual([c for c, _, _ in bench.issued(10)], [d + 6])
+
+    def test_consumer_in_the_write_cycle(self):
+        # Sent a cycle after its producer, the consumer meets the producer's pick in its write cycle.
+        bench = Bench()
+        d = bench.start
+        bench.run(20, dispatch={d: [Uop(MUL, 10)], d + 1: [Uop(MUL, 11, src0=10, src0_ready=False)]})
+        producer, consumer = bench.issued(10)[0], bench.issued(11)[0]
+        self.assertEqual(producer[0], d + 6)
+        self.assertEqual(consumer[0] - producer[0], RESET_LATENCY[MUL])
+
+    def test_pick_before_the_write_cycle(self):
+        # Sent two cycles after its producer, the consumer sits in the slice's dispatch register at the
+        # producer's pick and is woken by its completion instead.
+        bench = Bench()
+        d = bench.start
+        bench.run(24, dispatch={d: [Uop(MUL, 10)], d + 2: [Uop(MUL, 11, src0=10, src0_ready=False)]})
+        producer, consumer = bench.issued(10)[0], bench.issued(11)[0]
+        self.assertEqual(producer[0], d + 6)
+        self.assertEqual(bench.done(10), [(d + 9, 7)])
+        self.assertEqual(consumer[0], d + 13)
+        self.assertEqual(len(bench.done(11)), 1)
 
     def test_local_gap(self):
         bench = Bench()
@@ -111,7 +132,7 @@ class InterfaceExamples(unittest.TestCase):
         for offset in range(-3, 2):
             bench = Bench()
             d = bench.start
-            completion = d + 6
+            completion = d + 7
             send = completion + offset
             bench.run(24, dispatch={d: [alu(10)], send: [alu(11, src0=10, ready=offset >= 1)]})
             self.assertEqual(bench.done(10)[0][0], completion)
@@ -122,11 +143,11 @@ class InterfaceExamples(unittest.TestCase):
         d = bench.start
         load = Uop(LOAD, 20)
         user = alu(21, src0=20, ready=False)
-        pick_issue = d + 5
+        pick_issue = d + 6
         report = pick_issue + 4
         fill = report + 5
         bench.run(40, dispatch={d: [load, user]},
-                  reports={report: {0: (False, 2)}, pick_issue + 13 + 4: {0: (True, 0)}},
+                  reports={report: {0: (False, 2)}, fill + 5 + 4: {0: (True, 0)}},
                   fills={fill: 2})
         load_issues = bench.issued(20)
         user_issues = bench.issued(21)
@@ -135,9 +156,9 @@ class InterfaceExamples(unittest.TestCase):
         self.assertEqual(user_issues[0][0], pick_issue + 4)
         self.assertTrue(user_issues[0][2]["vec"] & slot_bit)
 
-        # fill on ld_ in F re-arms at the end of F+1, the load is picked in F+2 and issued in F+4
+        # fill on ld_ in F re-arms at the end of F+2, the load is picked in F+3 and issued in F+5
         self.assertEqual(len(load_issues), 2)
-        self.assertEqual(load_issues[1][0], fill + 4)
+        self.assertEqual(load_issues[1][0], fill + 5)
         self.assertEqual(len(user_issues), 2)
         self.assertEqual(user_issues[1][0] - load_issues[1][0], REPLAY_LATENCY)
         self.assertEqual(user_issues[1][2]["vec"], 0)
@@ -148,13 +169,15 @@ class InterfaceExamples(unittest.TestCase):
         self.assertGreater(bench.done(20)[0][0], verdict_edge)
 
     def test_fill_in_report_cycle(self):
-        for delay in range(3):
+        # A fill in the report's cycle is folded into the verdict, later ones pass two registers.
+        for delay in range(4):
             bench = Bench()
             d = bench.start
-            report = d + 9
+            report = d + 10
             bench.run(40, dispatch={d: [Uop(LOAD, 20), alu(21, src0=20, ready=False)]},
                       reports={report: {0: (False, 5)}}, fills={report + delay: 5})
-            self.assertEqual(len(bench.issued(20)), 2, f"fill {delay} cycles after the report")
+            self.assertEqual([c for c, _, _ in bench.issued(20)], [report - 4, report + delay + 5],
+                             f"fill {delay} cycles after the report")
             self.assertEqual(len(bench.done(20)), 1)
             self.assertEqual(len(bench.done(21)), 1)
 
@@ -186,18 +209,18 @@ class NoDestination(unittest.TestCase):
 
 
 class RenameReadiness(unittest.TestCase):
-    # Producer 10 sent in d is on disp_done_ in R = d+6.
+    # Producer 10 sent in d is on disp_done_ in R = d+7.
 
     def run_consumer(self, offset, ready, src=10):
         bench = Bench()
         d = bench.start
-        bench.run(30, dispatch={d: [alu(10)], d + 6 + offset: [alu(11, src0=src, ready=ready)]})
+        bench.run(30, dispatch={d: [alu(10)], d + 7 + offset: [alu(11, src0=src, ready=ready)]})
         return bench
 
     def test_ready_from_the_next_cycle(self):
         for offset in (1, 2, 5):
             bench = self.run_consumer(offset, True)
-            self.assertEqual(bench.done(10)[0][0], bench.start + 6)
+            self.assertEqual(bench.done(10)[0][0], bench.start + 7)
             self.assertEqual(len(bench.done(11)), 1, f"consumer sent ready at R+{offset}")
 
     def test_not_ready_after_completion(self):
@@ -218,9 +241,9 @@ class RenameReadiness(unittest.TestCase):
         bench = Bench()
         d = bench.start
         with self.assertRaisesRegex(RenameFault, "new producer"):
-            bench.run(20, dispatch={d: [alu(10)], d + 6: [alu(10)]})
+            bench.run(20, dispatch={d: [alu(10)], d + 7: [alu(10)]})
         bench = Bench()
-        bench.run(20, dispatch={d: [alu(10)], d + 7: [alu(10)], d + 8: [alu(11, src0=10, ready=False)]})
+        bench.run(20, dispatch={d: [alu(10)], d + 8: [alu(10)], d + 9: [alu(11, src0=10, ready=False)]})
         self.assertEqual(len(bench.done(10)), 2)
         self.assertEqual(len(bench.done(11)), 1)
 
@@ -241,6 +264,24 @@ class LoadSlots(unittest.TestCase):
         self.assertFalse(late[2]["vec"] & bit)
         self.assertEqual(bench.discards(21) + bench.discards(22), [False, False])
 
+    def test_pick_at_the_miss_wakes_nobody(self):
+        # Load latency 8 puts the pick of 21 at the edge of load 20's miss. That pick carries the slot,
+        # so it neither wakes 22 nor poisons it, and only 21 is left with a poisoned source.
+        bench = Bench()
+        bench.top.set_latency(LOAD, 8)
+        d = bench.start
+        lanes = [Uop(LOAD, 20), alu(21, src0=20, ready=False), alu(22, src0=21, ready=False)]
+        report = d + 10
+        bench.run(13, dispatch={d: lanes}, reports={report: {0: (False, 1)}})
+        self.assertEqual(bench.top.occupancy(0), (2, 1))
+
+        bench.run(40, fills={report + 3: 1})
+        self.assertEqual(bench.issued(21)[0][:2], (d + 14, 0))
+        self.assertEqual(len(bench.issued(21)), 2)
+        self.assertEqual(len(bench.issued(22)), 1)
+        for tag in (20, 21, 22):
+            self.assertEqual(len(bench.done(tag)), 1)
+
     def test_stale_slot_bit_after_hit(self):
         # Ten loads in slice 4 fill its nine slots, so the tenth takes the first one's slot 0 again.
         # The divide picks up slot 0 before the first load's hit is applied and is still executing
@@ -251,15 +292,15 @@ class LoadSlots(unittest.TestCase):
         first = [Uop(LOAD, 20 + i) for i in range(5)] + [Uop(DIV, 40, src0=20, src0_ready=False)]
         balance = [Uop(LOAD, 60 + i) for i in range(5)]     # slice 5, so the next group ties to slice 4
         rest = [Uop(LOAD, 25 + i) for i in range(4)] + [Uop(LOAD, 30)]
-        report = d + 18
+        report = d + 19
         bench.run(60, dispatch={d: first, d + 1: balance, d + 2: rest},
                   reports={report: {0: (False, 3)}}, fills={report + 4: 3})
 
         load = bench.issued(20)
         reuse = bench.issued(30)
         divide = bench.issued(40)
-        self.assertEqual([(c, s, r["slot"]) for c, s, r in load], [(d + 5, 4, 0)])
-        self.assertEqual([(c, s, r["slot"]) for c, s, r in reuse[:1]], [(d + 14, 4, 0)])
+        self.assertEqual([(c, s, r["slot"]) for c, s, r in load], [(d + 6, 4, 0)])
+        self.assertEqual([(c, s, r["slot"]) for c, s, r in reuse[:1]], [(d + 15, 4, 0)])
         self.assertEqual(report, reuse[0][0] + 4)
         self.assertEqual(len(reuse), 2)
         self.assertEqual(divide[0][0], load[0][0] + 6)
@@ -284,23 +325,23 @@ class LoadSlots(unittest.TestCase):
         producers = [Uop(LOAD, 100 + i) for i in range(6)]
         consumers = [Uop(LOAD, 200 + i, src0=100 if i < 5 else 105, src0_ready=False) for i in range(10)]
         dispatch = {d: producers, d + 1: consumers[:5], d + 2: consumers[5:]}
-        reports = {d + 9: {0: (False, 0)}, d + 14: {0: (False, 1)}}
-        fills = {d + 9: 0, d + 23: 1}
+        reports = {d + 10: {0: (False, 0)}, d + 15: {0: (False, 1)}}
+        fills = {d + 10: 0, d + 24: 1}
 
         # A miss of a cancelled load holds no identifier, and its fill in the same cycle frees the name.
         for i in range(10):
-            report = d + 13 + i
+            report = d + 14 + i
             if report_kind is not None:
                 reports.setdefault(report, {})[1] = (report_kind == "hit", 7)
             if report_kind == "miss":
                 fills[report] = 7
         bench.run(60, dispatch=dispatch, reports=reports, fills=fills)
 
-        self.assertEqual([c for c, _, _ in bench.issued(100)[:1] + bench.issued(105)[:1]], [d + 5, d + 10])
+        self.assertEqual([c for c, _, _ in bench.issued(100)[:1] + bench.issued(105)[:1]], [d + 6, d + 11])
         for i in range(10):
             producer = bench.issued(100 if i < 5 else 105)
             consumer = bench.issued(200 + i)
-            self.assertEqual(consumer[0][:2], (d + 9 + i, 5), f"consumer {i} first issue")
+            self.assertEqual(consumer[0][:2], (d + 10 + i, 5), f"consumer {i} first issue")
             self.assertEqual(len(consumer), 2, f"consumer {i}")
             self.assertEqual(consumer[1][0] - producer[1][0], REPLAY_LATENCY + i % 5)
             self.assertEqual(bench.discards(200 + i), [True, False])
@@ -314,6 +355,70 @@ class LoadSlots(unittest.TestCase):
             later = [c for c, s in port[index + 1:] if s == slot]
             if later:
                 self.assertGreaterEqual(later[0] - cycle, PORT_SLOTS, f"slot {slot} reused early")
+
+class Steering(unittest.TestCase):
+
+    def test_free_from_the_cycle_after_the_credit(self):
+        # Load 20 keeps slice 4 one entry behind slice 5 until the cycle after its credit.
+        probe = Bench()
+        d = probe.start
+        probe.run(30, dispatch={d: [Uop(LOAD, 20)]})
+        credit = [cycle for cycle, counts in probe.credits if counts[PORT_LOAD]]
+        self.assertEqual(credit, [d + 15])
+        for send, target in ((d + 14, 5), (d + 15, 4)):
+            bench = Bench()
+            bench.run(40, dispatch={d: [Uop(LOAD, 20)], send: [Uop(LOAD, 21)]})
+            self.assertEqual(bench.issued(21)[0][1], target, f"load sent in cycle {send}")
+
+
+class ShortLoadLatency(unittest.TestCase):
+    # At a load latency of 1, loads 21 and 22 follow load 20 in its slice one cycle apart, so they
+    # reach iss_ before load 20's report and are judged when the reports come.
+
+    def start_chain(self):
+        bench = Bench()
+        bench.top.set_latency(LOAD, 1)
+        d = bench.start
+        lanes = [Uop(LOAD, 20), Uop(LOAD, 21, src0=20, src0_ready=False), Uop(LOAD, 22, src0=21, src0_ready=False)]
+        bench.run(9, dispatch={d: lanes})
+        issue = d + 6
+        self.assertEqual([bench.issued(tag)[0][:2] for tag in (20, 21, 22)], [(issue, 4), (issue + 1, 4), (issue + 2, 4)])
+        return bench, issue
+
+    def test_judged_at_the_reports(self):
+        bench, issue = self.start_chain()
+        self.assertEqual(bench.discards(21) + bench.discards(22), [None, None])
+
+        bench.run(issue + 4 - bench.top.cycle)
+        self.assertEqual(bench.discards(21) + bench.discards(22), [None, None])
+        bench.run(1)
+        self.assertEqual(bench.discards(21) + bench.discards(22), [False, None])
+        bench.run(1)
+        self.assertEqual(bench.discards(22), [False])
+
+        bench.run(20)
+        for tag in (20, 21, 22):
+            self.assertEqual(len(bench.issued(tag)), 1)
+            self.assertEqual(len(bench.done(tag)), 1)
+
+    def test_discarded_at_a_miss_report(self):
+        bench, issue = self.start_chain()
+        report = issue + 4
+        bench.run(report - bench.top.cycle)
+        bench.run(1, reports={report: {0: (False, 3)}})
+        self.assertEqual(bench.discards(21) + bench.discards(22), [True, True])
+
+        bench.run(40, fills={report + 2: 3})
+        load = bench.issued(20)
+        self.assertEqual(len(load), 2)
+        self.assertEqual(load[1][0], report + 2 + 5)
+        for tag, gap in ((21, REPLAY_LATENCY), (22, REPLAY_LATENCY + 1)):
+            self.assertEqual(len(bench.issued(tag)), 2)
+            self.assertEqual(bench.issued(tag)[1][0] - load[1][0], gap)
+            self.assertEqual(bench.discards(tag), [True, False])
+        for tag in (20, 21, 22):
+            self.assertEqual(len(bench.done(tag)), 1)
+
 
 if __name__ == "__main__":
     unittest.main()

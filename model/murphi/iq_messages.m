@@ -1,6 +1,6 @@
 -- SIZES
 const
-  OPS:     5;
+  OPS:     6;
   ENTRIES: 2;     -- per slice
   SLOTS:   2;     -- of the one load port
   MISSIDS: 2;
@@ -63,9 +63,16 @@ var
   orphan:    array [MissId] of boolean;  -- verdict found its load cancelled
 
 -- PROGRAM
+-- Op 1 is a branch without a destination. Rename leaves op 0's tag in its
+-- destination field while op 0 is in flight.
 function isLoad(o: OpId): boolean;
 begin
-  return o = 0 | o = 2;
+  return o = 0 | o = 3;
+end;
+
+function hasDst(o: OpId): boolean;
+begin
+  return o != 1;
 end;
 
 function sliceOf(o: OpId): Slice;
@@ -76,12 +83,26 @@ end;
 
 function producer(o: OpId; i: SrcIdx): OpRef;
 begin
-  if o = 1 & i = 0 then return 0; endif;
-  if o = 2 & i = 0 then return 1; endif;
+  if o = 2 & i = 0 then return 0; endif;
   if o = 3 & i = 0 then return 2; endif;
-  if o = 3 & i = 1 then return 1; endif;
   if o = 4 & i = 0 then return 3; endif;
+  if o = 4 & i = 1 then return 2; endif;
+  if o = 5 & i = 0 then return 4; endif;
   return NONE;
+end;
+
+-- Tags are the producers' op numbers.
+function tagOf(o: OpId): OpId;
+begin
+  if o = 1 then return 0; endif;
+  return o;
+end;
+
+-- A destination tag is matched only while its valid bit is set.
+function names(c: OpId; i: SrcIdx; o: OpId): boolean;
+begin
+  if producer(c, i) = NONE then return false; endif;
+  return (hasDst(o) | FAULT = 7) & producer(c, i) = tagOf(o);
 end;
 
 -- HELPERS
@@ -96,11 +117,8 @@ begin
 end;
 
 function producerFinished(o: OpId; i: SrcIdx): boolean;
-var p: OpRef;
 begin
-  p := producer(o, i);
-  if p = NONE then return false; endif;
-  return finished(p);
+  return exists q: OpId do finished(q) & names(o, i, q) endexists;
 end;
 
 function producerRetired(o: OpId; i: SrcIdx): boolean;
@@ -309,11 +327,13 @@ ruleset o: OpId; s: Slot do
     op[o].issued := true;
 
     -- broadcast
-    op[o].bcValid := true;
-    for t: Slot do
-      op[o].bcVec[t] := op[o].src[0].vec[t] | op[o].src[1].vec[t];
-    endfor;
-    op[o].bcLate := op[o].replayed;
+    op[o].bcValid := hasDst(o);
+    if hasDst(o) then
+      for t: Slot do
+        op[o].bcVec[t] := op[o].src[0].vec[t] | op[o].src[1].vec[t];
+      endfor;
+      op[o].bcLate := op[o].replayed;
+    endif;
 
     if isLoad(o) then
       slot[s].held := true;
@@ -321,7 +341,7 @@ ruleset o: OpId; s: Slot do
       slot[s].verdict := PENDING;
       op[o].slot := s;
       op[o].ownbit := FAULT != 1;
-      op[o].bcVec[s] := true;
+      if hasDst(o) then op[o].bcVec[s] := true; endif;
       op[o].pend[s] := true;
     endif;
   end;
@@ -335,7 +355,7 @@ ruleset o: OpId do
     for c: OpId do
       if op[c].state = WAITING then
         for i: SrcIdx do
-          if producer(c, i) = o & !op[c].src[i].woken then
+          if names(c, i, o) & !op[c].src[i].woken then
             op[c].src[i].woken := true;
             op[c].src[i].poison := false;
             op[c].src[i].vec := op[o].bcVec;
@@ -362,7 +382,7 @@ ruleset o: OpId do
     for c: OpId do
       if inEntry(c) then
         for i: SrcIdx do
-          if producer(c, i) = o then wakeReady(op[c].src[i]); endif;
+          if names(c, i, o) then wakeReady(op[c].src[i]); endif;
         endfor;
       endif;
     endfor;

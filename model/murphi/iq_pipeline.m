@@ -1,6 +1,6 @@
 -- SIZES
 const
-  OPS:        5;
+  OPS:        6;
   ENTRIES:    2;    -- per slice
   SLOTS:      2;    -- of the one load port
   MISSIDS:    2;
@@ -20,6 +20,7 @@ type
   OpRef:   0..OPS;
   Slice:   0..1;    -- 0 ALU, 1 LOAD
   Entry:   0..ENTRIES-1;
+  EntryRef: 0..ENTRIES;
   Slot:    0..SLOTS-1;
   MissId:  0..MISSIDS-1;
   SrcIdx:  0..1;
@@ -34,10 +35,12 @@ type
   Phase:   enum { IDLE, LIVE, COMPLETED, RETIRED };
 
   Source: record
-    woken:  boolean;
-    poison: boolean;
-    count:  Count;
-    vec:    Vec;
+    woken:     boolean;
+    poison:    boolean;
+    count:     Count;
+    vec:       Vec;
+    prodValid: boolean;  -- producer index found at allocation
+    prod:      Entry;
   end;
 
   EntryState: record
@@ -51,7 +54,7 @@ type
     replayed: boolean;
     ownbit:   boolean;
     slot:     Slot;
-    older:    array [Entry] of boolean;  -- age matrix row
+    older:    array [Entry] of boolean;  -- age matrix row, true where this entry is the older
   end;
 
   SliceState: array [Entry] of EntryState;
@@ -88,6 +91,11 @@ type
     fillId:    MissId;
   end;
 
+  FillState: record
+    valid: boolean;
+    id:    MissId;
+  end;
+
   VerdictState: record
     valid:  boolean;
     slot:   Slot;
@@ -115,14 +123,16 @@ var
   relay:     Broadcasts;   -- spine relay register
   bcIn:      Broadcasts;   -- input register of the other slice, by producing slice
   doneOut:   Completions;
-  relayDone: Completions;  -- also disp_done_
+  relayDone: Completions;  -- every completion, for the credits (disp_done_ shows those with a destination)
   relayPrev: Completions;  -- last cycle's, held by the steering stage
-  doneIn:    Completions;
+  doneIn:    Completions;  -- completions with a destination
   steer:     Lanes;        -- disp_ register, steering stage
-  alloc:     Lanes;        -- dsp_ register, written at the end of the cycle
+  bus:       Lanes;        -- dsp_ register of the top
+  lanes:     Lanes;        -- dispatch register of the slice, written into entries at the end of the cycle
   issued:    array [Stage] of LoadIssue;
   ldReg:     LoadReport;
   verReg:    VerdictState;
+  fillReg:   FillState;    -- second fill register, drives fill_
   pipeBusy:  array [MissId] of boolean;  -- load pipe owes a fill
   credits:   array [Slice] of Credit;
   nextOp:    OpRef;
@@ -131,9 +141,16 @@ var
   loadLat:   LoadLat;  -- from the latency table, fixed for a run
 
 -- PROGRAM
+-- Op 1 is a branch without a destination. Rename leaves op 0's tag in its
+-- destination field, and op 0 is still in flight while op 1 is picked and completes.
 function isLoad(o: OpId): boolean;
 begin
-  return o = 0 | o = 3;
+  return o = 0 | o = 4;
+end;
+
+function hasDst(o: OpId): boolean;
+begin
+  return o != 1;
 end;
 
 function sliceOf(o: OpId): Slice;
@@ -144,12 +161,19 @@ end;
 
 function producer(o: OpId; i: SrcIdx): OpRef;
 begin
-  if o = 1 & i = 0 then return 0; endif;
   if o = 2 & i = 0 then return 0; endif;
   if o = 3 & i = 0 then return 2; endif;
   if o = 4 & i = 0 then return 3; endif;
-  if o = 4 & i = 1 then return 1; endif;
+  if o = 5 & i = 0 then return 4; endif;
+  if o = 5 & i = 1 then return 2; endif;
   return NONE;
+end;
+
+-- Tags are the producers' op numbers.
+function tagOf(o: OpId): OpId;
+begin
+  if o = 1 then return 0; endif;
+  return o;
 end;
 
 function baseLat(o: OpId): Lat;
@@ -166,9 +190,11 @@ begin
   return phase[p] = RETIRED;
 end;
 
+-- A destination tag is matched only while its valid bit is set.
 function names(o: OpId; i: SrcIdx; p: OpId): boolean;
 begin
-  return producer(o, i) = p;
+  if producer(o, i) = NONE then return false; endif;
+  return (hasDst(p) | FAULT = 7) & producer(o, i) = tagOf(p);
 end;
 
 -- HELPERS
@@ -253,20 +279,35 @@ begin
   undefine x.slot;
 end;
 
--- Only one slice holds ops that can name a given broadcast, but every source compares.
-procedure wake(var x: EntryState; b: Broadcast; remote: boolean);
+procedure wakeSource(var x: Source; b: Broadcast; count: Count);
+begin
+  x.woken := true;
+  x.poison := false;
+  x.count := count;
+  x.vec := b.vec;
+end;
+
+-- Only a source that is not woken compares, as in the slice. The grant of the
+-- entry named by a producer index counts only while that entry is the older.
+procedure wakeLocal(var x: EntryState; grant: EntryRef; grantOlder: boolean; b: Broadcast);
+begin
+  if x.valid & b.valid & grantOlder then
+    for i: SrcIdx do
+      if !x.src[i].woken & x.src[i].prodValid then
+        if x.src[i].prod = grant then
+          wakeSource(x.src[i], b, b.lat - 1);
+        endif;
+      endif;
+    endfor;
+  endif;
+end;
+
+procedure wakeRemote(var x: EntryState; b: Broadcast);
 begin
   if x.valid & b.valid then
     for i: SrcIdx do
-      if names(x.op, i, b.op) & !x.src[i].woken then
-        x.src[i].woken := true;
-        x.src[i].poison := false;
-        x.src[i].vec := b.vec;
-        if remote then
-          if b.lat > 4 then x.src[i].count := b.lat - 4; else x.src[i].count := 0; endif;
-        else
-          x.src[i].count := b.lat - 1;
-        endif;
+      if !x.src[i].woken & names(x.op, i, b.op) then
+        if b.lat > 4 then wakeSource(x.src[i], b, b.lat - 4); else wakeSource(x.src[i], b, 0); endif;
       endif;
     endfor;
   endif;
@@ -276,7 +317,15 @@ procedure wakeDone(var x: EntryState; c: Completion);
 begin
   if x.valid & c.valid then
     for i: SrcIdx do
-      if names(x.op, i, c.op) then readySource(x.src[i]); endif;
+      if names(x.op, i, c.op) then
+        if x.src[i].woken then
+          if x.src[i].count != 0 | !emptyVec(x.src[i].vec) then
+            error "a completion finds its consumer woken but not ready";
+          endif;
+        else
+          readySource(x.src[i]);
+        endif;
+      endif;
     endfor;
   endif;
 end;
@@ -294,7 +343,7 @@ begin
   endif;
 end;
 
-procedure verdictOnEntry(var x: EntryState; v: VerdictState);
+procedure verdictOnEntry(var x: EntryState; v: VerdictState; filled: boolean);
 var cancelled: boolean;
 begin
   if x.valid & v.valid then
@@ -314,7 +363,7 @@ begin
       endfor;
       if ownSlot(x, v.slot) & !cancelled then
         unpick(x);
-        if v.filled then
+        if filled then
           x.replayed := true;
         else
           x.missed := true;
@@ -327,10 +376,10 @@ begin
   endif;
 end;
 
-procedure fillEntry(var x: EntryState; r: LoadReport);
+procedure fillEntry(var x: EntryState; f: FillState);
 begin
-  if x.valid & r.fillValid & x.missed then
-    if x.missid = r.fillId then
+  if x.valid & f.valid & x.missed then
+    if x.missid = f.id then
       x.missed := false;
       undefine x.missid;
       x.replayed := true;
@@ -345,8 +394,23 @@ begin
       for f: Entry do
         if f = e | !x[f].valid then undefine x[e].older[f]; endif;
       endfor;
+      for i: SrcIdx do
+        if !x[e].src[i].prodValid then undefine x[e].src[i].prod; endif;
+      endfor;
     endif;
   endfor;
+end;
+
+procedure clearLane(var l: DispatchLane);
+begin
+  undefine l;
+  l.valid := false;
+end;
+
+procedure clearCompletion(var c: Completion);
+begin
+  undefine c;
+  c.valid := false;
 end;
 
 function dispatchFits(d: 0..LANES): boolean;
@@ -363,16 +427,19 @@ begin
   return need[0] <= credits[0] & need[1] <= credits[1];
 end;
 
-function held(c: Slice): 0..4 * ENTRIES;
-var n: 0..4 * ENTRIES;
+function held(c: Slice): 0..5 * ENTRIES;
+var n: 0..5 * ENTRIES;
 begin
   n := 0;
   for l: Lane do
     if steer[l].valid then
       if sliceOf(steer[l].op) = c then n := n + 1; endif;
     endif;
-    if alloc[l].valid then
-      if sliceOf(alloc[l].op) = c then n := n + 1; endif;
+    if bus[l].valid then
+      if sliceOf(bus[l].op) = c then n := n + 1; endif;
+    endif;
+    if lanes[l].valid then
+      if sliceOf(lanes[l].op) = c then n := n + 1; endif;
     endif;
   endfor;
   for e: Entry do
@@ -390,22 +457,24 @@ begin
     dropBroadcast(bcOut[s]);
     dropBroadcast(relay[s]);
     dropBroadcast(bcIn[s]);
-    undefine doneOut[s];     doneOut[s].valid := false;
-    undefine relayDone[s];   relayDone[s].valid := false;
-    undefine relayPrev[s];   relayPrev[s].valid := false;
-    undefine doneIn[s];      doneIn[s].valid := false;
+    clearCompletion(doneOut[s]);
+    clearCompletion(relayDone[s]);
+    clearCompletion(relayPrev[s]);
+    clearCompletion(doneIn[s]);
     credits[s] := ENTRIES;
   endfor;
   for l: Lane do
-    undefine steer[l];  steer[l].valid := false;
-    undefine alloc[l];  alloc[l].valid := false;
+    clearLane(steer[l]);
+    clearLane(bus[l]);
+    clearLane(lanes[l]);
   endfor;
   for k: Stage do
     undefine issued[k];  issued[k].valid := false;
   endfor;
   for s: Slot do slotHeld[s] := false; endfor;
-  undefine ldReg;   ldReg.valid := false;  ldReg.fillValid := false;
-  undefine verReg;  verReg.valid := false;
+  undefine ldReg;    ldReg.valid := false;  ldReg.fillValid := false;
+  undefine verReg;   verReg.valid := false;
+  undefine fillReg;  fillReg.valid := false;
   for m: MissId do pipeBusy[m] := false; endfor;
   nextOp := 0;
   for o: OpId do
@@ -434,21 +503,30 @@ ruleset d: 0..LANES; r: 0..MISSIDS; f: 0..MISSIDS do
   ==>
   var
     ne:        array [Slice] of SliceState;
-    pick:      Broadcasts;
+    pick:      Broadcasts;   -- winner's broadcast, before the destination and verdict checks
+    local:     Broadcasts;   -- the same as seen by its own slice's sources
+    remote:    Broadcasts;   -- bcIn as seen by the sources
+    grant:     array [Slice] of EntryRef;
     done:      Completions;
     nRelay:    Broadcasts;
     nBcIn:     Broadcasts;
+    nBcOut:    Broadcasts;
     nSlot:     array [Slot] of boolean;
     nIssued:   LoadIssue;
-    win:       0..ENTRIES;
-    fin:       0..ENTRIES;
-    free:      0..ENTRIES;
+    laneEntry: array [Lane] of EntryRef;
+    win:       EntryRef;
+    fin:       EntryRef;
+    free:      EntryRef;
+    found:     0..ENTRIES + LANES;
     cs:        Slice;
     p:         OpRef;
     o:         OpId;
     s:         Slot;
     v:         VerdictState;
-    nAlloc:    Lanes;
+    filled:    boolean;
+    grantOlder: boolean;
+    nLanes:    Lanes;
+    nBus:      Lanes;
     nReport:   LoadReport;
     nVerdict:  VerdictState;
   begin
@@ -460,8 +538,7 @@ ruleset d: 0..LANES; r: 0..MISSIDS; f: 0..MISSIDS do
 
     -- COMPLETION
     for c: Slice do
-      undefine done[c];
-      done[c].valid := false;
+      clearCompletion(done[c]);
       fin := ENTRIES;
       for e: Entry do
         if completes(entry[c][e]) then
@@ -486,8 +563,7 @@ ruleset d: 0..LANES; r: 0..MISSIDS; f: 0..MISSIDS do
 
     -- SELECT AND PICK
     for c: Slice do
-      undefine pick[c];
-      pick[c].valid := false;
+      dropBroadcast(pick[c]);
       win := ENTRIES;
       for e: Entry do
         if requests(entry[c][e]) then
@@ -498,6 +574,7 @@ ruleset d: 0..LANES; r: 0..MISSIDS; f: 0..MISSIDS do
           endif;
         endif;
       endfor;
+      grant[c] := win;
       if win != ENTRIES then
         o := entry[c][win].op;
         for e: Entry do
@@ -567,22 +644,51 @@ ruleset d: 0..LANES; r: 0..MISSIDS; f: 0..MISSIDS do
     endfor;
 
     -- ALLOCATION
+    -- Each not-ready source of a lane looks for its producer among the valid
+    -- entries and the older lanes of its group, and keeps its entry index.
     for l: Lane do
-      if alloc[l].valid then
-        o := alloc[l].op;
+      laneEntry[l] := ENTRIES;
+      if lanes[l].valid then
+        o := lanes[l].op;
         cs := sliceOf(o);
         free := ENTRIES;
         for e: Entry do
           if free = ENTRIES & !entry[cs][e].valid & !ne[cs][e].valid then free := e; endif;
         endfor;
         if free = ENTRIES then error "lane written into a full slice"; endif;
+        laneEntry[l] := free;
         ne[cs][free].valid := true;
         ne[cs][free].op := o;
         for i: SrcIdx do
-          ne[cs][free].src[i].woken := alloc[l].ready[i];
+          ne[cs][free].src[i].woken := lanes[l].ready[i];
           ne[cs][free].src[i].poison := false;
           ne[cs][free].src[i].count := 0;
           clearVec(ne[cs][free].src[i].vec);
+          ne[cs][free].src[i].prodValid := false;
+          undefine ne[cs][free].src[i].prod;
+          if !lanes[l].ready[i] then
+            found := 0;
+            for e: Entry do
+              if entry[cs][e].valid then
+                if producer(o, i) = tagOf(entry[cs][e].op) & (hasDst(entry[cs][e].op) | FAULT = 8) then
+                  ne[cs][free].src[i].prodValid := true;
+                  ne[cs][free].src[i].prod := e;
+                  found := found + 1;
+                endif;
+              endif;
+            endfor;
+            for k: Lane do
+              if k < l & lanes[k].valid then
+                if sliceOf(lanes[k].op) = cs & producer(o, i) = tagOf(lanes[k].op)
+                   & (hasDst(lanes[k].op) | FAULT = 8) then
+                  ne[cs][free].src[i].prodValid := true;
+                  ne[cs][free].src[i].prod := laneEntry[k];
+                  found := found + 1;
+                endif;
+              endif;
+            endfor;
+            if found > 1 then error "two producers match one source"; endif;
+          endif;
         endfor;
         ne[cs][free].picked := false;
         ne[cs][free].missed := false;
@@ -590,7 +696,7 @@ ruleset d: 0..LANES; r: 0..MISSIDS; f: 0..MISSIDS do
         ne[cs][free].ownbit := false;
         for e: Entry do
           if e != free & ne[cs][e].valid then
-            if FAULT = 6 & l > 0 & alloc[0].valid & e != free then
+            if FAULT = 6 & l > 0 & lanes[0].valid then
               -- lanes of one cycle written youngest first
               ne[cs][e].older[free] := false;
               ne[cs][free].older[e] := true;
@@ -608,30 +714,55 @@ ruleset d: 0..LANES; r: 0..MISSIDS; f: 0..MISSIDS do
     endfor;
 
     -- WAKEUP
+    -- A pick or broadcast that meets a miss at this edge wakes nobody, and a
+    -- hit clears its slot in the vector that the sources take. A completion
+    -- comes first, then a local pick, then a remote one.
+    for c: Slice do
+      local[c] := pick[c];
+      remote[c] := bcIn[c];
+      if FAULT != 5 then
+        verdictOnBroadcast(local[c], v);
+        verdictOnBroadcast(remote[c], v);
+      endif;
+    endfor;
     if FAULT = 5 then
       for c: Slice do
-        for e: Entry do verdictOnEntry(ne[c][e], v); endfor;
+        for e: Entry do verdictOnEntry(ne[c][e], v, v.filled); endfor;
       endfor;
     endif;
     for c: Slice do
       for e: Entry do
-        wake(ne[c][e], pick[c], false);
-        wake(ne[c][e], bcIn[1 - c], true);
-        for k: Slice do wakeDone(ne[c][e], doneIn[k]); endfor;
+        grantOlder := false;
+        if grant[c] != ENTRIES & e != grant[c] then
+          if ne[c][e].valid then grantOlder := ne[c][grant[c]].older[e]; endif;
+        endif;
+        -- FAULT 9: a lane in its write cycle misses the completions of that cycle
+        if FAULT != 9 | entry[c][e].valid then
+          for k: Slice do wakeDone(ne[c][e], doneIn[k]); endfor;
+        endif;
+        wakeLocal(ne[c][e], grant[c], grantOlder, local[c]);
+        wakeRemote(ne[c][e], remote[1 - c]);
       endfor;
     endfor;
 
+    -- FILL
+    -- A fill re-arms only a load that was missed before this edge, as in the
+    -- slice, so a fill at the verdict's edge needs the merge below.
+    for c: Slice do
+      for e: Entry do fillEntry(ne[c][e], fillReg); endfor;
+    endfor;
+
     -- VERDICT
-    if FAULT = 7 then
-      -- fill taken ahead of a verdict at the same edge
-      for c: Slice do
-        for e: Entry do fillEntry(ne[c][e], ldReg); endfor;
-      endfor;
-    endif;
+    -- The slice also folds in a fill that reaches it at the verdict's edge,
+    -- which is the fill of the report's own cycle.
     if v.valid then
+      filled := false;
+      if !v.hit & FAULT != 4 then
+        filled := v.filled | (fillReg.valid & fillReg.id = v.id);
+      endif;
       if FAULT != 5 then
         for c: Slice do
-          for e: Entry do verdictOnEntry(ne[c][e], v); endfor;
+          for e: Entry do verdictOnEntry(ne[c][e], v, filled); endfor;
         endfor;
       endif;
       for x: OpId do
@@ -651,17 +782,14 @@ ruleset d: 0..LANES; r: 0..MISSIDS; f: 0..MISSIDS do
     nRelay := bcOut;
     nBcIn := relay;
     for c: Slice do
-      verdictOnBroadcast(pick[c], v);
+      nBcOut[c] := pick[c];
+      if pick[c].valid then
+        if !hasDst(pick[c].op) then dropBroadcast(nBcOut[c]); endif;
+      endif;
+      verdictOnBroadcast(nBcOut[c], v);
       if FAULT != 2 then verdictOnBroadcast(nRelay[c], v); endif;
       verdictOnBroadcast(nBcIn[c], v);
     endfor;
-
-    -- FILL
-    if FAULT != 7 then
-      for c: Slice do
-        for e: Entry do fillEntry(ne[c][e], ldReg); endfor;
-      endfor;
-    endif;
 
     -- TOP: LOAD PIPE AND VERDICTS
     undefine nVerdict;
@@ -671,7 +799,7 @@ ruleset d: 0..LANES; r: 0..MISSIDS; f: 0..MISSIDS do
       nVerdict.hit := ldReg.hit;
       if !ldReg.hit then
         nVerdict.id := ldReg.id;
-        -- A fill in the report's own cycle is folded into the verdict, because fill_ runs a cycle ahead of ver_.
+        -- A fill in the report's own cycle reaches the slices at the verdict's edge, so the top folds it in.
         nVerdict.filled := FAULT != 4 & ldReg.fillValid & ldReg.fillId = ldReg.id;
       endif;
     endif;
@@ -696,18 +824,18 @@ ruleset d: 0..LANES; r: 0..MISSIDS; f: 0..MISSIDS do
     issued[1] := nIssued;
 
     -- TOP: RENAME, STEERING AND CREDITS
-    nAlloc := steer;
+    nLanes := bus;
+    nBus := steer;
     for l: Lane do
-      if nAlloc[l].valid then
+      if nBus[l].valid then
         for i: SrcIdx do
-          p := producer(nAlloc[l].op, i);
-          if !nAlloc[l].ready[i] & p != NONE then
+          if !nBus[l].ready[i] then
             for c: Slice do
               if relayDone[c].valid then
-                if relayDone[c].op = p then nAlloc[l].ready[i] := true; endif;
+                if names(nBus[l].op, i, relayDone[c].op) then nBus[l].ready[i] := true; endif;
               endif;
               if FAULT != 3 & relayPrev[c].valid then
-                if relayPrev[c].op = p then nAlloc[l].ready[i] := true; endif;
+                if names(nBus[l].op, i, relayPrev[c].op) then nBus[l].ready[i] := true; endif;
               endif;
             endfor;
           endif;
@@ -715,7 +843,7 @@ ruleset d: 0..LANES; r: 0..MISSIDS; f: 0..MISSIDS do
       endif;
     endfor;
     for l: Lane do
-      undefine steer[l];
+      clearLane(steer[l]);
       steer[l].valid := l < d;
       if l < d then
         o := nextOp + l;
@@ -729,7 +857,7 @@ ruleset d: 0..LANES; r: 0..MISSIDS; f: 0..MISSIDS do
     endfor;
     nextOp := nextOp + d;
 
-    -- Rename counts a completion at the end of its disp_done_ cycle.
+    -- Rename counts a completion at the end of its cycle on the relay.
     for c: Slice do
       if relayDone[c].valid then
         credits[c] := credits[c] + 1;
@@ -750,15 +878,24 @@ ruleset d: 0..LANES; r: 0..MISSIDS; f: 0..MISSIDS do
     for c: Slice do normalize(ne[c]); endfor;
     entry := ne;
     slotHeld := nSlot;
+    for c: Slice do
+      doneIn[c] := relayDone[c];
+      if relayDone[c].valid & FAULT != 7 then
+        if !hasDst(relayDone[c].op) then clearCompletion(doneIn[c]); endif;
+      endif;
+    endfor;
     relayPrev := relayDone;
     relayDone := doneOut;
-    doneIn := relayDone;
     doneOut := done;
     bcIn := nBcIn;
     relay := nRelay;
-    bcOut := pick;
-    alloc := nAlloc;
+    bcOut := nBcOut;
+    lanes := nLanes;
+    bus := nBus;
     verReg := nVerdict;
+    undefine fillReg;
+    fillReg.valid := ldReg.fillValid;
+    if ldReg.fillValid then fillReg.id := ldReg.fillId; endif;
     ldReg := nReport;
   end;
 endruleset;
@@ -770,7 +907,7 @@ rule "restart"
   & forall c: Slice do !bcOut[c].valid & !relay[c].valid & !bcIn[c].valid endforall
   & forall k: Stage do !issued[k].valid endforall
   & forall m: MissId do !pipeBusy[m] endforall
-  & !ldReg.valid & !ldReg.fillValid & !verReg.valid
+  & !ldReg.valid & !ldReg.fillValid & !verReg.valid & !fillReg.valid
 ==>
 begin
   restart();
@@ -798,7 +935,9 @@ invariant "a miss identifier is held by one load"
 invariant "a held miss identifier is owed a fill"
   forall e: Entry do
     (entry[1][e].valid & entry[1][e].missed) ->
-      (pipeBusy[entry[1][e].missid] | (ldReg.fillValid & ldReg.fillId = entry[1][e].missid))
+      (pipeBusy[entry[1][e].missid]
+       | (ldReg.fillValid & ldReg.fillId = entry[1][e].missid)
+       | (fillReg.valid & fillReg.id = entry[1][e].missid))
   endforall;
 
 invariant "credits conserved"
@@ -815,6 +954,12 @@ invariant "the vector names every unresolved load"
       forall s: Slot do ghost[entry[c][e].op].pend[s] -> entryHas(entry[c][e], s) endforall
   endforall endforall;
 
+invariant "an op without a destination is never broadcast"
+  forall c: Slice do
+    (bcOut[c].valid -> hasDst(bcOut[c].op)) & (relay[c].valid -> hasDst(relay[c].op))
+    & (bcIn[c].valid -> hasDst(bcIn[c].op))
+  endforall;
+
 liveness "every dispatched op completes"
   forall o: OpId do phase[o] = RETIRED endforall;
 
@@ -825,7 +970,7 @@ cover "a replayed load in flight"
 cover "a fill folded into its verdict"
   verReg.valid & !verReg.hit & verReg.filled;
 
-cover "a fill at the edge of its verdict"
+cover "a fill one cycle after its miss report"
   verReg.valid & !verReg.hit & !verReg.filled & ldReg.fillValid & ldReg.fillId = verReg.id;
 
 cover "a miss while a dependent is in the relay"
@@ -837,3 +982,16 @@ cover "two entries request in one slice"
 cover "an op dispatched in the cycle its producer's completion is on disp_done_"
   exists l: Lane do steer[l].valid & exists i: SrcIdx do !steer[l].ready[i]
     & exists c: Slice do relayPrev[c].valid & producer(steer[l].op, i) = relayPrev[c].op endexists endexists endexists;
+
+cover "a producer picked while its consumer is in the slice's dispatch register"
+  exists l: Lane do lanes[l].valid & exists i: SrcIdx do !lanes[l].ready[i]
+    & exists e: Entry do entry[sliceOf(lanes[l].op)][e].valid & requests(entry[sliceOf(lanes[l].op)][e])
+      & producer(lanes[l].op, i) = entry[sliceOf(lanes[l].op)][e].op endexists endexists endexists;
+
+cover "a branch picked while a consumer of its tag waits"
+  exists e: Entry do entry[0][e].valid & entry[0][e].op = 1 & requests(entry[0][e])
+    & exists f: Entry do entry[0][f].valid & entry[0][f].op = 2 & !entry[0][f].src[0].woken endexists endexists;
+
+cover "a branch's completion reaches the relay while a consumer of its tag waits"
+  relayDone[0].valid & relayDone[0].op = 1
+  & exists f: Entry do entry[0][f].valid & entry[0][f].op = 2 & !entry[0][f].src[0].woken endexists;
