@@ -516,8 +516,27 @@ slice's replay logic is written. The models are in ``model/murphi`` and run by
   vector holds an unresolved slot, that every dispatched op completes once its
   fills arrive, and that no slot is allocated while a copy of its bit remains.
 
-The models had not been run when this was written. Their findings, and what
-their writer had to decide, are added to this section when they have run.
+Both models hold on the frozen design, with the dispatch register, the second
+fill register and the destination valid bit (229,463 and 48,152 states). Each
+of 16 planted faults breaks a property. The choices that writing them forced
+are all rules of the interface specification:
+
+- A verdict marks a load missed only while the load is picked and owns the
+  verdict's slot. A load cancelled and picked again holds a new slot.
+- A fill re-arms only a load that was missed before its edge, so the top folds
+  a fill of the report's own cycle into the verdict.
+- A miss identifier is free for a new report from the cycle after its fill.
+- Rename counts a completion at the end of its ``disp_done_`` cycle. Steering
+  compares with the relay's completions of this and the last cycle, and a lane
+  in its write cycle with ``done_in_``.
+- The destination valid bit gates the producer search, the relay's completions
+  and ``bc_out_``.
+- At one edge a completion comes before a local pick and a local pick before a
+  remote one, and a pick or broadcast that meets a miss at that edge wakes and
+  poisons nobody.
+
+*Models of the replay rules* gives the programs, properties, results and what
+each model leaves out.
 
 
 Clocks and modes
