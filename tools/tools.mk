@@ -23,3 +23,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # A script in the layout tool
 LAYOUT = $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS)
+
+# ECO REPAIR
+# laypnr's hold repair also pads ends that meet the margin unless told to
+# keep to the ends that miss (466 buffers for two ends on the slice of c06).
+ECO_HOLD_ARGS := -hold_missed_only
