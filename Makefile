@@ -13,6 +13,7 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/iq_slice/slice.mk
 -include flow/iq_top/top.mk
+-include flow/eco.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
 -include scripts/account.mk

@@ -119,11 +119,13 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
 
 # FINISH
 # Filler cells are placed with the routing. The platform has no metal fill
-# rules, so the fill stage only carries the database on.
+# rules, so the fill stage only carries the database on. The ECO stage
+# (flow/eco.mk) then repairs what the extracted layout still misses.
 slice-final: $(SLICE_RESULTS)/6_final.def
 
 $(SLICE_RESULTS)/6_final.def: $(SLICE_RESULTS)/5_route.odb
 	$(SLICE_LATE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile slice-eco
 
 slice-gds: $(SLICE_RESULTS)/6_final.gds
 

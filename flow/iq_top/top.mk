@@ -123,8 +123,10 @@ top-route: | $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINISH
+# The ECO stage (flow/eco.mk) repairs what the extracted layout still misses.
 top-final: | $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile top-eco
 
 # The slices' own layout is merged into the top's GDS.
 top-gds: | $(TOP_RESULTS)/6_final.def

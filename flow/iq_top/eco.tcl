@@ -1,0 +1,6 @@
+# VIEWS
+# The shift phases are clocks of their own, so each mode is repaired in a
+# session of its own, functional first.
+proc view_constraints {view} {
+    return [file dirname $::env(TOP_SDC)]/iq_top_$view.sdc
+}
