@@ -390,9 +390,9 @@ if {$step eq "summary"} {
     }
 
     if {$changed && !$after_misses} {
-        set verdict "repaired, the flow goes on from [file tail $stem].odb"
+        set verdict "repaired, written as [file tail $stem], which takes the place of 6_final"
     } elseif {$changed} {
-        set verdict "repaired in part ($after_misses misses left), the flow goes on from [file tail $stem].odb"
+        set verdict "repaired in part ($after_misses misses left), written as [file tail $stem], which takes the place of 6_final"
     } elseif {!$before_misses} {
         set verdict "nothing to repair, the flow goes on from 6_final.odb as it is"
     } else {
