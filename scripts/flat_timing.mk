@@ -5,14 +5,15 @@ FLAT_INPUTS := $(FLAT_DIR)/inputs
 FLAT_KIT    ?= $(FLOW_HOME)/platforms/asap7
 
 # INPUTS
-# The kit's extraction rules have a single corner, so the top's one SPEF from
-# its final stage serves SS and FF alike.
+# The hand-off views of both levels: each level's SPEF for the corner, as
+# make handoff delivers it (handoff-top-views writes the top's).
 FLAT_SLICE_RESULTS ?= $(BUILD)/flow_slice/orfs/results/asap7/iq_slice/base
 FLAT_TOP_RESULTS   ?= $(BUILD)/flow_top/results/asap7/iq_top/base
+FLAT_TOP_VIEWS     ?= $(BUILD)/flow_top/views
 FLAT_TOP_NETLIST   ?= $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_RESULTS)/6_final.v
-FLAT_TOP_SPEF_SS   ?= $(FLAT_TOP_RESULTS)/6_final.spef
-FLAT_TOP_SPEF_FF   ?= $(FLAT_TOP_RESULTS)/6_final.spef
+FLAT_TOP_SPEF_SS   ?= $(FLAT_TOP_VIEWS)/iq_top_slow.spef
+FLAT_TOP_SPEF_FF   ?= $(FLAT_TOP_VIEWS)/iq_top_fast.spef
 FLAT_SLICE_SPEF_SS ?= $(FLAT_SLICE_RESULTS)/iq_slice_slow.spef
 FLAT_SLICE_SPEF_FF ?= $(FLAT_SLICE_RESULTS)/iq_slice_fast.spef
 FLAT_SDC_func      ?= $(ROOT)/constraints/iq_top_func.sdc
