@@ -17,6 +17,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
 -include scripts/account.mk
+-include scripts/results.mk
 
 clean:
 	rm -rf $(BUILD)/*

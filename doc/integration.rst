@@ -2,36 +2,394 @@ Leuser-IQ integration notes
 ===========================
 
 Leuser-IQ is the issue scheduler of one core. It sits between rename and the
-register-file read, and it listens to the load pipe. Its top, ``iq_top``,
-contains eight hardened slices (``iq_slice``) and is delivered as one hard
-block in ASAP7, running at 800 MHz. With the slice at 79.92 by 159.84 um the
-block is 202.014 by 666.36 um, the outline at RTL freeze. The port and cycle contract is the interface specification,
-*Leuser-IQ interface*, and the design is described in the
-*Leuser-IQ specification*. Neither is repeated here.
+register-file read and listens to the load pipe. The block, ``iq_top``, places
+one hardened slice (``iq_slice``) eight times in two columns beside a central
+spine, and is delivered as one hard block in ASAP7 at 800 MHz, 202.014 by
+666.36 um (the outline at RTL freeze, built in runs c06 and t11). The port
+and cycle contract is the interface specification, *Leuser-IQ interface*, and
+the design is described in the *Leuser-IQ specification*. Neither is repeated
+here.
 
-The design is not yet signed off. Until one sign-off run passes at every level,
-the README's table of targets against measured results and the run records
-show where it stands.
+The design is not yet signed off (see Open). Every measured figure below names
+its run: c06 is the slice's sign-off, t11 the top's full sign-off, and t12 the
+top's hold repair, of which only the timing was signed off. Coordinates are in
+um from the south-west corner of the die.
+
+
+Views
+-----
+
+``make handoff`` collects the views of both levels with a manifest and builds
+no layout, so each view comes from the target in the table. File names, the
+make variables and the chain definitions are described in Hand-off views at the
+end of these notes. The views of the present build are those of run t11 for
+the top and c06 for the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Slice
+     - Top
+   * - GDS
+     - ``make slice-gds``, copied under its hand-off name by ``make slice-views``
+     - ``make top-gds``, with the slice's layout merged
+   * - netlist
+     - ``make slice-final``
+     - ``make top-final``
+   * - LEF abstract, Liberty timing model
+     - ``make slice-views``
+     - none
+   * - SPEF per corner, SDC per mode
+     - ``make slice-views``
+     - ``make handoff-top-views``
+   * - chain definitions, DEF ``SCANCHAINS``
+     - ``make chains``
+     - ``make chains``
+
+
+Clocks
+------
+
+==============================  ====================  =======  ===========
+Clock                           Enters (run t11)      Period   Modes
+==============================  ====================  =======  ===========
+``clk_core``                    west, y 332.1, M4     1.25 ns  func, shift
+``clk_fabric``                  west, y 335.9, M4     2.0 ns   func
+``shift_ph0`` to ``shift_ph3``  phase registers       5.0 ns   shift
+==============================  ====================  =======  ===========
+
+``clk_fabric`` is asynchronous to ``clk_core`` and carries only the AHB-Lite
+slave and its side of the crossing. It is not used in shift mode, where the
+top's fabric registers shift on ``shift_ph0``. The four shift phases are made
+inside the block from ``clk_core``.
+
+The sign-off report gives the mean arrival of each clock at the registers and
+latches that it clocks in the top, measured from the clock pin
+(``clock_arrival_*``). For ``clk_core`` and ``clk_fabric`` in func that is the
+mean over the port registers, from which the port budgets count.
+
+Insertion delay, in ps:
+
+=================================================  =====  ===  ===  ===  ===
+Clock                                              Mode   SS   TT   FF   Run
+=================================================  =====  ===  ===  ===  ===
+``clk_core``                                       func   588  422  326  t11
+``clk_fabric``                                     func   548  387  294  t11
+``clk_core`` (phase registers and ``scan_phase``)  shift  111  75   54   t11
+``shift_ph0``                                      shift  723  509  387  t11
+``shift_ph1``                                      shift  808  543  398  t11
+``shift_ph2``                                      shift  726  501  376  t11
+slice ``clk``, from the slice pin                  both   235  185  158  c06
+=================================================  =====  ===  ===  ===  ===
+
+``shift_ph3`` clocks slices 3 and 7 and no register of the top, so the report
+gives no figure for it.
+
+Shift runs in bursts. The rules at the pins are given in the interface
+specification, section Scan shift, and come to this:
+
+- A shift period is four core cycles, from E0 to E3. ``shift_ph0`` rises at
+  E0, ``shift_ph1`` at E1, ``shift_ph2`` at E2 and ``shift_ph3`` at E3, and each
+  stays high for two core cycles. Phase 0 clocks the top and slices 0 and 4,
+  phase 1 slices 1 and 5, phase 2 slices 2 and 6, and phase 3 slices 3 and 7.
+- A burst is a run of whole periods while ``scan_mode`` and ``scan_en`` are
+  both 1. ``scan_en`` must stay 1 from E0 through E3, and the burst ends when it
+  falls after an E3. The phases then rest low, as they do in func mode.
+- ``scan_mode`` may change only while ``clk_core`` is low and the phases are at
+  rest, because the clock muxes are plain AND-OR cells. A capture is a func
+  cycle between two bursts.
+- ``scan_phase`` toggles at every E0, and the tester finds E0 from it. A
+  capture edge after a burst may clear it instead of toggling it.
+- ``scan_in`` is captured at E0 and must be stable from E2 until the next E0.
+  ``scan_out`` changes after E3 and is valid from E1 of the next period
+  through its E3.
+
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each enters through a two-stage
+synchronizer of its own domain, so it can be asserted and released at any
+time, alone or with the other, in mid-traffic, and the domains may leave reset
+in either order. The constraints bound the path from each reset pin to its
+synchronizer by one core period (one fabric period for ``rst_fabric_n`` in func
+mode), and its hold is not checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - While asserted
+     - After release
+   * - ``rst_core_n``
+     - ``iss_valid``, ``iss_dst_valid``, ``disp_done_valid`` and
+       ``disp_credit_*`` are 0, ``disp_`` is ignored, and core-register
+       accesses get an ERROR response
+     - the whole capacity is returned as credits three rising edges of
+       ``clk_core`` after the pin rises
+   * - ``rst_fabric_n``
+     - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, and core registers keep
+       their values
+     - an address phase sampled at the second rising edge of ``clk_fabric``
+       after the pin rises, or earlier, is ignored, so the master must be held
+       off until the edge after it
+
+In func mode the core reset also brings the shift phases to rest. The second
+stage of its synchronizer is on a chain, so after a burst it holds shifted
+data. The effect of each reset alone is given in the interface specification,
+section Resets.
+
+
+Port budgets
+------------
+
+The external delays are the block's timing contract with its neighbours. Each
+counts from the mean arrival of its clock at the port registers (Clocks), and
+the time left inside is the period less the external delay and the 40 ps of
+setup uncertainty. The minimum delays are zero, so a neighbour's signal may
+change at that reference edge but not before it. The top's SDC views carry the
+delays against the register clock pin nearest that mean.
+
+Budgets in functional mode, with the worst slacks of run t11 (setup at SS,
+hold at FF), in ps:
+
+=================  ==============  ========  ===========  ======  ======
+Ports              Clock           External  Left inside  Setup   Hold
+=================  ==============  ========  ===========  ======  ======
+``disp_`` inputs   ``clk_core``    550       660          +125.8  +59.1
+``disp_`` outputs  ``clk_core``    550       660          +65.4   +72.1
+``iss_`` outputs   ``clk_core``    500       710          +88.6   +61.0
+``ld_`` inputs     ``clk_core``    625       585          +227.0  +30.3
+``ahb_`` inputs    ``clk_fabric``  900       1,060        +377.1  +46.2
+``ahb_`` outputs   ``clk_fabric``  900       1,060        +669.0  +107.3
+=================  ==============  ========  ===========  ======  ======
+
+In shift mode every register of the top runs on ``shift_ph0``, and the
+functional ports keep the same external delays against it. The test ports get
+625 ps in func mode. In shift mode ``scan_in`` gets 2,500 ps against
+``shift_ph0``, ``scan_out`` 2,500 ps against ``shift_ph3``, and ``scan_phase``
+3,750 ps against ``shift_ph0``, because it is read a core cycle after it
+toggles.
+
+The spread of clock arrival at the port registers is small against these
+budgets. The report's ``port_skew_ns`` is the largest of the figures below,
+30.6 ps for ``shift_ph0`` at SS (run t11).
+
+Clock skew at the port registers, in ps:
+
+==============  =====  ====  ====  ====  ==============  ===
+Clock           Mode   SS    TT    FF    Sign-off limit  Run
+==============  =====  ====  ====  ====  ==============  ===
+``clk_core``    func   14.1  16.1  16.3  62.5            t11
+``clk_fabric``  func   26.4  15.1  9.4   100             t11
+``shift_ph0``   shift  30.6  16.2  15.9  250             t11
+slice ``clk``   func   10.3  6.8   6.7   62.5            c06
+==============  =====  ====  ====  ====  ==============  ===
+
 
 Pins
 ----
 
-=======  ==================================================================
-Edge     Pins
-=======  ==================================================================
-north    ``disp_``, over the spine and the inner half of the slices beside it
-south    ``iss_`` including ``iss_slot``, over the same span
-east     ``ld_``, in the channel between the second and third slice rows
-west     ``ahb_`` in the first channel from the north, the clocks, resets,
-         ``scan_mode``, ``scan_en``, ``scan_in`` and ``scan_phase`` in the
-         second, and
-         ``scan_out`` in the third
-=======  ==================================================================
+The block has 1,295 signal pins. Each group is held to a region that
+``flow/iq_top/pins.tcl`` finds from the placed slices, and the pin placer
+spreads the group within it. North and south pins are on the vertical layers M5
+and M7, east and west pins on the horizontal layers M4 and M6. Rows of slices
+are counted from the north, and the channels between them are about 5.3 to
+5.5 um high.
 
-Inside the block every slice has its pins on its east edge. The west column
-places the slice as drawn and the east column mirrors it, so all slice pins
-face the central spine. None of this changes the block's own pin edges.
+.. list-table:: Pins of run t11, from its final DEF
+   :header-rows: 1
 
+   * - Edge
+     - Ports
+     - Pins
+     - Region
+     - Placed
+     - Layers
+   * - north
+     - ``disp_``, in and out
+     - 508
+     - x 41.04 to 160.97, the spine and the inner half of each slice beside it
+     - x 81.7 to 118.3
+     - 296 on M5, 212 on M7
+   * - south
+     - ``iss_``
+     - 664
+     - x 41.04 to 160.97
+     - x 74.8 to 127.6
+     - 378 on M5, 286 on M7
+   * - east
+     - ``ld_``
+     - 14
+     - channel between rows 2 and 3, y 330.53 to 336.00
+     - y 330.5 to 335.9
+     - 8 on M4, 6 on M6
+   * - west
+     - ``ahb_``
+     - 86
+     - channel between rows 1 and 2, y 495.84 to 501.12
+     - y 495.9 to 500.6
+     - 49 on M4, 37 on M6
+   * - west
+     - ``clk_core``, ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``,
+       ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_phase``
+     - 15
+     - channel between rows 2 and 3, y 330.53 to 336.00
+     - y 330.5 to 335.9
+     - 12 on M4, 3 on M6
+   * - west
+     - ``scan_out``
+     - 8
+     - below row 4, y 0 to 5.38
+     - y 4.9 to 5.3
+     - 5 on M4, 3 on M6
+
+The block routes its signals on M1 to M7 over its whole area, and M8 and M9
+carry its power grid, so no layer over it is left for chip wiring. Inside the
+block every slice has its pins on its east edge, facing the spine. None of
+this changes the block's own pin edges.
+
+
+Power
+-----
+
+The block has two supply nets, VDD and VSS (0.7 V nominal), and no supply
+pins other than its bumps. The bumps sit at a 40 um pitch over the whole die,
+alternating VDD and VSS along rows and columns: 5 columns by 16 rows, 40 of
+each net, centred on the die with a VDD bump at (21.0, 33.2) in the south-west
+corner. Each bump lands on the M9 straps of its net under its 16 um pad.
+``signoff/iq_top_bumps.toml`` lists the feed points (336 for VDD and 360 for
+VSS in the IR check of t11) and is the supply of that check. It is written
+from the top's grid by ``flow/iq_top/bumps.tcl`` (``make top-bumps``).
+
+The static IR drop is held to 3% per rail at 1.25 times the power of each
+workload, the functional power virus and continuous shift. The drops of the
+two levels add, so at the workload's own power the top gets 1.8% (12.6 mV)
+from the bumps to the slices' M6 supply pins, and the slice 0.6% (4.2 mV) from
+those pins to the cell rails.
+
+.. list-table:: Worst rail at the workload's power (%)
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Virus, VDD and VSS
+     - Shift, VDD and VSS
+     - Run
+   * - top
+     - 1.8
+     - 1.001, 0.858 (94.5 mW at TT)
+     - not measured
+     - t11
+   * - slice
+     - 0.6
+     - 0.323, 0.292 (9.26 mW at TT)
+     - 0.173, 0.160 (7.06 mW at TT)
+     - c06
+   * - both, at 1.25 times the power
+     - 3.0
+     - 1.655, 1.438
+     - not measured
+     - c06 and t11
+
+The block's virus power counts each slice with the power of the slice's own
+run. The results per rail and workload are in *Leuser-IQ results*, section
+Static IR drop.
+
+
+Scan
+----
+
+=====  =============  ===========  ==========================================
+Mode   ``scan_mode``  ``scan_en``  Clocks
+=====  =============  ===========  ==========================================
+func   0              0            ``clk_core``, ``clk_fabric``
+shift  1              1            ``clk_core`` only, shift at 200 MHz
+=====  =============  ===========  ==========================================
+
+The block has eight chains, from ``scan_in[j]`` to ``scan_out[j]``. Chain j
+passes through the top's own segment j on phase 0 and then chain j of slices
+0, 4, 1, 5, 2, 6, 3 and 7, in that order, so it crosses from one phase to the
+next three times and never back. A lockup latch in the top sits at each
+crossing, after slices 4, 5 and 6, 24 latches in all. The latches add no shift
+stage. The chains of the t11 netlists are 4,922 to 4,931 flops long, and
+chains 3 and 7 are inverted. Chain definitions below gives the format and the
+length of each chain, and ``make chains-check`` checks them against a shift
+simulation of the final netlists.
+
+The four phase registers, the ``scan_phase`` register and the first stage of
+each reset synchronizer are not on any chain. In shift mode every clock gate
+is held open by ``scan_en``.
+
+
+Rules for the neighbours
+------------------------
+
+The block relies on these rules at its ports. They are given in full in the
+interface specification, sections Dispatch and credits, Sources and
+readiness, and Loads, verdicts and replay.
+
+Rename:
+
+- Credits are kept per port class and start at zero. The block returns its
+  whole capacity in the first cycle after the core reset, and rename sends a
+  micro-op only while it holds a credit of its port class.
+- A source must be sent ready if its producer's completion was on
+  ``disp_done_`` in an earlier cycle, and not ready otherwise (an unused source
+  may be sent ready). A source sent not ready whose producer completed earlier
+  is never woken, and its micro-op waits for ever.
+- A tag may be given to a new producer only from the cycle after rename has
+  seen the completion of its last producer.
+
+Execution side:
+
+- Bit s of ``iss_vec`` names the load that was last on ``iss_`` with slot s.
+  The execution side keeps each slot's last report until the slot's next load
+  is on ``iss_`` and judges every op that carries the bit once: a hit clears
+  the bit, and a miss discards the op. A later report never discards an op
+  that was judged.
+- An op cancelled by a miss is issued again, so it can appear on ``iss_`` more
+  than once, and only its last issue is not cancelled.
+- A load's own slot is taken from ``iss_slot`` (slot 9p plus
+  ``iss_slot[4p+3:4p]`` for issue port 4+p), not from its vector.
+
+Load pipe:
+
+- ``ld_valid[p]`` comes exactly four cycles after each load on issue port
+  4+p, whether the load was discarded or not, and in no other cycle.
+- A miss identifier names one missed load at a time. It is named in a new miss
+  report only from the cycle after the fill of its previous miss, and a fill
+  comes no earlier than the miss report that names it.
+
+The AHB-Lite master uses single word transfers. Core registers add about six
+fabric cycles of wait states, and the register map is in the interface
+specification, section AHB-Lite registers.
+
+
+Open
+----
+
+- The block is not signed off. The top's virus run on t11 ended SIGNOFF FAIL
+  on the gate-level simulation, whose testbench expectation of ``scan_phase``
+  at a capture edge was corrected after the run (the check alone then passed
+  for both workloads), and on the routing check, whose run of one tile was
+  killed (exit -9). DRC passed.
+- The top's shift run on t11 wrote no report, so the top's IR drop and power
+  for continuous shift are not measured on the final layout. The last figure
+  is 0.53% on the layout of run t04.
+- The top's own hold buffers are 8.76% of its cell area in run t11, against
+  8%. Run t12 repairs hold with the library's hold buffers and comes to 5.75%,
+  with +45.7 ps of setup slack at SS and +11.6 ps of hold slack at FF, but only
+  its timing was signed off. The hand-off and the flat timing are still those
+  of t11.
+- The thinnest setup margin is in the flat timing of the whole block, +6.2 ps
+  at SS in func mode (t11 with the slices of c06), from the completion relay
+  ``u_relay.done_tag[1]`` into slice 7. The top's sign-off with the slice's
+  timing model gives +30.7 ps on the same path, so the model is about 25 ps
+  optimistic there.
+- The hand-off holds no LEF abstract or Liberty model of the top. The pin
+  positions above are read from the top's final DEF.
 
 Hand-off views
 --------------
@@ -253,190 +611,3 @@ two flops swapped within a chain change neither its length nor its shift
 depth, so the check cannot see them. The order in the definitions is that of
 the netlist that was traced.
 
-Rename
-------
-
-Rename talks to the north edge. It sends up to six micro-ops a cycle on
-``disp_`` and gets credits and completions back.
-
-- Credits are kept per port class (ALU, LOAD, STORE, COMPLEX). Rename starts
-  with none, and the block returns its whole capacity in the first cycle after
-  the core domain leaves reset. Rename spends one credit for each micro-op and
-  sends a micro-op only while it holds a credit of its port class. The block
-  returns one credit with each completion, in the same cycle.
-- Any class may go in any lane, and lanes with ``disp_valid`` low are ignored.
-  Micro-ops sent in one cycle are taken as older in lane order, lane 0 first.
-- ``disp_done_`` carries up to eight completions a cycle, one per slice, as
-  destination tags. A source must be sent ready if its producer's completion
-  was on ``disp_done_`` in an earlier cycle, and not ready otherwise (an
-  unused source may be sent ready). The block wakes a source sent not ready
-  from its producer's pick, or from a completion on ``disp_done_`` in the send
-  cycle or later, but never from an earlier one.
-- ``disp_dst_valid`` is low for an op that writes no register, such as a
-  store. Its ``disp_dst`` is ignored, it wakes nothing, and its completion
-  returns its credit but is not shown on ``disp_done_``. ``iss_dst_valid``
-  carries the bit to the register-file read.
-- A tag may be given to a new producer no earlier than the cycle after rename
-  has seen the completion of the tag's last producer.
-- A source sent not ready with a tag that names no producer in flight is never
-  woken. That is a fault of rename.
-
-A micro-op sent in cycle D reaches ``iss_`` in D+6 at the earliest. The
-slices register the dispatch lanes at their input and write them into entries
-one cycle later, which closed the slice's timing at the cost of one cycle of
-dispatch latency. The credit loop grows by the same cycle. A source whose
-producer is picked while the micro-op is still on its way in is woken by the
-producer's completion instead, so such a consumer can issue a few cycles later
-than its producer's latency alone would allow.
-
-
-Register-file read
-------------------
-
-The south edge has eight issue ports, port s fed by slice s. An op picked in
-cycle P is on ``iss_`` in P+2 with its class, tags, payload and dependence
-vector. The payload is carried from dispatch unchanged.
-
-Issue is speculative behind loads. A bit of ``iss_vec`` stands for one of the
-18 load slots. For a load on ``iss_`` in cycle I that holds slot s, bit s on
-``iss_`` in cycles I to I+8 stands for that load, and from I+9 on the slot may
-belong to another load. If the load's report in I+4 is a miss, every op on
-``iss_`` in that window whose vector holds bit s has been cancelled and must be
-discarded. The block issues it again later with a fresh vector. An op can
-therefore appear on ``iss_`` more than once, and only its last issue is not
-cancelled.
-
-The two load ports also carry the load's own slot on ``iss_slot``, four bits
-for each load port. For a load on issue port 4+p the slot's number in
-``iss_vec`` is 9p plus ``iss_slot[4p+3:4p]``. A load's vector may hold other
-slots of its own port, so the execution side should take the report's slot
-from ``iss_slot`` and not from the vector. ``iss_slot`` is zero on cycles
-without a load.
-
-
-Load pipe
----------
-
-The east edge takes the load pipe's reports and fills.
-
-- ``ld_valid[p]`` must be given exactly four cycles after each load on issue
-  port 4+p, whether the execution side discarded the load or not, and in no
-  other cycle. A load with no report is taken as a hit.
-- A miss report names the fill buffer that will serve it on ``ld_miss_id``. An
-  identifier may be held by one missed load at a time, so the load pipe must
-  not name it in a new miss report while a load still holds it.
-- A fill is signalled on ``ld_fill_valid`` and ``ld_fill_id`` no earlier than
-  the cycle of the miss report that names its identifier, and it may come in
-  that same cycle. A fill that names no missed load is ignored.
-
-After a miss the load waits in the block for its fill and is then issued once
-more, with a longer predicted latency so that its dependents follow its second
-report.
-
-Inside the block the reports are registered at the east edge, turned into
-slot verdicts in the spine and driven from there to all eight slices, which
-apply them in the cycle they arrive. That hop is held to 600 ps, so the
-``ld_`` budget of 625 ps outside the block cannot be traded against it. The
-four-cycle report rule belongs to the same timing, because a later report
-would hold each load slot longer than the nine slots of a port allow.
-
-
-AHB-Lite
---------
-
-The west edge has a 32-bit AHB-Lite slave on ``clk_fabric`` for the latency
-table, the event and occupancy counters and the status. It takes single word
-transfers. Fabric registers answer with no wait state, and core registers wait
-about six fabric cycles while the access crosses into the core domain and back.
-A transfer of another size or an unaligned address gets an ERROR response, and
-so does a core-register access while the core domain is in reset. The register
-map is in the interface specification, section AHB-Lite registers.
-
-
-Clocks and resets
------------------
-
-===================  ===============================================================
-Pin                  Use
-===================  ===============================================================
-``clk_core``         core clock, 800 MHz, in both modes (it also makes the phases)
-``clk_fabric``       AHB-Lite clock, 500 MHz, asynchronous to the core, func only
-``rst_core_n``       core-domain reset, asynchronous, active low
-``rst_fabric_n``     fabric-domain reset, asynchronous, active low
-===================  ===============================================================
-
-Both resets are synchronized inside the block, so they can be asserted and
-released at any time. Either may be asserted alone, in mid-traffic, and the
-two domains may leave reset in either order. While the core domain is in reset
-the block returns no credits, issues nothing and reports no completions, and
-it ignores ``disp_``. The effect of each reset alone is given in the interface
-specification, section Resets.
-
-
-Scan
-----
-
-=====  =============  ===========  ==========================================
-Mode   ``scan_mode``  ``scan_en``  Clocks
-=====  =============  ===========  ==========================================
-func   0              0            ``clk_core``, ``clk_fabric``
-shift  1              1            ``clk_core`` only, shift at 200 MHz
-=====  =============  ===========  ==========================================
-
-The block has eight chains, from
-``scan_in[j]`` to ``scan_out[j]``. Chain j passes through the top's own segment
-j and then chain j of slices 0, 4, 1, 5, 2, 6, 3 and 7, in that order. At 24
-entries each slice has 4,614 scan flops and contributes 576 or 577 of them to
-each chain.
-
-In shift mode the block makes four phases from ``clk_core``, a quarter of the
-5 ns shift period apart. Phase 0 clocks the top and slices 0 and 4, phase 1
-slices 1 and 5, phase 2 slices 2 and 6, and phase 3 slices 3 and 7. Shift runs
-in bursts of whole periods while ``scan_mode`` and ``scan_en`` are both 1, and
-the phases rest low between bursts and in func mode. ``scan_phase`` toggles
-at every rising edge of phase 0, which is the edge that captures ``scan_in``,
-so the tester aligns to it. ``scan_out`` is launched by phase 3. The timing
-of both, and the rules for ending a burst and for changing ``scan_mode`` (only
-with ``clk_core`` low and the phases at rest), are in the interface
-specification, section Scan shift. A capture is a func-mode cycle between two
-bursts. The chains cross from one phase to the next through lockup latches in
-the top, three on each chain. The latches add no shift stage, so a chain
-shifts like a plain register of its length. The chain definitions give the
-length and order of each chain.
-
-The four phase registers, the ``scan_phase`` register and the first stage of
-each reset synchronizer are not on any chain.
-
-
-Power
------
-
-The block is fed through bumps at a 40 um pitch over its whole area,
-alternating VDD and VSS. On the present die estimate that is a grid of 5 by 16
-bumps, 40 of each net. M8 and M9 of the block carry power only, with each bump
-landing on the M9 strap of its net. The block has no other supply pins.
-
-The static IR drop inside the block, from the bumps to the cell rails, is held
-to 3% per rail at 1.25 times the power of each of two workloads: the functional
-power virus and continuous shift of random data through every chain. The shift
-phases are staggered so that only two slices switch at each edge.
-
-
-Constraints
------------
-
-The constraints are kept by level and mode: ``iq_top_func.sdc`` and
-``iq_top_shift.sdc`` for the block, and ``iq_slice_func.sdc`` and
-``iq_slice_shift.sdc`` for the slice, with a common file of derates.
-
-- Both modes use 40 ps of setup and 8 ps of hold uncertainty and a 5% derate,
-  and are signed off at SS and FF.
-- In func, ``scan_mode`` and ``scan_en`` are set to 0. ``clk_core`` and
-  ``clk_fabric`` are asynchronous, and every path between them belongs to the
-  AHB-Lite handshake. The port budgets are listed in the specification,
-  section Budgets.
-- In shift, ``scan_mode`` and ``scan_en`` are set to 1 and the four phases
-  are generated from ``clk_core``. Every top register runs on phase 0, so the
-  functional ports keep their budgets against it.
-- The reset pins are bounded by one period of the clock that samples them, and
-  their hold is not checked because a synchronizer follows.

@@ -841,8 +841,9 @@ slice's supply pins.
 The top drops the supplies onto those pins with vertical M7 straps. M8 and M9
 carry power alone. Bumps sit at a 40 um pitch over the whole top, alternating
 VDD and VSS, and each is a feed point on the M9 strap of its net beneath it.
-On a die of about 201.5 by 664.2 um that is a grid of 5 by 16 bumps, 40 of
-each net, an estimate until the top is placed on the slice's own abstract.
+On the die of 202.014 by 666.36 um that is a grid of 5 by 16 bumps, 40 of
+each net, with 336 VDD and 360 VSS feed points on the straps under their pads
+(run t11).
 
 
 Budgets
