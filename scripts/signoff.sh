@@ -11,9 +11,9 @@ slice=build/flow_slice/orfs/results/asap7/iq_slice/base
 top=build/flow_top/results/asap7/iq_top/base
 
 # SCHEDULE
-# Sized for 15 cores and 47 GB. A whole run of the top peaks near the
-# figure in runs/README.rst, so the top's two workloads run one after the
-# other, and the slice's two runs share the machine with the top's layout.
+# Sized for 15 cores and 47 GB. A whole run of the top peaks at about
+# 21 GB (runs/signoff_memory.rst), so the top's two workloads run one after
+# the other, and the slice's two runs share the machine with the top's layout.
 # A check killed for memory fails its run like any other.
 slice_jobs=${SLICE_SIGNOFF_JOBS:-4}
 top_jobs=${TOP_SIGNOFF_JOBS:-14}
