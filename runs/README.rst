@@ -301,4 +301,16 @@ and DRC are given once a run reaches the stage that measures them.
      - 4,406.4 (cells of the top)
      - hold repaired with the library's hold buffers after a setup-only repair on global routes; 3,717 hold cells, 5.75% of the top (was 8.76%); every target passes (:doc:`top_hold_cells`)
 
+   * - t11m
+     - top
+     - layout of t11, configuration of a7ee00b
+     - sign-off groups routing, drc, lvs, ir, gatesim and mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not read
+     - all six groups passed, the routing check with it (killed for memory in t11); peak 21.4 GB, 5,062 s (:doc:`signoff_memory`)
+
 Function runs are listed with their figures in the README's target table.
