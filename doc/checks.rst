@@ -163,6 +163,16 @@ fails: slices 0, 4, 3 and 7 rise as ``scan_mode`` returns to 1 after a
 capture.
 
 
+Chain definitions
+-----------------
+
+``make chains-check`` traces the chain definitions from the final netlists
+(``scripts/chains.py``) and hands each chain's length and inversion to the
+shift testbench, which passes a chain only when the pattern leaves
+``scan_out`` exactly that many shifts after it entered. The file format and
+the check are described in the integration notes, section Hand-off views.
+
+
 Flat timing
 -----------
 
@@ -173,8 +183,11 @@ eight instances ``u_slice0`` to ``u_slice7``, and reads the top's SPEF and one
 copy of the slice's SPEF under each instance (``read_spef -path``). It runs
 the script ``scripts/flat_timing.tcl`` in one session for each mode and
 corner, with the top's constraints of that mode and the SS or FF libraries of
-all three thresholds. The kit's extraction rules have a single corner, so the
-top's one SPEF from its final stage serves both corners.
+all three thresholds. Both levels' SPEF files are the hand-off views of the
+corner: the slice's from ``make slice-views`` and the top's from
+``make handoff-top-views``, each extracted in a session of that corner. The
+kit's extraction rules have a single corner, so the corners' files hold the
+same parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +195,8 @@ top's one SPEF from its final stage serves both corners.
    * - Variable
      - Default
    * - ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF_SS``, ``FLAT_TOP_SPEF_FF``
-     - ``6_final.v`` and ``6_final.spef`` of the top's flow results
+     - ``6_final.v`` of the top's flow results, ``iq_top_slow.spef`` and
+       ``iq_top_fast.spef`` of ``build/flow_top/views``
    * - ``FLAT_SLICE_NETLIST``, ``FLAT_SLICE_SPEF_SS``, ``FLAT_SLICE_SPEF_FF``
      - ``6_final.v``, ``iq_slice_slow.spef`` and ``iq_slice_fast.spef`` of the
        slice's flow results
@@ -296,6 +310,9 @@ case passes. The lines below are what the checks printed.
    * - ``chain_crossed.v``
      - chains 6 and 7 swapped into slice 4
      - ``chain_order 2 0 FAIL``
+   * - ``chains_lockup_late.v``, through ``make chains-check``
+     - the lockup latch of chain 6 clocked by the phase that it feeds
+     - ``chain 6: defined as 24 flops, 3 lockups; simulation 23 shifts  DIFFERS``
    * - ``slice_phase_wrong.v``
      - slice 6 on phase 1
      - ``slice_phases 1 0 FAIL``
