@@ -342,3 +342,154 @@ The good cases are ``chains_good.v`` (eight chains of three flops, one with an
 inverter inside), ``lockup_good.v`` (the top's four phase registers, the
 ``scan_phase`` register, eight slices and 24 lockup latches around
 ``chains_good.v``) and the RTL top for ``check-shift-modes``.
+
+
+Testbench exit status
+---------------------
+
+Both self-checking testbenches end every run in one function. A run without
+errors prints ``BENCH PASS`` and ends with ``$finish``. Any error, the
+watchdog, a drain or a wait that times out, and a bench that runs out of
+records print ``BENCH FAIL`` and end with ``$fatal``, so that the run exits
+non-zero in Verilator, which sign-off uses, and in the simulator behind
+``tools/sim.sh``. A change of ``scan_en`` sooner than four cycles after the
+last one counts as a bench error, so that such a run also ends with
+``BENCH FAIL``.
+
+We ran the ``virus`` runs on copies of the RTL with one line changed, built
+from the copies and not from ``rtl/``. Before the change both testbenches
+printed ``BENCH FAIL`` and exited with 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Changed line
+     - Seen
+     - Exit status, before and after
+   * - top
+     - ``iq_slice_entry.sv``: a replayed load keeps its own latency
+       (``lat > REPLAY_LAT`` in place of ``lat < REPLAY_LAT``)
+     - ``BENCH FAIL: 747 errors in test virus``
+     - 0, then 1 in Verilator and in the simulator
+   * - slice
+     - ``iq_slice.sv``: ``iss_valid`` held at 0
+     - ``virus stretch: none``, ``BENCH FAIL``
+     - 0, then 1 in Verilator and in the simulator
+
+
+Allocation order in the slice testbench
+---------------------------------------
+
+The interface specification (section Slice timing) says that lanes are
+written into free entries, but not into which. The slice takes the lowest free
+entries first, and its age matrix relies on that for entries written in one
+cycle. The runs ``held_wake`` and ``reused_entry`` each target a fault that
+shows only in particular entries, so we checked that they reach it whatever
+order a slice takes its free entries in. Both runs find every op by its
+payload, and their verdicts on a correct slice never depended on the order.
+
+- ``held_wake`` fills the slice with consumers, so that one sits in every
+  entry under any order. The run checks ``occ_used`` before the wakes.
+- ``reused_entry`` needs the op that the top sends in the producer's
+  completion cycle to be written into the producer's freed entry. The top may
+  send it only into an entry that it has already seen freed, so at that write
+  the slice always has a second free entry (the spare), and no test at the
+  ports can force the choice. The run makes the spare in two ways: the entry
+  that the consumers leave free, which is the last in a fixed order of
+  entries, and the entry of an op held just after the producer, which is
+  freed a few cycles before the producer's. The second way is the one that
+  reaches the producer's entry when the slice moves on from the last entry it
+  wrote. A slice that always takes the entry that has been free longest never
+  writes the op into the producer's entry, and the fault cannot show there.
+
+We ran both runs on copies of the slice with four allocation orders, each
+with the age of entries written together taken from their lanes. The faults
+were a consumer's producer index used without the age check (in every entry,
+and only in entry 0 for entry 3), and entry 20 taking a wake on ``bc_in``
+lane 2 as ready at once on source 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Allocation order
+     - ``reused_entry``, index without age (all entries, entry 0 only)
+     - ``held_wake``, early remote wake
+     - All twelve runs without a fault
+   * - lowest free entry first (the RTL)
+     - caught, caught
+     - caught
+     - pass
+   * - highest free entry first
+     - caught, caught
+     - caught
+     - pass
+   * - fixed scramble (entry 7e+3 mod 24 in place of e)
+     - caught, caught
+     - caught
+     - pass
+   * - next free entry after the last one written
+     - caught, caught
+     - caught
+     - pass
+
+
+Power virus window
+------------------
+
+The functional power virus of the specification keeps every slice full and
+picking in every cycle, with a miss every 16 cycles. The ``virus`` run of each
+testbench prints the stretch that matches it, and the power check takes its
+activity over that stretch alone (``[power] from_ns`` and ``to_ns`` in
+``signoff/iq_top_virus.toml`` and ``signoff/iq_slice_virus.toml``).
+
+- ``virus_stretch_start_ns`` and ``virus_stretch_end_ns`` bound the longest
+  run of cycles in which every slice picks and every issue port shows a pick.
+  A pick reaches ``iss_`` two cycles later at the top and one cycle later at
+  the slice, so those last cycles of a run of full issue cycles are left out.
+  Both bounds lie a quarter period before a rising edge of the core clock,
+  where no signal changes.
+- ``virus_stretch_picks_per_cycle`` is the number of picks on ``iss_`` in the
+  stretch over its length in cycles.
+- Misses come on a grid of 16 cycles: the first load report (top) or verdict
+  (slice) at or after each point of the grid misses.
+
+At the top, every slice is first filled behind a load whose fill is held.
+Once the fill comes, all eight slices pick in every cycle, and the stream
+sends each lane to the port class with the fewest unpicked ops per slice.
+Most sources name ops that have already issued, so that the ops the slices
+hold can be picked. Six lanes cannot refill eight slices that each pick once a
+cycle, and the load slices get their first credits back only some nine cycles
+after their first picks, because a load completes after its hit. The stretch
+therefore ends after 48 cycles, and the stream then goes on at its own rate.
+The slice testbench keeps its slice picking through the whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stretch (ns)
+     - Cycles
+     - Picks per cycle
+     - Misses in it, largest gap (cycles)
+   * - top
+     - 275.312 to 335.312
+     - 48
+     - 8.000
+     - 3, 16
+   * - slice
+     - 11.562 to 4001.562
+     - 3192
+     - 1.000
+     - 200, 22
+
+At the slice a grid point can pass with no verdict, so the miss comes a few
+cycles late.
+
+On the current top layout the power check with this window gave every one of
+the 120,265 pins its activity from the run and 94.7 mW, of which 74.1 mW are
+the slices' own runs (94.5 mW over the whole run before).
+
+``virus_picks_per_cycle`` is still measured over 2800 cycles of the stream
+that start 200 cycles after the release. It is now 6.102, and was 5.820 when
+every sixteenth load sent missed and headed a wave of dependents.

@@ -171,7 +171,7 @@ module iq_slice_tb;
   int   scan_en_age  = 4;
   always @(posedge clk) begin
     if (drv.scan_en !== scan_en_seen) begin
-      if (scan_en_age < 4) $error("scan_en changed %0d cycles after its last change", scan_en_age);
+      if (scan_en_age < 4) err($sformatf("scan_en changed %0d cycles after its last change", scan_en_age));
       scan_en_age = 0;
     end else if (scan_en_age < 4) begin
       scan_en_age = scan_en_age + 1;
@@ -199,6 +199,7 @@ module iq_slice_tb;
   bit       auto_traffic = 1'b0;
   bit       auto_remote  = 1'b0;
   bit       virus_mode   = 1'b0;
+  int       virus_miss_next = 0;     // the first verdict from this cycle on misses
   int       miss_permille = 0;
   int       remote_miss_permille = 0;
   int       depth_target = ENTRIES;
@@ -244,6 +245,17 @@ module iq_slice_tb;
   endfunction
 
   // REPORTING
+  // A failing run ends in $fatal, so that every simulator exits non-zero.
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "%0d errors in test %s", errors, test_name);
+    end
+  endfunction
+
   function automatic void err(string msg);
     errors++;
     if (errors <= 20)
@@ -1142,9 +1154,15 @@ module iq_slice_tb;
       end
   endfunction
 
+  // The power virus misses on a grid of 16 cycles, with the first verdict at or after each point
   function automatic int rate_offset(int at, int permille);
-    if (virus_mode)
-      return (at % 16 == 0) ? 3 : POLICY_HIT;
+    if (virus_mode) begin
+      if (at < virus_miss_next)
+        return POLICY_HIT;
+      while (virus_miss_next <= at)
+        virus_miss_next += 16;
+      return 3;
+    end
     return chance(permille) ? random_fill_offset() : POLICY_HIT;
   endfunction
 
@@ -1549,6 +1567,43 @@ module iq_slice_tb;
     hin[n % HIST] = d;
   endfunction
 
+  // VIRUS STRETCH
+  // The longest run of cycles in which the slice picks and shows a pick on
+  // iss_. A pick reaches iss_ a cycle after it is made, so the last cycle of a
+  // run of issue cycles is left out. The bounds in ns lie a quarter period
+  // before rising edges of clk, where no signal changes.
+  bit       stretch_on = 1'b0;
+  int       run_first = -1;
+  int       run_issues = 0;          // issues counted before the run began
+  real      run_start_ns = 0.0;
+  int       issues_seen = 0;
+  int       stretch_first = -1;
+  int       stretch_last = -1;
+  int       stretch_picks = 0;
+  real      stretch_start_ns = 0.0;
+  int       stretch_misses[$];
+
+  function automatic void note_stretch(int n, outrec_t o);
+    if (hin[n % HIST].ver_miss != '0)
+      stretch_misses.push_back(n);
+    if (o.iss_valid !== 1'b1) begin
+      run_first = -1;
+      return;
+    end
+    if (run_first < 0) begin
+      run_first = n;
+      run_issues = issues_seen;
+      run_start_ns = $realtime - 1.25 * period_ns;
+    end
+    if (n - 1 >= run_first && (stretch_first < 0 || n - 1 - run_first > stretch_last - stretch_first)) begin
+      stretch_first = run_first;
+      stretch_last = n - 1;
+      stretch_picks = issues_seen - run_issues;
+      stretch_start_ns = run_start_ns;
+    end
+    issues_seen++;
+  endfunction
+
   // MONITOR
   function automatic void note_outputs(int n, outrec_t o);
     bit trust = check_en && !tb_scan_en && hin[n % HIST].rst_n === 1'b1 && hin[(n + HIST - 1) % HIST].rst_n === 1'b1;
@@ -1600,13 +1655,14 @@ module iq_slice_tb;
     o.occ_poison = occ_poison;
     hout[cyc % HIST] = o;
     note_outputs(cyc, o);
+    if (stretch_on)
+      note_stretch(cyc, o);
     if (cyc >= 1)
       model_step(cyc - 1);
     cyc = cyc + 1;
     if (cyc > max_cycles) begin
       err($sformatf("watchdog: run still going after %0d cycles", max_cycles));
-      $display("BENCH FAIL");
-      $finish;
+      finish_run();
     end
   end
 
@@ -2148,12 +2204,18 @@ module iq_slice_tb;
 
   // PRODUCER ENTRY WRITTEN AGAIN
   // Consumers written after their producer's pick wait for its completion.
-  // In the completion cycle the top sends a ready op, which takes the freed
-  // entry and is picked a cycle before the completion is compared, so the
-  // consumers must let that pick pass. The ops sent ahead of the producer
-  // move it from entry to entry. With hold_next, an op sent just after the
-  // producer keeps its own entry until the consumers are written and then
-  // leaves it free, so that the consumers also take the last entry.
+  // In the completion cycle the top sends a ready op, which is picked a cycle
+  // before the completion is compared, so the consumers must let that pick
+  // pass. The slice then holds the producer, the consumers and one spare
+  // entry, so the new op is written either into the producer's freed entry or
+  // into the spare, and the interface leaves that choice to the slice. The
+  // spare is made in two ways to reach the producer's entry under more than
+  // one allocation order. Without hold_next it is the entry that the
+  // consumers leave free, the one that the slice's own order takes last. With
+  // hold_next it is the entry of an op sent just after the producer, which
+  // the consumers never see free and which is freed a few cycles before the
+  // producer's. The ops sent ahead of the producer vary its place in the
+  // slice's order. Every op is found by its payload.
   task automatic reused_entry(int ahead, bit hold_next, int source);
     uop_t  p;
     uop_t  y;
@@ -2379,10 +2441,12 @@ module iq_slice_tb;
   endtask
 
   // WAKEUP OF HELD ENTRIES
-  // Every entry holds a consumer that waits through one source on its own op
-  // of another slice. The ops come on one bc_in lane, each as soon as the one
-  // before has been picked, so a consumer that requests early or late is the
-  // only entry that requests then, and shows on iss_.
+  // The slice is filled with consumers, so that one sits in every entry
+  // whatever order the slice writes its entries in. Each waits through one
+  // source on its own op of another slice. The ops come on one bc_in lane,
+  // each as soon as the consumer before has been picked, so a consumer that
+  // requests early or late is the only one that requests then, and shows on
+  // iss_. Consumers are found by their payload.
   task automatic test_held_wake();
     do_reset(4);
     for (int lane = 0; lane < REMOTES; lane++)
@@ -2404,13 +2468,14 @@ module iq_slice_tb;
               tick();
           end
           tick(3);
+          expect_eq("occ_used of the slice before the wakes", int'(occ_used), ENTRIES);
           start = cyc + 1;
           for (int e = 0; e < ENTRIES; e++)
             r_bc_at[ops[e]] = start + gap * e;
           tick(gap * ENTRIES + 4);
           for (int e = 0; e < ENTRIES; e++)
-            expect_eq($sformatf("consumer %0d of a full slice, source %0d, woken from bc_in lane %0d with latency %0d",
-                                e, source, lane, lat),
+            expect_eq($sformatf("consumer uid %0d, woken %0d of %0d in a full slice, source %0d, bc_in lane %0d, latency %0d",
+                                uid_of(c[e].payload), e + 1, ENTRIES, source, lane, lat),
                       iss_first(c[e]), start + gap * e + 1 + gap);
           drain(200);
         end
@@ -2971,6 +3036,8 @@ module iq_slice_tb;
     tb_port = 1'b0;
     do_reset(3);
     virus_mode = 1'b1;
+    virus_miss_next = cyc;
+    stretch_on = 1'b1;
     ready_share = 75;
     remote_rate = 700;
     auto_remote = 1'b1;
@@ -2988,8 +3055,36 @@ module iq_slice_tb;
     if (picks * 100 < (cyc - start) * 98)
       err("virus: the slice did not pick in nearly every cycle");
     virus_mode = 1'b0;
+    stretch_on = 1'b0;
+    report_stretch();
     drain(1500);
   endtask
+
+  function automatic void report_stretch();
+    int length;
+    int gap = 0;
+    int misses = 0;
+    int previous;
+    if (stretch_first < 0) begin
+      $display("virus stretch: none");
+      err("virus: no cycle in which the slice picked");
+      return;
+    end
+    length = stretch_last - stretch_first + 1;
+    previous = stretch_first - 1;
+    foreach (stretch_misses[i])
+      if (stretch_misses[i] >= stretch_first && stretch_misses[i] <= stretch_last) begin
+        gap = max2(gap, stretch_misses[i] - previous);
+        previous = stretch_misses[i];
+        misses++;
+      end
+    gap = max2(gap, stretch_last + 1 - previous);
+    $display("virus stretch: cycles %0d to %0d, %0d picks, %0d misses at most %0d cycles apart", stretch_first,
+             stretch_last, stretch_picks, misses, gap);
+    $display("FIGURE virus_stretch_start_ns %0.3f", stretch_start_ns);
+    $display("FIGURE virus_stretch_end_ns %0.3f", stretch_start_ns + real'(length) * period_ns);
+    $display("FIGURE virus_stretch_picks_per_cycle %0.3f", real'(stretch_picks) / real'(length));
+  endfunction
 
   // SCAN SHIFT
   task automatic test_shift();
@@ -3100,11 +3195,7 @@ module iq_slice_tb;
              plain_shared);
     $display("occupancy outputs match the entries of this cycle: used %0d poison %0d, of the last cycle: used %0d poison %0d",
              occ_used_ok[0], occ_pois_ok[0], occ_used_ok[1], occ_pois_ok[1]);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    $finish(0);
+    finish_run();
   end
 
 endmodule

@@ -166,6 +166,7 @@ module iq_top_tb;
   int    capacity [4];
   int    credits [4];
   int    inflight [4];
+  int    unpicked [4];                  // sent and not yet on iss_
   int    entries = 0;
 
   int    tag_owner [TAGS];
@@ -190,7 +191,7 @@ module iq_top_tb;
   int   scan_en_age  = 4;
   always @(posedge clk_core) begin
     if (scan_en !== scan_en_seen) begin
-      if (scan_en_age < 4) $error("scan_en changed %0d core cycles after its last change", scan_en_age);
+      if (scan_en_age < 4) fail($sformatf("scan_en changed %0d core cycles after its last change", scan_en_age));
       scan_en_age = 0;
     end else if (scan_en_age < 4) begin
       scan_en_age = scan_en_age + 1;
@@ -213,8 +214,7 @@ module iq_top_tb;
   int    id_free_at [MISS_IDS];
   int    inject_report [2];          // spurious reports wanted on each load port
   int    inject_fill = 0;            // fills wanted for identifiers that no load holds
-  int    last_period_miss = -100;
-  int    virus_victim = NONE;
+  int    virus_miss_next = NONE;        // the first load reported from this cycle on misses
   int    discarded_reports = DISCARDED_REPORT;
   int    stale_port = NONE;             // the next load of this port and slot misses
   int    stale_slot = NONE;
@@ -241,6 +241,7 @@ module iq_top_tb;
   bit    stream_no_div = 1'b0;
   int    recent_ops [$];
   int    recent_loads [$];
+  int    recent_issues [$];
 
   // COUNTS AND FIGURES
   int    cnt_picks = 0;
@@ -258,6 +259,22 @@ module iq_top_tb;
   int    link_producer [$];
   int    link_consumer [$];
   int    count_history [4][256];        // PICKS, MISSES, FILLS and COMPLETIONS by cycle
+
+  // VIRUS STRETCH
+  // The longest run of cycles in which every slice picks and every issue port
+  // is valid. Picks reach iss_ two cycles after they are made, so the last two
+  // cycles of a run of full issue cycles are left out. The bounds in ns lie a
+  // quarter period before rising edges of clk_core, where no signal changes.
+  bit    stretch_on = 1'b0;
+  int    run_first = NONE;
+  int    run_picks = 0;                 // picks counted before the run began
+  real   run_start_ns = 0.0;
+  int    last_issues = 0;
+  int    stretch_first = NONE;
+  int    stretch_last = NONE;
+  int    stretch_picks = 0;
+  real   stretch_start_ns = 0.0;
+  int    stretch_misses [$];
 
   // CYCLE MODEL
   bit   model_run;
@@ -364,7 +381,7 @@ module iq_top_tb;
     int u = next_uid;
     if (u >= MAX_OPS) begin
       fail("bench ran out of op records");
-      $finish;
+      finish_run();
     end
     next_uid++;
     ops[u].sent = 1'b0;
@@ -498,6 +515,7 @@ module iq_top_tb;
     if (trace) $display("%0d send lane %0d op %0d class %0d tag %0d%s", cycle, lane, u, ops[u].cls, tag, text_if(ops[u].has_dst, "", " ignored"));
     credits[pc]--;
     inflight[pc]++;
+    unpicked[pc]++;
     if (!ops[u].has_dst) return;
     recent_ops.push_back(u);
     if (recent_ops.size() > 32) void'(recent_ops.pop_front());
@@ -536,6 +554,13 @@ module iq_top_tb;
     return recent_ops[n - 1 - rand_below(span)];
   endfunction
 
+  function automatic int pick_recent_issue(int depth);
+    int n = recent_issues.size();
+    int span = (n < depth) ? n : depth;
+    if (n == 0) return NONE;
+    return recent_issues[n - 1 - rand_below(span)];
+  endfunction
+
   function automatic int pick_recent_load(int depth);
     int n = recent_loads.size();
     int span = (n < depth) ? n : depth;
@@ -558,6 +583,39 @@ module iq_top_tb;
     return (rand_below(4) == 0 && !stream_no_div) ? CLS_DIV : CLS_MUL;
   endfunction
 
+  function automatic int class_slices(int pc);
+    case (pc)
+      PC_ALU:  return 4;
+      PC_LOAD: return 2;
+      default: return 1;
+    endcase
+  endfunction
+
+  // The port class with a credit left and the fewest unpicked ops per slice, so that no slice runs dry
+  function automatic logic [2:0] virus_class(inout int planned [4]);
+    int best = NONE;
+    for (int c = 0; c < 4; c++) begin
+      int mine;
+      int theirs;
+      if (credits[c] - planned[c] <= 0) continue;
+      if (best == NONE) begin
+        best = c;
+        continue;
+      end
+      mine = (unpicked[c] + planned[c]) * class_slices(best);
+      theirs = (unpicked[best] + planned[best]) * class_slices(c);
+      if (mine < theirs || (mine == theirs && rand_below(2) == 0)) best = c;
+    end
+    if (best == NONE) return random_class(1'b1);
+    planned[best]++;
+    case (best)
+      PC_ALU:   return 3'(rand_below(4));
+      PC_LOAD:  return CLS_LOAD;
+      PC_STORE: return CLS_STORE;
+      default:  return (rand_below(4) == 0 && !stream_no_div) ? CLS_DIV : CLS_MUL;
+    endcase
+  endfunction
+
   function automatic void send_stream();
     logic [2:0] plan [LANES];
     int n = 0;
@@ -577,20 +635,10 @@ module iq_top_tb;
         n = 6;
       end
       STREAM_VIRUS: begin
-        for (int i = 0; i < LANES; i++) plan[i] = random_class(1'b1);
+        int planned [4];
+        for (int c = 0; c < 4; c++) planned[c] = 0;
+        for (int i = 0; i < LANES; i++) plan[i] = virus_class(planned);
         n = 6;
-
-        // Every 16 cycles a load that will miss heads a wave of dependents in every slice
-        if (cycle - last_period_miss >= 16 && credits[PC_LOAD] > 0) begin
-          virus_victim = new_op(CLS_LOAD);
-          ops[virus_victim].miss_plan = 1;
-          ops[virus_victim].fill_delay = 10;
-          send_op(lane, virus_victim);
-          used[PC_LOAD]++;
-          lane++;
-          n = LANES - 1;
-          last_period_miss = cycle;
-        end
       end
       default: begin
         n = rand_below(LANES + 1);
@@ -606,9 +654,13 @@ module iq_top_tb;
       src0 = NONE;
       src1 = NONE;
       if (stream_mode == STREAM_VIRUS) begin
-        if (virus_victim != NONE && cycle - ops[virus_victim].sent_cycle < 7) src0 = virus_victim;
-        else if (rand_below(100) < 50) src0 = pick_recent_load(4);
-        if (rand_below(100) < 40) src1 = pick_recent(24);
+        // Few sources wait on a load that is not picked yet, which a miss
+        // cancels. Most name ops already issued, so that the slices keep a
+        // backlog of ops that can be picked.
+        r = rand_below(100);
+        if (r < 15) src0 = pick_recent_load(4);
+        else if (r < 45) src0 = pick_recent_issue(16);
+        if (rand_below(100) < 25) src1 = pick_recent_issue(24);
       end else if (stream_mode == STREAM_RANDOM) begin
         r = rand_below(100);
         if (r < 35) src0 = pick_recent(32);
@@ -661,6 +713,12 @@ module iq_top_tb;
       ops[u].miss_plan--;
       return 1'b1;
     end
+
+    // The power virus misses on a grid of 16 cycles, with the first load reported at or after each point
+    if (virus_miss_next != NONE && cycle >= virus_miss_next) begin
+      while (virus_miss_next <= cycle) virus_miss_next += 16;
+      return 1'b1;
+    end
     case (stream_mode)
       STREAM_RANDOM: begin
         if (rand_below(100) < stream_miss_pct) return 1'b1;
@@ -704,6 +762,7 @@ module iq_top_tb;
     loads[li].miss_id = id;
     keep_report(li);
     cnt_misses++;
+    if (stretch_on) stretch_misses.push_back(cycle);
 
     // A load already cancelled through its own vector does not take the identifier
     for (int b = 0; b < SLOTS; b++) begin
@@ -848,6 +907,7 @@ module iq_top_tb;
     for (int c = 0; c < 4; c++) begin
       credits[c] = 0;
       inflight[c] = 0;
+      unpicked[c] = 0;
     end
     tag_free.delete();
     for (int t = 0; t < TAGS; t++) begin
@@ -872,7 +932,8 @@ module iq_top_tb;
     end
     recent_ops.delete();
     recent_loads.delete();
-    virus_victim = NONE;
+    recent_issues.delete();
+    virus_miss_next = NONE;
     lat_table = LATENCY_RESET;
   endfunction
 
@@ -1010,6 +1071,11 @@ module iq_top_tb;
 
       if (trace) $display("%0d issue port %0d op %0d class %0d vec %h sources %0d%s %0d%s", cycle, s, u, ops[u].cls, vec,
                           ops[u].src0, ops[u].src0_ready ? "r" : "", ops[u].src1, ops[u].src1_ready ? "r" : "");
+      if (ops[u].issues == 0) unpicked[ops[u].pclass]--;
+      if (ops[u].has_dst) begin
+        recent_issues.push_back(u);
+        if (recent_issues.size() > 32) void'(recent_issues.pop_front());
+      end
       ops[u].issues++;
       if (ops[u].first_issue == NONE) ops[u].first_issue = cycle;
       ops[u].last_issue = cycle;
@@ -1043,7 +1109,7 @@ module iq_top_tb;
           int li = next_load;
           if (li >= MAX_LOADS) begin
             fail("bench ran out of load records");
-            $finish;
+            finish_run();
           end
           next_load++;
           loads[li].uid = u;
@@ -1322,7 +1388,9 @@ module iq_top_tb;
       end
     end
 
+    if (stretch_on) note_stretch(iv);
     cnt_picks += count_ones({24'd0, iv});
+    last_issues = count_ones({24'd0, iv});
     count_history[0][cycle % 256] = cnt_picks;
     count_history[1][cycle % 256] = cnt_misses;
     count_history[2][cycle % 256] = cnt_fills;
@@ -1331,6 +1399,24 @@ module iq_top_tb;
     if (window_on) begin
       window_cycles++;
       window_picks += count_ones({24'd0, iv});
+    end
+  endfunction
+
+  function automatic void note_stretch(logic [7:0] iv);
+    if (iv != 8'hFF) begin
+      run_first = NONE;
+      return;
+    end
+    if (run_first == NONE) begin
+      run_first = cycle;
+      run_picks = cnt_picks;
+      run_start_ns = $realtime - 0.75 * core_period_ns;
+    end
+    if (cycle - 2 >= run_first && (stretch_first == NONE || cycle - 2 - run_first > stretch_last - stretch_first)) begin
+      stretch_first = run_first;
+      stretch_last = cycle - 2;
+      stretch_picks = cnt_picks - last_issues - run_picks;
+      stretch_start_ns = run_start_ns;
     end
   endfunction
 
@@ -2613,21 +2699,75 @@ module iq_top_tb;
     check_counters("after the occupancy case");
   endtask
 
+  // Every slice is filled behind a load whose fill is held. From its release
+  // all eight slices pick in every cycle until the six dispatch lanes can no
+  // longer keep their backlog, and the stream then goes on at its own rate.
   task automatic test_virus();
+    int  blocker;
+    int  used [SLICES];
+    int  poisoned [SLICES];
     real figure;
+
+    // FILL
+    blocker = new_op(CLS_LOAD);
+    ops[blocker].miss_plan = 1;
+    ops[blocker].fill_delay = NONE;
+    add(blocker);
+    next_group();
+    cycles(24);
+    fill_all_slices(blocker);
+    cycles(20);
+    read_occ(used, poisoned);
+    for (int s = 0; s < SLICES; s++) begin
+      if (used[s] != entries) fail($sformatf("slice %0d holds %0d of %0d entries before the release", s, used[s], entries));
+    end
+
+    // RELEASE
     stream_mode = STREAM_VIRUS;
     stream_no_div = 1'b0;
+    virus_miss_next = cycle + 1;
+    stretch_on = 1'b1;
+    release_fills();
     cycles(200);
     window_picks = 0;
     window_cycles = 0;
     window_on = 1'b1;
     cycles(2800);
     window_on = 1'b0;
+    stretch_on = 1'b0;
+    virus_miss_next = NONE;
+    report_stretch();
     drain();
     figure = real'(window_picks) / real'(window_cycles);
     $display("virus window: %0d picks in %0d cycles, %0d misses, %0d reissues", window_picks, window_cycles, cnt_misses, cnt_reissues);
     $display("FIGURE virus_picks_per_cycle %0.3f", figure);
   endtask
+
+  function automatic void report_stretch();
+    int length;
+    int gap = 0;
+    int misses = 0;
+    int previous;
+    if (stretch_first == NONE) begin
+      $display("virus stretch: none");
+      fail("virus: no cycle in which every slice picked");
+      return;
+    end
+    length = stretch_last - stretch_first + 1;
+    previous = stretch_first - 1;
+    foreach (stretch_misses[i]) begin
+      if (stretch_misses[i] < stretch_first || stretch_misses[i] > stretch_last) continue;
+      gap = max2(gap, stretch_misses[i] - previous);
+      previous = stretch_misses[i];
+      misses++;
+    end
+    gap = max2(gap, stretch_last + 1 - previous);
+    $display("virus stretch: cycles %0d to %0d, %0d picks, %0d misses at most %0d cycles apart", stretch_first, stretch_last,
+             stretch_picks, misses, gap);
+    $display("FIGURE virus_stretch_start_ns %0.3f", stretch_start_ns);
+    $display("FIGURE virus_stretch_end_ns %0.3f", stretch_start_ns + real'(length) * core_period_ns);
+    $display("FIGURE virus_stretch_picks_per_cycle %0.3f", real'(stretch_picks) / real'(length));
+  endfunction
 
   // SCAN SHIFT
   // The tester sees the shift phases only through scan_phase: an edge after
@@ -2881,12 +3021,17 @@ module iq_top_tb;
   endtask
 
   // END OF RUN
-  task automatic finish_run();
+  // A failing run ends in $fatal, so that every simulator exits non-zero.
+  function automatic void finish_run();
     errors += model_errors;
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
-    $finish;
-  endtask
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $fatal(1, "%0d errors in test %s", errors, test_name);
+    end
+  endfunction
 
   initial begin
     for (int b = 0; b < SLOTS; b++) slot_last[b] = NONE;
