@@ -1,65 +1,65 @@
 name,figure,value
 iq_slice-shift,bench_local_dependent_gap_cycles,1
-iq_slice-shift,cell_area_um2,7258.55
-iq_slice-shift,core_area_um2,12176.8
-iq_slice-shift,die_area_um2,12688.2
+iq_slice-shift,cell_area_um2,7302.35
+iq_slice-shift,core_area_um2,12261.2
+iq_slice-shift,die_area_um2,12774.4
 iq_slice-shift,excepted_endpoints,0
 iq_slice-shift,exceptions,2
-iq_slice-shift,hold_slack_ns,0.007093
+iq_slice-shift,hold_slack_ns,0.011621
 iq_slice-shift,period_ns,1.25
-iq_slice-shift,power_mw,7.06039
-iq_slice-shift,setup_slack_ns,0.030509
-iq_slice-shift,synth_cells,45481
-iq_slice-shift,timed_endpoints,18666
-iq_slice-shift,wire_length_um,554186
+iq_slice-shift,power_mw,7.05548
+iq_slice-shift,setup_slack_ns,0.012757
+iq_slice-shift,synth_cells,45344
+iq_slice-shift,timed_endpoints,18798
+iq_slice-shift,wire_length_um,552871
 iq_slice-virus,bench_local_dependent_gap_cycles,1
-iq_slice-virus,cell_area_um2,7258.55
-iq_slice-virus,core_area_um2,12176.8
-iq_slice-virus,die_area_um2,12688.2
+iq_slice-virus,cell_area_um2,7302.35
+iq_slice-virus,core_area_um2,12261.2
+iq_slice-virus,die_area_um2,12774.4
 iq_slice-virus,excepted_endpoints,0
 iq_slice-virus,exceptions,2
-iq_slice-virus,hold_slack_ns,0.007093
+iq_slice-virus,hold_slack_ns,0.011621
 iq_slice-virus,period_ns,1.25
-iq_slice-virus,power_mw,9.21262
-iq_slice-virus,setup_slack_ns,0.030509
-iq_slice-virus,synth_cells,45481
-iq_slice-virus,timed_endpoints,18666
-iq_slice-virus,wire_length_um,554186
-iq_top-shift,bench_cycles,3678
+iq_slice-virus,power_mw,9.26256
+iq_slice-virus,setup_slack_ns,0.012757
+iq_slice-virus,synth_cells,45344
+iq_slice-virus,timed_endpoints,18798
+iq_slice-virus,wire_length_um,552871
+iq_top-shift,bench_cycles,3641
 iq_top-shift,bench_local_dependent_gap_cycles,1
 iq_top-shift,bench_peak_picks_per_cycle,8
 iq_top-shift,bench_remote_dependent_gap_cycles,4
 iq_top-shift,bench_sustained_picks_per_cycle,6
 iq_top-shift,bench_virus_picks_per_cycle,5.82
-iq_top-shift,cell_area_um2,4659.64
-iq_top-shift,core_area_um2,131954
-iq_top-shift,die_area_um2,133819
-iq_top-shift,excepted_endpoints,594
+iq_top-shift,cell_area_um2,4301.03
+iq_top-shift,core_area_um2,132743
+iq_top-shift,die_area_um2,134614
+iq_top-shift,excepted_endpoints,570
 iq_top-shift,exceptions,14
-iq_top-shift,hold_slack_ns,0.011469
+iq_top-shift,hold_slack_ns,0.009334
 iq_top-shift,max_delays_ns,3.25
 iq_top-shift,period_ns,1.25
-iq_top-shift,power_mw,66.5248
-iq_top-shift,setup_slack_ns,0.062589
-iq_top-shift,synth_cells,10872
-iq_top-shift,timed_endpoints,24004
-iq_top-shift,wire_length_um,947649
+iq_top-shift,power_mw,66.5813
+iq_top-shift,setup_slack_ns,0.052954
+iq_top-shift,synth_cells,11024
+iq_top-shift,timed_endpoints,24236
+iq_top-shift,wire_length_um,964106
 iq_top-virus,bench_cycles,3116
 iq_top-virus,bench_local_dependent_gap_cycles,1
 iq_top-virus,bench_peak_picks_per_cycle,8
 iq_top-virus,bench_remote_dependent_gap_cycles,4
 iq_top-virus,bench_sustained_picks_per_cycle,6
 iq_top-virus,bench_virus_picks_per_cycle,5.82
-iq_top-virus,cell_area_um2,4678.66
+iq_top-virus,cell_area_um2,4301.03
 iq_top-virus,core_area_um2,132743
 iq_top-virus,die_area_um2,134614
-iq_top-virus,excepted_endpoints,546
+iq_top-virus,excepted_endpoints,570
 iq_top-virus,exceptions,14
-iq_top-virus,hold_slack_ns,0.011804
+iq_top-virus,hold_slack_ns,0.009334
 iq_top-virus,max_delays_ns,3.25
 iq_top-virus,period_ns,1.25
-iq_top-virus,power_mw,94.4971
-iq_top-virus,setup_slack_ns,0.030691
+iq_top-virus,power_mw,93.688
+iq_top-virus,setup_slack_ns,0.052954
 iq_top-virus,synth_cells,11024
 iq_top-virus,timed_endpoints,24236
-iq_top-virus,wire_length_um,969382
+iq_top-virus,wire_length_um,964106
