@@ -1,5 +1,8 @@
 name,figure,value
 iq_slice-shift,bench_local_dependent_gap_cycles,1
+iq_slice-shift,bench_virus_stretch_end_ns,4001.56
+iq_slice-shift,bench_virus_stretch_picks_per_cycle,1
+iq_slice-shift,bench_virus_stretch_start_ns,11.562
 iq_slice-shift,cell_area_um2,7302.35
 iq_slice-shift,core_area_um2,12261.2
 iq_slice-shift,die_area_um2,12774.4
@@ -13,6 +16,9 @@ iq_slice-shift,synth_cells,45344
 iq_slice-shift,timed_endpoints,18798
 iq_slice-shift,wire_length_um,552871
 iq_slice-virus,bench_local_dependent_gap_cycles,1
+iq_slice-virus,bench_virus_stretch_end_ns,4001.56
+iq_slice-virus,bench_virus_stretch_picks_per_cycle,1
+iq_slice-virus,bench_virus_stretch_start_ns,11.562
 iq_slice-virus,cell_area_um2,7302.35
 iq_slice-virus,core_area_um2,12261.2
 iq_slice-virus,die_area_um2,12774.4
@@ -30,7 +36,10 @@ iq_top-shift,bench_local_dependent_gap_cycles,1
 iq_top-shift,bench_peak_picks_per_cycle,8
 iq_top-shift,bench_remote_dependent_gap_cycles,4
 iq_top-shift,bench_sustained_picks_per_cycle,6
-iq_top-shift,bench_virus_picks_per_cycle,5.82
+iq_top-shift,bench_virus_picks_per_cycle,6.102
+iq_top-shift,bench_virus_stretch_end_ns,335.312
+iq_top-shift,bench_virus_stretch_picks_per_cycle,8
+iq_top-shift,bench_virus_stretch_start_ns,275.312
 iq_top-shift,cell_area_um2,4301.03
 iq_top-shift,core_area_um2,132743
 iq_top-shift,die_area_um2,134614
@@ -44,12 +53,15 @@ iq_top-shift,setup_slack_ns,0.052954
 iq_top-shift,synth_cells,11024
 iq_top-shift,timed_endpoints,24236
 iq_top-shift,wire_length_um,964106
-iq_top-virus,bench_cycles,3116
+iq_top-virus,bench_cycles,3245
 iq_top-virus,bench_local_dependent_gap_cycles,1
 iq_top-virus,bench_peak_picks_per_cycle,8
 iq_top-virus,bench_remote_dependent_gap_cycles,4
 iq_top-virus,bench_sustained_picks_per_cycle,6
-iq_top-virus,bench_virus_picks_per_cycle,5.82
+iq_top-virus,bench_virus_picks_per_cycle,6.102
+iq_top-virus,bench_virus_stretch_end_ns,335.312
+iq_top-virus,bench_virus_stretch_picks_per_cycle,8
+iq_top-virus,bench_virus_stretch_start_ns,275.312
 iq_top-virus,cell_area_um2,4301.03
 iq_top-virus,core_area_um2,132743
 iq_top-virus,die_area_um2,134614
