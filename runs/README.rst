@@ -313,4 +313,38 @@ and DRC are given once a run reaches the stage that measures them.
      - not read
      - all six groups passed, the routing check with it (killed for memory in t11); peak 21.4 GB, 5,062 s (:doc:`signoff_memory`)
 
+   * - c07
+     - slice
+     - ae7811b
+     - whole sign-off, both workloads, in one make signoff
+     - +12.8
+     - 0
+     - +11.6 (FF)
+     - none
+     - 0
+     - 7,302.3
+     - SIGNOFF PASS for the virus and for shift; ECO stage added 9 hold buffers; 56,735 placed cells; IR 0.323% virus, 0.173% shift (:doc:`closing_signoff`)
+   * - t13
+     - top
+     - ae7811b with the slice views of c07
+     - whole sign-off, both workloads, in one make signoff
+     - +53.0
+     - 0
+     - +9.3 (FF)
+     - none
+     - 0
+     - 4,301.0 (cells of the top)
+     - SIGNOFF PASS for the virus and for shift; own checks 16 of 16; hold cells 4.56% of the top; 38,115 placed cells; IR 0.914% virus, 0.538% shift; flat setup +14.8, hold +10.6 (:doc:`closing_signoff`)
+   * - c07w, t13w
+     - both
+     - 29edeba on the layouts of c07 and t13
+     - sign-off groups power and ir with the virus window
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - IR in the stretch where every slice picks every cycle: slice 0.325%, top 0.983% (:doc:`closing_signoff`)
+
 Function runs are listed with their figures in the README's target table.
