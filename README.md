@@ -12,23 +12,21 @@ staggered scan shift mode.
 
 <img src="doc/images/iq_top_routed.png" alt="The routed top with its eight slices" width="140">
 
-The design is **not signed off**. The slice gives SIGNOFF PASS for both
-workloads. The top's whole run of the final layout (t11) for the virus ended
-SIGNOFF FAIL on two items: the gate-level shift run, on a wrong expectation of
-the testbench that was then corrected, after which that check alone passed
-for both workloads; and the routing check, where one tile's run was killed
-(exit -9) while four sign-off runs shared the machine. Its DRC passed. The
-shift workload's whole run had not finished at the time of writing. One of the project's own
-target checks misses: the top's own hold buffers are 8.76% of its cell area
-against 8% (3.37% over the whole design), as `signoff/pending` says. The RTL was frozen at commit 2a9e64b and
-changed since for three findings of a second review of the plan (rows R20 to
-R22 of doc/design_review.rst): a destination valid bit, shift phases that rest
-between bursts, and the `scan_phase` output.
+The design is **signed off** on the layouts of one `make signoff` run in a
+clean checkout of commit ae7811b: SIGNOFF PASS for `iq_slice` and `iq_top` in
+both workloads (the power virus in functional mode and continuous shift), and
+every one of the project's own checks passed. Nothing stands in
+`signoff/pending`. The benches were changed after that commit (exit codes,
+allocation order, and the power window of the virus run); their function
+checks and the window's power and IR were run on their own and passed, but no
+whole run has been made with them yet, and the `--release` runs are still to
+come (runs/closing_signoff.rst).
 
 ## Targets and results
 
-Layout figures come from the layouts built at commit 2951d65 (run c06 for the
-slice, t11 for the top); function figures from the benches at that commit.
+Layout and sign-off figures come from one `make signoff` in a clean checkout
+of commit ae7811b (runs c07 for the slice and t13 for the top, recorded in
+runs/closing_signoff.rst); function figures from the benches at that commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,27 +34,31 @@ slice, t11 for the top); function figures from the benches at that commit.
 | Peak picks per cycle | 8 | 8 | top bench `peak` |
 | Local dependent gap | at most 1 cycle | 1 | top bench `chains`, slice bench `local_gap` |
 | Remote dependent gap | at most 4 cycles | 4 | top bench `chains` |
-| Cells per slice | about 26,000 | 45,344 after synthesis, 56,726 placed | c06 |
-| Cells in the top | about 15,000 | 11,032 after synthesis | t11 |
-| Setup at SS, 40 ps uncertainty | slack at least 0 | slice +12.8 ps; top +30.7 ps; flat +6.2 ps | c06, t11, flat |
-| Hold at SS and FF, 8 ps, both modes | slack at least 0 | slice +7.3 ps; top +11.8 ps; flat +11.2 ps | c06, t11, flat |
-| SLVT share | at most 25% of cells | 5.2% of the whole design (slice 4.9%, top 8.2%) | targets |
-| Port budgets | dispatch 550, issue 500, load pipe 625, AHB 900 ps | in the constraints; sign-off's sdc and slack checks pass | c06, t11 |
-| Hold buffers | under 8% of cell area | 3.4% of the whole design; the top alone 8.8% | targets |
-| Static IR drop at 1.25 times power | at most 3% (slice 0.6%, top 1.8% at the workload's power) | slice 0.32% virus, 0.17% shift; top 1.00% virus (the shift run of t11 had not reached its IR check at the time of writing; 0.53% at t04); the two levels add to 1.32% for the virus, 1.65% at 1.25 times its power | c06, t11 |
+| Cells per slice | about 26,000 | 45,344 after synthesis, 56,735 placed | c07 |
+| Cells in the top | about 15,000 | 11,024 after synthesis, 38,115 placed | t13 |
+| Setup at SS, 40 ps uncertainty | slack at least 0 | slice +12.8 ps; top +53.0 ps; flat +14.8 ps | c07, t13, flat |
+| Hold at SS and FF, 8 ps, both modes | slack at least 0 | slice +11.6 ps; top +9.3 ps; flat +10.6 ps | c07, t13, flat |
+| SLVT share | at most 25% of cells | 5.34% of the whole design (slice 4.9%, top 10.56%) | targets |
+| Port budgets | dispatch 550, issue 500, load pipe 625, AHB 900 ps | in the constraints; sign-off's sdc, clocks and slack checks pass | c07, t13 |
+| Hold buffers | under 8% of cell area | 3.06% of the whole design; slice 2.95%, top 4.56% | targets |
+| Static IR drop at 1.25 times power | at most 3% (slice 0.6%, top 1.8% at the workload's power) | slice 0.323% virus, 0.173% shift; top 0.914% virus, 0.538% shift; the levels add to 1.24% for the virus, 1.55% at 1.25 times its power. In the stretch where every slice picks every cycle (top 48 cycles): slice 0.325%, top 0.983%, 1.64% at 1.25 times | c07, t13 |
 | Channels between slices | at most 10 um | 5.47 um | targets |
 | Scan chains per slice | eight, within 5% | eight of 576 to 577 flops | targets |
 | Lockup latches | at every phase crossing | 24 of 24 crossings | targets |
-| Shift through every chain | all four phases | eight chains of the final netlists, aligned by `scan_phase` alone, with a burst stopped and restarted | shift simulation |
+| Shift through every chain | all four phases | eight chains of the final netlists, aligned by `scan_phase` alone, with a burst stopped and restarted; lengths equal to the chain definitions | shift simulation, chain check |
 | Shift clocks across mode changes | bursts of whole periods, no slice clock edge at a mode change (interface specification, Scan shift) | four bursts with six capture pulses, every edge in place | shift-mode check |
 | Control outputs after reset | never unknown | none unknown on the final netlists | four-state check |
+| Outline at RTL freeze | slice at most 12,775 um², top at most 134,615 um² | 12,774 um² and 134,615 um² | c07, t13 |
 
-"targets", "flat", "shift simulation", "shift-mode check" and "four-state
-check" are the project's own checks (doc/checks.rst), run by `make signoff` on the final layouts. The
-slice's size is explained in runs/entries.rst: the function needs about 45,000
-cells at the floor of 24 entries, 75% over the estimate, and the placed total
-of the design is about 497,000 cells (eight slices of 56,726 and the top's
-43,242) against the estimate of 223,000.
+"targets", "flat", "shift simulation", "chain check", "shift-mode check" and
+"four-state check" are the project's own checks (doc/checks.rst), run by
+`make signoff` on the final layouts. The timing and IR tables per mode,
+corner and rail, and the worst paths, are in doc/results.rst, generated by
+`make results` from the sign-off reports of the same run. The slice's size is
+explained in runs/entries.rst, and the placed cells of both levels by class in
+runs/placed_cells.rst: the function needs about 45,000 cells a slice at the
+floor of 24 entries, 75% over the estimate, and the placed total is about
+492,000 (eight slices of 56,735 and the top's 38,115) cells against the estimate of 223,000.
 
 The runs are listed in [runs/](runs/README.rst), with a record of each run that
 decided something.
@@ -68,11 +70,14 @@ decided something.
 - [doc/interface.rst](doc/interface.rst): ports, registers and cycle rules of both
   levels.
 - [doc/design_review.rst](doc/design_review.rst): the review of the plan and of
-  the later timing change, and the test that covers each finding.
+  the later changes, and the test that covers each finding.
 - [doc/models.rst](doc/models.rst): the Murphi models of the replay rules and the
   reference model.
 - [doc/checks.rst](doc/checks.rst): the project's own checks.
-- [doc/integration.rst](doc/integration.rst): notes for chip integration.
+- [doc/integration.rst](doc/integration.rst): notes for chip integration, with
+  the hand-off views.
+- [doc/results.rst](doc/results.rst): timing and IR results for both modes,
+  generated from the closing run.
 
 ## Building and testing
 
@@ -84,18 +89,24 @@ It runs the function checks of both levels (lock, design, bench, coverage and
 mutants) with the sign-off command, takes the slice through synthesis and
 global placement, proves that netlist equal to the RTL, checks the placed slice
 against its floorplan and scan targets, runs early sign-off on both levels,
-and checks the shift clocks across mode changes on the RTL. In a fresh clone
-with an empty home folder it took 28 minutes here, beside three sign-off runs
-on the same machine; the top's mutants take most of it.
+and checks the shift clocks across mode changes on the RTL. CI ran it in
+about 20 minutes at the last landing.
 
     make signoff
 
-rebuilds both levels from the RTL to GDS, runs the sign-off command on each
-level for both workloads (the power virus in functional mode and continuous
-shift in shift mode), and then the project's own checks on the final layouts.
-It took about an hour and a half and up to about 20 GB when it was last run
-in one piece, at run t04. For runs c06 and t11 its steps were run one by one,
-with the same commands.
+rebuilds both levels from the RTL to GDS, with the ECO stage at the end of
+each level's layout, runs the sign-off command on each level for both
+workloads (the power virus in functional mode and continuous shift in shift
+mode), and then the project's own checks on the final layouts. The slice's
+two runs share the machine with the top's layout, and the top's two runs go
+one after the other, since each peaks at about 21 GB (runs/signoff_memory.rst).
+In one piece on this machine (15 cores, 47 GB) it took 194 minutes, with a peak of 26 GB in the top's virus run. `SIGNOFF_RECORD=1` renews runs/signoff.csv from the runs.
+
+    make handoff
+
+then collects the hand-off views (GDS, netlists, the slice's LEF and Liberty,
+SPEF by corner, SDC by mode, chain definitions) under `build/handoff` with a
+manifest, and `make results` regenerates doc/results.rst.
 
 The project needs the machine's tools:
 
@@ -104,12 +115,13 @@ The project needs the machine's tools:
   [tools/README.rst](tools/README.rst), which also says which tool runs each
   step;
 - OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, KLayout,
-  Verilator and Python 3.
+  Verilator, Python 3, and ImageMagick for the placed-cell picture of the
+  slice (`make slice-picture-cells`).
 
 `make model` runs the Murphi models (Debian package `rumur`) and the reference
 model's tests, outside CI. The layout stages have targets of their own
 (`slice-synth` to `slice-views`, `top-synth` to `top-gds`), and
-`flow/iq_slice/slice.mk` lists which target builds each hand-off view.
+`flow/iq_slice/slice.mk` lists which target builds each slice view.
 `build/` holds every result and is never committed.
 
 ## RTL freeze
@@ -121,15 +133,17 @@ slice bench) changed it since.
 
 ## Open
 
-- The item in `signoff/pending`, with its figure and cause.
-- The slice's size (runs/entries.rst).
-- The top's repair at global routing buffers about 19,600 nets that cross the
-  slices, which no limit asks for (runs/top_back_end.rst).
-- The Murphi pipeline model has not been rerun with the dispatch register, the
-  second fill register or the destination valid bit. The reference model
-  issues one cycle earlier than the RTL and does not judge ops at load
-  latencies under 4 (doc/models.rst).
-- Three mutants of the top survive. They change slot and miss-identifier state
-  in slices that never hold a load, which no port can show.
-- Two slice bench runs place ops by the slice's lowest-free-entry order, which
-  the interface does not fix.
+- The `--release` runs, and a whole run with the benches changed after
+  ae7811b.
+- Four top mutants survive since the virus run changed (26 of 30 and 16 of
+  20, above the bars): they need a better test. Three of them were caught by
+  the earlier virus traffic (runs/closing_signoff.rst).
+- The top's virus stretch, in which every slice picks every cycle, lasts 48
+  cycles: six dispatch lanes cannot refill eight slices that each pick once a
+  cycle. Over the whole run the top averages 6.1 picks per cycle.
+- The slice's size (runs/entries.rst), and the top's repair on global routes,
+  which inserts about 19,000 buffers to hold edges faster than the library's
+  limit (runs/placed_cells.rst).
+- The reference model's age check on a stale producer index is not exercised
+  by the Murphi pipeline model (doc/models.rst).
+- The top has no LEF abstract or Liberty model of its own in the hand-off.
