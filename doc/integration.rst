@@ -5,15 +5,23 @@ Leuser-IQ is the issue scheduler of one core. It sits between rename and the
 register-file read and listens to the load pipe. The block, ``iq_top``, places
 one hardened slice (``iq_slice``) eight times in two columns beside a central
 spine, and is delivered as one hard block in ASAP7 at 800 MHz, 202.014 by
-666.36 um (the outline at RTL freeze, built in runs c06 and t11). The port
+666.36 um (the outline at RTL freeze, built in runs c07 and t13). The port
 and cycle contract is the interface specification, *Leuser-IQ interface*, and
 the design is described in the *Leuser-IQ specification*. Neither is repeated
 here.
 
-The design is not yet signed off (see Open). Every measured figure below names
-its run: c06 is the slice's sign-off, t11 the top's full sign-off, and t12 the
-top's hold repair, of which only the timing was signed off. Coordinates are in
-um from the south-west corner of the die.
+The block is signed off in run c07 for the slice and t13 for the top, both
+built from commit ae7811b. Each level passed its sign-off for both workloads,
+the functional power virus and continuous shift, with every project check.
+Every measured figure below names its run. Coordinates are in um from the
+south-west corner of the die.
+
+Hold cells take 4.56% of the top's own cell area and 3.06% of the whole
+block's. The flat timing of the whole block (t13 with the slices of c07) leaves
++14.8 ps of setup slack at SS and +10.6 ps of hold slack at FF. Its thinnest
+setup path runs from ``u_load.ver_hit[7]`` into slice 7 and has +53.0 ps in the
+top's sign-off with the slice's timing model, so the model is about 38 ps
+optimistic there.
 
 
 Views
@@ -22,8 +30,8 @@ Views
 ``make handoff`` collects the views of both levels with a manifest and builds
 no layout, so each view comes from the target in the table. File names, the
 make variables and the chain definitions are described in Hand-off views at the
-end of these notes. The views of the present build are those of run t11 for
-the top and c06 for the slice.
+end of these notes. The views of the present build are those of run t13 for
+the top and c07 for the slice.
 
 .. list-table::
    :header-rows: 1
@@ -52,9 +60,9 @@ Clocks
 ------
 
 ==============================  ====================  =======  ===========
-Clock                           Enters (run t11)      Period   Modes
+Clock                           Enters (run t13)      Period   Modes
 ==============================  ====================  =======  ===========
-``clk_core``                    west, y 332.1, M4     1.25 ns  func, shift
+``clk_core``                    west, y 331.9, M6     1.25 ns  func, shift
 ``clk_fabric``                  west, y 335.9, M4     2.0 ns   func
 ``shift_ph0`` to ``shift_ph3``  phase registers       5.0 ns   shift
 ==============================  ====================  =======  ===========
@@ -74,13 +82,13 @@ Insertion delay, in ps:
 =================================================  =====  ===  ===  ===  ===
 Clock                                              Mode   SS   TT   FF   Run
 =================================================  =====  ===  ===  ===  ===
-``clk_core``                                       func   588  422  326  t11
-``clk_fabric``                                     func   548  387  294  t11
-``clk_core`` (phase registers and ``scan_phase``)  shift  111  75   54   t11
-``shift_ph0``                                      shift  723  509  387  t11
-``shift_ph1``                                      shift  808  543  398  t11
-``shift_ph2``                                      shift  726  501  376  t11
-slice ``clk``, from the slice pin                  both   235  185  158  c06
+``clk_core``                                       func   596  425  327  t13
+``clk_fabric``                                     func   541  379  287  t13
+``clk_core`` (phase registers and ``scan_phase``)  shift  108  73   53   t13
+``shift_ph0``                                      shift  726  510  386  t13
+``shift_ph1``                                      shift  800  538  394  t13
+``shift_ph2``                                      shift  731  505  379  t13
+slice ``clk``, from the slice pin                  both   235  185  158  c07
 =================================================  =====  ===  ===  ===  ===
 
 ``shift_ph3`` clocks slices 3 and 7 and no register of the top, so the report
@@ -151,18 +159,18 @@ setup uncertainty. The minimum delays are zero, so a neighbour's signal may
 change at that reference edge but not before it. The top's SDC views carry the
 delays against the register clock pin nearest that mean.
 
-Budgets in functional mode, with the worst slacks of run t11 (setup at SS,
+Budgets in functional mode, with the worst slacks of run t13 (setup at SS,
 hold at FF), in ps:
 
 =================  ==============  ========  ===========  ======  ======
 Ports              Clock           External  Left inside  Setup   Hold
 =================  ==============  ========  ===========  ======  ======
-``disp_`` inputs   ``clk_core``    550       660          +125.8  +59.1
-``disp_`` outputs  ``clk_core``    550       660          +65.4   +72.1
-``iss_`` outputs   ``clk_core``    500       710          +88.6   +61.0
-``ld_`` inputs     ``clk_core``    625       585          +227.0  +30.3
-``ahb_`` inputs    ``clk_fabric``  900       1,060        +377.1  +46.2
-``ahb_`` outputs   ``clk_fabric``  900       1,060        +669.0  +107.3
+``disp_`` inputs   ``clk_core``    550       660          +157.4  +26.9
+``disp_`` outputs  ``clk_core``    550       660          +91.5   +69.2
+``iss_`` outputs   ``clk_core``    500       710          +71.8   +57.8
+``ld_`` inputs     ``clk_core``    625       585          +212.7  +28.4
+``ahb_`` inputs    ``clk_fabric``  900       1,060        +425.5  +22.9
+``ahb_`` outputs   ``clk_fabric``  900       1,060        +663.7  +120.3
 =================  ==============  ========  ===========  ======  ======
 
 In shift mode every register of the top runs on ``shift_ph0``, and the
@@ -174,17 +182,17 @@ toggles.
 
 The spread of clock arrival at the port registers is small against these
 budgets. The report's ``port_skew_ns`` is the largest of the figures below,
-30.6 ps for ``shift_ph0`` at SS (run t11).
+30.5 ps for ``shift_ph0`` at SS (run t13).
 
 Clock skew at the port registers, in ps:
 
 ==============  =====  ====  ====  ====  ==============  ===
 Clock           Mode   SS    TT    FF    Sign-off limit  Run
 ==============  =====  ====  ====  ====  ==============  ===
-``clk_core``    func   14.1  16.1  16.3  62.5            t11
-``clk_fabric``  func   26.4  15.1  9.4   100             t11
-``shift_ph0``   shift  30.6  16.2  15.9  250             t11
-slice ``clk``   func   10.3  6.8   6.7   62.5            c06
+``clk_core``    func   13.3  10.4  8.4   62.5            t13
+``clk_fabric``  func   29.7  16.9  10.3  100             t13
+``shift_ph0``   shift  30.5  24.4  21.1  250             t13
+slice ``clk``   func   10.3  6.8   6.8   62.5            c07
 ==============  =====  ====  ====  ====  ==============  ===
 
 
@@ -198,7 +206,7 @@ and M7, east and west pins on the horizontal layers M4 and M6. Rows of slices
 are counted from the north, and the channels between them are about 5.3 to
 5.5 um high.
 
-.. list-table:: Pins of run t11, from its final DEF
+.. list-table:: Pins of run t13, from its final DEF
    :header-rows: 1
 
    * - Edge
@@ -211,14 +219,14 @@ are counted from the north, and the channels between them are about 5.3 to
      - ``disp_``, in and out
      - 508
      - x 41.04 to 160.97, the spine and the inner half of each slice beside it
-     - x 81.7 to 118.3
-     - 296 on M5, 212 on M7
+     - x 82.8 to 118.5
+     - 299 on M5, 209 on M7
    * - south
      - ``iss_``
      - 664
      - x 41.04 to 160.97
-     - x 74.8 to 127.6
-     - 378 on M5, 286 on M7
+     - x 74.8 to 127.5
+     - 382 on M5, 282 on M7
    * - east
      - ``ld_``
      - 14
@@ -229,15 +237,15 @@ are counted from the north, and the channels between them are about 5.3 to
      - ``ahb_``
      - 86
      - channel between rows 1 and 2, y 495.84 to 501.12
-     - y 495.9 to 500.6
-     - 49 on M4, 37 on M6
+     - y 495.9 to 501.0
+     - 50 on M4, 36 on M6
    * - west
      - ``clk_core``, ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``,
        ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_phase``
      - 15
      - channel between rows 2 and 3, y 330.53 to 336.00
      - y 330.5 to 335.9
-     - 12 on M4, 3 on M6
+     - 10 on M4, 5 on M6
    * - west
      - ``scan_out``
      - 8
@@ -260,7 +268,7 @@ alternating VDD and VSS along rows and columns: 5 columns by 16 rows, 40 of
 each net, centred on the die with a VDD bump at (21.0, 33.2) in the south-west
 corner. Each bump lands on the M9 straps of its net under its 16 um pad.
 ``signoff/iq_top_bumps.toml`` lists the feed points (336 for VDD and 360 for
-VSS in the IR check of t11) and is the supply of that check. It is written
+VSS in the IR check of t13) and is the supply of that check. It is written
 from the top's grid by ``flow/iq_top/bumps.tcl`` (``make top-bumps``).
 
 The static IR drop is held to 3% per rail at 1.25 times the power of each
@@ -279,23 +287,28 @@ those pins to the cell rails.
      - Run
    * - top
      - 1.8
-     - 1.001, 0.858 (94.5 mW at TT)
-     - not measured
-     - t11
+     - 0.820, 0.914 (93.7 mW at TT)
+     - 0.538, 0.417 (66.6 mW at TT)
+     - t13
    * - slice
      - 0.6
      - 0.323, 0.292 (9.26 mW at TT)
      - 0.173, 0.160 (7.06 mW at TT)
-     - c06
+     - c07
    * - both, at 1.25 times the power
      - 3.0
-     - 1.655, 1.438
-     - not measured
-     - c06 and t11
+     - 1.429, 1.507
+     - 0.888, 0.721
+     - c07 and t13
 
 The block's virus power counts each slice with the power of the slice's own
 run. The results per rail and workload are in *Leuser-IQ results*, section
 Static IR drop.
+
+The virus has every slice picking in every cycle only from 275.3 to 335.3 ns
+at the top. Over that window alone the worst rail is 0.983% in the top (VSS,
+93.8 mW) and 0.325% in the slice (VDD), measured on the layouts of c07 and t13
+after the sign-off with the testbenches of commit 29edeba.
 
 
 Scan
@@ -313,7 +326,7 @@ passes through the top's own segment j on phase 0 and then chain j of slices
 0, 4, 1, 5, 2, 6, 3 and 7, in that order, so it crosses from one phase to the
 next three times and never back. A lockup latch in the top sits at each
 crossing, after slices 4, 5 and 6, 24 latches in all. The latches add no shift
-stage. The chains of the t11 netlists are 4,922 to 4,931 flops long, and
+stage. The chains of the t13 netlists are 4,922 to 4,931 flops long, and
 chains 3 and 7 are inverted. Chain definitions below gives the format and the
 length of each chain, and ``make chains-check`` checks them against a shift
 simulation of the final netlists.
@@ -370,26 +383,17 @@ specification, section AHB-Lite registers.
 Open
 ----
 
-- The block is not signed off. The top's virus run on t11 ended SIGNOFF FAIL
-  on the gate-level simulation, whose testbench expectation of ``scan_phase``
-  at a capture edge was corrected after the run (the check alone then passed
-  for both workloads), and on the routing check, whose run of one tile was
-  killed (exit -9). DRC passed.
-- The top's shift run on t11 wrote no report, so the top's IR drop and power
-  for continuous shift are not measured on the final layout. The last figure
-  is 0.53% on the layout of run t04.
-- The top's own hold buffers are 8.76% of its cell area in run t11, against
-  8%. Run t12 repairs hold with the library's hold buffers and comes to 5.75%,
-  with +45.7 ps of setup slack at SS and +11.6 ps of hold slack at FF, but only
-  its timing was signed off. The hand-off and the flat timing are still those
-  of t11.
-- The thinnest setup margin is in the flat timing of the whole block, +6.2 ps
-  at SS in func mode (t11 with the slices of c06), from the completion relay
-  ``u_relay.done_tag[1]`` into slice 7. The top's sign-off with the slice's
-  timing model gives +30.7 ps on the same path, so the model is about 25 ps
-  optimistic there.
+- The four sign-off runs were made without ``--release``. The release runs
+  are still to be made.
+- The testbenches were changed after ae7811b, and no whole sign-off run has
+  been made with them. Only the IR drop of the virus window (Power) was
+  measured with them.
+- Four mutants of the top survive the traffic of the new virus testbench.
 - The hand-off holds no LEF abstract or Liberty model of the top. The pin
   positions above are read from the top's final DEF.
+- The stretch of the virus in which every slice picks in every cycle lasts
+  only 48 core cycles (60 ns), so the window's power and IR drop are averaged
+  over that short time.
 
 Hand-off views
 --------------
@@ -500,7 +504,7 @@ by spaces:
 
 For example::
 
-   iq_top/iq_top_shift.sdc top sdc_shift 557301 38039cd1...9db262 t11 95188de
+   iq_top/iq_top_shift.sdc top sdc_shift 577829 49d096cc...96b4ff c07-t13 ae7811b-dirty
 
 Note that the commit is that of the checkout when the views are collected. It
 is the commit of the layout only when the layout was built from the same
