@@ -27,7 +27,7 @@
  "bench": {"top": "iq_top_tb",
            "files": ["tb/iq_top_tb_pkg.sv", "tb/iq_top_tb_model.sv", "tb/iq_top_tb.sv"],
            "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
-           "plusargs": ["+test=sustained", "+test=peak", "+test=chains", "+test=replay,stale_slot,cancelled_loads,deep_miss",
+           "plusargs": ["+test=sustained", "+test=peak,hit_edge,completion_queue", "+test=chains,load_wakes", "+test=replay,stale_slot,cancelled_loads,deep_miss",
                         "+test=steer,no_destination,refill", "+test=done_race,ready_window", "+test=reset_core", "+test=reset_fabric",
                         "+test=ahb", "+test=virus", "+test=shift", "+test=random +seed=1"]},
  "spec": "doc/spec.rst", "model": "model/iq_model.py", "macros": ["iq_slice"], "platform": "asap7",

@@ -434,6 +434,56 @@ lane 2 as ready at once on source 1.
      - pass
 
 
+Top tests that reach every entry
+--------------------------------
+
+A fault in one entry, one source or one dispatch lane of a slice shows at the
+top's ports only when an op in that entry takes the path in question, and
+random traffic reaches few of them. Three tests of the top testbench place
+ops so that the path is taken in every entry. The cycle model checks every
+pick, vector and completion of these ops, and each test adds its own checks
+at the ports.
+
+``load_wakes`` (in the ``chains`` run) works on the two load slices. In the
+fill rounds every load waits with one source on the oldest load of its
+slice, which is picked only after all of them are written, so every entry but
+the first takes a local wake on each source. In the staggered rounds load j
+of each slice waits on DIV j of its own, the DIVs are picked in consecutive
+cycles, and each load must reach ``iss_`` exactly 12 cycles after its DIV, so
+a remote wake that comes early or late shows in every entry. In the rounds
+that follow, each slice gets a group of six loads above a growing number of
+loads parked behind a load whose fill is held, so that lane i of the group
+moves up one entry per round. Each load waits with both sources on the
+round's head or on the load of the lane before it, and a source that misses
+that pick is woken only by the producer's completion, several cycles late.
+
+``hit_edge`` (in the ``peak`` run) sends two loads that are picked in one
+cycle, one on each load port. Every slice holds a reader of both loads, which
+is picked one cycle after an older reader of the first, so that its pick
+reaches the other slices at the edge at which both hits are applied. The ops
+that these picks wake fill the rest of every slice, and each names the
+readers of two other slices, so that every slice takes such a wake from each
+of the seven others. None of them may be issued with either slot in its
+vector. Each of the nine rounds puts one more load ahead of the two, so that
+together they take every slot of both ports. A slice clears hit slots from
+each incoming pick lane in logic of its own, so a fault there shows for one
+lane and one slot only, which is why the test covers every pair.
+
+``completion_queue`` (in the ``peak`` run) fills every entry of the ALU,
+store and complex slices with readers of one load, which each slice picks in
+every cycle from four cycles after the load. The readers picked before the
+load's hit is applied become complete together at that edge, so each slice
+then holds a queue of complete ops. It must report a completion in every
+cycle up to its last reader, while each later reader waits in the queue after
+its latency has passed.
+
+Some faults in the slices cannot be seen at the top. The top steers only
+loads to slices 4 and 5, so in the other six slices no entry ever holds a
+slot. The state that a miss of the entry's own slot sets (the miss
+identifier, the missed and replayed bits and the slot number) then never
+changes and is never read, and a fault that only changes it has no effect.
+
+
 Power virus window
 ------------------
 

@@ -2092,6 +2092,368 @@ module iq_top_tb;
     end
   endtask
 
+  // Waits until every op of the list has completed
+  task automatic wait_done(int list [$], string what, int limit = 400);
+    int start = cycle;
+    foreach (list[i]) begin
+      while (!ops[list[i]].done) begin
+        @(posedge clk_core);
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: op %0d issued %0d times and did not complete", what, list[i], ops[list[i]].issues));
+          finish_run();
+        end
+      end
+    end
+  endtask
+
+  function automatic void expect_once(int u, int port, string what);
+    if (ops[u].issues != 1 || ops[u].slice != port)
+      fail($sformatf("%s: op %0d issued %0d times on port %0d, planned once on port %0d", what, u, ops[u].issues,
+                     ops[u].slice, port));
+  endfunction
+
+  // Both load slices fill with loads that wait with one source, the other
+  // sent ready, on the oldest load of their slice, which waits on two DIVs
+  // and is picked only after every load is written. Over two rounds every
+  // entry but the first takes a local wake on each source.
+  task automatic fill_round(int source);
+    int first;
+    int second;
+    int head [2];
+    int readers [$];
+    int reader_port [$];
+
+    first = new_op(CLS_DIV);
+    second = new_op(CLS_DIV, first);
+    add(first);
+    add(second);
+    for (int p = 0; p < 2; p++) begin
+      head[p] = new_op(CLS_LOAD, second);
+      add(head[p]);
+      next_group();
+    end
+
+    // Equal groups go to slice 4 on a tie and then to slice 5
+    for (int j = 0; j < entries - 1; j += LANES) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int i = j; i < entries - 1 && i < j + LANES; i++) begin
+          int u;
+          if (source == 0) u = new_op(CLS_LOAD, head[p]);
+          else u = new_op(CLS_LOAD, NONE, head[p]);
+          readers.push_back(u);
+          reader_port.push_back(4 + p);
+          add(u);
+        end
+        next_group();
+      end
+    end
+    wait_sent();
+    drain();
+
+    for (int p = 0; p < 2; p++) expect_once(head[p], 4 + p, "load_wakes");
+    foreach (readers[i]) expect_once(readers[i], reader_port[i], "load_wakes");
+  endtask
+
+  // Load j of each load slice waits with one source on DIV j, and the DIVs
+  // are picked in consecutive cycles, so that no load waits behind another
+  // and each must reach iss_ exactly twelve cycles after its DIV. A remote
+  // wake that comes early or late shows in every entry.
+  task automatic stagger_round(int source);
+    int divide [$];
+    int readers [$];
+    int reader_port [$];
+    int reader_divide [$];
+
+    for (int j = 0; j < entries; j += 3) begin
+      for (int i = j; i < j + 3 && i < entries; i++) begin
+        divide.push_back(new_op(CLS_DIV));
+        add(divide[i]);
+      end
+      for (int p = 0; p < 2; p++) begin
+        for (int i = j; i < j + 3 && i < entries; i++) begin
+          int u;
+          if (source == 0) u = new_op(CLS_LOAD, divide[i]);
+          else u = new_op(CLS_LOAD, NONE, divide[i]);
+          readers.push_back(u);
+          reader_port.push_back(4 + p);
+          reader_divide.push_back(divide[i]);
+          add(u);
+        end
+        next_group();
+      end
+    end
+    wait_sent();
+    drain();
+
+    foreach (readers[i]) begin
+      int u = readers[i];
+      int d = reader_divide[i];
+      expect_once(u, reader_port[i], "load_wakes");
+      if (ops[u].first_issue != ops[d].first_issue + needed_gap(d, ops[u].slice))
+        fail($sformatf("load_wakes: load %0d on port %0d at %0d, %0d cycles after its DIV %0d, expected %0d", u,
+                       ops[u].slice, ops[u].first_issue, ops[u].first_issue - ops[d].first_issue, d, needed_gap(d, ops[u].slice)));
+    end
+  endtask
+
+  // Lane i of a group of six loads takes entry round+1+i of its slice, above
+  // the loads parked behind the blocker, so that over the rounds each lane
+  // meets most entries. Each load waits with both sources on one load of its
+  // slice, either the round's head, which waits on a MUL, or the load of the
+  // lane before it. A source that misses the pick is woken only by the
+  // completion, which comes later.
+  task automatic slide_round(int round, int blocker);
+    int feed;
+    int head [2];
+    int lane_op [2][LANES];
+    int members [$];
+
+    feed = new_op(CLS_MUL);
+    add(feed);
+    members.push_back(feed);
+    for (int p = 0; p < 2; p++) begin
+      if (round >= 2) add(new_op(CLS_LOAD, blocker));
+      head[p] = new_op(CLS_LOAD, feed);
+      add(head[p]);
+      members.push_back(head[p]);
+      next_group();
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < LANES; i++) begin
+        int producer = (i > 0 && (i + round) % 2 == 1) ? lane_op[p][i-1] : head[p];
+        lane_op[p][i] = new_op(CLS_LOAD, producer, producer);
+        add(lane_op[p][i]);
+        members.push_back(lane_op[p][i]);
+      end
+      next_group();
+    end
+    wait_sent();
+    wait_done(members, "load_wakes");
+
+    for (int p = 0; p < 2; p++) begin
+      expect_once(head[p], 4 + p, "load_wakes");
+      for (int i = 0; i < LANES; i++) expect_once(lane_op[p][i], 4 + p, "load_wakes");
+    end
+  endtask
+
+  task automatic test_load_wakes();
+    int blocker;
+    int rounds = entries - 6;
+
+    for (int source = 0; source < 2; source++) begin
+      fill_round(source);
+      stagger_round(source);
+    end
+
+    // The blocker and one parked load hold entry 0 of each load slice from the second round on
+    slide_round(0, NONE);
+    blocker = new_op(CLS_LOAD);
+    ops[blocker].miss_plan = 1;
+    ops[blocker].fill_delay = NONE;
+    add(blocker);
+    next_group();
+    while (ops[blocker].issues == 0) @(posedge clk_core);
+    add(new_op(CLS_LOAD, blocker));
+    next_group();
+    wait_sent();
+    for (int round = 1; round < rounds; round++) slide_round(round, blocker);
+    release_fills();
+    drain();
+    if (ops[blocker].slice != 4) fail($sformatf("load_wakes: blocker issued on port %0d", ops[blocker].slice));
+    $display("load_wakes: fill and staggered rounds on both sources, %0d rounds of six lanes in each load slice", rounds);
+  endtask
+
+  // Two loads, one on each load port, are picked in one cycle. Every slice
+  // holds a reader of both, picked one cycle after an older reader of the
+  // first, so its pick reaches the other slices at the edge at which both
+  // hits are applied. The ops that these picks wake fill the rest of every
+  // slice, and each names the readers of two other slices, so that every
+  // slice takes such a wake from each of the seven others. None may carry
+  // either slot. Each of the nine rounds puts one more load ahead of the two,
+  // so that together they take every slot of both ports.
+  function automatic int other_slice(int s, int n);
+    int t = n % (SLICES - 1);
+    return (t < s) ? t : t + 1;
+  endfunction
+
+  task automatic edge_round(int ahead);
+    int divide [3];
+    int load [2];
+    int early [SLICES];
+    int late [SLICES];
+    int readers [$];
+    int per = ahead + 1;
+    int left [4];
+    int taken [4];
+    int issue;
+    logic [17:0] edge_bits;
+
+    for (int i = 0; i < 3; i++) begin
+      divide[i] = new_op(CLS_DIV, (i == 0) ? NONE : divide[i-1]);
+      add(divide[i]);
+    end
+    next_group();
+    for (int j = 0; j < per; j += LANES) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int i = j; i < per && i < j + LANES; i++) begin
+          load[p] = new_op(CLS_LOAD, divide[2]);
+          add(load[p]);
+        end
+        next_group();
+      end
+    end
+
+    // Each pair goes to the slice of its class with the most free entries
+    for (int g = 0; g < 4; g++) begin
+      early[g] = new_op(3'(g), load[0]);
+      late[g] = new_op(3'(g), load[0], load[1]);
+      add(early[g]);
+      add(late[g]);
+      if (g < 2) begin
+        early[4 + g] = new_op(CLS_LOAD, load[0]);
+        late[4 + g] = new_op(CLS_LOAD, load[0], load[1]);
+        early[6 + g] = new_op((g == 0) ? CLS_STORE : CLS_MUL, load[0]);
+        late[6 + g] = new_op((g == 0) ? CLS_STORE : CLS_MUL, load[0], load[1]);
+        add(early[4 + g]);
+        add(late[4 + g]);
+        add(early[6 + g]);
+        add(late[6 + g]);
+      end
+      next_group();
+    end
+
+    // Four ALU and two load readers to a group while they last, then stores and MULs
+    left[PC_ALU] = 4 * (entries - 2);
+    left[PC_LOAD] = 2 * (entries - 2 - per);
+    left[PC_STORE] = entries - 2;
+    left[PC_COMPLEX] = entries - 5;
+    for (int c = 0; c < 4; c++) taken[c] = 0;
+    while (left[PC_ALU] + left[PC_LOAD] + left[PC_STORE] + left[PC_COMPLEX] > 0) begin
+      for (int i = 0; i < LANES; i++) begin
+        int c = (left[PC_ALU] > 0 || left[PC_LOAD] > 0) ? ((i < 4) ? PC_ALU : PC_LOAD) : ((i < 3) ? PC_STORE : PC_COMPLEX);
+        int n = taken[c];
+        int s;
+        int rank;
+        int u;
+        if (left[c] == 0) continue;
+        case (c)
+          PC_ALU: begin
+            s = (n / 4) % 4;
+            rank = n / 16 + n % 4;
+          end
+          PC_LOAD: begin
+            s = 4 + (n / 2) % 2;
+            rank = n / 4 + n % 2;
+          end
+          PC_STORE: begin
+            s = 6;
+            rank = n;
+          end
+          default: begin
+            s = 7;
+            rank = n;
+          end
+        endcase
+        u = new_op((c == PC_ALU) ? 3'(n % 4) : (c == PC_LOAD) ? CLS_LOAD : (c == PC_STORE) ? CLS_STORE : CLS_MUL,
+                   late[other_slice(s, rank)], late[other_slice(s, rank + 3)]);
+        readers.push_back(u);
+        add(u);
+        left[c]--;
+        taken[c]++;
+      end
+      next_group();
+    end
+    wait_sent();
+    drain();
+
+    issue = ops[load[0]].first_issue;
+    if (ops[load[0]].issues != 1 || ops[load[1]].issues != 1 || ops[load[0]].slice != 4 || ops[load[1]].slice != 5 ||
+        ops[load[1]].first_issue != issue) begin
+      fail($sformatf("hit_edge %0d: loads %0d and %0d on ports %0d and %0d at %0d and %0d, planned once in one cycle",
+                     ahead, load[0], load[1], ops[load[0]].slice, ops[load[1]].slice, issue, ops[load[1]].first_issue));
+      return;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (ops[early[s]].issues != 1 || ops[late[s]].issues != 1 || ops[early[s]].slice != s || ops[late[s]].slice != s ||
+          ops[early[s]].first_issue != issue + 4 || ops[late[s]].first_issue != issue + 5)
+        fail($sformatf("hit_edge %0d: readers %0d and %0d on ports %0d and %0d at %0d and %0d, planned on port %0d at %0d and %0d",
+                       ahead, early[s], late[s], ops[early[s]].slice, ops[late[s]].slice, ops[early[s]].first_issue,
+                       ops[late[s]].first_issue, s, issue + 4, issue + 5));
+    end
+    edge_bits = '0;
+    edge_bits[loads[ops[load[0]].first_load].slot] = 1'b1;
+    edge_bits[loads[ops[load[1]].first_load].slot] = 1'b1;
+    foreach (readers[i]) begin
+      int u = readers[i];
+      logic [17:0] rest = ops[u].last_vec;
+      if (ops[u].cls == CLS_LOAD && ops[u].last_load != NONE) rest[loads[ops[u].last_load].slot] = 1'b0;
+      if (ops[u].issues != 1 || (rest & edge_bits) != '0)
+        fail($sformatf("hit_edge %0d: op %0d on port %0d issued %0d times, vector %h", ahead, u, ops[u].slice,
+                       ops[u].issues, ops[u].last_vec));
+    end
+    $display("hit_edge: loads on iss_ at %0d with slots %0d and %0d, %0d ops woken at the hits", issue,
+             loads[ops[load[0]].first_load].slot, loads[ops[load[1]].first_load].slot, readers.size());
+  endtask
+
+  task automatic test_hit_edge();
+    for (int ahead = 0; ahead < PORT_SLOTS; ahead++) edge_round(ahead);
+  endtask
+
+  // Every entry of the ALU, store and complex slices holds a reader of one
+  // load, which its slice picks in every cycle from four cycles after the
+  // load. The readers picked before the load's hit is applied all become
+  // complete at that edge, so each slice then holds a queue of complete ops
+  // and must report a completion in every cycle up to its last reader, while
+  // each later reader waits in the queue after its latency has passed.
+  task automatic test_completion_queue();
+    int blocker;
+    int load;
+    int readers [$];
+    int queued [6] = '{0, 1, 2, 3, 6, 7};
+
+    blocker = new_op(CLS_LOAD);
+    ops[blocker].miss_plan = 1;
+    ops[blocker].fill_delay = NONE;
+    add(blocker);
+    next_group();
+    cycles(24);
+    load = new_op(CLS_LOAD, blocker);
+    add(load);
+    next_group();
+    for (int g = 0; g < entries; g++) begin
+      for (int i = 0; i < LANES; i++) begin
+        logic [2:0] cls;
+        int u;
+        cls = (i < 4) ? 3'(i) : (i == 4) ? CLS_STORE : CLS_MUL;
+        if (g % 2 == 0) u = new_op(cls, load);
+        else u = new_op(cls, NONE, load);
+        readers.push_back(u);
+        add(u);
+      end
+      next_group();
+    end
+    wait_sent();
+    release_fills();
+    drain();
+
+    foreach (queued[k]) begin
+      int finished [$];
+      foreach (readers[i]) begin
+        if (ops[readers[i]].issues != 1) fail($sformatf("completion_queue: reader %0d issued %0d times", readers[i], ops[readers[i]].issues));
+        if (ops[readers[i]].slice == queued[k]) finished.push_back(ops[readers[i]].done_cycle);
+      end
+      finished.sort();
+      if (finished.size() != entries) fail($sformatf("completion_queue: slice %0d completed %0d readers", queued[k], finished.size()));
+      for (int i = 1; i < finished.size(); i++) begin
+        if (finished[i] != finished[i-1] + 1) begin
+          fail($sformatf("completion_queue: slice %0d reports no completion from %0d to %0d while readers are complete",
+                         queued[k], finished[i-1] + 1, finished[i] - 1));
+          break;
+        end
+      end
+    end
+    $display("completion_queue: load on iss_ at %0d, %0d readers", ops[load].first_issue, readers.size());
+  endtask
+
   // A consumer sent in every cycle from the producer's send to R+4, where R is
   // the cycle of the producer's completion on disp_done_
   task automatic window_one(logic [2:0] producer_class, logic [2:0] consumer_class);
@@ -3016,6 +3378,9 @@ module iq_top_tb;
       "no_destination":  test_no_destination();
       "refill":          test_refill();
       "deep_miss":       test_deep_miss();
+      "load_wakes":      test_load_wakes();
+      "hit_edge":        test_hit_edge();
+      "completion_queue": test_completion_queue();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
