@@ -47,7 +47,7 @@ the top and c07 for the slice.
      - ``make top-final``
    * - LEF abstract, Liberty timing model
      - ``make slice-views``
-     - none
+     - ``make handoff-top-views``
    * - SPEF per corner, SDC per mode
      - ``make slice-views``
      - ``make handoff-top-views``
@@ -402,8 +402,8 @@ Hand-off views
 ``build/handoff/`` and writes a manifest beside them. It rebuilds no layout.
 The slice's views come from its own flow (``make slice-views``), and the top's
 GDS and netlist from its final stage. The top's SPEF per corner, its SDC per
-mode and the chain definitions are made by the target from the top's final
-database and the final netlists. A missing view fails the target, and so does
+mode, its abstract and timing model and the chain definitions are made by the
+target from the top's final database and the final netlists. A missing view fails the target, and so does
 a top GDS that does not place the slice's own layout exactly eight times.
 ``build/`` is not part of the checkout, so none of these files is committed.
 
@@ -421,10 +421,10 @@ a top GDS that does not place the slice's own layout exactly eight times.
      - ``iq_top.v``
    * - LEF abstract
      - ``iq_slice.lef``
-     - not part of the hand-off
+     - ``iq_top.lef``
    * - Liberty timing model
      - ``iq_slice_slow.lib``, ``iq_slice_typ.lib``, ``iq_slice_fast.lib``
-     - not part of the hand-off
+     - ``iq_top_slow.lib``, ``iq_top_typ.lib``, ``iq_top_fast.lib``
    * - SPEF
      - ``iq_slice_slow.spef``, ``iq_slice_typ.spef``, ``iq_slice_fast.spef``
      - ``iq_top_slow.spef``, ``iq_top_typ.spef``, ``iq_top_fast.spef``
@@ -448,6 +448,16 @@ layout, at SS and FF with the extracted wires and propagated clocks, and
 written out. The port delays refer to the register clock pin nearest the mean
 arrival of the final tree. That pin can differ from the one in the flow's own
 final constraints, which was chosen when the tree was built.
+
+The top's timing model is written like the slice's, one corner a session
+from that corner's SPEF and the functional constraints, without the port
+drivers and derates, and with its arcs counted from the clock ports
+(``clk_core``, ``clk_fabric``). The writer leaves out path exceptions with
+``-through`` or ``-to``. In the functional constraints these are the bounds
+between the core and fabric clocks, which lie inside the top. The shift mode
+has no model. The
+abstract blocks every layer that the top uses over the whole die, M8 and M9
+included, and gives the signal pins as placed.
 
 The inputs are make variables. We point them at another build when the views
 are collected from a run that was made elsewhere.

@@ -75,8 +75,25 @@ $(HANDOFF_TOP_VIEWS)/iq_top_%.sdc: $(ROOT)/constraints/iq_top_%.sdc $(ROOT)/cons
 	test -s $@.part
 	mv $@.part $@
 
+# TOP TIMING MODEL, ONE CORNER A SESSION, AND ABSTRACT
+# The typical session writes the abstract too.
+$(HANDOFF_TOP_VIEWS)/iq_top_%.lib: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_VIEWS)/iq_top_%.spef $(ROOT)/flow/iq_top/views.tcl \
+		$(ROOT)/constraints/iq_top_func.sdc $(ROOT)/constraints/derates.sdc
+	rm -f $@.part
+	TOP_VIEW_DB=$(HANDOFF_TOP_DB) TOP_VIEW_LIBERTY='$(call handoff_libs,$*)' \
+	TOP_VIEW_SPEF=$(HANDOFF_TOP_VIEWS)/iq_top_$*.spef TOP_VIEW_SDC_FILE=$(ROOT)/constraints/iq_top_func.sdc \
+	TOP_VIEW_CORNER=$* TOP_VIEW_LIB=$@.part $(if $(filter typ,$*),TOP_VIEW_LEF=$(HANDOFF_TOP_VIEWS)/iq_top.lef) \
+		$(LAYOUT) $(ROOT)/flow/iq_top/views.tcl >$@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	test -s $@.part
+	mv $@.part $@
+
+$(HANDOFF_TOP_VIEWS)/iq_top.lef: $(HANDOFF_TOP_VIEWS)/iq_top_typ.lib
+	test -s $@
+
 HANDOFF_TOP_MADE := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/iq_top_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP_VIEWS)/iq_top_$(mode).sdc)
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP_VIEWS)/iq_top_$(mode).sdc) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/iq_top_$(corner).lib) \
+	$(HANDOFF_TOP_VIEWS)/iq_top.lef
 
 handoff-top-views: $(HANDOFF_TOP_MADE)
 
@@ -148,6 +165,9 @@ HANDOFF_VIEWS := \
 	slice:scan_def:$(CHAINS_DIR)/iq_slice_scan.def:iq_slice/iq_slice_scan.def \
 	top:gds:$(HANDOFF_TOP_RESULTS)/6_final.gds:iq_top/iq_top.gds \
 	top:netlist:$(HANDOFF_TOP_NETLIST):iq_top/iq_top.v \
+	top:lef:$(HANDOFF_TOP_VIEWS)/iq_top.lef:iq_top/iq_top.lef \
+	$(foreach corner,$(HANDOFF_CORNERS), \
+		top:liberty_$(corner):$(HANDOFF_TOP_VIEWS)/iq_top_$(corner).lib:iq_top/iq_top_$(corner).lib) \
 	$(foreach corner,$(HANDOFF_CORNERS), \
 		top:spef_$(corner):$(HANDOFF_TOP_VIEWS)/iq_top_$(corner).spef:iq_top/iq_top_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES), \
