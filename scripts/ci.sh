@@ -26,7 +26,7 @@ step() {
 # and coverage, with threads of their own.
 step slice_function signoff run signoff/iq_slice.toml -j 3 --only lock,design,bench,coverage,mutants --out "$out/slice_function" &
 step top_function signoff run signoff/iq_top.toml -j 3 --only lock,design,bench,coverage --out "$out/top_function" &
-step top_mutants signoff run signoff/iq_top.toml -j "${TOP_MUTANT_JOBS:-4}" --only lock,design,mutants --out "$out/top_mutants" &
+step top_mutants signoff run signoff/iq_top.toml -j "${TOP_MUTANT_JOBS:-5}" --only lock,design,mutants --out "$out/top_mutants" &
 step shift_modes make check-shift-modes &
 
 # SLICE FLOW, EQUIVALENCE, FLOORPLAN TARGETS, EARLY SIGN-OFF
