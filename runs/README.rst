@@ -346,5 +346,16 @@ and DRC are given once a run reaches the stage that measures them.
      - not run
      - not read
      - IR in the stretch where every slice picks every cycle: slice 0.325%, top 0.983% (:doc:`closing_signoff`)
+   * - 1.0
+     - both
+     - 6b5c66d on the layouts of c07 and t13 (slice runs at 4897925, same slice inputs)
+     - sign-off ``--release``, both workloads at both levels
+     - +12.8 slice, +53.0 top
+     - 0
+     - +11.6 slice, +9.3 top (FF)
+     - not read
+     - 0
+     - 7,302.3 and 4,301.0
+     - SIGNOFF PASS in all four release runs; own checks 10 of 10 at 6b5c66d; top mutants 29 of 30 and 18 of 20; IR virus (window) slice 0.325%, top 0.983% (:doc:`release_1_0`)
 
 Function runs are listed with their figures in the README's target table.

@@ -228,7 +228,6 @@ lock,design,bench --record``).
 Not run
 -------
 
-- The ``--release`` runs were not made in this session. A release run
-  compares its figures with the committed ``runs/signoff.csv``, so they come
-  next, on the same layouts.
+- The ``--release`` runs were not made with this run. They followed on the
+  same layouts (:doc:`release_1_0`).
 - No whole run has been made with the changed benches.
