@@ -13,7 +13,10 @@ here.
 The block is signed off in run c07 for the slice and t13 for the top, both
 built from commit ae7811b. Each level passed its sign-off for both workloads,
 the functional power virus and continuous shift, with every project check.
-Every measured figure below names its run. Coordinates are in um from the
+Release 1.0 (commit 6b5c66d) was judged on these layouts by the sign-off
+command's release runs, which passed at both levels for both workloads.
+Every measured figure below names its run, and "1.0" marks a figure of the
+release runs. Coordinates are in um from the
 south-west corner of the die.
 
 Hold cells take 4.56% of the top's own cell area and 3.06% of the whole
@@ -287,28 +290,28 @@ those pins to the cell rails.
      - Run
    * - top
      - 1.8
-     - 0.820, 0.914 (93.7 mW at TT)
+     - 0.853, 0.983 (93.8 mW at TT)
      - 0.538, 0.417 (66.6 mW at TT)
-     - t13
+     - 1.0 on t13
    * - slice
      - 0.6
-     - 0.323, 0.292 (9.26 mW at TT)
+     - 0.325, 0.292 (9.27 mW at TT)
      - 0.173, 0.160 (7.06 mW at TT)
-     - c07
+     - 1.0 on c07
    * - both, at 1.25 times the power
      - 3.0
-     - 1.429, 1.507
+     - 1.472, 1.594
      - 0.888, 0.721
-     - c07 and t13
+     - 1.0 on c07 and t13
 
 The block's virus power counts each slice with the power of the slice's own
 run. The results per rail and workload are in *Leuser-IQ results*, section
 Static IR drop.
 
-The virus has every slice picking in every cycle only from 275.3 to 335.3 ns
-at the top. Over that window alone the worst rail is 0.983% in the top (VSS,
-93.8 mW) and 0.325% in the slice (VDD), measured on the layouts of c07 and t13
-after the sign-off with the testbenches of commit 29edeba.
+The virus figures are taken over the stretch of the run in which every slice
+picks in every cycle, 275.3 to 335.3 ns at the top (48 core cycles) and 11.6
+to 4,001.6 ns in the slice's own run. Over the whole top run, at 6.1 picks per
+cycle, the closing run t13 measured 0.820% and 0.914% at 93.7 mW.
 
 
 Scan
@@ -383,14 +386,12 @@ specification, section AHB-Lite registers.
 Open
 ----
 
-- The four sign-off runs were made without ``--release``. The release runs
-  are still to be made.
-- The testbenches were changed after ae7811b, and no whole sign-off run has
-  been made with them. Only the IR drop of the virus window (Power) was
-  measured with them.
-- Four mutants of the top survive the traffic of the new virus testbench.
-- The hand-off holds no LEF abstract or Liberty model of the top. The pin
-  positions above are read from the top's final DEF.
+- The release runs judged the layouts built at ae7811b. No whole
+  ``make signoff`` was run at the release commit, whose layout inputs are the
+  same.
+- The top's abstract and timing model were added after the release runs, and
+  no run has judged them. The pin positions above are read from the top's
+  final DEF, which the abstract repeats.
 - The stretch of the virus in which every slice picks in every cycle lasts
   only 48 core cycles (60 ns), so the window's power and IR drop are averaged
   over that short time.
@@ -514,7 +515,7 @@ by spaces:
 
 For example::
 
-   iq_top/iq_top_shift.sdc top sdc_shift 577829 49d096cc...96b4ff c07-t13 ae7811b-dirty
+   iq_top/iq_top_shift.sdc top sdc_shift 577829 49d096cc...96b4ff c07-t13 44c5ce7
 
 Note that the commit is that of the checkout when the views are collected. It
 is the commit of the layout only when the layout was built from the same
