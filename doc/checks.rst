@@ -3,7 +3,7 @@ Leuser-IQ project checks
 
 Sign-off judges timing, power, the layout and the function of both levels, but
 it does not measure some targets of the specification, and it does not move
-data through the scan chains. We cover these with a script that reads the
+data through the scan chains. These are covered by a script that reads the
 layouts and netlists (``scripts/check_targets.py``) and three testbenches that
 run in the simulator (``tests/cases/xcheck_tb.sv``,
 ``tests/cases/shift_tb.sv`` and ``tests/cases/shift_modes_tb.sv``). The make targets are in ``scripts/checks.mk``
@@ -52,7 +52,7 @@ The rules behind the figures are these.
   cells are those whose name ends in ``_SL``. The whole design counts each
   slice instance in the top DEF once, so it is eight slices plus the top.
 - Hold buffers are the cells that the router's hold repair inserts, found by
-  instance name (``hold`` and a number). We saw that name on a small trial run
+  instance name (``hold`` and a number). That name was seen on a small trial run
   of ``repair_timing -hold``. Before the clock tree there is no hold repair, so
   a DEF without hold buffers in which one net clocks more than 100 registers
   directly is not judged.
@@ -356,7 +356,7 @@ non-zero in Verilator, which sign-off uses, and in the simulator behind
 last one counts as a bench error, so that such a run also ends with
 ``BENCH FAIL``.
 
-We ran the ``virus`` runs on copies of the RTL with one line changed, built
+The ``virus`` runs were run on copies of the RTL with one line changed, built
 from the copies and not from ``rtl/``. Before the change both testbenches
 printed ``BENCH FAIL`` and exited with 0.
 
@@ -385,7 +385,7 @@ The interface specification (section Slice timing) says that lanes are
 written into free entries, but not into which. The slice takes the lowest free
 entries first, and its age matrix relies on that for entries written in one
 cycle. The runs ``held_wake`` and ``reused_entry`` each target a fault that
-shows only in particular entries, so we checked that they reach it whatever
+shows only in particular entries, so each was run to see that it reaches it whatever
 order a slice takes its free entries in. Both runs find every op by its
 payload, and their verdicts on a correct slice never depended on the order.
 
@@ -403,7 +403,7 @@ payload, and their verdicts on a correct slice never depended on the order.
   wrote. A slice that always takes the entry that has been free longest never
   writes the op into the producer's entry, and the fault cannot show there.
 
-We ran both runs on copies of the slice with four allocation orders, each
+Both runs were run on copies of the slice with four allocation orders, each
 with the age of entries written together taken from their lanes. The faults
 were a consumer's producer index used without the age check (in every entry,
 and only in entry 0 for entry 3), and entry 20 taking a wake on ``bc_in``

@@ -460,7 +460,7 @@ has no model. The
 abstract blocks every layer that the top uses over the whole die, M8 and M9
 included, and gives the signal pins as placed.
 
-The inputs are make variables. We point them at another build when the views
+The inputs are make variables, and can point at another build when the views
 are collected from a run that was made elsewhere.
 
 .. list-table::

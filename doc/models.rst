@@ -420,7 +420,7 @@ alone, fails its own tests: the top's free count raised from ``done_out_``, one
 fill register, no slice dispatch register, an execution side that stops on an
 op ahead of its report, and a wake by a pick that a miss drops.
 
-We also compared the model with the RTL in the simulator, cycle by cycle at
+The model was also compared with the RTL in the simulator, cycle by cycle at
 every ``iss_``, ``disp_done_`` and ``disp_credit_`` port and at each slice's
 occupancy counts. The stimulus was random legal traffic (up to six lanes a
 cycle, ops without a destination, misses, fills 0 to 9 cycles after the report,

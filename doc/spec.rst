@@ -901,7 +901,7 @@ IR drop
 The limit is 3% static drop per rail at 1.25 times the power of each workload.
 Sign-off reads the drop at the workload's own power, and static drop scales
 with current, so the limit there is 3 / 1.25 = 2.4%. The drops of the two
-levels add, and we split them as follows, for each workload.
+levels add, and they are split as follows, for each workload.
 
 =======  =========================  ======  ==================
 Level    Path                       Limit   On a 0.7 V rail

@@ -16,7 +16,7 @@ either way. The margins are those of each level's ``config.mk``
 (setup 0 ps and hold 10 ps at the slice, setup 30 ps and hold 10 ps at the
 top).
 
-We ran the stage on copies of the routed databases of runs c06 and t11,
+The stage was run on copies of the routed databases of runs c06 and t11,
 outside ``build/``, with four threads. The layout tool's option that keeps
 hold repair to the ends that miss was given through ``ECO_HOLD_ARGS`` on the
 make command line, and now stands in ``tools/tools.mk``. Without it, the repair also padded ends that met the
@@ -197,7 +197,7 @@ past each margin.
 A failing case
 --------------
 
-To show a real repair we raised the hold margin to 30 ps
+To show a real repair, the hold margin was raised to 30 ps
 (``ECO_HOLD_MARGIN=30``) on another copy of c06. At FF 2,552 ends were under
 the margin in both modes.
 

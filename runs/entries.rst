@@ -4,8 +4,8 @@ Entry count (runs s01, s02)
 The slice was first synthesized at the planned 32 entries with the project's
 synthesis script and the slice's functional constraints (``make slice-synth``).
 It came to 54,841 cells with 5,147 flops, more than twice the specification's
-26,000. We then set ``ENTRIES`` to 24, the lowest that the specification
-allows, and synthesized again.
+26,000. ``ENTRIES`` was then set to 24, the lowest that the specification
+allows, and the slice was synthesized again.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +44,6 @@ compares (48 sources against the own pick, seven remote picks and eight
 completions), 33% in the entries (mostly the six-lane write) and 24% in the
 source state. With the clock relaxed to 5 ns the same RTL still needs about
 37,000 cells, so the excess comes from the function and not from timing
-repair. The specification's estimate was about 30,000 cells at 24 entries. We neither
-padded nor cut function. The size check of sign-off allows 1.5 times its planned 52,000
+repair. The specification's estimate was about 30,000 cells at 24 entries. Function was
+neither padded nor cut. The size check of sign-off allows 1.5 times its planned 52,000
 cells, so it is not at risk.

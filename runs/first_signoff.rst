@@ -67,8 +67,8 @@ resting on random cycles).
 The DRC deck ran on 282 of the top's 1,407 windows (36 of 128 for the slice)
 and does not judge 15 rules that stock blocks break too. ASAP7 has no LVS
 deck: LVS traces metal and vias to the cells' pins. The top's clocks check
-passed, with a clock skew figure of 578 ps and a port skew of 144 ps; we have
-not yet traced the skew figure to the registers that set it.
+passed, with a clock skew figure of 578 ps and a port skew of 144 ps. The skew figure was
+not yet traced to the registers that set it.
 
 The project's own checks ran on the same layouts: the target script (all
 within limits but the top's own hold-buffer share, 9.44% against 8%), the

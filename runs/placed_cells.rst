@@ -299,9 +299,9 @@ the library limit, and 1,039 nets that it takes to be too near their limits
 for what routing may add. ``flow/iq_top/config.mk`` gives about 19,600
 buffers, and run t11 inserted 19,250.
 
-We reran this repair on ``4_cts.odb`` in our own session, with the flow's
+This repair was run again on ``4_cts.odb`` in a separate session, with the flow's
 layers, adjustments and excluded cells. It inserted exactly the 19,250
-buffers again, and we traced each new buffer back to the net that it split.
+buffers again, and each new buffer was traced back to the net that it split.
 Traced back to the nets that stood before the repair, the 17,187 nets of its
 count are 15,039: 664 buffers went into 578 nets from input ports, and
 18,586 into 14,461 nets from cells to cells. These 14,461 are set against the
@@ -358,7 +358,7 @@ Layer assignment
 ----------------
 
 A layer assignment would spare few of these buffers. ``set_layer_rc`` changes
-only the estimate, not the wires, so we tried layers on the routes
+only the estimate, not the wires, so layers were tried on the routes
 themselves:
 
 .. list-table::

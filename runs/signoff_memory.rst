@@ -2,8 +2,8 @@ Memory of the sign-off runs
 ===========================
 
 The top's routing check was killed (exit -9) in run t11 while four sign-off
-runs shared the machine (15 cores, 47 GB). We measured the peak resident
-memory of the top's heavy groups once, on the layout of run t11, in one run
+runs shared the machine (15 cores, 47 GB). The peak resident
+memory of the top's heavy groups was measured once, on the layout of run t11, in one run
 of ``signoff run signoff/iq_top.toml -D variant=virus --only
 routing,drc,lvs,ir,gatesim,mutants -j 8`` under ``scripts/peak_memory.py``,
 which samples every process of the run every two seconds and sums them by

@@ -3,7 +3,7 @@ Closing the slice's placed timing (runs s04 to s05)
 
 Run s03 left the slice at -271.7 ps after global placement, with input paths
 from ``dsp_`` and ``ver_`` and the single-cycle loop both missing
-(:doc:`slice_first_placement`). We made one change at a time and judged each
+(:doc:`slice_first_placement`). One change was made at a time, and each was judged
 after the placement stage's own repair and detailed placement
 (``make slice-detail``), with scan flops, clock gates, 5% derates and 40 ps
 uncertainty in.

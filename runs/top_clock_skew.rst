@@ -3,7 +3,7 @@ Top clock skew figure (run t11)
 
 The clocks check of the top's sign-off reports one clock skew figure. In run
 t04 it was 578 ps (:doc:`first_signoff`). The t04 layout has been rebuilt
-since, so that figure could not be traced. Here we trace the 557 ps that the
+since, so that figure could not be traced. This record traces the 557 ps that the
 virus run reports on the layout of run t11:
 
 .. code-block:: text
@@ -77,7 +77,7 @@ latches as well, it is 43 ps.
 Paths that see it
 -----------------
 
-We loaded the final top in OpenSTA, in the layout tool, with the flow's SPEF,
+The final top was loaded in OpenSTA, in the layout tool, with the flow's SPEF,
 the SS views of the cells and the slow view of the slice, and
 ``constraints/iq_top_func.sdc``. There is no timed path between the two
 registers that set the figure, in either direction:
@@ -180,7 +180,7 @@ Not checked
 
 - The 578 ps of run t04. That layout also clocked its phase counter from the
   raw core clock, but it was not retraced.
-- Our session reads the flow's SPEF, not the sign-off's own extraction, so its
+- That session reads the flow's SPEF, not the sign-off's own extraction, so its
   slacks differ a little from the sign-off's (setup +22.5 ps at func SS
   against +30.7 ps). The table of spreads is from the sign-off's lists, and
-  the table of paths from our session, which loaded SS and FF only.
+  the table of paths from that session, which loaded SS and FF only.
