@@ -139,15 +139,50 @@ them, without the top's own chain segments, which are stitched at layout.
 Shift clocks across mode changes
 --------------------------------
 
-``make check-shift-modes`` runs ``shift_modes_tb`` on the RTL top with the
-kit's cell models, since the clock muxes are kit cells. It drives the core
-clock pulse by pulse and watches the eight slice clocks behind the muxes
-(``u_test.slice_clk``) and ``scan_phase``. After a reset in func mode it runs
-four bursts of 4, 3, 5 and 1 shift periods, with 1, 3 and 2 capture pulses in
-func mode between them. Before each capture the burst is ended, the core clock
-is stopped low and ``scan_mode`` falls, and after it ``scan_mode`` rises again
-with the clock low. The run fails, with ``SHIFT MODES FAIL`` and the first
-faults, if
+``make check-shift-modes`` runs ``shift_modes_tb`` on the RTL top by default.
+When ``SHIFT_MODES_TOP`` and ``SHIFT_MODES_SLICE`` name the top's and the
+slice's final netlists, it runs on the netlists instead, with the define
+``SHIFT_MODES_NETLIST``. Both runs read the kit's cell models, since the clock
+muxes are kit cells. ``scripts/signoff.sh`` runs the RTL in step
+``shift_modes`` and the final netlists in step ``shift_modes_netlist``.
+
+The testbench drives the core clock pulse by pulse and holds every functional
+input idle, as a tester does. It watches ``scan_phase`` and two internal
+signals, taken as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - RTL
+     - Netlist
+   * - slice clocks
+     - ``u_test.slice_clk``
+     - pin ``clk`` of ``u_slice0`` to ``u_slice7``
+   * - registered core reset
+     - ``u_test.core_reset``
+     - inverted ``QN`` of the register ``u_test.core_reset$_DFF_P_``
+
+After a reset in func mode it runs six bursts, each followed by capture
+pulses in func mode:
+
+- a load, with every ``scan_in`` at 0, then 3 captures,
+- bursts of 4, 3 and 5 periods, with ``scan_in`` at 0x55 or 0xAA, then 1, 3
+  and 2 captures,
+- a second load, with every ``scan_in`` at 1, then 3 captures,
+- a burst of 1 period, then 8 cycles in func mode.
+
+A load is as long as the longest chain in the chain report, so it leaves
+tester data in every flop of every chain. On the netlists the report comes
+from the lockup trace of ``scripts/check_targets.py``, or from
+``SHIFT_MODES_CHAINS``. The RTL has no chains (they are stitched at layout),
+so its loads are 16 periods. The two loads hold opposite values, so on the
+netlists the registered core reset holds 1 at the captures after one of them
+and 0 after the other. Before each capture the burst is ended, the core clock
+is stopped low and ``scan_mode`` falls, and after it ``scan_mode`` rises
+again with the clock low.
+
+The run fails, with ``SHIFT MODES FAIL`` and the first faults, if
 
 - a slice clock does not rise exactly once a period in a burst, or a
   period's edges do not come in the order of phases 0, 1, 2 and 3 at
@@ -155,12 +190,125 @@ faults, if
 - a slice clock changes while the core clock does not (at a change of
   ``scan_mode``, for example),
 - a slice clock does not follow the core clock in func mode,
-- ``scan_phase`` does not toggle exactly once a period in a burst.
+- ``scan_phase`` does not toggle exactly once a period in a burst, at E0, or
+  is unknown in a burst,
+- ``scan_phase`` is not 0 at the end of the reset,
+- at a core edge in func mode, ``scan_phase`` does not become 0 although the
+  registered core reset was 1 before the edge, or does not toggle although it
+  was 0,
+- the registered core reset is unknown at a core edge in func mode, which
+  means that the chains were not loaded,
+- the chain report is missing on a netlist run, or the run times out.
 
-It passes only with the line ``SHIFT MODES PASS``. On a copy of the earlier
-free-running Johnson counter (``tests/cases/iq_top_test_free_running.sv``) it
-fails: slices 0, 4, 3 and 7 rise as ``scan_mode`` returns to 1 after a
-capture.
+It passes only with the line ``SHIFT MODES PASS``, which also gives the
+number of func-mode edges after a burst at which ``scan_phase`` was cleared
+and at which it toggled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Bursts (periods)
+     - Cleared
+     - Toggled
+     - Run time
+   * - RTL
+     - 16, 4, 3, 5, 16, 1
+     - 0
+     - 20
+     - seconds
+   * - final netlists of release 1.0
+     - 4931, 4, 3, 5, 4931, 1
+     - 6
+     - 14
+     - under 5 minutes
+
+Failure on the final netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The earlier testbench ran the four short bursts only, held ``scan_in`` at 0
+and left the functional inputs open. On the final netlists of release 1.0 it
+failed with these lines.
+
+.. code-block:: text
+
+   SHIFT MODES FAIL burst 2: scan_phase toggled 0 times in 5 periods
+   SHIFT MODES FAIL burst 3: scan_phase toggled 0 times in 1 periods
+
+The registered core reset is flop 63 of chain 5, behind
+``u_load.ver_miss_id[1]``, which has no reset. The second stage of the core
+reset synchronizer is flop 83 of the same chain. The chains are 4922 to 4931
+flops long, so bursts of 1 to 5 periods shifted unknown values into both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core edge
+     - ``core_reset`` before the edge
+     - ``scan_phase``
+   * - burst 0, E0 (shift mode)
+     - 0, and x after the edge
+     - 1 to 0, toggled since ``scan_mode`` masks the clear
+   * - capture after burst 0
+     - x
+     - 1 to 0, because a clear and a toggle agree
+   * - burst 1, every E0
+     - x
+     - toggles
+   * - capture after burst 1, edge 0
+     - x
+     - 1 to 0
+   * - capture after burst 1, edge 1
+     - x, copied from the second stage at edge 0
+     - 0 to x
+   * - bursts 2 and 3, every E0
+     - x
+     - x to x, so no toggle is seen
+
+The design does what the interface specification states in section Scan
+shift. The registered core reset is on a chain, and a capture edge may clear
+``scan_phase`` instead of toggling it. The phase registers are at rest at
+every capture, so their clear has no effect. The fault was in the testbench,
+which did not load the chains as a tester does and let a capture read open
+inputs. The testbench now loads every chain with known data, holds the inputs
+idle and checks the clear against the registered core reset. On the final
+netlists the first load (all 0) leaves the second stage at 0 and the core
+reset at 0. The first capture edge then toggles ``scan_phase`` and sets the
+core reset, and the second capture edge clears ``scan_phase``. After the
+second load (all 1) the first capture edge clears it. A clear can therefore
+come at either of the first two capture edges, because the synchronizer's
+second stage is on a chain as well.
+
+Bad inputs
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Expected
+   * - ``shift_modes_good``
+     - RTL
+     - ``SHIFT MODES PASS``
+   * - ``shift_modes_free_running``
+     - RTL with the earlier free-running Johnson counter
+       (``tests/cases/iq_top_test_free_running.sv``)
+     - ``SHIFT MODES FAIL slice 0: rose ... without a core edge``, as slices
+       0, 4, 3 and 7 rise when ``scan_mode`` returns to 1 after a capture
+   * - ``shift_modes_netlist_good``
+     - ``tests/cases/shift_modes_good.v`` with ``chains_good.v``: phase
+       registers, clock muxes, scan_phase and the synchronizer and core reset
+       at the head of chain 0
+     - ``SHIFT MODES PASS``
+   * - ``shift_modes_clear_in_shift``
+     - ``tests/cases/shift_modes_clear_in_shift.v``, the same netlist with
+       ``scan_phase`` cleared by the core reset alone, not gated by
+       ``scan_mode`` (one line)
+     - ``SHIFT MODES FAIL burst 0: scan_phase toggled 3 times in 26 periods``
+   * - ``shift_modes_no_report``
+     - the good netlist with a chain report that does not exist
+     - ``SHIFT MODES FAIL: cannot open``
 
 
 Chain definitions

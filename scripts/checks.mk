@@ -103,15 +103,29 @@ check-shift-top: $(CELL_MODELS)
 	grep -q '^SHIFT PASS' $(SHIFT_TOP_DIR)/sim.log
 
 # SHIFT MODES
-# Slice clocks of the RTL top across bursts, capture cycles and changes of
+# Slice clocks and scan_phase across bursts, capture cycles and changes of
 # scan_mode. The clock muxes are kit cells, so the cell models are read too.
-SHIFT_MODES_DIR   ?= $(CHECKS_BUILD)/shift_modes
-SHIFT_MODES_FILES ?= $(ROOT)/rtl/iq_slice.f $(ROOT)/rtl/iq_top.f
+# The RTL top runs by default. SHIFT_MODES_TOP and SHIFT_MODES_SLICE name the
+# netlists instead, and the loads then take the longest chain from the chain
+# trace, or from the report given in SHIFT_MODES_CHAINS.
+SHIFT_MODES_TOP    ?=
+SHIFT_MODES_SLICE  ?=
+SHIFT_MODES_DIR    ?= $(CHECKS_BUILD)/shift_modes$(if $(SHIFT_MODES_TOP),_netlist)
+SHIFT_MODES_FILES  ?= $(ROOT)/rtl/iq_slice.f $(ROOT)/rtl/iq_top.f
+SHIFT_MODES_REPORT  = $(or $(SHIFT_MODES_CHAINS),$(SHIFT_MODES_DIR)/chains.txt)
+SHIFT_MODES_INPUTS  = $(if $(SHIFT_MODES_TOP),$(SHIFT_MODES_DIR)/iq_top.v $(SHIFT_MODES_DIR)/iq_slice.v \
+  +define+SHIFT_MODES_NETLIST +chains=$(SHIFT_MODES_REPORT),$(SHIFT_MODES_FILES))
 
 check-shift-modes: $(CELL_MODELS)
-	rm -f $(SHIFT_MODES_DIR)/sim.log
+	mkdir -p $(SHIFT_MODES_DIR)
+	rm -f $(SHIFT_MODES_DIR)/chains.txt $(SHIFT_MODES_DIR)/sim.log
+	$(if $(SHIFT_MODES_TOP),cp $(SHIFT_MODES_TOP) $(SHIFT_MODES_DIR)/iq_top.v)
+	$(if $(SHIFT_MODES_TOP),cp $(SHIFT_MODES_SLICE) $(SHIFT_MODES_DIR)/iq_slice.v)
+	$(if $(SHIFT_MODES_TOP),$(if $(SHIFT_MODES_CHAINS),,-$(CHECK_TARGETS) --check lockups \
+	  --top-netlist $(SHIFT_MODES_DIR)/iq_top.v --slice-netlist $(SHIFT_MODES_DIR)/iq_slice.v \
+	  --top-chain-report $(SHIFT_MODES_DIR)/chains.txt))
 	$(SIM_SCRIPT) shift_modes_tb $(SHIFT_MODES_DIR)/sim.log $(CHECKS_CASES)/shift_modes_tb.sv \
-	  $(SHIFT_MODES_FILES) $(CELL_MODELS)
+	  $(SHIFT_MODES_INPUTS) $(CELL_MODELS)
 	grep -q '^SHIFT MODES PASS' $(SHIFT_MODES_DIR)/sim.log
 
 # BAD INPUTS
@@ -200,6 +214,13 @@ check-bad-inputs: $(CELL_MODELS)
 	$(call passing_case,shift_modes_good,$(SUBMAKE) check-shift-modes SHIFT_MODES_DIR=$(BAD_DIR)/shift_modes_good,^SHIFT MODES PASS)
 	$(call failing_case,shift_modes_free_running,$(SUBMAKE) check-shift-modes SHIFT_MODES_DIR=$(BAD_DIR)/shift_modes_free_running \
 	  SHIFT_MODES_FILES="$(ROOT)/rtl/iq_slice.f $(BAD_DIR)/free_running.f",^SHIFT MODES FAIL slice [0-9]: rose .* without a core edge)
+	$(call passing_case,shift_modes_netlist_good,$(SUBMAKE) check-shift-modes SHIFT_MODES_DIR=$(BAD_DIR)/shift_modes_netlist_good \
+	  SHIFT_MODES_TOP=$(CHECKS_CASES)/shift_modes_good.v SHIFT_MODES_SLICE=$(CHECKS_CASES)/chains_good.v,^SHIFT MODES PASS)
+	$(call failing_case,shift_modes_clear_in_shift,$(SUBMAKE) check-shift-modes SHIFT_MODES_DIR=$(BAD_DIR)/shift_modes_clear_in_shift \
+	  SHIFT_MODES_TOP=$(CHECKS_CASES)/shift_modes_clear_in_shift.v SHIFT_MODES_SLICE=$(CHECKS_CASES)/chains_good.v,^SHIFT MODES FAIL burst 0: scan_phase toggled [0-9]+ times in 26 periods)
+	$(call failing_case,shift_modes_no_report,$(SUBMAKE) check-shift-modes SHIFT_MODES_DIR=$(BAD_DIR)/shift_modes_no_report \
+	  SHIFT_MODES_TOP=$(CHECKS_CASES)/shift_modes_good.v SHIFT_MODES_SLICE=$(CHECKS_CASES)/chains_good.v \
+	  SHIFT_MODES_CHAINS=$(BAD_DIR)/absent.txt,SHIFT MODES FAIL: cannot open)
 	$(call failing_case,chains_lockup_late,$(SUBMAKE) chains-check CHAINS_DIR=$(BAD_DIR)/chains_lockup_late \
 	  CHAINS_TOP_NETLIST=$(CHECKS_CASES)/chains_lockup_late.v CHAINS_SLICE_NETLIST=$(CHECKS_CASES)/chains_good.v,^chain 6: defined as 24 flops.* simulation 23 shifts  DIFFERS)
 	$(call failing_case,shift_no_report,$(SUBMAKE) check-shift-slice SHIFT_SLICE_DIR=$(BAD_DIR)/shift_no_report \

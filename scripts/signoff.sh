@@ -65,6 +65,7 @@ step shift_top make check-shift-top SHIFT_TOP_NETLIST=$top/6_final.v SHIFT_TOP_S
 step chains make chains-check
 step xcheck_netlist make check-xcheck XCHECK_FILES="$top/6_final.v $slice/6_final.v"
 step shift_modes make check-shift-modes
+step shift_modes_netlist make check-shift-modes SHIFT_MODES_TOP=$top/6_final.v SHIFT_MODES_SLICE=$slice/6_final.v
 step top_views make handoff-top-views
 step flat_timing make check-flat-timing
 step bad_inputs make check-bad-inputs
