@@ -405,7 +405,9 @@ The slice's views come from its own flow (``make slice-views``), and the top's
 GDS and netlist from its final stage. The top's SPEF per corner, its SDC per
 mode, its abstract and timing model and the chain definitions are made by the
 target from the top's final database and the final netlists. A missing view fails the target, and so does
-a top GDS that does not place the slice's own layout exactly eight times.
+a top GDS that does not place the slice's own layout exactly eight times, or a
+top timing model or abstract that differs from the layout (Top views against
+the layout, below).
 ``build/`` is not part of the checkout, so none of these files is committed.
 
 .. list-table::
@@ -438,6 +440,9 @@ a top GDS that does not place the slice's own layout exactly eight times.
    * - DEF ``SCANCHAINS`` section
      - ``iq_slice_scan.def``
      - ``iq_top_scan.def``
+   * - comparison of the model and abstract with the layout
+     -
+     - ``iq_top_views.txt``
 
 Each corner of the top's SPEF is extracted from the final database in a
 session of its own, with the Liberty of that corner. The ASAP7 kit has one set
@@ -455,10 +460,18 @@ from that corner's SPEF and the functional constraints, without the port
 drivers and derates, and with its arcs counted from the clock ports
 (``clk_core``, ``clk_fabric``). The writer leaves out path exceptions with
 ``-through`` or ``-to``. In the functional constraints these are the bounds
-between the core and fabric clocks, which lie inside the top. The shift mode
-has no model. The
+between the core and fabric clocks, which lie inside the top. The
 abstract blocks every layer that the top uses over the whole die, M8 and M9
 included, and gives the signal pins as placed.
+
+The shift mode has no timing model. Its clocks ``shift_ph0`` to ``shift_ph3``
+are generated inside the top at the outputs of the clock muxes, a quarter of
+the 5 ns shift period apart, and a Liberty model can relate its checks and
+delays only to its clock pins. The scan ports would then be timed against
+``clk_core`` alone, with no account of the phase at which ``scan_in`` is
+captured or ``scan_out`` launched. At the chip, shift is driven by the tester
+through the scan ports, so the integration times shift mode with the top's
+netlist, its SPEF and ``iq_top_shift.sdc``, which carries the generated clocks.
 
 The inputs are make variables, and can point at another build when the views
 are collected from a run that was made elsewhere.
@@ -484,6 +497,130 @@ are collected from a run that was made elsewhere.
    * - ``CHAINS_DIR``
      - ``build/chains``
      - chain definitions and their check
+   * - ``HANDOFF_CHECK_DIR``
+     - ``build/handoff_check``
+     - port times of the layout and the reports of the comparison
+   * - ``HANDOFF_TOP_GDS``
+     - ``6_final.gds`` of the top's final results
+     - the GDS that the abstract is compared with
+   * - ``HANDOFF_MODEL_POINTS``
+     - ``0/0/4 30/30/20``
+     - clock port slew, data port slew (ps) and external load (fF) of each
+       point at which the model is compared
+
+Top views against the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-views-check`` holds the top's timing model and abstract to the
+layout, and ``make handoff`` runs it before it collects the views. The report
+``iq_top_views.txt`` is collected only when every comparison passes. On a miss
+it stays in ``HANDOFF_CHECK_DIR`` as ``iq_top_views.txt.part``, its misses are
+printed, and the target fails.
+
+The model is written from the top's routed netlist with the slice's Liberty
+model, not from the flat design, so the layout is read the same way, one
+corner a session (``flow/iq_top/compare_model.tcl``): the top's final
+database, the slice's Liberty and the top's SPEF of that corner, and the
+functional constraints without port drivers and derates, with propagated
+clocks and no source latency. The session measures on the layout:
+
+- setup and hold at each input: the input gets an arrival at time zero from
+  one clock, and the worst check of that clock that it reaches gives data
+  arrival less clock arrival at the check plus the library setup time, or
+  clock arrival less data arrival plus the library hold time. Launch and
+  capture are on the same clock, as in the model, which leaves the bounds
+  between the two clocks out.
+- clock-to-output at each output: the earliest and latest arrival at the port
+  for each launching clock edge, counted from that edge at the clock port,
+  with the constraints' own port delays in place.
+
+Both are measured at two points. Point 0 is the constraints' own port
+conditions, with ideal edges at the ports and the 4 fF of ``set_load``. Point
+1 has 30 ps edges at the clock and data ports and 20 fF on every output,
+between the index values of the model's tables. ``scripts/compare_views.py``
+reads the model and looks each arc up at the point by linear interpolation.
+The load of an output is the external load plus the pin capacitance that the
+model gives it, and the groups with an ``sdf_cond`` are the early
+clock-to-output times. The script fails on an arc outside the tolerance, on a
+port or arc found on one side only, and on a file that it cannot read whole.
+The pulse width, period and clock tree arcs of the clock pins are not
+compared.
+
+The tolerance is 2 ps, or 0.5% of the layout's figure where that is larger.
+At point 0 the constraint arcs fall on table points, and only the rounding of
+the model's figures to 0.01 ps separates them from the layout. Elsewhere the
+model interpolates linearly over steps of up to 40 ps of slew and about 40 fF
+of load, and it sees the wire from the output driver to the port as a lumped
+load. A step of 40 fF moves a clock-to-output delay by about 100 ps at SS,
+and the tolerance lets the straight line across that step miss the delay by
+2 ps, or 2% of the step. The error grows with the delay, hence the share of
+the figure beyond 400 ps.
+
+The abstract is compared with the top's GDS. Every signal pin of the LEF must
+have a label of its name in the GDS top cell, on the layer of the LEF shape,
+and the LEF rectangle must lie inside the pin shape under that label. Every
+label of the top cell must be a LEF pin, and no pin shape may be unlabelled.
+The macro's size and origin must match the bounding box of the GDS cell to
+1 nm. The supply pins ``VDD`` and ``VSS`` have no label in the GDS and are not
+compared.
+
+Results on the release 1.0 layout (t13 with the slice of c07), measured by
+``make handoff-views-check``, as the worst difference of model less layout
+in ps, with the number of arcs at each point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Count
+     - SS, points 0 and 1
+     - TT, points 0 and 1
+     - FF, points 0 and 1
+   * - setup, data inputs
+     - 938
+     - +0.97, -1.45
+     - +0.63, -1.59
+     - +0.57, -1.71
+   * - hold
+     - 938
+     - -0.01, +0.20
+     - +0.01, +0.24
+     - -0.01, +0.33
+   * - clock-to-output, late
+     - 1,638
+     - +1.44, +1.81
+     - +1.17, +1.01
+     - +0.77, +0.86
+   * - clock-to-output, early
+     - 1,638
+     - -1.08, -1.21
+     - -0.79, -0.93
+     - -0.57, -0.69
+
+Every port is on both sides, and the abstract matches the GDS: its 1,295
+signal pins are labelled in the GDS, each on the same rectangle, and the macro
+is 202.014 by 666.36 um at the origin, as the GDS cell is.
+
+The reset pins have no arcs in the model. Both resets enter two-flop
+synchronizers, and the constraints bound each by ``set_max_delay`` with
+``-ignore_clock_latency``, which a model arc cannot express. The first
+comparison, on the 1.0 models as released, found the writer counting the
+clock's insertion delay to the synchronizer into a setup arc, as for a plain
+register check, so that the arcs let the reset arrive 247.6 to 513.6 ps later
+than the constraints allow. ``flow/iq_top/model_constraints.tcl``, which both
+the model's session and the comparison's read, now sets the reset pins false
+for the model, and the integration keeps their bound from ``iq_top_func.sdc``.
+The figures above are from the models written again with it, on the same
+layout, where every corner passes.
+
+``make handoff-views-bad-inputs`` runs the comparison on views that are wrong
+on purpose, and must see each fail with its line and the good cases pass. The
+model cases are a small model with the times that match it
+(``tests/cases/views_model.lib`` and ``views_model.times``) and copies made by
+the rule: a late delay 10 ps too long, a pin left out, an arc measured that
+the model lacks, a cut model, cut times and a missing model. The abstract
+cases are copies of the top's own abstract against its GDS: a pin moved by
+1 um, a pin renamed, a wider macro, and a missing GDS.
 
 Manifest
 ~~~~~~~~
@@ -502,7 +639,7 @@ by spaces:
      - ``slice`` or ``top``
    * - kind
      - ``gds``, ``netlist``, ``lef``, ``liberty_CORNER``, ``spef_CORNER``,
-       ``sdc_MODE``, ``chains`` or ``scan_def``
+       ``sdc_MODE``, ``chains``, ``scan_def`` or ``views_check``
    * - bytes
      - file size
    * - sha256

@@ -29,7 +29,7 @@ handoff_cell_libs = $(foreach flavour,RVT LVT SLVT,$(addprefix $(HANDOFF_KIT)/li
 	SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz))
 handoff_libs = $(call handoff_cell_libs,$(call handoff_kit_corner,$(1))) $(HANDOFF_SLICE_RESULTS)/iq_slice_$(1).lib
 
-.PHONY: handoff handoff-top-views chains chains-check chains-bad-inputs
+.PHONY: handoff handoff-top-views handoff-views-check handoff-views-bad-inputs chains chains-check chains-bad-inputs
 
 # TOP SPEF, ONE CORNER A SESSION
 define handoff_extract
@@ -77,7 +77,7 @@ $(HANDOFF_TOP_VIEWS)/iq_top_%.sdc: $(ROOT)/constraints/iq_top_%.sdc $(ROOT)/cons
 
 # TOP TIMING MODEL, ONE CORNER A SESSION, AND ABSTRACT
 # The typical session writes the abstract too.
-$(HANDOFF_TOP_VIEWS)/iq_top_%.lib: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_VIEWS)/iq_top_%.spef $(ROOT)/flow/iq_top/views.tcl \
+$(HANDOFF_TOP_VIEWS)/iq_top_%.lib: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_VIEWS)/iq_top_%.spef $(ROOT)/flow/iq_top/views.tcl $(ROOT)/flow/iq_top/model_constraints.tcl \
 		$(ROOT)/constraints/iq_top_func.sdc $(ROOT)/constraints/derates.sdc
 	rm -f $@.part
 	TOP_VIEW_DB=$(HANDOFF_TOP_DB) TOP_VIEW_LIBERTY='$(call handoff_libs,$*)' \
@@ -96,6 +96,118 @@ HANDOFF_TOP_MADE := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/iq_
 	$(HANDOFF_TOP_VIEWS)/iq_top.lef
 
 handoff-top-views: $(HANDOFF_TOP_MADE)
+
+# TOP VIEWS AGAINST THE LAYOUT
+# The timing model is held to the port times of the routed top, read on the
+# model's own basis in a session per corner: at the constraints' port
+# conditions, and at a point between the tables' index values (clock port
+# slew/data port slew/external load, in ps and fF). The abstract is held to
+# the top's GDS.
+HANDOFF_CHECK_DIR    ?= $(BUILD)/handoff_check
+HANDOFF_TOP_GDS      ?= $(HANDOFF_TOP_RESULTS)/6_final.gds
+HANDOFF_LAYER_MAP    ?= $(HANDOFF_KIT)/KLayout/asap7.lyt
+HANDOFF_MODEL_POINTS ?= 0/0/4 30/30/20
+COMPARE_VIEWS        := python3 $(ROOT)/scripts/compare_views.py
+
+# The tolerance covers linear interpolation over one index interval of the
+# model's tables and the 0.01 ps of its figures. Its share of the figure is
+# for the long delays at SS, where the same error grows with the delay.
+HANDOFF_MODEL_TOLERANCE := --tolerance-ps 2 --tolerance-percent 0.5
+
+$(HANDOFF_CHECK_DIR)/%: FLOW_THREADS = $(HANDOFF_THREADS)
+
+$(HANDOFF_CHECK_DIR):
+	mkdir -p $@
+
+$(HANDOFF_CHECK_DIR)/iq_top_%.times: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_VIEWS)/iq_top_%.spef \
+		$(ROOT)/flow/iq_top/compare_model.tcl $(ROOT)/flow/iq_top/model_constraints.tcl $(ROOT)/constraints/iq_top_func.sdc \
+		$(ROOT)/constraints/derates.sdc | $(HANDOFF_CHECK_DIR)
+	rm -f $@
+	TOP_VIEW_DB=$(HANDOFF_TOP_DB) TOP_VIEW_LIBERTY='$(call handoff_libs,$*)' \
+	TOP_VIEW_SPEF=$(HANDOFF_TOP_VIEWS)/iq_top_$*.spef TOP_VIEW_SDC_FILE=$(ROOT)/constraints/iq_top_func.sdc \
+	TOP_VIEW_CORNER=$* TOP_VIEW_POINTS='$(HANDOFF_MODEL_POINTS)' TOP_VIEW_TIMES=$@ \
+		$(LAYOUT) $(ROOT)/flow/iq_top/compare_model.tcl >$@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	test -s $@
+
+HANDOFF_CHECK_TIMES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/iq_top_$(corner).times)
+
+# views_model NAME, LIBERTY, TIMES, CORNER and views_abstract NAME, LEF, GDS:
+# one comparison, whose report goes to the check folder
+views_model = $(COMPARE_VIEWS) model --liberty $(2) --times $(3) --corner $(4) $(HANDOFF_MODEL_TOLERANCE) \
+	--report $(HANDOFF_CHECK_DIR)/$(1).txt --name $(1)
+views_abstract = $(COMPARE_VIEWS) abstract --lef $(2) --gds $(3) --layer-map $(HANDOFF_LAYER_MAP) \
+	--report $(HANDOFF_CHECK_DIR)/$(1).txt --name $(1)
+
+# Every comparison runs before the result is judged, so one report shows all
+# misses. The report is collected with the views only once all have passed.
+$(HANDOFF_CHECK_DIR)/iq_top_views.txt: $(HANDOFF_CHECK_TIMES) $(HANDOFF_TOP_VIEWS)/iq_top.lef $(HANDOFF_TOP_GDS) \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/iq_top_$(corner).lib) $(ROOT)/scripts/compare_views.py
+	rm -f $@ $@.part $(foreach name,$(foreach corner,$(HANDOFF_CORNERS),model_$(corner)) abstract,$(HANDOFF_CHECK_DIR)/$(name).txt)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call views_model,model_$(corner),$(HANDOFF_TOP_VIEWS)/iq_top_$(corner).lib,$(HANDOFF_CHECK_DIR)/iq_top_$(corner).times,$(corner)) >/dev/null || true; )
+	$(call views_abstract,abstract,$(HANDOFF_TOP_VIEWS)/iq_top.lef,$(HANDOFF_TOP_GDS)) >/dev/null || true
+	cat $(foreach name,$(foreach corner,$(HANDOFF_CORNERS),model_$(corner)) abstract,$(HANDOFF_CHECK_DIR)/$(name).txt) > $@.part
+	grep -E '^VIEWS (PASS|FAIL)' $@.part
+	test $$(grep -c '^VIEWS PASS' $@.part) -eq $(words $(HANDOFF_CORNERS) abstract) || \
+		{ grep -m 20 '^MISS' $@.part; echo "views against the layout: FAIL, see $@.part"; exit 1; }
+	mv $@.part $@
+	@echo "views against the layout: PASS"
+
+handoff-views-check: $(HANDOFF_CHECK_DIR)/iq_top_views.txt
+
+# BAD VIEWS
+# The model cases are small files in tests/cases: a model and the times that
+# match it, and copies of the model edited by the rule. The abstract cases are
+# copies of the top's own abstract, edited, against its own GDS. The good
+# case of each must pass, and each bad one must fail with the line named.
+VIEWS_BAD   := $(HANDOFF_CHECK_DIR)/bad
+VIEWS_CASES := $(ROOT)/tests/cases
+
+# views_case NAME, PASS|FAIL, PATTERN, COMMAND
+define views_case
+	@$(4) > $(VIEWS_BAD)/$(1).log 2>&1; \
+	if [ $$? -eq 0 ]; then outcome=PASS; else outcome=FAIL; fi; \
+	if [ $$outcome = $(2) ] && grep -q -E '$(3)' $(VIEWS_BAD)/$(1).log; then \
+	  echo "as expected $(1): $$(grep -m1 -E '$(3)' $(VIEWS_BAD)/$(1).log)"; \
+	else \
+	  echo "NOT AS EXPECTED $(1): $$outcome, see $(VIEWS_BAD)/$(1).log"; echo $(1) >> $(VIEWS_BAD)/missed; \
+	fi
+
+endef
+
+views_bad_model = $(call views_model,bad/$(1),$(VIEWS_BAD)/$(1).lib,$(if $(2),$(2),$(VIEWS_CASES)/views_model.times),slow)
+views_bad_abstract = $(call views_abstract,bad/$(1),$(VIEWS_BAD)/$(1).lef,$(HANDOFF_TOP_GDS))
+
+handoff-views-bad-inputs: $(HANDOFF_TOP_VIEWS)/iq_top.lef $(HANDOFF_TOP_GDS)
+	@rm -rf $(VIEWS_BAD)
+	@mkdir -p $(VIEWS_BAD)
+
+	@cp $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/model_good.lib
+	@cp $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/model_extra_arc.lib
+	@sed 's/"770.00,810.00"/"780.00,820.00"/' $(VIEWS_CASES)/views_model.lib > $(VIEWS_BAD)/model_late.lib
+	@sed '/pin("ready_in")/,/^    }$$/d' $(VIEWS_CASES)/views_model.lib > $(VIEWS_BAD)/model_pin_missing.lib
+	@head -n 60 $(VIEWS_CASES)/views_model.lib > $(VIEWS_BAD)/model_cut.lib
+	@cp $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/times_cut.lib
+	@sed '/^done$$/i setup 0 ready_in clk rise rise 10.000' $(VIEWS_CASES)/views_model.times > $(VIEWS_BAD)/extra_arc.times
+	$(call views_case,model_good,PASS,^VIEWS PASS bad/model_good$$,$(call views_bad_model,model_good))
+	$(call views_case,model_late,FAIL,^MISS point 0: delay_max data_out\[1\] from clk rise. rise: model 788.00 ps. layout 778.40 ps,$(call views_bad_model,model_late))
+	$(call views_case,model_pin_missing,FAIL,^MISS port ready_in of the layout is not in the model,$(call views_bad_model,model_pin_missing))
+	$(call views_case,model_extra_arc,FAIL,^MISS point 0: setup ready_in from clk rise. rise is on the layout and not in the model,$(call views_bad_model,model_extra_arc,$(VIEWS_BAD)/extra_arc.times))
+	$(call views_case,model_cut,FAIL,^MISS cannot compare: .*model_cut.lib:[0-9]+: file ends early,$(call views_bad_model,model_cut))
+	$(call views_case,times_cut,FAIL,^MISS cannot compare: .*views_model_cut.times: no end line,$(call views_bad_model,times_cut,$(VIEWS_CASES)/views_model_cut.times))
+	$(call views_case,model_absent,FAIL,^MISS cannot compare: .*No such file.*model_absent.lib,$(call views_bad_model,model_absent))
+
+	@cp $(HANDOFF_TOP_VIEWS)/iq_top.lef $(VIEWS_BAD)/abstract_good.lef
+	@awk '/^  PIN ld_hit\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$0 = sprintf("        RECT  %s %.3f %s %.3f ;", $$2, $$3 + 1, $$4, $$5 + 1) } \
+	  /^  END ld_hit\[0\]$$/ { pin = 0 } { print }' $(HANDOFF_TOP_VIEWS)/iq_top.lef > $(VIEWS_BAD)/abstract_moved.lef
+	@sed 's/^  \(PIN\|END\) scan_phase$$/  \1 scan_phase_out/' $(HANDOFF_TOP_VIEWS)/iq_top.lef > $(VIEWS_BAD)/abstract_renamed.lef
+	@sed 's/^  SIZE \([0-9.]*\) BY \([0-9.]*\) ;$$/  SIZE 210 BY \2 ;/' $(HANDOFF_TOP_VIEWS)/iq_top.lef > $(VIEWS_BAD)/abstract_wide.lef
+	$(call views_case,abstract_good,PASS,^VIEWS PASS bad/abstract_good$$,$(call views_bad_abstract,abstract_good))
+	$(call views_case,abstract_moved,FAIL,^MISS LEF pin ld_hit\[0\] on M[0-9] at .* is not inside its GDS pin shape,$(call views_bad_abstract,abstract_moved))
+	$(call views_case,abstract_renamed,FAIL,^MISS GDS pin scan_phase on M[0-9] is not in the LEF,$(call views_bad_abstract,abstract_renamed))
+	$(call views_case,gds_absent,FAIL,^MISS cannot compare: .*absent.gds,$(call views_abstract,bad/gds_absent,$(VIEWS_BAD)/abstract_good.lef,$(VIEWS_BAD)/absent.gds))
+	$(call views_case,abstract_wide,FAIL,^MISS macro size 210.000 by 666.360 um differs from 202.014 by 666.360 um of the GDS cell,$(call views_bad_abstract,abstract_wide))
+	@if [ -s $(VIEWS_BAD)/missed ]; then echo "handoff-views-bad-inputs: $$(wc -l < $(VIEWS_BAD)/missed) cases not as expected"; exit 1; fi
+	@echo "handoff-views-bad-inputs: every bad view was caught"
 
 # CHAIN DEFINITIONS
 CHAINS_DIR           ?= $(BUILD)/chains
@@ -173,9 +285,10 @@ HANDOFF_VIEWS := \
 	$(foreach mode,$(HANDOFF_MODES), \
 		top:sdc_$(mode):$(HANDOFF_TOP_VIEWS)/iq_top_$(mode).sdc:iq_top/iq_top_$(mode).sdc) \
 	top:chains:$(CHAINS_DIR)/iq_top.chains:iq_top/iq_top.chains \
-	top:scan_def:$(CHAINS_DIR)/iq_top_scan.def:iq_top/iq_top_scan.def
+	top:scan_def:$(CHAINS_DIR)/iq_top_scan.def:iq_top/iq_top_scan.def \
+	top:views_check:$(HANDOFF_CHECK_DIR)/iq_top_views.txt:iq_top/iq_top_views.txt
 
 # The top's GDS must hold the slice's own layout under all eight instances.
-handoff: chains $(HANDOFF_TOP_MADE)
+handoff: chains $(HANDOFF_TOP_MADE) $(HANDOFF_CHECK_DIR)/iq_top_views.txt
 	python3 $(ROOT)/scripts/handoff_manifest.py --root $(ROOT) --out $(HANDOFF_DIR) --run $(HANDOFF_RUN) \
 		--merged iq_top/iq_top.gds:iq_slice:8 $(HANDOFF_VIEWS)

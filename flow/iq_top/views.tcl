@@ -7,26 +7,9 @@ read_db $::env(TOP_VIEW_DB)
 foreach library $::env(TOP_VIEW_LIBERTY) { read_liberty $library }
 read_spef $::env(TOP_VIEW_SPEF)
 
-# CONSTRAINTS
-# Functional mode, as for the slice's model: no port drivers, since
-# write_timing_model would count the driving cell into every arc, and no
-# derates, which the chip applies itself.
-set ::clock_tree_built 1
-set skipped {set_driving_cell set_timing_derate}
-foreach command $skipped {
-    rename $command sdc_$command
-    proc $command {args} {}
-}
-read_sdc $::env(TOP_VIEW_SDC_FILE)
-foreach command $skipped {
-    rename $command {}
-    rename sdc_$command $command
-}
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] model_constraints.tcl]
 
 # TIMING MODEL
-# The arcs count from the clock ports, so source latency is left out.
-set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name iq_top_$::env(TOP_VIEW_CORNER) $::env(TOP_VIEW_LIB)
 puts "Timing model: $::env(TOP_VIEW_LIB)"
 
