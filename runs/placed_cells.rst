@@ -267,7 +267,7 @@ area. What the stages added:
 - Placement: 471 input and 819 output buffers, of which 1,027 stay, and
   12,807 buffers from timing-driven global placement. The design repair after
   it inserted 3,371 buffers in 1,707 nets, and 13 more on the scan enable
-  nets (``flow/iq_top/post_resize.tcl``), and 23 tie cells.
+  nets (``tools/scan_enable_tree.tcl``), and 23 tie cells.
 - Clock tree: 369 tree buffers (``CTS-0018`` over the 15 clock nets), 33 delay
   buffers that balance the branches behind the muxes, and the clock root
   buffer. Setup repair removed 3,875 buffers and inserted 402. Hold repair

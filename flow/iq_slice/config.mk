@@ -24,7 +24,12 @@ export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
-export PLACE_DENSITY = 0.60
+# As at the top, the trial repairs of the timed placement are not kept. The
+# cells are packed to 70% where the entries meet, so the wake and select nets
+# stay short. At 60% the repairs spent about 870 more cells on them, and at
+# 80% about 520 more, on routes that crowd (runs/area_recovery.rst).
+export PLACE_DENSITY = 0.70
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/check_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/check_place.tcl
 

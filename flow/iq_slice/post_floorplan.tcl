@@ -1,3 +1,6 @@
+# LAYOUT TOOL SETTINGS
+source $::env(LAYOUT_SETTINGS)
+
 source $::env(SLICE_FLOW_DIR)/bands.tcl
 
 # M6 BANDS

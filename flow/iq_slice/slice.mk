@@ -99,17 +99,28 @@ endef
 
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
 
+# The tree's stage and the repair on global routes fix setup only (their hold
+# margin is set out of reach). Hold is repaired once, on the global routes.
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_DETAILED)/timing.txt $(SLICE_DIR)/post_cts.tcl $(SLICE_DIR)/rc.tcl
 	cp $(SLICE_RESULTS)/3_5_place_dp.odb $(SLICE_RESULTS)/3_place.odb
 	echo "source $(ROOT)/constraints/iq_slice_func.sdc" > $(SLICE_RESULTS)/3_place.sdc
-	$(SLICE_LATE_FLOW) do-4_1_cts do-4_cts
+	$(SLICE_LATE_FLOW) HOLD_SLACK_MARGIN=-100000 do-4_1_cts do-4_cts
 	$(call slice-report,4_cts)
 
 # ROUTING
+# Hold is repaired with the library's largest hold buffer and plain buffers,
+# as at the top, to 10 ps, in one session with scan_en free, so that the shift
+# paths are repaired with the functional ones.
+SLICE_HOLD_CELLS ?= HB4xp67_ASAP7_75t_R
+
 slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
 
-$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
-	$(SLICE_LATE_FLOW) do-5_1_grt
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(ROOT)/flow/common/hold.tcl
+	$(SLICE_LATE_FLOW) HOLD_SLACK_MARGIN=-100000 do-5_1_grt
+	cp $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt_setup.odb
+	$(SLICE_LATE_FLOW) RUN_SCRIPT=$(ROOT)/flow/common/hold.tcl HOLD_STAGE_PARASITICS=global_routing \
+		HOLD_STAGE_MARGIN=10 HOLD_STAGE_CELLS='$(SLICE_HOLD_CELLS)' HOLD_STAGE_INPUT=5_1_grt_setup.odb \
+		HOLD_STAGE_SDC=5_1_grt.sdc HOLD_STAGE_OUTPUT=5_1_grt.odb RUN_LOG_NAME_STEM=5_1_hold run
 	$(call slice-report,5_1_grt)
 
 slice-route: $(SLICE_RESULTS)/5_route.odb

@@ -49,12 +49,19 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
 export TOP_BUMPS   ?= $(TOP_BUILD)/bumps.toml
 
 # PLACEMENT
+# Timing weights the placement, but the buffers of its trial repairs are not
+# kept. Kept, they took about 10,000 cells that the slew repair and the setup
+# repair behind the clock tree do without (runs/area_recovery.rst).
+# Every port has a driver or a load in the constraints, so ports get no
+# buffers of their own.
 export PLACE_DENSITY     = 0.45
+export GPL_KEEP_OVERFLOW = 0
+export DONT_BUFFER_PORTS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export TNS_END_PERCENT   = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
-export POST_RESIZE_TCL   = $(TOP_FLOW_DIR)/post_resize.tcl
+export POST_RESIZE_TCL   = $(SCAN_ENABLE_TREE_TCL)
 
 # CLOCK TREE
 # Port budgets count from the mean arrival at the registers, so timing is
@@ -73,10 +80,6 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 30
 
 # ROUTING
-# The repair on global routes also inserts about 19,250 buffers in some 17,200
-# nets longer than about 30 um, to hold their edges near 70 ps, though slew and
-# load limits do not ask for it (runs/placed_cells.rst). It stays on because
-# the slew repair on global routes needs it.
 export MIN_CLK_ROUTING_LAYER = M4
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
 

@@ -1,3 +1,6 @@
+# LAYOUT TOOL SETTINGS
+source $::env(LAYOUT_SETTINGS)
+
 # CLOCK SOURCE REGION
 # The phase counter, the ten clock muxes and the inverters between them are
 # kept in one small box in the middle of the spine, level with the clock pin. The

@@ -99,19 +99,20 @@ top-cts: | $(TOP_RESULTS)/3_place.odb
 # out of reach). Hold is repaired after it on the same global routes, once
 # with the functional constraints and once with the shift constraints, each
 # to 10 ps, which covers the step to extracted wires. Both modes are then
-# reported, the shift mode from its own constraints.
-TOP_HOLD_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-TOP_HOLD = $(TOP_ORFS) TOP_HOLD_PARASITICS=global_routing TOP_HOLD_MARGIN=10 TOP_HOLD_CELLS='$(TOP_HOLD_CELLS)' \
-  RUN_SCRIPT=$(TOP_FLOW_DIR)/hold.tcl
+# reported, the shift mode from its own constraints. The largest hold buffer
+# alone, with plain buffers, took 13% fewer cells than all four sizes.
+TOP_HOLD_CELLS ?= HB4xp67_ASAP7_75t_R
+TOP_HOLD = $(TOP_ORFS) HOLD_STAGE_PARASITICS=global_routing HOLD_STAGE_MARGIN=10 HOLD_STAGE_CELLS='$(TOP_HOLD_CELLS)' \
+  RUN_SCRIPT=$(ROOT)/flow/common/hold.tcl
 
 top-grt: | $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) HOLD_SLACK_MARGIN=-100000 do-5_1_grt
 	echo "source $(TOP_SHIFT_SDC)" > $(TOP_RESULTS)/5_1_shift.sdc
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_setup.odb
-	$(TOP_HOLD) TOP_HOLD_INPUT=5_1_grt_setup.odb TOP_HOLD_SDC_FILE=5_1_grt.sdc \
-	  TOP_HOLD_OUTPUT=5_1_grt_func.odb RUN_LOG_NAME_STEM=5_1_func_hold run
-	$(TOP_HOLD) TOP_HOLD_INPUT=5_1_grt_func.odb TOP_HOLD_SDC_FILE=5_1_shift.sdc \
-	  TOP_HOLD_OUTPUT=5_1_grt.odb RUN_LOG_NAME_STEM=5_1_shift_hold run
+	$(TOP_HOLD) HOLD_STAGE_INPUT=5_1_grt_setup.odb HOLD_STAGE_SDC=5_1_grt.sdc \
+	  HOLD_STAGE_OUTPUT=5_1_grt_func.odb RUN_LOG_NAME_STEM=5_1_func_hold run
+	$(TOP_HOLD) HOLD_STAGE_INPUT=5_1_grt_func.odb HOLD_STAGE_SDC=5_1_shift.sdc \
+	  HOLD_STAGE_OUTPUT=5_1_grt.odb RUN_LOG_NAME_STEM=5_1_shift_hold run
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile top-report-grt
 
 top-report-grt: | $(TOP_RESULTS)/5_1_grt.odb

@@ -1,30 +1,31 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
-load_design $::env(TOP_HOLD_INPUT) $::env(TOP_HOLD_SDC_FILE)
+load_design $::env(HOLD_STAGE_INPUT) $::env(HOLD_STAGE_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-set routed [expr {$::env(TOP_HOLD_PARASITICS) eq "global_routing"}]
-log_cmd estimate_parasitics -$::env(TOP_HOLD_PARASITICS)
+set routed [expr {$::env(HOLD_STAGE_PARASITICS) eq "global_routing"}]
+log_cmd estimate_parasitics -$::env(HOLD_STAGE_PARASITICS)
 
 # HOLD CELLS
 # The platform bars every thin cell, the hold buffers among them, so the
 # flow builds hold delay from plain buffers. Here the hold buffers are allowed
 # for this repair alone, since they give about twice the delay per area.
-if {$::env(TOP_HOLD_CELLS) ne ""} {
-  unset_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
+if {$::env(HOLD_STAGE_CELLS) ne ""} {
+  unset_dont_use [get_lib_cells $::env(HOLD_STAGE_CELLS)]
 }
 
 # HOLD
-# Each mode is repaired in a session of its own, with only its constraints
-# loaded: the functional clocks first, then the shift phases with the lockup
-# latches between slices and the top's own flops on phase 0.
+# One mode a session, with only its constraints loaded. The top runs the
+# functional clocks first, then the shift phases with the lockup latches
+# between slices and its own flops on phase 0. The slice runs once, with
+# scan_en free, so its shift paths are timed in the same session.
 report_worst_slack -min
 report_tns -min
 if {$routed} { log_cmd global_route -start_incremental }
-log_cmd repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_STAGE_MARGIN) -verbose
 log_cmd detailed_placement
 if {$routed} { log_cmd global_route -end_incremental }
-log_cmd estimate_parasitics -$::env(TOP_HOLD_PARASITICS)
+log_cmd estimate_parasitics -$::env(HOLD_STAGE_PARASITICS)
 report_worst_slack -min
 report_worst_slack -max
 report_checks -path_delay min -group_path_count 5 -format end
@@ -38,4 +39,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "hold cells by master: $masters"
 
-orfs_write_db $::env(RESULTS_DIR)/$::env(TOP_HOLD_OUTPUT)
+orfs_write_db $::env(RESULTS_DIR)/$::env(HOLD_STAGE_OUTPUT)
