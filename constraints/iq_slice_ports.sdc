@@ -23,3 +23,15 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # from its spine register. Their hop is held to 600 ps, which leaves the slice
 # 650 ps to apply them to the entries, the wakes and the broadcast registers.
 set_input_delay {*}$outside -max 600 [get_ports {ver_* fill_*}]
+
+# SPLIT BY MEASURED SLACK
+# Where one side of a hop kept at least 40 ps more slack than the other on the
+# global routes of runs c13 and t17, half the difference moves to that side,
+# in steps of 10 ps (doc/spec.rst, Slice ports). The dispatch lanes and the
+# completions cross the whole spine at the top but reach short paths in the
+# slice, and the slice's outputs leave its registers for spine registers.
+set_input_delay {*}$outside -max 910 [get_ports dsp_*]
+set_input_delay {*}$outside -max 940 [get_ports done_in_*]
+set_output_delay {*}$outside -max 670 [get_ports bc_out_*]
+set_output_delay {*}$outside -max 820 [get_ports done_out_*]
+set_output_delay {*}$outside -max 830 [get_ports {iss_* occ_*}]

@@ -895,6 +895,33 @@ rate of about 1.6 ps per um, the 265 to 315 um of the s05 floorplan come to
 about 510 to 590 ps, an estimate with little margin. Flat timing across the
 hierarchy checks the whole hop.
 
+The split was set again from measured slack once the top's repairs changed.
+On the global routes of runs c13 (slice) and t17 (top, with the slice's 1.0
+timing view), the slice's own slack at each group of ports was read against
+the slack of the whole hop at the top, whose difference is the slack left on
+the top's side of the budget. Where one side kept at least 40 ps more than the
+other, half the difference moved to that side, in steps of 10 ps.
+
+=============  ==========  ===========  ===========  =========
+Ports          Top side    Slice side   Delay, 1.0   Delay now
+=============  ==========  ===========  ===========  =========
+``dsp_``       -32.2 ps    +94.9 ps     850 ps       910 ps
+``done_in_``   -52.7 ps    +134.3 ps    850 ps       940 ps
+``bc_in_``     +38.1 ps    +25.8 ps     850 ps       850 ps
+``ver_``       +24.8 ps    +21.1 ps     600 ps       600 ps
+``fill_``      +52.8 ps    +63.7 ps     600 ps       600 ps
+``bc_out_``    +403.1 ps   +39.9 ps     850 ps       670 ps
+``done_out_``  +94.3 ps    +42.9 ps     850 ps       820 ps
+``iss_``       +61.3 ps    +21.8 ps     850 ps       830 ps
+``occ_``       +77.3 ps    +37.9 ps     850 ps       830 ps
+=============  ==========  ===========  ===========  =========
+
+The dispatch lanes and the completions cross the whole spine at the top and
+take more than 850 ps there, while the slice registers them at once. The
+slice's outputs leave its registers for registers in the spine, which the top
+reaches with time to spare. ``ver_`` and ``bc_in_``, where the slice's worst
+paths start, were already within about 12 ps of an even split.
+
 IR drop
 ~~~~~~~
 
