@@ -358,4 +358,170 @@ and DRC are given once a run reaches the stage that measures them.
      - 7,302.3 and 4,301.0
      - SIGNOFF PASS in all four release runs; own checks 10 of 10 at 6b5c66d; top mutants 29 of 30 and 18 of 20; IR virus (window) slice 0.325%, top 0.983% (:doc:`release_1_0`)
 
+   * - c08
+     - slice
+     - dd5f9a3 with trial settings
+     - global route, hold repaired
+     - +8.5
+     - 0
+     - +12.8 (FF)
+     - none over the tracks
+     - not run
+     - 7,301.5
+     - noise cures off: 56,724 placed cells, as c07 (:doc:`area_recovery`)
+   * - c09
+     - slice
+     - dd5f9a3 with trial settings
+     - global route, hold repaired
+     - -1.1
+     - -1.1
+     - +12.5 (FF)
+     - none over the tracks
+     - not run
+     - 7,228.9
+     - hold once on global routes with the hold buffers: 55,713 cells, 1,869 hold cells
+   * - c10
+     - slice
+     - dd5f9a3 with trial settings
+     - global route, hold repaired
+     - +19.3
+     - 0
+     - +11.7 (FF)
+     - none over the tracks
+     - not run
+     - 7,197.4
+     - placement keeps no trial repairs: 54,932 cells
+   * - c11
+     - slice
+     - dd5f9a3 with trial settings
+     - global route, hold repaired
+     - +19.3
+     - 0
+     - +11.6 (FF)
+     - none over the tracks
+     - not run
+     - 7,191.2
+     - slack spent on area: 55,611 cells
+   * - c12
+     - slice
+     - dd5f9a3 with trial settings
+     - global route, hold repaired
+     - -2.8
+     - -2.8
+     - +2.0 (FF)
+     - crowded at the spine edge
+     - not run
+     - 7,155.4
+     - no port buffers: 54,986 cells
+   * - c13
+     - slice
+     - dd5f9a3 with trial settings
+     - global route, hold repaired
+     - +20.6
+     - 0
+     - +10.6 (FF)
+     - none over the tracks
+     - not run
+     - 7,143.2
+     - density 0.70: 54,062 cells, 1,375 hold cells; port slacks for the new split
+   * - c14
+     - slice
+     - dd5f9a3 with trial settings
+     - global route, hold repaired
+     - +18.9
+     - 0
+     - +12.8 (FF)
+     - none over the tracks
+     - not run
+     - 7,157.7
+     - density 0.80: 54,578 cells
+   * - c15
+     - slice
+     - dd5f9a3 with trial settings
+     - global route, hold repaired
+     - +15.7
+     - 0
+     - +11.8 (FF)
+     - none over the tracks
+     - not run
+     - 7,239.6
+     - density 0.70 and area price 0.6: 55,905 cells
+   * - t14
+     - top
+     - dd5f9a3 with trial settings, slice views of c07
+     - global route, hold repaired
+     - -45.2
+     - -80.0
+     - +10.8
+     - none over the tracks
+     - not run
+     - not read
+     - noise cures off: 26,855 placed cells (:doc:`area_recovery`)
+   * - t15
+     - top
+     - dd5f9a3 with trial settings, slice views of c07
+     - global route, hold repaired
+     - +60.0
+     - 0
+     - +11.2
+     - none over the tracks
+     - not run
+     - not read
+     - placement keeps no trial repairs: 25,810 cells
+   * - t16
+     - top
+     - dd5f9a3 with trial settings, slice views of c07
+     - global route, hold repaired
+     - -36.4
+     - -45.2
+     - +11.0
+     - none over the tracks
+     - not run
+     - not read
+     - long wires cut at placement: 26,173 cells
+   * - t17
+     - top
+     - dd5f9a3 with trial settings, slice views of c07
+     - global route, hold repaired
+     - +2.1
+     - 0
+     - +10.8
+     - none over the tracks
+     - not run
+     - not read
+     - no port buffers: 25,029 cells, 3,691 hold cells; port slacks for the new split
+   * - t18
+     - top
+     - dd5f9a3 with trial settings, slice views of c07
+     - global route, hold repaired
+     - +33.3
+     - 0
+     - +10.7
+     - none over the tracks
+     - not run
+     - not read
+     - dispatch registers at the middle of the spine: 26,582 cells
+   * - t19
+     - top
+     - dd5f9a3 with trial settings, slice views of c07
+     - global route, hold repaired
+     - +37.1
+     - 0
+     - +10.2
+     - none over the tracks
+     - not run
+     - not read
+     - t18 with area price 0.6: 26,568 cells
+   * - t20
+     - top
+     - dd5f9a3 with trial settings, slice views of c07
+     - global route, hold repaired
+     - -130.5
+     - -2,410.5
+     - +11.4
+     - none over the tracks
+     - not run
+     - not read
+     - one planned repeater a slice row on 798 bus nets: 27,414 cells
+
 Function runs are listed with their figures in the README's target table.

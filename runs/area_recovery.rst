@@ -1,0 +1,218 @@
+Area recovery for release 1.1 (runs c08 to c16, t14 to t21)
+============================================================
+
+Release 1.0 placed 38,115 cells of the top's own (run t13) and 56,735 in each
+slice (run c07), where the *Leuser-IQ specification*, section Size, estimates
+15,000 and 26,000. Most of the top's excess was buffering that no limit asked
+for (:doc:`placed_cells`). Release 1.1 aims at 24,000 placed cells in the top
+and 53,000 in the slice, with the function, the limits and every other target
+unchanged. Each change below was judged on global routes, after the hold
+repair: placed cells by class, setup and hold at SS and FF, slew and load, and
+overflow.
+
+Placed cells are counted as the sign-off counts them, without taps, row ends,
+fill and the slice instances. The trial runs of the top used the slice's
+release 1.0 views (run c07), so their slices are the same in each.
+
+Cause at the top
+----------------
+
+The layout tool's repair also cures nets that switching neighbours may throw,
+and at the top it takes every net into or over a slice for such a net
+(``RSZ-9972``, "net(s) into or over blocks that need sharper edges"). On the
+global routes of t13 it found 15,551 of them and inserted 18,575 buffers, and
+its trial repairs inside the timing-driven placement had already kept 10,232
+more. No limit of the specification and no check of the sign-off reads
+crosstalk. The repair on the same global routes of t13, run again in a
+separate session with the cures turned off, inserted no buffer at all, and the
+setup slack on those routes went from -446 ps to +35.8 ps, because the cures
+had loaded the paths that setup repair then had to clean up.
+
+The tool's settings (``tools/layout_settings.tcl``) now turn the cures off at
+both levels, from the floorplan on. The slew, load and fanout repairs stay.
+
+Trial runs of the top
+---------------------
+
+Figures on the global routes, after both hold sessions. Setup is the
+functional mode at SS. Hold is the worst of both modes at SS and FF. Every
+run ended with no edge over the real track count (a few edges over the
+adjusted capacity, with free tracks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed cells
+     - Setup
+     - Hold
+     - Hold cells
+   * - t13
+     - release 1.0 (its global routes)
+     - 38,115
+     - -2.4
+     - +11.5
+     - 2,820
+   * - t14
+     - noise cures off
+     - 26,855
+     - -45.2
+     - +10.8
+     - 3,956
+   * - t15
+     - t14, and placement keeps none of its trial repairs
+       (``GPL_KEEP_OVERFLOW = 0``)
+     - 25,810
+     - +60.0
+     - +11.2
+     - 3,206
+   * - t16
+     - t15, and wires longer than 150 um cut by the placement's repair
+     - 26,173
+     - -36.4
+     - +11.0
+     - 3,768
+   * - t17
+     - t15, and no port buffers (``DONT_BUFFER_PORTS = 1``)
+     - 25,029
+     - +2.1
+     - +10.8
+     - 3,691
+   * - t18
+     - t17, and the dispatch registers held at the middle of the spine
+     - 26,582
+     - +33.3
+     - +10.7
+     - 4,561
+   * - t19
+     - t18, and the tool's area price of speed at 0.6 (default 1.2)
+     - 26,568
+     - +37.1
+     - +10.2
+     - 4,367
+   * - t20
+     - t17, and one planned repeater a slice row on each of the 798 bus nets
+     - 27,414
+     - -130.5
+     - +11.4
+     - 4,945
+
+In t15 the placement's slew repair inserted 5,929 buffers in 1,808 nets where
+the trial repairs had kept 10,232, and setup repair behind the clock tree
+brought the top from -583 ps to +77.6 ps. Port buffers (1,259 cells in t15)
+isolate nothing that the constraints need: every input has a driving cell and
+every output a load.
+
+The hold cells are the other large class. Of the 457 ends under 10 ps before
+the functional hold session of t15, 370 are the dispatch lane registers, fed
+straight from the ``disp_`` inputs at -97 ps. The inputs count from the
+register nearest the mean clock arrival, which the early derate puts at
+591 ps, while the lane registers sit at 690 to 700 ps and the late derate adds
+5%. Each such path then needs about 100 ps of delay, three to five hold cells.
+
+Three attempts at the bus trees did not pay:
+
+- t16 cut long wires at placement. More buffers, and setup repair then had
+  to take them out again.
+- t18 moved the 462 dispatch registers from the north end to the middle of
+  the spine, so that each lane reaches the farthest slice in about 330 um
+  instead of 630 um. The trees kept about seven buffers a net, because the
+  wire from the middle runs both ways, and the lane registers' paths to the
+  steering grew.
+- t20 planned the trees from the wire: a BUFx8 a slice row on the spine's
+  middle line, drawn for M7 (12.5 ohm and 0.15 fF a um), where the spacing for
+  least delay is about 210 um. The repairs price wires at the average of the
+  layers (32 ohm a um), for which that spacing is about 120 um, so the
+  placement's repair put a buffer between every two repeaters. Left free, the
+  repeaters were sized down to BUFx2 first. Setup started at -630 ps behind
+  the clock tree and ended at -130 ps.
+
+t17 is the best of these. A hold session on its global routes with the
+largest hold buffer alone (and the plain buffers) inserted 2,066 cells in the
+functional mode against 2,378 with all four sizes, with the same setup slack,
+so the flow now uses that cell alone at both levels.
+
+Trial runs of the slice
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed cells
+     - Setup
+     - Hold (FF)
+     - Hold cells
+   * - c07
+     - release 1.0 (its global routes)
+     - 56,724
+     - +8.5
+     - +12.8
+     - 2,548
+   * - c08
+     - noise cures off
+     - 56,724
+     - +8.5
+     - +12.8
+     - 2,548
+   * - c09
+     - c08, and hold repaired once on global routes with the hold buffers
+       (not behind the clock tree with plain buffers)
+     - 55,713
+     - -1.1
+     - +12.5
+     - 1,869
+   * - c10
+     - c09, and placement keeps none of its trial repairs
+     - 54,932
+     - +19.3
+     - +11.7
+     - 1,953
+   * - c11
+     - c10, and the tool's option that spends slack on area
+     - 55,611
+     - +19.3
+     - +11.6
+     - 1,548
+   * - c12
+     - c10, and no port buffers
+     - 54,986
+     - -2.8
+     - +2.0
+     - 1,847
+   * - c13
+     - c10, and placement density 0.70 (was 0.60)
+     - 54,062
+     - +20.6
+     - +10.6
+     - 1,375
+   * - c14
+     - c10, and placement density 0.80
+     - 54,578
+     - +18.9
+     - +12.8
+     - 1,892
+   * - c15
+     - c13, and the tool's area price of speed at 0.6
+     - 55,905
+     - +15.7
+     - +11.8
+     - 1,617
+
+The noise cures found nothing in the slice, which holds no block. Without
+the trial repairs of placement (c10), the slew repair inserted 3,313 buffers
+in 1,645 nets, against the 7,508 that the trial repairs had kept, and the
+setup repair behind the clock tree went from -166 ps to +11.6 ps in its
+buffering round. The slice's port buffers do pay: without them (c12) the
+routes crowded at the spine edge and hold closed only to +2 ps. A denser
+placement (c13) shortened the wake and select nets and saved 870 cells.
+
+In c13 the 54,062 cells are 44,260 of synthesized logic, 1,119 gates that
+setup repair rebuilt, 883 port buffers, 2,503 slew buffers, 3,684 setup
+buffers and 1,375 hold buffers, with the clock tree. The synthesized logic
+alone leaves 8,740 cells for the rest under 53,000.
+
+Run t17 and c13 also measured the slack on each side of the slice ports,
+which set the new split of the port budgets (doc/spec.rst, Slice ports).
