@@ -25,13 +25,10 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 set_input_delay {*}$outside -max 600 [get_ports {ver_* fill_*}]
 
 # SPLIT BY MEASURED SLACK
-# Where one side of a hop kept at least 40 ps more slack than the other on the
-# global routes of runs c13 and t17, half the difference moves to that side,
-# in steps of 10 ps (doc/spec.rst, Slice ports). The dispatch lanes and the
-# completions cross the whole spine at the top but reach short paths in the
-# slice, and the slice's outputs leave its registers for spine registers.
-set_input_delay {*}$outside -max 910 [get_ports dsp_*]
-set_input_delay {*}$outside -max 940 [get_ports done_in_*]
+# The slice's outputs leave its registers for registers in the spine, and on
+# the global routes of runs c13 and t17 the top's side of those hops kept 40 to
+# 400 ps more slack than the slice's. Half the difference, in steps of 10 ps,
+# goes to the slice (doc/spec.rst, Slice ports).
 set_output_delay {*}$outside -max 670 [get_ports bc_out_*]
 set_output_delay {*}$outside -max 820 [get_ports done_out_*]
 set_output_delay {*}$outside -max 830 [get_ports {iss_* occ_*}]

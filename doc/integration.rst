@@ -389,9 +389,11 @@ Open
 - The release runs judged the layouts built at ae7811b. No whole
   ``make signoff`` was run at the release commit, whose layout inputs are the
   same.
-- The top's abstract and timing model were added after the release runs, and
-  no run has judged them. The pin positions above are read from the top's
-  final DEF, which the abstract repeats.
+- The top's abstract and timing model were added after the release runs of
+  1.0. ``make handoff`` now holds them to the layout (Top views against the
+  layout, below); the comparison found the reset pins' arcs wrong in the 1.0
+  models, which were written again without them. The pin positions above are
+  read from the top's final DEF, which the abstract repeats.
 - The stretch of the virus in which every slice picks in every cycle lasts
   only 48 core cycles (60 ns), so the window's power and IR drop are averaged
   over that short time.

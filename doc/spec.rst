@@ -899,14 +899,13 @@ The split was set again from measured slack once the top's repairs changed.
 On the global routes of runs c13 (slice) and t17 (top, with the slice's 1.0
 timing view), the slice's own slack at each group of ports was read against
 the slack of the whole hop at the top, whose difference is the slack left on
-the top's side of the budget. Where one side kept at least 40 ps more than the
-other, half the difference moved to that side, in steps of 10 ps.
+the top's side of the budget.
 
 =============  ==========  ===========  ===========  =========
 Ports          Top side    Slice side   Delay, 1.0   Delay now
 =============  ==========  ===========  ===========  =========
-``dsp_``       -32.2 ps    +94.9 ps     850 ps       910 ps
-``done_in_``   -52.7 ps    +134.3 ps    850 ps       940 ps
+``dsp_``       -32.2 ps    +94.9 ps     850 ps       850 ps
+``done_in_``   -52.7 ps    +134.3 ps    850 ps       850 ps
 ``bc_in_``     +38.1 ps    +25.8 ps     850 ps       850 ps
 ``ver_``       +24.8 ps    +21.1 ps     600 ps       600 ps
 ``fill_``      +52.8 ps    +63.7 ps     600 ps       600 ps
@@ -916,11 +915,19 @@ Ports          Top side    Slice side   Delay, 1.0   Delay now
 ``occ_``       +77.3 ps    +37.9 ps     850 ps       830 ps
 =============  ==========  ===========  ===========  =========
 
+Where the top's side kept at least 40 ps more than the slice's, half the
+difference went to the slice, in steps of 10 ps. The slice's outputs leave
+its registers for registers in the spine, which the top reaches with time to
+spare. ``ver_`` and ``bc_in_``, where the slice's worst paths start, were
+already within about 12 ps of an even split.
+
 The dispatch lanes and the completions cross the whole spine at the top and
-take more than 850 ps there, while the slice registers them at once. The
-slice's outputs leave its registers for registers in the spine, which the top
-reaches with time to spare. ``ver_`` and ``bc_in_``, where the slice's worst
-paths start, were already within about 12 ps of an even split.
+take 32 and 53 ps more than their 850 ps there, while the slice registers them
+at once with about 100 ps to spare. Moving their budget to the top (910 and
+940 ps) cost the slice about 1,850 cells and left its hold at +2.5 ps on the
+global routes (run c16 against c18), so both stay at 850 ps. The whole hop is
+timed at the top with the slice's timing view and in flat timing, where it
+meets.
 
 IR drop
 ~~~~~~~

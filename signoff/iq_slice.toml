@@ -33,20 +33,8 @@ input_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# The other hops are split between the levels by measured slack
+# The outputs' hops are split between the levels by measured slack
 # (doc/spec.rst, Slice ports).
-[[timing.port]]
-name = "dsp_*"
-input_ns = [0.0, 0.91]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = "done_in_*"
-input_ns = [0.0, 0.94]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
 [[timing.port]]
 name = "bc_out_*"
 output_ns = [0.0, 0.67]
