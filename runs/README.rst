@@ -524,4 +524,38 @@ and DRC are given once a run reaches the stage that measures them.
      - not read
      - one planned repeater a slice row on 798 bus nets: 27,414 cells
 
+   * - c16
+     - slice
+     - 1be689a, in a make signoff that was stopped
+     - global route, hold repaired
+     - +5.9
+     - 0
+     - +2.5 (FF)
+     - none over the tracks
+     - not run
+     - 7,261.5
+     - dispatch and completion inputs at 910 and 940 ps, hold with the largest hold buffer: 55,865 cells; the run was stopped (:doc:`area_recovery`)
+   * - c17
+     - slice
+     - 1be689a with all four hold buffers
+     - global route, hold repaired
+     - +17.6
+     - 0
+     - +2.5 (FF)
+     - none over the tracks
+     - not run
+     - 7,245.4
+     - 56,057 cells
+   * - c18
+     - slice
+     - 1be689a with the 1.0 split
+     - global route, hold repaired
+     - +20.1
+     - 0
+     - +10.5 (FF)
+     - none over the tracks
+     - not run
+     - 7,162.7
+     - 54,018 cells, 1,331 hold cells: the inputs' split was taken back
+
 Function runs are listed with their figures in the README's target table.

@@ -215,4 +215,39 @@ buffers and 1,375 hold buffers, with the clock tree. The synthesized logic
 alone leaves 8,740 cells for the rest under 53,000.
 
 Run t17 and c13 also measured the slack on each side of the slice ports,
-which set the new split of the port budgets (doc/spec.rst, Slice ports).
+which set the new split of the port budgets (doc/spec.rst, Slice ports). A
+first split also moved 60 and 90 ps of the dispatch and completion inputs to
+the top, whose side of those hops ran over 850 ps. In the first
+``make signoff`` of the new flow (c16) that cost the slice its margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Split of the inputs
+     - Hold cells
+     - Placed cells
+     - Setup
+     - Hold (FF)
+   * - c16
+     - ``dsp_`` 910 ps, ``done_in_`` 940 ps
+     - largest only
+     - 55,865
+     - +5.9
+     - +2.5
+   * - c17
+     - ``dsp_`` 910 ps, ``done_in_`` 940 ps
+     - all four sizes
+     - 56,057
+     - +17.6
+     - +2.5
+   * - c18
+     - 850 ps, as in 1.0
+     - largest only
+     - 54,018
+     - +20.1
+     - +10.5
+
+Setup repair behind the clock tree started from -327 ps in c16, against
+-166 ps in c13. The run was stopped, the inputs went back to 850 ps, and only
+the outputs' hops moved to the slice.
