@@ -35,6 +35,9 @@ behind each value go to ``detail.txt`` beside the result.
    * - ``hold_buffer_area_pct_slice``, ``_top``, and ``hold_buffer_area_pct``
      - slice DEF, top DEF, cell LEF
      - under 8
+   * - ``placed_cells_slice``, ``placed_cells_top``
+     - slice DEF, top DEF, cell LEF
+     - at most 53,000 and 24,000 (release 1.1)
    * - ``channel_um``
      - top DEF, slice LEF
      - at most 10
@@ -47,7 +50,8 @@ behind each value go to ``detail.txt`` beside the result.
 
 The rules behind the figures are these.
 
-- Shares count placed standard cells. Well taps, fill and decap are left out,
+- Shares and the placed-cell counts take placed standard cells of the level's
+  own, without the slice instances in the top. Well taps, fill and decap are left out,
   by their LEF class (``CORE WELLTAP``, ``CORE SPACER``) or their name. SLVT
   cells are those whose name ends in ``_SL``. The whole design counts each
   slice instance in the top DEF once, so it is eight slices plus the top.
@@ -440,6 +444,9 @@ case passes. The lines below are what the checks printed.
    * - ``slvt_heavy.def`` read for hold
      - no nets, so no way to tell the stage
      - ``hold_buffer_area_pct_slice - 8.0 FAIL``
+   * - ``crowded_def.py 53001``, written by the rule
+     - one cell over the slice's limit
+     - ``placed_cells_slice 53001 53000 FAIL``
    * - ``channel_wide.def``
      - 12 um between slices
      - ``channel_um 12.0 10.0 FAIL``

@@ -10,6 +10,7 @@ import sys
 SLVT_LIMIT = 25.0           # percent of placed standard cells, at most
 HOLD_LIMIT = 8.0            # percent of cell area, under
 CHANNEL_LIMIT = 10.0        # um between neighbouring slices, at most
+PLACED_LIMITS = {"slice": 53000, "top": 24000}  # placed standard cells of a level's own, at most (release 1.1)
 CHAINS = 8                  # chains per slice, exactly
 BALANCE_LIMIT = 5.0         # percent, (longest - shortest) / longest
 SLICE_ORDER = [0, 4, 1, 5, 2, 6, 3, 7]
@@ -994,6 +995,16 @@ def check_layouts(args, masters, results):
         else:
             results.append(("hold_buffer_area_pct", None, HOLD_LIMIT, False))
 
+    if "placed_cells" in wanted:
+        for level in ("slice", "top"):
+            limit = PLACED_LIMITS[level]
+            if level not in levels:
+                results.append(("placed_cells_" + level, None, limit, False))
+                continue
+            count = len(levels[level][1])
+            note("%s: %d placed standard cells" % (level, count))
+            results.append(("placed_cells_" + level, count, limit, count <= limit))
+
     if "channel_um" in wanted:
         try:
             if "top" not in layouts:
@@ -1046,7 +1057,7 @@ def channel(layout, masters, slice_master):
 
 
 # MAIN
-KEYS = ["slvt_share_pct", "hold_buffer_area_pct", "channel_um", "chains", "lockups"]
+KEYS = ["slvt_share_pct", "hold_buffer_area_pct", "placed_cells", "channel_um", "chains", "lockups"]
 
 
 def main():
@@ -1085,7 +1096,7 @@ def main():
             functions = Functions(cells)
         return cells, functions
 
-    layout_checks = {"slvt_share_pct", "hold_buffer_area_pct", "channel_um"} & set(args.check)
+    layout_checks = {"slvt_share_pct", "hold_buffer_area_pct", "placed_cells", "channel_um"} & set(args.check)
     if layout_checks:
         if not masters:
             note("no LEF given")

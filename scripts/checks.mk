@@ -167,6 +167,11 @@ check-bad-inputs: $(CELL_MODELS)
 	  --slice-def $(CHECKS_CASES)/hold_heavy.def,^hold_buffer_area_pct_slice [0-9.]+ 8.0 FAIL)
 	$(call failing_case,hold_unjudged,$(CHECK_TARGETS) --check hold_buffer_area_pct \
 	  --slice-def $(CHECKS_CASES)/slvt_heavy.def,^hold_buffer_area_pct_slice - 8.0 FAIL)
+	$(call passing_case,placed_few,$(CHECK_TARGETS) --check placed_cells \
+	  --slice-def $(CHECKS_CASES)/slvt_heavy.def --top-def $(CHECKS_CASES)/hold_heavy.def,^placed_cells_top 4 24000 PASS)
+	python3 $(CHECKS_CASES)/crowded_def.py 53001 >$(BAD_DIR)/crowded.def
+	$(call failing_case,placed_crowded,$(CHECK_TARGETS) --check placed_cells \
+	  --slice-def $(BAD_DIR)/crowded.def,^placed_cells_slice 53001 53000 FAIL)
 	$(call failing_case,channel_wide,$(CHECK_TARGETS) --check channel_um \
 	  --top-def $(CHECKS_CASES)/channel_wide.def --lef $(CHECKS_CASES)/slice_abstract.lef,^channel_um [0-9.]+ 10.0 FAIL)
 	$(call failing_case,missing_input,$(CHECK_TARGETS) --check slvt_share_pct \
