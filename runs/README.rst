@@ -368,7 +368,7 @@ and DRC are given once a run reaches the stage that measures them.
      - none over the tracks
      - not run
      - 7,301.5
-     - noise cures off: 56,724 placed cells, as c07 (:doc:`area_recovery`)
+     - crosstalk repair off: 56,724 placed cells, as c07 (:doc:`area_recovery`)
    * - c09
      - slice
      - dd5f9a3 with trial settings
@@ -445,7 +445,7 @@ and DRC are given once a run reaches the stage that measures them.
      - none over the tracks
      - not run
      - 7,239.6
-     - density 0.70 and area price 0.6: 55,905 cells
+     - density 0.70 and a price of area against speed of 0.6: 55,905 cells
    * - t14
      - top
      - dd5f9a3 with trial settings, slice views of c07
@@ -456,7 +456,7 @@ and DRC are given once a run reaches the stage that measures them.
      - none over the tracks
      - not run
      - not read
-     - noise cures off: 26,855 placed cells (:doc:`area_recovery`)
+     - crosstalk repair off: 26,855 placed cells (:doc:`area_recovery`)
    * - t15
      - top
      - dd5f9a3 with trial settings, slice views of c07
@@ -511,7 +511,7 @@ and DRC are given once a run reaches the stage that measures them.
      - none over the tracks
      - not run
      - not read
-     - t18 with area price 0.6: 26,568 cells
+     - t18 with a price of area against speed of 0.6: 26,568 cells
    * - t20
      - top
      - dd5f9a3 with trial settings, slice views of c07
@@ -557,5 +557,28 @@ and DRC are given once a run reaches the stage that measures them.
      - not run
      - 7,162.7
      - 54,018 cells, 1,331 hold cells: the inputs' split was taken back
+
+   * - c20
+     - slice
+     - f201454 with the two largest hold buffers alone
+     - global route, hold repaired
+     - +17.5
+     - 0
+     - +9.4 (FF)
+     - none over the tracks
+     - not run
+     - 7,223.0
+     - 55,347 cells, as c19; hold area 139.3 um2 against 133.1 (:doc:`area_recovery`)
+   * - t22
+     - top
+     - f201454 with the two largest hold buffers alone, slice views of c19
+     - global route, hold repaired
+     - -190.3
+     - not read
+     - +10.5
+     - none over the tracks
+     - not run
+     - not read
+     - 24,104 cells; hold 8.09% of the top's area, but the shift session's cells broke functional setup on the event counters
 
 Function runs are listed with their figures in the README's target table.

@@ -17,19 +17,21 @@ release 1.0 views (run c07), so their slices are the same in each.
 Cause at the top
 ----------------
 
-The layout tool's repair also cures nets that switching neighbours may throw,
-and at the top it takes every net into or over a slice for such a net
-(``RSZ-9972``, "net(s) into or over blocks that need sharper edges"). On the
-global routes of t13 it found 15,551 of them and inserted 18,575 buffers, and
-its trial repairs inside the timing-driven placement had already kept 10,232
-more. No limit of the specification and no check of the sign-off reads
+The layout tool's repair also sharpens edges against crosstalk from switching
+neighbours, and at the top it takes every net into or over a slice for such a
+net (the tool's message is quoted in tools/README.rst). On the global routes
+of t13 it found 15,551 of them and inserted 18,575 buffers, and the trial
+repairs inside the timing-driven placement, with the same repair, had already
+kept 14,624 at placement. No limit of the specification and no check of the sign-off reads
 crosstalk. The repair on the same global routes of t13, run again in a
-separate session with the cures turned off, inserted no buffer at all, and the
-setup slack on those routes went from -446 ps to +35.8 ps, because the cures
-had loaded the paths that setup repair then had to clean up.
+separate session with the crosstalk repair turned off, inserted no buffer at
+all, and the setup slack on those routes was +35.8 ps after it, against
+-446 ps after the repair with it, whose buffers had loaded the paths that
+setup repair then had to clean up.
 
-The tool's settings (``tools/layout_settings.tcl``) now turn the cures off at
-both levels, from the floorplan on. The slew, load and fanout repairs stay.
+The tool's settings (``tools/layout_settings.tcl``) now turn this crosstalk
+repair off at both levels, from the floorplan on. The slew, load and fanout
+repairs stay.
 
 Trial runs of the top
 ---------------------
@@ -55,7 +57,7 @@ adjusted capacity, with free tracks).
      - +11.5
      - 2,820
    * - t14
-     - noise cures off
+     - crosstalk repair off
      - 26,855
      - -45.2
      - +10.8
@@ -86,7 +88,7 @@ adjusted capacity, with free tracks).
      - +10.7
      - 4,561
    * - t19
-     - t18, and the tool's area price of speed at 0.6 (default 1.2)
+     - t18, and the layout tool's price of area against speed at 0.6 (default 1.2)
      - 26,568
      - +37.1
      - +10.2
@@ -152,7 +154,7 @@ Trial runs of the slice
      - +12.8
      - 2,548
    * - c08
-     - noise cures off
+     - crosstalk repair off
      - 56,724
      - +8.5
      - +12.8
@@ -171,7 +173,7 @@ Trial runs of the slice
      - +11.7
      - 1,953
    * - c11
-     - c10, and the tool's option that spends slack on area
+     - c10, and the layout tool's setting that spends spare slack on area
      - 55,611
      - +19.3
      - +11.6
@@ -195,13 +197,13 @@ Trial runs of the slice
      - +12.8
      - 1,892
    * - c15
-     - c13, and the tool's area price of speed at 0.6
+     - c13, and the price of area against speed at 0.6
      - 55,905
      - +15.7
      - +11.8
      - 1,617
 
-The noise cures found nothing in the slice, which holds no block. Without
+The crosstalk repair found nothing in the slice, which holds no block. Without
 the trial repairs of placement (c10), the slew repair inserted 3,313 buffers
 in 1,645 nets, against the 7,508 that the trial repairs had kept, and the
 setup repair behind the clock tree went from -166 ps to +11.6 ps in its
@@ -251,3 +253,173 @@ the top, whose side of those hops ran over 850 ps. In the first
 Setup repair behind the clock tree started from -327 ps in c16, against
 -166 ps in c13. The run was stopped, the inputs went back to 850 ps, and only
 the outputs' hops moved to the slice.
+
+The layouts of the new flow (c19, t21)
+--------------------------------------
+
+One ``make signoff`` in a clean clone of commit efbb89c, with ``build/`` a
+link to an empty folder and ``SIGNOFF_RECORD=1``, built the slice (run c19)
+and the top (run t21, with the views of c19). ``make cell-account`` then
+counted both levels, and the release 1.0 layouts (c07 and t13) the same way.
+Placed cells by class at each stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, class
+     - 3_place
+     - 4_cts
+     - 5_1_grt
+     - 6_final
+     - 6_final in t13
+   * - synthesis logic
+     - 11,000
+     - 10,872
+     - 10,692
+     - 10,692
+     - 10,817
+   * - lockup latches and tie cells
+     - 47
+     - 47
+     - 47
+     - 47
+     - 47
+   * - port buffers
+     - 0
+     - 0
+     - 0
+     - 0
+     - 819
+   * - design repair
+     - 6,162
+     - 2,717
+     - 1,848
+     - 1,848
+     - 22,047
+   * - setup repair
+     -
+     - 7,534
+     - 8,645
+     - 8,645
+     - 1,294
+   * - clock tree
+     -
+     - 229
+     - 229
+     - 229
+     - 268
+   * - hold repair
+     -
+     - 1
+     - 3,345
+     - 3,362
+     - 2,823
+   * - **placed**
+     - **17,209**
+     - **21,400**
+     - **24,806**
+     - **24,823**
+     - **38,115**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice, class
+     - 3_place
+     - 4_cts
+     - 5_1_grt
+     - 6_final
+     - 6_final in c07
+   * - synthesis logic
+     - 45,197
+     - 44,853
+     - 44,663
+     - 44,663
+     - 44,222
+   * - port buffers and tie cells
+     - 932
+     - 881
+     - 878
+     - 878
+     - 839
+   * - design repair
+     - 3,088
+     - 2,488
+     - 2,277
+     - 2,277
+     - 6,556
+   * - setup repair
+     -
+     - 4,050
+     - 5,723
+     - 5,723
+     - 2,293
+   * - clock tree
+     -
+     - 261
+     - 261
+     - 261
+     - 268
+   * - hold repair
+     -
+     -
+     - 1,547
+     - 1,547
+     - 2,557
+   * - **placed**
+     - **49,217**
+     - **52,533**
+     - **55,349**
+     - **55,349**
+     - **56,735**
+
+The top's own cells went from 38,115 to 24,823 (35% fewer) and its cell area
+from 4,301.0 to 2,954.8 um2. The repairs now spend 8,645 buffers on setup
+where 1.0 spent 22,047 on edges and 1,294 on setup. The slice went from
+56,735 to 55,349. Its synthesized logic alone is 44,663 cells, 84% of the
+53,000 target, and repair of the single-cycle loop (setup repair from
+-158 ps behind the clock tree) takes most of the rest.
+
+Slice c19 came out 1,331 cells above c18, which differs from it only in the
+relaxed output budgets and the synthesis that follows from them. Placement
+and repair move by about that much between runs with small changes, so the
+trial runs above rank changes of a few hundred cells only loosely.
+
+Missed targets
+--------------
+
+``scripts/check_targets.py`` on the final DEFs of c19 and t21:
+
+.. code-block:: text
+
+   slvt_share_pct_slice 6.38 25.0 PASS
+   slvt_share_pct_top 4.4 25.0 PASS
+   slvt_share_pct 6.28 25.0 PASS
+   hold_buffer_area_pct_slice 1.84 8.0 PASS
+   hold_buffer_area_pct_top 10.28 8.0 FAIL
+   hold_buffer_area_pct 2.26 8.0 PASS
+   placed_cells_slice 55349 53000 FAIL
+   placed_cells_top 24823 24000 FAIL
+   channel_um 5.472 10.0 PASS
+
+- The top's hold buffers are now 10.28% of its own cell area (3,362 cells,
+  303.7 of 2,954.8 um2), against 4.56% in 1.0 and the specification's 8%.
+  The area they are measured against fell by a third, and the hold repair
+  with the largest hold buffer alone took plain buffers for 2,117 of its
+  3,362 cells. On the same global routes of t21, all four hold buffers gave
+  8.91%, and the two largest alone, with the plain buffers barred, 8.09%
+  (run t22; in the slice, run c20, no change) but broke setup in the
+  functional mode by 190 ps, because the
+  shift mode's session put large cells on the event counters' paths, which
+  it does not time for setup. The cause of most hold cells is clock
+  placement: 370 dispatch input registers capture about 100 ps after the
+  register that the input delays count from (skew and the 5% derates), and
+  in shift mode the fabric clock mux's branch reaches the AHB registers about
+  120 ps after the core branch reaches the registers that precede them on
+  the chains.
+- The top's 24,823 placed cells miss 24,000 by 823. Three attempts at the bus
+  trees (t16, t18, t20) and a lower price of area against speed (t19) gave more cells, not fewer.
+- The slice's 55,349 miss 53,000 by 2,349. Six attempts are listed above; the
+  best trial run (c13, 54,062) still missed by 1,062.
+
+These stand in ``signoff/pending`` with their figures.
