@@ -10,6 +10,14 @@ log_cmd estimate_parasitics -$::env(HOLD_STAGE_PARASITICS)
 # The platform bars every thin cell, the hold buffers among them, so the
 # flow builds hold delay from plain buffers. Here the hold buffers are allowed
 # for this repair alone, since they give about twice the delay per area.
+#
+# With HOLD_STAGE_ALONE = 1 the hold buffers named are the only buffers and
+# inverters that the repair may insert. Left free, the top's repair built 63%
+# of its hold cells from BUFx2 and BUFx4, which give 11 and 16 ps at FF, one
+# into the next, for 71% and 100% of the area of HB4xp67, which gives 37 ps.
+if {[info exists ::env(HOLD_STAGE_ALONE)] && $::env(HOLD_STAGE_ALONE)} {
+  set_dont_use [get_lib_cells {*/BUF* */INV*}]
+}
 if {$::env(HOLD_STAGE_CELLS) ne ""} {
   unset_dont_use [get_lib_cells $::env(HOLD_STAGE_CELLS)]
 }

@@ -52,8 +52,9 @@ export TOP_BUMPS   ?= $(TOP_BUILD)/bumps.toml
 # Timing weights the placement, but the buffers of its trial repairs are not
 # kept. Kept, they took about 10,000 cells that the slew repair and the setup
 # repair behind the clock tree do without (runs/area_recovery.rst).
-# Every port has a driver or a load in the constraints, so ports get no
-# buffers of their own.
+# Every port has a driver or a load in the constraints, so the placement
+# buffers no port. After hold repair on global routes, each port that meets
+# no buffer or inverter by then gets one (port_buffers.tcl): 91 of 1,293.
 export PLACE_DENSITY     = 0.45
 export GPL_KEEP_OVERFLOW = 0
 export DONT_BUFFER_PORTS = 1

@@ -27,6 +27,7 @@ foreach inst [$block getInsts] {
 }
 
 # Inverters and buffers on the phase wires, from the counter to the muxes
+set phase_drivers {}
 set frontier {}
 foreach inst $clock_cells {
   if {[string match u_test.shift_phase* [$inst getName]]} {
@@ -42,8 +43,30 @@ while {[llength $frontier]} {
     if {$inst in $clock_cells} continue
     if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} continue
     lappend clock_cells $inst
+    lappend phase_drivers $inst
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal]} { lappend frontier [$output getNet] }
+    }
+  }
+}
+
+# PHASE DRIVERS
+# Each phase is a clock from its counter register through an inverter to four
+# or two muxes, ahead of the trees, where no repair sizes cells. Synthesis
+# leaves the smallest register and an inverter of a third of the unit drive
+# there, with an 83 ps edge at the muxes at FF. That edge and the slow register
+# lengthen every shift clock path by about 40 ps at FF, and the 5% derates then
+# widen the gap between early and late arrivals that hold is repaired against.
+# The registers get the double drive and the inverters a fourfold one.
+set db [ord::get_db]
+set stronger {DFFHQN DFFHQNx2_ASAP7_75t_R INV INVx4_ASAP7_75t_R BUF BUFx4_ASAP7_75t_R}
+set phase_registers [lmap cell $clock_cells {expr {[string match u_test.shift_phase* [$cell getName]] ? $cell : [continue]}}]
+foreach cell [concat $phase_registers $phase_drivers] {
+  set master [[$cell getMaster] getName]
+  foreach {prefix target} $stronger {
+    if {[string match ${prefix}* $master] && $master ne $target} {
+      $cell swapMaster [$db findMaster $target]
+      utl::info FLW 946 "phase driver [$cell getName]: $master to $target"
     }
   }
 }

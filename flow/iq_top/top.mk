@@ -100,10 +100,14 @@ top-cts: | $(TOP_RESULTS)/3_place.odb
 # with the functional constraints and once with the shift constraints, each
 # to 10 ps, which covers the step to extracted wires. Both modes are then
 # reported, the shift mode from its own constraints. The largest hold buffer
-# alone, with plain buffers, took 13% fewer cells than all four sizes.
+# alone, with no plain buffer or inverter (HOLD_STAGE_ALONE), took 27% fewer
+# cells and 18% less area than with plain buffers on the same global routes.
+# The shift session also reads a bound that keeps it within the functional
+# mode's setup (shift_hold_guard.sdc). Last, each port that meets no buffer
+# gets one (port_buffers.tcl).
 TOP_HOLD_CELLS ?= HB4xp67_ASAP7_75t_R
 TOP_HOLD = $(TOP_ORFS) HOLD_STAGE_PARASITICS=global_routing HOLD_STAGE_MARGIN=10 HOLD_STAGE_CELLS='$(TOP_HOLD_CELLS)' \
-  RUN_SCRIPT=$(ROOT)/flow/common/hold.tcl
+  HOLD_STAGE_ALONE=1 RUN_SCRIPT=$(ROOT)/flow/common/hold.tcl
 
 top-grt: | $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) HOLD_SLACK_MARGIN=-100000 do-5_1_grt
@@ -111,8 +115,11 @@ top-grt: | $(TOP_RESULTS)/4_cts.odb
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_setup.odb
 	$(TOP_HOLD) HOLD_STAGE_INPUT=5_1_grt_setup.odb HOLD_STAGE_SDC=5_1_grt.sdc \
 	  HOLD_STAGE_OUTPUT=5_1_grt_func.odb RUN_LOG_NAME_STEM=5_1_func_hold run
-	$(TOP_HOLD) HOLD_STAGE_INPUT=5_1_grt_func.odb HOLD_STAGE_SDC=5_1_shift.sdc \
-	  HOLD_STAGE_OUTPUT=5_1_grt.odb RUN_LOG_NAME_STEM=5_1_shift_hold run
+	( echo "source $(TOP_SHIFT_SDC)"; echo "source $(TOP_FLOW_DIR)/shift_hold_guard.sdc" ) > $(TOP_RESULTS)/5_1_shift_hold.sdc
+	$(TOP_HOLD) HOLD_STAGE_INPUT=5_1_grt_func.odb HOLD_STAGE_SDC=5_1_shift_hold.sdc \
+	  HOLD_STAGE_OUTPUT=5_1_grt_hold.odb RUN_LOG_NAME_STEM=5_1_shift_hold run
+	$(TOP_ORFS) PORT_BUFFER_INPUT=5_1_grt_hold.odb PORT_BUFFER_SDC=5_1_grt.sdc PORT_BUFFER_OUTPUT=5_1_grt.odb \
+	  RUN_SCRIPT=$(TOP_FLOW_DIR)/port_buffers.tcl RUN_LOG_NAME_STEM=5_1_port_buffers run
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile top-report-grt
 
 top-report-grt: | $(TOP_RESULTS)/5_1_grt.odb

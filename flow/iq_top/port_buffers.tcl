@@ -1,0 +1,75 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set ::clock_tree_built 1
+load_design $::env(PORT_BUFFER_INPUT) $::env(PORT_BUFFER_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PORT BUFFERS
+# The placement leaves the ports unbuffered (DONT_BUFFER_PORTS in config.mk),
+# since buffers at all of the top's 1,293 signal ports took 1,259 cells (run
+# t15). The sign-off's electrical check asks for a buffer or pad at every
+# digital port.
+# After hold repair most ports already meet one: the dispatch and load inputs
+# reach their registers through hold buffers, and most others meet a buffer
+# or inverter of the repairs. Each signal port whose net still meets a gate,
+# a register or a slice pin gets one buffer here, beside its pin. Hold
+# repair ran before, so the hold buffers count, and a buffer here only adds
+# delay to a path that met hold.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell BUFx4_ASAP7_75t_R
+
+# A buffer here is any buffer or inverter of the library, the hold buffers too.
+proc meets_only_buffers {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getType] eq "BLOCK"} { return 0 }
+    if {![regexp {^(BUF|HB|INV)} [$master getName]]} { return 0 }
+  }
+  return 1
+}
+
+log_cmd global_route -start_incremental
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[llength [$net getITerms]] == 0} continue
+  if {[meets_only_buffers $net]} continue
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  # After the port's own driver for an input, after the cell that drives the
+  # port for an output: either way the new buffer meets the port.
+  set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net]
+  # An output that is also read inside keeps those readers on its driver, so
+  # that the buffer drives the port alone.
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set inst [$block findInst [get_full_name $buffer]]
+    set input_net [[$inst findITerm A] getNet]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] eq $inst || [$iterm isOutputSignal]} continue
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  lappend buffered [$bterm getName]
+}
+log_cmd detailed_placement
+log_cmd global_route -end_incremental
+utl::info FLW 961 "[llength $buffered] ports buffered: [join $buffered {, }]"
+
+# Every port now meets a buffer, or nothing
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} continue
+  if {![meets_only_buffers $net]} {
+    utl::error FLW 962 "port [$bterm getName] still meets a cell other than a buffer"
+  }
+}
+
+log_cmd estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+orfs_write_db $::env(RESULTS_DIR)/$::env(PORT_BUFFER_OUTPUT)
