@@ -580,5 +580,49 @@ and DRC are given once a run reaches the stage that measures them.
      - not run
      - not read
      - 24,104 cells; hold 8.09% of the top's area, but the shift session's cells broke functional setup on the event counters
+   * - c19
+     - slice
+     - efbb89c, in a make signoff
+     - GDS, ECO, sign-off
+     - +28.7
+     - 0
+     - +10.3
+     - none over the tracks
+     - sign-off's sample passed
+     - not read
+     - 55,349 cells; SIGNOFF PASS for both workloads in a make signoff at efbb89c that stopped before the top's runs (:doc:`area_recovery`)
+   * - t21
+     - top
+     - efbb89c, slice views of c19
+     - GDS, ECO
+     - +45.1
+     - 0
+     - +13.6
+     - none over the tracks
+     - not run
+     - 2,954.8
+     - 24,823 cells; hold buffers 10.28% of the top's area; sign-off's electrical group failed 24 ports with no buffer
+   * - h1 to h12
+     - top
+     - t21's global routes, before hold repair
+     - hold repaired on global routes
+     - -190.3 to +17.6
+     - not read
+     - +10.1 to +12.2
+     - not read
+     - not run
+     - not read
+     - hold sessions with other cells, a setup bound in the shift session and stronger phase drivers: 2,024 to 3,726 hold cells against 3,345 (:doc:`area_recovery`)
+   * - t23
+     - top
+     - 7c30d5a, slice views of c19
+     - GDS, ECO
+     - +79.6
+     - 0
+     - +12.3
+     - 41 edges over the adjusted capacity, none over the tracks
+     - not run
+     - not read
+     - 24,294 cells; 1,929 hold buffers, 6.94% of the top's area; 91 port buffers; the ECO stage found nothing to repair
 
 Function runs are listed with their figures in the README's target table.

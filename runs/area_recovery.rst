@@ -1,4 +1,4 @@
-Area recovery for release 1.1 (runs c08 to c16, t14 to t21)
+Area recovery for release 1.1 (runs c08 to c20, t14 to t23)
 ============================================================
 
 Release 1.0 placed 38,115 cells of the top's own (run t13) and 56,735 in each
@@ -422,4 +422,154 @@ Missed targets
 - The slice's 55,349 miss 53,000 by 2,349. Six attempts are listed above; the
   best trial run (c13, 54,062) still missed by 1,062.
 
-These stand in ``signoff/pending`` with their figures.
+These stood in ``signoff/pending`` with their figures. The top's hold share
+was then met in t23 (next section).
+
+The top's hold buffers and ports (t23)
+--------------------------------------
+
+Every hold end under the 10 ps margin was listed on t21's global routes
+before hold repair (5_1_grt_setup.odb), with its start, its end and the
+clock mux that each register hangs from, one session per mode.
+
+- Functional mode: 515 ends, 30 ns of slack short in all. 370 are the
+  dispatch lane registers, fed straight from the ``disp_`` inputs, at -74 ps
+  (SS) and -43 to -49 ps (FF). The rest are the AHB write data and address
+  registers (33 ends, -46 ps), the load pipe's report registers (17 ends) and
+  registers behind the slices' outputs (-8 to -13 ps).
+- Shift mode: 657 ends, 63 ns short. The same 370 lane registers at -143 ps
+  (SS) and -78 ps (FF), since a scan flop's D input keeps its hold check with
+  scan_en held at 1, and the AHB and event counter paths between the fabric
+  and core branches, which share phase 0 in this mode (-8 to -58 ps).
+
+On one lane register at FF the input delay counts from a register at 349.8 ps
+(early), and the lane register is clocked at 378.8 ps (late). Without the
+derates the lane register is clocked 7 ps before that reference, so the
+whole gap is the 5% derates on about 365 ps of tree, which only a shorter
+tree would narrow. In shift mode each clock path also runs through the phase
+register (DFFHQNx1) and an inverter of a third of the unit drive (INVxp33),
+which drives four muxes with an 83 ps edge at FF. That adds about 100 ps of
+late and 78 ps of early arrival ahead of the muxes. Two statements of the
+section above were corrected by this reading: the lane registers are not
+clocked late, the derates make the gap; and on the traced path the fabric
+branch reaches its registers before the core branch, not after.
+
+The repair then used BUFx2 for 1,338 and BUFx4 for 762 of its 3,345 cells.
+At FF, one into the next, BUFx2 gives 11 ps for 0.0729 um2 and BUFx4 16 ps
+for 0.1021 um2, while HB4xp67 gives 37 ps for 0.1021 um2. Hold sessions on
+t21's global routes, with the hold cells and area that they inserted and the
+functional setup after both sessions (the shift session runs second):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change from t21
+     - Hold cells
+     - Hold area (um2)
+     - Functional setup
+   * - t21
+     - as built
+     - 3,345
+     - 302.4
+     - +17.4
+   * - h1
+     - HB4xp67 alone, plain buffers and inverters barred
+     - 2,399
+     - 244.8
+     - -127.7
+   * - h2
+     - HB3xp67 and HB4xp67 alone
+     - 2,643
+     - 233.4
+     - -190.3
+   * - h3
+     - h1, and a bound on the shift session (below)
+     - 2,435
+     - 248.5
+     - +17.4
+   * - h4
+     - h2 with the bound
+     - 2,663
+     - 235.1
+     - +17.6
+   * - h5
+     - h3 with a margin of 5 ps
+     - 2,409
+     - 245.8
+     - +17.6
+   * - h6
+     - all four hold buffers alone, with the bound
+     - 3,726
+     - 259.0
+     - +17.6
+   * - h7
+     - HB2xp67 to HB4xp67 alone, with the bound
+     - 3,170
+     - 247.1
+     - +17.6
+   * - h8
+     - h4, phase registers DFFHQNx3 and their inverters INVx4
+     - 2,498
+     - 220.0
+     - +17.5
+   * - h10
+     - h3 with the phase drivers of h8
+     - 2,024
+     - 206.5
+     - +17.3
+   * - h12
+     - h10 with DFFHQNx2 phase registers
+     - 2,028
+     - 206.9
+     - +17.3
+
+h1 and h2 broke functional setup because the shift session times the event
+counters' paths from the AHB request registers against 5 ns: it put hold
+buffers on them, and on gates that functional paths share, up to -127.7 ps
+against the one-period bound of the functional constraints. The bound
+(``flow/iq_top/shift_hold_guard.sdc``, read by the shift session alone) holds
+every path between registers to the functional period less its uncertainty,
+and kept functional setup where the first session left it. Margins of 5 ps on h8
+(h9 in the shift session, 2,501 cells; h11 in both, 2,467) changed little. The phase drivers
+removed about 400 cells, most of them the third hold buffer of each lane
+register in shift mode.
+
+In h10 the lane registers took two HB4xp67 each (348 of 390), and the
+largest other classes were the issue outputs (about 325 cells), the issue and
+relay registers behind the slices' outputs (about 300) and the latency table
+(71). These are all the timing of ports and block pins against the mean
+clock arrival, which the derates widen.
+
+A sign-off run of the electrical group on t21 (``--only electrical``) failed
+``port_buffers``: 24 ports met logic, a register or a slice pin with no buffer
+or pad between, since ``DONT_BUFFER_PORTS`` left every port unbuffered and
+the repairs had put a buffer or inverter on the others. Counted the same way,
+inverters pass as buffers there.
+
+t23 (commit 7c30d5a, slice views of c19) takes h12's settings into the flow:
+the phase drivers are sized at the floorplan, both hold sessions insert
+HB4xp67 alone, the shift session reads the bound, and after hold repair each
+port that still meets no buffer or inverter gets a BUFx4 beside its pin (91
+ports, ``flow/iq_top/port_buffers.tcl``, which stops the run if one is left).
+From the floorplan onwards:
+
+.. code-block:: text
+
+   hold cells by master: BUFx4_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 HB4xp67_ASAP7_75t_R 1325   (functional)
+   hold cells by master: BUFx4_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 HB4xp67_ASAP7_75t_R 1925   (both)
+   ECO of iq_top: nothing to repair
+   func   slow  setup            79.6
+   func   fast  hold             12.3
+   shift  fast  hold             12.3
+
+   hold_buffer_area_pct_top 6.94 8.0 PASS
+   placed_cells_top 24294 24000 FAIL
+   slvt_share_pct_top 13.86 25.0 PASS
+
+The top's hold share went from 10.28% to 6.94% and its placed cells from
+24,823 to 24,294, with 91 port buffers among them. The SLVT share rose from
+4.4% to 13.86%: the power recovery on global routes of t21 gave back 1,921
+buffers and swapped cells to slower thresholds, while in t23 its first step
+was taken back and it changed nothing, so the 3,367 SLVT cells of the setup
+repair behind the tree stayed.
