@@ -22,6 +22,12 @@ top_jobs=${TOP_SIGNOFF_JOBS:-14}
 # that moves the main figures.
 record=${SIGNOFF_RECORD:+--record}
 
+# SIGNOFF_RELEASE=1 judges each level and workload with the release bars
+# (--release): every check runs, nothing may stand open, and the figures
+# must lie within runs/signoff.csv. The folders stay build/signoff/LEVEL-WORKLOAD,
+# where the top's levels check finds the slice's runs.
+release=${SIGNOFF_RELEASE:+--release}
+
 # Each step's time and the peak memory of its processes
 step() {
     local name=$1
@@ -39,7 +45,7 @@ step() {
 signoff_run() {
     local level=$1 variant=$2 jobs=$3
     step ${level}_signoff_$variant signoff run signoff/$level.toml -D variant=$variant -j "$jobs" \
-        $record --out build/signoff/$level-$variant
+        $record $release --out build/signoff/$level-$variant
 }
 
 # SLICE
