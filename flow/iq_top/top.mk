@@ -104,7 +104,8 @@ top-cts: | $(TOP_RESULTS)/3_place.odb
 # cells and 18% less area than with plain buffers on the same global routes.
 # The shift session also reads a bound that keeps it within the functional
 # mode's setup (shift_hold_guard.sdc). Last, each port that meets no buffer
-# gets one (port_buffers.tcl).
+# gets one, and the scan enable and mode trees are repaired again
+# (port_buffers.tcl).
 TOP_HOLD_CELLS ?= HB4xp67_ASAP7_75t_R
 TOP_HOLD = $(TOP_ORFS) HOLD_STAGE_PARASITICS=global_routing HOLD_STAGE_MARGIN=10 HOLD_STAGE_CELLS='$(TOP_HOLD_CELLS)' \
   HOLD_STAGE_ALONE=1 RUN_SCRIPT=$(ROOT)/flow/common/hold.tcl
