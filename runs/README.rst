@@ -623,6 +623,17 @@ and DRC are given once a run reaches the stage that measures them.
      - 41 edges over the adjusted capacity, none over the tracks
      - not run
      - not read
-     - 24,294 cells; 1,929 hold buffers, 6.94% of the top's area; 91 port buffers; the ECO stage found nothing to repair
+     - 24,294 cells; 1,929 hold buffers, 6.94% of the top's area; 91 port buffers; the ECO stage found nothing to repair; sign-off's electrical group failed slew on a scan enable branch (385 ps at SS)
+   * - t24
+     - top
+     - 7eeb667, slice views of c19
+     - GDS, ECO
+     - +77.9
+     - 0
+     - +12.2
+     - not read
+     - not run
+     - not read
+     - 24,306 cells; scan enable and mode trees repaired again on global routes; sign-off's electrical, slack and clocks groups pass (setup +77.5, hold +12.0 ps) (:doc:`area_recovery`)
 
 Function runs are listed with their figures in the README's target table.

@@ -1,4 +1,4 @@
-Area recovery for release 1.1 (runs c08 to c20, t14 to t23)
+Area recovery for release 1.1 (runs c08 to c20, t14 to t24)
 ============================================================
 
 Release 1.0 placed 38,115 cells of the top's own (run t13) and 56,735 in each
@@ -573,3 +573,26 @@ The top's hold share went from 10.28% to 6.94% and its placed cells from
 buffers and swapped cells to slower thresholds, while in t23 its first step
 was taken back and it changed nothing, so the 3,367 SLVT cells of the setup
 repair behind the tree stayed.
+
+A sign-off run of the electrical and slack groups on t23 passed
+``port_buffers`` and slack (setup +71.4 ps, hold +12.1 ps), and failed slew
+at SS in both modes: 39 pins of one scan enable branch, a BUFx2 with 38
+loads, at 385 ps against 320. Case analysis holds scan_en in both modes, and
+on global routes the flow's timer read that branch at 77 ps with it and at
+462 ps without it, so no repair after the placement had seen it. t24 (commit
+7eeb667) frees scan_en and scan_mode for one more slew repair
+on global routes, after the port buffers (24 slew and 1 capacitance
+violations found, 11 buffers inserted, 17 cells resized):
+
+.. code-block:: text
+
+   func   slow  setup            77.9
+   func   fast  hold             12.2
+   shift  fast  hold              6.5  ->  12.2 (ECO stage, one end)
+
+   hold_buffer_area_pct_top 6.93 8.0 PASS
+   placed_cells_top 24306 24000 FAIL
+   slvt_share_pct_top 13.89 25.0 PASS
+
+A sign-off run of the electrical, slack and clocks groups on t24 passed all
+three (setup +77.5 ps, hold +12.0 ps).
