@@ -380,6 +380,14 @@ where 1.0 spent 22,047 on edges and 1,294 on setup. The slice went from
 53,000 target, and repair of the single-cycle loop (setup repair from
 -158 ps behind the clock tree) takes most of the rest.
 
+The slice's hold repair may take HB4xp67 and the plain buffers: c19 has
+1,547 hold cells, 537 HB4xp67, 849 BUFx2 and 161 BUFx4. With the two largest
+hold buffers alone (c20) the slice's hold area grew from 133.1 to 139.3 um2,
+so the slice keeps the plain buffers. The thin cells' pins were the router's
+risk, as at the top: c19's detailed routing (rebuilt unchanged at ca254cb, log ``5_2_route.log``)
+reported no pin without an access point and ended with 0 violations, from
+18,781 after its first pass, and sign-off's routing and DRC groups passed.
+
 Slice c19 came out 1,331 cells above c18, which differs from it only in the
 relaxed output budgets and the synthesis that follows from them. Placement
 and repair move by about that much between runs with small changes, so the
