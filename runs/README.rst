@@ -590,7 +590,7 @@ and DRC are given once a run reaches the stage that measures them.
      - none over the tracks
      - sign-off's sample passed
      - not read
-     - 55,349 cells; SIGNOFF PASS for both workloads in a make signoff at efbb89c that stopped before the top's runs (:doc:`area_recovery`)
+     - 55,349 cells; SIGNOFF PASS for both workloads in a make signoff at efbb89c that stopped before the top's runs, and again, rebuilt unchanged, in the 1.1 record run at 7eeb667 (:doc:`area_recovery`, :doc:`record_1_1`)
    * - t21
      - top
      - efbb89c, slice views of c19
@@ -634,6 +634,6 @@ and DRC are given once a run reaches the stage that measures them.
      - not read
      - not run
      - not read
-     - 24,306 cells; scan enable and mode trees repaired again on global routes; sign-off's electrical, slack and clocks groups pass (setup +77.5, hold +12.0 ps) (:doc:`area_recovery`)
+     - 24,306 cells; scan enable and mode trees repaired again on global routes; rebuilt unchanged by the 1.1 record run at 7eeb667, SIGNOFF PASS for both workloads, virus power 90.7 mW (:doc:`area_recovery`, :doc:`record_1_1`)
 
 Function runs are listed with their figures in the README's target table.

@@ -12,53 +12,69 @@ staggered scan shift mode.
 
 <img src="doc/images/iq_top_routed.png" alt="The routed top with its eight slices" width="140">
 
-Release 1.0 is **signed off**. The sign-off command's release runs
-(`--release`) gave SIGNOFF PASS for `iq_slice` and `iq_top` in both workloads
-(the power virus in functional mode and continuous shift) at commit 6b5c66d,
-on the layouts of one `make signoff` run in a clean checkout of commit
-ae7811b, whose layout inputs are those of the release. Every one of the
-project's own checks passed on those layouts at both commits. Nothing stands
-in `signoff/pending` (runs/release_1_0.rst, runs/closing_signoff.rst).
+Release 1.0 is **signed off** at commit 6b5c66d (runs/release_1_0.rst), and a
+checkout of that commit rebuilds it.
+
+Release 1.1 recovers the area and power that 1.0's layout steps spent beyond
+what any limit or timing asked, with 1.0's RTL and testbench. It is **not yet
+released**. One `SIGNOFF_RECORD=1 make signoff` in a clean checkout of commit
+7eeb667 (slice run c19, top run t24) gave SIGNOFF PASS for `iq_slice` and
+`iq_top` in both workloads (the power virus in functional mode and
+continuous shift) and renewed runs/signoff.csv (runs/record_1_1.rst). Every
+own check passed except the two 1.1 targets for placed cells, which three or
+more attempts each missed and which stand in `signoff/pending`. The release
+run, `SIGNOFF_RELEASE=1 make signoff` in a clean checkout of the release
+commit, has not been run.
 
 ## Targets and results
 
-Layout and sign-off figures come from the release runs of 1.0 on the
-layouts of runs c07 (slice) and t13 (top), built by one `make signoff` in a
-clean checkout of commit ae7811b (runs/release_1_0.rst); function figures from
-the benches at commit 6b5c66d. The virus's power and IR drop are taken over
-the stretch of the run in which every slice picks every cycle.
+Layout and sign-off figures come from the 1.1 record run at commit 7eeb667
+(runs c19 and t24, runs/record_1_1.rst); function figures from the benches,
+which are 1.0's. The virus's power and IR drop are taken over the stretch of
+the run in which every slice picks every cycle.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured (1.1 record run) | Run |
 |---|---|---|---|
 | Sustained picks per cycle | at least 6.0 | 6.0 | top bench `sustained` |
 | Peak picks per cycle | 8 | 8 | top bench `peak` |
 | Local dependent gap | at most 1 cycle | 1 | top bench `chains`, slice bench `local_gap` |
 | Remote dependent gap | at most 4 cycles | 4 | top bench `chains` |
-| Cells per slice | about 26,000 | 45,344 after synthesis, 56,735 placed | c07 |
-| Cells in the top | about 15,000 | 11,024 after synthesis, 38,115 placed | t13 |
-| Setup at SS, 40 ps uncertainty | slack at least 0 | slice +12.8 ps; top +53.0 ps; flat +14.8 ps | c07, t13, flat |
-| Hold at SS and FF, 8 ps, both modes | slack at least 0 | slice +11.6 ps; top +9.3 ps; flat +10.6 ps | c07, t13, flat |
-| SLVT share | at most 25% of cells | 5.34% of the whole design (slice 4.9%, top 10.56%) | targets |
-| Port budgets | dispatch 550, issue 500, load pipe 625, AHB 900 ps | in the constraints; sign-off's sdc, clocks and slack checks pass | c07, t13 |
-| Hold buffers | under 8% of cell area | 3.06% of the whole design; slice 2.95%, top 4.56% | targets |
-| Static IR drop at 1.25 times power | at most 3% (slice 0.6%, top 1.8% at the workload's power) | slice 0.325% virus, 0.173% shift; top 0.983% virus, 0.538% shift; the levels add to at most 1.275% for the virus (VSS, 1.594% at 1.25 times its power) and 0.710% for shift (VDD, 0.888%) | 1.0 |
+| Cells per slice | about 26,000 | 45,288 after synthesis, 55,349 placed (1.1 target 53,000: missed) | c19 |
+| Cells in the top | about 15,000 | 11,024 after synthesis, 24,306 placed (1.1 target 24,000: missed) | t24 |
+| Setup at SS, 40 ps uncertainty | slack at least 0 | slice +28.7 ps; top +77.5 ps; flat +43.2 ps | c19, t24, flat |
+| Hold at SS and FF, 8 ps, both modes | slack at least 0 | slice +10.3 ps; top +12.0 ps; flat +10.1 ps | c19, t24, flat |
+| SLVT share | at most 25% of cells | 6.77% of the whole design (slice 6.38%, top 13.89%) | targets |
+| Port budgets | dispatch 550, issue 500, load pipe 625, AHB 900 ps | in the constraints; sign-off's sdc, clocks and slack checks pass | c19, t24 |
+| Hold buffers | under 8% of cell area | 2.08% of the whole design; slice 1.84%, top 6.93% | targets |
+| Static IR drop at 1.25 times power | at most 3% (slice 0.6%, top 1.8% at the workload's power) | slice 0.254% virus, 0.176% shift; top 0.933% virus, 0.555% shift | c19, t24 |
+| Virus power of the top with its slices | below 1.0's 93.7 mW (1.1 target) | 90.7 mW, of which the top's own 16.1 mW; slice 9.34 mW | t24, c19 |
 | Channels between slices | at most 10 um | 5.47 um | targets |
-| Scan chains per slice | eight, within 5% | eight of 576 to 577 flops | targets |
+| Scan chains per slice | eight, within 5% | eight, balanced within 0.17% | targets |
 | Lockup latches | at every phase crossing | 24 of 24 crossings | targets |
 | Shift through every chain | all four phases | eight chains of the final netlists, aligned by `scan_phase` alone, with a burst stopped and restarted; lengths equal to the chain definitions | shift simulation, chain check |
-| Shift clocks across mode changes | bursts of whole periods, no slice clock edge at a mode change (interface specification, Scan shift) | four bursts with six capture pulses, every edge in place | shift-mode check |
+| Shift clocks across mode changes | bursts of whole periods, no slice clock edge at a mode change (interface specification, Scan shift) | on the RTL and on the final netlists of both levels, with the chains loaded through `scan_in` | shift-mode check |
 | Control outputs after reset | never unknown | none unknown on the final netlists | four-state check |
-| Outline at RTL freeze | slice at most 12,775 um², top at most 134,615 um² | 12,774 um² and 134,615 um² | c07, t13 |
+| Outline at RTL freeze | slice at most 12,775 um², top at most 134,615 um² | 12,774 um² and 134,615 um² | c19, t24 |
+
+1.1 against 1.0, from the record files of both (runs/record_1_1.rst):
+
+| Figure | 1.0 (c07, t13) | 1.1 record (c19, t24) |
+|---|---|---|
+| Placed cells: slice, top, whole block | 56,735; 38,115; 491,995 | 55,349; 24,306; 467,098 |
+| Virus power: top with slices, the top's own, slice | 93.7; 19.6; 9.26 mW | 90.7; 16.1; 9.34 mW |
+| Setup at SS: slice, top, flat | +12.8; +53.0; +14.8 ps | +28.7; +77.5; +43.2 ps |
+| Hold: slice, top, flat | +11.6; +9.3; +10.6 ps | +10.3; +12.0; +10.1 ps |
 
 "targets", "flat", "shift simulation", "chain check", "shift-mode check" and
 "four-state check" are the project's own checks (doc/checks.rst), run by
 `make signoff` on the final layouts. The timing and IR tables per mode,
 corner and rail, and the worst paths, are in doc/results.rst, generated by
-`make results` from the reports of the release runs. The slice's size is
-explained in runs/entries.rst, and the placed cells of both levels by class in
-runs/placed_cells.rst: the function needs about 45,000 cells a slice at the
-floor of 24 entries, 75% over the estimate, and the placed total is about
-492,000 (eight slices of 56,735 and the top's 38,115) cells against the estimate of 223,000.
+`make results` from the reports of the 1.1 record run. The slice's size is
+explained in runs/entries.rst, the placed cells of both levels by class in
+runs/placed_cells.rst (1.0) and runs/area_recovery.rst (1.1): the function
+needs about 45,000 cells a slice at the floor of 24 entries, 75% over the
+estimate, and the placed total is 467,098 (eight slices of 55,349 and the
+top's 24,306) against the estimate of 223,000.
 
 The runs are listed in [runs/](runs/README.rst), with a record of each run that
 decided something.
@@ -102,15 +118,18 @@ workloads (the power virus in functional mode and continuous shift in shift
 mode), and then the project's own checks on the final layouts. The slice's
 two runs share the machine with the top's layout, and the top's two runs go
 one after the other, since each peaks at about 21 GB (runs/signoff_memory.rst).
-In one piece on this machine (15 cores, 47 GB) it took 194 minutes, with a
-peak of 26 GB in the top's virus run. `SIGNOFF_RECORD=1` renews
-runs/signoff.csv from the runs.
+In one piece on this machine (15 cores, 47 GB) it took 194 minutes for 1.0,
+with a peak of 26 GB in the top's virus run. `SIGNOFF_RECORD=1` renews
+runs/signoff.csv from the runs, and `SIGNOFF_RELEASE=1` runs the four
+sign-off runs with the release bars (`--release`), which compare their
+figures with runs/signoff.csv and allow nothing open.
 
-A release is judged by `signoff run signoff/LEVEL.toml -D variant=WORKLOAD
---release --out build/release/LEVEL-WORKLOAD` for each level and workload on
-the final layouts. It compares its figures with runs/signoff.csv and allows
-nothing open. For 1.0 the four runs took 51 to 129 minutes each, on a machine
-shared with the other runs (runs/release_1_0.rst).
+Release 1.0 was judged by `signoff run signoff/LEVEL.toml -D
+variant=WORKLOAD --release --out build/release/LEVEL-WORKLOAD` for each level
+and workload on the final layouts of a `make signoff`; the four runs took 51
+to 129 minutes each, on a machine shared with the other runs
+(runs/release_1_0.rst). A checkout of 1.0's release commit, 6b5c66d, still
+rebuilds 1.0.
 
     make handoff
 
@@ -144,21 +163,31 @@ slice bench) changed it since.
 
 ## Open
 
+- Release 1.1 is not released: its release run (`SIGNOFF_RELEASE=1 make
+  signoff` in a clean checkout of the release commit, which compares every
+  figure with the record of 7eeb667) has not been run.
+- Two 1.1 targets are missed and stand in `signoff/pending` with their
+  attempts: the slice's placed cells (55,349 against 53,000) and the top's
+  (24,306 against 24,000) (runs/area_recovery.rst).
+- doc/integration.rst describes the 1.0 layouts (c07, t13) until it is
+  rewritten from the 1.1 release run; doc/results.rst gives the figures of
+  the 1.1 record run.
+- `make handoff` on the 1.1 record layouts fails its comparison of the top's
+  timing model with the layout: at 30 ps of port slew and 20 fF, about 110 of
+  938 setup arcs a corner, among them the AHB inputs, are up to 3.0 ps
+  optimistic against a tolerance of 2 ps (runs/record_1_1.rst,
+  Hand-off views). The abstract and every other arc pass.
 - Three top mutants survive (29 of 30 and 18 of 20 caught). Each sits in
   load-only state of a slice that never receives loads, which no port of the
   top can show (doc/checks.rst, Top tests that reach every entry).
-- No whole `make signoff` was run at the release commit: the release runs
-  judged the layouts built at ae7811b, whose layout inputs are unchanged.
 - The top's virus stretch, in which every slice picks every cycle, lasts 48
   cycles: six dispatch lanes cannot refill eight slices that each pick once a
   cycle. Over the whole run the top averages 6.1 picks per cycle.
-- The slice's size (runs/entries.rst), and the top's repair on global routes,
-  which inserts about 19,000 buffers to hold edges faster than the library's
-  limit (runs/placed_cells.rst).
+- The slice's size (runs/entries.rst).
 - The reference model's age check on a stale producer index is not exercised
   by the Murphi pipeline model (doc/models.rst).
-- The top's LEF abstract and Liberty timing model were added to the hand-off
-  after the release runs, and no run has judged them. The top has no timing
-  model of its shift mode.
-- DRC in every sign-off run reads a sample of windows (36 of 128 in the slice,
-  282 of 1,407 at the top), and the kit has no LVS deck (runs/release_1_0.rst).
+- The top has no timing model of its shift mode (doc/integration.rst, Top
+  views against the layout, gives the reason). Its functional Liberty model
+  and LEF abstract are held to the layout by `make handoff`.
+- DRC in every sign-off run reads a sample of windows, and the kit has no LVS
+  deck (runs/release_1_0.rst).
