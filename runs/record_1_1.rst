@@ -205,9 +205,12 @@ corners. With 30 ps of port slew and a 20 fF load, 109 (SS), 108 (TT) and
 118 (FF) of the 938 setup arcs lay outside it, the model up to 3.0 ps
 optimistic; hold and clock-to-output arcs stayed within. The report names the
 AHB address and write-data inputs in the first 40 misses of each corner, and
-its worst arc is on ``disp_class[14]``; in t24 these inputs reach their
-registers through hold buffers. Why the model's tables miss there was not
-traced, and the miss stands open.
+its worst arc is on ``disp_class[14]``. The first cell at these inputs is
+not of one kind: ``ahb_hwdata[14]`` meets an HB4xp67, ``ahb_haddr[2]`` an
+INVx2 and ``disp_class[14]`` a BUFx4 and an HB4xp67, while the lane inputs,
+which also meet an HB4xp67 (``disp_dst[24]``), stay within the tolerance. Why
+the model's tables miss there was not traced further, and the miss stands
+open.
 
 What was not run
 ----------------
