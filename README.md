@@ -21,10 +21,12 @@ released**. One `SIGNOFF_RECORD=1 make signoff` in a clean checkout of commit
 7eeb667 (slice run c19, top run t24) gave SIGNOFF PASS for `iq_slice` and
 `iq_top` in both workloads (the power virus in functional mode and
 continuous shift) and renewed runs/signoff.csv (runs/record_1_1.rst). Every
-own check passed except the two 1.1 targets for placed cells, which three or
-more attempts each missed and which stand in `signoff/pending`. The release
+own check of that run passed except the two 1.1 targets for placed cells,
+which three or more attempts each missed and which stand in
+`signoff/pending`. The release
 run, `SIGNOFF_RELEASE=1 make signoff` in a clean checkout of the release
-commit, has not been run.
+commit, has not been run, and `make handoff` fails its comparison of the
+top's timing model with these layouts (Open, below).
 
 ## Targets and results
 
@@ -119,7 +121,8 @@ mode), and then the project's own checks on the final layouts. The slice's
 two runs share the machine with the top's layout, and the top's two runs go
 one after the other, since each peaks at about 21 GB (runs/signoff_memory.rst).
 In one piece on this machine (15 cores, 47 GB) it took 194 minutes for 1.0,
-with a peak of 26 GB in the top's virus run. `SIGNOFF_RECORD=1` renews
+with a peak of 26 GB in the top's virus run, and 171 minutes for the 1.1
+record run, with a peak of 24.8 GB. `SIGNOFF_RECORD=1` renews
 runs/signoff.csv from the runs, and `SIGNOFF_RELEASE=1` runs the four
 sign-off runs with the release bars (`--release`), which compare their
 figures with runs/signoff.csv and allow nothing open.
