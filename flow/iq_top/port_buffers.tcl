@@ -29,13 +29,39 @@ proc meets_only_buffers {net} {
   return 1
 }
 
+# FAR INPUTS (off unless PORT_BUFFER_REACH_UM is set)
+# An input that meets only buffers can still drive a long wire from its pin to
+# them. On t24, 23 inputs drove 9.7 to 15.6 fF straight into a hold buffer,
+# and the top's timing model, written from that layout, was up to 3.0 ps
+# optimistic on their setup arcs at 30 ps of port slew: the timer adds the
+# wire's own slew to the port's at the buffer, and the model's tables grow
+# more slowly with the port's slew. With PORT_BUFFER_REACH_UM set, an input
+# whose pin lies farther than that (x plus y) from any pin that it meets gets
+# a buffer at the pin as well, which keeps the wire from the pin short. Trial
+# t25 set 10 um: 287 more ports buffered, and the model matched the layout at
+# every corner.
+set reach [expr {[info exists ::env(PORT_BUFFER_REACH_UM)] && $::env(PORT_BUFFER_REACH_UM) ne "" ?
+                 round($::env(PORT_BUFFER_REACH_UM) * $dbu) : -1}]
+proc far_input {bterm net} {
+  if {$::reach < 0 || [$bterm getIoType] ne "INPUT"} { return 0 }
+  set box [$bterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    if {abs($x - $px) + abs($y - $py) > $::reach} { return 1 }
+  }
+  return 0
+}
+
 log_cmd global_route -start_incremental
 set buffered {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
   if {[llength [$net getITerms]] == 0} continue
-  if {[meets_only_buffers $net]} continue
+  if {[meets_only_buffers $net] && ![far_input $bterm $net]} continue
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]

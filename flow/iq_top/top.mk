@@ -107,6 +107,10 @@ top-cts: | $(TOP_RESULTS)/3_place.odb
 # gets one, and the scan enable and mode trees are repaired again
 # (port_buffers.tcl).
 TOP_HOLD_CELLS ?= HB4xp67_ASAP7_75t_R
+# Empty: inputs that meet only buffers get none at the pin (the 1.1 layout).
+# A length in um buffers each input whose pin is farther than that from what
+# it meets (port_buffers.tcl; trial t25 set 10).
+TOP_PORT_BUFFER_REACH_UM ?=
 TOP_HOLD = $(TOP_ORFS) HOLD_STAGE_PARASITICS=global_routing HOLD_STAGE_MARGIN=10 HOLD_STAGE_CELLS='$(TOP_HOLD_CELLS)' \
   HOLD_STAGE_ALONE=1 RUN_SCRIPT=$(ROOT)/flow/common/hold.tcl
 
@@ -120,6 +124,7 @@ top-grt: | $(TOP_RESULTS)/4_cts.odb
 	$(TOP_HOLD) HOLD_STAGE_INPUT=5_1_grt_func.odb HOLD_STAGE_SDC=5_1_shift_hold.sdc \
 	  HOLD_STAGE_OUTPUT=5_1_grt_hold.odb RUN_LOG_NAME_STEM=5_1_shift_hold run
 	$(TOP_ORFS) PORT_BUFFER_INPUT=5_1_grt_hold.odb PORT_BUFFER_SDC=5_1_grt.sdc PORT_BUFFER_OUTPUT=5_1_grt.odb \
+	  PORT_BUFFER_REACH_UM='$(TOP_PORT_BUFFER_REACH_UM)' \
 	  RUN_SCRIPT=$(TOP_FLOW_DIR)/port_buffers.tcl RUN_LOG_NAME_STEM=5_1_port_buffers run
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile top-report-grt
 
