@@ -31,9 +31,10 @@ proc meets_only_buffers {net} {
 
 # FAR INPUTS (off unless PORT_BUFFER_REACH_UM is set)
 # An input that meets only buffers can still drive a long wire from its pin to
-# them. On t24, 23 inputs drove 9.7 to 15.6 fF straight into a hold buffer,
-# and the top's timing model, written from that layout, was up to 3.0 ps
-# optimistic on their setup arcs at 30 ps of port slew: the timer adds the
+# them. On t24 the top's timing model was up to 3.0 ps optimistic on the
+# setup arcs of 63 inputs at 30 ps of port slew, each of which drove 7.7 to
+# 19.5 fF from its pin to its first cell (a hold buffer at 40 of them, a
+# repair buffer away from the pin at 22, an inverter at one): the timer adds the
 # wire's own slew to the port's at the buffer, and the model's tables grow
 # more slowly with the port's slew. With PORT_BUFFER_REACH_UM set, an input
 # whose pin lies farther than that (x plus y) from any pin that it meets gets
