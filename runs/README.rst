@@ -7,6 +7,11 @@ at the slow corner (SS, 0.63 V, 100 C) with 40 ps setup uncertainty and 5%
 derates, in ps. "GPL" is global placement before any repair. Hold, overflow
 and DRC are given once a run reaches the stage that measures them.
 
+Release 1.0 is commit 6b5c66d on the layouts of c07 and t13
+(:doc:`release_1_0`), and release 1.1 is commit 7436b86 on the layouts of c19
+and t24 (:doc:`release_1_1`); a checkout of either commit rebuilds its
+layouts.
+
 .. list-table::
    :header-rows: 1
 
@@ -635,5 +640,27 @@ and DRC are given once a run reaches the stage that measures them.
      - not run
      - not read
      - 24,306 cells; scan enable and mode trees repaired again on global routes; rebuilt unchanged by the 1.1 record run at 7eeb667, SIGNOFF PASS for both workloads, virus power 90.7 mW (:doc:`area_recovery`, :doc:`record_1_1`)
+   * - t25
+     - top
+     - c8242d3 with ``TOP_PORT_BUFFER_REACH_UM = 10``, from t24's hold stage, slice views of c19
+     - GDS, ECO
+     - +56.9
+     - 0
+     - +12.1
+     - not read
+     - not run
+     - not read
+     - trial, not released: 24,592 cells; a buffer at each input pin more than 10 um from what it meets, 378 ports buffered (t24: 91); the top's timing model then matched the layout at every corner (``make handoff-views-check``), where t24's missed on 63 inputs; the worst setup path moved to slice 7 into ``u_issue.iss_vec``; no sign-off run (:doc:`release_1_1`)
+   * - 1.1
+     - both
+     - 7436b86 (layouts c19 and t24, rebuilt by the release run)
+     - ``SIGNOFF_RELEASE=1 make signoff``: layouts, sign-off ``--release`` for both workloads at both levels, own checks
+     - +28.7 slice, +77.5 top, +43.2 flat
+     - 0
+     - +10.3 slice, +12.0 top, +10.1 flat
+     - not read
+     - 0
+     - not read
+     - SIGNOFF PASS in all four release runs, their figures equal to the record run's; own checks all pass but the two placed-cell targets (55,349 and 24,306); virus power 90.7 mW; 199 minutes, peak 23.9 GB; ``make handoff`` fails its model comparison on 63 inputs (:doc:`release_1_1`)
 
 Function runs are listed with their figures in the README's target table.

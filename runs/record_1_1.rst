@@ -203,23 +203,20 @@ abstract matched the GDS (1,295 pins). With no port slew and a 4 fF load every
 arc of the Liberty model lay within the tolerance of 2 ps or 0.5% at all three
 corners. With 30 ps of port slew and a 20 fF load, 109 (SS), 108 (TT) and
 118 (FF) of the 938 setup arcs lay outside it, the model up to 3.0 ps
-optimistic; hold and clock-to-output arcs stayed within. The report names the
-AHB address and write-data inputs in the first 40 misses of each corner, and
-its worst arc is on ``disp_class[14]``. The first cell at these inputs is
-not of one kind: ``ahb_hwdata[14]`` meets an HB4xp67, ``ahb_haddr[2]`` an
-INVx2 and ``disp_class[14]`` a BUFx4 and an HB4xp67, while the lane inputs,
-which also meet an HB4xp67 (``disp_dst[24]``), stay within the tolerance. Why
-the model's tables miss there was not traced further, and the miss stands
-open.
+optimistic; hold and clock-to-output arcs stayed within. The report lists
+only its first 40 misses; read whole, the misses fall on 63 inputs, each of
+which drives 7.7 to 19.5 fF of wire from its pin to its first cell. The cause
+was traced after this run: the model writer and the timer treat the slew
+along that wire differently, and buffers at those pins mend it (trial t25,
+``runs/release_1_1.rst``, section The hand-off on 1.1).
 
 What was not run
 ----------------
 
-- The release run. Its folders would be those of this run, and its
-  verdicts would compare every main figure with the record written here.
-- ``doc/integration.rst`` was not rewritten for these layouts: its figures
-  (clock arrivals, skew, pin places, port slacks, IR by rail) are still those
-  of 1.0 (runs c07 and t13). ``make results`` was run on this run's reports,
-  and ``doc/results.rst`` now gives its figures, labelled "1.1 record".
+- The release run, made afterwards at 7436b86 (:doc:`release_1_1`).
+- ``doc/integration.rst`` was not rewritten for these layouts in this run;
+  it was rewritten from the release run. ``make results`` was run on this
+  run's reports and labelled "1.1 record"; ``doc/results.rst`` now gives the
+  release run's, which are the same figures.
 - DRC in each sign-off run reads a sample of windows, as in 1.0, and the kit
   has no LVS deck.

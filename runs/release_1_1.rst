@@ -1,0 +1,314 @@
+Release 1.1
+===========
+
+Release 1.1 is the design at commit 7436b86, on the layouts that one
+``SIGNOFF_RELEASE=1 make signoff`` built and judged in a clean clone of that
+commit, with ``build/`` a link to an empty folder under ``/var/cache`` and an
+empty home. The run rebuilt both levels from the RTL (slice run c19, top run
+t24), ran the ECO stage at the end of each level's layout, ran the sign-off
+command with ``--release`` for both workloads of each level, and then the
+project's own checks. A release run compares its main figures with the
+committed ``runs/signoff.csv``, written by the record run of 1.1 at 7eeb667
+(:doc:`record_1_1`), and allows nothing open.
+
+Between 7eeb667 and 7436b86 only ``README.md``, ``doc/results.rst``, the
+layout pictures under ``doc/images``, ``runs/``, ``tools/README.rst`` and the
+text of the top's row in ``signoff/pending`` changed (``git diff --stat
+7eeb667 7436b86``). The release run built the same layouts as the record run:
+the final DEF and netlists of both levels are equal, byte for byte, to the
+record run's.
+
+The RTL and the testbench are 1.0's. ``signoff lock`` compares ``tb/`` with
+the locked testbench in each sign-off run (the lock group).
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Time (s)
+     - Peak memory (GB)
+   * - ``slice_layout``
+     - PASS
+     - 573
+     - 2.0
+   * - ``top_layout``
+     - PASS
+     - 531
+     - 1.6
+   * - ``iq_slice_signoff_virus``
+     - SIGNOFF PASS iq_slice-virus: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+     - 3,155
+     - 14.8
+   * - ``iq_slice_signoff_shift``
+     - SIGNOFF PASS iq_slice-shift: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+     - 3,347
+     - 13.0
+   * - ``iq_top_signoff_virus``
+     - SIGNOFF PASS iq_top-virus: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     - 3,967
+     - 23.9
+   * - ``iq_top_signoff_shift``
+     - SIGNOFF PASS iq_top-shift: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     - 3,534
+     - 23.4
+
+Each sign-off run was a release run (``--release``; ``"release": true`` in
+its ``report.json``), and its ``record`` check compared the run's figures with
+``runs/signoff.csv`` and passed. Against the record run (:doc:`record_1_1`),
+each run passed one more check, ``record``, which a ``--record`` run does not
+judge, and every figure of the four reports is the same but the simulator's
+own run time. The whole run took 199 minutes (``real 198m34s``), with a peak
+of 23.9 GB in the top's virus run; its summary line reads ``16 passed, 1
+failed``, and make then exits with an error, since ``targets`` failed (below).
+
+The runs shared the machine: the slice's two runs went beside the top's
+layout and a trial run of the top's port buffers (t25, below), and a CI trial
+(``.ci/run`` in a clean clone of 6faf58a: 7 passed, 0 failed, 21 minutes) ran
+beside the top's virus run. That run took 3,967 s against 3,019 s in the
+record run, which also had a CI trial beside it; the difference was not
+traced.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Time (s)
+     - Peak memory (GB)
+   * - ``targets``
+     - FAIL
+     - 34
+     - 0.3
+   * - ``shift_slice``
+     - PASS
+     - 18
+     - 0.4
+   * - ``shift_top``
+     - PASS
+     - 46
+     - 2.6
+   * - ``chains``
+     - PASS
+     - 40
+     - 2.4
+   * - ``xcheck_netlist``
+     - PASS
+     - 4
+     - 0.6
+   * - ``shift_modes``
+     - PASS
+     - 2
+     - 0.0
+   * - ``shift_modes_netlist``
+     - PASS
+     - 84
+     - 3.6
+   * - ``top_views``
+     - PASS
+     - 64
+     - 0.7
+   * - ``flat_timing``
+     - PASS
+     - 100
+     - 2.1
+   * - ``bad_inputs``
+     - PASS
+     - 88
+     - 0.2
+   * - ``bad_flat_timing``
+     - PASS
+     - 6
+     - 0.1
+
+``targets`` failed on exactly the two items that stand in
+``signoff/pending``, the 1.1 targets for placed cells; every other item
+passed. Its lines, and those of the flat timing, are the record run's, line
+for line (``runs/excerpts/release_1_1/targets.txt`` and
+``flat_timing.txt``):
+
+.. code-block:: text
+
+   hold_buffer_area_pct_slice 1.84 8.0 PASS
+   hold_buffer_area_pct_top 6.93 8.0 PASS
+   hold_buffer_area_pct 2.08 8.0 PASS
+   placed_cells_slice 55349 53000 FAIL
+   placed_cells_top 24306 24000 FAIL
+   slvt_share_pct 6.77 25.0 PASS
+   channel_um 5.472 10.0 PASS
+   flat_setup_slack_func_SS 43.208 0 PASS
+   flat_hold_slack_shift_FF 10.143 0 PASS
+
+``shift_modes_netlist`` is the shift-mode check on the final netlists of both
+levels, and ``chains`` the chain definitions against a shift simulation of
+them; the chains are those of the record run. The verdict lines and each
+group's line of the four sign-off runs are in ``runs/excerpts/release_1_1/``.
+
+Figures against 1.0
+-------------------
+
+The 1.1 figures are the release run's and equal the record run's
+(:doc:`record_1_1`, Figures against 1.0), which compares them with 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (c07, t13)
+     - 1.1 (c19, t24)
+   * - Placed cells: slice, top's own, whole block
+     - 56,735; 38,115; 491,995
+     - 55,349; 24,306; 467,098
+   * - Virus power: top with its slices, the top's own, slice (mW)
+     - 93.69; 19.59; 9.26
+     - 90.74; 16.05; 9.34
+   * - Shift power: top with its slices, slice (mW)
+     - 66.58; 7.06
+     - 66.50; 7.29
+   * - Setup at SS: slice, top, flat (ps)
+     - +12.8; +53.0; +14.8
+     - +28.7; +77.5; +43.2
+   * - Hold, worst of SS and FF and both modes: slice, top, flat (ps)
+     - +11.6; +9.3; +10.6
+     - +10.3; +12.0; +10.1
+   * - Hold buffers, share of cell area: top's own, whole block
+     - 4.56%; 3.06%
+     - 6.93%; 2.08%
+   * - Static IR drop at the workload's power, worst rail, virus: top, slice
+     - 0.983%; 0.325%
+     - 0.933%; 0.254%
+
+Each level gave up no setup slack against 1.0: the slice gained 15.9 ps,
+the top 24.5 ps and the flat block 28.4 ps. Hold fell by 1.3 ps in the slice
+and 0.5 ps in the flat block, and rose by 2.7 ps in the top.
+
+The hand-off on 1.1
+-------------------
+
+``make handoff`` on the release layouts fails its comparison of the top's
+timing model with the layout, as it did after the record run
+(``runs/excerpts/release_1_1/top_views.txt``): the LEF abstract matches the
+GDS (1,295 pins), every arc lies within the tolerance of 2 ps or 0.5% at the
+constraints' port conditions (point 0), and at 30 ps of port slew and 20 fF
+(point 1) 109 (SS), 108 (TT) and 118 (FF) of the 938 setup arcs are outside
+it, the model up to 3.0 ps optimistic. Hold and clock-to-output arcs stay
+within.
+
+Trace. The report lists its first 40 misses only. Read whole (the
+comparison's own functions on the same files), the misses fall on 55 to 63
+inputs a corner, 63 in all: 25 AHB write data inputs, 18 of ``disp_class``, 6
+of ``disp_valid``, 6 of ``disp_payload``, 3 of ``ld_miss_id``, 2 of
+``ld_fill_id`` and one each of ``ld_hit``, ``ahb_haddr`` and ``scan_in``. The
+top's final database, read with the SS SPEF of the hand-off, gives each of
+them 7.7 to 19.5 fF of wire from its pin to its first cell: a hold buffer
+(HB4xp67) at 40, a repair buffer away from the pin at 22 and an inverter at
+one. Run again at more points (clock port slew, data port slew, load), the
+worst setup miss grows with the data port's slew alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point (ps/ps/fF)
+     - Setup arcs outside, SS
+     - Worst, model less layout (ps)
+   * - 0/0/4, 10/10/4
+     - 0, 0
+     - +1.13, +1.11
+   * - 30/0/20
+     - 0
+     - +1.19
+   * - 20/20/20
+     - 0
+     - -1.89
+   * - 0/30/20, 30/30/20, 30/30/4
+     - 111, 109, 109
+     - -2.93
+   * - 40/40/20
+     - 126
+     - -3.78
+   * - 60/60/20
+     - 94
+     - -4.89
+
+At 40 ps both slews are index values of the model's tables, so the miss is
+not the interpolation. For ``ahb_hwdata[14]`` at SS with 0 ps on the clock
+port, the model's table less the layout is 0.00, -0.11, -0.47, -1.78, -3.37
+and -4.12 ps at data port slews of 0, 5, 10, 20, 40 and 80 ps. In the layout
+session the slew at the first cell's input is the port's slew plus 30.5 ps
+of the wire's own (30.5, 35.5, 40.5, 50.5, 70.5 and 110.5 ps), and the
+port-to-register delay grows with it; the model's table grows by less. With
+every other input's slew held at 0 the layout's figure is the same as with
+all at 30 ps, so the slews of other inputs play no part. The model writer and
+the timer treat the slew along a port's wire differently, and no index
+setting of the model changes that.
+
+Trial t25. ``TOP_PORT_BUFFER_REACH_UM`` (``flow/iq_top/top.mk``, commit
+c8242d3, empty in 1.1) gives a buffer at the pin to every input whose pin
+lies farther than the given length from any pin that it meets. t25 set it to
+10 um and ran the top from t24's hold stage on to GDS in a work folder
+(``make`` at the same thread count; with the setting empty the same steps
+rebuilt t24's final DEF exactly). 378 ports were buffered against 91 in t24,
+and the top had 24,592 placed cells against 24,306. The flow's ECO stage
+measured setup +56.9 ps at SS (t24: +77.9; the worst path now runs from
+slice 7 into ``u_issue.iss_vec``), hold +12.1 ps at FF (t24: +12.2) and no
+slew, load or fanout miss. ``make handoff-views-check`` on t25 passed at
+every corner and both points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - SS, points 0 and 1
+     - TT, points 0 and 1
+     - FF, points 0 and 1
+   * - setup
+     - +1.17, +1.21
+     - +0.93, +0.98
+     - +0.62, +0.64
+   * - hold
+     - +0.01, -0.06
+     - +0.01, -0.09
+     - -0.01, -0.06
+   * - clock-to-output, late
+     - -1.84, -1.62
+     - +1.21, -1.32
+     - +0.86, -1.61
+   * - clock-to-output, early
+     - -2.45, -2.82
+     - -1.16, -1.89
+     - -0.99, -2.44
+
+t25 had no sign-off run and is not released: taking it would have meant a
+new record run and a new release run. It is the layout change that the next
+release can take, at the cost of 286 cells against a top that already
+misses its 1.1 target of 24,000.
+
+What was not run
+----------------
+
+- No ``signoff run ... --release`` was made apart from the four inside
+  ``make signoff``; they are the release runs.
+- DRC in every sign-off run reads a drawn sample of windows: 36 of the
+  slice's 128 and 282 of the top's 1,407. No full-die DRC was run.
+- The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
+  pins and extracted no device, and at the top it did not look inside the
+  slices.
+- Equivalence was compared with ``scan_en`` at 0 (and ``scan_mode`` at 0 at
+  the top), and the ``scan_out`` outputs were not compared.
+- The power runs take their activity from simulations without cell delays,
+  so glitch power is left out.
+- ``make handoff`` was run on the release layouts and failed (above), so no
+  hand-off manifest was written for 1.1. ``doc/integration.rst`` gives the
+  release run's figures (clock arrivals and port skew from its reports, pins
+  from the top's final DEF), and its port slacks per group come from a
+  session of the top's final database with the hand-off's SPEF; the worst of
+  that session agrees with the sign-off's within 0.4 ps.
+- t25 had no sign-off run, no flat timing and no power run.
+- The slice's rise in power against 1.0 (0.07 mW in the virus, 0.24 mW in
+  shift) was not traced.
