@@ -5,26 +5,28 @@ Leuser-IQ is the issue scheduler of one core. It sits between rename and the
 register-file read and listens to the load pipe. The block, ``iq_top``, places
 one hardened slice (``iq_slice``) eight times in two columns beside a central
 spine, and is delivered as one hard block in ASAP7 at 800 MHz, 202.014 by
-666.36 um (the outline at RTL freeze, built in runs c07 and t13). The port
+666.36 um (the outline at RTL freeze, built in runs c19 and t24). The port
 and cycle contract is the interface specification, *Leuser-IQ interface*, and
 the design is described in the *Leuser-IQ specification*. Neither is repeated
 here.
 
-The block is signed off in run c07 for the slice and t13 for the top, both
-built from commit ae7811b. Each level passed its sign-off for both workloads,
-the functional power virus and continuous shift, with every project check.
-Release 1.0 (commit 6b5c66d) was judged on these layouts by the sign-off
-command's release runs, which passed at both levels for both workloads.
-Every measured figure below names its run, and "1.0" marks a figure of the
-release runs. Coordinates are in um from the
+The block is signed off in run c19 for the slice and t24 for the top. Release
+1.1 (commit 7436b86) was judged by one ``make signoff`` in a clean checkout of
+the release commit, which built these layouts and ran the sign-off command's
+release runs on them: each level passed for both workloads, the functional
+power virus and continuous shift, and every project check passed but the two
+placed-cell targets of 1.1. The record run of 1.1 at commit 7eeb667, whose
+layout inputs are the same, built the same layouts (equal final DEF and
+netlists). Every measured figure below names its run, and "1.1" marks a figure
+of the release run. Release 1.0 (commit 6b5c66d, runs c07 and t13) is
+described by these notes at its own commit. Coordinates are in um from the
 south-west corner of the die.
 
-Hold cells take 4.56% of the top's own cell area and 3.06% of the whole
-block's. The flat timing of the whole block (t13 with the slices of c07) leaves
-+14.8 ps of setup slack at SS and +10.6 ps of hold slack at FF. Its thinnest
-setup path runs from ``u_load.ver_hit[7]`` into slice 7 and has +53.0 ps in the
-top's sign-off with the slice's timing model, so the model is about 38 ps
-optimistic there.
+Hold cells take 6.93% of the top's own cell area and 2.08% of the whole
+block's (1.1). The flat timing of the whole block (t24 with the slices of c19,
+1.1) leaves +43.2 ps of setup slack at SS and +10.1 ps of hold slack at FF (in
+shift mode; +12.2 ps in func mode). Its thinnest setup path lies inside slice
+7, from the source vector of entry 7 to the request of entry 12.
 
 
 Views
@@ -33,8 +35,8 @@ Views
 ``make handoff`` collects the views of both levels with a manifest and builds
 no layout, so each view comes from the target in the table. File names, the
 make variables and the chain definitions are described in Hand-off views at the
-end of these notes. The views of the present build are those of run t13 for
-the top and c07 for the slice.
+end of these notes. The views of the present build are those of run t24 for
+the top and c19 for the slice.
 
 .. list-table::
    :header-rows: 1
@@ -63,9 +65,9 @@ Clocks
 ------
 
 ==============================  ====================  =======  ===========
-Clock                           Enters (run t13)      Period   Modes
+Clock                           Enters (run t24)      Period   Modes
 ==============================  ====================  =======  ===========
-``clk_core``                    west, y 331.9, M6     1.25 ns  func, shift
+``clk_core``                    west, y 332.2, M4     1.25 ns  func, shift
 ``clk_fabric``                  west, y 335.9, M4     2.0 ns   func
 ``shift_ph0`` to ``shift_ph3``  phase registers       5.0 ns   shift
 ==============================  ====================  =======  ===========
@@ -82,17 +84,17 @@ mean over the port registers, from which the port budgets count.
 
 Insertion delay, in ps:
 
-=================================================  =====  ===  ===  ===  ===
+=================================================  =====  ===  ===  ===  ========
 Clock                                              Mode   SS   TT   FF   Run
-=================================================  =====  ===  ===  ===  ===
-``clk_core``                                       func   596  425  327  t13
-``clk_fabric``                                     func   541  379  287  t13
-``clk_core`` (phase registers and ``scan_phase``)  shift  108  73   53   t13
-``shift_ph0``                                      shift  726  510  386  t13
-``shift_ph1``                                      shift  800  538  394  t13
-``shift_ph2``                                      shift  731  505  379  t13
-slice ``clk``, from the slice pin                  both   235  185  158  c07
-=================================================  =====  ===  ===  ===  ===
+=================================================  =====  ===  ===  ===  ========
+``clk_core``                                       func   624  441  336  1.1, t24
+``clk_fabric``                                     func   573  405  310  1.1, t24
+``clk_core`` (phase registers and ``scan_phase``)  shift  123  82   59   1.1, t24
+``shift_ph0``                                      shift  761  530  399  1.1, t24
+``shift_ph1``                                      shift  837  560  409  1.1, t24
+``shift_ph2``                                      shift  782  531  392  1.1, t24
+slice ``clk``, from the slice pin                  both   228  178  151  1.1, c19
+=================================================  =====  ===  ===  ===  ========
 
 ``shift_ph3`` clocks slices 3 and 7 and no register of the top, so the report
 gives no figure for it.
@@ -162,18 +164,21 @@ setup uncertainty. The minimum delays are zero, so a neighbour's signal may
 change at that reference edge but not before it. The top's SDC views carry the
 delays against the register clock pin nearest that mean.
 
-Budgets in functional mode, with the worst slacks of run t13 (setup at SS,
-hold at FF), in ps:
+Budgets in functional mode, with the worst slacks of run t24 (setup at SS,
+hold at FF), in ps. They were read in a session of the top's final database
+with the flow's extraction of each corner (``make handoff-top-views``), the
+slices by their timing models and the functional constraints; the worst setup
+and hold slacks of that session are within 0.4 ps of the 1.1 sign-off's.
 
 =================  ==============  ========  ===========  ======  ======
 Ports              Clock           External  Left inside  Setup   Hold
 =================  ==============  ========  ===========  ======  ======
-``disp_`` inputs   ``clk_core``    550       660          +157.4  +26.9
-``disp_`` outputs  ``clk_core``    550       660          +91.5   +69.2
-``iss_`` outputs   ``clk_core``    500       710          +71.8   +57.8
-``ld_`` inputs     ``clk_core``    625       585          +212.7  +28.4
-``ahb_`` inputs    ``clk_fabric``  900       1,060        +425.5  +22.9
-``ahb_`` outputs   ``clk_fabric``  900       1,060        +663.7  +120.3
+``disp_`` inputs   ``clk_core``    550       660          +122.8  +25.5
+``disp_`` outputs  ``clk_core``    550       660          +113.8  +52.2
+``iss_`` outputs   ``clk_core``    500       710          +193.3  +24.7
+``ld_`` inputs     ``clk_core``    625       585          +77.9   +50.3
+``ahb_`` inputs    ``clk_fabric``  900       1,060        +261.8  +98.1
+``ahb_`` outputs   ``clk_fabric``  900       1,060        +666.0  +65.8
 =================  ==============  ========  ===========  ======  ======
 
 In shift mode every register of the top runs on ``shift_ph0``, and the
@@ -185,18 +190,18 @@ toggles.
 
 The spread of clock arrival at the port registers is small against these
 budgets. The report's ``port_skew_ns`` is the largest of the figures below,
-30.5 ps for ``shift_ph0`` at SS (run t13).
+41.4 ps for ``clk_fabric`` at SS (1.1, t24).
 
 Clock skew at the port registers, in ps:
 
-==============  =====  ====  ====  ====  ==============  ===
+==============  =====  ====  ====  ====  ==============  ========
 Clock           Mode   SS    TT    FF    Sign-off limit  Run
-==============  =====  ====  ====  ====  ==============  ===
-``clk_core``    func   13.3  10.4  8.4   62.5            t13
-``clk_fabric``  func   29.7  16.9  10.3  100             t13
-``shift_ph0``   shift  30.5  24.4  21.1  250             t13
-slice ``clk``   func   10.3  6.8   6.8   62.5            c07
-==============  =====  ====  ====  ====  ==============  ===
+==============  =====  ====  ====  ====  ==============  ========
+``clk_core``    func   14.6  10.8  13.7  62.5            1.1, t24
+``clk_fabric``  func   41.4  26.5  18.4  100             1.1, t24
+``shift_ph0``   shift  39.2  26.9  20.6  250             1.1, t24
+slice ``clk``   func   12.8  12.7  12.8  62.5            1.1, c19
+==============  =====  ====  ====  ====  ==============  ========
 
 
 Pins
@@ -209,7 +214,7 @@ and M7, east and west pins on the horizontal layers M4 and M6. Rows of slices
 are counted from the north, and the channels between them are about 5.3 to
 5.5 um high.
 
-.. list-table:: Pins of run t13, from its final DEF
+.. list-table:: Pins of run t24, from its final DEF
    :header-rows: 1
 
    * - Edge
@@ -222,33 +227,33 @@ are counted from the north, and the channels between them are about 5.3 to
      - ``disp_``, in and out
      - 508
      - x 41.04 to 160.97, the spine and the inner half of each slice beside it
-     - x 82.8 to 118.5
-     - 299 on M5, 209 on M7
+     - x 82.5 to 119.1
+     - 296 on M5, 212 on M7
    * - south
      - ``iss_``
      - 664
      - x 41.04 to 160.97
-     - x 74.8 to 127.5
-     - 382 on M5, 282 on M7
+     - x 74.8 to 128.6
+     - 379 on M5, 285 on M7
    * - east
      - ``ld_``
      - 14
      - channel between rows 2 and 3, y 330.53 to 336.00
-     - y 330.5 to 335.9
-     - 8 on M4, 6 on M6
+     - y 330.9 to 335.9
+     - 7 on M4, 7 on M6
    * - west
      - ``ahb_``
      - 86
      - channel between rows 1 and 2, y 495.84 to 501.12
      - y 495.9 to 501.0
-     - 50 on M4, 36 on M6
+     - 48 on M4, 38 on M6
    * - west
      - ``clk_core``, ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``,
        ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_phase``
      - 15
      - channel between rows 2 and 3, y 330.53 to 336.00
      - y 330.5 to 335.9
-     - 10 on M4, 5 on M6
+     - 11 on M4, 4 on M6
    * - west
      - ``scan_out``
      - 8
@@ -271,7 +276,7 @@ alternating VDD and VSS along rows and columns: 5 columns by 16 rows, 40 of
 each net, centred on the die with a VDD bump at (21.0, 33.2) in the south-west
 corner. Each bump lands on the M9 straps of its net under its 16 um pad.
 ``signoff/iq_top_bumps.toml`` lists the feed points (336 for VDD and 360 for
-VSS in the IR check of t13) and is the supply of that check. It is written
+VSS in the IR check of t24) and is the supply of that check. It is written
 from the top's grid by ``flow/iq_top/bumps.tcl`` (``make top-bumps``).
 
 The static IR drop is held to 3% per rail at 1.25 times the power of each
@@ -290,19 +295,19 @@ those pins to the cell rails.
      - Run
    * - top
      - 1.8
-     - 0.853, 0.983 (93.8 mW at TT)
-     - 0.538, 0.417 (66.6 mW at TT)
-     - 1.0 on t13
+     - 0.933, 0.840 (90.7 mW at TT)
+     - 0.555, 0.346 (66.5 mW at TT)
+     - 1.1 on t24
    * - slice
      - 0.6
-     - 0.325, 0.292 (9.27 mW at TT)
-     - 0.173, 0.160 (7.06 mW at TT)
-     - 1.0 on c07
+     - 0.254, 0.244 (9.34 mW at TT)
+     - 0.176, 0.165 (7.29 mW at TT)
+     - 1.1 on c19
    * - both, at 1.25 times the power
      - 3.0
-     - 1.472, 1.594
-     - 0.888, 0.721
-     - 1.0 on c07 and t13
+     - 1.483, 1.355
+     - 0.914, 0.638
+     - 1.1 on c19 and t24
 
 The block's virus power counts each slice with the power of the slice's own
 run. The results per rail and workload are in *Leuser-IQ results*, section
@@ -310,8 +315,9 @@ Static IR drop.
 
 The virus figures are taken over the stretch of the run in which every slice
 picks in every cycle, 275.3 to 335.3 ns at the top (48 core cycles) and 11.6
-to 4,001.6 ns in the slice's own run. Over the whole top run, at 6.1 picks per
-cycle, the closing run t13 measured 0.820% and 0.914% at 93.7 mW.
+to 4,001.6 ns in the slice's own run (1.1). Over the whole top run the bench
+gives 6.1 picks per cycle; the drop over that whole run was not measured on
+t24.
 
 
 Scan
@@ -329,7 +335,7 @@ passes through the top's own segment j on phase 0 and then chain j of slices
 0, 4, 1, 5, 2, 6, 3 and 7, in that order, so it crosses from one phase to the
 next three times and never back. A lockup latch in the top sits at each
 crossing, after slices 4, 5 and 6, 24 latches in all. The latches add no shift
-stage. The chains of the t13 netlists are 4,922 to 4,931 flops long, and
+stage. The chains of the t24 and c19 netlists are 4,922 to 4,931 flops long, and
 chains 3 and 7 are inverted. Chain definitions below gives the format and the
 length of each chain, and ``make chains-check`` checks them against a shift
 simulation of the final netlists.
@@ -386,14 +392,11 @@ specification, section AHB-Lite registers.
 Open
 ----
 
-- The release runs judged the layouts built at ae7811b. No whole
-  ``make signoff`` was run at the release commit, whose layout inputs are the
-  same.
-- The top's abstract and timing model were added after the release runs of
-  1.0. ``make handoff`` now holds them to the layout (Top views against the
-  layout, below); the comparison found the reset pins' arcs wrong in the 1.0
-  models, which were written again without them. The pin positions above are
-  read from the top's final DEF, which the abstract repeats.
+- ``make handoff`` fails on the 1.1 layouts: the top's timing model is up to
+  3.0 ps optimistic on the setup arcs of 63 inputs at 30 ps port slew (Top
+  views against the layout, below), and the views are not collected.
+  Buffers at those input pins, tried in trial t25, mend it; that layout was
+  not signed off, and 1.1 is released without it.
 - The stretch of the virus in which every slice picks in every cycle lasts
   only 48 core cycles (60 ns), so the window's power and IR drop are averaged
   over that short time.
@@ -566,9 +569,11 @@ The macro's size and origin must match the bounding box of the GDS cell to
 1 nm. The supply pins ``VDD`` and ``VSS`` have no label in the GDS and are not
 compared.
 
-Results on the release 1.0 layout (t13 with the slice of c07), measured by
-``make handoff-views-check``, as the worst difference of model less layout
-in ps, with the number of arcs at each point:
+Results on the 1.1 layout (t24 with the slice of c19), measured by
+``make handoff-views-check`` on the layouts of the 1.1 record run, which are
+equal to the release run's, as the worst difference of model less layout in
+ps, with the number of arcs at each point and the arcs outside the tolerance
+at point 1:
 
 .. list-table::
    :header-rows: 1
@@ -580,28 +585,59 @@ in ps, with the number of arcs at each point:
      - FF, points 0 and 1
    * - setup, data inputs
      - 938
-     - +0.97, -1.45
-     - +0.63, -1.59
-     - +0.57, -1.71
+     - +1.13, -2.93 (109 outside)
+     - +0.88, -2.99 (108 outside)
+     - +0.61, -2.92 (118 outside)
    * - hold
      - 938
-     - -0.01, +0.20
-     - +0.01, +0.24
-     - -0.01, +0.33
+     - -0.01, +0.45
+     - -0.01, +0.47
+     - -0.01, +0.45
    * - clock-to-output, late
      - 1,638
-     - +1.44, +1.81
-     - +1.17, +1.01
-     - +0.77, +0.86
+     - -1.85, -2.02
+     - +1.23, -1.79
+     - +0.89, -1.51
    * - clock-to-output, early
      - 1,638
-     - -1.08, -1.21
-     - -0.79, -0.93
-     - -0.57, -0.69
+     - -2.40, -2.64
+     - -1.15, -2.39
+     - -1.12, -2.19
 
-Every port is on both sides, and the abstract matches the GDS: its 1,295
-signal pins are labelled in the GDS, each on the same rectangle, and the macro
-is 202.014 by 666.36 um at the origin, as the GDS cell is.
+The comparison fails on the 1.1 layout, and ``make handoff`` with it. Every
+miss is a setup arc at point 1 on which the model asks for less setup than the
+layout needs, by up to 3.0 ps against the 2 ps tolerance: 109, 108 and 118
+arcs at SS, TT and FF, on 63 inputs in all (55 to 63 a corner), most of them
+AHB write data, ``disp_class`` and ``disp_valid`` inputs, and a few of the
+``disp_payload``, ``ld_``, ``ahb_haddr`` and ``scan_in`` inputs. Each of them
+drives 7.7 to 19.5 fF of wire from its pin to its first cell, which is a hold
+buffer (HB4xp67) at 40 of them, a repair buffer away from the pin at 22 and
+an inverter at one. The miss is not the interpolation between index points:
+at SS, with 0 ps on the clock port (an index row of the table),
+``ahb_hwdata[14]`` gives model less layout of 0.00, -0.11, -0.47, -1.78,
+-3.37 and -4.12 ps at data port slews of 0, 5, 10, 20, 40 and 80 ps, all on
+index points. In the layout session the timer adds the wire's own slew
+(30.5 ps on that net) to the port's slew at the first cell's input, while the
+model's setup table grows more slowly with the port's slew than that. The
+model writer and the timer treat the slew along the port's wire differently,
+and no index setting of the model mends that. On these inputs the model is
+optimistic by up to 3.0 ps at 30 ps of port slew, 3.8 ps at 40 ps and 4.9 ps
+at 60 ps (the same comparison at those points, run by hand on the same
+layout). The 1.0 layout, where each input met a port buffer inserted by the
+placement, passed every corner.
+
+A trial layout, t25, buffered every input whose pin lies more than 10 um from
+what it meets (``TOP_PORT_BUFFER_REACH_UM = 10``, off in 1.1): 287 more inputs
+got a buffer at the pin, and the comparison then passed at every corner and
+both points, setup within +1.21 ps. t25 is not the released layout
+(``runs/release_1_1.rst``).
+
+The 1.0 models, on t13 with the slice of c07, passed every corner: setup
++0.97 and -1.45 ps at SS, and every other arc within 1.81 ps.
+
+Every port is on both sides, and the abstract matches the GDS on 1.1: its
+1,295 signal pins are labelled in the GDS, each on the same rectangle, and the
+macro is 202.014 by 666.36 um at the origin, as the GDS cell is.
 
 The reset pins have no arcs in the model. Both resets enter two-flop
 synchronizers, and the constraints bound each by ``set_max_delay`` with
@@ -612,8 +648,8 @@ register check, so that the arcs let the reset arrive 247.6 to 513.6 ps later
 than the constraints allow. ``flow/iq_top/model_constraints.tcl``, which both
 the model's session and the comparison's read, now sets the reset pins false
 for the model, and the integration keeps their bound from ``iq_top_func.sdc``.
-The figures above are from the models written again with it, on the same
-layout, where every corner passes.
+The 1.0 figures were from the models written again with it, on the 1.0
+layout, where every corner passed; the 1.1 models are written with it too.
 
 ``make handoff-views-bad-inputs`` runs the comparison on views that are wrong
 on purpose, and must see each fail with its line and the good cases pass. The
