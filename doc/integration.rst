@@ -629,8 +629,8 @@ placement, passed every corner.
 A trial layout, t25, buffered every input whose pin lies more than 10 um from
 what it meets (``TOP_PORT_BUFFER_REACH_UM = 10``, off in 1.1): 287 more inputs
 got a buffer at the pin, and the comparison then passed at every corner and
-both points, setup within +1.21 ps. t25 is not the released layout
-(``runs/release_1_1.rst``).
+both points, setup within +1.21 ps. t25 is not the released layout: it had
+sign-off's slack, electrical and clocks groups only (``runs/release_1_1.rst``).
 
 The 1.0 models, on t13 with the slice of c07, passed every corner: setup
 +0.97 and -1.45 ps at SS, and every other arc within 1.81 ps.

@@ -650,7 +650,7 @@ layouts.
      - not read
      - not run
      - not read
-     - trial, not released: 24,592 cells; a buffer at each input pin more than 10 um from what it meets, 378 ports buffered (t24: 91); the top's timing model then matched the layout at every corner (``make handoff-views-check``), where t24's missed on 63 inputs; the worst setup path moved to slice 7 into ``u_issue.iss_vec``; no sign-off run (:doc:`release_1_1`)
+     - trial, not released: 24,592 cells; a buffer at each input pin more than 10 um from what it meets, 378 ports buffered (t24: 91); the top's timing model then matched the layout at every corner (``make handoff-views-check``), where t24's missed on 63 inputs; the worst setup path moved to slice 7 into ``u_issue.iss_vec``; sign-off's slack, electrical and clocks groups alone passed (setup +42.9, hold +12.0) (:doc:`release_1_1`)
    * - 1.1
      - both
      - 7436b86 (layouts c19 and t24, rebuilt by the release run)

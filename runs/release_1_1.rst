@@ -284,8 +284,12 @@ every corner and both points:
      - -1.16, -1.89
      - -0.99, -2.44
 
-t25 had no sign-off run and is not released: taking it would have meant a
-new record run and a new release run. It is the layout change that the next
+A sign-off run of t25 limited to the slack, electrical and clocks groups
+(``signoff run signoff/iq_top.toml -D variant=virus --only
+slack,electrical,clocks``, its own ``--out``, 8.5 minutes) passed all three:
+setup +42.9 ps at SS (t24: +77.5) and hold +12.0 ps (t24: +12.0), with no
+electrical miss. t25 had no whole sign-off run and is not released: taking
+it would have meant a new record run and a new release run. It is the layout change that the next
 release can take, at the cost of 286 cells against a top that already
 misses its 1.1 target of 24,000.
 
@@ -309,6 +313,7 @@ What was not run
   from the top's final DEF), and its port slacks per group come from a
   session of the top's final database with the hand-off's SPEF; the worst of
   that session agrees with the sign-off's within 0.4 ps.
-- t25 had no sign-off run, no flat timing and no power run.
+- t25 had only the slack, electrical and clocks groups of sign-off, and no
+  flat timing, power or IR run.
 - The slice's rise in power against 1.0 (0.07 mW in the virus, 0.24 mW in
   shift) was not traced.

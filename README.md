@@ -178,8 +178,9 @@ slice bench) changed it since.
   first cell, and the model writer and the timer treat the slew along that
   wire differently. A trial layout with a buffer at every input pin more than
   10 um from what it meets (t25, `TOP_PORT_BUFFER_REACH_UM=10`, off in 1.1)
-  passed the comparison at every corner, with 286 more cells and 21 ps less
-  setup slack in the flow's own timing; it has no sign-off run and is not
+  passed the comparison at every corner, with 286 more cells; in sign-off's
+  slack, electrical and clocks groups, run alone, it passed with setup
+  +42.9 ps (t24: +77.5); it had no whole sign-off run and is not
   released (doc/integration.rst, Top views against the layout;
   runs/release_1_1.rst). The abstract and every other arc pass.
 - Two 1.1 targets are missed and stand in `signoff/pending` with their
