@@ -76,9 +76,15 @@ $(HANDOFF_TOP_VIEWS)/iq_top_%.sdc: $(ROOT)/constraints/iq_top_%.sdc $(ROOT)/cons
 	mv $@.part $@
 
 # TOP TIMING MODEL, ONE CORNER A SESSION, AND ABSTRACT
-# The typical session writes the abstract too.
-$(HANDOFF_TOP_VIEWS)/iq_top_%.lib: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_VIEWS)/iq_top_%.spef $(ROOT)/flow/iq_top/views.tcl $(ROOT)/flow/iq_top/model_constraints.tcl \
-		$(ROOT)/constraints/iq_top_func.sdc $(ROOT)/constraints/derates.sdc
+# The model's writer goes first; the typical session writes the abstract too.
+HANDOFF_TOP_WRITTEN := $(HANDOFF_TOP_VIEWS)/written
+MODEL_TABLES        := python3 $(ROOT)/scripts/model_tables.py
+
+$(HANDOFF_TOP_WRITTEN):
+	mkdir -p $@
+
+$(HANDOFF_TOP_WRITTEN)/iq_top_%.lib: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_VIEWS)/iq_top_%.spef $(ROOT)/flow/iq_top/views.tcl $(ROOT)/flow/iq_top/model_constraints.tcl \
+		$(ROOT)/constraints/iq_top_func.sdc $(ROOT)/constraints/derates.sdc | $(HANDOFF_TOP_WRITTEN)
 	rm -f $@.part
 	TOP_VIEW_DB=$(HANDOFF_TOP_DB) TOP_VIEW_LIBERTY='$(call handoff_libs,$*)' \
 	TOP_VIEW_SPEF=$(HANDOFF_TOP_VIEWS)/iq_top_$*.spef TOP_VIEW_SDC_FILE=$(ROOT)/constraints/iq_top_func.sdc \
@@ -87,8 +93,34 @@ $(HANDOFF_TOP_VIEWS)/iq_top_%.lib: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_VIEWS)/iq_top
 	test -s $@.part
 	mv $@.part $@
 
-$(HANDOFF_TOP_VIEWS)/iq_top.lef: $(HANDOFF_TOP_VIEWS)/iq_top_typ.lib
+$(HANDOFF_TOP_VIEWS)/iq_top.lef: $(HANDOFF_TOP_WRITTEN)/iq_top_typ.lib
 	test -s $@
+
+# The writer's input checks grow too slowly with the data port's slew on
+# inputs with a long wire from pin to first cell (flow/iq_top/model_slews.tcl
+# gives the cause). Every check table is filled instead with the timer's own
+# margins at the table's index points, timed on the routed top at the corner,
+# on the model's basis; the writer's index values, arcs and all else stay.
+$(HANDOFF_TOP_WRITTEN)/iq_top_%.points: $(HANDOFF_TOP_WRITTEN)/iq_top_%.lib $(ROOT)/scripts/model_tables.py
+	$(MODEL_TABLES) points $< $@.part
+	mv $@.part $@
+
+$(HANDOFF_TOP_WRITTEN)/iq_top_%.margins: $(HANDOFF_TOP_WRITTEN)/iq_top_%.points $(HANDOFF_TOP_DB) $(HANDOFF_TOP_VIEWS)/iq_top_%.spef \
+		$(ROOT)/flow/iq_top/model_slews.tcl $(ROOT)/flow/iq_top/model_constraints.tcl \
+		$(ROOT)/constraints/iq_top_func.sdc $(ROOT)/constraints/derates.sdc
+	rm -f $@
+	TOP_VIEW_DB=$(HANDOFF_TOP_DB) TOP_VIEW_LIBERTY='$(call handoff_libs,$*)' \
+	TOP_VIEW_SPEF=$(HANDOFF_TOP_VIEWS)/iq_top_$*.spef TOP_VIEW_SDC_FILE=$(ROOT)/constraints/iq_top_func.sdc \
+	TOP_VIEW_CORNER=$* TOP_VIEW_MODEL_POINTS=$< TOP_VIEW_MARGINS=$@ \
+		$(LAYOUT) $(ROOT)/flow/iq_top/model_slews.tcl >$@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	test -s $@
+
+$(HANDOFF_TOP_VIEWS)/iq_top_%.lib: $(HANDOFF_TOP_WRITTEN)/iq_top_%.lib $(HANDOFF_TOP_WRITTEN)/iq_top_%.margins $(ROOT)/scripts/model_tables.py
+	$(MODEL_TABLES) tables $< $(HANDOFF_TOP_WRITTEN)/iq_top_$*.margins $@ >$@.log 2>&1 || { cat $@.log; exit 1; }
+	cat $@.log
+
+# Kept after the run, so that a later run does not write them again
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_TOP_WRITTEN)/iq_top_$(corner),.lib .points .margins))
 
 HANDOFF_TOP_MADE := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/iq_top_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP_VIEWS)/iq_top_$(mode).sdc) \
@@ -100,13 +132,15 @@ handoff-top-views: $(HANDOFF_TOP_MADE)
 # TOP VIEWS AGAINST THE LAYOUT
 # The timing model is held to the port times of the routed top, read on the
 # model's own basis in a session per corner: at the constraints' port
-# conditions, and at a point between the tables' index values (clock port
-# slew/data port slew/external load, in ps and fF). The abstract is held to
-# the top's GDS.
+# conditions, and at two points between the tables' index values (clock port
+# slew/data port slew/external load, in ps and fF). The first point is also
+# an index point of the check tables, which are filled from the timer there,
+# so at that point it judges their assembly (pins, edges, rise and fall) and
+# the writer's other arcs. The abstract is held to the top's GDS.
 HANDOFF_CHECK_DIR    ?= $(BUILD)/handoff_check
 HANDOFF_TOP_GDS      ?= $(HANDOFF_TOP_RESULTS)/6_final.gds
 HANDOFF_LAYER_MAP    ?= $(HANDOFF_KIT)/KLayout/asap7.lyt
-HANDOFF_MODEL_POINTS ?= 0/0/4 30/30/20
+HANDOFF_MODEL_POINTS ?= 0/0/4 30/30/20 60/60/10
 COMPARE_VIEWS        := python3 $(ROOT)/scripts/compare_views.py
 
 # The tolerance covers linear interpolation over one index interval of the
@@ -119,9 +153,11 @@ $(HANDOFF_CHECK_DIR)/%: FLOW_THREADS = $(HANDOFF_THREADS)
 $(HANDOFF_CHECK_DIR):
 	mkdir -p $@
 
+# The port times are timed again when this file changes, since it sets the
+# points.
 $(HANDOFF_CHECK_DIR)/iq_top_%.times: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_VIEWS)/iq_top_%.spef \
 		$(ROOT)/flow/iq_top/compare_model.tcl $(ROOT)/flow/iq_top/model_constraints.tcl $(ROOT)/constraints/iq_top_func.sdc \
-		$(ROOT)/constraints/derates.sdc | $(HANDOFF_CHECK_DIR)
+		$(ROOT)/constraints/derates.sdc $(ROOT)/scripts/handoff.mk | $(HANDOFF_CHECK_DIR)
 	rm -f $@
 	TOP_VIEW_DB=$(HANDOFF_TOP_DB) TOP_VIEW_LIBERTY='$(call handoff_libs,$*)' \
 	TOP_VIEW_SPEF=$(HANDOFF_TOP_VIEWS)/iq_top_$*.spef TOP_VIEW_SDC_FILE=$(ROOT)/constraints/iq_top_func.sdc \
@@ -156,7 +192,9 @@ handoff-views-check: $(HANDOFF_CHECK_DIR)/iq_top_views.txt
 
 # BAD VIEWS
 # The model cases are small files in tests/cases: a model and the times that
-# match it, and copies of the model edited by the rule. The abstract cases are
+# match it, and copies of the model edited by the rule. The check tables'
+# filling gets the same model with margins for its points, whole, with a
+# line missing and without its end line. The abstract cases are
 # copies of the top's own abstract, edited, against its own GDS. The good
 # case of each must pass, and each bad one must fail with the line named.
 VIEWS_BAD   := $(HANDOFF_CHECK_DIR)/bad
@@ -195,6 +233,14 @@ handoff-views-bad-inputs: $(HANDOFF_TOP_VIEWS)/iq_top.lef $(HANDOFF_TOP_GDS)
 	$(call views_case,model_cut,FAIL,^MISS cannot compare: .*model_cut.lib:[0-9]+: file ends early,$(call views_bad_model,model_cut))
 	$(call views_case,times_cut,FAIL,^MISS cannot compare: .*views_model_cut.times: no end line,$(call views_bad_model,times_cut,$(VIEWS_CASES)/views_model_cut.times))
 	$(call views_case,model_absent,FAIL,^MISS cannot compare: .*No such file.*model_absent.lib,$(call views_bad_model,model_absent))
+
+	@$(MODEL_TABLES) points $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/tables.points > $(VIEWS_BAD)/tables_points.log 2>&1 || \
+		{ echo "NOT AS EXPECTED tables_points: see $(VIEWS_BAD)/tables_points.log"; echo tables_points >> $(VIEWS_BAD)/missed; }
+	@sed '/^setup 3 data_in\[1\] clk rise fall /d' $(VIEWS_CASES)/model_tables.margins > $(VIEWS_BAD)/tables_missing.margins
+	@sed '/^done$$/d' $(VIEWS_CASES)/model_tables.margins > $(VIEWS_BAD)/tables_cut.margins
+	$(call views_case,tables_good,PASS,^model tables: 8 check tables filled,$(MODEL_TABLES) tables $(VIEWS_CASES)/views_model.lib $(VIEWS_CASES)/model_tables.margins $(VIEWS_BAD)/tables_good.lib)
+	$(call views_case,tables_missing,FAIL,no margin for setup fall of data_in\[1\] from clk rise at point 3,$(MODEL_TABLES) tables $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/tables_missing.margins $(VIEWS_BAD)/tables_missing.lib)
+	$(call views_case,tables_cut,FAIL,tables_cut.margins: no end line,$(MODEL_TABLES) tables $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/tables_cut.margins $(VIEWS_BAD)/tables_cut.lib)
 
 	@cp $(HANDOFF_TOP_VIEWS)/iq_top.lef $(VIEWS_BAD)/abstract_good.lef
 	@awk '/^  PIN ld_hit\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$0 = sprintf("        RECT  %s %.3f %s %.3f ;", $$2, $$3 + 1, $$4, $$5 + 1) } \

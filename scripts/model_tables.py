@@ -1,0 +1,307 @@
+#!/usr/bin/env python3
+"""Input check tables of the top's timing model, from the timer.
+
+The layout tool's model writer gives each input's setup and hold check a table
+over the clock port's slew (index_1) and the data port's slew (index_2), but
+its tables grow more slowly with the data port's slew than the timer's checks
+on inputs whose pin lies far from the first cell (the wire adds its own slew).
+This script keeps the writer's model and its index values, and fills each
+check table with the margins that the timer gives at the table's own index
+points (flow/iq_top/model_slews.tcl):
+
+  points  MODEL OUT           the points to time: at point i*n+j every clock
+                              port gets its checks' index_1[i] and every data
+                              port its checks' index_2[j]
+  tables  MODEL MARGINS OUT   the model with every check table replaced
+
+Anything that does not fit (a check without a margin, an index that differs
+between the checks of one port or one clock, a table of another shape, a file
+that ends early) stops the script with an error and no output.
+"""
+import argparse
+import os
+import re
+import sys
+
+
+class ModelError(Exception):
+    pass
+
+
+CHECK_TYPES = {"setup_rising": ("setup", "rise"), "setup_falling": ("setup", "fall"),
+               "hold_rising": ("hold", "rise"), "hold_falling": ("hold", "fall")}
+
+TEMPLATE = re.compile(r'^\s*lu_table_template\((\S+)\)\s*\{\s*$')
+PIN = re.compile(r'^\s*pin\("([^"]+)"\)\s*\{\s*$')
+TIMING = re.compile(r'^\s*timing\(\)\s*\{\s*$')
+ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;\s*$')
+INDEX = re.compile(r'^\s*(index_[12])\("([^"]*)"\);\s*$')
+CONSTRAINT = re.compile(r'^\s*(rise|fall)_constraint\((\S+)\)\s*\{\s*$')
+VALUES_START = re.compile(r'^\s*values\(')
+
+
+def numbers(text, where):
+    try:
+        return [float(value) for value in text.split(",")]
+    except ValueError:
+        raise ModelError("%s: bad number list %r" % (where, text))
+
+
+class Model:
+    """The writer's model, read line by line: its templates and its check tables.
+
+    Each check table is kept with the span of lines that holds its values, so
+    that the text can be written back with those lines alone replaced."""
+
+    def __init__(self, path):
+        self.path = path
+        with open(path) as stream:
+            self.lines = stream.read().split("\n")
+        self.templates = {}
+        self.tables = []
+        self.kept = {}
+        self.read()
+
+    def where(self, number):
+        return "%s:%d" % (self.path, number + 1)
+
+    def read(self):
+        lines = self.lines
+        number = 0
+        pin = None
+        timing = None
+        depth = 0
+        pin_depth = timing_depth = None
+        while number < len(lines):
+            line = lines[number]
+            match = TEMPLATE.match(line)
+            if match:
+                name = match.group(1)
+                template = {}
+                number += 1
+                while number < len(lines) and lines[number].strip() != "}":
+                    attribute = ATTRIBUTE.match(lines[number])
+                    index = INDEX.match(lines[number])
+                    if attribute:
+                        template[attribute.group(1)] = attribute.group(2)
+                    elif index:
+                        template[index.group(1)] = numbers(index.group(2), self.where(number))
+                    else:
+                        raise ModelError("%s: unread template line %r" % (self.where(number), lines[number]))
+                    number += 1
+                if number == len(lines):
+                    raise ModelError("%s: file ends early" % self.where(number - 1))
+                self.templates[name] = template
+                number += 1
+                continue
+            match = PIN.match(line)
+            if match:
+                pin = match.group(1)
+                pin_depth = depth
+            elif TIMING.match(line):
+                if pin is None:
+                    raise ModelError("%s: timing group outside a pin" % self.where(number))
+                timing = {"pin": pin, "line": number}
+                timing_depth = depth
+            elif timing is not None and depth == timing_depth + 1 and ATTRIBUTE.match(line):
+                attribute = ATTRIBUTE.match(line)
+                timing[attribute.group(1)] = attribute.group(2)
+            match = CONSTRAINT.match(line)
+            if match:
+                if timing is None:
+                    raise ModelError("%s: constraint outside a timing group" % self.where(number))
+                kind = timing.get("timing_type")
+                if kind not in CHECK_TYPES:
+                    # The clock pins' pulse width and period stay as written.
+                    self.kept[kind] = self.kept.get(kind, 0) + 1
+                    depth += 1
+                    number += 1
+                    continue
+                if "related_pin" not in timing:
+                    raise ModelError("%s: check without a related pin" % self.where(number))
+                start = number + 1
+                if start >= len(lines) or not VALUES_START.match(lines[start]):
+                    raise ModelError("%s: constraint table without values" % self.where(start))
+                end = start
+                while end < len(lines) and not lines[end].rstrip().endswith(");"):
+                    end += 1
+                if end == len(lines):
+                    raise ModelError("%s: file ends early" % self.where(end - 1))
+                text = " ".join(lines[start:end + 1])
+                rows = re.findall(r'"([^"]*)"', text)
+                check, edge = CHECK_TYPES[kind]
+                self.tables.append({
+                    "pin": timing["pin"], "clock": timing["related_pin"], "check": check, "edge": edge,
+                    "transition": match.group(1), "template": match.group(2),
+                    "start": start, "end": end, "values_indent": re.match(r'\s*', lines[start]).group(),
+                    "values": [numbers(row, self.where(start)) for row in rows]})
+                depth += 1
+                number = end + 1
+                continue
+            depth += line.count("{") - line.count("}")
+            if depth < 0:
+                raise ModelError("%s: a group closes that never opened" % self.where(number))
+            if timing is not None and depth <= timing_depth:
+                timing = None
+            if pin is not None and depth <= pin_depth:
+                pin = None
+            number += 1
+        if depth != 0:
+            raise ModelError("%s: file ends early" % self.where(len(lines) - 1))
+        if not self.tables:
+            raise ModelError("%s: no check tables" % self.path)
+
+    def axes(self, table):
+        template = self.templates.get(table["template"])
+        where = "%s: %s %s %s of %s" % (self.path, table["check"], table["transition"], table["template"], table["pin"])
+        if template is None:
+            raise ModelError("%s: no such template" % where)
+        if (template.get("variable_1") != "related_pin_transition"
+                or template.get("variable_2") != "constrained_pin_transition"):
+            raise ModelError("%s: the template's variables are not the clock's and the data's slew" % where)
+        if "index_1" not in template or "index_2" not in template:
+            raise ModelError("%s: the template lacks an index" % where)
+        clock_index, data_index = template["index_1"], template["index_2"]
+        if len(table["values"]) != len(clock_index) or any(len(row) != len(data_index) for row in table["values"]):
+            raise ModelError("%s: values do not fit the template" % where)
+        return clock_index, data_index
+
+
+def indices(model):
+    """The clock slews of each clock and the data slews of each data port."""
+    clock_indices, data_indices = {}, {}
+    for table in model.tables:
+        clock_index, data_index = model.axes(table)
+        for owner, index, store in ((table["clock"], clock_index, clock_indices),
+                                    (table["pin"], data_index, data_indices)):
+            if store.setdefault(owner, index) != index:
+                raise ModelError("%s: the checks of %s have two indices" % (model.path, owner))
+    sizes = {len(index) for index in list(clock_indices.values()) + list(data_indices.values())}
+    if len(sizes) != 1:
+        raise ModelError("%s: the indices differ in length" % model.path)
+    if set(clock_indices) & set(data_indices):
+        raise ModelError("%s: a port is both a clock and a checked input" % model.path)
+    return clock_indices, data_indices, sizes.pop()
+
+
+def write_points(model, out):
+    clock_indices, data_indices, size = indices(model)
+    lines = []
+    for row in range(size):
+        for column in range(size):
+            lines.append("point %d" % (row * size + column))
+            for clock in sorted(clock_indices):
+                lines.append("clock %s %s" % (clock, clock_indices[clock][row]))
+            for port in sorted(data_indices):
+                lines.append("data %s %s" % (port, data_indices[port][column]))
+    lines.append("done")
+    with open(out, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print("model points: %d points, %d clocks, %d checked inputs, %d check tables"
+          % (size * size, len(clock_indices), len(data_indices), len(model.tables)))
+
+
+def read_margins(path):
+    margins = {}
+    complete = False
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] in ("corner", "point"):
+                continue
+            if fields[0] == "done" and len(fields) == 1:
+                complete = True
+                continue
+            if fields[0] in ("setup", "hold") and len(fields) == 7:
+                check, point, port, clock, edge, transition, value = fields
+                try:
+                    margins[(check, int(point), port, clock, edge, transition)] = float(value)
+                except ValueError:
+                    raise ModelError("%s:%d: unread margin line %r" % (path, number, line.rstrip()))
+                continue
+            raise ModelError("%s:%d: unread margin line %r" % (path, number, line.rstrip()))
+    if not complete:
+        raise ModelError("%s: no end line" % path)
+    return margins
+
+
+def write_tables(model, margins_path, out):
+    clock_indices, data_indices, size = indices(model)
+    margins = read_margins(margins_path)
+    replaced = {}
+    largest = {}
+    for table in model.tables:
+        values = []
+        for row in range(size):
+            new_row = []
+            for column in range(size):
+                key = (table["check"], row * size + column, table["pin"], table["clock"], table["edge"],
+                       table["transition"])
+                if key not in margins:
+                    raise ModelError("%s: no margin for %s %s of %s from %s %s at point %d"
+                                     % (margins_path, table["check"], table["transition"], table["pin"],
+                                        table["clock"], table["edge"], row * size + column))
+                new = margins[key]
+                new_row.append(new)
+                change = new - table["values"][row][column]
+                kind = table["check"]
+                if kind not in largest or abs(change) > abs(largest[kind][0]):
+                    largest[kind] = (change, table["pin"], table["transition"],
+                                     clock_indices[table["clock"]][row], data_indices[table["pin"]][column])
+            values.append(new_row)
+        rows = ['"%s"' % ",".join("%.3f" % value for value in row) for row in values]
+        indent = table["values_indent"]
+        text = [indent + "values(" + rows[0] + (",\\" if len(rows) > 1 else ");")]
+        for position, row in enumerate(rows[1:], 1):
+            text.append(indent + row + (",\\" if position < len(rows) - 1 else ");"))
+        replaced[table["start"]] = (table["end"], text)
+    lines = []
+    number = 0
+    while number < len(model.lines):
+        if number in replaced:
+            end, text = replaced[number]
+            lines.extend(text)
+            number = end + 1
+        else:
+            lines.append(model.lines[number])
+            number += 1
+    part = out + ".part"
+    with open(part, "w") as stream:
+        stream.write("\n".join(lines))
+    os.replace(part, out)
+    print("model tables: %d check tables filled from %s; kept as written: %s"
+          % (len(model.tables), margins_path,
+             ", ".join("%d %s" % (count, kind) for kind, count in sorted(model.kept.items())) or "none"))
+    for kind in sorted(largest):
+        change, pin, transition, clock_slew, data_slew = largest[kind]
+        print("  largest %s change %+.2f ps: %s %s at clock slew %g ps, data slew %g ps"
+              % (kind, change, pin, transition, clock_slew, data_slew))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Fill the top model's check tables from the timer.")
+    commands = parser.add_subparsers(dest="command", required=True)
+    points = commands.add_parser("points")
+    points.add_argument("model")
+    points.add_argument("out")
+    tables = commands.add_parser("tables")
+    tables.add_argument("model")
+    tables.add_argument("margins")
+    tables.add_argument("out")
+    arguments = parser.parse_args()
+    try:
+        model = Model(arguments.model)
+        if arguments.command == "points":
+            write_points(model, arguments.out)
+        else:
+            write_tables(model, arguments.margins, arguments.out)
+    except (ModelError, OSError) as error:
+        print("model tables: FAIL: %s" % error, file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
