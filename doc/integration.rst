@@ -36,7 +36,11 @@ Views
 no layout, so each view comes from the target in the table. File names, the
 make variables and the chain definitions are described in Hand-off views at the
 end of these notes. The views of the present build are those of run t24 for
-the top and c19 for the slice.
+the top and c19 for the slice. The 1.1 hand-off was collected by ``make
+handoff`` at commit e8b92f0 on the layouts that the release run built at
+7436b86 (HANDOFF PASS, 26 views; runs/release_1_1.rst, Hand-off). The layout
+inputs did not change between the two commits, except for an option of the
+top's port buffers that is off by default and leaves the final DEF as it was.
 
 .. list-table::
    :header-rows: 1
@@ -392,11 +396,12 @@ specification, section AHB-Lite registers.
 Open
 ----
 
-- ``make handoff`` fails on the 1.1 layouts: the top's timing model is up to
-  3.0 ps optimistic on the setup arcs of 63 inputs at 30 ps port slew (Top
-  views against the layout, below), and the views are not collected.
-  Buffers at those input pins, tried in trial t25, mend it; that layout was
-  not signed off, and 1.1 is released without it.
+- The top's timing model was compared with the layout at port slews up to
+  60 ps. A probe at 120 ps on clock and data ports and 40 fF, on the 1.1
+  layouts at SS, found one setup arc 2.03 ps optimistic and one hold arc
+  2.38 ps pessimistic, beyond the 2 ps tolerance; both lie between the
+  model's index points at 80 and 160 ps (Top views against the layout,
+  below).
 - The stretch of the virus in which every slice picks in every cycle lasts
   only 48 core cycles (60 ns), so the window's power and IR drop are averaged
   over that short time.
@@ -509,7 +514,7 @@ are collected from a run that was made elsewhere.
      - ``6_final.gds`` of the top's final results
      - the GDS that the abstract is compared with
    * - ``HANDOFF_MODEL_POINTS``
-     - ``0/0/4 30/30/20``
+     - ``0/0/4 30/30/20 60/60/10``
      - clock port slew, data port slew (ps) and external load (fF) of each
        point at which the model is compared
 
@@ -523,7 +528,22 @@ it stays in ``HANDOFF_CHECK_DIR`` as ``iq_top_views.txt.part``, its misses are
 printed, and the target fails.
 
 The model is written from the top's routed netlist with the slice's Liberty
-model, not from the flat design, so the layout is read the same way, one
+model, not from the flat design, one corner a session
+(``flow/iq_top/views.tcl``). The writer's setup and hold tables at the inputs
+grow too slowly with the data port's slew on inputs with a long wire from pin
+to first cell (see the results below), so each of these tables is then filled
+with the timer's own figures at the table's index points: the same session's
+inputs time the routed top at every pair of clock port slew and data port
+slew of the table's two indices, 64 points a corner
+(``flow/iq_top/model_slews.tcl``), and ``scripts/model_tables.py`` writes
+them into the writer's model in place of its figures. The writer's index
+values, its clock-to-output arcs, pin loads and limits, and the pulse width,
+period and clock tree arcs of the clock pins stay as written. The filling
+stops with an error, and writes no model, on a check without a figure for
+every point or a file that ends early; ``make handoff-views-bad-inputs``
+shows both.
+
+For the comparison the layout is read the same way as for the model, one
 corner a session (``flow/iq_top/compare_model.tcl``): the top's final
 database, the slice's Liberty and the top's SPEF of that corner, and the
 functional constraints without port drivers and derates, with propagated
@@ -539,10 +559,11 @@ clocks and no source latency. The session measures on the layout:
   for each launching clock edge, counted from that edge at the clock port,
   with the constraints' own port delays in place.
 
-Both are measured at two points. Point 0 is the constraints' own port
+Both are measured at three points. Point 0 is the constraints' own port
 conditions, with ideal edges at the ports and the 4 fF of ``set_load``. Point
-1 has 30 ps edges at the clock and data ports and 20 fF on every output,
-between the index values of the model's tables. ``scripts/compare_views.py``
+1 has 30 ps edges at the clock and data ports and 20 fF on every output, and
+point 2 has 60 ps edges and 10 fF, both between the index values of the
+model's tables. ``scripts/compare_views.py``
 reads the model and looks each arc up at the point by linear interpolation.
 The load of an output is the external load plus the pin capacitance that the
 model gives it, and the groups with an ``sdf_cond`` are the early
@@ -552,8 +573,10 @@ The pulse width, period and clock tree arcs of the clock pins are not
 compared.
 
 The tolerance is 2 ps, or 0.5% of the layout's figure where that is larger.
-At point 0 the constraint arcs fall on table points, and only the rounding of
-the model's figures to 0.01 ps separates them from the layout. Elsewhere the
+At point 0 the setup and hold arcs fall on index points of their tables,
+which hold the timer's own figures there, so at that point the comparison
+judges only how the tables were put together (pin, clock edge, rise and
+fall). Elsewhere the
 model interpolates linearly over steps of up to 40 ps of slew and about 40 fF
 of load, and it sees the wire from the output driver to the port as a lumped
 load. A step of 40 fF moves a clock-to-output delay by about 100 ps at SS,
@@ -570,70 +593,75 @@ The macro's size and origin must match the bounding box of the GDS cell to
 compared.
 
 Results on the 1.1 layout (t24 with the slice of c19), measured by
-``make handoff-views-check`` on the layouts of the 1.1 record run, which are
-equal to the release run's, as the worst difference of model less layout in
-ps, with the number of arcs at each point and the arcs outside the tolerance
-at point 1:
+``make handoff`` at commit e8b92f0 on the layouts of the 1.1 release run
+(runs/release_1_1.rst, Hand-off), as the worst difference of model less
+layout in ps at points 0, 1 and 2, with the number of arcs at each point.
+Every arc is within the tolerance at every corner and point:
 
 .. list-table::
    :header-rows: 1
 
    * - Arcs
      - Count
-     - SS, points 0 and 1
-     - TT, points 0 and 1
-     - FF, points 0 and 1
+     - SS
+     - TT
+     - FF
    * - setup, data inputs
      - 938
-     - +1.13, -2.93 (109 outside)
-     - +0.88, -2.99 (108 outside)
-     - +0.61, -2.92 (118 outside)
+     - 0.00, -0.51, +0.83
+     - 0.00, -0.54, -0.68
+     - 0.00, -0.48, -0.89
    * - hold
      - 938
-     - -0.01, +0.45
-     - -0.01, +0.47
-     - -0.01, +0.45
+     - 0.00, +0.45, -0.88
+     - 0.00, +0.47, +0.65
+     - 0.00, +0.44, +0.84
    * - clock-to-output, late
      - 1,638
-     - -1.85, -2.02
-     - +1.23, -1.79
-     - +0.89, -1.51
+     - -1.85, -2.02, -2.92
+     - +1.23, -1.79, -1.51
+     - +0.89, -1.51, -1.20
    * - clock-to-output, early
      - 1,638
-     - -2.40, -2.64
-     - -1.15, -2.39
-     - -1.12, -2.19
+     - -2.40, -2.64, -3.53
+     - -1.15, -2.39, -2.38
+     - -1.12, -2.19, -2.10
 
-The comparison fails on the 1.1 layout, and ``make handoff`` with it. Every
-miss is a setup arc at point 1 on which the model asks for less setup than the
-layout needs, by up to 3.0 ps against the 2 ps tolerance: 109, 108 and 118
-arcs at SS, TT and FF, on 63 inputs in all (55 to 63 a corner), most of them
-AHB write data, ``disp_class`` and ``disp_valid`` inputs, and a few of the
-``disp_payload``, ``ld_``, ``ahb_haddr`` and ``scan_in`` inputs. Each of them
-drives 7.7 to 19.5 fF of wire from its pin to its first cell, which is a hold
-buffer (HB4xp67) at 40 of them, a repair buffer away from the pin at 22 and
-an inverter at one. The miss is not the interpolation between index points:
-at SS, with 0 ps on the clock port (an index row of the table),
-``ahb_hwdata[14]`` gives model less layout of 0.00, -0.11, -0.47, -1.78,
--3.37 and -4.12 ps at data port slews of 0, 5, 10, 20, 40 and 80 ps, all on
-index points. In the layout session the timer adds the wire's own slew
-(30.5 ps on that net) to the port's slew at the first cell's input, while the
-model's setup table grows more slowly with the port's slew than that. The
-model writer and the timer treat the slew along the port's wire differently,
-and no index setting of the model mends that. On these inputs the model is
-optimistic by up to 3.0 ps at 30 ps of port slew, 3.8 ps at 40 ps and 4.9 ps
-at 60 ps (the same comparison at those points, run by hand on the same
-layout). The 1.0 layout, where each input met a port buffer inserted by the
-placement, passed every corner.
+The clock-to-output figures at SS beyond 2 ps are within 0.5% of delays near
+1,000 ps. Against the writer's own tables, the filling moved setup figures by
+up to +7.2 ps (``disp_class[0]`` at the table's largest data port slew, about
+268 ps, at every corner) and hold figures by up to -1.0 ps. A probe at 120 ps
+on the clock and data ports and 40 fF, run by hand on the same layout with
+the same scripts and not part of the check, found one setup arc 2.03 ps
+optimistic at SS (``ahb_hwdata[6]``) and one hold arc 2.38 ps pessimistic
+(``disp_class[14]``), between the index points at 80 and 160 ps; TT and FF
+were within the tolerance there.
 
-A trial layout, t25, buffered every input whose pin lies more than 10 um from
-what it meets (``TOP_PORT_BUFFER_REACH_UM = 10``, off in 1.1): 287 more inputs
-got a buffer at the pin, and the comparison then passed at every corner and
-both points, setup within +1.21 ps. t25 is not the released layout: it had
-sign-off's slack, electrical and clocks groups only (``runs/release_1_1.rst``).
+With the writer's tables as written, the comparison failed on the 1.1 layout
+(the release run's ``make handoff``, at commit 7436b86), with every other arc
+as above: at point 1 the model asked for less setup than the layout needs, by
+up to 3.0 ps against the 2 ps tolerance, on 109, 108 and 118 arcs at SS, TT
+and FF, on 63 inputs in all, most of them AHB write data, ``disp_class`` and
+``disp_valid`` inputs, and a few of the ``disp_payload``, ``ld_``,
+``ahb_haddr`` and ``scan_in`` inputs. Each of them drives 7.7 to 19.5 fF of
+wire from its pin to its first cell, which is a hold buffer (HB4xp67) at 40
+of them, a repair buffer away from the pin at 22 and an inverter at one. The
+miss was not the interpolation between index points: at SS, with 0 ps on the
+clock port (an index row of the table), ``ahb_hwdata[14]`` gave model less
+layout of 0.00, -0.11, -0.47, -1.78, -3.37 and -4.12 ps at data port slews of
+0, 5, 10, 20, 40 and 80 ps, all on index points. In the layout session the
+timer adds the wire's own slew (30.5 ps on that net) to the port's slew at
+the first cell's input, while the writer's setup table grew more slowly with
+the port's slew than that. The 1.0 layout, where each input met a port buffer
+inserted by the placement, passed every corner with the writer's tables:
+setup +0.97 and -1.45 ps at SS, and every other arc within 1.81 ps.
 
-The 1.0 models, on t13 with the slice of c07, passed every corner: setup
-+0.97 and -1.45 ps at SS, and every other arc within 1.81 ps.
+A trial layout, t25, took the other way out: it buffered every input whose
+pin lies more than 10 um from what it meets (``TOP_PORT_BUFFER_REACH_UM =
+10``, off in 1.1), 287 more inputs got a buffer at the pin, and the
+comparison with the writer's tables then passed at every corner, setup within
++1.21 ps. t25 is not the released layout: it had sign-off's slack, electrical
+and clocks groups only, and costs 286 cells (``runs/release_1_1.rst``).
 
 Every port is on both sides, and the abstract matches the GDS on 1.1: its
 1,295 signal pins are labelled in the GDS, each on the same rectangle, and the
@@ -656,7 +684,10 @@ on purpose, and must see each fail with its line and the good cases pass. The
 model cases are a small model with the times that match it
 (``tests/cases/views_model.lib`` and ``views_model.times``) and copies made by
 the rule: a late delay 10 ps too long, a pin left out, an arc measured that
-the model lacks, a cut model, cut times and a missing model. The abstract
+the model lacks, a cut model, cut times and a missing model. The filling of the check tables
+gets the same small model with margins for its four points
+(``tests/cases/model_tables.margins``), whole, with one margin left out and
+without its end line. The abstract
 cases are copies of the top's own abstract against its GDS: a pin moved by
 1 um, a pin renamed, a wider macro, and a missing GDS.
 

@@ -191,14 +191,16 @@ and 0.5 ps in the flat block, and rose by 2.7 ps in the top.
 The hand-off on 1.1
 -------------------
 
-``make handoff`` on the release layouts fails its comparison of the top's
-timing model with the layout, as it did after the record run
-(``runs/excerpts/release_1_1/top_views.txt``): the LEF abstract matches the
+At the release commit, ``make handoff`` on the release layouts failed its
+comparison of the top's timing model with the layout, as it did after the
+record run (``runs/excerpts/release_1_1/top_views_written_tables.txt``): the
+LEF abstract matches the
 GDS (1,295 pins), every arc lies within the tolerance of 2 ps or 0.5% at the
 constraints' port conditions (point 0), and at 30 ps of port slew and 20 fF
 (point 1) 109 (SS), 108 (TT) and 118 (FF) of the 938 setup arcs are outside
 it, the model up to 3.0 ps optimistic. Hold and clock-to-output arcs stay
-within.
+within. The model was then mended without a new layout (Hand-off at e8b92f0,
+below).
 
 Trace. The report lists its first 40 misses only. Read whole (the
 comparison's own functions on the same files), the misses fall on 55 to 63
@@ -246,7 +248,61 @@ port-to-register delay grows with it; the model's table grows by less. With
 every other input's slew held at 0 the layout's figure is the same as with
 all at 30 ps, so the slews of other inputs play no part. The model writer and
 the timer treat the slew along a port's wire differently, and no index
-setting of the model changes that.
+setting of the writer changes that.
+
+Hand-off at e8b92f0. Commit e8b92f0 keeps the writer's model and fills each
+of its input setup and hold tables with the timer's own figures at the
+table's index points: ``flow/iq_top/model_slews.tcl`` times the routed top
+at each corner, on the model's basis, at the 64 pairs of clock port slew and
+data port slew of the tables' indices (36 s a corner in a probe on the same layout), and
+``scripts/model_tables.py`` writes the figures in place of the writer's. The
+index values, the clock-to-output arcs and the clock pins' arcs stay as
+written. The views check gained a third point, 60 ps on clock and data ports
+and 10 fF. ``make handoff HANDOFF_RUN=c19/t24`` then ran in a clean clone of
+e8b92f0 whose ``build/`` held a copy of the release run's ``flow_slice`` and
+``flow_top`` folders, with every checked-out file dated before them and the
+files changed since 7436b86 dated after, so that make rebuilt only what
+those files feed; it rebuilt no layout, SPEF or SDC. The writer's three
+models and the abstract came out byte-identical to the release run's. It
+passed in 1 minute 40 seconds: every arc within the tolerance at every
+corner and point, the abstract equal to the GDS, 26 views collected with
+their manifest (``runs/excerpts/release_1_1/handoff.txt``,
+``top_views.txt`` and ``handoff_manifest.txt``; the manifest names commit
+e8b92f0, where the views were collected, and run c19/t24, whose layouts they
+are):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs, model less layout (ps)
+     - SS, points 0, 1, 2
+     - TT, points 0, 1, 2
+     - FF, points 0, 1, 2
+   * - setup
+     - 0.00, -0.51, +0.83
+     - 0.00, -0.54, -0.68
+     - 0.00, -0.48, -0.89
+   * - hold
+     - 0.00, +0.45, -0.88
+     - 0.00, +0.47, +0.65
+     - 0.00, +0.44, +0.84
+   * - clock-to-output, late
+     - -1.85, -2.02, -2.92
+     - +1.23, -1.79, -1.51
+     - +0.89, -1.51, -1.20
+   * - clock-to-output, early
+     - -2.40, -2.64, -3.53
+     - -1.15, -2.39, -2.38
+     - -1.12, -2.19, -2.10
+
+Against the writer's figures the filling moved setup by up to +7.2 ps
+(``disp_class[0]`` at its table's largest data slew, about 268 ps) and hold
+by up to -1.0 ps. ``make handoff-views-bad-inputs`` in the same checkout
+caught every bad view, the three new cases of the filling among them. A
+probe at 120/120/40, by hand with the same scripts on the same layout, found
+one setup arc 2.03 ps optimistic at SS and one hold arc 2.38 ps pessimistic,
+beyond the tolerance, between the index points at 80 and 160 ps; it is not a
+point of the check and is listed in the integration notes' Open list.
 
 Trial t25. ``TOP_PORT_BUFFER_REACH_UM`` (``flow/iq_top/top.mk``, commit
 c8242d3, empty in 1.1) gives a buffer at the pin to every input whose pin
@@ -289,9 +345,9 @@ A sign-off run of t25 limited to the slack, electrical and clocks groups
 slack,electrical,clocks``, its own ``--out``, 8.5 minutes) passed all three:
 setup +42.9 ps at SS (t24: +77.5) and hold +12.0 ps (t24: +12.0), with no
 electrical miss. t25 had no whole sign-off run and is not released: taking
-it would have meant a new record run and a new release run. It is the layout change that the next
-release can take, at the cost of 286 cells against a top that already
-misses its 1.1 target of 24,000.
+it would have meant a new record run and a new release run, at the cost of
+286 cells against a top that already misses its 1.1 target of 24,000. The
+filled model of e8b92f0 mends the hand-off without it.
 
 What was not run
 ----------------
@@ -307,8 +363,9 @@ What was not run
   the top), and the ``scan_out`` outputs were not compared.
 - The power runs take their activity from simulations without cell delays,
   so glitch power is left out.
-- ``make handoff`` was run on the release layouts and failed (above), so no
-  hand-off manifest was written for 1.1. ``doc/integration.rst`` gives the
+- ``make handoff`` at the release commit failed (above); the 1.1 hand-off was
+  collected at e8b92f0 on the same layouts, not in a clean build from
+  nothing. ``doc/integration.rst`` gives the
   release run's figures (clock arrivals and port skew from its reports, pins
   from the top's final DEF), and its port slacks per group come from a
   session of the top's final database with the hand-off's SPEF; the worst of

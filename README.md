@@ -25,8 +25,13 @@ functional mode and continuous shift), against the record of runs/signoff.csv
 written by the record run at 7eeb667 (runs/record_1_1.rst). Every own check
 of that run passed except the two 1.1 targets for placed cells, which three
 or more attempts each missed and which stand in `signoff/pending`.
-`make handoff` fails on these layouts: the top's timing model is up to 3 ps
-optimistic on 63 inputs (Open, below). A checkout of 7436b86 rebuilds 1.1.
+A checkout of 7436b86 rebuilds 1.1. Its hand-off views were collected by
+`make handoff` at commit e8b92f0 on the release run's layouts (HANDOFF PASS,
+26 views): from that commit the top's timing model has its input setup and
+hold tables filled from the timer on the routed top, since the model
+writer's own tables were up to 3 ps optimistic on 63 inputs with a long wire
+from pin to first cell, and `make handoff` at 7436b86 failed on them
+(runs/release_1_1.rst, Hand-off at e8b92f0).
 
 ## Targets and results
 
@@ -142,8 +147,9 @@ clean checkout of its release commit, 7436b86 (runs/release_1_1.rst).
 
 then collects the hand-off views (GDS, netlists, LEF abstracts and Liberty
 timing models of both levels, SPEF by corner, SDC by mode, chain definitions)
-under `build/handoff` with a manifest, and `make results` regenerates
-doc/results.rst.
+under `build/handoff` with a manifest, once the top's timing model and
+abstract match the layout (doc/integration.rst, Top views against the
+layout), and `make results` regenerates doc/results.rst.
 
 The project needs the machine's tools:
 
@@ -170,19 +176,11 @@ slice bench) changed it since.
 
 ## Open
 
-- `make handoff` fails on the 1.1 layouts in its comparison of the top's
-  timing model with the layout: at 30 ps of port slew and 20 fF, 108 to 118
-  of 938 setup arcs a corner, on 63 inputs in all, are up to 3.0 ps
-  optimistic against a tolerance of 2 ps, so the views are not collected.
-  Each of those inputs drives 7.7 to 19.5 fF of wire from its pin to its
-  first cell, and the model writer and the timer treat the slew along that
-  wire differently. A trial layout with a buffer at every input pin more than
-  10 um from what it meets (t25, `TOP_PORT_BUFFER_REACH_UM=10`, off in 1.1)
-  passed the comparison at every corner, with 286 more cells; in sign-off's
-  slack, electrical and clocks groups, run alone, it passed with setup
-  +42.9 ps (t24: +77.5); it had no whole sign-off run and is not
-  released (doc/integration.rst, Top views against the layout;
-  runs/release_1_1.rst). The abstract and every other arc pass.
+- The top's timing model is held to the layout at port slews up to 60 ps. A
+  probe at 120 ps and 40 fF found one setup arc 2.03 ps optimistic and one
+  hold arc 2.38 ps pessimistic at SS, between the tables' index points at 80
+  and 160 ps, beyond the check's 2 ps tolerance (doc/integration.rst, Top
+  views against the layout).
 - Two 1.1 targets are missed and stand in `signoff/pending` with their
   attempts: the slice's placed cells (55,349 against 53,000) and the top's
   (24,306 against 24,000) (runs/area_recovery.rst).
