@@ -278,6 +278,7 @@ def read_times(path):
     measured = {}
     points = {}
     ports = {}
+    supplies = []
     corner = None
     finished = False
     with open(path) as stream:
@@ -294,6 +295,8 @@ def read_times(path):
                     corner = fields[1]
                 elif kind == "port" and len(fields) == 3 and fields[2] in ("input", "output", "clock"):
                     ports[fields[1]] = fields[2]
+                elif kind == "port" and len(fields) == 3 and fields[2] in ("power", "ground"):
+                    supplies.append(fields[1])
                 elif kind == "point" and len(fields) == 5:
                     points[int(fields[1])] = tuple(float(value) for value in fields[2:])
                 elif kind in ("setup", "hold", "delay_max", "delay_min") and len(fields) == 7 \
@@ -313,7 +316,7 @@ def read_times(path):
     for key in measured:
         if key[0] not in points:
             raise ViewError("%s: times of point %d, which is not defined" % (path, key[0]))
-    return corner, points, ports, measured
+    return corner, points, ports, measured, supplies
 
 
 # MODEL AGAINST LAYOUT
@@ -324,13 +327,15 @@ def compare_model(arguments):
     lines = []
     failures = []
     name, model_ports, arcs, uncompared = read_model(arguments.liberty)
-    corner, points, layout_ports, measured = read_times(arguments.times)
+    corner, points, layout_ports, measured, supplies = read_times(arguments.times)
     if corner != arguments.corner:
         raise ViewError("%s holds corner %s, not %s" % (arguments.times, corner, arguments.corner))
     lines.append("model %s of %s, corner %s: %d pins, %d arcs compared, %d clock arcs not compared"
                  % (arguments.liberty, name, corner, len(model_ports), len(arcs), uncompared))
     lines.append("tolerance %.1f ps or %.1f%% of the layout's figure, whichever is larger"
                  % (arguments.tolerance_ps, arguments.tolerance_percent))
+    if supplies:
+        lines.append("supply ports of the layout, not compared: %s" % " ".join(sorted(supplies)))
 
     # Ports on both sides
     for port in sorted(set(model_ports) | set(layout_ports)):

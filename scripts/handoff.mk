@@ -29,7 +29,7 @@ handoff_cell_libs = $(foreach flavour,RVT LVT SLVT,$(addprefix $(HANDOFF_KIT)/li
 	SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz))
 handoff_libs = $(call handoff_cell_libs,$(call handoff_kit_corner,$(1))) $(HANDOFF_SLICE_RESULTS)/iq_slice_$(1).lib
 
-.PHONY: handoff handoff-top-views handoff-views-check handoff-views-bad-inputs chains chains-check chains-bad-inputs
+.PHONY: handoff handoff-top-views handoff-views-check handoff-slice-views-check handoff-views-bad-inputs chains chains-check chains-bad-inputs
 
 # TOP SPEF, ONE CORNER A SESSION
 define handoff_extract
@@ -190,6 +190,39 @@ $(HANDOFF_CHECK_DIR)/iq_top_views.txt: $(HANDOFF_CHECK_TIMES) $(HANDOFF_TOP_VIEW
 
 handoff-views-check: $(HANDOFF_CHECK_DIR)/iq_top_views.txt
 
+# SLICE MODEL AGAINST THE LAYOUT
+# The slice's timing model, written by its own flow (make slice-views), held
+# to the routed slice in the same way and at the same points: one corner a
+# session with the slice's final database and SPEF, on the basis on which its
+# model is written (flow/iq_slice/model_constraints.tcl). The top's sign-off
+# reads this model at every slice, and flat timing does not. Not part of
+# make handoff.
+HANDOFF_SLICE_DB ?= $(HANDOFF_SLICE_RESULTS)/6_final.odb
+
+$(HANDOFF_CHECK_DIR)/iq_slice_%.times: $(HANDOFF_SLICE_DB) $(HANDOFF_SLICE_RESULTS)/iq_slice_%.spef \
+		$(ROOT)/flow/iq_top/compare_model.tcl $(ROOT)/flow/iq_slice/model_constraints.tcl \
+		$(wildcard $(ROOT)/constraints/iq_slice_*.sdc) $(ROOT)/constraints/derates.sdc $(ROOT)/scripts/handoff.mk | $(HANDOFF_CHECK_DIR)
+	rm -f $@
+	VIEW_BASIS=$(ROOT)/flow/iq_slice/model_constraints.tcl TOP_VIEW_DB=$(HANDOFF_SLICE_DB) \
+	TOP_VIEW_LIBERTY='$(call handoff_cell_libs,$(call handoff_kit_corner,$*))' \
+	TOP_VIEW_SPEF=$(HANDOFF_SLICE_RESULTS)/iq_slice_$*.spef TOP_VIEW_SDC_FILE=$(ROOT)/constraints/iq_slice_func.sdc \
+	TOP_VIEW_CORNER=$* TOP_VIEW_POINTS='$(HANDOFF_MODEL_POINTS)' TOP_VIEW_TIMES=$@ \
+		$(LAYOUT) $(ROOT)/flow/iq_top/compare_model.tcl >$@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	test -s $@
+
+$(HANDOFF_CHECK_DIR)/iq_slice_views.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/iq_slice_$(corner).times \
+		$(HANDOFF_SLICE_RESULTS)/iq_slice_$(corner).lib) $(ROOT)/scripts/compare_views.py
+	rm -f $@ $@.part $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/slice_model_$(corner).txt)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call views_model,slice_model_$(corner),$(HANDOFF_SLICE_RESULTS)/iq_slice_$(corner).lib,$(HANDOFF_CHECK_DIR)/iq_slice_$(corner).times,$(corner)) >/dev/null || true; )
+	cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/slice_model_$(corner).txt) > $@.part
+	grep -E '^VIEWS (PASS|FAIL)' $@.part
+	test $$(grep -c '^VIEWS PASS' $@.part) -eq $(words $(HANDOFF_CORNERS)) || \
+		{ grep -m 20 '^MISS' $@.part; echo "slice model against the layout: FAIL, see $@.part"; exit 1; }
+	mv $@.part $@
+	@echo "slice model against the layout: PASS"
+
+handoff-slice-views-check: $(HANDOFF_CHECK_DIR)/iq_slice_views.txt
+
 # BAD VIEWS
 # The model cases are small files in tests/cases: a model and the times that
 # match it, and copies of the model edited by the rule. The check tables'
@@ -232,6 +265,10 @@ handoff-views-bad-inputs: $(HANDOFF_TOP_VIEWS)/iq_top.lef $(HANDOFF_TOP_GDS)
 	$(call views_case,model_extra_arc,FAIL,^MISS point 0: setup ready_in from clk rise. rise is on the layout and not in the model,$(call views_bad_model,model_extra_arc,$(VIEWS_BAD)/extra_arc.times))
 	$(call views_case,model_cut,FAIL,^MISS cannot compare: .*model_cut.lib:[0-9]+: file ends early,$(call views_bad_model,model_cut))
 	$(call views_case,times_cut,FAIL,^MISS cannot compare: .*views_model_cut.times: no end line,$(call views_bad_model,times_cut,$(VIEWS_CASES)/views_model_cut.times))
+	@sed '/^port clk clock$$/a port VDD power' $(VIEWS_CASES)/views_model.times > $(VIEWS_BAD)/supply.times
+	@sed 's/^port clk clock$$/port clk sideways/' $(VIEWS_CASES)/views_model.times > $(VIEWS_BAD)/direction.times
+	$(call views_case,times_supply,PASS,^supply ports of the layout. not compared: VDD$$,$(call views_bad_model,model_good,$(VIEWS_BAD)/supply.times))
+	$(call views_case,times_direction,FAIL,^MISS cannot compare: .*direction.times:2: unread line: port clk sideways,$(call views_bad_model,model_good,$(VIEWS_BAD)/direction.times))
 	$(call views_case,model_absent,FAIL,^MISS cannot compare: .*No such file.*model_absent.lib,$(call views_bad_model,model_absent))
 
 	@$(MODEL_TABLES) points $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/tables.points > $(VIEWS_BAD)/tables_points.log 2>&1 || \

@@ -15,9 +15,14 @@ foreach library $::env(TOP_VIEW_LIBERTY) { read_liberty [readable $library] }
 read_spef [readable $::env(TOP_VIEW_SPEF)]
 
 # CONSTRAINTS
-# The model's own basis, read as views.tcl reads it
+# The model's own basis, read as the model's session reads it: the top's by
+# default, another level's when VIEW_BASIS names its file.
 readable $::env(TOP_VIEW_SDC_FILE)
-source [file join [file dirname [info script]] model_constraints.tcl]
+if {[info exists ::env(VIEW_BASIS)] && $::env(VIEW_BASIS) ne ""} {
+    source [readable $::env(VIEW_BASIS)]
+} else {
+    source [file join [file dirname [info script]] model_constraints.tcl]
+}
 
 record corner $::env(TOP_VIEW_CORNER)
 
