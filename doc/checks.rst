@@ -325,6 +325,20 @@ shift testbench, which passes a chain only when the pattern leaves
 the check are described in the integration notes, section Hand-off views.
 
 
+Timing models against the layout
+--------------------------------
+
+``make handoff-views-check`` holds the top's timing model and abstract to the
+routed top, and ``make handoff`` runs it. ``make handoff-slice-views-check``
+holds the slice's timing model to the routed slice in the same way, at the
+same points and tolerance; it is not part of ``make handoff`` and fails on
+the 1.1 slice (below, and the integration notes, section Slice model against
+the layout). ``make handoff-views-bad-inputs`` shows both comparisons, and the
+filling of the top model's check tables, failing on bad views. The method and
+the results are in the integration notes, sections Top views against the
+layout and Slice model against the layout.
+
+
 Flat timing
 -----------
 

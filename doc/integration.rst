@@ -402,6 +402,12 @@ Open
   2.38 ps pessimistic, beyond the 2 ps tolerance; both lie between the
   model's index points at 80 and 160 ps (Top views against the layout,
   below).
+- The slice's timing model is up to 2.9 ps optimistic on setup at 30 ps of
+  pin slew and 4.9 ps at 60 ps, on 176 to 224 of 1,566 setup arcs a corner
+  (``make handoff-slice-views-check`` fails; Slice model against the layout,
+  below). The top's sign-off reads it; timed with the model's check tables
+  filled from the timer, the top's worst slacks did not move, and the worst
+  path into a slice input lost 0.09 ps.
 - The stretch of the virus in which every slice picks in every cycle lasts
   only 48 core cycles (60 ns), so the window's power and IR drop are averaged
   over that short time.
@@ -690,6 +696,75 @@ gets the same small model with margins for its four points
 without its end line. The abstract
 cases are copies of the top's own abstract against its GDS: a pin moved by
 1 um, a pin renamed, a wider macro, and a missing GDS.
+
+Slice model against the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-slice-views-check`` holds the slice's timing model
+(``iq_slice_CORNER.lib`` of ``make slice-views``) to the routed slice in the
+same way as the top's, with ``flow/iq_top/compare_model.tcl`` and
+``scripts/compare_views.py``, at the same three points and tolerance, one
+corner a session: the slice's final database and its SPEF of the corner, on
+the basis on which ``flow/iq_slice/views.tcl`` writes the model
+(``flow/iq_slice/model_constraints.tcl``: the functional constraints without
+port drivers and derates, ``scan_en`` free, propagated clocks, no source
+latency). The supply ports ``VDD`` and ``VSS`` are listed and not compared.
+The target is not part of ``make handoff``.
+
+It fails on the 1.1 slice (c19, the release run's layout, at commit
+10a4990), for the same cause as the top's model with the writer's tables:
+on inputs with a long wire from pin to first cell the writer's setup tables
+grow too slowly with the data pin's slew. Model less layout, worst in ps,
+with the setup arcs outside the tolerance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Count
+     - SS, points 0, 1, 2
+     - TT, points 0, 1, 2
+     - FF, points 0, 1, 2
+   * - setup
+     - 1,566
+     - +0.70, -2.88, -4.89 (0, 176, 224 outside)
+     - +0.55, -2.85, -4.90 (0, 194, 218 outside)
+     - +0.45, -2.83, -4.91 (0, 180, 204 outside)
+   * - hold
+     - 1,566
+     - -0.01, +0.40, +1.00
+     - +0.01, +0.49, +0.97
+     - +0.01, +0.43, +0.67
+   * - clock-to-output, late and early
+     - 298 each
+     - within 0.59
+     - within 0.44
+     - within 0.30
+
+Most misses are on the broadcast inputs (``bc_in_vec``, ``bc_in_valid``),
+some on ``dsp_payload`` and ``scan_in``. Hold and clock-to-output arcs are
+within the tolerance.
+
+The top's sign-off reads this model at every slice, and flat timing reads
+none. In the top at SS, in a session of the layout tool on the top's final
+database with the hand-off's SS SPEF and the functional constraints, the
+slice input pins other than the clock see slews of 116 ps at the median, 144 ps
+at the 90th percentile and 242 ps at most, beyond the checked points. A
+probe filled the slice's check tables from the timer, with the top's
+scripts on the slice's basis (``flow/iq_top/model_slews.tcl`` with
+``VIEW_BASIS=flow/iq_slice/model_constraints.tcl``, then
+``scripts/model_tables.py``), on the same layout. The filled models passed
+the comparison at every corner (setup within -1.05 ps, hold within
++1.00 ps), and the filling moved setup figures by up to +6.1 ps
+(``bc_in_vec[3]`` at its table's largest data slew, about 277 ps). Timed in
+the same session with the filled slice models in place of the written ones,
+the top's worst slacks did not move: setup +77.89 ps in func mode at SS
+(sign-off reports +77.5 ps) and +182.52 against +182.50 ps in shift mode,
+hold +12.17 ps at FF in both modes, and the worst setup slack of any path
+into a slice input went from +117.56 to +117.47 ps. The 1.1 slice keeps its
+written model, which the top's sign-off of 1.1 read; filling it in the
+slice's flow changes the top's sign-off inputs and needs a record run and a
+release run of its own.
 
 Manifest
 ~~~~~~~~

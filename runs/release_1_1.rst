@@ -304,6 +304,17 @@ one setup arc 2.03 ps optimistic at SS and one hold arc 2.38 ps pessimistic,
 beyond the tolerance, between the index points at 80 and 160 ps; it is not a
 point of the check and is listed in the integration notes' Open list.
 
+The slice's model, held to the routed slice in the same way by the new
+``make handoff-slice-views-check`` (commit 10a4990, same build), fails: at
+30 ps of pin slew 176, 194 and 180 of its 1,566 setup arcs at SS, TT and FF
+are outside the tolerance, up to 2.9 ps optimistic, and at 60 ps 224, 218
+and 204, up to 4.9 ps; hold and clock-to-output arcs are within. Filled from
+the timer by the same scripts in a probe, it passed at every corner, and the
+top timed with the filled slice models kept every worst slack (the worst path
+into a slice input lost 0.09 ps). The release keeps the model that the top's
+sign-off read; the integration notes, section Slice model against the
+layout, give the figures.
+
 Trial t25. ``TOP_PORT_BUFFER_REACH_UM`` (``flow/iq_top/top.mk``, commit
 c8242d3, empty in 1.1) gives a buffer at the pin to every input whose pin
 lies farther than the given length from any pin that it meets. t25 set it to

@@ -27,12 +27,17 @@ proc readable {path} {
 
 proc record {args} { puts $::channel [join $args] }
 
-# DESIGN, read as views.tcl reads it for the model, one corner a session
+# DESIGN, read as views.tcl reads it for the model, one corner a session; with
+# VIEW_BASIS, on another level's model basis (flow/iq_slice/model_constraints.tcl)
 read_db [readable $::env(TOP_VIEW_DB)]
 foreach library $::env(TOP_VIEW_LIBERTY) { read_liberty [readable $library] }
 read_spef [readable $::env(TOP_VIEW_SPEF)]
 readable $::env(TOP_VIEW_SDC_FILE)
-source [file join [file dirname [info script]] model_constraints.tcl]
+if {[info exists ::env(VIEW_BASIS)] && $::env(VIEW_BASIS) ne ""} {
+    source [readable $::env(VIEW_BASIS)]
+} else {
+    source [file join [file dirname [info script]] model_constraints.tcl]
+}
 
 record corner $::env(TOP_VIEW_CORNER)
 

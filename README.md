@@ -181,6 +181,15 @@ slice bench) changed it since.
   hold arc 2.38 ps pessimistic at SS, between the tables' index points at 80
   and 160 ps, beyond the check's 2 ps tolerance (doc/integration.rst, Top
   views against the layout).
+- The slice's timing model, which the top's sign-off reads at every slice,
+  is up to 2.9 ps optimistic on setup at 30 ps of pin slew and 4.9 ps at
+  60 ps, on 176 to 224 of its 1,566 setup arcs a corner, for the same cause
+  as the top's: `make handoff-slice-views-check` fails on the 1.1 slice. Its
+  check tables filled from the timer, as the top's are, it passed at every
+  corner, and the top timed with it kept every worst slack; the worst path
+  into a slice input lost 0.09 ps (doc/integration.rst, Slice model against
+  the layout). Flat timing reads no slice model. The 1.1 slice keeps the
+  model that its sign-off read.
 - Two 1.1 targets are missed and stand in `signoff/pending` with their
   attempts: the slice's placed cells (55,349 against 53,000) and the top's
   (24,306 against 24,000) (runs/area_recovery.rst).
