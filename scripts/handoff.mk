@@ -100,9 +100,14 @@ $(HANDOFF_TOP_VIEWS)/iq_top.lef: $(HANDOFF_TOP_WRITTEN)/iq_top_typ.lib
 # inputs with a long wire from pin to first cell (flow/iq_top/model_slews.tcl
 # gives the cause). Every check table is filled instead with the timer's own
 # margins at the table's index points, timed on the routed top at the corner,
-# on the model's basis; the writer's index values, arcs and all else stay.
-$(HANDOFF_TOP_WRITTEN)/iq_top_%.points: $(HANDOFF_TOP_WRITTEN)/iq_top_%.lib $(ROOT)/scripts/model_tables.py
-	$(MODEL_TABLES) points $< $@.part
+# on the model's basis. The index keeps the writer's values and takes 120 ps
+# besides, halfway along the writer's widest step below 160 ps, where a
+# straight line across the step missed the timer by 2.4 ps; the writer's
+# other arcs and all else stay.
+HANDOFF_MODEL_ADDED_SLEWS ?= 120
+
+$(HANDOFF_TOP_WRITTEN)/iq_top_%.points: $(HANDOFF_TOP_WRITTEN)/iq_top_%.lib $(ROOT)/scripts/model_tables.py $(ROOT)/scripts/handoff.mk
+	$(MODEL_TABLES) points $< $@.part --add $(HANDOFF_MODEL_ADDED_SLEWS)
 	mv $@.part $@
 
 $(HANDOFF_TOP_WRITTEN)/iq_top_%.margins: $(HANDOFF_TOP_WRITTEN)/iq_top_%.points $(HANDOFF_TOP_DB) $(HANDOFF_TOP_VIEWS)/iq_top_%.spef \
@@ -116,7 +121,7 @@ $(HANDOFF_TOP_WRITTEN)/iq_top_%.margins: $(HANDOFF_TOP_WRITTEN)/iq_top_%.points 
 	test -s $@
 
 $(HANDOFF_TOP_VIEWS)/iq_top_%.lib: $(HANDOFF_TOP_WRITTEN)/iq_top_%.lib $(HANDOFF_TOP_WRITTEN)/iq_top_%.margins $(ROOT)/scripts/model_tables.py
-	$(MODEL_TABLES) tables $< $(HANDOFF_TOP_WRITTEN)/iq_top_$*.margins $@ >$@.log 2>&1 || { cat $@.log; exit 1; }
+	$(MODEL_TABLES) tables $< $(HANDOFF_TOP_WRITTEN)/iq_top_$*.points $(HANDOFF_TOP_WRITTEN)/iq_top_$*.margins $@ >$@.log 2>&1 || { cat $@.log; exit 1; }
 	cat $@.log
 
 # Kept after the run, so that a later run does not write them again
@@ -132,15 +137,15 @@ handoff-top-views: $(HANDOFF_TOP_MADE)
 # TOP VIEWS AGAINST THE LAYOUT
 # The timing model is held to the port times of the routed top, read on the
 # model's own basis in a session per corner: at the constraints' port
-# conditions, and at two points between the tables' index values (clock port
-# slew/data port slew/external load, in ps and fF). The first point is also
+# conditions, and at four points between the tables' index values (clock
+# port slew/data port slew/external load, in ps and fF). The first point is also
 # an index point of the check tables, which are filled from the timer there,
 # so at that point it judges their assembly (pins, edges, rise and fall) and
 # the writer's other arcs. The abstract is held to the top's GDS.
 HANDOFF_CHECK_DIR    ?= $(BUILD)/handoff_check
 HANDOFF_TOP_GDS      ?= $(HANDOFF_TOP_RESULTS)/6_final.gds
 HANDOFF_LAYER_MAP    ?= $(HANDOFF_KIT)/KLayout/asap7.lyt
-HANDOFF_MODEL_POINTS ?= 0/0/4 30/30/20 60/60/10
+HANDOFF_MODEL_POINTS ?= 0/0/4 30/30/20 60/60/10 100/140/40 200/200/40
 COMPARE_VIEWS        := python3 $(ROOT)/scripts/compare_views.py
 
 # The tolerance covers linear interpolation over one index interval of the
@@ -227,7 +232,8 @@ handoff-slice-views-check: $(HANDOFF_CHECK_DIR)/iq_slice_views.txt
 # The model cases are small files in tests/cases: a model and the times that
 # match it, and copies of the model edited by the rule. The check tables'
 # filling gets the same model with margins for its points, whole, with a
-# line missing and without its end line. The abstract cases are
+# line missing and without its end line, and with points that have an added
+# slew, on which the margins were not timed. The abstract cases are
 # copies of the top's own abstract, edited, against its own GDS. The good
 # case of each must pass, and each bad one must fail with the line named.
 VIEWS_BAD   := $(HANDOFF_CHECK_DIR)/bad
@@ -275,9 +281,12 @@ handoff-views-bad-inputs: $(HANDOFF_TOP_VIEWS)/iq_top.lef $(HANDOFF_TOP_GDS)
 		{ echo "NOT AS EXPECTED tables_points: see $(VIEWS_BAD)/tables_points.log"; echo tables_points >> $(VIEWS_BAD)/missed; }
 	@sed '/^setup 3 data_in\[1\] clk rise fall /d' $(VIEWS_CASES)/model_tables.margins > $(VIEWS_BAD)/tables_missing.margins
 	@sed '/^done$$/d' $(VIEWS_CASES)/model_tables.margins > $(VIEWS_BAD)/tables_cut.margins
-	$(call views_case,tables_good,PASS,^model tables: 8 check tables filled,$(MODEL_TABLES) tables $(VIEWS_CASES)/views_model.lib $(VIEWS_CASES)/model_tables.margins $(VIEWS_BAD)/tables_good.lib)
-	$(call views_case,tables_missing,FAIL,no margin for setup fall of data_in\[1\] from clk rise at point 3,$(MODEL_TABLES) tables $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/tables_missing.margins $(VIEWS_BAD)/tables_missing.lib)
-	$(call views_case,tables_cut,FAIL,tables_cut.margins: no end line,$(MODEL_TABLES) tables $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/tables_cut.margins $(VIEWS_BAD)/tables_cut.lib)
+	@$(MODEL_TABLES) points $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/tables_added.points --add 20 > $(VIEWS_BAD)/tables_added_points.log 2>&1 || \
+		{ echo "NOT AS EXPECTED tables_added_points: see $(VIEWS_BAD)/tables_added_points.log"; echo tables_added_points >> $(VIEWS_BAD)/missed; }
+	$(call views_case,tables_good,PASS,^model tables: 8 check tables filled,$(MODEL_TABLES) tables $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/tables.points $(VIEWS_CASES)/model_tables.margins $(VIEWS_BAD)/tables_good.lib)
+	$(call views_case,tables_missing,FAIL,no margin for setup fall of data_in\[1\] from clk rise at point 3,$(MODEL_TABLES) tables $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/tables.points $(VIEWS_BAD)/tables_missing.margins $(VIEWS_BAD)/tables_missing.lib)
+	$(call views_case,tables_cut,FAIL,tables_cut.margins: no end line,$(MODEL_TABLES) tables $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/tables.points $(VIEWS_BAD)/tables_cut.margins $(VIEWS_BAD)/tables_cut.lib)
+	$(call views_case,tables_other_points,FAIL,model_tables.margins was timed on other points than .*tables_added.points,$(MODEL_TABLES) tables $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/tables_added.points $(VIEWS_CASES)/model_tables.margins $(VIEWS_BAD)/tables_other_points.lib)
 
 	@cp $(HANDOFF_TOP_VIEWS)/iq_top.lef $(VIEWS_BAD)/abstract_good.lef
 	@awk '/^  PIN ld_hit\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$0 = sprintf("        RECT  %s %.3f %s %.3f ;", $$2, $$3 + 1, $$4, $$5 + 1) } \

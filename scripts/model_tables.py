@@ -5,18 +5,24 @@ The layout tool's model writer gives each input's setup and hold check a table
 over the clock port's slew (index_1) and the data port's slew (index_2), but
 its tables grow more slowly with the data port's slew than the timer's checks
 on inputs whose pin lies far from the first cell (the wire adds its own slew).
-This script keeps the writer's model and its index values, and fills each
-check table with the margins that the timer gives at the table's own index
-points (flow/iq_top/model_slews.tcl):
+This script keeps the writer's model and fills each check table with the
+margins that the timer gives at the table's index points
+(flow/iq_top/model_slews.tcl), on the writer's index values and any slews
+added to them:
 
-  points  MODEL OUT           the points to time: at point i*n+j every clock
-                              port gets its checks' index_1[i] and every data
-                              port its checks' index_2[j]
-  tables  MODEL MARGINS OUT   the model with every check table replaced
+  points  MODEL OUT [--add SLEW ...]
+          the points to time: every pair of a clock slew of each clock's
+          index and a data slew of each checked input's index, with each
+          added slew put into every index whose range holds it; the file
+          lists the indices and, for each point, the slew of every port
+  tables  MODEL POINTS MARGINS OUT
+          the model with every check table filled at the indices of the
+          points file, and its templates given those indices
 
 Anything that does not fit (a check without a margin, an index that differs
-between the checks of one port or one clock, a table of another shape, a file
-that ends early) stops the script with an error and no output.
+between the checks of one port or one clock, a template that another kind of
+table shares, a table of another shape, a file that ends early) stops the
+script with an error and no output.
 """
 import argparse
 import os
@@ -38,6 +44,7 @@ ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;\s*$')
 INDEX = re.compile(r'^\s*(index_[12])\("([^"]*)"\);\s*$')
 CONSTRAINT = re.compile(r'^\s*(rise|fall)_constraint\((\S+)\)\s*\{\s*$')
 VALUES_START = re.compile(r'^\s*values\(')
+TABLE = re.compile(r'^\s*\w+\((\w+)\)\s*\{\s*$')
 
 
 def numbers(text, where):
@@ -60,6 +67,7 @@ class Model:
         self.templates = {}
         self.tables = []
         self.kept = {}
+        self.references = {}
         self.read()
 
     def where(self, number):
@@ -86,6 +94,7 @@ class Model:
                         template[attribute.group(1)] = attribute.group(2)
                     elif index:
                         template[index.group(1)] = numbers(index.group(2), self.where(number))
+                        template[index.group(1) + "_line"] = number
                     else:
                         raise ModelError("%s: unread template line %r" % (self.where(number), lines[number]))
                     number += 1
@@ -106,6 +115,9 @@ class Model:
             elif timing is not None and depth == timing_depth + 1 and ATTRIBUTE.match(line):
                 attribute = ATTRIBUTE.match(line)
                 timing[attribute.group(1)] = attribute.group(2)
+            reference = TABLE.match(line)
+            if reference and not CONSTRAINT.match(line):
+                self.references.setdefault(reference.group(1), []).append(number)
             match = CONSTRAINT.match(line)
             if match:
                 if timing is None:
@@ -114,6 +126,7 @@ class Model:
                 if kind not in CHECK_TYPES:
                     # The clock pins' pulse width and period stay as written.
                     self.kept[kind] = self.kept.get(kind, 0) + 1
+                    self.references.setdefault(match.group(2), []).append(number)
                     depth += 1
                     number += 1
                     continue
@@ -168,7 +181,8 @@ class Model:
 
 
 def indices(model):
-    """The clock slews of each clock and the data slews of each data port."""
+    """The clock slews of each clock and the data slews of each checked input,
+    as the writer's templates give them."""
     clock_indices, data_indices = {}, {}
     for table in model.tables:
         clock_index, data_index = model.axes(table)
@@ -176,33 +190,100 @@ def indices(model):
                                     (table["pin"], data_index, data_indices)):
             if store.setdefault(owner, index) != index:
                 raise ModelError("%s: the checks of %s have two indices" % (model.path, owner))
+    if set(clock_indices) & set(data_indices):
+        raise ModelError("%s: a port is both a clock and a checked input" % model.path)
+    shared = sorted({table["template"] for table in model.tables} & set(model.references))
+    if shared:
+        raise ModelError("%s: template %s serves other tables too" % (model.path, shared[0]))
+    return clock_indices, data_indices
+
+
+def number_text(value):
+    text = repr(value)
+    return text[:-2] if text.endswith(".0") else text
+
+
+def with_added(index, added):
+    return sorted(set(index) | {slew for slew in added if index[0] < slew < index[-1]})
+
+
+def write_points(model, out, added):
+    clock_indices, data_indices = indices(model)
+    clock_indices = {clock: with_added(index, added) for clock, index in clock_indices.items()}
+    data_indices = {port: with_added(index, added) for port, index in data_indices.items()}
     sizes = {len(index) for index in list(clock_indices.values()) + list(data_indices.values())}
     if len(sizes) != 1:
         raise ModelError("%s: the indices differ in length" % model.path)
-    if set(clock_indices) & set(data_indices):
-        raise ModelError("%s: a port is both a clock and a checked input" % model.path)
-    return clock_indices, data_indices, sizes.pop()
-
-
-def write_points(model, out):
-    clock_indices, data_indices, size = indices(model)
+    size = sizes.pop()
     lines = []
+    for clock in sorted(clock_indices):
+        lines.append("index clock %s %s" % (clock, ",".join(repr(slew) for slew in clock_indices[clock])))
+    for port in sorted(data_indices):
+        lines.append("index data %s %s" % (port, ",".join(repr(slew) for slew in data_indices[port])))
     for row in range(size):
         for column in range(size):
             lines.append("point %d" % (row * size + column))
             for clock in sorted(clock_indices):
-                lines.append("clock %s %s" % (clock, clock_indices[clock][row]))
+                lines.append("clock %s %r" % (clock, clock_indices[clock][row]))
             for port in sorted(data_indices):
-                lines.append("data %s %s" % (port, data_indices[port][column]))
+                lines.append("data %s %r" % (port, data_indices[port][column]))
     lines.append("done")
     with open(out, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    print("model points: %d points, %d clocks, %d checked inputs, %d check tables"
-          % (size * size, len(clock_indices), len(data_indices), len(model.tables)))
+    print("model points: %d points, %d clocks, %d checked inputs, %d check tables, index of %d values%s"
+          % (size * size, len(clock_indices), len(data_indices), len(model.tables), size,
+             "; added " + ", ".join("%g" % slew for slew in added) if added else ""))
+
+
+def read_points(path):
+    """The indices of the points file, and the point at each pair of a port's
+    clock slew and data slew."""
+    clock_indices, data_indices = {}, {}
+    index_lines = []
+    points = {}
+    clocks, data = {}, {}
+    point = None
+    complete = False
+
+    def close(point):
+        if point is None:
+            return
+        for port, slew in data.items():
+            for clock, clock_slew in clocks.items():
+                points.setdefault((clock, port, clock_slew, slew), point)
+
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            where = "%s:%d" % (path, number)
+            try:
+                if fields[:2] == ["index", "clock"] and len(fields) == 4:
+                    clock_indices[fields[2]] = [float(value) for value in fields[3].split(",")]
+                    index_lines.append(" ".join(fields))
+                elif fields[:2] == ["index", "data"] and len(fields) == 4:
+                    data_indices[fields[2]] = [float(value) for value in fields[3].split(",")]
+                    index_lines.append(" ".join(fields))
+                elif fields[:1] == ["point"] and len(fields) == 2:
+                    close(point)
+                    point = int(fields[1])
+                    clocks, data = {}, {}
+                elif fields[:1] in (["clock"], ["data"]) and len(fields) == 3 and point is not None:
+                    (clocks if fields[0] == "clock" else data)[fields[1]] = float(fields[2])
+                elif fields == ["done"]:
+                    complete = True
+                else:
+                    raise ValueError
+            except ValueError:
+                raise ModelError("%s: unread point line %r" % (where, line.rstrip()))
+    close(point)
+    if not complete:
+        raise ModelError("%s: no end line" % path)
+    return clock_indices, data_indices, points, index_lines
 
 
 def read_margins(path):
     margins = {}
+    index_lines = []
     complete = False
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
@@ -210,6 +291,9 @@ def read_margins(path):
             if not fields:
                 continue
             if fields[0] in ("corner", "point"):
+                continue
+            if fields[0] == "index":
+                index_lines.append(" ".join(fields))
                 continue
             if fields[0] == "done" and len(fields) == 1:
                 complete = True
@@ -224,32 +308,54 @@ def read_margins(path):
             raise ModelError("%s:%d: unread margin line %r" % (path, number, line.rstrip()))
     if not complete:
         raise ModelError("%s: no end line" % path)
-    return margins
+    return margins, index_lines
 
 
-def write_tables(model, margins_path, out):
-    clock_indices, data_indices, size = indices(model)
-    margins = read_margins(margins_path)
+def write_tables(model, points_path, margins_path, out):
+    written_clock, written_data = indices(model)
+    clock_indices, data_indices, points, index_lines = read_points(points_path)
+    margins, timed_index_lines = read_margins(margins_path)
+    if timed_index_lines != index_lines:
+        raise ModelError("%s was timed on other points than %s" % (margins_path, points_path))
+
+    # Each template takes the indices of the points file, which must hold the
+    # writer's own values.
+    templates = {}
+    for table in model.tables:
+        new = (clock_indices.get(table["clock"]), data_indices.get(table["pin"]))
+        if new[0] is None or new[1] is None:
+            raise ModelError("%s: no index for %s or %s" % (points_path, table["clock"], table["pin"]))
+        if not set(written_clock[table["clock"]]) <= set(new[0]) or not set(written_data[table["pin"]]) <= set(new[1]):
+            raise ModelError("%s: the index of %s or %s lacks the writer's values"
+                             % (points_path, table["clock"], table["pin"]))
+        if templates.setdefault(table["template"], new) != new:
+            raise ModelError("%s: template %s would take two indices" % (model.path, table["template"]))
+
     replaced = {}
     largest = {}
     for table in model.tables:
+        clock_index, data_index = templates[table["template"]]
+        old_clock, old_data = model.axes(table)
         values = []
-        for row in range(size):
+        for clock_slew in clock_index:
             new_row = []
-            for column in range(size):
-                key = (table["check"], row * size + column, table["pin"], table["clock"], table["edge"],
-                       table["transition"])
+            for data_slew in data_index:
+                point = points.get((table["clock"], table["pin"], clock_slew, data_slew))
+                if point is None:
+                    raise ModelError("%s: no point with %s at %g ps and %s at %g ps"
+                                     % (points_path, table["clock"], clock_slew, table["pin"], data_slew))
+                key = (table["check"], point, table["pin"], table["clock"], table["edge"], table["transition"])
                 if key not in margins:
                     raise ModelError("%s: no margin for %s %s of %s from %s %s at point %d"
                                      % (margins_path, table["check"], table["transition"], table["pin"],
-                                        table["clock"], table["edge"], row * size + column))
+                                        table["clock"], table["edge"], point))
                 new = margins[key]
                 new_row.append(new)
-                change = new - table["values"][row][column]
-                kind = table["check"]
-                if kind not in largest or abs(change) > abs(largest[kind][0]):
-                    largest[kind] = (change, table["pin"], table["transition"],
-                                     clock_indices[table["clock"]][row], data_indices[table["pin"]][column])
+                if clock_slew in old_clock and data_slew in old_data:
+                    change = new - table["values"][old_clock.index(clock_slew)][old_data.index(data_slew)]
+                    kind = table["check"]
+                    if kind not in largest or abs(change) > abs(largest[kind][0]):
+                        largest[kind] = (change, table["pin"], table["transition"], clock_slew, data_slew)
             values.append(new_row)
         rows = ['"%s"' % ",".join("%.3f" % value for value in row) for row in values]
         indent = table["values_indent"]
@@ -257,6 +363,13 @@ def write_tables(model, margins_path, out):
         for position, row in enumerate(rows[1:], 1):
             text.append(indent + row + (",\\" if position < len(rows) - 1 else ");"))
         replaced[table["start"]] = (table["end"], text)
+    for name, (clock_index, data_index) in templates.items():
+        template = model.templates[name]
+        for key, index in (("index_1", clock_index), ("index_2", data_index)):
+            line = template[key + "_line"]
+            indent = re.match(r'\s*', model.lines[line]).group()
+            replaced[line] = (line, [indent + '%s("%s");' % (key, ",".join(number_text(value) for value in index))])
+
     lines = []
     number = 0
     while number < len(model.lines):
@@ -276,7 +389,7 @@ def write_tables(model, margins_path, out):
              ", ".join("%d %s" % (count, kind) for kind, count in sorted(model.kept.items())) or "none"))
     for kind in sorted(largest):
         change, pin, transition, clock_slew, data_slew = largest[kind]
-        print("  largest %s change %+.2f ps: %s %s at clock slew %g ps, data slew %g ps"
+        print("  largest %s change at the writer's points %+.2f ps: %s %s at clock slew %g ps, data slew %g ps"
               % (kind, change, pin, transition, clock_slew, data_slew))
 
 
@@ -286,17 +399,20 @@ def main():
     points = commands.add_parser("points")
     points.add_argument("model")
     points.add_argument("out")
+    points.add_argument("--add", type=float, nargs="*", default=[],
+                        help="slews (ps) put into every index whose range holds them")
     tables = commands.add_parser("tables")
     tables.add_argument("model")
+    tables.add_argument("points")
     tables.add_argument("margins")
     tables.add_argument("out")
     arguments = parser.parse_args()
     try:
         model = Model(arguments.model)
         if arguments.command == "points":
-            write_points(model, arguments.out)
+            write_points(model, arguments.out, arguments.add)
         else:
-            write_tables(model, arguments.margins, arguments.out)
+            write_tables(model, arguments.points, arguments.margins, arguments.out)
     except (ModelError, OSError) as error:
         print("model tables: FAIL: %s" % error, file=sys.stderr)
         return 1

@@ -14,8 +14,9 @@
 #
 # Inputs (environment): TOP_VIEW_DB, TOP_VIEW_LIBERTY, TOP_VIEW_SPEF,
 # TOP_VIEW_SDC_FILE and TOP_VIEW_CORNER as for views.tcl; TOP_VIEW_MODEL_POINTS,
-# the points to time (lines "point K", "clock PORT SLEW", "data PORT SLEW",
-# slews in ps, and "done"); TOP_VIEW_MARGINS, the file to write.
+# the points to time (lines "index ...", "point K", "clock PORT SLEW",
+# "data PORT SLEW", slews in ps, and "done"); TOP_VIEW_MARGINS, the file to
+# write.
 
 set margins $::env(TOP_VIEW_MARGINS)
 set channel [open $margins.part w]
@@ -43,6 +44,7 @@ record corner $::env(TOP_VIEW_CORNER)
 
 # POINTS
 set points {}
+set index_lines {}
 set point_file [open [readable $::env(TOP_VIEW_MODEL_POINTS)]]
 set complete 0
 while {[gets $point_file line] >= 0} {
@@ -53,12 +55,15 @@ while {[gets $point_file line] >= 0} {
             if {[llength $points] == 0 || [llength $fields] != 3} { error "unread point line: $line" }
             lappend slews([lindex $points end]) [lrange $fields 0 2]
         }
+        index { lappend index_lines [string trim $line] }
         done { set complete 1 }
         default { error "unread point line: $line" }
     }
 }
 close $point_file
 if {!$complete || [llength $points] == 0} { error "the point file has no points or no end line" }
+# The indices go into the margins, which are then tied to these points.
+foreach line $index_lines { record $line }
 
 # PORTS
 set clock_ports {}
