@@ -37,7 +37,7 @@ no layout, so each view comes from the target in the table. File names, the
 make variables and the chain definitions are described in Hand-off views at the
 end of these notes. The views of the present build are those of run t24 for
 the top and c19 for the slice. The 1.1 hand-off was collected by ``make
-handoff`` at commit e8b92f0 on the layouts that the release run built at
+handoff`` at commit 14e6729 on the layouts that the release run built at
 7436b86 (HANDOFF PASS, 26 views; runs/release_1_1.rst, Hand-off). The layout
 inputs did not change between the two commits, except for an option of the
 top's port buffers that is off by default and leaves the final DEF as it was.
@@ -396,18 +396,13 @@ specification, section AHB-Lite registers.
 Open
 ----
 
-- The top's timing model was compared with the layout at port slews up to
-  60 ps. A probe at 120 ps on clock and data ports and 40 fF, on the 1.1
-  layouts at SS, found one setup arc 2.03 ps optimistic and one hold arc
-  2.38 ps pessimistic, beyond the 2 ps tolerance; both lie between the
-  model's index points at 80 and 160 ps (Top views against the layout,
-  below).
 - The slice's timing model is up to 2.9 ps optimistic on setup at 30 ps of
-  pin slew and 4.9 ps at 60 ps, on 176 to 224 of 1,566 setup arcs a corner
-  (``make handoff-slice-views-check`` fails; Slice model against the layout,
-  below). The top's sign-off reads it; timed with the model's check tables
-  filled from the timer, the top's worst slacks did not move, and the worst
-  path into a slice input lost 0.09 ps.
+  pin slew and 6.6 ps at 100 to 140 ps, on up to 228 of 1,566 setup arcs a
+  corner (``make handoff-slice-views-check`` fails; Slice model against the
+  layout, below). The top's sign-off reads it; timed with the model's check
+  tables filled from the timer, the top's worst setup slack stayed
+  +77.89 ps, its worst hold slack +12.17 ps, and the worst path into a slice
+  input lost 0.10 ps.
 - The stretch of the virus in which every slice picks in every cycle lasts
   only 48 core cycles (60 ns), so the window's power and IR drop are averaged
   over that short time.
@@ -540,14 +535,19 @@ grow too slowly with the data port's slew on inputs with a long wire from pin
 to first cell (see the results below), so each of these tables is then filled
 with the timer's own figures at the table's index points: the same session's
 inputs time the routed top at every pair of clock port slew and data port
-slew of the table's two indices, 64 points a corner
+slew of the table's two indices, 81 points a corner
 (``flow/iq_top/model_slews.tcl``), and ``scripts/model_tables.py`` writes
-them into the writer's model in place of its figures. The writer's index
-values, its clock-to-output arcs, pin loads and limits, and the pulse width,
+them into the writer's model in place of its figures. The indices are the
+writer's (0, 5, 10, 20, 40, 80 and 160 ps, and the largest slew that the
+port allows, 268 to 320 ps) with 120 ps added (``HANDOFF_MODEL_ADDED_SLEWS``):
+before it was added, a probe at 120 ps on the clock and data ports found
+the straight line across the writer's step from 80 to 160 ps missing the
+timer by 2.0 ps on one setup arc and 2.4 ps on one hold arc at SS. The
+writer's clock-to-output arcs, pin loads and limits, and the pulse width,
 period and clock tree arcs of the clock pins stay as written. The filling
 stops with an error, and writes no model, on a check without a figure for
-every point or a file that ends early; ``make handoff-views-bad-inputs``
-shows both.
+every point, on figures timed on other points than those listed, and on a
+file that ends early; ``make handoff-views-bad-inputs`` shows each.
 
 For the comparison the layout is read the same way as for the model, one
 corner a session (``flow/iq_top/compare_model.tcl``): the top's final
@@ -565,11 +565,12 @@ clocks and no source latency. The session measures on the layout:
   for each launching clock edge, counted from that edge at the clock port,
   with the constraints' own port delays in place.
 
-Both are measured at three points. Point 0 is the constraints' own port
-conditions, with ideal edges at the ports and the 4 fF of ``set_load``. Point
-1 has 30 ps edges at the clock and data ports and 20 fF on every output, and
-point 2 has 60 ps edges and 10 fF, both between the index values of the
-model's tables. ``scripts/compare_views.py``
+Both are measured at five points (clock port slew, data port slew and
+external load): point 0 is the constraints' own port conditions, with ideal
+edges at the ports and the 4 fF of ``set_load``; points 1 to 4 are 30/30 ps
+and 20 fF, 60/60 ps and 10 fF, 100/140 ps and 40 fF, and 200/200 ps and
+40 fF, all between the index values of the check tables.
+``scripts/compare_views.py``
 reads the model and looks each arc up at the point by linear interpolation.
 The load of an output is the external load plus the pin capacitance that the
 model gives it, and the groups with an ``sdf_cond`` are the early
@@ -582,10 +583,12 @@ The tolerance is 2 ps, or 0.5% of the layout's figure where that is larger.
 At point 0 the setup and hold arcs fall on index points of their tables,
 which hold the timer's own figures there, so at that point the comparison
 judges only how the tables were put together (pin, clock edge, rise and
-fall). Elsewhere the
-model interpolates linearly over steps of up to 40 ps of slew and about 40 fF
-of load, and it sees the wire from the output driver to the port as a lumped
-load. A step of 40 fF moves a clock-to-output delay by about 100 ps at SS,
+fall). Elsewhere the model interpolates linearly: its check tables over
+steps of slew of at most 40 ps up to 160 ps and one step from 160 ps to the
+port's largest slew, where the timer's figures run nearly straight; its
+clock-to-output tables over steps of 40 to 160 ps of slew and about 40 fF of
+load in the range of use. It sees the wire from the output driver to the
+port as a lumped load. A step of 40 fF moves a clock-to-output delay by about 100 ps at SS,
 and the tolerance lets the straight line across that step miss the delay by
 2 ps, or 2% of the step. The error grows with the delay, hence the share of
 the figure beyond 400 ps.
@@ -599,10 +602,10 @@ The macro's size and origin must match the bounding box of the GDS cell to
 compared.
 
 Results on the 1.1 layout (t24 with the slice of c19), measured by
-``make handoff`` at commit e8b92f0 on the layouts of the 1.1 release run
+``make handoff`` at commit 14e6729 on the layouts of the 1.1 release run
 (runs/release_1_1.rst, Hand-off), as the worst difference of model less
-layout in ps at points 0, 1 and 2, with the number of arcs at each point.
-Every arc is within the tolerance at every corner and point:
+layout in ps at points 0 to 4, with the number of arcs at each point. Every
+arc is within the tolerance at every corner and point:
 
 .. list-table::
    :header-rows: 1
@@ -614,34 +617,33 @@ Every arc is within the tolerance at every corner and point:
      - FF
    * - setup, data inputs
      - 938
-     - 0.00, -0.51, +0.83
-     - 0.00, -0.54, -0.68
-     - 0.00, -0.48, -0.89
+     - 0.00, -0.51, +0.83, -1.14, -0.39
+     - 0.00, -0.54, -0.68, -1.09, -0.48
+     - 0.00, -0.48, -0.89, -0.75, -0.12
    * - hold
      - 938
-     - 0.00, +0.45, -0.88
-     - 0.00, +0.47, +0.65
-     - 0.00, +0.44, +0.84
+     - 0.00, +0.45, -0.88, +1.11, +0.34
+     - 0.00, +0.47, +0.65, +1.07, +0.52
+     - 0.00, +0.44, +0.84, +0.75, +0.83
    * - clock-to-output, late
      - 1,638
-     - -1.85, -2.02, -2.92
-     - +1.23, -1.79, -1.51
-     - +0.89, -1.51, -1.20
+     - -1.85, -2.02, -2.92, +1.46, +1.87
+     - +1.23, -1.79, -1.51, +0.87, +1.19
+     - +0.89, -1.51, -1.20, +0.72, +0.94
    * - clock-to-output, early
      - 1,638
-     - -2.40, -2.64, -3.53
-     - -1.15, -2.39, -2.38
-     - -1.12, -2.19, -2.10
+     - -2.40, -2.64, -3.53, -1.45, +1.16
+     - -1.15, -2.39, -2.38, -1.46, -1.16
+     - -1.12, -2.19, -2.10, -1.10, -0.87
 
 The clock-to-output figures at SS beyond 2 ps are within 0.5% of delays near
-1,000 ps. Against the writer's own tables, the filling moved setup figures by
-up to +7.2 ps (``disp_class[0]`` at the table's largest data port slew, about
-268 ps, at every corner) and hold figures by up to -1.0 ps. A probe at 120 ps
-on the clock and data ports and 40 fF, run by hand on the same layout with
-the same scripts and not part of the check, found one setup arc 2.03 ps
-optimistic at SS (``ahb_hwdata[6]``) and one hold arc 2.38 ps pessimistic
-(``disp_class[14]``), between the index points at 80 and 160 ps; TT and FF
-were within the tolerance there.
+1,000 ps. Against the writer's own tables, at the writer's index points, the
+filling moved setup figures by up to +7.2 ps (``disp_class[0]`` at the
+table's largest data port slew, about 268 ps, at every corner) and hold
+figures by up to -1.0 ps. A probe run by hand on the same layout with the
+same scripts, and not part of the check, found every arc within the
+tolerance at every corner at 120/120 ps and 40 fF, 280/280 ps and 40 fF,
+0/200 ps and 4 fF, and 200/0 ps and 4 fF.
 
 With the writer's tables as written, the comparison failed on the 1.1 layout
 (the release run's ``make handoff``, at commit 7436b86), with every other arc
@@ -703,7 +705,7 @@ Slice model against the layout
 ``make handoff-slice-views-check`` holds the slice's timing model
 (``iq_slice_CORNER.lib`` of ``make slice-views``) to the routed slice in the
 same way as the top's, with ``flow/iq_top/compare_model.tcl`` and
-``scripts/compare_views.py``, at the same three points and tolerance, one
+``scripts/compare_views.py``, at the same five points and tolerance, one
 corner a session: the slice's final database and its SPEF of the corner, on
 the basis on which ``flow/iq_slice/views.tcl`` writes the model
 (``flow/iq_slice/model_constraints.tcl``: the functional constraints without
@@ -712,34 +714,34 @@ latency). The supply ports ``VDD`` and ``VSS`` are listed and not compared.
 The target is not part of ``make handoff``.
 
 It fails on the 1.1 slice (c19, the release run's layout, at commit
-10a4990), for the same cause as the top's model with the writer's tables:
+14e6729), for the same cause as the top's model with the writer's tables:
 on inputs with a long wire from pin to first cell the writer's setup tables
-grow too slowly with the data pin's slew. Model less layout, worst in ps,
-with the setup arcs outside the tolerance:
+grow too slowly with the data pin's slew. Model less layout, worst in ps at
+points 0 to 4, with the setup arcs outside the tolerance:
 
 .. list-table::
    :header-rows: 1
 
    * - Arcs
      - Count
-     - SS, points 0, 1, 2
-     - TT, points 0, 1, 2
-     - FF, points 0, 1, 2
+     - SS
+     - TT
+     - FF
    * - setup
      - 1,566
-     - +0.70, -2.88, -4.89 (0, 176, 224 outside)
-     - +0.55, -2.85, -4.90 (0, 194, 218 outside)
-     - +0.45, -2.83, -4.91 (0, 180, 204 outside)
+     - +0.70, -2.88, -4.89, -6.58, -6.03 (0, 176, 224, 228, 168 outside)
+     - +0.55, -2.85, -4.90, -6.44, -6.05 (0, 194, 218, 223, 170 outside)
+     - +0.45, -2.83, -4.91, -6.30, -6.08 (0, 180, 204, 208, 174 outside)
    * - hold
      - 1,566
-     - -0.01, +0.40, +1.00
-     - +0.01, +0.49, +0.97
-     - +0.01, +0.43, +0.67
+     - -0.01, +0.40, +1.00, +1.34, +0.15
+     - +0.01, +0.49, +0.97, +1.10, +0.17
+     - +0.01, +0.43, +0.67, +0.74, +0.10
    * - clock-to-output, late and early
      - 298 each
-     - within 0.59
+     - within 0.63
      - within 0.44
-     - within 0.30
+     - within 0.36
 
 Most misses are on the broadcast inputs (``bc_in_vec``, ``bc_in_valid``),
 some on ``dsp_payload`` and ``scan_in``. Hold and clock-to-output arcs are
@@ -748,23 +750,25 @@ within the tolerance.
 The top's sign-off reads this model at every slice, and flat timing reads
 none. In the top at SS, in a session of the layout tool on the top's final
 database with the hand-off's SS SPEF and the functional constraints, the
-slice input pins other than the clock see slews of 116 ps at the median, 144 ps
-at the 90th percentile and 242 ps at most, beyond the checked points. A
-probe filled the slice's check tables from the timer, with the top's
-scripts on the slice's basis (``flow/iq_top/model_slews.tcl`` with
+slice input pins other than the clock see slews of 116 ps at the median,
+144 ps at the 90th percentile and 242 ps at most, so the model is used
+where it is up to 6.6 ps optimistic. A probe filled the slice's check
+tables from the timer with the top's scripts on the slice's basis
+(``flow/iq_top/model_slews.tcl`` with
 ``VIEW_BASIS=flow/iq_slice/model_constraints.tcl``, then
-``scripts/model_tables.py``), on the same layout. The filled models passed
-the comparison at every corner (setup within -1.05 ps, hold within
-+1.00 ps), and the filling moved setup figures by up to +6.1 ps
-(``bc_in_vec[3]`` at its table's largest data slew, about 277 ps). Timed in
-the same session with the filled slice models in place of the written ones,
-the top's worst slacks did not move: setup +77.89 ps in func mode at SS
-(sign-off reports +77.5 ps) and +182.52 against +182.50 ps in shift mode,
-hold +12.17 ps at FF in both modes, and the worst setup slack of any path
-into a slice input went from +117.56 to +117.47 ps. The 1.1 slice keeps its
-written model, which the top's sign-off of 1.1 read; filling it in the
-slice's flow changes the top's sign-off inputs and needs a record run and a
-release run of its own.
+``scripts/model_tables.py`` with 120 ps added, as for the top), on the same
+layout. The filled models passed the comparison at every corner and point
+(setup within -1.05 ps, hold within +1.00 ps), and the filling moved setup
+figures by up to +6.1 ps at the writer's points (``bc_in_vec[3]`` at its
+table's largest data slew, about 277 ps). Timed in the same session with the
+filled slice models in place of the written ones, the top's worst slacks
+hardly moved: setup +77.89 ps in func mode at SS (sign-off reports
++77.5 ps) and +182.52 against +182.48 ps in shift mode, hold +12.17 ps at FF
+in both modes, and the worst setup slack of any path into a slice input
+went from +117.56 to +117.46 ps. The 1.1 slice keeps its written model,
+which the top's sign-off of 1.1 read; filling it in the slice's flow changes
+the top's sign-off inputs and needs a record run and a release run of its
+own.
 
 Manifest
 ~~~~~~~~

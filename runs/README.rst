@@ -10,7 +10,7 @@ and DRC are given once a run reaches the stage that measures them.
 Release 1.0 is commit 6b5c66d on the layouts of c07 and t13
 (:doc:`release_1_0`), and release 1.1 is commit 7436b86 on the layouts of c19
 and t24 (:doc:`release_1_1`); a checkout of either commit rebuilds its
-layouts. The 1.1 hand-off was collected at e8b92f0 on those layouts, whose
+layouts. The 1.1 hand-off was collected at 14e6729 on those layouts, whose
 top timing model has its input checks filled from the timer.
 
 .. list-table::
@@ -665,7 +665,7 @@ top timing model has its input checks filled from the timer.
      - SIGNOFF PASS in all four release runs, their figures equal to the record run's; own checks all pass but the two placed-cell targets (55,349 and 24,306); virus power 90.7 mW; 199 minutes, peak 23.9 GB; ``make handoff`` fails its model comparison on 63 inputs (:doc:`release_1_1`)
    * - 1.1 hand-off
      - both
-     - e8b92f0 on the release run's layouts c19 and t24
+     - 14e6729 on the release run's layouts c19 and t24
      - ``make handoff``: the top's views, its timing model with check tables filled from the timer, the views check, the collection
      - not read
      - not read
@@ -673,6 +673,6 @@ top timing model has its input checks filled from the timer.
      - not read
      - not read
      - not read
-     - HANDOFF PASS, 26 views; the top's model within the tolerance at every corner at 0/0/4, 30/30/20 and 60/60/10; no layout rebuilt (:doc:`release_1_1`, Hand-off at e8b92f0)
+     - HANDOFF PASS, 26 views; the top's model within the tolerance at every corner at 0/0/4, 30/30/20, 60/60/10, 100/140/40 and 200/200/40; no layout rebuilt (:doc:`release_1_1`, Hand-off at 14e6729)
 
 Function runs are listed with their figures in the README's target table.

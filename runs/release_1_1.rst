@@ -199,8 +199,8 @@ GDS (1,295 pins), every arc lies within the tolerance of 2 ps or 0.5% at the
 constraints' port conditions (point 0), and at 30 ps of port slew and 20 fF
 (point 1) 109 (SS), 108 (TT) and 118 (FF) of the 938 setup arcs are outside
 it, the model up to 3.0 ps optimistic. Hold and clock-to-output arcs stay
-within. The model was then mended without a new layout (Hand-off at e8b92f0,
-below).
+within. The model was then mended without a new layout (Hand-off at
+14e6729, below).
 
 Trace. The report lists its first 40 misses only. Read whole (the
 comparison's own functions on the same files), the misses fall on 55 to 63
@@ -250,70 +250,77 @@ all at 30 ps, so the slews of other inputs play no part. The model writer and
 the timer treat the slew along a port's wire differently, and no index
 setting of the writer changes that.
 
-Hand-off at e8b92f0. Commit e8b92f0 keeps the writer's model and fills each
+Hand-off at 14e6729. Commit e8b92f0 keeps the writer's model and fills each
 of its input setup and hold tables with the timer's own figures at the
 table's index points: ``flow/iq_top/model_slews.tcl`` times the routed top
-at each corner, on the model's basis, at the 64 pairs of clock port slew and
-data port slew of the tables' indices (36 s a corner in a probe on the same layout), and
-``scripts/model_tables.py`` writes the figures in place of the writer's. The
-index values, the clock-to-output arcs and the clock pins' arcs stay as
-written. The views check gained a third point, 60 ps on clock and data ports
-and 10 fF. ``make handoff HANDOFF_RUN=c19/t24`` then ran in a clean clone of
-e8b92f0 whose ``build/`` held a copy of the release run's ``flow_slice`` and
-``flow_top`` folders, with every checked-out file dated before them and the
-files changed since 7436b86 dated after, so that make rebuilt only what
-those files feed; it rebuilt no layout, SPEF or SDC. The writer's three
-models and the abstract came out byte-identical to the release run's. It
-passed in 1 minute 40 seconds: every arc within the tolerance at every
+at each corner, on the model's basis, at every pair of clock port slew and
+data port slew of the tables' indices, and ``scripts/model_tables.py``
+writes the figures in place of the writer's. The clock-to-output arcs and
+the clock pins' arcs stay as written. ``make handoff HANDOFF_RUN=c19/t24``
+ran in a clean clone of e8b92f0 whose ``build/`` held a copy of the release
+run's ``flow_slice`` and ``flow_top`` folders, with every checked-out file
+dated before them and the files changed since 7436b86 dated after, so that
+make rebuilt only what those files feed; it rebuilt no layout, SPEF or SDC,
+and the writer's three models and the abstract came out byte-identical to
+the release run's. It passed in 1 minute 40 seconds, at points 0/0/4,
+30/30/20 and 60/60/10.
+
+A probe at 120/120/40 on that model, by hand with the same scripts on the
+same layout, then found one setup arc 2.03 ps optimistic at SS and one hold
+arc 2.38 ps pessimistic, beyond the tolerance, halfway along the writer's
+step from 80 to 160 ps. Commit 14e6729 adds 120 ps to both indices of every
+check table (81 points a corner), ties the timer's figures to the points
+they were timed on, and adds the check points 100/140/40 and 200/200/40.
+``make handoff HANDOFF_RUN=c19/t24`` in the same clone, pulled to 14e6729,
+passed in 1 minute 29 seconds: every arc within the tolerance at every
 corner and point, the abstract equal to the GDS, 26 views collected with
-their manifest (``runs/excerpts/release_1_1/handoff.txt``,
-``top_views.txt`` and ``handoff_manifest.txt``; the manifest names commit
-e8b92f0, where the views were collected, and run c19/t24, whose layouts they
-are):
+their manifest (``runs/excerpts/release_1_1/handoff.txt``, ``top_views.txt``
+and ``handoff_manifest.txt``; the manifest names commit 14e6729, where the
+views were collected, and run c19/t24, whose layouts they are):
 
 .. list-table::
    :header-rows: 1
 
    * - Arcs, model less layout (ps)
-     - SS, points 0, 1, 2
-     - TT, points 0, 1, 2
-     - FF, points 0, 1, 2
+     - SS, points 0 to 4
+     - TT, points 0 to 4
+     - FF, points 0 to 4
    * - setup
-     - 0.00, -0.51, +0.83
-     - 0.00, -0.54, -0.68
-     - 0.00, -0.48, -0.89
+     - 0.00, -0.51, +0.83, -1.14, -0.39
+     - 0.00, -0.54, -0.68, -1.09, -0.48
+     - 0.00, -0.48, -0.89, -0.75, -0.12
    * - hold
-     - 0.00, +0.45, -0.88
-     - 0.00, +0.47, +0.65
-     - 0.00, +0.44, +0.84
+     - 0.00, +0.45, -0.88, +1.11, +0.34
+     - 0.00, +0.47, +0.65, +1.07, +0.52
+     - 0.00, +0.44, +0.84, +0.75, +0.83
    * - clock-to-output, late
-     - -1.85, -2.02, -2.92
-     - +1.23, -1.79, -1.51
-     - +0.89, -1.51, -1.20
+     - -1.85, -2.02, -2.92, +1.46, +1.87
+     - +1.23, -1.79, -1.51, +0.87, +1.19
+     - +0.89, -1.51, -1.20, +0.72, +0.94
    * - clock-to-output, early
-     - -2.40, -2.64, -3.53
-     - -1.15, -2.39, -2.38
-     - -1.12, -2.19, -2.10
+     - -2.40, -2.64, -3.53, -1.45, +1.16
+     - -1.15, -2.39, -2.38, -1.46, -1.16
+     - -1.12, -2.19, -2.10, -1.10, -0.87
 
-Against the writer's figures the filling moved setup by up to +7.2 ps
-(``disp_class[0]`` at its table's largest data slew, about 268 ps) and hold
-by up to -1.0 ps. ``make handoff-views-bad-inputs`` in the same checkout
-caught every bad view, the three new cases of the filling among them. A
-probe at 120/120/40, by hand with the same scripts on the same layout, found
-one setup arc 2.03 ps optimistic at SS and one hold arc 2.38 ps pessimistic,
-beyond the tolerance, between the index points at 80 and 160 ps; it is not a
-point of the check and is listed in the integration notes' Open list.
+Against the writer's figures, at the writer's index points, the filling
+moved setup by up to +7.2 ps (``disp_class[0]`` at its table's largest data
+slew, about 268 ps) and hold by up to -1.0 ps. ``make
+handoff-views-bad-inputs`` in the same checkout caught every bad view, the
+four cases of the filling among them. The probe at 120/120/40, 280/280/40,
+0/200/4 and 200/0/4, run again on the model of 14e6729, found every arc
+within the tolerance at every corner.
 
 The slice's model, held to the routed slice in the same way by the new
-``make handoff-slice-views-check`` (commit 10a4990, same build), fails: at
+``make handoff-slice-views-check`` (commit 14e6729, same build), fails: at
 30 ps of pin slew 176, 194 and 180 of its 1,566 setup arcs at SS, TT and FF
-are outside the tolerance, up to 2.9 ps optimistic, and at 60 ps 224, 218
-and 204, up to 4.9 ps; hold and clock-to-output arcs are within. Filled from
-the timer by the same scripts in a probe, it passed at every corner, and the
-top timed with the filled slice models kept every worst slack (the worst path
-into a slice input lost 0.09 ps). The release keeps the model that the top's
-sign-off read; the integration notes, section Slice model against the
-layout, give the figures.
+are outside the tolerance, up to 2.9 ps optimistic, at 60 ps up to 224 and
+4.9 ps, and at 100/140 ps up to 228 and 6.6 ps; hold and clock-to-output
+arcs are within. Filled from the timer by the same scripts in a probe, it
+passed at every corner and point, and the top timed with the filled slice
+models kept its worst setup and hold slacks (the worst path into a slice
+input lost 0.10 ps). The release keeps the model that the top's sign-off
+read; the integration notes, section Slice model against the layout, give
+the figures.
 
 Trial t25. ``TOP_PORT_BUFFER_REACH_UM`` (``flow/iq_top/top.mk``, commit
 c8242d3, empty in 1.1) gives a buffer at the pin to every input whose pin
@@ -358,7 +365,7 @@ setup +42.9 ps at SS (t24: +77.5) and hold +12.0 ps (t24: +12.0), with no
 electrical miss. t25 had no whole sign-off run and is not released: taking
 it would have meant a new record run and a new release run, at the cost of
 286 cells against a top that already misses its 1.1 target of 24,000. The
-filled model of e8b92f0 mends the hand-off without it.
+filled model of 14e6729 mends the hand-off without it.
 
 What was not run
 ----------------
@@ -375,7 +382,7 @@ What was not run
 - The power runs take their activity from simulations without cell delays,
   so glitch power is left out.
 - ``make handoff`` at the release commit failed (above); the 1.1 hand-off was
-  collected at e8b92f0 on the same layouts, not in a clean build from
+  collected at 14e6729 on the same layouts, not in a clean build from
   nothing. ``doc/integration.rst`` gives the
   release run's figures (clock arrivals and port skew from its reports, pins
   from the top's final DEF), and its port slacks per group come from a

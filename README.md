@@ -26,12 +26,12 @@ written by the record run at 7eeb667 (runs/record_1_1.rst). Every own check
 of that run passed except the two 1.1 targets for placed cells, which three
 or more attempts each missed and which stand in `signoff/pending`.
 A checkout of 7436b86 rebuilds 1.1. Its hand-off views were collected by
-`make handoff` at commit e8b92f0 on the release run's layouts (HANDOFF PASS,
+`make handoff` at commit 14e6729 on the release run's layouts (HANDOFF PASS,
 26 views): from that commit the top's timing model has its input setup and
 hold tables filled from the timer on the routed top, since the model
 writer's own tables were up to 3 ps optimistic on 63 inputs with a long wire
 from pin to first cell, and `make handoff` at 7436b86 failed on them
-(runs/release_1_1.rst, Hand-off at e8b92f0).
+(runs/release_1_1.rst, Hand-off at 14e6729).
 
 ## Targets and results
 
@@ -182,14 +182,15 @@ slice bench) changed it since.
   and 160 ps, beyond the check's 2 ps tolerance (doc/integration.rst, Top
   views against the layout).
 - The slice's timing model, which the top's sign-off reads at every slice,
-  is up to 2.9 ps optimistic on setup at 30 ps of pin slew and 4.9 ps at
-  60 ps, on 176 to 224 of its 1,566 setup arcs a corner, for the same cause
-  as the top's: `make handoff-slice-views-check` fails on the 1.1 slice. Its
-  check tables filled from the timer, as the top's are, it passed at every
-  corner, and the top timed with it kept every worst slack; the worst path
-  into a slice input lost 0.09 ps (doc/integration.rst, Slice model against
-  the layout). Flat timing reads no slice model. The 1.1 slice keeps the
-  model that its sign-off read.
+  is up to 2.9 ps optimistic on setup at 30 ps of pin slew and 6.6 ps at 100
+  to 140 ps, on up to 228 of its 1,566 setup arcs a corner, for the same
+  cause as the top's: `make handoff-slice-views-check` fails on the 1.1
+  slice. With its check tables filled from the timer, as the top's are, it
+  passed at every corner and point, and the top timed with it kept its worst
+  setup (+77.89 ps at SS in that session) and hold (+12.17 ps at FF) slacks;
+  the worst path into a slice input lost 0.10 ps (doc/integration.rst, Slice
+  model against the layout). Flat timing reads no slice model. The 1.1
+  slice keeps the model that its sign-off read.
 - Two 1.1 targets are missed and stand in `signoff/pending` with their
   attempts: the slice's placed cells (55,349 against 53,000) and the top's
   (24,306 against 24,000) (runs/area_recovery.rst).
