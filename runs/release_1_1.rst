@@ -382,8 +382,15 @@ What was not run
 - The power runs take their activity from simulations without cell delays,
   so glitch power is left out.
 - ``make handoff`` at the release commit failed (above); the 1.1 hand-off was
-  collected at 14e6729 on the same layouts, not in a clean build from
-  nothing. ``doc/integration.rst`` gives the
+  collected at 14e6729 on the release run's layouts. It was also rebuilt from
+  nothing: in a clean clone of 4c80c55 with an empty ``build/`` and an empty
+  home, ``make slice-views``, ``make top`` and ``make handoff`` took 7.6, 8.1
+  and 4.3 minutes, and gave final DEF and netlists of both levels
+  byte-identical to the release run's, and GDS equal to them but for the date
+  stamps of the library and cell records; pulled to e78d050 (the scripts of
+  14e6729), ``make handoff`` collected 26 views whose digests equal those of
+  the committed manifest, but for the two GDS (their dates) and the views
+  report (its paths). ``doc/integration.rst`` gives the
   release run's figures (clock arrivals and port skew from its reports, pins
   from the top's final DEF), and its port slacks per group come from a
   session of the top's final database with the hand-off's SPEF; the worst of
