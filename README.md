@@ -31,7 +31,9 @@ A checkout of 7436b86 rebuilds 1.1. Its hand-off views were collected by
 hold tables filled from the timer on the routed top, since the model
 writer's own tables were up to 3 ps optimistic on 63 inputs with a long wire
 from pin to first cell, and `make handoff` at 7436b86 failed on them
-(runs/release_1_1.rst, Hand-off at 14e6729).
+(runs/release_1_1.rst, Hand-off at 14e6729). A clean clone with an empty
+`build/` rebuilt both layouts and the hand-off from nothing in 20 minutes,
+equal to these but for the date stamps in the GDS.
 
 ## Targets and results
 
