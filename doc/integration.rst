@@ -515,9 +515,15 @@ are collected from a run that was made elsewhere.
      - ``6_final.gds`` of the top's final results
      - the GDS that the abstract is compared with
    * - ``HANDOFF_MODEL_POINTS``
-     - ``0/0/4 30/30/20 60/60/10``
+     - ``0/0/4 30/30/20 60/60/10 100/140/40 200/200/40``
      - clock port slew, data port slew (ps) and external load (fF) of each
-       point at which the model is compared
+       point at which the models are compared
+   * - ``HANDOFF_MODEL_ADDED_SLEWS``
+     - ``120``
+     - slews (ps) added to the indices of the top model's check tables
+   * - ``HANDOFF_SLICE_DB``
+     - ``6_final.odb`` of the slice's final results
+     - the routed slice that ``make handoff-slice-views-check`` times
 
 Top views against the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
