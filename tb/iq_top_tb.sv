@@ -2859,6 +2859,58 @@ module iq_top_tb;
     background_traffic(300);
     drain();
     check_counters("after core reset");
+
+    short_core_resets();
+  endtask
+
+  // A core reset of one to two core cycles starts just after the address phase
+  // of a LATENCY write, or ends just before it. A write answered ERROR must
+  // leave no effect. One answered OKAY after the reset must take effect.
+  task automatic short_core_resets();
+    logic [31:0] value;
+    logic [31:0] data;
+    int resp;
+    int read_resp;
+
+    for (int i = 0; i < 24; i++) begin
+      value = (LATENCY_RESET & 32'h0FFF_FFFF) | (32'((i % 11) + 1) << 28);
+      if (i < 12) begin
+        fork
+          ahb_write(REG_LATENCY, value, resp);
+          begin
+            do @(posedge clk_fabric); while (ahb_hsel !== 1'b1 || ahb_haddr !== REG_LATENCY);
+            #(0.05 + 0.1 * (i % 4));
+            rst_core_n = 1'b0;
+            #(core_period_ns + 0.01 + 0.15 * (i / 4));
+            rst_core_n = 1'b1;
+          end
+        join
+      end else begin
+        @(negedge clk_fabric);
+        #(0.3 * (i % 4));
+        rst_core_n = 1'b0;
+        #(core_period_ns + 0.01 + 0.4 * ((i - 12) / 4));
+        rst_core_n = 1'b1;
+        repeat ((i - 12) % 4) @(posedge clk_fabric);
+        ahb_write(REG_LATENCY, value, resp);
+      end
+      wait_run(40);
+      wait_status_clear();
+      ahb_read(REG_LATENCY, data, read_resp);
+      if (read_resp != RESP_OKAY)
+        fail($sformatf("short core reset %0d: LATENCY read gives response %0d", i, read_resp));
+      else if (resp == RESP_ERROR && data !== LATENCY_RESET)
+        fail($sformatf("short core reset %0d: LATENCY %h after a write of %h answered ERROR", i, data, value));
+      else if (resp == RESP_OKAY && i < 12 && data !== value && data !== LATENCY_RESET)
+        fail($sformatf("short core reset %0d: LATENCY %h after a write of %h answered OKAY", i, data, value));
+      else if (resp == RESP_OKAY && i >= 12 && data !== value)
+        fail($sformatf("short core reset %0d: LATENCY %h after a write of %h answered OKAY after the reset", i, data, value));
+      else if (resp != RESP_OKAY && resp != RESP_ERROR)
+        fail($sformatf("short core reset %0d: write gives response %0d", i, resp));
+      lat_table = data;
+      cycles(4);
+    end
+    $display("reset_core: 24 short core resets across LATENCY writes");
   endtask
 
   task automatic test_reset_fabric();
@@ -3219,12 +3271,55 @@ module iq_top_tb;
     $display("%s: %0d shift periods", name, found);
   endtask
 
+  // MODE CHANGE WITH THE FABRIC CLOCK HIGH
+  // scan_mode is set and cleared while clk_core is low and the phases are at
+  // rest, and clk_fabric is high in the first cycle of an ERROR response. No
+  // flop may see an edge, so the response keeps both of its cycles.
+  real core_fall_ns = 0.0;
+
+  always @(negedge clk_core) core_fall_ns = $realtime;
+
+  task automatic mode_changes_fabric_high();
+    logic [31:0] data;
+    int resp;
+    int waits;
+    int blips = 0;
+    real fabric_rise_ns;
+
+    for (int i = 0; i < 8; i++) begin
+      fork
+        ahb_access(1'b0, REG_ID + 12'd1, 3'd2, 32'h0, 2'b10, data, resp, waits);
+        begin
+          do begin
+            @(posedge clk_fabric);
+            #0.01;
+          end while (ahb_hresp !== 1'b1 || ahb_hreadyout !== 1'b0);
+          fabric_rise_ns = $realtime - 0.01;
+          while (!(clk_core === 1'b0 && clk_fabric === 1'b1 && $realtime - core_fall_ns < 0.45)
+                 && $realtime - fabric_rise_ns < 0.85)
+            #0.01;
+          if (clk_core === 1'b0 && clk_fabric === 1'b1 && $realtime - core_fall_ns < 0.45 && $realtime - fabric_rise_ns < 0.85) begin
+            scan_mode = 1'b1;
+            #0.05;
+            scan_mode = 1'b0;
+            blips++;
+          end
+        end
+      join
+      if (resp != RESP_ERROR) fail($sformatf("unaligned read across a scan_mode change gives response %0d", resp));
+      cycles(3);
+    end
+    if (blips < 4) fail($sformatf("only %0d scan_mode changes with clk_fabric high", blips));
+    $display("shift: %0d scan_mode changes with clk_fabric high", blips);
+  endtask
+
   task automatic test_shift();
     bit toggled;
     logic phase_before;
 
     background_traffic(150);
     drain();
+    mode_changes_fabric_high();
 
     // scan_mode changes with clk_core low and the phases at rest
     @(negedge clk_core);
