@@ -66,6 +66,7 @@ module iq_top
   logic              fabric_reset;
   logic              core_reset_seen;
   logic              fabric_reset_seen;
+  logic              core_crossing_hold;
 
   iq_top_test u_test (
     .clk_core(clk_core),
@@ -83,7 +84,8 @@ module iq_top
     .core_reset_next(core_reset_next),
     .fabric_reset(fabric_reset),
     .core_reset_seen(core_reset_seen),
-    .fabric_reset_seen(fabric_reset_seen)
+    .fabric_reset_seen(fabric_reset_seen),
+    .core_crossing_hold(core_crossing_hold)
   );
 
   // SLICE SIGNALS
@@ -283,6 +285,7 @@ module iq_top
     .clk(core_clk),
     .reset(core_reset),
     .fabric_reset_seen(fabric_reset_seen),
+    .crossing_hold(core_crossing_hold),
     .test_enable(scan_en),
     .request(request),
     .request_write(request_write),

@@ -5,6 +5,7 @@ module iq_top_regs
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    fabric_reset_seen,
+  input  logic                    crossing_hold,    // the fabric side has not yet seen a core reset end
   input  logic                    test_enable,
 
   input  logic                    request,          // fabric domain
@@ -25,15 +26,15 @@ module iq_top_regs
 );
 
   // HANDSHAKE
-  // A request is taken only after the core side has seen request low once
-  // since its last clear, so a request raised before a core reset is never
-  // performed after it.
+  // After a core reset the handshake stays cleared until the fabric side has
+  // seen the reset come and go, and a request is then taken only after the
+  // core side has seen request low once.
   logic handshake_clear;
   logic request_seen;
   logic armed;
   logic take;
 
-  assign handshake_clear = reset || fabric_reset_seen;
+  assign handshake_clear = reset || fabric_reset_seen || crossing_hold;
 
   iq_sync u_sync_request (
     .clk(clk),
