@@ -1,5 +1,6 @@
 rtl/iq_sync.sv
 rtl/iq_clock_mux.sv
+rtl/iq_clock_mux_async.sv
 rtl/iq_lockup.sv
 rtl/iq_top_test.sv
 rtl/iq_top_dispatch.sv

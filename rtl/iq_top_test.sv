@@ -69,7 +69,7 @@ module iq_top_test (
     .clk_out(core_clk)
   );
 
-  iq_clock_mux u_clock_mux_fabric (
+  iq_clock_mux_async u_clock_mux_fabric (
     .func_clk(clk_fabric),
     .shift_clk(shift_phase[0]),
     .select(scan_mode),

@@ -1074,7 +1074,7 @@ def main():
     parser.add_argument("--hold-pattern", default=r"^hold\d+$")
     parser.add_argument("--phase-register", default=r"shift_phase\[(\d)\]")
     parser.add_argument("--unscanned", default="^$", help="slice registers allowed off the chains")
-    parser.add_argument("--top-unscanned", default=r"^u_test\.(shift_phase|scan_phase)|first_stage",
+    parser.add_argument("--top-unscanned", default=r"^u_test\.(shift_phase|scan_phase|u_clock_mux_fabric\.released)|first_stage",
                         help="top registers allowed off the chains")
     parser.add_argument("--chain-report", help="lengths and inversions of the slice's chains")
     parser.add_argument("--top-chain-report", help="lengths and inversions of the top's chains")
