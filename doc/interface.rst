@@ -532,7 +532,8 @@ at E1, slices 2 and 6 at E2, and slices 3 and 7 at E3.
   ``scan_en`` falls after an E3 and before the next core edge.
 - ``scan_phase`` toggles at every E0, so the tester finds E0 as the core edge
   before the one at which it first samples the new value. In functional mode it
-  toggles every core cycle and carries no meaning, and the core reset clears it.
+  toggles every core cycle and carries no meaning, and the core reset clears
+  it and holds it at 0.
   The registered core reset is on a chain, so after a burst it holds shifted
   data, and a capture edge may clear ``scan_phase`` instead of toggling it.
 - ``scan_in`` is captured at E0. The next bit may be driven after E0 and must
@@ -549,8 +550,9 @@ core domain and back (about six fabric cycles). A transfer with ``ahb_hsize``
 other than word, or a word address that is not aligned, completes with an
 ERROR response (two cycles) and has no effect. A write to a read-only register,
 and any access to an unmapped address, completes OKAY; reads of an unmapped
-address return zero. While the fabric side sees the core domain in reset, an
-access to a core register completes with ERROR and has no effect.
+address return zero. While the fabric side sees the core domain in reset,
+every access to a core register, a write to a read-only one included,
+completes with ERROR and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -584,12 +586,14 @@ access to a core register completes with ERROR and has no effect.
      - ``PICKS``
      - core
      - RO
-     - ops picked, all slices, wrapping at 2^32
+     - ops on ``iss_``, all slices, each issue counted, a repeated pick
+       included, wrapping at 2^32
    * - 0x014
      - ``MISSES``
      - core
      - RO
-     - miss verdicts applied
+     - miss reports for a load issued four cycles before, one for a load
+       already cancelled by another miss included
    * - 0x018
      - ``FILLS``
      - core
@@ -607,6 +611,8 @@ access to a core register completes with ERROR and has no effect.
      - slice s: bits 5 to 0 valid entries, bits 13 to 8 entries with a poisoned source
 
 A new latency takes effect for micro-ops steered after the write completes.
+Micro-ops steered while the write is in flight get the old or the new latency,
+and once one gets the new one every later one does.
 Counters count in the core domain. A read returns the value sampled when the
 core side takes the request.
 
@@ -617,13 +623,18 @@ Resets
   Is brought into the core domain through a two-stage synchronizer and clears
   every core-domain register: entries, slots, the dispatch and relay pipelines,
   the credit counts, the latency table (to its reset value) and the counters.
-  While the core domain is in reset, ``iss_valid``, ``iss_dst_valid``,
-  ``disp_done_valid`` and ``disp_credit_*`` are zero and ``disp_`` inputs are ignored. The first cycle
-  after the synchronized reset ends carries the initial credits, three rising
-  edges of ``clk_core`` after ``rst_core_n`` rises. The fabric
-  side sees the core in reset within three fabric cycles of the synchronized
-  reset, and any core-register access in flight then completes with ERROR and
-  leaves no effect once the core leaves reset. ``STATUS`` bit 0 shows the state.
+  From the fourth rising edge of ``clk_core`` after ``rst_core_n`` falls,
+  ``iss_valid``, ``iss_dst_valid``, ``disp_done_valid`` and ``disp_credit_*``
+  are zero and ``disp_`` is ignored. The first cycle after the synchronized
+  reset ends carries the initial credits, three rising edges of ``clk_core``
+  after ``rst_core_n`` rises. The fabric side sees the core in reset within
+  three fabric cycles after the fourth rising edge of ``clk_core`` after
+  ``rst_core_n`` falls. It sees the core out of reset within three fabric
+  cycles after the seventh rising edge of ``clk_core`` after ``rst_core_n``
+  rises, or after the third rising edge of ``clk_core`` after the fabric side
+  saw the reset, whichever comes later. Any core-register access in flight
+  completes with ERROR and leaves no effect once the core leaves reset, for a
+  reset of any width. ``STATUS`` bit 0 shows the state.
 
 ``rst_fabric_n``
   Clears the AHB-Lite slave and the fabric side of the crossing, and through a
@@ -706,7 +717,8 @@ the boundary. Its reset ``rst_n`` is synchronous and active low.
    * - ``bc_out_lat``
      - out
      - 4
-     - its broadcast latency
+     - its latency as dispatched, 0 included, or max(L, 9) on a replayed
+       load's pick
    * - ``bc_out_vec``
      - out
      - 18
@@ -786,11 +798,11 @@ the boundary. Its reset ``rst_n`` is synchronous and active low.
    * - ``occ_used``
      - out
      - 6
-     - valid entries
+     - valid entries in the previous cycle
    * - ``occ_poison``
      - out
      - 6
-     - entries with a poisoned source
+     - entries with a poisoned source in the previous cycle
    * - ``cfg_load_port``
      - in
      - 1
