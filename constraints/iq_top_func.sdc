@@ -9,9 +9,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 source [file join $here derates.sdc]
 
 # MODE
-# Functional mode: every clock mux passes its functional clock.
-set_case_analysis 0 [get_ports scan_mode]
 # Functional mode: scan flops take D and clock gates follow their enables.
+# scan_en is 0 throughout the mode and changes only in shift mode, where it is
+# timed. scan_mode stays free, so that its path to each clock mux's gate is
+# checked against the low phase of the clock (below).
 set_case_analysis 0 [get_ports scan_en]
 
 # PORT ELECTRICALS
@@ -49,10 +50,22 @@ set_output_delay {*}$fabric -min 0 [ports_of ahb_* output]
 
 # Test (west). The scan ports carry no functional data in this mode and get
 # half of the core period.
-set_input_delay {*}$core -max 625 [ports_of scan_* input]
-set_input_delay {*}$core -min 0 [ports_of scan_* input]
+set_input_delay {*}$core -max 625 [ports_of {scan_in* scan_en} input]
+set_input_delay {*}$core -min 0 [ports_of {scan_in* scan_en} input]
 set_output_delay {*}$core -max 625 [ports_of scan_* output]
 set_output_delay {*}$core -min 0 [ports_of scan_* output]
+# scan_mode changes only while clk_core is low, between 100 and 400 ps after
+# its falling edge at the pin, and reaches every clock mux's gate before the
+# next rising edge. The muxes sit at the root of the trees, so the budget
+# counts from the clock pin, not from the registers' mean arrival. The timer
+# checks the select at each mux's AND gate as a clock gating check.
+set_input_delay -clock clk_core -clock_fall -max 400 [get_ports scan_mode]
+set_input_delay -clock clk_core -clock_fall -min 100 [get_ports scan_mode]
+# The AND-OR cell of each mux adds the shift phase to the gated functional
+# clock. The timer takes its phase and select inputs for a gate on that clock,
+# but in this mode the phase rests at 0, and the select changes only while it
+# does, so neither can gate the clock there. The gate that counts is the AND.
+set_disable_inferred_clock_gating [get_pins {u_test.*.u_mux/A1 u_test.*.u_mux/A2}]
 
 # RESETS
 # Both resets are asynchronous and enter through two-flop synchronizers. The

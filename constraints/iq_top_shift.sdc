@@ -2,39 +2,52 @@ set here [file dirname [info script]]
 
 # CLOCKS
 create_clock -name clk_core -period 1250 [get_ports clk_core]
+# The raw fabric clock reaches one register in this mode, the release register
+# of the fabric clock mux, which scan_mode holds clear. The clock is defined so
+# that the register is clocked.
+create_clock -name clk_fabric -period 2000 [get_ports clk_fabric]
 
 # MODE
-# Shift mode: every clock mux passes its shift phase.
+# Shift mode: every clock mux passes its shift phase. scan_mode is 1 throughout
+# the mode, and its changes are timed in functional mode.
 set_case_analysis 1 [get_ports scan_mode]
-# Shift mode: every scan flop takes SI and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# The release register is held clear by scan_mode, which the timer does not
+# carry through an asynchronous set, so its gate is held closed here and the
+# fabric clock stops at the mux.
+set_case_analysis 0 [get_pins u_test.u_clock_mux_fabric.u_gate/B]
+# Every scan flop takes SI and every clock gate is held open. A phase edge
+# comes only within a shift period, and scan_en must be 1 from the period's E0
+# through its E3, so each scan-enable pin is 1 at every edge of its clock. The
+# port itself stays free, so that its path into the phase register, which
+# samples it at every core edge, is timed.
+set_case_analysis 1 [get_pins -hierarchical */SE]
+set_case_analysis 1 [get_pins u_slice*/scan_en]
 
 # SHIFT PHASES
 # Four registers on clk_core make the phases, a quarter of the shift period
 # apart, each high for two core cycles. Each phase is defined at the output of
 # the clock muxes that pass it, since a clock on the register's own output stops
-# the clock tree builder. The mux holds one library cell, whose output is the
-# clock.
+# the clock tree builder. The mux's last cell, u_mux, gives the clock.
 proc mux_outputs {patterns} {
     set pins {}
     foreach pattern $patterns {
-        lappend pins {*}[get_pins -of_objects [get_cells $pattern] -filter "direction == output"]
+        lappend pins {*}[get_pins -of_objects [get_cells $pattern.u_mux] -filter "direction == output"]
     }
     return $pins
 }
 
 # Phase 0 clocks slices 0 and 4 and the top's own core and fabric registers.
 create_generated_clock -name shift_ph0 -source [get_ports clk_core] -master_clock clk_core -edges {1 5 9} \
-    [mux_outputs {*g_slice_clock[0].u_clock_mux.* *g_slice_clock[4].u_clock_mux.* *u_clock_mux_core.* *u_clock_mux_fabric.*}]
+    [mux_outputs {*g_slice_clock[0].u_clock_mux *g_slice_clock[4].u_clock_mux *u_clock_mux_core *u_clock_mux_fabric}]
 # Phase 1, a core period after phase 0, clocks slices 1 and 5.
 create_generated_clock -name shift_ph1 -source [get_ports clk_core] -master_clock clk_core -edges {3 7 11} \
-    [mux_outputs {*g_slice_clock[1].u_clock_mux.* *g_slice_clock[5].u_clock_mux.*}]
+    [mux_outputs {*g_slice_clock[1].u_clock_mux *g_slice_clock[5].u_clock_mux}]
 # Phase 2, two core periods after phase 0, clocks slices 2 and 6.
 create_generated_clock -name shift_ph2 -source [get_ports clk_core] -master_clock clk_core -edges {5 9 13} \
-    [mux_outputs {*g_slice_clock[2].u_clock_mux.* *g_slice_clock[6].u_clock_mux.*}]
+    [mux_outputs {*g_slice_clock[2].u_clock_mux *g_slice_clock[6].u_clock_mux}]
 # Phase 3, three core periods after phase 0, clocks slices 3 and 7.
 create_generated_clock -name shift_ph3 -source [get_ports clk_core] -master_clock clk_core -edges {7 11 15} \
-    [mux_outputs {*g_slice_clock[3].u_clock_mux.* *g_slice_clock[7].u_clock_mux.*}]
+    [mux_outputs {*g_slice_clock[3].u_clock_mux *g_slice_clock[7].u_clock_mux}]
 
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -70,8 +83,14 @@ set_output_delay {*}$first -max 900 [ports_of ahb_* output]
 set_output_delay {*}$first -min 0 [ports_of ahb_* output]
 
 # Scan data get half of the shift period.
-set_input_delay {*}$first -max 2500 [ports_of scan_* input]
-set_input_delay {*}$first -min 0 [ports_of scan_* input]
+set_input_delay {*}$first -max 2500 [ports_of scan_in* input]
+set_input_delay {*}$first -min 0 [ports_of scan_in* input]
+# scan_en is sampled at every rising edge of clk_core. It must be stable from
+# 625 ps before the edge until the edge. scan_mode, held at 1 here, keeps the
+# same budget.
+set core [at_mean_arrival clk_core]
+set_input_delay {*}$core -max 625 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
 set_output_delay {*}$last -max 2500 [ports_of scan_out* output]
 set_output_delay {*}$last -min 0 [ports_of scan_out* output]
 # The phase mark toggles at phase 0 and is read at the next core edge, a core

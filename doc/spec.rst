@@ -607,11 +607,22 @@ Clock muxes
 A clock mux in front of each slice, selected by ``scan_mode``, passes
 ``clk_core`` in func and the slice's phase in shift. Slices k and k+4 share a
 phase and form one row of the floorplan. Two more muxes put the top's own core
-and fabric flops on ``shift_ph0`` in shift. The muxes are plain AND-OR cells,
-so ``scan_mode`` may change only while ``clk_core`` is low and the phases are
-at rest. Both mux inputs are then low and no slice sees an edge. A capture
-between two bursts is a func-mode cycle, and it leaves the phase registers at
-rest, so the next burst starts with phase 0 in every slice.
+and fabric flops on ``shift_ph0`` in shift. Each core mux is an AND gate on
+``clk_core``, closed by ``scan_mode``, and an AND-OR cell that adds the phase.
+``scan_mode`` may therefore change only while ``clk_core`` is low and the
+phases are at rest. Both inputs are then low and no slice sees an edge. The
+constraints check ``scan_mode`` at each AND gate as a clock gating check
+against the low phase of ``clk_core``. A capture between two bursts is a
+func-mode cycle, and it leaves the phase registers at rest, so the next burst
+starts with phase 0 in every slice.
+
+``clk_fabric`` is asynchronous to ``clk_core`` and may be high when
+``scan_mode`` changes, so the fabric mux's AND gate is opened by a release
+register instead. ``scan_mode`` clears the register asynchronously, which
+closes the gate at once and at most cuts a high phase of ``clk_fabric`` short.
+After ``scan_mode`` falls, the register is set again at a falling edge of
+``clk_fabric``, so the first rising edge passed is a whole one. In shift mode
+the gate stays closed whatever ``clk_fabric`` does.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -661,6 +672,8 @@ Flops not scanned
 - The first stage of each reset synchronizer, so that only the second stage
   loads its output and the synchronizer keeps its settling time. The second
   stage is scanned.
+- The release register of the fabric clock mux, which has an asynchronous
+  clear and must follow ``scan_mode`` in both modes.
 
 
 Resets
@@ -677,8 +690,17 @@ issue and completions, and the fabric side answers core-register accesses with
 ERROR while it sees the core in reset. The AHB-Lite crossing is a four-phase
 request and acknowledge handshake whose flops on each side are cleared by
 either reset, the other side's through a synchronizer, so that an access cut by
-one reset is neither performed late nor repeated. The port-level rules are in
-the interface specification, section Resets.
+one reset is neither performed late nor repeated.
+
+The two sides must agree on which accesses a core reset cut, whatever its
+width. The core reset status therefore goes to the fabric side and back. The
+status is held for three core cycles after the reset and then until its echo
+returns, so that the fabric side sees every reset. The core side of the
+handshake stays cleared until the echo has fallen again. By then the fabric
+side has answered every access that the reset cut with ERROR and dropped its
+request, so the core side never takes a request raised before the fabric side
+saw the reset, and an access answered ERROR is never performed. The port-level
+rules are in the interface specification, section Resets.
 
 
 Floorplan

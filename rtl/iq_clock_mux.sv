@@ -7,19 +7,26 @@ module iq_clock_mux (
 );
 
   // Kit cells keep one mux per slice through synthesis, so that each slice's
-  // clock tree starts at its own mux.
+  // clock tree starts at its own mux. The functional clock passes a plain AND
+  // first, where the timer checks the select against the clock's low phase.
   logic select_n;
+  logic func_gated;
 
   INVx2_ASAP7_75t_R u_select_inverter (
     .A(select),
     .Y(select_n)
   );
 
-  AO22x2_ASAP7_75t_R u_mux (
-    .A1(func_clk),
-    .A2(select_n),
-    .B1(shift_clk),
-    .B2(select),
+  AND2x2_ASAP7_75t_R u_gate (
+    .A(func_clk),
+    .B(select_n),
+    .Y(func_gated)
+  );
+
+  AO21x2_ASAP7_75t_R u_mux (
+    .A1(shift_clk),
+    .A2(select),
+    .B(func_gated),
     .Y(clk_out)
   );
 

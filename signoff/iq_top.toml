@@ -26,21 +26,73 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# Scan data carry nothing in functional mode and get half the core period.
+# Scan data and scan_en carry nothing in functional mode and get half the
+# core period.
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "scan_phase"
+modes = ["func"]
+output_ns = [0.0, 0.625]
+
+# scan_mode changes between 100 and 400 ps after a falling edge of clk_core at
+# the pin, and is checked at every clock mux's gate, at the root of the trees,
+# against the next rising edge.
+[[timing.port]]
+name = "scan_mode"
+modes = ["func"]
+input_ns = [0.1, 0.4]
+against = "pin"
 
 # In shift mode every register of the top shifts on phase 0, and the
 # functional ports keep their budgets against it. Scan data get half the
-# shift period.
+# shift period. scan_en is sampled at every core edge and gets half the core
+# period, and scan_mode, held at 1, keeps the same budget.
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_phase"
+modes = ["shift"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "scan_mode"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+
+# The raw fabric clock reaches one register in shift mode, the release
+# register of the fabric clock mux, and keeps its functional figures there.
+[[timing.clock]]
+name = "clk_fabric"
+modes = ["shift"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.040]
 
 [[timing.port]]
 name = "disp_*"
@@ -101,7 +153,18 @@ reason = "the synchronized fabric reset is brought into the core domain through 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_test.core_status"]
-reason = "the core reset status, held for three core cycles after reset, reaches the fabric side through a two-stage synchronizer"
+reason = "the core reset status, held for three core cycles after reset and then until the fabric side is seen to have taken it, reaches the fabric side through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test.u_sync_core_status.second_stage"]
+reason = "the fabric side's view of the core reset returns to the core side through a two-stage synchronizer, and the core side of the register crossing stays cleared until it has seen that view end"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+to = ["u_test.u_clock_mux_fabric.released"]
+reason = "scan_mode changes only between modes. It clears the fabric clock mux's release register at once, and the register is set again on a falling edge of clk_fabric after scan_mode falls, while the fabric clock is low, so a late resolution only delays the first passed edge by a fabric cycle"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -62,7 +62,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export TNS_END_PERCENT   = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
-export POST_RESIZE_TCL   = $(SCAN_ENABLE_TREE_TCL)
+export POST_RESIZE_TCL   = $(TOP_FLOW_DIR)/post_resize.tcl
 
 # CLOCK TREE
 # Port budgets count from the mean arrival at the registers, so timing is
