@@ -110,6 +110,14 @@ def read_liberty(paths):
                 cell["kind"] = "gate"
             elif re.search(r"\bff\s*\(", body):
                 cell["kind"] = "flop"
+                # Asynchronous clear and preset, which can hold the state
+                state = re.search(r"\bff\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?\s*\)\s*\{([^}]*)\}", body)
+                if state:
+                    cell["state"] = state.group(1)
+                    for key in ("clear", "preset", "clear_preset_var1"):
+                        value = re.search(r"\b%s\s*:\s*\"?([^\";]*)\"?\s*;" % key, state.group(3))
+                        if value:
+                            cell[key] = value.group(1).strip()
             elif re.search(r"\blatch\s*\(", body):
                 cell["kind"] = "latch"
             pins = list(re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body))
@@ -690,6 +698,8 @@ class Phases:
                 enable = 1 if any(e[index] == 1 for e in enables) else (0 if all(e[index] == 0 for e in enables) else 2)
                 result.append(and3(clock[index], enable))
             return tuple(result)
+        if kind == "flop":
+            return self.held_value(name, master, pin, depth)
         if kind != "logic":
             return self.unknown
         compiled = self.functions.get(master, pin)
@@ -708,6 +718,37 @@ class Phases:
                 if len(outcomes) > 1:
                     break
             result.append(outcomes.pop() if len(outcomes) == 1 else 2)
+        return tuple(result)
+
+    def held_value(self, name, master, pin, depth):
+        """Output of a flop whose asynchronous clear or preset holds it, else unknown."""
+        cell = self.functions.cells.get(master)
+        if cell is None or "state" not in cell or pin not in cell["functions"]:
+            return self.unknown
+        pins = self.design.pins[name]
+
+        def evaluate(key):
+            if key not in cell:
+                return (0,) * len(self.environments)
+            function, inputs = parse_function(cell[key])
+            columns = {p: self.value(pins[p], depth + 1) if p in pins else self.unknown for p in inputs}
+            values = []
+            for index in range(len(self.environments)):
+                known = {p: columns[p][index] for p in inputs}
+                values.append(2 if 2 in known.values() else function(known))
+            return values
+
+        clear = evaluate("clear")
+        preset = evaluate("preset")
+        both = {"L": 0, "H": 1}.get(cell.get("clear_preset_var1"), 2)
+        output, inputs = parse_function(cell["functions"][pin])
+        if list(inputs) != [cell["state"]]:
+            return self.unknown
+        result = []
+        for index in range(len(self.environments)):
+            pair = (clear[index], preset[index])
+            state = {(1, 0): 0, (0, 1): 1, (1, 1): both}.get(pair, 2)
+            result.append(2 if state == 2 else output({cell["state"]: state}))
         return tuple(result)
 
     def by_state(self, values):

@@ -191,6 +191,12 @@ check-bad-inputs: $(CELL_MODELS)
 	  --top-chain-report $(BAD_DIR)/top_chains.txt,^lockup_crossings 0 0 PASS)
 	$(call failing_case,lockup_missing,$(CHECK_TARGETS) --check lockups \
 	  --top-netlist $(CHECKS_CASES)/lockup_missing.v,^lockup_crossings 1 0 FAIL)
+	$(call passing_case,lockup_fabric_held,$(CHECK_TARGETS) --check lockups \
+	  --top-netlist $(CHECKS_CASES)/lockup_fabric_held.v --slice-netlist $(CHECKS_CASES)/chains_good.v \
+	  --top-chain-report $(BAD_DIR)/top_chains_fabric.txt,^lockup_crossings 0 0 PASS)
+	$(call failing_case,lockup_fabric_free,$(CHECK_TARGETS) --check lockups \
+	  --top-netlist $(CHECKS_CASES)/lockup_fabric_free.v --slice-netlist $(CHECKS_CASES)/chains_good.v \
+	  --top-chain-report $(BAD_DIR)/top_chains_fabric_free.txt,^lockup_crossings 1 0 FAIL)
 	$(call failing_case,chain_crossed,$(CHECK_TARGETS) --check lockups \
 	  --top-netlist $(CHECKS_CASES)/chain_crossed.v,^chain_order 2 0 FAIL)
 	$(call failing_case,top_flop_unchained,$(CHECK_TARGETS) --check lockups \
