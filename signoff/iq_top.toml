@@ -116,6 +116,14 @@ modes = ["shift"]
 input_ns = [0.0, 0.9]
 output_ns = [0.0, 0.9]
 
+# The phase registers sit at the root of clk_core, ahead of the clock muxes,
+# and in functional mode take scan_mode, which is timed against clk_core at
+# the pin. They are clocked apart from the mean of the port registers on
+# purpose.
+[[timing.offset]]
+name = ["u_test.shift_phase*"]
+reason = "the phase registers are clocked at the root of clk_core, ahead of the clock muxes, and take scan_mode, whose budget counts from clk_core at the pin"
+
 [[macro]]
 name = "iq_slice"
 lef = "$slice/iq_slice.lef"
@@ -165,6 +173,12 @@ scheme = "static"
 from = ["scan_mode"]
 to = ["u_test.u_clock_mux_fabric.released"]
 reason = "scan_mode changes only between modes. It clears the fabric clock mux's release register at once, and the register is set again on a falling edge of clk_fabric after scan_mode falls, while the fabric clock is low, so a late resolution only delays the first passed edge by a fabric cycle"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode", "u_test.shift_phase[0]"]
+to = ["u_test.u_clock_mux_fabric.u_mux"]
+reason = "the fabric clock mux adds phase 0 to the gated fabric clock. In functional mode scan_mode is 0 and the phase rests at 0; both change only at a mode change or in shift mode, while the release register holds the fabric gate closed"
 
 [[crossing]]
 scheme = "synchroniser"
