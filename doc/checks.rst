@@ -78,8 +78,12 @@ The rules behind the figures are these.
   phase k, and no other step may change phase. Each chain has three such
   crossings. Chain j must pass chain j of ``u_slice0``, 4, 1, 5, 2, 6, 3 and 7
   in that order. Every top flop must be on a chain except the phase
-  registers, the ``scan_phase`` register and the first stages of the reset
-  synchronizers.
+  registers, the ``scan_phase`` register, the fabric mux's release register
+  and the first stages of the reset synchronizers.
+- The clock evaluation takes a flop's output as unknown, unless the flop's
+  asynchronous clear or preset (Liberty's ``ff`` group) is known to be active
+  and so decides it. That is how the fabric mux's release register, which
+  ``scan_mode`` clears, closes the fabric clock's gate in shift mode.
 
 The script also writes a chain report (``chain J length L inversions N``),
 which the shift simulation reads. At the top, a slice's chain adds its own
@@ -476,6 +480,10 @@ case passes. The lines below are what the checks printed.
    * - ``lockup_missing.v``
      - no latch from slice 4 to slice 1 on chain 5
      - ``lockup_crossings 1 0 FAIL``
+   * - ``lockup_fabric_free.v``
+     - the fabric mux's release register with its clear tied off, so the
+       fabric register on chain 0 has no known clock in shift mode
+     - ``lockup_crossings 1 0 FAIL``
    * - ``chain_crossed.v``
      - chains 6 and 7 swapped into slice 4
      - ``chain_order 2 0 FAIL``
@@ -510,7 +518,9 @@ case passes. The lines below are what the checks printed.
 The good cases are ``chains_good.v`` (eight chains of three flops, one with an
 inverter inside), ``lockup_good.v`` (the top's four phase registers, the
 ``scan_phase`` register, eight slices and 24 lockup latches around
-``chains_good.v``) and the RTL top for ``check-shift-modes``.
+``chains_good.v``), ``lockup_fabric_held.v`` (the same with a fabric register
+on chain 0 behind the fabric mux, whose release register ``scan_mode``
+clears) and the RTL top for ``check-shift-modes``.
 
 
 Testbench exit status

@@ -113,9 +113,14 @@ specification, section Scan shift, and come to this:
 - A burst is a run of whole periods while ``scan_mode`` and ``scan_en`` are
   both 1. ``scan_en`` must stay 1 from E0 through E3, and the burst ends when it
   falls after an E3. The phases then rest low, as they do in func mode.
+- ``scan_en`` is sampled at every core edge: stable from 625 ps before the
+  edge until the edge. Before a burst it must be 1 for 2.0 ns ahead of E0, so
+  that every scan-enable pin has settled (two core edges ahead is enough).
 - ``scan_mode`` may change only while ``clk_core`` is low and the phases are at
-  rest, because the clock muxes are plain AND-OR cells. A capture is a func
-  cycle between two bursts.
+  rest, because each core clock mux gates ``clk_core`` with a plain AND. With
+  the clock running that is 100 to 400 ps after a falling edge at the pin.
+  ``clk_fabric`` may be at either level then. A capture is a func cycle
+  between two bursts.
 - ``scan_phase`` toggles at every E0, and the tester finds E0 from it. A
   capture edge after a burst may clear it instead of toggling it.
 - ``scan_in`` is captured at E0 and must be stable from E2 until the next E0.
@@ -186,11 +191,20 @@ Ports              Clock           External  Left inside  Setup   Hold
 =================  ==============  ========  ===========  ======  ======
 
 In shift mode every register of the top runs on ``shift_ph0``, and the
-functional ports keep the same external delays against it. The test ports get
-625 ps in func mode. In shift mode ``scan_in`` gets 2,500 ps against
-``shift_ph0``, ``scan_out`` 2,500 ps against ``shift_ph3``, and ``scan_phase``
-3,750 ps against ``shift_ph0``, because it is read a core cycle after it
-toggles.
+functional ports keep the same external delays against it. In func mode
+``scan_in``, ``scan_out`` and ``scan_phase`` get 625 ps, and ``scan_en`` is
+held at 0. ``scan_mode`` is timed against ``clk_core`` at the pin, because the
+clock muxes and the phase registers that take it sit at the root of the
+clock: it may change 100 to 400 ps after a falling edge, and each mux's AND
+gate checks it against the next rising edge. In shift mode ``scan_en`` gets
+625 ps against the phase registers, which sample it at every core edge,
+``scan_in`` 2,500 ps against ``shift_ph0``, ``scan_out`` 2,500 ps against
+``shift_ph3``, and ``scan_phase`` 3,750 ps against ``shift_ph0``, because it
+is read a core cycle after it toggles. The scan-enable pins of the registers,
+gates and slices are held at 1 in shift mode, since a phase edge comes only
+while ``scan_en`` is 1; the 2.0 ns that ``scan_en`` needs to reach them
+before the first E0 of a burst was read from the layout of t27 at SS
+(Scan shift above).
 
 The spread of clock arrival at the port registers is small against these
 budgets. The report's ``port_skew_ns`` is the largest of the figures below,
@@ -344,8 +358,9 @@ chains 3 and 7 are inverted. Chain definitions below gives the format and the
 length of each chain, and ``make chains-check`` checks them against a shift
 simulation of the final netlists.
 
-The four phase registers, the ``scan_phase`` register and the first stage of
-each reset synchronizer are not on any chain. In shift mode every clock gate
+The four phase registers, the ``scan_phase`` register, the release register
+of the fabric clock mux and the first stage of each reset synchronizer are not
+on any chain. In shift mode every clock gate
 is held open by ``scan_en``.
 
 

@@ -526,10 +526,24 @@ at E1, slices 2 and 6 at E2, and slices 3 and 7 at E3.
 - In functional mode the phases rest low. ``rst_core_n`` in functional mode
   also brings them to rest at once.
 - ``scan_mode`` may change only while ``clk_core`` is low and the phases are at
-  rest, so that no slice clock sees an edge. A capture is a functional-mode
-  cycle between two bursts.
+  rest, so that no slice clock sees an edge. With ``clk_core`` running, it must
+  be stable from 225 ps before to 725 ps after each rising edge at the pin, so
+  it changes 100 to 400 ps after a falling edge. A capture is a
+  functional-mode cycle between two bursts.
+- ``clk_fabric`` may be at either level when ``scan_mode`` changes. While
+  ``scan_mode`` is 1 the fabric-side registers take no edge of ``clk_fabric``.
+  After it falls they take the rising edges of ``clk_fabric`` from the first
+  one that follows a falling edge.
+- ``scan_en`` is sampled at every rising edge of ``clk_core``. It must be
+  stable from 625 ps before the edge until the edge, counted from the phase
+  registers' clock as the other port budgets are counted from their
+  registers'.
 - ``scan_en`` must stay 1 from a period's E0 through its E3. A burst ends when
   ``scan_en`` falls after an E3 and before the next core edge.
+- Before the first E0 of a burst, ``scan_en`` must have been 1 for 2.0 ns, so
+  that it has reached the scan-enable pin of every register and slice. Raising
+  it two core edges before E0 meets this. After the last E3 it has settled to
+  0 everywhere before the earliest capture edge, three core edges later.
 - ``scan_phase`` toggles at every E0, so the tester finds E0 as the core edge
   before the one at which it first samples the new value. In functional mode it
   toggles every core cycle and carries no meaning, and the core reset clears
