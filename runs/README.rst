@@ -674,5 +674,27 @@ top timing model has its input checks filled from the timer.
      - not read
      - not read
      - HANDOFF PASS, 26 views; the top's model within the tolerance at every corner at 0/0/4, 30/30/20, 60/60/10, 100/140/40 and 200/200/40; no layout rebuilt (:doc:`release_1_1`, Hand-off at 14e6729)
+   * - t26
+     - top
+     - 9c02e20 and c460c72 with an uncommitted first form of the constraints of 705f24f, slice views of c19
+     - GDS, ECO
+     - -542.8 (global routes)
+     - -11,641
+     - +5.9
+     - not read
+     - not run
+     - not read
+     - trial of the crossing, fabric mux and scan timing repairs: ``scan_mode`` counted from the registers' mean clock arrival missed the clock muxes' gates by up to 521 ps, hold cells on its net answered inferred checks at the AND-OR cells, and ``scan_en`` into the phase register read -401.5 ps in shift (:doc:`top_reset_and_scan`)
+   * - t27
+     - top
+     - 705f24f (layout inputs unchanged to a7eef61), slice views of c19
+     - GDS, ECO
+     - +124.4
+     - 0
+     - +12.3
+     - not read
+     - not run
+     - not read
+     - 24,920 cells, 2,227 hold cells (7.95% of the top's area); ``scan_mode`` counted from the pin with the AND-OR cells' inferred checks disabled, ``scan_en`` into the phase register +384.8 ps in shift on global routes; trial sign-off groups passed but crossings and clocks, which passed once listed (:doc:`top_reset_and_scan`)
 
 Function runs are listed with their figures in the README's target table.

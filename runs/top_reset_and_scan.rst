@@ -1,0 +1,144 @@
+Register crossing, fabric clock mux and scan timing (runs t26, t27)
+==================================================================
+
+Three faults of the signed-off top were mended together and taken through one
+new top layout. The slice is unchanged (c19, rebuilt from the same inputs).
+
+- A core reset of one or two core cycles cut a LATENCY write that the fabric
+  side answered with ERROR, and the write was still performed. The core side
+  of the register crossing cleared its handshake on the reset, then armed on
+  a stale low of its request synchronizer and took the request that the
+  fabric side had raised before it saw the reset. The fabric side answered
+  ERROR when the reset reached it, three to five fabric cycles later.
+- A ``scan_mode`` pulse with ``clk_fabric`` high gave every fabric register an
+  extra rising edge, and an ERROR response lost its first cycle. The fabric
+  clock mux was a plain AND-OR cell, and only ``clk_core`` is low at a mode
+  change.
+- ``scan_en`` and ``scan_mode`` were held by case analysis in both modes, so
+  no path from either was timed.
+
+The locked top testbench holds a case for each of the first two: the run
+``reset_core`` ends with 24 short core resets across LATENCY writes, and the
+run ``shift`` starts with eight ``scan_mode`` changes with ``clk_fabric`` high
+in the first cycle of an ERROR response. Both failed on the 1.1 RTL in the
+simulator (``short core reset 0: LATENCY 13141111 after a write of 13141111
+answered ERROR``, ``ERROR at 001 without its first cycle``).
+
+Repairs
+-------
+
+- Crossing (9c02e20). The core reset status goes to the fabric side and back
+  through a second synchronizer. The status is held until its echo is seen,
+  and the core side's handshake stays cleared until the echo has fallen. By
+  then the fabric side has answered every cut access and dropped its
+  request, so the two sides agree for every reset width.
+- Fabric mux (c460c72). The functional gate is an AND with a release register
+  that ``scan_mode`` clears asynchronously and a falling edge of
+  ``clk_fabric`` sets again, ahead of the AND-OR cell that adds phase 0.
+- Timing (705f24f, acfe833, a7eef61). In shift mode ``scan_en`` is free at the
+  port and timed into the phase register; the scan-enable pins stay held at
+  1. In functional mode ``scan_mode`` is free and checked at each core mux,
+  now an AND on ``clk_core`` ahead of the AND-OR cell, as a clock gating
+  check against the low phase of ``clk_core``.
+
+In the simulator, both new cases and every other run of the top bench pass on
+the repaired RTL. A sweep outside the project, the bench's ``reset_core``
+run with 240 short core resets (1.26 to 4.9 ns wide, starting across the
+whole access or just before the address phase), passed on the repaired RTL and
+failed 20 of them on 1.1's. Sign-off's function groups (lock, design, bench,
+coverage, mutants) passed on the repaired RTL; three mutants survive, in the
+same load-only state of slices 0, 2 and 6 as on 1.1.
+
+t26: the first layout
+---------------------
+
+On global routes, functional setup read -542.8 ps and a ``path delay`` end
+-449.9 ps, hold +5.9 ps, and shift setup -401.5 ps:
+
+.. code-block:: text
+
+   u_test.g_slice_clock[4].u_clock_mux.u_gate/B (AND2x2_ASAP7_75t_R) 1321.81 1843.09 -521.29 (VIOLATED)
+   u_test.u_clock_mux_fabric.u_mux/A2 (AO21x2_ASAP7_75t_R) 1250.00 1699.88 -449.88 (VIOLATED)
+   u_test.shift_phase[1]$_DFF_P_/D (DFFHQNx2_ASAP7_75t_R) 1309.30 1852.09 -542.79 (VIOLATED)
+   u_test.shift_phase[0]$_DFF_P_/D (DFFHQNx2_ASAP7_75t_R) 1309.66 1711.20 -401.54 (VIOLATED)   (shift)
+
+Three causes:
+
+- ``scan_mode``'s budget counted from the mean clock arrival at the registers,
+  which lies about 600 ps after the clock pin at SS, while the muxes and the
+  phase registers that take it sit at the root of the trees, about 120 ps
+  after the pin. The budget lost the difference.
+- The timer also inferred clock gating checks at the AND-OR cell of every mux,
+  with its phase and select inputs gating the functional clock. The hold
+  repair met them with four to five HB4 cells (470 ps) on the select net,
+  which then missed the real check at the AND by 521 ps.
+- The branch buffer meant for the phase register's ``scan_en`` took the whole
+  scan-enable tree, because the placement's repair had already put a buffer at
+  the port, so the phase register still sat at the end of the tree.
+
+t27: the layout signed off
+--------------------------
+
+``scan_mode`` now counts from ``clk_core`` at the pin, the AND-OR cells'
+inferred checks are disabled with their reason (the phase rests at 0 in
+functional mode, and the select changes only while it does), and the branch
+looks for the phase register's gates behind buffers. On global routes
+functional setup read +87.3 ps and hold +10.9 ps, shift setup +127.8 ps with
+``scan_en`` into the phase register at +384.8 ps. After the ECO stage:
+
+.. code-block:: text
+
+   func   slow  setup  124.4   hold 41.7
+   func   fast                 hold 12.5
+   shift  slow  setup  175.9   hold 24.4
+   shift  fast                 hold 12.3
+
+A trial sign-off run of the crossings, structure, sdc, constrained,
+exceptions, slack, clocks and electrical groups on t27 passed all but two:
+
+- crossings: ``scan_mode`` and phase 0 reach the fabric mux's AND-OR cell
+  from the core domain. Both are static in functional mode and change only at
+  a mode change or in shift, while the release register holds the fabric
+  gate closed. They are listed as static with that reason.
+- clocks: the phase registers became port registers in functional mode and
+  sit 0.48 ns ahead of the port registers' mean at SS (``port_skew``, at most
+  0.0625 ns). They are listed under ``[[timing.offset]]``.
+
+Both passed in a second trial, and slack passed in all 45 items (setup
++129.3 ps, hold +12.5 ps). A third trial found that the lock check refuses a
+budget counted from the pin outside the locked files (``timing.port.against``);
+the entry for ``scan_mode`` now gives the bounds as the sign-off reads them
+against the mean clock arrival, -491.5 to -191.5 ps at SS.
+
+The project's lockup check first failed on t27 with 80 faults: its phase
+trace took the release register's output as unknown, so the fabric registers
+had no known clock in shift mode. The trace now reads Liberty's asynchronous
+clear and preset (0cef6a9), and passes with 24 crossings and no fault.
+
+Scan enable at the pins
+-----------------------
+
+The scan-enable pins of the registers, clock gates and slices stay held at 1
+in shift mode, so the sign-off does not time ``scan_en`` to them. A
+layout-tool session on t27 at SS timed it there with the pins freed, launched
+at a core edge with no external delay. Against the next core edge, as the
+timer relates them, the worst pins are the ``scan_en`` pins of slices 0 and
+4 (phase 0, -759 ps) and of slices 1 and 5 (phase 1, -758 ps). A pin on phase
+k is first clocked k core cycles after E0, so ``scan_en`` must rise 2.0 ns
+(1.25 + 0.76) before E0 for phase 0 and 0.76 ns before it for phase 1, and
+phases 2 and 3 need no lead. The interface specification now asks for
+2.0 ns. Hold after the last E3 at the phase 3 pins read +168 ps with no hold
+time at the port.
+
+Not traced
+----------
+
+- t27 has 24,920 placed cells of its own against t24's 24,306, and 2,227 hold
+  cells against 1,925. About half of them stand in front of the dispatch
+  registers in both layouts; the rest moved between the AHB, register, relay
+  and issue banks. The hold share is 7.95% of the top's cell area (limit
+  8%).
+- The shift-term select of each mux (the AND-OR cell's select input) is not
+  checked by the timer. On t27 at SS ``scan_mode`` reaches every one by
+  1,174 ps after the rising edge before its falling edge, about 140 ps before
+  the next rising edge reaches the mux less the uncertainty.
