@@ -1,4 +1,5 @@
-// Earlier shift phases of the top, from a free-running Johnson counter.
+// Earlier shift phases of the top, from a free-running Johnson counter,
+// with the rest of the top's test module as it stands.
 module iq_top_test (
   input  logic       clk_core,
   input  logic       clk_fabric,
@@ -15,7 +16,8 @@ module iq_top_test (
   output logic       core_reset_next,   // value of core_reset in the next cycle
   output logic       fabric_reset,
   output logic       core_reset_seen,   // fabric domain
-  output logic       fabric_reset_seen  // core domain
+  output logic       fabric_reset_seen, // core domain
+  output logic       core_crossing_hold // core domain
 );
 
   // SHIFT PHASES
@@ -55,7 +57,7 @@ module iq_top_test (
     .clk_out(core_clk)
   );
 
-  iq_clock_mux u_clock_mux_fabric (
+  iq_clock_mux_async u_clock_mux_fabric (
     .func_clk(clk_fabric),
     .shift_clk(shift_phase[0]),
     .select(scan_mode),
@@ -79,6 +81,8 @@ module iq_top_test (
   assign core_reset_next = ~core_release;
 
   // PHASE MARK
+  // The tester finds the capture edge of scan_in from this toggle, since the
+  // phase counter's state is not seen at the boundary.
   always_ff @(posedge core_clk) begin
     if (core_reset && !scan_mode) begin
       scan_phase <= 1'b0;
@@ -99,10 +103,16 @@ module iq_top_test (
   assign fabric_reset = ~fabric_release;
 
   // CROSS-DOMAIN RESETS
-  // The core status is held for three cycles after the core reset so that a
-  // one-cycle reset is still seen by the slower fabric clock.
+  // The core status is held for three cycles after the core reset, and then
+  // until the fabric side is seen to have taken it, so that a reset of any
+  // width reaches the fabric side. The core side of the register crossing
+  // stays cleared until the fabric side is seen to have left it again. By then
+  // the fabric side has answered every access that the reset cut with ERROR
+  // and dropped its request, so the core side never takes a request that the
+  // fabric side raised before it saw the reset.
   logic [1:0] status_hold;
   logic       core_status;
+  logic       core_status_echo;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -110,7 +120,7 @@ module iq_top_test (
     end else if (status_hold != 2'd0) begin
       status_hold <= status_hold - 2'd1;
     end
-    core_status <= core_reset | (status_hold != 2'd0);
+    core_status <= core_reset | (status_hold != 2'd0) | (core_status & ~core_status_echo);
   end
 
   iq_sync u_sync_core_status (
@@ -118,6 +128,14 @@ module iq_top_test (
     .data_in(core_status),
     .data_out(core_reset_seen)
   );
+
+  iq_sync u_sync_core_echo (
+    .clk(core_clk),
+    .data_in(core_reset_seen),
+    .data_out(core_status_echo)
+  );
+
+  assign core_crossing_hold = core_status | core_status_echo;
 
   iq_sync u_sync_fabric_status (
     .clk(core_clk),
