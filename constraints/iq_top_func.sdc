@@ -57,10 +57,13 @@ set_output_delay {*}$core -min 0 [ports_of scan_* output]
 # scan_mode changes only while clk_core is low, between 100 and 400 ps after
 # its falling edge at the pin, and reaches every clock mux's gate before the
 # next rising edge. The muxes sit at the root of the trees, so the budget
-# counts from the clock pin, not from the registers' mean arrival. The timer
-# checks the select at each mux's AND gate as a clock gating check.
-set_input_delay -clock clk_core -clock_fall -max 400 [get_ports scan_mode]
-set_input_delay -clock clk_core -clock_fall -min 100 [get_ports scan_mode]
+# counts from the clock pin, not from the registers' mean arrival. The window
+# is given from the rising edge before that falling edge, 625 ps earlier:
+# 725 to 1,025 ps. The timer checks the select at each mux's AND gate as a
+# clock gating check, setup against the next rising edge and hold against the
+# falling edge.
+set_input_delay -clock clk_core -max 1025 [get_ports scan_mode]
+set_input_delay -clock clk_core -min 725 [get_ports scan_mode]
 # The AND-OR cell of each mux adds the shift phase to the gated functional
 # clock. The timer takes its phase and select inputs for a gate on that clock,
 # but in this mode the phase rests at 0, and the select changes only while it
