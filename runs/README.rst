@@ -695,6 +695,6 @@ top timing model has its input checks filled from the timer.
      - not read
      - not run
      - not read
-     - 24,920 cells, 2,227 hold cells (7.95% of the top's area); ``scan_mode`` counted from the pin with the AND-OR cells' inferred checks disabled, ``scan_en`` into the phase register +384.8 ps in shift on global routes; trial sign-off groups passed but crossings and clocks, which passed once listed (:doc:`top_reset_and_scan`)
+     - 24,920 cells, 2,227 hold cells (7.95% of the top's area); ``scan_mode`` counted from the pin with the AND-OR cells' inferred checks disabled, ``scan_en`` into the phase register +384.8 ps in shift on global routes; trial sign-off groups passed but crossings and clocks, which passed once listed (:doc:`top_reset_and_scan`). Rebuilt unchanged with c19 by one record ``make signoff`` in a clean clone of d7aea66: slice SIGNOFF PASS in both workloads; top SIGNOFF FAIL in both on ``sdc`` alone (``scan_mode``'s window read as negative), 28 groups passed; own checks 13 of 17 (placed cells, and one stale bad input since rebuilt); the ``sdc`` repair of 3a41ae8 passed on this layout in a run of four groups
 
 Function runs are listed with their figures in the README's target table.

@@ -142,3 +142,43 @@ Not traced
   checked by the timer. On t27 at SS ``scan_mode`` reaches every one by
   1,174 ps after the rising edge before its falling edge, about 140 ps before
   the next rising edge reaches the mux less the uncertainty.
+
+Whole sign-off of t27 (d7aea66)
+-------------------------------
+
+One ``SIGNOFF_RECORD=1 make signoff`` in a clean clone of d7aea66, whose
+layout inputs are those of a7eef61, with ``build/`` an empty folder, on a new
+machine of the same size (15 cores, 47 GB). It rebuilt c19 (55,347 cells in
+the layout's report, as before) and t27 (the same ECO figures as above) and
+took about 80 minutes (step times in runs/excerpts/signoff_d7aea66/).
+
+- ``iq_slice`` virus and shift: SIGNOFF PASS, 28 passed each.
+- ``iq_top`` virus and shift: SIGNOFF FAIL, 28 passed, ``sdc`` failed on one
+  item in both: ``input_delay/func: scan_mode: [-0.4915, -0.1915] ns against
+  the mean clock arrival at SS (max above 0)``. The sign-off reads an input
+  delay against the rising edge at the mean clock arrival, so the window that
+  the constraints gave from the falling edge came out negative. Every other
+  group passed: slack 45 of 45 (setup +129.3 ps, hold +12.5 ps), virus power
+  90.9 mW, IR drop 0.966% (virus) and 0.555% (shift).
+- Own checks: 13 of 17 steps passed. ``targets`` failed only on the two
+  placed-cell targets that stand in ``signoff/pending`` (55,349 and 24,920);
+  SLVT 6.68% of the whole design (top 12.02%), hold cells 2.13% (top 7.95%),
+  lockup crossings, chains and channels pass. Flat timing passed (setup
+  +43.2 ps at SS, hold +12.3 ps func and +9.6 ps shift at FF).
+  ``bad_inputs`` failed: the bad input ``shift_modes_free_running`` no longer
+  compiled against the new test module (it failed on a missing port, not on
+  the fault); rebuilt in b9123ba, it fails again with ``SHIFT MODES FAIL
+  slice 0: rose at 26.2900 ns without a core edge``, the expected message
+  (run by hand with ``make check-shift-modes``, not in a whole run).
+
+Repair (3a41ae8): the constraints give ``scan_mode``'s window from the rising
+edge at the pin, 725 to 1,025 ps, which is the same 100 to 400 ps after the
+falling edge, and the sign-off entry bounds it at every corner. A run of the
+``sdc``, ``slack``, ``exceptions`` and ``constrained`` groups of ``iq_top``
+virus on the t27 layout of that clean clone passed all four (sdc 21 of 21),
+with setup +129.3 ps and hold +12.5 ps, equal to the whole run's.
+
+Not run: a whole ``make signoff`` at 3a41ae8 or later. The constraints
+changed, so the top's layout is rebuilt from them, and its DEF was not
+compared with t27's. The record written by the run above was not kept,
+because the top failed: runs/signoff.csv is still 1.1's.

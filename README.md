@@ -35,6 +35,22 @@ from pin to first cell, and `make handoff` at 7436b86 failed on them
 `build/` rebuilt both layouts and the hand-off from nothing in 20 minutes,
 equal to these but for the date stamps in the GDS.
 
+Since 1.1, three faults of the top are repaired (runs/top_reset_and_scan.rst):
+a short core reset no longer lets a write answered ERROR take effect, a
+`scan_mode` change with `clk_fabric` high no longer clocks the fabric
+registers, and `scan_en` and `scan_mode` are now timed. **The repaired design
+is not signed off.** Its layouts (slice c19, top t27) were rebuilt by one
+`SIGNOFF_RECORD=1 make signoff` in a clean clone of d7aea66: the slice passed
+(SIGNOFF PASS in both workloads); the top failed in both on one item of the
+`sdc` group, `scan_mode`'s window, which the constraints gave from the falling
+edge and the sign-off reads from the rising edge, and passed its other 28
+groups. Commit 3a41ae8 gives the same window from the rising edge, and the
+`sdc`, `slack`, `exceptions` and `constrained` groups then passed on t27 with
+unchanged slacks, but no whole `make signoff` has run at that commit or
+later, and runs/signoff.csv is still 1.1's record. The table below remains
+1.1's, with the repaired layout's figures from the d7aea66 run in the last
+column where they differ. 1.1 stays the last release.
+
 ## Targets and results
 
 Layout and sign-off figures come from the 1.1 release run at commit 7436b86
@@ -50,14 +66,14 @@ the run in which every slice picks every cycle.
 | Local dependent gap | at most 1 cycle | 1 | top bench `chains`, slice bench `local_gap` |
 | Remote dependent gap | at most 4 cycles | 4 | top bench `chains` |
 | Cells per slice | about 26,000 | 45,288 after synthesis, 55,349 placed (1.1 target 53,000: missed) | c19 |
-| Cells in the top | about 15,000 | 11,024 after synthesis, 24,306 placed (1.1 target 24,000: missed) | t24 |
-| Setup at SS, 40 ps uncertainty | slack at least 0 | slice +28.7 ps; top +77.5 ps; flat +43.2 ps | c19, t24, flat |
-| Hold at SS and FF, 8 ps, both modes | slack at least 0 | slice +10.3 ps; top +12.0 ps; flat +10.1 ps | c19, t24, flat |
-| SLVT share | at most 25% of cells | 6.77% of the whole design (slice 6.38%, top 13.89%) | targets |
+| Cells in the top | about 15,000 | 11,024 after synthesis, 24,306 placed (1.1 target 24,000: missed); t27: 11,436 after synthesis, 24,920 placed | t24, t27 |
+| Setup at SS, 40 ps uncertainty | slack at least 0 | slice +28.7 ps; top +77.5 ps; flat +43.2 ps; t27: top +129.3 ps, flat +43.2 ps | c19, t24, t27, flat |
+| Hold at SS and FF, 8 ps, both modes | slack at least 0 | slice +10.3 ps; top +12.0 ps; flat +10.1 ps; t27: top +12.5 ps, flat +9.6 ps | c19, t24, t27, flat |
+| SLVT share | at most 25% of cells | 6.77% of the whole design (slice 6.38%, top 13.89%); t27: 6.68% (top 12.02%) | targets |
 | Port budgets | dispatch 550, issue 500, load pipe 625, AHB 900 ps | in the constraints; sign-off's sdc, clocks and slack checks pass | c19, t24 |
-| Hold buffers | under 8% of cell area | 2.08% of the whole design; slice 1.84%, top 6.93% | targets |
-| Static IR drop at 1.25 times power | at most 3% (slice 0.6%, top 1.8% at the workload's power) | slice 0.254% virus, 0.176% shift; top 0.933% virus, 0.555% shift | c19, t24 |
-| Virus power of the top with its slices | below 1.0's 93.7 mW (1.1 target) | 90.7 mW, of which the top's own 16.1 mW; slice 9.34 mW | t24, c19 |
+| Hold buffers | under 8% of cell area | 2.08% of the whole design; slice 1.84%, top 6.93%; t27: 2.13%, top 7.95% | targets |
+| Static IR drop at 1.25 times power | at most 3% (slice 0.6%, top 1.8% at the workload's power) | slice 0.254% virus, 0.176% shift; top 0.933% virus, 0.555% shift; t27: top 0.966% virus, 0.555% shift | c19, t24, t27 |
+| Virus power of the top with its slices | below 1.0's 93.7 mW (1.1 target) | 90.7 mW, of which the top's own 16.1 mW; slice 9.34 mW; t27: 90.9 mW | t24, c19, t27 |
 | Channels between slices | at most 10 um | 5.47 um | targets |
 | Scan chains per slice | eight, within 5% | eight, balanced within 0.17% | targets |
 | Lockup latches | at every phase crossing | 24 of 24 crossings | targets |
@@ -178,6 +194,18 @@ slice bench) changed it since.
 
 ## Open
 
+- The repaired top is not signed off: no whole `make signoff` has run at
+  3a41ae8 or later, whose constraints mend the one `sdc` item that failed at
+  d7aea66 (runs/top_reset_and_scan.rst). runs/signoff.csv still holds 1.1's
+  record, and doc/results.rst and the integration notes' measured tables
+  still give 1.1's runs (t24 for the top).
+- `scan_en` reaches the scan-enable pins of the registers, gates and slices,
+  which the sign-off holds at 1 in shift mode, up to about 2.0 ns after the
+  port at SS (read on t27 in a layout session); the interface specification
+  asks the tester for 2.0 ns ahead of a burst's first E0. The shift-term
+  select of each clock mux is not checked by the timer; on t27 at SS
+  `scan_mode` reaches each by about 140 ps ahead of the next rising edge.
+- t27's 2,227 hold cells (against t24's 1,925) were not traced.
 - The top's timing model is held to the layout at port slews up to 60 ps. A
   probe at 120 ps and 40 fF found one setup arc 2.03 ps optimistic and one
   hold arc 2.38 ps pessimistic at SS, between the tables' index points at 80
@@ -195,7 +223,7 @@ slice bench) changed it since.
   slice keeps the model that its sign-off read.
 - Two 1.1 targets are missed and stand in `signoff/pending` with their
   attempts: the slice's placed cells (55,349 against 53,000) and the top's
-  (24,306 against 24,000) (runs/area_recovery.rst).
+  (24,920 in t27, 24,306 in 1.1's t24, against 24,000) (runs/area_recovery.rst).
 - Three top mutants survive (29 of 30 and 18 of 20 caught). Each sits in
   load-only state of a slice that never receives loads, which no port of the
   top can show (doc/checks.rst, Top tests that reach every entry).
