@@ -34,4 +34,4 @@ signoff:
 # Constraints of both modes against the synthesized top, with the slices as
 # black boxes until their views exist.
 top-early: top-synth
-	signoff run signoff/iq_top.toml --early $(BUILD)/flow_top/synth/iq_top.v --out $(BUILD)/flow_top/early
+	signoff run signoff/iq_top.toml -D budget=early --early $(BUILD)/flow_top/synth/iq_top.v --out $(BUILD)/flow_top/early

@@ -1,9 +1,12 @@
-include = ["signoff/iq_top.limits.toml", "signoff/iq_top_$variant.toml", "signoff/iq_top_bumps.toml"]
+include = ["signoff/iq_top.limits.toml", "signoff/iq_top_$variant.toml", "signoff/iq_top_bumps.toml", "signoff/iq_top_scan_mode_$budget.toml"]
 name = "iq_top-$variant"
 design = "design.json"
 
 [vars]
 variant = "virus"
+# scan_mode's functional window is read against the ideal clock before
+# the clock tree (early) and against the mean clock arrival after it (layout).
+budget = "layout"
 stage = "6_final"
 results = "build/flow_top/results/asap7/iq_top/base"
 slice = "build/flow_slice/orfs/results/asap7/iq_slice/base"
@@ -47,19 +50,6 @@ output_ns = [0.0, 0.625]
 name = "scan_phase"
 modes = ["func"]
 output_ns = [0.0, 0.625]
-
-# scan_mode changes 100 to 400 ps after a falling edge of clk_core at the
-# pin, and is checked at every clock mux's gate, at the root of the trees,
-# against the next rising edge. The constraints count it from the rising edge
-# at the pin before that falling edge: 725 to 1,025 ps. The sign-off reads
-# those bounds against the mean clock arrival at each corner, which on the
-# final layout lies 591.5 (SS), 424.2 (TT) and 327.6 ps (FF) after the pin:
-# from 133.5 to 433.5 ps at SS and from 397.4 to 697.4 ps at FF. The bounds
-# below hold at every corner.
-[[timing.port]]
-name = "scan_mode"
-modes = ["func"]
-input_ns = [0.40, 0.43]
 
 # In shift mode every register of the top shifts on phase 0, and the
 # functional ports keep their budgets against it. Scan data get half the
