@@ -5,27 +5,25 @@ Leuser-IQ is the issue scheduler of one core. It sits between rename and the
 register-file read and listens to the load pipe. The block, ``iq_top``, places
 one hardened slice (``iq_slice``) eight times in two columns beside a central
 spine, and is delivered as one hard block in ASAP7 at 800 MHz, 202.014 by
-666.36 um (the outline at RTL freeze, built in runs c19 and t24). The port
+666.36 um (the outline at RTL freeze, built in runs c19 and t28). The port
 and cycle contract is the interface specification, *Leuser-IQ interface*, and
 the design is described in the *Leuser-IQ specification*. Neither is repeated
 here.
 
-The block is signed off in run c19 for the slice and t24 for the top. Release
-1.1 (commit 7436b86) was judged by one ``make signoff`` in a clean checkout of
-the release commit, which built these layouts and ran the sign-off command's
-release runs on them: each level passed for both workloads, the functional
-power virus and continuous shift, and every project check passed but the two
-placed-cell targets of 1.1. The record run of 1.1 at commit 7eeb667, whose
-layout inputs are the same, built the same layouts (equal final DEF and
-netlists). Every measured figure below names its run, and "1.1" marks a figure
-of the release run. Release 1.0 (commit 6b5c66d, runs c07 and t13) is
-described by these notes at its own commit. Coordinates are in um from the
-south-west corner of the die.
+The block is built in run c19 for the slice and t28 for the top, the layouts
+of the present design, which has the top's repaired register crossing, fabric
+clock mux and scan timing. One record ``make signoff`` in a clean checkout of
+commit 8f7dfb1 built both and ran the sign-off command on each level for both
+workloads, the functional power virus and continuous shift (runs/README.rst,
+run t28). Every measured figure below names its run, and "rec" marks a figure
+of that record run. Release 1.1 (commit 7436b86, runs c19 and t24) and release
+1.0 (commit 6b5c66d, runs c07 and t13) are described by these notes at their
+own commits. Coordinates are in um from the south-west corner of the die.
 
-Hold cells take 6.93% of the top's own cell area and 2.08% of the whole
-block's (1.1). The flat timing of the whole block (t24 with the slices of c19,
-1.1) leaves +43.2 ps of setup slack at SS and +10.1 ps of hold slack at FF (in
-shift mode; +12.2 ps in func mode). Its thinnest setup path lies inside slice
+Hold cells take 6.98% of the top's own cell area and 2.08% of the whole
+block's (rec). The flat timing of the whole block (t28 with the slices of c19,
+rec) leaves +43.2 ps of setup slack at SS and +12.1 ps of hold slack at FF (in
+shift mode; +12.3 ps in func mode). Its thinnest setup path lies inside slice
 7, from the source vector of entry 7 to the request of entry 12.
 
 
@@ -35,12 +33,9 @@ Views
 ``make handoff`` collects the views of both levels with a manifest and builds
 no layout, so each view comes from the target in the table. File names, the
 make variables and the chain definitions are described in Hand-off views at the
-end of these notes. The views of the present build are those of run t24 for
-the top and c19 for the slice. The 1.1 hand-off was collected by ``make
-handoff`` at commit 14e6729 on the layouts that the release run built at
-7436b86 (HANDOFF PASS, 26 views; runs/release_1_1.rst, Hand-off). The layout
-inputs did not change between the two commits, except for an option of the
-top's port buffers that is off by default and leaves the final DEF as it was.
+end of these notes. The views of the present build are those of run t28 for
+the top and c19 for the slice, collected by ``make handoff`` on the record
+run's layouts (runs/README.rst, run t28).
 
 .. list-table::
    :header-rows: 1
@@ -69,9 +64,9 @@ Clocks
 ------
 
 ==============================  ====================  =======  ===========
-Clock                           Enters (run t24)      Period   Modes
+Clock                           Enters (run t28)      Period   Modes
 ==============================  ====================  =======  ===========
-``clk_core``                    west, y 332.2, M4     1.25 ns  func, shift
+``clk_core``                    west, y 334.1, M6     1.25 ns  func, shift
 ``clk_fabric``                  west, y 335.9, M4     2.0 ns   func
 ``shift_ph0`` to ``shift_ph3``  phase registers       5.0 ns   shift
 ==============================  ====================  =======  ===========
@@ -91,13 +86,13 @@ Insertion delay, in ps:
 =================================================  =====  ===  ===  ===  ========
 Clock                                              Mode   SS   TT   FF   Run
 =================================================  =====  ===  ===  ===  ========
-``clk_core``                                       func   624  441  336  1.1, t24
-``clk_fabric``                                     func   573  405  310  1.1, t24
-``clk_core`` (phase registers and ``scan_phase``)  shift  123  82   59   1.1, t24
-``shift_ph0``                                      shift  761  530  399  1.1, t24
-``shift_ph1``                                      shift  837  560  409  1.1, t24
-``shift_ph2``                                      shift  782  531  392  1.1, t24
-slice ``clk``, from the slice pin                  both   228  178  151  1.1, c19
+``clk_core``                                       func   605  430  330  rec, t28
+``clk_fabric``                                     func   573  402  305  rec, t28
+``clk_core`` (phase registers and ``scan_phase``)  shift  109  73   52   rec, t28
+``shift_ph0``                                      shift  732  512  386  rec, t28
+``shift_ph1``                                      shift  837  563  411  rec, t28
+``shift_ph2``                                      shift  757  515  380  rec, t28
+slice ``clk``, from the slice pin                  both   228  178  151  rec, c19
 =================================================  =====  ===  ===  ===  ========
 
 ``shift_ph3`` clocks slices 3 and 7 and no register of the top, so the report
@@ -114,8 +109,10 @@ specification, section Scan shift, and come to this:
   both 1. ``scan_en`` must stay 1 from E0 through E3, and the burst ends when it
   falls after an E3. The phases then rest low, as they do in func mode.
 - ``scan_en`` is sampled at every core edge: stable from 625 ps before the
-  edge until the edge. Before a burst it must be 1 for 2.0 ns ahead of E0, so
-  that every scan-enable pin has settled (two core edges ahead is enough).
+  edge until the edge. Before a burst it must be 1 for 2.1 ns ahead of E0, so
+  that every scan-enable pin has settled (two core edges ahead is enough),
+  and after the last E3 it must stay 1 until 200 ps after that edge at the
+  pin.
 - ``scan_mode`` may change only while ``clk_core`` is low and the phases are at
   rest, because each core clock mux gates ``clk_core`` with a plain AND. With
   the clock running that is 100 to 400 ps after a falling edge at the pin.
@@ -173,21 +170,23 @@ setup uncertainty. The minimum delays are zero, so a neighbour's signal may
 change at that reference edge but not before it. The top's SDC views carry the
 delays against the register clock pin nearest that mean.
 
-Budgets in functional mode, with the worst slacks of run t24 (setup at SS,
-hold at FF), in ps. They were read in a session of the top's final database
-with the flow's extraction of each corner (``make handoff-top-views``), the
-slices by their timing models and the functional constraints; the worst setup
-and hold slacks of that session are within 0.4 ps of the 1.1 sign-off's.
+Budgets in functional mode, with the worst slacks of run t28 (setup at SS,
+hold at FF), in ps. They were read in a layout-tool session of the top's final
+database, one corner a session, with the extraction of that corner that
+``make handoff-top-views`` writes, the slices by their timing models and the
+functional constraints with the derates; the worst setup and hold slacks of
+those sessions (+78.1 and +13.0 ps) are within 1.4 ps of the record run's
+sign-off (+77.1 and +11.6 ps).
 
 =================  ==============  ========  ===========  ======  ======
 Ports              Clock           External  Left inside  Setup   Hold
 =================  ==============  ========  ===========  ======  ======
-``disp_`` inputs   ``clk_core``    550       660          +122.8  +25.5
-``disp_`` outputs  ``clk_core``    550       660          +113.8  +52.2
-``iss_`` outputs   ``clk_core``    500       710          +193.3  +24.7
-``ld_`` inputs     ``clk_core``    625       585          +77.9   +50.3
-``ahb_`` inputs    ``clk_fabric``  900       1,060        +261.8  +98.1
-``ahb_`` outputs   ``clk_fabric``  900       1,060        +666.0  +65.8
+``disp_`` inputs   ``clk_core``    550       660          +83.8   +22.6
+``disp_`` outputs  ``clk_core``    550       660          +116.4  +65.0
+``iss_`` outputs   ``clk_core``    500       710          +158.9  +19.1
+``ld_`` inputs     ``clk_core``    625       585          +78.1   +42.0
+``ahb_`` inputs    ``clk_fabric``  900       1,060        +247.3  +58.3
+``ahb_`` outputs   ``clk_fabric``  900       1,060        +637.8  +67.2
 =================  ==============  ========  ===========  ======  ======
 
 In shift mode every register of the top runs on ``shift_ph0``, and the
@@ -202,23 +201,24 @@ gate checks it against the next rising edge. In shift mode ``scan_en`` gets
 ``shift_ph3``, and ``scan_phase`` 3,750 ps against ``shift_ph0``, because it
 is read a core cycle after it toggles. The scan-enable pins of the registers,
 gates and slices are held at 1 in shift mode, since a phase edge comes only
-while ``scan_en`` is 1; the 2.0 ns that ``scan_en`` needs to reach them
-before the first E0 of a burst was read from the layout of t27 at SS
-(Scan shift above).
+while ``scan_en`` is 1. The lead of 2.1 ns before the first E0 of a burst and
+the 200 ps that ``scan_en`` must stay 1 after the last E3 were read from the
+layout of t28 in layout-tool sessions with those pins freed (runs t27 and t28
+in runs/top_reset_and_scan.rst). The sign-off does not check them.
 
 The spread of clock arrival at the port registers is small against these
 budgets. The report's ``port_skew_ns`` is the largest of the figures below,
-41.4 ps for ``clk_fabric`` at SS (1.1, t24).
+45.6 ps for ``shift_ph0`` at SS (rec, t28).
 
 Clock skew at the port registers, in ps:
 
 ==============  =====  ====  ====  ====  ==============  ========
 Clock           Mode   SS    TT    FF    Sign-off limit  Run
 ==============  =====  ====  ====  ====  ==============  ========
-``clk_core``    func   14.6  10.8  13.7  62.5            1.1, t24
-``clk_fabric``  func   41.4  26.5  18.4  100             1.1, t24
-``shift_ph0``   shift  39.2  26.9  20.6  250             1.1, t24
-slice ``clk``   func   12.8  12.7  12.8  62.5            1.1, c19
+``clk_core``    func   13.1  14.0  13.8  62.5            rec, t28
+``clk_fabric``  func   32.7  23.6  18.4  100             rec, t28
+``shift_ph0``   shift  45.6  27.1  18.0  250             rec, t28
+slice ``clk``   func   12.8  12.7  12.8  62.5            rec, c19
 ==============  =====  ====  ====  ====  ==============  ========
 
 
@@ -232,7 +232,7 @@ and M7, east and west pins on the horizontal layers M4 and M6. Rows of slices
 are counted from the north, and the channels between them are about 5.3 to
 5.5 um high.
 
-.. list-table:: Pins of run t24, from its final DEF
+.. list-table:: Pins of run t28, from its final DEF
    :header-rows: 1
 
    * - Edge
@@ -245,33 +245,33 @@ are counted from the north, and the channels between them are about 5.3 to
      - ``disp_``, in and out
      - 508
      - x 41.04 to 160.97, the spine and the inner half of each slice beside it
-     - x 82.5 to 119.1
-     - 296 on M5, 212 on M7
+     - x 82.7 to 118.5
+     - 298 on M5, 210 on M7
    * - south
      - ``iss_``
      - 664
      - x 41.04 to 160.97
-     - x 74.8 to 128.6
+     - x 75.3 to 128.3
      - 379 on M5, 285 on M7
    * - east
      - ``ld_``
      - 14
      - channel between rows 2 and 3, y 330.53 to 336.00
-     - y 330.9 to 335.9
-     - 7 on M4, 7 on M6
+     - y 330.5 to 335.9
+     - 9 on M4, 5 on M6
    * - west
      - ``ahb_``
      - 86
      - channel between rows 1 and 2, y 495.84 to 501.12
      - y 495.9 to 501.0
-     - 48 on M4, 38 on M6
+     - 50 on M4, 36 on M6
    * - west
      - ``clk_core``, ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``,
        ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_phase``
      - 15
      - channel between rows 2 and 3, y 330.53 to 336.00
      - y 330.5 to 335.9
-     - 11 on M4, 4 on M6
+     - 8 on M4, 7 on M6
    * - west
      - ``scan_out``
      - 8
@@ -294,7 +294,7 @@ alternating VDD and VSS along rows and columns: 5 columns by 16 rows, 40 of
 each net, centred on the die with a VDD bump at (21.0, 33.2) in the south-west
 corner. Each bump lands on the M9 straps of its net under its 16 um pad.
 ``signoff/iq_top_bumps.toml`` lists the feed points (336 for VDD and 360 for
-VSS in the IR check of t24) and is the supply of that check. It is written
+VSS in the IR check of t28) and is the supply of that check. It is written
 from the top's grid by ``flow/iq_top/bumps.tcl`` (``make top-bumps``).
 
 The static IR drop is held to 3% per rail at 1.25 times the power of each
@@ -313,19 +313,19 @@ those pins to the cell rails.
      - Run
    * - top
      - 1.8
-     - 0.933, 0.840 (90.7 mW at TT)
-     - 0.555, 0.346 (66.5 mW at TT)
-     - 1.1 on t24
+     - 1.021, 1.034 (91.0 mW at TT)
+     - 0.555, 0.363 (66.5 mW at TT)
+     - rec on t28
    * - slice
      - 0.6
      - 0.254, 0.244 (9.34 mW at TT)
      - 0.176, 0.165 (7.29 mW at TT)
-     - 1.1 on c19
+     - rec on c19
    * - both, at 1.25 times the power
      - 3.0
-     - 1.483, 1.355
-     - 0.914, 0.638
-     - 1.1 on c19 and t24
+     - 1.593, 1.597
+     - 0.914, 0.659
+     - rec on c19 and t28
 
 The block's virus power counts each slice with the power of the slice's own
 run. The results per rail and workload are in *Leuser-IQ results*, section
@@ -333,9 +333,9 @@ Static IR drop.
 
 The virus figures are taken over the stretch of the run in which every slice
 picks in every cycle, 275.3 to 335.3 ns at the top (48 core cycles) and 11.6
-to 4,001.6 ns in the slice's own run (1.1). Over the whole top run the bench
+to 4,001.6 ns in the slice's own run (rec). Over the whole top run the bench
 gives 6.1 picks per cycle; the drop over that whole run was not measured on
-t24.
+t28.
 
 
 Scan
@@ -353,8 +353,8 @@ passes through the top's own segment j on phase 0 and then chain j of slices
 0, 4, 1, 5, 2, 6, 3 and 7, in that order, so it crosses from one phase to the
 next three times and never back. A lockup latch in the top sits at each
 crossing, after slices 4, 5 and 6, 24 latches in all. The latches add no shift
-stage. The chains of the t24 and c19 netlists are 4,922 to 4,931 flops long, and
-chains 3 and 7 are inverted. Chain definitions below gives the format and the
+stage. The chains of the t28 and c19 netlists are 4,922 to 4,931 flops long, and
+chains 2, 5 and 7 are inverted. Chain definitions below gives the format and the
 length of each chain, and ``make chains-check`` checks them against a shift
 simulation of the final netlists.
 
@@ -415,9 +415,9 @@ Open
   pin slew and 6.6 ps at 100 to 140 ps, on up to 228 of 1,566 setup arcs a
   corner (``make handoff-slice-views-check`` fails; Slice model against the
   layout, below). The top's sign-off reads it; timed with the model's check
-  tables filled from the timer, the top's worst setup slack stayed
-  +77.89 ps, its worst hold slack +12.17 ps, and the worst path into a slice
-  input lost 0.10 ps.
+  tables filled from the timer, the 1.1 top (t24) kept its worst setup slack
+  at +77.89 ps and its worst hold slack at +12.17 ps, and the worst path
+  into a slice input lost 0.10 ps. This was not repeated on t28.
 - The stretch of the virus in which every slice picks in every cycle lasts
   only 48 core cycles (60 ns), so the window's power and IR drop are averaged
   over that short time.
@@ -622,11 +622,10 @@ The macro's size and origin must match the bounding box of the GDS cell to
 1 nm. The supply pins ``VDD`` and ``VSS`` have no label in the GDS and are not
 compared.
 
-Results on the 1.1 layout (t24 with the slice of c19), measured by
-``make handoff`` at commit 14e6729 on the layouts of the 1.1 release run
-(runs/release_1_1.rst, Hand-off), as the worst difference of model less
-layout in ps at points 0 to 4, with the number of arcs at each point. Every
-arc is within the tolerance at every corner and point:
+Results on the present layout (t28 with the slice of c19), measured by
+``make handoff`` on the record run's layouts, as the worst difference of
+model less layout in ps at points 0 to 4, with the number of arcs at each
+point. Every arc is within the tolerance at every corner and point:
 
 .. list-table::
    :header-rows: 1
@@ -636,35 +635,39 @@ arc is within the tolerance at every corner and point:
      - SS
      - TT
      - FF
-   * - setup, data inputs
-     - 938
-     - 0.00, -0.51, +0.83, -1.14, -0.39
-     - 0.00, -0.54, -0.68, -1.09, -0.48
-     - 0.00, -0.48, -0.89, -0.75, -0.12
+   * - setup
+     - 941
+     - 0.00, -0.48, +0.87, -1.14, -0.75
+     - 0.00, -0.43, +0.54, -1.10, -0.34
+     - 0.00, -0.44, -0.77, -0.75, -0.42
    * - hold
-     - 938
-     - 0.00, +0.45, -0.88, +1.11, +0.34
-     - 0.00, +0.47, +0.65, +1.07, +0.52
-     - 0.00, +0.44, +0.84, +0.75, +0.83
+     - 943
+     - 0.00, +0.44, -0.92, +1.13, +0.67
+     - 0.00, +0.40, -0.51, +1.10, +0.35
+     - 0.00, +0.39, +0.69, +0.74, +0.42
    * - clock-to-output, late
      - 1,638
-     - -1.85, -2.02, -2.92, +1.46, +1.87
-     - +1.23, -1.79, -1.51, +0.87, +1.19
-     - +0.89, -1.51, -1.20, +0.72, +0.94
+     - +1.56, -1.87, -2.44, +2.19, +2.56
+     - +1.20, -1.54, -1.11, +1.48, +1.78
+     - +0.96, -1.53, -0.99, +0.94, +1.17
    * - clock-to-output, early
      - 1,638
-     - -2.40, -2.64, -3.53, -1.45, +1.16
-     - -1.15, -2.39, -2.38, -1.46, -1.16
-     - -1.12, -2.19, -2.10, -1.10, -0.87
+     - -1.52, -2.46, -3.09, +1.52, +1.87
+     - -1.45, -2.02, -1.74, -1.20, +1.19
+     - -1.12, -2.09, -1.54, -0.93, -0.71
 
-The clock-to-output figures at SS beyond 2 ps are within 0.5% of delays near
-1,000 ps. Against the writer's own tables, at the writer's index points, the
-filling moved setup figures by up to +7.2 ps (``disp_class[0]`` at the
-table's largest data port slew, about 268 ps, at every corner) and hold
-figures by up to -1.0 ps. A probe run by hand on the same layout with the
-same scripts, and not part of the check, found every arc within the
-tolerance at every corner at 120/120 ps and 40 fF, 280/280 ps and 40 fF,
-0/200 ps and 4 fF, and 200/0 ps and 4 fF.
+The clock-to-output figures beyond 2 ps are within 0.5% of delays near
+1,000 ps. The setup and hold arcs include ``scan_mode``, which is timed in
+func mode, and its check against the falling edge of ``clk_fabric`` at the
+fabric clock mux's release register. Against the writer's own tables, at the
+writer's index points, the filling moved setup figures by up to +6.4 ps
+(``disp_class[16]`` at the table's largest data port slew, about 274 ps, at
+every corner) and the hold figures of ``scan_mode``'s fall against
+``clk_fabric`` by -2,000 to -2,002 ps, one fabric period, at every corner.
+On 1.1 (t24), a probe run by hand with the same scripts, and not part of the
+check, found every arc within the tolerance at every corner at 120/120 ps
+and 40 fF, 280/280 ps and 40 fF, 0/200 ps and 4 fF, and 200/0 ps and 4 fF;
+it was not repeated on t28.
 
 With the writer's tables as written, the comparison failed on the 1.1 layout
 (the release run's ``make handoff``, at commit 7436b86), with every other arc
@@ -692,7 +695,7 @@ comparison with the writer's tables then passed at every corner, setup within
 +1.21 ps. t25 is not the released layout: it had sign-off's slack, electrical
 and clocks groups only, and costs 286 cells (``runs/release_1_1.rst``).
 
-Every port is on both sides, and the abstract matches the GDS on 1.1: its
+Every port is on both sides, and the abstract matches the GDS on t28: its
 1,295 signal pins are labelled in the GDS, each on the same rectangle, and the
 macro is 202.014 by 666.36 um at the origin, as the GDS cell is.
 
@@ -786,10 +789,10 @@ filled slice models in place of the written ones, the top's worst slacks
 hardly moved: setup +77.89 ps in func mode at SS (sign-off reports
 +77.5 ps) and +182.52 against +182.48 ps in shift mode, hold +12.17 ps at FF
 in both modes, and the worst setup slack of any path into a slice input
-went from +117.56 to +117.46 ps. The 1.1 slice keeps its written model,
-which the top's sign-off of 1.1 read; filling it in the slice's flow changes
-the top's sign-off inputs and needs a record run and a release run of its
-own.
+went from +117.56 to +117.46 ps. These slacks are of the 1.1 top (t24), and
+the probe was not repeated on t28. The slice c19 keeps its written model,
+which the top's sign-off reads; filling it in the slice's flow changes the
+top's sign-off inputs and needs a record run and a release run of its own.
 
 Manifest
 ~~~~~~~~
@@ -885,14 +888,13 @@ The present final netlists give these chains. Each has the top's own segment
 on phase 0, then slices 0, 4, 1, 5, 2, 6, 3 and 7 on phases 0, 0, 1, 1, 2, 2,
 3 and 3, and three lockup latches, after slices 4, 5 and 6.
 
-=====  ============  ===========  ===============  ========
-Chain  Top's flops   Slice flops  Length in flops  Inverted
-=====  ============  ===========  ===============  ========
-0, 4   314           8 x 576      4,922            no
-1, 5   314           8 x 577      4,930            no
-2, 6   314           8 x 577      4,930            no
-3, 7   315           8 x 577      4,931            yes
-=====  ============  ===========  ===============  ========
+========  ============  ===========  ===============  ========
+Chain     Top's flops   Slice flops  Length in flops  Inverted
+========  ============  ===========  ===============  ========
+0, 4      314           8 x 576      4,922            no
+1, 3, 6   314           8 x 577      4,930            no
+2, 5, 7   315           8 x 577      4,931            yes
+========  ============  ===========  ===============  ========
 
 DEF scan chains
 ~~~~~~~~~~~~~~~
@@ -917,7 +919,7 @@ prints one line per chain and fails on any chain that differs, on a
 simulation that fails or gives no result, and on definitions that were traced
 from other netlists than the ones simulated::
 
-   chain 3: defined as 4931 flops, inverted, 3 lockups; simulation 4931 shifts, inverted
+   chain 7: defined as 4931 flops, inverted, 3 lockups; simulation 4931 shifts, inverted
    CHAINS PASS: 8 chains as defined
 
 ``make chains-bad-inputs`` runs the check on a case in ``tests/cases`` whose

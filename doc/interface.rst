@@ -539,8 +539,11 @@ at E1, slices 2 and 6 at E2, and slices 3 and 7 at E3.
   registers' clock as the other port budgets are counted from their
   registers'.
 - ``scan_en`` must stay 1 from a period's E0 through its E3. A burst ends when
-  ``scan_en`` falls after an E3 and before the next core edge.
-- Before the first E0 of a burst, ``scan_en`` must have been 1 for 2.0 ns, so
+  ``scan_en`` falls after an E3 and before the next core edge. It must stay 1
+  until 200 ps after that E3 at the pin, so that slices 3 and 7, which take
+  their last shift edge at E3 through the longest clock path, have captured
+  before it reaches them.
+- Before the first E0 of a burst, ``scan_en`` must have been 1 for 2.1 ns, so
   that it has reached the scan-enable pin of every register and slice. Raising
   it two core edges before E0 meets this. After the last E3 it has settled to
   0 everywhere before the earliest capture edge, three core edges later.

@@ -696,5 +696,16 @@ top timing model has its input checks filled from the timer.
      - not run
      - not read
      - 24,920 cells, 2,227 hold cells (7.95% of the top's area); ``scan_mode`` counted from the pin with the AND-OR cells' inferred checks disabled, ``scan_en`` into the phase register +384.8 ps in shift on global routes; trial sign-off groups passed but crossings and clocks, which passed once listed (:doc:`top_reset_and_scan`). Rebuilt unchanged with c19 by one record ``make signoff`` in a clean clone of d7aea66: slice SIGNOFF PASS in both workloads; top SIGNOFF FAIL in both on ``sdc`` alone (``scan_mode``'s window read as negative), 28 groups passed; own checks 13 of 17 (placed cells, and one stale bad input since rebuilt); the ``sdc`` repair of 3a41ae8 passed on this layout in a run of four groups
+   * - t28
+     - top
+     - 10d7be2 and 8f7dfb1 (constraints of 3a41ae8), slice views of c19
+     - GDS, ECO, sign-off
+     - +77.1
+     - 0
+     - +11.6
+     - not read
+     - 0
+     - 2,827.5
+     - the top rebuilt from 3a41ae8's window for ``scan_mode`` (from the rising edge): 24,742 cells, hold cells 6.98% of the top's area, SLVT 17.01%; ECO added 3 hold buffers. Record ``make signoff`` at 10d7be2: slice SIGNOFF PASS in both workloads, top SIGNOFF FAIL in both on ``sdc`` alone (the sign-off entry's bound of 430 ps against a mean clock arrival 13.7 ps later than t27's at SS), 14 of 17 steps passed (the two top runs failed, and targets failed on the placed cells alone). Record ``make signoff`` at 8f7dfb1 with the entry at 400 to 410 ps rebuilt the same DEF of both levels: see :doc:`top_reset_and_scan`, Record sign-off of t28
 
 Function runs are listed with their figures in the README's target table.

@@ -182,3 +182,117 @@ Not run: a whole ``make signoff`` at 3a41ae8 or later. The constraints
 changed, so the top's layout is rebuilt from them, and its DEF was not
 compared with t27's. The record written by the run above was not kept,
 because the top failed: runs/signoff.csv is still 1.1's.
+
+Record sign-off of t28 (10d7be2, 8f7dfb1)
+-----------------------------------------
+
+One ``SIGNOFF_RECORD=1 make signoff`` in a clean clone of 10d7be2, with
+``build/`` an empty folder, on a new machine of the same size. The slice came
+out as c19 (its picture and figures unchanged). The top came out as a new
+layout, t28: the constraints of 3a41ae8 give ``scan_mode``'s window from the
+rising edge, and the flow's repairs ended differently (24,742 cells against
+t27's 24,920, a different routed picture).
+
+- ``iq_slice`` virus and shift: SIGNOFF PASS, 28 passed each.
+- ``iq_top`` virus and shift: SIGNOFF FAIL on ``sdc`` alone, with
+  ``input_delay/func: scan_mode: [0.1198, 0.4198] ns against the mean clock
+  arrival at SS (min at most 0.4, max at least 0.43)``. The bound of 430 ps
+  in the sign-off entry had been set from t27, whose mean arrival of
+  ``clk_core`` at SS was 591.5 ps; t28's is 605.2 ps, so the window ends at
+  419.8 ps. The other 28 groups passed (setup +77.1 ps, hold +11.6 ps, virus
+  power 91.0 mW, IR drop 1.034% virus and 0.555% shift).
+- Own checks: ``targets`` failed on the two placed-cell rows alone (55,349
+  and 24,742), and every other step passed, ``bad_inputs`` with the rebuilt
+  free-running case among them.
+
+Three runs of the ``sdc`` group alone on t28, each with a trial entry, read
+the window at the other corners: 294.5 to 594.5 ps at TT and 395.2 to
+695.2 ps at FF (mean arrivals 430.5 and 329.8 ps). The part that all three
+corners share is 395.2 to 419.8 ps. Commit 8f7dfb1 sets the entry to 400 to
+410 ps, which passed in the third of those runs and also holds on t27 (397.4
+to 433.5 ps). The bounds follow the tree, and a tree whose arrivals move by
+more than about 10 ps needs new ones.
+
+Then one more ``SIGNOFF_RECORD=1 make signoff`` in a clean clone of 8f7dfb1.
+It rebuilt the final DEF of both levels byte for byte equal to those of the
+run at 10d7be2.
+
+Scan enable at the pins of t28
+------------------------------
+
+The probe of ``scan_en`` at the held pins was repeated on t28 in
+layout-tool sessions, one corner a session, with the shift constraints and
+the case analysis on the scan-enable pins of the registers, gates and slices
+removed.
+
+- Launched at a core edge at the pin with no external delay, ``scan_en``
+  reaches the pins of slices 0 and 4 (phase 0) with -791.9 ps against the
+  next core edge at SS, so it must rise 2.05 ns (1.25 + 0.79) before E0. The
+  interface specification asked for 2.0 ns, read on t27 (-759 ps there); it
+  now asks for 2.1 ns.
+- With the port's own budget (falling as early as the phase registers' clock
+  allows after an edge), the hold check at the pins of slices 3 and 7
+  against their phase 3 edge at E3 read -42.2 ps (slice 7) and -32.6 ps
+  (slice 3) at FF, and +16.6 ps at SS. The path: ``scan_en`` reaches
+  ``u_slice3/scan_en`` 364 ps after E3 at FF, while phase 3 reaches the
+  slice's clock pin 282 ps after E3 and the slice's model asks 106.9 ps of
+  hold there. A burst that ends with ``scan_en`` falling right after its
+  last E3 could so lose the last shift of slices 3 and 7. The earlier probe
+  on t27 read +168 ps at SS, and was not run at FF; why the two layouts
+  differ at SS was not traced. The
+  interface specification now asks ``scan_en`` to stay 1 until 200 ps after
+  the last E3 at the pin, which leaves about +108 ps at FF. Phases 0 to 2
+  take no edge at E3, and ``scan_en`` never changes at E0 to E2 within a
+  burst.
+
+Neither figure is checked by the sign-off, which holds those pins at 1 in
+shift mode.
+
+The run at 8f7dfb1 took 86 minutes, beside short layout-tool sessions, and
+gave (excerpts in runs/excerpts/signoff_8f7dfb1/):
+
+- ``iq_slice`` virus and shift: SIGNOFF PASS, 28 passed each.
+- ``iq_top`` virus and shift: SIGNOFF PASS, 29 passed each (``sdc`` 21 of
+  21), setup +77.1 ps at SS, hold +11.6 ps at FF, virus power 91.0 mW (the
+  top's own 16.4 mW), IR drop 1.034% virus and 0.555% shift; mutants 29 of 30
+  and 18 of 20, as before.
+- Own checks: 12 of 13 steps passed. ``targets`` failed on the two
+  placed-cell rows alone (55,349 and 24,742), which stand in
+  ``signoff/pending``; SLVT 6.95% (top 17.01%), hold cells 2.08% (top
+  6.98%). Flat timing: setup +43.2 ps at SS, hold +12.3 ps (func) and
+  +12.1 ps (shift) at FF.
+
+It wrote runs/signoff.csv. Every figure of the run at 10d7be2 equals this
+run's, apart from the verdicts of the top. ``make results`` and
+``make handoff`` ran afterwards in the same clone on its layouts
+(HANDOFF PASS, 26 views; the manifest names the commit 8f7dfb1-dirty,
+because the clone's record and results files had just been rewritten by the
+run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t27 (d7aea66)
+     - t28 (8f7dfb1)
+   * - Top sign-off
+     - FAIL on ``sdc``
+     - PASS
+   * - Placed cells of the top
+     - 24,920
+     - 24,742
+   * - Top setup at SS, hold at FF
+     - +129.3, +12.5 ps
+     - +77.1, +11.6 ps
+   * - Hold cells, share of the top's area
+     - 7.95%
+     - 6.98%
+   * - SLVT share of the top
+     - 12.02%
+     - 17.01%
+   * - Virus power, IR drop (virus, shift)
+     - 90.9 mW; 0.966%, 0.555%
+     - 91.0 mW; 1.034%, 0.555%
+
+Not run: a release run (``SIGNOFF_RELEASE=1 make signoff``) of the repaired
+design.

@@ -38,70 +38,67 @@ equal to these but for the date stamps in the GDS.
 Since 1.1, three faults of the top are repaired (runs/top_reset_and_scan.rst):
 a short core reset no longer lets a write answered ERROR take effect, a
 `scan_mode` change with `clk_fabric` high no longer clocks the fabric
-registers, and `scan_en` and `scan_mode` are now timed. **The repaired design
-is not signed off.** Its layouts (slice c19, top t27) were rebuilt by one
-`SIGNOFF_RECORD=1 make signoff` in a clean clone of d7aea66: the slice passed
-(SIGNOFF PASS in both workloads); the top failed in both on one item of the
-`sdc` group, `scan_mode`'s window, which the constraints gave from the falling
-edge and the sign-off reads from the rising edge, and passed its other 28
-groups. Commit 3a41ae8 gives the same window from the rising edge, and the
-`sdc`, `slack`, `exceptions` and `constrained` groups then passed on t27 with
-unchanged slacks, but no whole `make signoff` has run at that commit or
-later, and runs/signoff.csv is still 1.1's record. The table below remains
-1.1's, with the repaired layout's figures from the d7aea66 run in the last
-column where they differ. 1.1 stays the last release.
+registers, and `scan_en` and `scan_mode` are now timed. The repaired design
+is **signed off** at commit 8f7dfb1: one `SIGNOFF_RECORD=1 make signoff` in a
+clean checkout of that commit rebuilt both levels (slice run c19, as in 1.1,
+and top run t28) and gave SIGNOFF PASS for `iq_slice` and `iq_top` in both
+workloads, and every own check passed except the two 1.1 targets for placed
+cells, which stand in `signoff/pending`. That run wrote the record in
+runs/signoff.csv, and `make handoff` on its layouts passed (26 views). No
+release run (`SIGNOFF_RELEASE=1`) has been made of the repaired design, so
+1.1 stays the last release.
 
 ## Targets and results
 
-Layout and sign-off figures come from the 1.1 release run at commit 7436b86
-(runs c19 and t24, runs/release_1_1.rst), which equal those of the record run
-at 7eeb667; function figures from the benches,
-which are 1.0's. The virus's power and IR drop are taken over the stretch of
-the run in which every slice picks every cycle.
+Layout, sign-off and bench figures come from the record run at commit
+8f7dfb1 (runs c19 and t28, runs/top_reset_and_scan.rst, excerpts in
+runs/excerpts/signoff_8f7dfb1/). The virus's power and IR drop are taken
+over the stretch of the run in which every slice picks every cycle.
 
-| Target | Specification | Measured (1.1 release run) | Run |
+| Target | Specification | Measured (record run at 8f7dfb1) | Run |
 |---|---|---|---|
 | Sustained picks per cycle | at least 6.0 | 6.0 | top bench `sustained` |
 | Peak picks per cycle | 8 | 8 | top bench `peak` |
 | Local dependent gap | at most 1 cycle | 1 | top bench `chains`, slice bench `local_gap` |
 | Remote dependent gap | at most 4 cycles | 4 | top bench `chains` |
 | Cells per slice | about 26,000 | 45,288 after synthesis, 55,349 placed (1.1 target 53,000: missed) | c19 |
-| Cells in the top | about 15,000 | 11,024 after synthesis, 24,306 placed (1.1 target 24,000: missed); t27: 11,436 after synthesis, 24,920 placed | t24, t27 |
-| Setup at SS, 40 ps uncertainty | slack at least 0 | slice +28.7 ps; top +77.5 ps; flat +43.2 ps; t27: top +129.3 ps, flat +43.2 ps | c19, t24, t27, flat |
-| Hold at SS and FF, 8 ps, both modes | slack at least 0 | slice +10.3 ps; top +12.0 ps; flat +10.1 ps; t27: top +12.5 ps, flat +9.6 ps | c19, t24, t27, flat |
-| SLVT share | at most 25% of cells | 6.77% of the whole design (slice 6.38%, top 13.89%); t27: 6.68% (top 12.02%) | targets |
-| Port budgets | dispatch 550, issue 500, load pipe 625, AHB 900 ps | in the constraints; sign-off's sdc, clocks and slack checks pass | c19, t24 |
-| Hold buffers | under 8% of cell area | 2.08% of the whole design; slice 1.84%, top 6.93%; t27: 2.13%, top 7.95% | targets |
-| Static IR drop at 1.25 times power | at most 3% (slice 0.6%, top 1.8% at the workload's power) | slice 0.254% virus, 0.176% shift; top 0.933% virus, 0.555% shift; t27: top 0.966% virus, 0.555% shift | c19, t24, t27 |
-| Virus power of the top with its slices | below 1.0's 93.7 mW (1.1 target) | 90.7 mW, of which the top's own 16.1 mW; slice 9.34 mW; t27: 90.9 mW | t24, c19, t27 |
+| Cells in the top | about 15,000 | 11,434 after synthesis, 24,742 placed (1.1 target 24,000: missed) | t28 |
+| Setup at SS, 40 ps uncertainty | slack at least 0 | slice +28.7 ps; top +77.1 ps; flat +43.2 ps | c19, t28, flat |
+| Hold at SS and FF, 8 ps, both modes | slack at least 0 | slice +10.3 ps; top +11.6 ps; flat +12.1 ps | c19, t28, flat |
+| SLVT share | at most 25% of cells | 6.95% of the whole design (slice 6.38%, top 17.01%) | targets |
+| Port budgets | dispatch 550, issue 500, load pipe 625, AHB 900 ps | in the constraints; sign-off's sdc, clocks and slack checks pass | c19, t28 |
+| Hold buffers | under 8% of cell area | 2.08% of the whole design; slice 1.84%, top 6.98% | targets |
+| Static IR drop at 1.25 times power | at most 3% (slice 0.6%, top 1.8% at the workload's power) | slice 0.254% virus, 0.176% shift; top 1.034% virus, 0.555% shift; both levels at 1.25 times 1.597% virus, 0.914% shift | c19, t28 |
+| Virus power of the top with its slices | below 1.0's 93.7 mW (1.1 target) | 91.0 mW, of which the top's own 16.4 mW; slice 9.34 mW | t28, c19 |
 | Channels between slices | at most 10 um | 5.47 um | targets |
 | Scan chains per slice | eight, within 5% | eight, balanced within 0.17% | targets |
 | Lockup latches | at every phase crossing | 24 of 24 crossings | targets |
 | Shift through every chain | all four phases | eight chains of the final netlists, aligned by `scan_phase` alone, with a burst stopped and restarted; lengths equal to the chain definitions | shift simulation, chain check |
 | Shift clocks across mode changes | bursts of whole periods, no slice clock edge at a mode change (interface specification, Scan shift) | on the RTL and on the final netlists of both levels, with the chains loaded through `scan_in` | shift-mode check |
 | Control outputs after reset | never unknown | none unknown on the final netlists | four-state check |
-| Outline at RTL freeze | slice at most 12,775 um², top at most 134,615 um² | 12,774 um² and 134,615 um² | c19, t24 |
+| Outline at RTL freeze | slice at most 12,775 um², top at most 134,615 um² | 12,774 um² and 134,615 um² | c19, t28 |
 
-1.1 against 1.0, from the record files of both (runs/record_1_1.rst; the
-1.1 release run gave the same figures):
+The releases and the repaired design, from their record files
+(runs/record_1_1.rst for 1.0 and 1.1; the 1.1 release run gave the same
+figures):
 
-| Figure | 1.0 (c07, t13) | 1.1 (c19, t24) |
-|---|---|---|
-| Placed cells: slice, top, whole block | 56,735; 38,115; 491,995 | 55,349; 24,306; 467,098 |
-| Virus power: top with slices, the top's own, slice | 93.7; 19.6; 9.26 mW | 90.7; 16.1; 9.34 mW |
-| Setup at SS: slice, top, flat | +12.8; +53.0; +14.8 ps | +28.7; +77.5; +43.2 ps |
-| Hold: slice, top, flat | +11.6; +9.3; +10.6 ps | +10.3; +12.0; +10.1 ps |
+| Figure | 1.0 (c07, t13) | 1.1 (c19, t24) | repaired (c19, t28) |
+|---|---|---|---|
+| Placed cells: slice, top, whole block | 56,735; 38,115; 491,995 | 55,349; 24,306; 467,098 | 55,349; 24,742; 467,534 |
+| Virus power: top with slices, the top's own, slice | 93.7; 19.6; 9.26 mW | 90.7; 16.1; 9.34 mW | 91.0; 16.4; 9.34 mW |
+| Setup at SS: slice, top, flat | +12.8; +53.0; +14.8 ps | +28.7; +77.5; +43.2 ps | +28.7; +77.1; +43.2 ps |
+| Hold: slice, top, flat | +11.6; +9.3; +10.6 ps | +10.3; +12.0; +10.1 ps | +10.3; +11.6; +12.1 ps |
 
 "targets", "flat", "shift simulation", "chain check", "shift-mode check" and
 "four-state check" are the project's own checks (doc/checks.rst), run by
 `make signoff` on the final layouts. The timing and IR tables per mode,
 corner and rail, and the worst paths, are in doc/results.rst, generated by
-`make results` from the reports of the 1.1 release run. The slice's size is
+`make results` from the reports of the record run at 8f7dfb1. The slice's size is
 explained in runs/entries.rst, the placed cells of both levels by class in
 runs/placed_cells.rst (1.0) and runs/area_recovery.rst (1.1): the function
 needs about 45,000 cells a slice at the floor of 24 entries, 75% over the
-estimate, and the placed total is 467,098 (eight slices of 55,349 and the
-top's 24,306) against the estimate of 223,000.
+estimate, and the placed total is 467,534 (eight slices of 55,349 and the
+top's 24,742) against the estimate of 223,000.
 
 The runs are listed in [runs/](runs/README.rst), with a record of each run that
 decided something.
@@ -148,7 +145,8 @@ one after the other, since each peaks at about 21 GB (runs/signoff_memory.rst).
 In one piece on this machine (15 cores, 47 GB) it took 194 minutes for 1.0,
 with a peak of 26 GB in the top's virus run, 171 minutes for the 1.1 record
 run, with a peak of 24.8 GB, and 199 minutes for the 1.1 release run, with a
-peak of 23.9 GB, beside a CI run and a trial layout. `SIGNOFF_RECORD=1` renews
+peak of 23.9 GB, beside a CI run and a trial layout, and 86 minutes for the
+record run of the repaired design at 8f7dfb1, with a peak of 24.4 GB. `SIGNOFF_RECORD=1` renews
 runs/signoff.csv from the runs, and `SIGNOFF_RELEASE=1` runs the four
 sign-off runs with the release bars (`--release`), which compare their
 figures with runs/signoff.csv and allow nothing open.
@@ -194,18 +192,28 @@ slice bench) changed it since.
 
 ## Open
 
-- The repaired top is not signed off: no whole `make signoff` has run at
-  3a41ae8 or later, whose constraints mend the one `sdc` item that failed at
-  d7aea66 (runs/top_reset_and_scan.rst). runs/signoff.csv still holds 1.1's
-  record, and doc/results.rst and the integration notes' measured tables
-  still give 1.1's runs (t24 for the top).
-- `scan_en` reaches the scan-enable pins of the registers, gates and slices,
-  which the sign-off holds at 1 in shift mode, up to about 2.0 ns after the
-  port at SS (read on t27 in a layout session); the interface specification
-  asks the tester for 2.0 ns ahead of a burst's first E0. The shift-term
-  select of each clock mux is not checked by the timer; on t27 at SS
-  `scan_mode` reaches each by about 140 ps ahead of the next rising edge.
-- t27's 2,227 hold cells (against t24's 1,925) were not traced.
+- The repaired design has had no release run (`SIGNOFF_RELEASE=1 make
+  signoff`), so its figures are not yet held against the record as a release.
+- The sign-off reads `scan_mode`'s functional window against the mean clock
+  arrival of the port registers, which moves with the clock tree, while the
+  constraints give it from `clk_core` at the pin. The entry in
+  `signoff/iq_top_scan_mode_layout.toml` (400 to 410 ps) is the part of the
+  window that every corner shares on t28 (395.2 to 419.8 ps), and a tree
+  whose arrivals move by more than about 10 ps needs new bounds.
+- The sign-off holds the scan-enable pins of the registers, gates and slices
+  at 1 in shift mode, so it does not time `scan_en` to them. Layout-tool
+  sessions on t28 with those pins freed found that `scan_en` needs 2.05 ns
+  ahead of a burst's first E0 at SS to reach slices 0 and 4, and that,
+  falling at the earliest moment its port budget allows after the last E3,
+  it reaches slices 3 and 7 up to 42 ps (FF) before their last shift has
+  been held. The interface specification now asks the tester for 2.1 ns
+  ahead of E0 and for `scan_en` to stay 1 until 200 ps after the last E3
+  (was 2.0 ns and no hold after E3, read on t27). The shift-term select of
+  each clock mux is not checked by the timer; on t27 at SS `scan_mode`
+  reaches each by about 140 ps ahead of the next rising edge, and this was
+  not read on t28.
+- The top's hold cells (6.98% of its cell area on t28, 6.93% on t24) were not
+  traced on t28.
 - The top's timing model is held to the layout at port slews up to 60 ps. A
   probe at 120 ps and 40 fF found one setup arc 2.03 ps optimistic and one
   hold arc 2.38 ps pessimistic at SS, between the tables' index points at 80
@@ -214,16 +222,17 @@ slice bench) changed it since.
 - The slice's timing model, which the top's sign-off reads at every slice,
   is up to 2.9 ps optimistic on setup at 30 ps of pin slew and 6.6 ps at 100
   to 140 ps, on up to 228 of its 1,566 setup arcs a corner, for the same
-  cause as the top's: `make handoff-slice-views-check` fails on the 1.1
-  slice. With its check tables filled from the timer, as the top's are, it
-  passed at every corner and point, and the top timed with it kept its worst
-  setup (+77.89 ps at SS in that session) and hold (+12.17 ps at FF) slacks;
+  cause as the top's: `make handoff-slice-views-check` fails on the slice
+  c19. With its check tables filled from the timer, as the top's are, it
+  passed at every corner and point, and the 1.1 top (t24) timed with it kept
+  its worst setup (+77.89 ps at SS in that session) and hold (+12.17 ps at
+  FF) slacks, which was not repeated on t28;
   the worst path into a slice input lost 0.10 ps (doc/integration.rst, Slice
   model against the layout). Flat timing reads no slice model. The 1.1
   slice keeps the model that its sign-off read.
 - Two 1.1 targets are missed and stand in `signoff/pending` with their
   attempts: the slice's placed cells (55,349 against 53,000) and the top's
-  (24,920 in t27, 24,306 in 1.1's t24, against 24,000) (runs/area_recovery.rst).
+  (24,742 in t28, 24,306 in 1.1's t24, against 24,000) (runs/area_recovery.rst).
 - Three top mutants survive (29 of 30 and 18 of 20 caught). Each sits in
   load-only state of a slice that never receives loads, which no port of the
   top can show (doc/checks.rst, Top tests that reach every entry).
