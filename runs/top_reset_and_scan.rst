@@ -296,3 +296,19 @@ run).
 
 Not run: a release run (``SIGNOFF_RELEASE=1 make signoff``) of the repaired
 design.
+
+Clock mux selects of t28
+------------------------
+
+A layout-tool session at SS with the functional constraints read the
+arrival of ``scan_mode`` at the shift-term select (``u_mux/A2``) of all ten
+clock muxes: at most 1,297.5 ps after the rising edge of ``clk_core`` at the
+pin, with ``scan_mode`` changing 1,025 ps after it at the latest. The phase
+outputs reach the muxes' other shift input (``u_mux/A1``) no earlier than
+228.5 ps after a core edge, so the select leads the earliest phase edge of
+the next core cycle (1,478.5 ps) by 181 ps. Against the next core edge at the
+functional gate (105.6 ps, less 40 ps of uncertainty: 1,315.6 ps) it leads
+by 18 ps, against about 140 ps on t27 by the same reading. The select of the
+AND gate (``u_gate/B``) arrives by 1,229.4 ps and is checked by the sign-off
+(``gating_setup`` +83.4 ps at SS). The shift-term select is not checked by
+the timer, and these figures were not read at the other corners.

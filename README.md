@@ -209,9 +209,13 @@ slice bench) changed it since.
   been held. The interface specification now asks the tester for 2.1 ns
   ahead of E0 and for `scan_en` to stay 1 until 200 ps after the last E3
   (was 2.0 ns and no hold after E3, read on t27). The shift-term select of
-  each clock mux is not checked by the timer; on t27 at SS `scan_mode`
-  reaches each by about 140 ps ahead of the next rising edge, and this was
-  not read on t28.
+  each clock mux is not checked by the timer. On t28 at SS `scan_mode`, at
+  the end of its window, reaches each by 1,297 ps after the rising edge
+  before the window, 181 ps before the earliest phase output can rise at the
+  next core edge (1,478 ps), and 18 ps before that core edge, less the
+  uncertainty, reaches the mux's functional gate (on t27 the latter was
+  about 140 ps). A rising select with the phases at rest changes no clock,
+  so the first of these is the margin that counts, and no check holds it.
 - The top's hold cells (6.98% of its cell area on t28, 6.93% on t24) were not
   traced on t28.
 - The top's timing model is held to the layout at port slews up to 60 ps. A
