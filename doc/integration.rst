@@ -14,8 +14,9 @@ The block is built in run c19 for the slice and t28 for the top, the layouts
 of the present design, which has the top's repaired register crossing, fabric
 clock mux and scan timing. One record ``make signoff`` in a clean checkout of
 commit 8f7dfb1 built both and ran the sign-off command on each level for both
-workloads, the functional power virus and continuous shift (runs/README.rst,
-run t28). Every measured figure below names its run, and "rec" marks a figure
+workloads, the functional power virus and continuous shift, and every level
+passed (runs/README.rst, run t28). A release run at commit b11985f rebuilt the
+same layouts and passed with the release bars. Every measured figure below names its run, and "rec" marks a figure
 of that record run. Release 1.1 (commit 7436b86, runs c19 and t24) and release
 1.0 (commit 6b5c66d, runs c07 and t13) are described by these notes at their
 own commits. Coordinates are in um from the south-west corner of the die.

@@ -706,6 +706,6 @@ top timing model has its input checks filled from the timer.
      - not read
      - 0
      - 2,827.5
-     - the top rebuilt from 3a41ae8's window for ``scan_mode`` (from the rising edge): 24,742 cells, hold cells 6.98% of the top's area, SLVT 17.01%; ECO added 3 hold buffers. Record ``make signoff`` at 10d7be2: slice SIGNOFF PASS in both workloads, top SIGNOFF FAIL in both on ``sdc`` alone (the sign-off entry's bound of 430 ps against a mean clock arrival 13.7 ps later than t27's at SS), 14 of 17 steps passed (the two top runs failed, and targets failed on the placed cells alone). Record ``make signoff`` at 8f7dfb1 with the entry at 400 to 410 ps rebuilt the same DEF of both levels: see :doc:`top_reset_and_scan`, Record sign-off of t28
+     - the top rebuilt from 3a41ae8's window for ``scan_mode`` (from the rising edge): 24,742 cells, hold cells 6.98% of the top's area, SLVT 17.01%; ECO added 3 hold buffers. Record ``make signoff`` at 10d7be2: slice SIGNOFF PASS in both workloads, top SIGNOFF FAIL in both on ``sdc`` alone (the sign-off entry's bound of 430 ps against a mean clock arrival 13.7 ps later than t27's at SS), 14 of 17 steps passed (the two top runs failed, and targets failed on the placed cells alone). Record ``make signoff`` at 8f7dfb1 with the entry at 400 to 410 ps rebuilt the same DEF of both levels and passed every level; ``SIGNOFF_RELEASE=1 make signoff`` at b11985f rebuilt them again and passed with the release bars (:doc:`top_reset_and_scan`, Record sign-off of t28)
 
 Function runs are listed with their figures in the README's target table.

@@ -294,8 +294,17 @@ run).
      - 90.9 mW; 0.966%, 0.555%
      - 91.0 mW; 1.034%, 0.555%
 
-Not run: a release run (``SIGNOFF_RELEASE=1 make signoff``) of the repaired
-design.
+Release run at b11985f
+~~~~~~~~~~~~~~~~~~~~~~
+
+One ``SIGNOFF_RELEASE=1 make signoff`` in a clean clone of b11985f, whose
+layout inputs are those of 8f7dfb1, took 88 minutes and rebuilt the final DEF
+of both levels byte for byte equal to the record run's. Each level gave
+SIGNOFF PASS with the release bars in both workloads: the slice 29 passed
+and the top 30 passed in each, the ``record`` group comparing every figure
+with runs/signoff.csv (24 of 24 items for the top). The own checks came out
+as in the record run: ``targets`` failed on the two placed-cell rows alone,
+and every other step passed (runs/excerpts/release_b11985f/).
 
 Clock mux selects of t28
 ------------------------

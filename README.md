@@ -44,9 +44,13 @@ clean checkout of that commit rebuilt both levels (slice run c19, as in 1.1,
 and top run t28) and gave SIGNOFF PASS for `iq_slice` and `iq_top` in both
 workloads, and every own check passed except the two 1.1 targets for placed
 cells, which stand in `signoff/pending`. That run wrote the record in
-runs/signoff.csv, and `make handoff` on its layouts passed (26 views). No
-release run (`SIGNOFF_RELEASE=1`) has been made of the repaired design, so
-1.1 stays the last release.
+runs/signoff.csv, and `make handoff` on its layouts passed (26 views). One
+`SIGNOFF_RELEASE=1 make signoff` in a clean checkout of commit b11985f then
+rebuilt the same final DEF of both levels and gave SIGNOFF PASS with the
+release bars for both levels in both workloads, every figure within that
+record, with the same own checks (runs/top_reset_and_scan.rst, excerpts in
+runs/excerpts/release_b11985f/). A checkout of b11985f rebuilds the repaired
+design. It has no release number, and 1.1 stays the last numbered release.
 
 ## Targets and results
 
@@ -146,7 +150,8 @@ In one piece on this machine (15 cores, 47 GB) it took 194 minutes for 1.0,
 with a peak of 26 GB in the top's virus run, 171 minutes for the 1.1 record
 run, with a peak of 24.8 GB, and 199 minutes for the 1.1 release run, with a
 peak of 23.9 GB, beside a CI run and a trial layout, and 86 minutes for the
-record run of the repaired design at 8f7dfb1, with a peak of 24.4 GB. `SIGNOFF_RECORD=1` renews
+record run of the repaired design at 8f7dfb1, with a peak of 24.4 GB, and
+88 minutes for its release run at b11985f, with a peak of 23.8 GB. `SIGNOFF_RECORD=1` renews
 runs/signoff.csv from the runs, and `SIGNOFF_RELEASE=1` runs the four
 sign-off runs with the release bars (`--release`), which compare their
 figures with runs/signoff.csv and allow nothing open.
@@ -192,8 +197,6 @@ slice bench) changed it since.
 
 ## Open
 
-- The repaired design has had no release run (`SIGNOFF_RELEASE=1 make
-  signoff`), so its figures are not yet held against the record as a release.
 - The sign-off reads `scan_mode`'s functional window against the mean clock
   arrival of the port registers, which moves with the clock tree, while the
   constraints give it from `clk_core` at the pin. The entry in
