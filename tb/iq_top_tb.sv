@@ -3313,6 +3313,90 @@ module iq_top_tb;
     $display("shift: %0d scan_mode changes with clk_fabric high", blips);
   endtask
 
+  // MODE CHANGE WITH THE FABRIC CLOCK LOW
+  // The same change while clk_fabric is low, 100 to 400 ps after a falling
+  // edge of clk_core, just before the fabric edge that samples a LATENCY write,
+  // or in the second half of the first cycle of an ERROR response. No flop may
+  // see an edge or lose one, so the write takes effect and the response keeps
+  // its two cycles.
+  real fabric_fall_ns = 0.0;
+
+  always @(negedge clk_fabric) fabric_fall_ns = $realtime;
+
+  function automatic bit mode_change_window();
+    return clk_fabric === 1'b0 && $realtime - fabric_fall_ns < 0.85 && clk_core === 1'b0
+        && $realtime - core_fall_ns >= 0.1 && $realtime - core_fall_ns <= 0.4;
+  endfunction
+
+  // Called just after a falling edge of clk_fabric
+  task automatic blip_fabric_low(output bit done);
+    done = 1'b0;
+    while (!mode_change_window() && clk_fabric === 1'b0 && $realtime - fabric_fall_ns < 0.85)
+      #0.01;
+    if (mode_change_window()) begin
+      scan_mode = 1'b1;
+      #0.05;
+      scan_mode = 1'b0;
+      done = 1'b1;
+    end
+  endtask
+
+  task automatic mode_changes_fabric_low();
+    logic [31:0] value;
+    logic [31:0] data;
+    int resp;
+    int read_resp;
+    int waits;
+    bit done;
+    int write_blips = 0;
+    int error_blips = 0;
+
+    for (int i = 0; i < 8; i++) begin
+      value = (LATENCY_RESET & 32'h0FFF_FFFF) | (32'(i + 1) << 28);
+      fork
+        ahb_write(REG_LATENCY, value, resp);
+        begin
+          do begin
+            @(negedge clk_fabric);
+            #0.001;
+          end while (ahb_hsel !== 1'b1 || ahb_haddr !== REG_LATENCY);
+          blip_fabric_low(done);
+          write_blips += int'(done);
+        end
+      join
+      ahb_read(REG_LATENCY, data, read_resp);
+      if (resp != RESP_OKAY)
+        fail($sformatf("LATENCY write across a scan_mode change with clk_fabric low gives response %0d", resp));
+      else if (read_resp != RESP_OKAY || data !== value)
+        fail($sformatf("LATENCY write of %h across a scan_mode change with clk_fabric low: read gives %h, response %0d",
+                       value, data, read_resp));
+      lat_table = data;
+      cycles(4);
+    end
+    set_latency(LATENCY_RESET);
+
+    for (int i = 0; i < 8; i++) begin
+      fork
+        ahb_access(1'b0, REG_ID + 12'd1, 3'd2, 32'h0, 2'b10, data, resp, waits);
+        begin
+          do begin
+            @(posedge clk_fabric);
+            #0.01;
+          end while (ahb_hresp !== 1'b1 || ahb_hreadyout !== 1'b0);
+          @(negedge clk_fabric);
+          #0.001;
+          blip_fabric_low(done);
+          error_blips += int'(done);
+        end
+      join
+      if (resp != RESP_ERROR) fail($sformatf("unaligned read across a scan_mode change with clk_fabric low gives response %0d", resp));
+      cycles(3);
+    end
+    if (write_blips < 4 || error_blips < 4)
+      fail($sformatf("only %0d and %0d scan_mode changes with clk_fabric low", write_blips, error_blips));
+    $display("shift: %0d and %0d scan_mode changes with clk_fabric low", write_blips, error_blips);
+  endtask
+
   task automatic test_shift();
     bit toggled;
     logic phase_before;
@@ -3320,6 +3404,7 @@ module iq_top_tb;
     background_traffic(150);
     drain();
     mode_changes_fabric_high();
+    mode_changes_fabric_low();
 
     // scan_mode changes with clk_core low and the phases at rest
     @(negedge clk_core);
