@@ -140,12 +140,14 @@ mode), and its hold is not checked.
    :header-rows: 1
 
    * - Pin
-     - While asserted
+     - During reset
      - After release
    * - ``rst_core_n``
-     - ``iss_valid``, ``iss_dst_valid``, ``disp_done_valid`` and
-       ``disp_credit_*`` are 0, ``disp_`` is ignored, and core-register
-       accesses get an ERROR response
+     - from the fourth rising edge of ``clk_core`` after the pin falls,
+       ``iss_valid``, ``iss_dst_valid``, ``disp_done_valid`` and
+       ``disp_credit_*`` are 0 and ``disp_`` is ignored, and core-register
+       accesses get an ERROR response while the fabric side sees the core in
+       reset
      - the whole capacity is returned as credits three rising edges of
        ``clk_core`` after the pin rises
    * - ``rst_fabric_n``
