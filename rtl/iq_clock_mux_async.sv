@@ -7,19 +7,47 @@ module iq_clock_mux_async (
 );
 
   // RELEASE
-  // The select may change at either level of the functional clock. A rising
-  // select closes the functional gate at once, which at most cuts a high phase
-  // short. After the select falls the gate opens again only at a falling edge
-  // of the functional clock, so its next rising edge is the first one passed.
+  // The select may change at either level of the functional clock, so the
+  // gate is opened by a set-reset register. A high select clears it at once,
+  // which at most cuts a high phase short. With the select low it is set
+  // while the functional clock is low, so a change made while the clock is
+  // low neither passes nor loses a rising edge. A change made while the clock
+  // is high leaves the gate shut until the clock falls. The clocked input
+  // sets it again at the falling edge and gives the timer a clock on it.
+  logic func_clk_n;
+  logic select_n;
+  logic set_n;
+  logic closed;              // register output, low when released
   logic released;
 
-  always_ff @(negedge func_clk or posedge select) begin
-    if (select) begin
-      released <= 1'b0;
-    end else begin
-      released <= 1'b1;
-    end
-  end
+  INVx1_ASAP7_75t_R u_clock_inverter (
+    .A(func_clk),
+    .Y(func_clk_n)
+  );
+
+  INVx1_ASAP7_75t_R u_select_inverter (
+    .A(select),
+    .Y(select_n)
+  );
+
+  OR2x2_ASAP7_75t_R u_set (
+    .A(func_clk),
+    .B(select),
+    .Y(set_n)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_R u_release (
+    .CLK(func_clk_n),
+    .D(1'b1),
+    .SETN(set_n),
+    .RESETN(select_n),
+    .QN(closed)
+  );
+
+  INVx1_ASAP7_75t_R u_release_inverter (
+    .A(closed),
+    .Y(released)
+  );
 
   // SELECT
   logic func_gated;

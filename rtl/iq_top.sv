@@ -67,6 +67,7 @@ module iq_top
   logic              core_reset_seen;
   logic              fabric_reset_seen;
   logic              core_crossing_hold;
+  logic              scan_enable;
 
   iq_top_test u_test (
     .clk_core(clk_core),
@@ -79,6 +80,7 @@ module iq_top
     .core_clk(core_clk),
     .fabric_clk(fabric_clk),
     .scan_phase(scan_phase),
+    .scan_enable(scan_enable),
     .slice_rst_n(slice_rst_n),
     .core_reset(core_reset),
     .core_reset_next(core_reset_next),
@@ -272,7 +274,7 @@ module iq_top
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
     .ahb_hrdata(ahb_hrdata),
-    .test_enable(scan_en),
+    .test_enable(scan_enable),
     .request(request),
     .request_write(request_write),
     .request_index(request_index),
@@ -286,7 +288,7 @@ module iq_top
     .reset(core_reset),
     .fabric_reset_seen(fabric_reset_seen),
     .crossing_hold(core_crossing_hold),
-    .test_enable(scan_en),
+    .test_enable(scan_enable),
     .request(request),
     .request_write(request_write),
     .request_index(request_index),
@@ -381,7 +383,7 @@ module iq_top
     .occ_used(occ_used[0*6 +: 6]),
     .occ_poison(occ_poison[0*6 +: 6]),
     .cfg_load_port(1'b0),
-    .scan_en(scan_en),
+    .scan_en(scan_enable),
     .scan_in(chain_in[0]),
     .scan_out(chain_out[0])
   );
@@ -430,7 +432,7 @@ module iq_top
     .occ_used(occ_used[1*6 +: 6]),
     .occ_poison(occ_poison[1*6 +: 6]),
     .cfg_load_port(1'b0),
-    .scan_en(scan_en),
+    .scan_en(scan_enable),
     .scan_in(chain_in[1]),
     .scan_out(chain_out[1])
   );
@@ -479,7 +481,7 @@ module iq_top
     .occ_used(occ_used[2*6 +: 6]),
     .occ_poison(occ_poison[2*6 +: 6]),
     .cfg_load_port(1'b0),
-    .scan_en(scan_en),
+    .scan_en(scan_enable),
     .scan_in(chain_in[2]),
     .scan_out(chain_out[2])
   );
@@ -528,7 +530,7 @@ module iq_top
     .occ_used(occ_used[3*6 +: 6]),
     .occ_poison(occ_poison[3*6 +: 6]),
     .cfg_load_port(1'b0),
-    .scan_en(scan_en),
+    .scan_en(scan_enable),
     .scan_in(chain_in[3]),
     .scan_out(chain_out[3])
   );
@@ -577,7 +579,7 @@ module iq_top
     .occ_used(occ_used[4*6 +: 6]),
     .occ_poison(occ_poison[4*6 +: 6]),
     .cfg_load_port(1'b0),
-    .scan_en(scan_en),
+    .scan_en(scan_enable),
     .scan_in(chain_in[4]),
     .scan_out(chain_out[4])
   );
@@ -626,7 +628,7 @@ module iq_top
     .occ_used(occ_used[5*6 +: 6]),
     .occ_poison(occ_poison[5*6 +: 6]),
     .cfg_load_port(1'b1),
-    .scan_en(scan_en),
+    .scan_en(scan_enable),
     .scan_in(chain_in[5]),
     .scan_out(chain_out[5])
   );
@@ -675,7 +677,7 @@ module iq_top
     .occ_used(occ_used[6*6 +: 6]),
     .occ_poison(occ_poison[6*6 +: 6]),
     .cfg_load_port(1'b0),
-    .scan_en(scan_en),
+    .scan_en(scan_enable),
     .scan_in(chain_in[6]),
     .scan_out(chain_out[6])
   );
@@ -724,7 +726,7 @@ module iq_top
     .occ_used(occ_used[7*6 +: 6]),
     .occ_poison(occ_poison[7*6 +: 6]),
     .cfg_load_port(1'b0),
-    .scan_en(scan_en),
+    .scan_en(scan_enable),
     .scan_in(chain_in[7]),
     .scan_out(chain_out[7])
   );

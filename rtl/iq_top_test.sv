@@ -10,6 +10,7 @@ module iq_top_test (
   output logic       core_clk,
   output logic       fabric_clk,
   output logic       scan_phase,
+  output logic       scan_enable,       // to every scan-enable pin
   output logic [7:0] slice_rst_n,
   output logic       core_reset,        // synchronized, registered
   output logic       core_reset_next,   // value of core_reset in the next cycle
@@ -19,27 +20,56 @@ module iq_top_test (
   output logic       core_crossing_hold // core domain
 );
 
-  // SHIFT PHASES
-  // Each phase is a register of its own on the raw core clock, so that all four
-  // rest low outside a burst and a change of scan_mode makes no edge on any
-  // slice clock. A burst runs whole periods, phase 0 to phase 3, and a period
-  // starts only while scan_mode and scan_en are both high. The register is
-  // cleared only in func mode, because in shift mode its own phase clocks the
-  // reset synchronizer.
-  logic       shift_run;
+  // SCAN ENABLE
+  // Every scan-enable pin of the top and the slices is driven from this
+  // register, so its tree, some 2 ns long at SS, starts at a core edge. It
+  // follows scan_mode and scan_en at rest and at the edge after each E3, and
+  // holds within a period. A period starts from rest only once it has been 1
+  // at two edges, so the tree gets two core cycles before the first E0, and it
+  // falls only where no phase rises for two edges. Neither register is
+  // scanned, because together they decide whether the chains shift.
+  logic shift_request;
+  logic scan_enable_next;
+  logic scan_enable_held;            // scan_enable one core edge earlier
   logic [3:0] shift_phase;
-  logic [3:0] shift_phase_next;
 
-  assign shift_run = scan_mode & scan_en;
+  assign shift_request = scan_mode & scan_en;
 
   always_comb begin
     case (shift_phase)
-      4'b0000: shift_phase_next = shift_run ? 4'b0001 : 4'b0000;
+      4'b0000: scan_enable_next = shift_request;
+      4'b1000: scan_enable_next = shift_request;
+      4'b1100: scan_enable_next = shift_request;
+      default: scan_enable_next = 1'b1;
+    endcase
+  end
+
+  always_ff @(posedge clk_core) begin
+    scan_enable <= scan_enable_next;
+    scan_enable_held <= scan_enable;
+  end
+
+  // SHIFT PHASES
+  // Each phase is a register of its own on the raw core clock, so that all four
+  // rest low outside a burst and a change of scan_mode makes no edge on any
+  // slice clock. A burst runs whole periods, phase 0 to phase 3. The first
+  // period starts two edges after scan_enable rises, and each later one at the
+  // edge after an E3 at which scan_mode and scan_en are both high. The register
+  // is cleared only in func mode, because in shift mode its own phase clocks
+  // the reset synchronizer.
+  logic       shift_start;
+  logic [3:0] shift_phase_next;
+
+  assign shift_start = shift_request & scan_enable & scan_enable_held;
+
+  always_comb begin
+    case (shift_phase)
+      4'b0000: shift_phase_next = shift_start ? 4'b0001 : 4'b0000;
       4'b0001: shift_phase_next = 4'b0011;
       4'b1001: shift_phase_next = 4'b0011;
       4'b0011: shift_phase_next = 4'b0110;
       4'b0110: shift_phase_next = 4'b1100;
-      4'b1100: shift_phase_next = shift_run ? 4'b1001 : 4'b1000;
+      4'b1100: shift_phase_next = shift_request ? 4'b1001 : 4'b1000;
       default: shift_phase_next = 4'b0000;
     endcase
   end
