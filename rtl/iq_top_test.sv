@@ -27,7 +27,9 @@ module iq_top_test (
   // holds within a period. A period starts from rest only once it has been 1
   // at two edges, so the tree gets two core cycles before the first E0, and it
   // falls only where no phase rises for two edges. Neither register is
-  // scanned, because together they decide whether the chains shift.
+  // scanned, because together they decide whether the chains shift. In func
+  // mode it is cleared whatever state the phases power up in, or the reset
+  // synchronizer's scan flops would shift and the phases never reach rest.
   logic shift_request;
   logic scan_enable_next;
   logic scan_enable_held;            // scan_enable one core edge earlier
@@ -40,7 +42,7 @@ module iq_top_test (
       4'b0000: scan_enable_next = shift_request;
       4'b1000: scan_enable_next = shift_request;
       4'b1100: scan_enable_next = shift_request;
-      default: scan_enable_next = 1'b1;
+      default: scan_enable_next = scan_mode;
     endcase
   end
 
