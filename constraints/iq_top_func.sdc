@@ -11,9 +11,15 @@ source [file join $here derates.sdc]
 # MODE
 # Functional mode: scan flops take D and clock gates follow their enables.
 # scan_en is 0 throughout the mode and changes only in shift mode, where it is
-# timed. scan_mode stays free, so that its path to each clock mux's gate is
-# checked against the low phase of the clock (below).
+# timed. scan_mode stays free, so that its path to each clock mux is checked
+# against the clock and the phase there (below).
 set_case_analysis 0 [get_ports scan_en]
+# Every scan-enable pin is driven by the scan enable register, which takes
+# scan_mode and scan_en at each core edge. scan_en is 0 at the last two core
+# edges before scan_mode falls and throughout this mode, so the register is 0
+# at every functional edge, and its tree has settled by the first. Its output
+# is QN. Its changes and its tree are timed in shift mode.
+set_case_analysis 1 [get_pins {u_test.scan_enable$_DFF_P_/QN}]
 
 # PORT ELECTRICALS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -64,11 +70,24 @@ set_output_delay {*}$core -min 0 [ports_of scan_* output]
 # falling edge.
 set_input_delay -clock clk_core -max 1025 [get_ports scan_mode]
 set_input_delay -clock clk_core -min 725 [get_ports scan_mode]
-# The AND-OR cell of each mux adds the shift phase to the gated functional
-# clock. The timer takes its phase and select inputs for a gate on that clock,
-# but in this mode the phase rests at 0, and the select changes only while it
-# does, so neither can gate the clock there. The gate that counts is the AND.
+# The AND-OR cell of each mux adds the shift phase (A1) and the select (A2)
+# to the gated functional clock (B). The timer takes A1 and A2 for gates on
+# B, but in this mode the phase rests at 0, so neither passes or stops the
+# functional clock there, and the gate that counts for it is the AND.
 set_disable_inferred_clock_gating [get_pins {u_test.*.u_mux/A1 u_test.*.u_mux/A2}]
+# What the select must not do is change while the phase is high, which would
+# cut or add a shift edge. These data checks hold it steady from before each
+# rise of the phase until after its fall. A data check compares the two at
+# one core edge, but the phase can rise only at a core edge after the
+# select's window, so the setup check moves to the next edge. That is still
+# two edges earlier than a burst can start after scan_mode rises, which the
+# shift-mode check asserts.
+foreach phase [get_pins u_test.*.u_mux/A1] {
+    set select [get_pins -of_objects [get_cells -of_objects $phase] -filter "lib_pin_name == A2"]
+    set_data_check -rise_from $phase -to $select -setup 0
+    set_data_check -fall_from $phase -to $select -hold 0
+    set_multicycle_path 1 -setup -to $select
+}
 
 # RESETS
 # Both resets are asynchronous and enter through two-flop synchronizers. The

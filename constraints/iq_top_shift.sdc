@@ -12,16 +12,9 @@ create_clock -name clk_fabric -period 2000 [get_ports clk_fabric]
 # the mode, and its changes are timed in functional mode.
 set_case_analysis 1 [get_ports scan_mode]
 # The release register is held clear by scan_mode, which the timer does not
-# carry through an asynchronous set, so its gate is held closed here and the
+# carry through an asynchronous clear, so its gate is held closed here and the
 # fabric clock stops at the mux.
 set_case_analysis 0 [get_pins u_test.u_clock_mux_fabric.u_gate/B]
-# Every scan flop takes SI and every clock gate is held open. A phase edge
-# comes only within a shift period, and scan_en must be 1 from the period's E0
-# through its E3, so each scan-enable pin is 1 at every edge of its clock. The
-# port itself stays free, so that its path into the phase register, which
-# samples it at every core edge, is timed.
-set_case_analysis 1 [get_pins -hierarchical */SE]
-set_case_analysis 1 [get_pins u_slice*/scan_en]
 
 # SHIFT PHASES
 # Four registers on clk_core make the phases, a quarter of the shift period
@@ -85,9 +78,9 @@ set_output_delay {*}$first -min 0 [ports_of ahb_* output]
 # Scan data get half of the shift period.
 set_input_delay {*}$first -max 2500 [ports_of scan_in* input]
 set_input_delay {*}$first -min 0 [ports_of scan_in* input]
-# scan_en is sampled at every rising edge of clk_core. It must be stable from
-# 625 ps before the edge until the edge. scan_mode, held at 1 here, keeps the
-# same budget.
+# scan_en is sampled at every rising edge of clk_core, by the scan enable and
+# phase registers. It must be stable from 625 ps before the edge until the
+# edge. scan_mode, held at 1 here, keeps the same budget.
 set core [at_mean_arrival clk_core]
 set_input_delay {*}$core -max 625 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
@@ -104,3 +97,23 @@ set_output_delay {*}$first -min 0 [get_ports scan_phase]
 # is not checked because the synchronizer resolves it.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
+
+# SCAN ENABLE
+# Every scan-enable pin of the registers, clock gates and slices is driven by
+# the scan enable register on clk_core, through a tree of about 2 ns at SS.
+# The register changes only at a core edge at which no phase rises, and no
+# phase rises at the next edge either: a period starts from rest only once the
+# register has been 1 at two edges, and the register holds within a period
+# and falls, at the end of a burst, at the edge after the last E3. Its paths
+# to the phases' registers, gates and slices therefore get two core cycles for
+# setup, and hold against the phase edge a core cycle before the launch. The
+# shift-mode check asserts both at every slice's scan_en pin.
+set scan_enable [get_cells {u_test.scan_enable$_DFF_P_}]
+set_multicycle_path 2 -setup -start -from $scan_enable -to [get_clocks shift_ph*]
+set_multicycle_path 2 -hold -start -from $scan_enable -to [get_clocks shift_ph*]
+
+# FUNCTIONAL DATA
+# Every scan-enable pin is 1 at every shift edge (above), so no scan flop of
+# the top takes D in this mode, and their D checks are disabled here. Only
+# functional mode captures D, and it times those paths.
+set_disable_timing -from CLK -to D [get_cells -filter "ref_name =~ SDF*" *]

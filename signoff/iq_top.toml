@@ -115,8 +115,8 @@ output_ns = [0.0, 0.9]
 # the pin. They are clocked apart from the mean of the port registers on
 # purpose.
 [[timing.offset]]
-name = ["u_test.shift_phase*"]
-reason = "the phase registers are clocked at the root of clk_core, ahead of the clock muxes, and take scan_mode, whose budget counts from clk_core at the pin"
+name = ["u_test.shift_phase*", "u_test.scan_enable*"]
+reason = "the phase and scan enable registers are clocked at the root of clk_core, ahead of the clock muxes, and take scan_mode, whose budget counts from clk_core at the pin"
 
 [[macro]]
 name = "iq_slice"
@@ -127,12 +127,14 @@ report = "build/signoff/iq_slice-$variant/report.json"
 
 # The top's chain segments sit between scan_in and the first slice, so in the
 # layout u_slice0's scan inputs come from the segments' last flops. With
-# scan_en low the slice ignores them, so the comparison holds them at 0.
+# scan_en low the slice ignores them, so the comparison holds them at 0. The
+# scan flops' SE pins take the scan enable register, which is 0 in functional
+# mode, so the comparison holds them at 0 too.
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0, "u_slice0/scan_in*" = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_slice0/scan_in*" = 0, "SDFH*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's chain segments are stitched in front of u_slice0 after the first global placement, and the slices' own chains are stitched in the slice's layout"
+reason = "the top's scan flops are swapped in and their chain segments stitched in front of u_slice0 during the layout, and the slices' own chains are stitched in the slice's layout"
 
 # CROSSINGS
 [[crossing]]
@@ -165,14 +167,19 @@ reason = "the fabric side's view of the core reset returns to the core side thro
 [[crossing]]
 scheme = "static"
 from = ["scan_mode"]
-to = ["u_test.u_clock_mux_fabric.released"]
-reason = "scan_mode changes only between modes. It clears the fabric clock mux's release register at once, and the register is set again on a falling edge of clk_fabric after scan_mode falls, while the fabric clock is low, so a late resolution only delays the first passed edge by a fabric cycle"
+to = ["u_test.u_clock_mux_fabric.u_release"]
+reason = "scan_mode changes only between modes, and never within 400 ps of a rising edge of clk_fabric. It clears the fabric clock mux's release register at once, and with scan_mode low the register is set while clk_fabric is low, so the register settles while the fabric gate's clock input is low"
 
 [[crossing]]
 scheme = "static"
 from = ["scan_mode", "u_test.shift_phase[0]"]
 to = ["u_test.u_clock_mux_fabric.u_mux"]
 reason = "the fabric clock mux adds phase 0 to the gated fabric clock. In functional mode scan_mode is 0 and the phase rests at 0; both change only at a mode change or in shift mode, while the release register holds the fabric gate closed"
+
+[[crossing]]
+scheme = "static"
+from = ["u_test.scan_enable"]
+reason = "the scan enable register is 0 throughout functional mode, in which the fabric side's scan flops and clock gates take it from the core clock; it changes only in shift mode, where the fabric registers shift on phase 0 of the core clock"
 
 [[crossing]]
 scheme = "synchroniser"
