@@ -1,11 +1,19 @@
 # Every plain flop becomes its scan twin of the same drive and threshold. The
-# twins keep the flop's name, D, CLK and QN. SE goes to scan_en, and SI is tied
-# to the flop's own QN until the chains are stitched after the first placement.
-# ASAP7's scan flops have QN only, as the plain ones do, so each stage of a
-# chain inverts.
+# twins keep the flop's name, D, CLK and QN. SE goes to the scan enable net,
+# and SI is tied to the flop's own QN until the chains are stitched after the
+# first placement. ASAP7's scan flops have QN only, as the plain ones do, so
+# each stage of a chain inverts.
 set block [ord::get_db_block]
 set database [ord::get_db]
-set enable_net [[$block findBTerm scan_en] getNet]
+
+# The scan enable net is the scan_en port's, or the net on the pin named by
+# SCAN_ENABLE_PIN (INSTANCE/PIN) where the design drives its own.
+if {[info exists ::env(SCAN_ENABLE_PIN)]} {
+    lassign [split $::env(SCAN_ENABLE_PIN) /] enable_inst enable_pin
+    set enable_net [[[$block findInst $enable_inst] findITerm $enable_pin] getNet]
+} else {
+    set enable_net [[$block findBTerm scan_en] getNet]
+}
 set skip_pattern [expr {[info exists ::env(SCAN_SKIP_PATTERN)] ? $::env(SCAN_SKIP_PATTERN) : "^$"}]
 
 set swapped 0
@@ -31,4 +39,4 @@ foreach inst [$block getInsts] {
     [$scan findITerm SI] connect [dict get $nets QN]
     incr swapped
 }
-puts "Scan flops: $swapped swapped, $skipped left plain"
+puts "Scan flops: $swapped swapped, $skipped left plain, scan enable net [$enable_net getName]"

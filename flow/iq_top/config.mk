@@ -37,10 +37,13 @@ export MACRO_PLACE_HALO  = 2.16 1.08
 
 # REGIONS AND SCAN FLOPS
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
-# The phase counter keeps counting while the chains shift, and a
-# synchronizer's first stage keeps its settling time only if nothing else
-# loads it, so these stay plain flops.
-export SCAN_SKIP_PATTERN  = ^u_test\.(shift_phase|scan_phase)|first_stage
+# The phase counter keeps counting while the chains shift, the scan enable
+# registers decide whether they shift, and a synchronizer's first stage keeps
+# its settling time only if nothing else loads it, so these stay plain flops.
+# Every scan-enable pin takes the scan enable register's net, which also
+# reaches each slice's scan_en.
+export SCAN_SKIP_PATTERN  = ^u_test\.(shift_phase|scan_phase|scan_enable)|first_stage
+export SCAN_ENABLE_PIN    = u_slice0/scan_en
 export SCAN_CHAINS        = 8
 
 # POWER GRID

@@ -86,18 +86,20 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 961 "[llength $buffered] ports buffered: [join $buffered {, }]"
 
 # SCAN ENABLE TREE
-# The functional constraints hold scan_en by case analysis, and a net that
-# they hold has no edge to time, so every repair after the placement passes
-# its tree by. On t23's final layout the sign-off's electrical check read
-# 385 ps at SS (limit 320) on a branch of 38 scan enables. On global routes
-# that branch reads 77 ps with the case analysis and 462 ps without it. The
-# port is freed for this repair alone (the session writes no constraints),
-# which keeps a fifth of the slew limit in hand, as the placement's does.
-unset_case_analysis [get_ports scan_en]
+# The functional constraints hold the scan enable register's output by case
+# analysis, and a net that they hold has no edge to time, so every repair
+# after the placement passes its tree by. On t23's final layout the
+# sign-off's electrical check read 385 ps at SS (limit 320) on a branch of 38
+# scan enables, which read 77 ps on global routes with the case analysis and
+# 462 ps without it. The output is freed for this repair alone (the session
+# writes no constraints), which keeps a fifth of the slew limit in hand, as
+# the placement's does.
+set scan_enable_output [get_pins {u_test.scan_enable$_DFF_P_/QN}]
+unset_case_analysis $scan_enable_output
 log_cmd estimate_parasitics -global_routing
 log_cmd repair_design -slew_margin 20
 # Held again as the functional constraints hold it, for the reports below
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 $scan_enable_output
 
 log_cmd detailed_placement
 log_cmd global_route -end_incremental

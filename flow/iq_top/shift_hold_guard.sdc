@@ -11,5 +11,12 @@
 # from a register to a register to the functional core period less its setup
 # uncertainty (1250 - 40 ps), so that the repair keeps within what the
 # functional mode allows. It tightens and never relaxes: the shift phases'
-# own scan paths are far shorter.
-set_max_delay 1210 -from [all_registers -clock_pins] -to [all_registers -data_pins]
+# own scan paths are far shorter. The scan enable register is left out: its
+# tree has two core cycles in both modes' terms (the shift constraints).
+set launch {}
+foreach pin [all_registers -clock_pins] {
+    if {![string match {u_test.scan_enable$*} [get_full_name $pin]]} {
+        lappend launch $pin
+    }
+}
+set_max_delay 1210 -from $launch -to [all_registers -data_pins]
