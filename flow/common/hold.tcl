@@ -1,10 +1,21 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
+if {[info exists ::env(HOLD_STAGE_PRELOAD)] && $::env(HOLD_STAGE_PRELOAD) ne ""} {
+  source $::env(HOLD_STAGE_PRELOAD)
+}
 load_design $::env(HOLD_STAGE_INPUT) $::env(HOLD_STAGE_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set routed [expr {$::env(HOLD_STAGE_PARASITICS) eq "global_routing"}]
 log_cmd estimate_parasitics -$::env(HOLD_STAGE_PARASITICS)
+
+# Constraints whose port budgets count from clock arrivals are read again
+# once the wires are estimated, where HOLD_STAGE_REREAD asks for it, since the
+# wires move the arrivals.
+if {[info exists ::env(HOLD_STAGE_REREAD)] && $::env(HOLD_STAGE_REREAD)} {
+  read_sdc $::env(RESULTS_DIR)/$::env(HOLD_STAGE_SDC)
+  set_propagated_clock [all_clocks]
+}
 
 # HOLD CELLS
 # The platform bars every thin cell, the hold buffers among them, so the

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] port_reference.tcl]
+
 # VIEWS
 # The shift phases are clocks of their own, so each mode is repaired in a
 # session of its own, functional first.

@@ -2,6 +2,7 @@
 # Port delays follow the mean arrival at the registers once the tree is built,
 # so the constraints are read again before timing is repaired.
 set ::clock_tree_built 1
+source $::env(TOP_FLOW_DIR)/port_reference.tcl
 source $::env(TOP_CTS_SDC)
 set_propagated_clock [all_clocks]
 log_cmd estimate_parasitics -placement

@@ -1,8 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
+source $::env(TOP_FLOW_DIR)/port_reference.tcl
 load_design $::env(TOP_REPORT_ODB) $::env(TOP_REPORT_SDC)
 set_propagated_clock [all_clocks]
 log_cmd estimate_parasitics -global_routing
+read_sdc $::env(RESULTS_DIR)/$::env(TOP_REPORT_SDC)
+set_propagated_clock [all_clocks]
 
 # CELLS
 set block [ord::get_db_block]

@@ -112,13 +112,15 @@ TOP_HOLD_CELLS ?= HB4xp67_ASAP7_75t_R
 # it meets (port_buffers.tcl; trial t25 set 10).
 TOP_PORT_BUFFER_REACH_UM ?=
 TOP_HOLD = $(TOP_ORFS) HOLD_STAGE_PARASITICS=global_routing HOLD_STAGE_MARGIN=10 HOLD_STAGE_CELLS='$(TOP_HOLD_CELLS)' \
-  HOLD_STAGE_ALONE=1 RUN_SCRIPT=$(ROOT)/flow/common/hold.tcl
+  HOLD_STAGE_ALONE=1 HOLD_STAGE_PRELOAD=$(TOP_FLOW_DIR)/port_reference.tcl HOLD_STAGE_REREAD=1 \
+  RUN_SCRIPT=$(ROOT)/flow/common/hold.tcl
 
 top-grt: | $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) HOLD_SLACK_MARGIN=-100000 do-5_1_grt
 	echo "source $(TOP_SHIFT_SDC)" > $(TOP_RESULTS)/5_1_shift.sdc
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_setup.odb
-	$(TOP_HOLD) HOLD_STAGE_INPUT=5_1_grt_setup.odb HOLD_STAGE_SDC=5_1_grt.sdc \
+	echo "source $(TOP_SDC)" > $(TOP_RESULTS)/5_1_func_hold.sdc
+	$(TOP_HOLD) HOLD_STAGE_INPUT=5_1_grt_setup.odb HOLD_STAGE_SDC=5_1_func_hold.sdc \
 	  HOLD_STAGE_OUTPUT=5_1_grt_func.odb RUN_LOG_NAME_STEM=5_1_func_hold run
 	( echo "source $(TOP_SHIFT_SDC)"; echo "source $(TOP_FLOW_DIR)/shift_hold_guard.sdc" ) > $(TOP_RESULTS)/5_1_shift_hold.sdc
 	$(TOP_HOLD) HOLD_STAGE_INPUT=5_1_grt_func.odb HOLD_STAGE_SDC=5_1_shift_hold.sdc \
