@@ -15,10 +15,8 @@ FLOW_THREADS := 8
 export FLOW_HOME ?= /opt/orfs/flow
 
 # LAYOUT TOOL HOOKS
-# Settings read at each level's floorplan and kept in its database, and the
-# top's scan enable tree, which needs the repair of nets held by case analysis
-export LAYOUT_SETTINGS      := $(ROOT)/tools/layout_settings.tcl
-export SCAN_ENABLE_TREE_TCL := $(ROOT)/tools/scan_enable_tree.tcl
+# Settings read at each level's floorplan and kept in its database
+export LAYOUT_SETTINGS := $(ROOT)/tools/layout_settings.tcl
 
 # synthesize TOP FILE_LIST SDC OUT_DIR [BLACK_BOXES]
 SYNTHESIZE = NUM_CORES=$(FLOW_THREADS) $(SYNTH_CMD) $(SYNTH_SCRIPT)
