@@ -78,12 +78,18 @@ The rules behind the figures are these.
   phase k, and no other step may change phase. Each chain has three such
   crossings. Chain j must pass chain j of ``u_slice0``, 4, 1, 5, 2, 6, 3 and 7
   in that order. Every top flop must be on a chain except the phase
-  registers, the ``scan_phase`` register, the fabric mux's release register
-  and the first stages of the reset synchronizers.
+  registers, the ``scan_phase`` register, the two scan enable registers, the
+  fabric mux's release register and the first stages of the reset
+  synchronizers.
 - The clock evaluation takes a flop's output as unknown, unless the flop's
   asynchronous clear or preset (Liberty's ``ff`` group) is known to be active
   and so decides it. That is how the fabric mux's release register, which
   ``scan_mode`` clears, closes the fabric clock's gate in shift mode.
+- The scan enable registers (``u_test.scan_enable`` and
+  ``u_test.scan_enable_held``) are taken as 1, which they are from two core
+  edges after ``scan_en`` rises, before any period starts. Their own
+  next-state logic must give 1 again in every phase state met, or the
+  lockup keys are not judged.
 
 The script also writes a chain report (``chain J length L inversions N``),
 which the shift simulation reads. At the top, a slice's chain adds its own
@@ -126,9 +132,12 @@ The slice runs with ``scan_en`` at 1 and ``clk`` at 200 MHz. The top runs
 with ``scan_mode`` and ``scan_en`` at 1 and the core clock at 800 MHz, so
 the phases come from the top's own phase registers. The testbench uses the
 top's ports alone, as a tester would. It resets the core in func mode, raises
-``scan_mode`` and ``scan_en``, and finds each capture edge of ``scan_in``
-(E0 in the interface specification, section Scan shift) from the toggle of
-``scan_phase``. It drives ``scan_in`` after E0 and samples ``scan_out``
+``scan_mode`` 200 ps after a falling edge of the core clock and ``scan_en``
+at the next falling edge, and finds each capture edge of ``scan_in`` (E0 in
+the interface specification, section Scan shift) from the toggle of
+``scan_phase``. The first E0 of a burst is the third rising edge after
+``scan_en`` rises, because the scan enable register must be 1 at two edges
+first. It drives ``scan_in`` after E0 and samples ``scan_out``
 between E2 and E3. Halfway through the pattern it ends the burst by lowering
 ``scan_en`` after an E3, waits six core cycles, in which ``scan_phase`` must
 not toggle, and starts again, so the pattern must come out unbroken across a
@@ -170,6 +179,12 @@ signals, taken as follows.
    * - registered core reset
      - ``u_test.core_reset``
      - inverted ``QN`` of the register ``u_test.core_reset$_DFF_P_``
+   * - slice scan enables
+     - pin ``scan_en`` of ``u_slice0`` to ``u_slice7``
+     - the same
+   * - fabric clock
+     - ``u_test.fabric_clk``
+     - pin ``Y`` of ``u_test.u_clock_mux_fabric.u_mux``
 
 After a reset in func mode it runs six bursts, each followed by capture
 pulses in func mode:
@@ -178,7 +193,19 @@ pulses in func mode:
 - bursts of 4, 3 and 5 periods, with ``scan_in`` at 0x55 or 0xAA, then 1, 3
   and 2 captures,
 - a second load, with every ``scan_in`` at 1, then 3 captures,
-- a burst of 1 period, then 8 cycles in func mode.
+- a burst of 1 period, then 8 cycles in func mode,
+- a 50 ps pulse of ``scan_mode`` with ``clk_fabric`` low, and one with it
+  high, each with the core clock stopped low and the phases at rest,
+- a burst of 2 periods with ``clk_fabric`` stopped low from before
+  ``scan_mode`` rises until after it falls, then a restart of ``clk_fabric``
+  from low and 2 captures,
+- the same with ``clk_fabric`` stopped high, restarted by a falling edge.
+
+In each burst ``scan_en`` rises before core edge 0 and falls before the edge
+after the last E3, so it is 0 at the last two core edges before
+``scan_mode`` falls. ``clk_fabric`` runs free at 500 MHz outside the fabric
+cases, and ``scan_mode`` then changes half way through its high phase. No
+edge of ``clk_fabric`` comes within 400 ps of a change of ``scan_mode``.
 
 A load is as long as the longest chain in the chain report, so it leaves
 tester data in every flop of every chain. On the netlists the report comes
@@ -192,14 +219,27 @@ again with the clock low.
 
 The run fails, with ``SHIFT MODES FAIL`` and the first faults, if
 
-- a slice clock does not rise exactly once a period in a burst, or a
-  period's edges do not come in the order of phases 0, 1, 2 and 3 at
-  consecutive core edges,
+- a slice clock does not rise exactly once a period in a burst, or slice k
+  does not rise at core edge 2 + 4p + k mod 4 of period p, counted from the
+  first edge that samples ``scan_en`` high,
+- at a rising edge of a slice clock in a burst, the slice's ``scan_en`` pin
+  is not 1 or changed at that core edge or the one before (a change counts
+  at the last core edge at or before it), since the shift constraints give
+  the scan enable tree two core cycles,
+- at a core edge in func mode after the reset, a slice's ``scan_en`` pin is
+  not 0 or changed at that edge or the one before,
+- a slice clock rises in a burst at one of the first two core edges after a
+  change of ``scan_mode``, which the functional constraints' data checks on
+  the clock muxes assume,
 - a slice clock changes while the core clock does not (at a change of
   ``scan_mode``, for example),
 - a slice clock does not follow the core clock in func mode,
 - ``scan_phase`` does not toggle exactly once a period in a burst, at E0, or
   is unknown in a burst,
+- the fabric clock does not rise exactly once a period in a burst, at E0,
+- in func mode, a rising edge of ``clk_fabric`` does not reach the fabric
+  clock, or the fabric clock rises without one, and over each fabric case
+  the two counts of rising edges differ,
 - ``scan_phase`` is not 0 at the end of the reset,
 - at a core edge in func mode, ``scan_phase`` does not become 0 although the
   registered core reset was 1 before the edge, or does not toggle although it
@@ -210,7 +250,8 @@ The run fails, with ``SHIFT MODES FAIL`` and the first faults, if
 
 It passes only with the line ``SHIFT MODES PASS``, which also gives the
 number of func-mode edges after a burst at which ``scan_phase`` was cleared
-and at which it toggled.
+and at which it toggled. At most 20 faults of each kind are printed, and a
+failed run ends with the first fault of each kind.
 
 .. list-table::
    :header-rows: 1
@@ -221,15 +262,14 @@ and at which it toggled.
      - Toggled
      - Run time
    * - RTL
-     - 16, 4, 3, 5, 16, 1
+     - 16, 4, 3, 5, 16, 1, 2, 2
      - 0
-     - 20
+     - 36
      - seconds
-   * - final netlists of release 1.0
-     - 4931, 4, 3, 5, 4931, 1
-     - 6
-     - 14
-     - under 5 minutes
+
+On the final netlists of t37 (the top) and c19 (the slice) the loads are 4931
+periods, the run passes with ``scan_phase`` cleared at 7 and toggled at 29
+functional edges after a burst, and it takes about a minute.
 
 Failure on the final netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -303,11 +343,23 @@ Bad inputs
      - RTL with the earlier free-running Johnson counter
        (``tests/cases/iq_top_test_free_running.sv``)
      - ``SHIFT MODES FAIL slice 0: rose ... without a core edge``, as slices
-       0, 4, 3 and 7 rise when ``scan_mode`` returns to 1 after a capture
+       rise when ``scan_mode`` returns to 1 after a capture
+   * - ``shift_modes_direct_enable``
+     - RTL with the phase start and scan enables of layout t28
+       (``tests/cases/iq_top_test_direct_enable.sv``): every scan-enable pin
+       on the ``scan_en`` port, and E0 at the first edge that samples it high
+     - ``SHIFT MODES FAIL burst 0: slice 0 rose at core edge 0 with scan_en 1,
+       last changed at core edge -1``
+   * - ``shift_modes_falling_release``
+     - RTL with the fabric mux of layout t28
+       (``tests/cases/iq_clock_mux_async_falling_release.sv``), released only
+       at a falling edge of ``clk_fabric``
+     - ``SHIFT MODES FAIL scan_mode pulse with clk_fabric low: 4 rising edges
+       of clk_fabric gave 3 of the fabric clock``
    * - ``shift_modes_netlist_good``
      - ``tests/cases/shift_modes_good.v`` with ``chains_good.v``: phase
-       registers, clock muxes, scan_phase and the synchronizer and core reset
-       at the head of chain 0
+       registers, scan enable registers, clock muxes, the fabric mux,
+       scan_phase and the synchronizer and core reset at the head of chain 0
      - ``SHIFT MODES PASS``
    * - ``shift_modes_clear_in_shift``
      - ``tests/cases/shift_modes_clear_in_shift.v``, the same netlist with
@@ -496,6 +548,11 @@ case passes. The lines below are what the checks printed.
    * - ``top_flop_unchained.v``
      - a top flop off the chains
      - ``top_flops_off_chain 1 0 FAIL``
+   * - ``shift_modes_good.v`` with its scan enable register's next state
+       taken from phase 3 in place of the request
+     - a scan enable register that falls in shift mode
+     - ``lockups: scan enable register u_test.scan_enable$_DFF_P_ does not
+       hold 1 in shift mode``
    * - ``xcheck_bad_top.sv``
      - a bus response flop with no reset
      - ``XCHECK FAIL 10.370 ns: ahb_hresp = 0000000x``
@@ -513,14 +570,21 @@ case passes. The lines below are what the checks printed.
      - ``SHIFT FAIL: cannot open ...``
    * - ``iq_top_test_free_running.sv`` in place of the RTL's phase registers
      - a free-running counter that steps on a capture pulse
-     - ``SHIFT MODES FAIL slice 0: rose at 26.2900 ns without a core edge (scan_mode 1)``
+     - ``SHIFT MODES FAIL slice 1: rose at 164.8700 ns without a core edge (scan_mode 1)``
+   * - ``iq_top_test_direct_enable.sv`` in place of the RTL's test module
+     - every scan-enable pin on the port, and a burst from the first edge
+     - ``SHIFT MODES FAIL burst 0: slice 0 rose at core edge 0 with scan_en 1, last changed at core edge -1``
+   * - ``iq_clock_mux_async_falling_release.sv`` in place of the fabric mux
+     - the gate opened only at a falling edge of ``clk_fabric``
+     - ``SHIFT MODES FAIL scan_mode pulse with clk_fabric low: 4 rising edges of clk_fabric gave 3 of the fabric clock``
 
 The good cases are ``chains_good.v`` (eight chains of three flops, one with an
 inverter inside), ``lockup_good.v`` (the top's four phase registers, the
 ``scan_phase`` register, eight slices and 24 lockup latches around
 ``chains_good.v``), ``lockup_fabric_held.v`` (the same with a fabric register
 on chain 0 behind the fabric mux, whose release register ``scan_mode``
-clears) and the RTL top for ``check-shift-modes``.
+clears), ``shift_modes_good.v`` for the lockup check with scan enable
+registers, and the RTL top for ``check-shift-modes``.
 
 
 Testbench exit status

@@ -637,7 +637,7 @@ def block_chain_table(modules, cells, functions, names):
 class Phases:
     """Clock of every register in shift mode, as the step of the phase cycle at which it rises."""
 
-    def __init__(self, design, functions, register_pattern, settings):
+    def __init__(self, design, functions, register_pattern, settings, enable_pattern="^$"):
         self.design = design
         self.functions = functions
         self.settings = settings
@@ -649,6 +649,11 @@ class Phases:
                 self.registers[name] = int(match.group(1))
         if sorted(self.registers.values()) != list(range(PHASES)):
             raise Unjudged("the %d phase registers were not found (%s)" % (PHASES, sorted(self.registers)))
+
+        # The scan enable registers are taken as 1, as they are two core edges
+        # after scan_en rises, and the assumption is checked below.
+        self.enables = [name for name in design.masters
+                        if re.search(enable_pattern, name) and design.kind(name) == "flop"]
 
         # Environments: state of the phase registers, then the core clock
         self.environments = list(itertools.product((0, 1), repeat=PHASES + 1))
@@ -690,6 +695,8 @@ class Phases:
             index = self.registers[name]
             stored = tuple(environment[index] for environment in self.environments)
             return tuple(1 - bit for bit in stored) if pin == "QN" else stored
+        if name in self.enables and pin in ("QN", "Q"):
+            return (0 if pin == "QN" else 1,) * len(self.environments)
         if kind == "gate":
             clock = self.value(pins.get("CLK"), depth + 1) if "CLK" in pins else self.unknown
             enables = [self.value(pins[p], depth + 1) for p in ("ENA", "SE") if p in pins]
@@ -788,6 +795,15 @@ class Phases:
             " ".join(map(state_text, order)), " ".join(map(state_text, cycle))))
         if len(cycle) != PHASES:
             raise Unjudged("the phase registers repeat %d states, not %d" % (len(cycle), PHASES))
+
+        # Each scan enable register must take 1 again in every state met.
+        for name in self.enables:
+            data = self.design.pins[name].get("D")
+            following = self.by_state(self.value(data)) if data is not None else {}
+            if any(following.get(state) != 1 for state in order):
+                raise Unjudged("scan enable register %s does not hold 1 in shift mode" % name)
+        if self.enables:
+            note("scan enable registers held at 1: %s" % ", ".join(sorted(self.enables)))
         return cycle
 
     def phase(self, net):
@@ -818,7 +834,8 @@ def and3(left, right):
 
 
 def check_lockups(design, functions, args, block_chains, results):
-    phases = Phases(design, functions, args.phase_register, {"scan_mode": 1, "scan_en": 1, "clock": args.clock_port})
+    phases = Phases(design, functions, args.phase_register, {"scan_mode": 1, "scan_en": 1, "clock": args.clock_port},
+                    args.scan_enable_register)
     slices = sorted((name for name in design.masters if design.masters[name] == args.slice_master),
                     key=lambda name: int(re.search(r"(\d+)$", name).group(1)))
     if len(slices) != len(SLICE_ORDER):
@@ -1114,8 +1131,12 @@ def main():
     parser.add_argument("--clock-port", default="clk_core")
     parser.add_argument("--hold-pattern", default=r"^hold\d+$")
     parser.add_argument("--phase-register", default=r"shift_phase\[(\d)\]")
+    parser.add_argument("--scan-enable-register", default=r"^u_test\.scan_enable",
+                        help="registers that drive the scan-enable pins, 1 in shift mode")
     parser.add_argument("--unscanned", default="^$", help="slice registers allowed off the chains")
-    parser.add_argument("--top-unscanned", default=r"^u_test\.(shift_phase|scan_phase|u_clock_mux_fabric\.released)|first_stage",
+    parser.add_argument("--top-unscanned",
+                        default=r"^u_test\.(shift_phase|scan_phase|scan_enable|u_clock_mux_fabric\.(u_release|released))"
+                        r"|first_stage",
                         help="top registers allowed off the chains")
     parser.add_argument("--chain-report", help="lengths and inversions of the slice's chains")
     parser.add_argument("--top-chain-report", help="lengths and inversions of the top's chains")

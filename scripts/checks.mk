@@ -203,6 +203,12 @@ check-bad-inputs: $(CELL_MODELS)
 	  --top-netlist $(CHECKS_CASES)/top_flop_unchained.v,^top_flops_off_chain 1 0 FAIL)
 	$(call failing_case,slice_phase_wrong,$(CHECK_TARGETS) --check lockups \
 	  --top-netlist $(CHECKS_CASES)/slice_phase_wrong.v,^slice_phases 1 0 FAIL)
+	$(call passing_case,lockup_scan_enable,$(CHECK_TARGETS) --check lockups \
+	  --top-netlist $(CHECKS_CASES)/shift_modes_good.v --slice-netlist $(CHECKS_CASES)/chains_good.v,^lockup_crossings 0 0 PASS)
+	@sed 's/\.C(request), \.Y(enable_next)/.C(phase3), .Y(enable_next)/' $(CHECKS_CASES)/shift_modes_good.v \
+	  >$(BAD_DIR)/enable_unheld.v
+	$(call failing_case,lockup_enable_unheld,$(CHECK_TARGETS) --check lockups \
+	  --top-netlist $(BAD_DIR)/enable_unheld.v --slice-netlist $(CHECKS_CASES)/chains_good.v,^lockups: scan enable register .* does not hold 1 in shift mode)
 
 	$(call failing_case,xcheck_unreset,$(SUBMAKE) check-xcheck XCHECK_DIR=$(BAD_DIR)/xcheck \
 	  XCHECK_FILES=$(CHECKS_CASES)/xcheck_bad_top.sv,^XCHECK FAIL .*ahb_hresp = .*x)
@@ -222,9 +228,17 @@ check-bad-inputs: $(CELL_MODELS)
 	  SHIFT_TOP_CHAINS=$(BAD_DIR)/top_chains.txt,^SHIFT FAIL top chain 5: .* after 23 shifts)
 	@sed 's|^rtl/iq_top_test.sv$$|$(CHECKS_CASES)/iq_top_test_free_running.sv|' $(ROOT)/rtl/iq_top.f \
 	  >$(BAD_DIR)/free_running.f
+	@sed 's|^rtl/iq_top_test.sv$$|$(CHECKS_CASES)/iq_top_test_direct_enable.sv|' $(ROOT)/rtl/iq_top.f \
+	  >$(BAD_DIR)/direct_enable.f
+	@sed 's|^rtl/iq_clock_mux_async.sv$$|$(CHECKS_CASES)/iq_clock_mux_async_falling_release.sv|' $(ROOT)/rtl/iq_top.f \
+	  >$(BAD_DIR)/falling_release.f
 	$(call passing_case,shift_modes_good,$(SUBMAKE) check-shift-modes SHIFT_MODES_DIR=$(BAD_DIR)/shift_modes_good,^SHIFT MODES PASS)
 	$(call failing_case,shift_modes_free_running,$(SUBMAKE) check-shift-modes SHIFT_MODES_DIR=$(BAD_DIR)/shift_modes_free_running \
 	  SHIFT_MODES_FILES="$(ROOT)/rtl/iq_slice.f $(BAD_DIR)/free_running.f",^SHIFT MODES FAIL slice [0-9]: rose .* without a core edge)
+	$(call failing_case,shift_modes_direct_enable,$(SUBMAKE) check-shift-modes SHIFT_MODES_DIR=$(BAD_DIR)/shift_modes_direct_enable \
+	  SHIFT_MODES_FILES="$(ROOT)/rtl/iq_slice.f $(BAD_DIR)/direct_enable.f",^SHIFT MODES FAIL burst 0: slice 0 rose at core edge 0 with scan_en 1. last changed at core edge -1)
+	$(call failing_case,shift_modes_falling_release,$(SUBMAKE) check-shift-modes SHIFT_MODES_DIR=$(BAD_DIR)/shift_modes_falling_release \
+	  SHIFT_MODES_FILES="$(ROOT)/rtl/iq_slice.f $(BAD_DIR)/falling_release.f",^SHIFT MODES FAIL scan_mode pulse with clk_fabric low: 4 rising edges of clk_fabric gave 3 of the fabric clock)
 	$(call passing_case,shift_modes_netlist_good,$(SUBMAKE) check-shift-modes SHIFT_MODES_DIR=$(BAD_DIR)/shift_modes_netlist_good \
 	  SHIFT_MODES_TOP=$(CHECKS_CASES)/shift_modes_good.v SHIFT_MODES_SLICE=$(CHECKS_CASES)/chains_good.v,^SHIFT MODES PASS)
 	$(call failing_case,shift_modes_clear_in_shift,$(SUBMAKE) check-shift-modes SHIFT_MODES_DIR=$(BAD_DIR)/shift_modes_clear_in_shift \

@@ -11,6 +11,7 @@ module iq_top_test (
   output logic       core_clk,
   output logic       fabric_clk,
   output logic       scan_phase,
+  output logic       scan_enable,
   output logic [7:0] slice_rst_n,
   output logic       core_reset,        // synchronized, registered
   output logic       core_reset_next,   // value of core_reset in the next cycle
@@ -19,6 +20,11 @@ module iq_top_test (
   output logic       fabric_reset_seen, // core domain
   output logic       core_crossing_hold // core domain
 );
+
+  // SCAN ENABLE
+  always_ff @(posedge clk_core) begin
+    scan_enable <= scan_mode & scan_en;
+  end
 
   // SHIFT PHASES
   // The counter runs from the raw core clock and is reset only in func mode,

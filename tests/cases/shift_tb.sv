@@ -131,9 +131,10 @@ module shift_slice_tb;
 endmodule
 
 // TOP
-// Only the top's ports are used. E0 is found from scan_phase, sampled half a
-// core cycle after each rising edge. The pattern is paused once, after an E3,
-// and a shift counts only when a period runs.
+// Only the top's ports are used. A burst starts at the second core edge after
+// the first that samples scan_en high, and E0 is found from scan_phase,
+// sampled half a core cycle after each rising edge. The pattern is paused
+// once, after an E3, and a shift counts only when a period runs.
 module shift_top_tb;
   import shift_tb_pkg::*;
 
@@ -159,12 +160,19 @@ module shift_top_tb;
     .scan_phase(scan_phase)
   );
 
-  localparam int PHASES = 4;            // core cycles a shift period
-  localparam int REST = 6;              // core cycles of the pause, phases at rest
-  localparam int SEARCH = 2 * PHASES;   // core cycles to wait for an E0
+  localparam int      PHASES = 4;            // core cycles a shift period
+  localparam int      REST = 6;              // core cycles of the pause, phases at rest
+  localparam int      SEARCH = 2 * PHASES;   // core cycles to wait for an E0
+  localparam realtime MODE_DELAY = 0.2;      // from a falling core edge to the change of scan_mode
 
   always #0.625 clk_core = ~clk_core;
-  always #1.0 clk_fabric = ~clk_fabric;
+
+  // clk_fabric rises at 1.8 ns and every 2 ns after, so its nearest rising
+  // edge comes 600 ps after the change of scan_mode.
+  initial begin
+    #0.8;
+    forever #1.0 clk_fabric = ~clk_fabric;
+  end
 
   logic last_mark;
 
@@ -191,9 +199,11 @@ module shift_top_tb;
     // core reset in func mode brings the phases to rest
     repeat (12) @(negedge clk_core);
 
-    // shift mode, first bit ready for the first E0
+    // shift mode, then scan_en a cycle later, with the first bit ready for the first E0
     last_mark = scan_phase;
+    #(MODE_DELAY);
     scan_mode = 1'b1;
+    @(negedge clk_core);
     scan_en = 1'b1;
     for (int j = 0; j < CHAINS; j++) begin
       state[j] = next_state(state[j]);
