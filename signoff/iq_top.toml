@@ -138,13 +138,22 @@ reason = "the top's scan flops are swapped in and their chain segments stitched 
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_fabric_n"]
+to = ["u_test.u_sync_core_reset.first_stage", "u_test.u_sync_fabric_reset.first_stage"]
+reason = "in shift mode the second stage of each reset synchronizer is a scan flop whose scan enable is 1 at every shift edge, so it shifts its chain and never takes the first stage, which a reset reaches only in functional mode"
+
+[[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["rst_core_n"]
 to = ["u_test.u_sync_core_reset.first_stage"]
 reason = "the core reset is asynchronous at the pin and leaves reset through a two-stage synchronizer on the core clock"
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["rst_fabric_n"]
 to = ["u_test.u_sync_fabric_reset.first_stage"]
 reason = "the fabric reset is asynchronous at the pin and leaves reset through a two-stage synchronizer on the fabric clock"
@@ -175,11 +184,6 @@ scheme = "static"
 from = ["scan_mode", "u_test.shift_phase[0]"]
 to = ["u_test.u_clock_mux_fabric.u_mux"]
 reason = "the fabric clock mux adds phase 0 to the gated fabric clock. In functional mode scan_mode is 0 and the phase rests at 0; both change only at a mode change or in shift mode, while the release register holds the fabric gate closed"
-
-[[crossing]]
-scheme = "static"
-from = ["u_test.scan_enable"]
-reason = "the scan enable register is 0 throughout functional mode, in which the fabric side's scan flops and clock gates take it from the core clock; it changes only in shift mode, where the fabric registers shift on phase 0 of the core clock"
 
 [[crossing]]
 scheme = "synchroniser"
