@@ -298,6 +298,49 @@ P+8. Cycle R is the cycle in which a completion is on ``disp_done_``.
      - RTL check ``check-shift-modes`` (edges of every slice clock across
        shift, capture and shift), which fails on the earlier counter; the
        shift simulation with a burst stopped and restarted.
+   * - R23
+     - ``scan_mode`` rises and falls 50 ps later while ``clk_fabric`` is low,
+       before the fabric edge that samples a LATENCY write. The fabric mux's
+       release register is cleared at once but set again only at the next
+       falling edge of ``clk_fabric``, so the next rising edge reaches the bus
+       master and not the fabric-side flops. The write answered OKAY is lost,
+       and an ERROR response keeps HREADYOUT low for a third cycle. A
+       ``clk_fabric`` stopped low in shift mode and started again loses its
+       first rising edge in the same way.
+     - serious
+     - The release register is a set-reset register, set while
+       ``clk_fabric`` is low and ``scan_mode`` is 0, and cleared at once by
+       ``scan_mode``. The interface excludes a rising edge of ``clk_fabric``
+       within 400 ps of a change of ``scan_mode``.
+     - Top bench run ``shift`` (eight LATENCY writes and eight ERROR responses
+       across such a change); ``check-shift-modes`` fabric cases, which fail
+       on the earlier mux.
+   * - R24
+     - A burst starts at the first core edge that samples ``scan_en`` high,
+       and ``scan_en`` reached the scan-enable pins through a tree of about
+       2 ns at SS. Launched at a core edge, it missed phase 0 at slices 0 and
+       4 by 791.9 ps on t28, so their flops loaded D at the first E0 of every
+       burst. The shift constraints held every scan-enable pin at 1 by case
+       analysis, so the sign-off never timed the path.
+     - serious
+     - A scan enable register drives every scan-enable pin. A period starts
+       from rest only once it has been 1 at two edges, and it holds within a
+       period, so it changes only where no phase rises at that edge or the
+       next. The shift constraints time it to every pin over two core cycles,
+       and the case analysis on the pins is gone.
+     - Sign-off slack in shift mode; ``check-shift-modes``, which asserts the
+       two cycles at every slice's ``scan_en`` pin and fails on t28's RTL.
+   * - R25
+     - With the fix of R24, the register held 1 within a period from the phase
+       state alone. From an unknown or mid-period power-up state the
+       scan-enable pins stayed unknown or 1, so the core reset's synchronizer
+       and register, which are scan flops, took their scan inputs and the
+       phases never reached rest.
+     - serious
+     - Within a period the register takes ``scan_mode``, so it is 0 from the
+       first edge in functional mode. The interface asks for eight core edges
+       of reset after power-up.
+     - Four-state check and shift-mode check on the final netlists.
 
 The models are the two Murphi models of the replay rules described in the
 specification, section Model checking; they have not been rerun with the
@@ -308,6 +351,12 @@ hold a directed case for R13 (a consumer driven in its producer's pick cycle,
 woken by the completion). All twelve runs of the top bench pass on the fixed
 RTL; its virus run gives 5.82 picks a cycle, down from 5.954 because of the
 extra dispatch cycle.
+
+Rows R23 to R25 review the repair of the fabric clock mux and of the scan
+enable timing, read against the requirements, the interface specification
+and the repaired RTL and constraints by a reader who had no part in them. R23
+and R24 are the faults that the repair mends, and the read found R25 in it.
+Every other case worked held.
 
 Rows R17 to R22 come from a second read of the plan against the requirements,
 which worked cases through the speculation rules, rename's ready rule, the

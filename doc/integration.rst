@@ -106,18 +106,22 @@ specification, section Scan shift, and come to this:
   E0, ``shift_ph1`` at E1, ``shift_ph2`` at E2 and ``shift_ph3`` at E3, and each
   stays high for two core cycles. Phase 0 clocks the top and slices 0 and 4,
   phase 1 slices 1 and 5, phase 2 slices 2 and 6, and phase 3 slices 3 and 7.
-- A burst is a run of whole periods while ``scan_mode`` and ``scan_en`` are
-  both 1. ``scan_en`` must stay 1 from E0 through E3, and the burst ends when it
-  falls after an E3. The phases then rest low, as they do in func mode.
+- A burst is a run of whole periods. It starts from rest at the third of
+  three core edges in a row at which ``scan_mode`` and ``scan_en`` are both 1,
+  so E0 comes two core edges after ``scan_en`` is first sampled high. Each
+  later period starts at the edge after an E3 at which both are still 1, and
+  the burst ends at the first such edge at which either is 0. The phases then
+  rest low, as they do in func mode.
 - ``scan_en`` is sampled at every core edge: stable from 625 ps before the
-  edge until the edge. Before a burst it must be 1 for 2.1 ns ahead of E0, so
-  that every scan-enable pin has settled (two core edges ahead is enough),
-  and after the last E3 it must stay 1 until 200 ps after that edge at the
-  pin.
+  edge until the edge. A register in the top samples it and drives every
+  scan-enable pin of the top and the slices, and holds within a period, so
+  ``scan_en`` is not read between E0 and E3. ``scan_en`` must be 0 at the last
+  two core edges before ``scan_mode`` falls.
 - ``scan_mode`` may change only while ``clk_core`` is low and the phases are at
   rest, because each core clock mux gates ``clk_core`` with a plain AND. With
   the clock running that is 100 to 400 ps after a falling edge at the pin.
-  ``clk_fabric`` may be at either level then. A capture is a func cycle
+  ``clk_fabric`` may be at either level then, or stopped, but no rising edge
+  of it may come within 400 ps of the change. A capture is a func cycle
   between two bursts.
 - ``scan_phase`` toggles at every E0, and the tester finds E0 from it. A
   capture edge after a burst may clear it instead of toggling it.
@@ -193,21 +197,22 @@ Ports              Clock           External  Left inside  Setup   Hold
 =================  ==============  ========  ===========  ======  ======
 
 In shift mode every register of the top runs on ``shift_ph0``, and the
-functional ports keep the same external delays against it. In func mode
-``scan_in``, ``scan_out`` and ``scan_phase`` get 625 ps, and ``scan_en`` is
-held at 0. ``scan_mode`` is timed against ``clk_core`` at the pin, because the
-clock muxes and the phase registers that take it sit at the root of the
-clock: it may change 100 to 400 ps after a falling edge, and each mux's AND
-gate checks it against the next rising edge. In shift mode ``scan_en`` gets
-625 ps against the phase registers, which sample it at every core edge,
-``scan_in`` 2,500 ps against ``shift_ph0``, ``scan_out`` 2,500 ps against
-``shift_ph3``, and ``scan_phase`` 3,750 ps against ``shift_ph0``, because it
-is read a core cycle after it toggles. The scan-enable pins of the registers,
-gates and slices are held at 1 in shift mode, since a phase edge comes only
-while ``scan_en`` is 1. The lead of 2.1 ns before the first E0 of a burst and
-the 200 ps that ``scan_en`` must stay 1 after the last E3 were read from the
-layout of t28 in layout-tool sessions with those pins freed (runs t27 and t28
-in runs/top_reset_and_scan.rst). The sign-off does not check them.
+functional ports keep the same external delays against it. Every scan-enable
+pin is 1 at every shift edge, so no register of the top takes D there, and
+the shift constraints leave out the D checks. In func mode ``scan_in``,
+``scan_out`` and ``scan_phase`` get 625 ps, and ``scan_en`` is held at 0, as
+is the scan enable register. ``scan_mode`` is timed against ``clk_core`` at
+the pin, because the clock muxes and the phase and scan enable registers
+that take it sit at the root of the clock: it may change 100 to 400 ps after
+a falling edge, each mux's AND gate checks it against the next rising edge,
+and each mux's AND-OR cell holds it steady while the phase is high (a data
+check against the phase's rise at the next core edge). In shift mode
+``scan_en`` gets 625 ps against the phase and scan enable registers, which
+sample it at every core edge, ``scan_in`` 2,500 ps against ``shift_ph0``,
+``scan_out`` 2,500 ps against ``shift_ph3``, and ``scan_phase`` 3,750 ps
+against ``shift_ph0``, because it is read a core cycle after it toggles. The
+scan enable register's paths to the scan-enable pins of the registers, gates
+and slices get two core cycles.
 
 The spread of clock arrival at the port registers is small against these
 budgets. The report's ``port_skew_ns`` is the largest of the figures below,
@@ -361,10 +366,10 @@ chains 2, 5 and 7 are inverted. Chain definitions below gives the format and the
 length of each chain, and ``make chains-check`` checks them against a shift
 simulation of the final netlists.
 
-The four phase registers, the ``scan_phase`` register, the release register
-of the fabric clock mux and the first stage of each reset synchronizer are not
-on any chain. In shift mode every clock gate
-is held open by ``scan_en``.
+The four phase registers, the ``scan_phase`` register, the two scan enable
+registers, the release register of the fabric clock mux and the first stage
+of each reset synchronizer are not on any chain. At every shift edge every
+clock gate is held open by the scan enable register.
 
 
 Rules for the neighbours

@@ -519,34 +519,37 @@ of ``clk_core``, E0 to E3: ``shift_ph0`` rises at E0, ``shift_ph1`` at E1,
 core cycles. The top's registers and slices 0 and 4 shift at E0, slices 1 and 5
 at E1, slices 2 and 6 at E2, and slices 3 and 7 at E3.
 
-- A period starts at a core edge at which ``scan_mode`` and ``scan_en`` are
-  both 1, either from rest or at the edge after the previous period's E3.
-  Otherwise the phases fall in turn and rest low. Two core edges after a
-  burst's last E3 all four phases are low.
+- ``scan_en`` is sampled at every rising edge of ``clk_core``. It must be
+  stable from 625 ps before the edge until the edge, counted from the phase
+  registers' clock as the other port budgets are counted from their
+  registers'. A register samples ``scan_mode`` and ``scan_en`` there and
+  drives every scan-enable pin of the top and the slices. It follows them while
+  the phases are at rest and at the edge after each E3, and holds from a
+  period's E0 through its E3, so ``scan_en`` is not read within a period.
+- A burst starts from rest. Its first period starts at the third of three
+  core edges in a row at which ``scan_mode`` and ``scan_en`` are both 1, so E0
+  comes two core edges after the first of them, by which time every
+  scan-enable pin has settled. Raising ``scan_en`` three core edges before the
+  E0 that the tester wants meets this.
+- Each later period starts at the edge after the previous period's E3 if
+  ``scan_mode`` and ``scan_en`` are both 1 there. Otherwise the burst ends at
+  that edge, the phases fall in turn and rest low, and two core edges after the
+  last E3 all four phases are low.
 - In functional mode the phases rest low. ``rst_core_n`` in functional mode
   also brings them to rest at once.
 - ``scan_mode`` may change only while ``clk_core`` is low and the phases are at
   rest, so that no slice clock sees an edge. With ``clk_core`` running, it must
   be stable from 225 ps before to 725 ps after each rising edge at the pin, so
-  it changes 100 to 400 ps after a falling edge. A capture is a
-  functional-mode cycle between two bursts.
-- ``clk_fabric`` may be at either level when ``scan_mode`` changes. While
-  ``scan_mode`` is 1 the fabric-side registers take no edge of ``clk_fabric``.
-  After it falls they take the rising edges of ``clk_fabric`` from the first
-  one that follows a falling edge.
-- ``scan_en`` is sampled at every rising edge of ``clk_core``. It must be
-  stable from 625 ps before the edge until the edge, counted from the phase
-  registers' clock as the other port budgets are counted from their
-  registers'.
-- ``scan_en`` must stay 1 from a period's E0 through its E3. A burst ends when
-  ``scan_en`` falls after an E3 and before the next core edge. It must stay 1
-  until 200 ps after that E3 at the pin, so that slices 3 and 7, which take
-  their last shift edge at E3 through the longest clock path, have captured
-  before it reaches them.
-- Before the first E0 of a burst, ``scan_en`` must have been 1 for 2.1 ns, so
-  that it has reached the scan-enable pin of every register and slice. Raising
-  it two core edges before E0 meets this. After the last E3 it has settled to
-  0 everywhere before the earliest capture edge, three core edges later.
+  it changes 100 to 400 ps after a falling edge. ``scan_en`` must be 0 at the
+  last two core edges before ``scan_mode`` falls, so that every scan-enable pin
+  is 0 at the first functional edge. A capture is a functional-mode cycle
+  between two bursts.
+- ``clk_fabric`` may be at either level when ``scan_mode`` changes, and it may
+  be stopped at either level in shift mode. No rising edge of ``clk_fabric``
+  may come within 400 ps of a change of ``scan_mode`` at the pins. The
+  fabric-side registers take every rising edge of ``clk_fabric`` before
+  ``scan_mode`` rises and every one after it falls, and none while it is 1,
+  when they shift on phase 0.
 - ``scan_phase`` toggles at every E0, so the tester finds E0 as the core edge
   before the one at which it first samples the new value. In functional mode it
   toggles every core cycle and carries no meaning, and the core reset clears
@@ -669,6 +672,12 @@ Resets
 
 Both resets at once clear both domains. The order in which the two domains
 leave reset is free.
+
+After power-up the scan enable register is 0 from the first rising edge of
+``clk_core`` with ``scan_mode`` 0, and every scan-enable pin from the third,
+so the rules above hold from then on. The first reset after power-up must
+therefore keep ``rst_core_n`` low, with ``scan_mode`` 0 and ``clk_core``
+running, for at least eight rising edges of ``clk_core``.
 
 Slice-level ports
 -----------------

@@ -573,7 +573,7 @@ after the phase before. The four registers step through the states below
 ==========  ===========================  ==========================================
 State       Next state                   Meaning
 ==========  ===========================  ==========================================
-0000        0001 if running, else 0000   at rest
+0000        0001 if starting, else 0000  at rest
 0001        0011                         first period of a burst, phase 0 risen
 1001        0011                         later period, phase 0 risen
 0011        0110                         phase 1 risen
@@ -582,10 +582,23 @@ State       Next state                   Meaning
 1000        0000                         phase 3 falls, end of the burst
 ==========  ===========================  ==========================================
 
-"Running" is ``scan_mode`` and ``scan_en`` both high. So a burst always runs
-whole periods from phase 0 to phase 3, and the phases rest low between bursts
-and in func mode. The registers are cleared by the core reset in func mode
-only, because in shift mode phase 0 clocks the reset synchronizer.
+"Running" is ``scan_mode`` and ``scan_en`` both high. "Starting" is running
+with the scan enable register high at this edge and the one before. So a
+burst always runs whole periods from phase 0 to phase 3, and the phases rest
+low between bursts and in func mode. The registers are cleared by the core
+reset in func mode only, because in shift mode phase 0 clocks the reset
+synchronizer.
+
+The scan enable register drives every scan-enable pin of the top and the
+slices, the clock gates' test enables included. Its tree reaches some 40,000
+pins and takes about 2 ns at SS, longer than a core cycle, so it starts at a
+register and not at the port. The register takes "running" at each edge while
+the phases are at rest (0000, 1000) and at the edge after each E3 (1100), and
+holds 1 within a period. It therefore changes only at an edge at which no
+phase rises, and no phase rises at the next edge either, so the tree has two
+core cycles to every pin. The constraints give it exactly that, as a
+multicycle path, and the shift-mode check asserts it at every slice's pin. A
+burst's first E0 comes two core edges after ``scan_en`` is first sampled high.
 
 The tester sees the phase on ``scan_phase``, a register on the top's core clock
 that toggles at every rising edge of ``shift_ph0``. Without it the tester could
@@ -616,21 +629,28 @@ against the low phase of ``clk_core``. A capture between two bursts is a
 func-mode cycle, and it leaves the phase registers at rest, so the next burst
 starts with phase 0 in every slice.
 
-``clk_fabric`` is asynchronous to ``clk_core`` and may be high when
-``scan_mode`` changes, so the fabric mux's AND gate is opened by a release
-register instead. ``scan_mode`` clears the register asynchronously, which
-closes the gate at once and at most cuts a high phase of ``clk_fabric`` short.
-After ``scan_mode`` falls, the register is set again at a falling edge of
-``clk_fabric``, so the first rising edge passed is a whole one. In shift mode
-the gate stays closed whatever ``clk_fabric`` does.
+``clk_fabric`` is asynchronous to ``clk_core`` and may be at either level
+when ``scan_mode`` changes, so the fabric mux's AND gate is opened by a
+set-reset release register (DFFASRHQNx1) instead. ``scan_mode`` clears it
+asynchronously, which closes the gate at once and at most cuts a high phase of
+``clk_fabric`` short. With ``scan_mode`` low the register is set while
+``clk_fabric`` is low, through its asynchronous set, and again at each falling
+edge through its clock. A fall of ``scan_mode`` while ``clk_fabric`` is low
+therefore opens the gate before the next rising edge, and one while it is high
+keeps the gate shut until it falls, so the fabric-side registers neither gain
+nor lose a rising edge at either level. In shift mode the gate stays
+closed whatever ``clk_fabric`` does, a clock stopped at either level
+included, and the fabric registers take phase 0. The set and the clear race a
+rising edge of ``clk_fabric`` only if one comes within about 400 ps of the
+change, which the interface excludes.
 
 Clock gating
 ~~~~~~~~~~~~
 
 Clock gates (ICGx1) sit on the payload and tag registers of each entry, which
 load only at allocation, and on the top's register banks. Their test enable is
-``scan_en``, so every gate is open in shift. Clock gates, clock muxes and
-synchronizers are wrapper modules.
+the scan enable register (Shift phases), so every gate is open at every shift
+edge. Clock gates, clock muxes and synchronizers are wrapper modules.
 
 
 Scan
@@ -672,8 +692,10 @@ Flops not scanned
 - The first stage of each reset synchronizer, so that only the second stage
   loads its output and the synchronizer keeps its settling time. The second
   stage is scanned.
+- The scan enable register and its copy one edge later, because they decide
+  whether the chains shift.
 - The release register of the fabric clock mux, which has an asynchronous
-  clear and must follow ``scan_mode`` in both modes.
+  set and clear and must follow ``scan_mode`` in both modes.
 
 
 Resets
