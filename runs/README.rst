@@ -707,5 +707,71 @@ top timing model has its input checks filled from the timer.
      - 0
      - 2,827.5
      - the top rebuilt from 3a41ae8's window for ``scan_mode`` (from the rising edge): 24,742 cells, hold cells 6.98% of the top's area, SLVT 17.01%; ECO added 3 hold buffers. Record ``make signoff`` at 10d7be2: slice SIGNOFF PASS in both workloads, top SIGNOFF FAIL in both on ``sdc`` alone (the sign-off entry's bound of 430 ps against a mean clock arrival 13.7 ps later than t27's at SS), 14 of 17 steps passed (the two top runs failed, and targets failed on the placed cells alone). Record ``make signoff`` at 8f7dfb1 with the entry at 400 to 410 ps rebuilt the same DEF of both levels and passed every level; ``SIGNOFF_RELEASE=1 make signoff`` at b11985f rebuilt them again and passed with the release bars (:doc:`top_reset_and_scan`, Record sign-off of t28)
+   * - t29
+     - top
+     - 4db6a6f with fb9703d's constraints before the hold fix, slice views of c19
+     - GDS, ECO, trial sign-off groups
+     - +53.5
+     - 0
+     - +10.9
+     - not read
+     - not run
+     - not read
+     - scan enable register and set-reset fabric mux: 25,413 cells, hold cells 11.02% of the top's area; the multicycle path kept hold at the launching edge and the shift hold repair put 1,161 buffers on the scan enable tree; trial sign-off groups passed but ``sdc`` (``scan_mode``'s window at FF) (:doc:`top_fabric_and_scan_enable`)
+   * - t30
+     - top
+     - 4db6a6f, hold against the phase edge before the launch
+     - GDS, ECO, trial sign-off groups
+     - +77.2
+     - 0
+     - +10.75
+     - not read
+     - not run
+     - not read
+     - 24,650 cells, hold cells 8.55%; about 400 hold buffers on the issue outputs from the layout's pick of the port reference; its netlist failed the four-state and shift-mode checks from unknown state (design review R25)
+   * - t31
+     - top
+     - 295fd92
+     - GDS, ECO
+     - not read
+     - 0
+     - not read
+     - not read
+     - not run
+     - not read
+     - register cleared in functional mode; hold cells 2,163 + 602 (about 10%)
+   * - t32
+     - top
+     - t31 from global routing, outputs buffered first
+     - GDS
+     - not read
+     - 0
+     - not read
+     - not read
+     - not run
+     - not read
+     - only 10 outputs buffered (the issue outputs meet an inverter); hold cells as t31; reverted
+   * - t33 to t36
+     - top
+     - a162619 in steps, from the tree or from global routing
+     - GDS, ECO
+     - not read
+     - 0
+     - not read
+     - not read
+     - not run
+     - not read
+     - earliest-arrival port reference: hold cells 1,834 + 1,350 (t33), 1,834 + 1,132 with the D checks off in shift mode (t35), 1,834 + 579 on propagated clocks (t36, 8.50%, 24,293 cells)
+   * - t37
+     - top
+     - 73c56b9 (layout inputs of a162619), slice views of c19
+     - GDS, ECO, trial sign-off groups
+     - +51.8
+     - 0
+     - +2.8
+     - not read
+     - not run
+     - not read
+     - hold repairs read their constraints after the wires are estimated: hold cells 1,702 + 77 and 17 in the ECO, 6.43% of the top's area, 23,662 cells (1.1 target of 24,000 met), SLVT 15.51%; trial sign-off groups passed once the reset crossings got a shift-mode entry (:doc:`top_fabric_and_scan_enable`)
 
 Function runs are listed with their figures in the README's target table.
