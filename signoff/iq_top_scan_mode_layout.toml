@@ -4,10 +4,10 @@
 # at the pin before that falling edge: 725 to 1,025 ps. The sign-off reads
 # those bounds against the mean clock arrival at each corner, which moves with
 # the tree, so the bounds below are the part of the window that every corner
-# shares, less a few picoseconds. On run t28 the mean arrival lies 605.2 (SS),
-# 430.5 (TT) and 329.8 ps (FF) after the pin, so the window is 119.8 to
-# 419.8 ps at SS and 395.2 to 695.2 ps at FF, and every corner shares 395.2 to
-# 419.8 ps (t27: 397.4 to 433.5 ps). A tree whose arrivals move by more than
+# shares, less a few picoseconds. On run t37 the mean arrival lies 601.6 (SS),
+# 427.7 (TT) and 328.2 ps (FF) after the pin, so the window is 123.4 to
+# 423.4 ps at SS and 396.8 to 696.8 ps at FF, and every corner shares 396.8 to
+# 423.4 ps (t28: 395.2 to 419.8 ps). A tree whose arrivals move by more than
 # about 10 ps needs new bounds.
 [[timing.port]]
 name = "scan_mode"
