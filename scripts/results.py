@@ -81,6 +81,20 @@ def read_report(folder, head):
     return report
 
 
+def not_run(report, check):
+    # The error of a check that could not run, such as a power check whose
+    # workload fails, or None. The document names it in place of figures.
+    entry = report["checks"].get(check) if isinstance(report.get("checks"), dict) else None
+    if not isinstance(entry, dict):
+        raise Missing("%s: check %s" % (report["path"], check))
+    if entry.get("status") != "error":
+        return None
+    texts = [item.get("text", "") for item in entry.get("items", []) if item.get("status") == "error"]
+    if not texts:
+        raise Missing("%s: check %s failed to run with no reason" % (report["path"], check))
+    return texts[0].split(":")[0]
+
+
 # IR DROP
 RAIL = re.compile(r"^drop/(\w+)$")
 DROP = re.compile(r"^([\d.]+) % \(at most [\d.]+\), ([\d.]+) mV at ")
@@ -105,6 +119,9 @@ def ir_drops(report):
 
 
 def power_run(report):
+    reason = not_run(report, "power")
+    if reason:
+        return "not measured: %s" % reason
     total = check_items(report, "power").get("total", "")
     found = POWER_RUN.search(total)
     if not found:
@@ -368,6 +385,12 @@ def write_document(out, runs, reports, timing, flat, paths, flat_run):
     for level, _ in LEVELS:
         for workload in WORKLOADS:
             report = reports[level, workload]
+            reason = not_run(report, "ir")
+            if reason:
+                drops[level, workload] = None
+                rows.append([level, workload, "not measured: %s" % reason, "-", "-", "-",
+                             "%.1f" % IR_SPLIT[level], "-", run_name(runs[level], report)])
+                continue
             rails = ir_drops(report)
             drops[level, workload] = rails
             for rail, (percent, millivolts) in rails.items():
@@ -382,6 +405,11 @@ def write_document(out, runs, reports, timing, flat, paths, flat_run):
     for workload in WORKLOADS:
         slice_rails = drops["slice", workload]
         top_rails = drops["top", workload]
+        if slice_rails is None or top_rails is None:
+            rows.append([workload, "not measured", "-", "-", "-", "-", "-",
+                         "%s, %s" % (run_name(runs["slice"], reports["slice", workload]),
+                                     run_name(runs["top"], reports["top", workload]))])
+            continue
         for rail in [rail for rail in top_rails if rail in slice_rails]:
             total = slice_rails[rail][0] + top_rails[rail][0]
             scaled = total * IR_SCALE
