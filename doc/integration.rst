@@ -5,27 +5,29 @@ Leuser-IQ is the issue scheduler of one core. It sits between rename and the
 register-file read and listens to the load pipe. The block, ``iq_top``, places
 one hardened slice (``iq_slice``) eight times in two columns beside a central
 spine, and is delivered as one hard block in ASAP7 at 800 MHz, 202.014 by
-666.36 um (the outline at RTL freeze, built in runs c19 and t28). The port
+666.36 um (the outline at RTL freeze, built in runs c19 and t37). The port
 and cycle contract is the interface specification, *Leuser-IQ interface*, and
 the design is described in the *Leuser-IQ specification*. Neither is repeated
 here.
 
-The block is built in run c19 for the slice and t28 for the top, the layouts
-of the present design, which has the top's repaired register crossing, fabric
-clock mux and scan timing. One record ``make signoff`` in a clean checkout of
-commit 8f7dfb1 built both and ran the sign-off command on each level for both
-workloads, the functional power virus and continuous shift, and every level
-passed (runs/README.rst, run t28). A release run at commit b11985f rebuilt the
-same layouts and passed with the release bars. Every measured figure below names its run, and "rec" marks a figure
-of that record run. Release 1.1 (commit 7436b86, runs c19 and t24) and release
-1.0 (commit 6b5c66d, runs c07 and t13) are described by these notes at their
-own commits. Coordinates are in um from the south-west corner of the die.
+The block is built in run c19 for the slice and t37 for the top, the layouts
+of the present design. One record ``make signoff`` in a clean checkout of
+commit 73c56b9 built both and ran the sign-off command on each level for both
+workloads, the functional power virus and continuous shift. The slice passed
+in both. The top passed every group but those that rest on the locked top
+testbench, whose shift run expects a burst's first E0 two core edges earlier
+than the interface specification now gives it, so the top's power and IR
+drop in continuous shift were not measured (runs/README.rst, run t37). Every
+measured figure below names its run, and "rec" marks a figure of that record
+run. Release 1.1 (commit 7436b86, runs c19 and t24) and release 1.0 (commit
+6b5c66d, runs c07 and t13) are described by these notes at their own commits.
+Coordinates are in um from the south-west corner of the die.
 
-Hold cells take 6.98% of the top's own cell area and 2.08% of the whole
-block's (rec). The flat timing of the whole block (t28 with the slices of c19,
-rec) leaves +43.2 ps of setup slack at SS and +12.1 ps of hold slack at FF (in
-shift mode; +12.3 ps in func mode). Its thinnest setup path lies inside slice
-7, from the source vector of entry 7 to the request of entry 12.
+Hold cells take 6.43% of the top's own cell area and 2.06% of the whole
+block's (rec). The flat timing of the whole block (t37 with the slices of c19,
+rec) leaves +43.2 ps of setup slack at SS and +12.1 ps of hold slack at FF in
+both modes. Its thinnest setup path lies inside slice 7, from the source
+vector of entry 7 to the request of entry 12.
 
 
 Views
@@ -34,9 +36,10 @@ Views
 ``make handoff`` collects the views of both levels with a manifest and builds
 no layout, so each view comes from the target in the table. File names, the
 make variables and the chain definitions are described in Hand-off views at the
-end of these notes. The views of the present build are those of run t28 for
-the top and c19 for the slice, collected by ``make handoff`` on the record
-run's layouts (runs/README.rst, run t28).
+end of these notes. The views of the present build are those of run t37 for
+the top and c19 for the slice, written by ``make handoff`` on the record
+run's layouts, which stopped at the comparison of the top's model (Top views
+against the layout) before it wrote the manifest.
 
 .. list-table::
    :header-rows: 1
@@ -65,9 +68,9 @@ Clocks
 ------
 
 ==============================  ====================  =======  ===========
-Clock                           Enters (run t28)      Period   Modes
+Clock                           Enters (run t37)      Period   Modes
 ==============================  ====================  =======  ===========
-``clk_core``                    west, y 334.1, M6     1.25 ns  func, shift
+``clk_core``                    west, y 331.8, M6     1.25 ns  func, shift
 ``clk_fabric``                  west, y 335.9, M4     2.0 ns   func
 ``shift_ph0`` to ``shift_ph3``  phase registers       5.0 ns   shift
 ==============================  ====================  =======  ===========
@@ -87,17 +90,18 @@ Insertion delay, in ps:
 =================================================  =====  ===  ===  ===  ========
 Clock                                              Mode   SS   TT   FF   Run
 =================================================  =====  ===  ===  ===  ========
-``clk_core``                                       func   605  430  330  rec, t28
-``clk_fabric``                                     func   573  402  305  rec, t28
-``clk_core`` (phase registers and ``scan_phase``)  shift  109  73   52   rec, t28
-``shift_ph0``                                      shift  732  512  386  rec, t28
-``shift_ph1``                                      shift  837  563  411  rec, t28
-``shift_ph2``                                      shift  757  515  380  rec, t28
+``clk_core``                                       func   602  428  328  rec, t37
+``clk_fabric``                                     func   565  398  302  rec, t37
+``clk_core`` (registers at its root)               shift  115  77   56   rec, t37
+``shift_ph0``                                      shift  741  517  389  rec, t37
+``shift_ph1``                                      shift  828  556  407  rec, t37
+``shift_ph2``                                      shift  819  557  410  rec, t37
 slice ``clk``, from the slice pin                  both   228  178  151  rec, c19
 =================================================  =====  ===  ===  ===  ========
 
-``shift_ph3`` clocks slices 3 and 7 and no register of the top, so the report
-gives no figure for it.
+In shift mode ``clk_core`` clocks only the registers at its root, the phase
+and scan enable registers. ``shift_ph3`` clocks slices 3 and 7
+and no register of the top, so the report gives no figure for it.
 
 Shift runs in bursts. The rules at the pins are given in the interface
 specification, section Scan shift, and come to this:
@@ -177,23 +181,22 @@ setup uncertainty. The minimum delays are zero, so a neighbour's signal may
 change at that reference edge but not before it. The top's SDC views carry the
 delays against the register clock pin nearest that mean.
 
-Budgets in functional mode, with the worst slacks of run t28 (setup at SS,
-hold at FF), in ps. They were read in a layout-tool session of the top's final
-database, one corner a session, with the extraction of that corner that
-``make handoff-top-views`` writes, the slices by their timing models and the
-functional constraints with the derates; the worst setup and hold slacks of
-those sessions (+78.1 and +13.0 ps) are within 1.4 ps of the record run's
-sign-off (+77.1 and +11.6 ps).
+Budgets in functional mode, with the worst slacks of run t37 (setup at SS,
+hold at FF), in ps. They were read in timer sessions of the sign-off's final
+database of the top, one corner a session, with the sign-off's extraction of
+that corner, the slices by their timing models and the functional
+constraints with the derates; the worst setup and hold slacks of those
+sessions (+51.8 and +2.8 ps) are the sign-off's.
 
 =================  ==============  ========  ===========  ======  ======
 Ports              Clock           External  Left inside  Setup   Hold
 =================  ==============  ========  ===========  ======  ======
-``disp_`` inputs   ``clk_core``    550       660          +83.8   +22.6
-``disp_`` outputs  ``clk_core``    550       660          +116.4  +65.0
-``iss_`` outputs   ``clk_core``    500       710          +158.9  +19.1
-``ld_`` inputs     ``clk_core``    625       585          +78.1   +42.0
-``ahb_`` inputs    ``clk_fabric``  900       1,060        +247.3  +58.3
-``ahb_`` outputs   ``clk_fabric``  900       1,060        +637.8  +67.2
+``disp_`` inputs   ``clk_core``    550       660          +88.6   +29.8
+``disp_`` outputs  ``clk_core``    550       660          +224.8  +71.8
+``iss_`` outputs   ``clk_core``    500       710          +223.8  +45.0
+``ld_`` inputs     ``clk_core``    625       585          +136.3  +15.4
+``ahb_`` inputs    ``clk_fabric``  900       1,060        +382.9  +2.8
+``ahb_`` outputs   ``clk_fabric``  900       1,060        +657.0  +106.7
 =================  ==============  ========  ===========  ======  ======
 
 In shift mode every register of the top runs on ``shift_ph0``, and the
@@ -206,26 +209,27 @@ the pin, because the clock muxes and the phase and scan enable registers
 that take it sit at the root of the clock: it may change 100 to 400 ps after
 a falling edge, each mux's AND gate checks it against the next rising edge,
 and each mux's AND-OR cell holds it steady while the phase is high (a data
-check against the phase's rise at the next core edge). In shift mode
+check against the phase's rise at the next core edge, with +320.4 ps at SS on
+t37). In shift mode
 ``scan_en`` gets 625 ps against the phase and scan enable registers, which
 sample it at every core edge, ``scan_in`` 2,500 ps against ``shift_ph0``,
 ``scan_out`` 2,500 ps against ``shift_ph3``, and ``scan_phase`` 3,750 ps
 against ``shift_ph0``, because it is read a core cycle after it toggles. The
 scan enable register's paths to the scan-enable pins of the registers, gates
-and slices get two core cycles.
+and slices get two core cycles, with +588.4 ps at SS on t37, at slice 4.
 
 The spread of clock arrival at the port registers is small against these
 budgets. The report's ``port_skew_ns`` is the largest of the figures below,
-45.6 ps for ``shift_ph0`` at SS (rec, t28).
+33.3 ps for ``clk_fabric`` at SS (rec, t37).
 
 Clock skew at the port registers, in ps:
 
 ==============  =====  ====  ====  ====  ==============  ========
 Clock           Mode   SS    TT    FF    Sign-off limit  Run
 ==============  =====  ====  ====  ====  ==============  ========
-``clk_core``    func   13.1  14.0  13.8  62.5            rec, t28
-``clk_fabric``  func   32.7  23.6  18.4  100             rec, t28
-``shift_ph0``   shift  45.6  27.1  18.0  250             rec, t28
+``clk_core``    func   15.7  15.8  17.4  62.5            rec, t37
+``clk_fabric``  func   33.3  21.5  15.2  100             rec, t37
+``shift_ph0``   shift  23.5  18.3  16.8  250             rec, t37
 slice ``clk``   func   12.8  12.7  12.8  62.5            rec, c19
 ==============  =====  ====  ====  ====  ==============  ========
 
@@ -240,7 +244,7 @@ and M7, east and west pins on the horizontal layers M4 and M6. Rows of slices
 are counted from the north, and the channels between them are about 5.3 to
 5.5 um high.
 
-.. list-table:: Pins of run t28, from its final DEF
+.. list-table:: Pins of run t37, from its final DEF
    :header-rows: 1
 
    * - Edge
@@ -253,33 +257,33 @@ are counted from the north, and the channels between them are about 5.3 to
      - ``disp_``, in and out
      - 508
      - x 41.04 to 160.97, the spine and the inner half of each slice beside it
-     - x 82.7 to 118.5
-     - 298 on M5, 210 on M7
+     - x 82.8 to 118.7
+     - 291 on M5, 217 on M7
    * - south
      - ``iss_``
      - 664
      - x 41.04 to 160.97
-     - x 75.3 to 128.3
-     - 379 on M5, 285 on M7
+     - x 75.2 to 127.5
+     - 380 on M5, 284 on M7
    * - east
      - ``ld_``
      - 14
      - channel between rows 2 and 3, y 330.53 to 336.00
-     - y 330.5 to 335.9
-     - 9 on M4, 5 on M6
+     - y 330.5 to 335.8
+     - 10 on M4, 4 on M6
    * - west
      - ``ahb_``
      - 86
      - channel between rows 1 and 2, y 495.84 to 501.12
-     - y 495.9 to 501.0
-     - 50 on M4, 36 on M6
+     - y 495.9 to 500.5
+     - 49 on M4, 37 on M6
    * - west
      - ``clk_core``, ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``,
        ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_phase``
      - 15
      - channel between rows 2 and 3, y 330.53 to 336.00
      - y 330.5 to 335.9
-     - 8 on M4, 7 on M6
+     - 9 on M4, 6 on M6
    * - west
      - ``scan_out``
      - 8
@@ -302,7 +306,7 @@ alternating VDD and VSS along rows and columns: 5 columns by 16 rows, 40 of
 each net, centred on the die with a VDD bump at (21.0, 33.2) in the south-west
 corner. Each bump lands on the M9 straps of its net under its 16 um pad.
 ``signoff/iq_top_bumps.toml`` lists the feed points (336 for VDD and 360 for
-VSS in the IR check of t28) and is the supply of that check. It is written
+VSS in the IR check of t37) and is the supply of that check. It is written
 from the top's grid by ``flow/iq_top/bumps.tcl`` (``make top-bumps``).
 
 The static IR drop is held to 3% per rail at 1.25 times the power of each
@@ -321,9 +325,9 @@ those pins to the cell rails.
      - Run
    * - top
      - 1.8
-     - 1.021, 1.034 (91.0 mW at TT)
-     - 0.555, 0.363 (66.5 mW at TT)
-     - rec on t28
+     - 0.766, 1.038 (91.1 mW at TT)
+     - not measured
+     - rec on t37
    * - slice
      - 0.6
      - 0.254, 0.244 (9.34 mW at TT)
@@ -331,19 +335,22 @@ those pins to the cell rails.
      - rec on c19
    * - both, at 1.25 times the power
      - 3.0
-     - 1.593, 1.597
-     - 0.914, 0.659
-     - rec on c19 and t28
+     - 1.274, 1.602
+     - not measured
+     - rec on c19 and t37
 
 The block's virus power counts each slice with the power of the slice's own
-run. The results per rail and workload are in *Leuser-IQ results*, section
+run. The top's shift workload is the locked top testbench's shift run, which
+fails on the final netlist where it expects E0 two core edges early, so the
+sign-off takes no activity from it; on t28 that workload drew 66.5 mW, with
+0.555% and 0.363% on VDD and VSS. The results per rail and workload are in *Leuser-IQ results*, section
 Static IR drop.
 
 The virus figures are taken over the stretch of the run in which every slice
 picks in every cycle, 275.3 to 335.3 ns at the top (48 core cycles) and 11.6
 to 4,001.6 ns in the slice's own run (rec). Over the whole top run the bench
 gives 6.1 picks per cycle; the drop over that whole run was not measured on
-t28.
+t37.
 
 
 Scan
@@ -361,7 +368,7 @@ passes through the top's own segment j on phase 0 and then chain j of slices
 0, 4, 1, 5, 2, 6, 3 and 7, in that order, so it crosses from one phase to the
 next three times and never back. A lockup latch in the top sits at each
 crossing, after slices 4, 5 and 6, 24 latches in all. The latches add no shift
-stage. The chains of the t28 and c19 netlists are 4,922 to 4,931 flops long, and
+stage. The chains of the t37 and c19 netlists are 4,922 to 4,931 flops long, and
 chains 2, 5 and 7 are inverted. Chain definitions below gives the format and the
 length of each chain, and ``make chains-check`` checks them against a shift
 simulation of the final netlists.
@@ -419,13 +426,20 @@ specification, section AHB-Lite registers.
 Open
 ----
 
+- The top's power and IR drop in continuous shift are not measured on t37,
+  because their workload, the locked top testbench's shift run, expects a
+  burst's first E0 two core edges earlier than the interface specification
+  gives it, and fails.
+- The top's timing model lacks ``scan_mode``'s setup and hold against the
+  rising edge of ``clk_fabric`` (Top views against the layout), and
+  ``make handoff`` fails on them.
 - The slice's timing model is up to 2.9 ps optimistic on setup at 30 ps of
   pin slew and 6.6 ps at 100 to 140 ps, on up to 228 of 1,566 setup arcs a
   corner (``make handoff-slice-views-check`` fails; Slice model against the
   layout, below). The top's sign-off reads it; timed with the model's check
   tables filled from the timer, the 1.1 top (t24) kept its worst setup slack
   at +77.89 ps and its worst hold slack at +12.17 ps, and the worst path
-  into a slice input lost 0.10 ps. This was not repeated on t28.
+  into a slice input lost 0.10 ps. This was not repeated on t37.
 - The stretch of the virus in which every slice picks in every cycle lasts
   only 48 core cycles (60 ns), so the window's power and IR drop are averaged
   over that short time.
@@ -630,10 +644,12 @@ The macro's size and origin must match the bounding box of the GDS cell to
 1 nm. The supply pins ``VDD`` and ``VSS`` have no label in the GDS and are not
 compared.
 
-Results on the present layout (t28 with the slice of c19), measured by
+Results on the present layout (t37 with the slice of c19), measured by
 ``make handoff`` on the record run's layouts, as the worst difference of
 model less layout in ps at points 0 to 4, with the number of arcs at each
-point. Every arc is within the tolerance at every corner and point:
+point. Every arc of the model is within the tolerance at every corner and
+point, but the comparison fails: the layout holds two checks of
+``scan_mode`` that the model lacks (below).
 
 .. list-table::
    :header-rows: 1
@@ -644,30 +660,37 @@ point. Every arc is within the tolerance at every corner and point:
      - TT
      - FF
    * - setup
-     - 941
-     - 0.00, -0.48, +0.87, -1.14, -0.75
-     - 0.00, -0.43, +0.54, -1.10, -0.34
-     - 0.00, -0.44, -0.77, -0.75, -0.42
+     - 942
+     - 0.00, -0.37, +0.87, -1.14, -0.30
+     - 0.00, -0.42, +0.80, -1.11, -0.45
+     - 0.00, -0.39, -0.82, -0.75, -0.31
    * - hold
-     - 943
-     - 0.00, +0.44, -0.92, +1.13, +0.67
-     - 0.00, +0.40, -0.51, +1.10, +0.35
-     - 0.00, +0.39, +0.69, +0.74, +0.42
+     - 944
+     - 0.00, +0.35, -0.87, +1.12, +0.26
+     - 0.00, +0.39, +0.56, +1.08, +0.44
+     - 0.00, +0.40, +0.75, +0.74, +0.51
    * - clock-to-output, late
      - 1,638
-     - +1.56, -1.87, -2.44, +2.19, +2.56
-     - +1.20, -1.54, -1.11, +1.48, +1.78
-     - +0.96, -1.53, -0.99, +0.94, +1.17
+     - +1.74, -1.65, -3.25, +1.22, +1.59
+     - +1.64, -1.68, -1.14, +0.93, +1.20
+     - +1.63, -1.86, -1.27, +0.80, +0.96
    * - clock-to-output, early
      - 1,638
-     - -1.52, -2.46, -3.09, +1.52, +1.87
-     - -1.45, -2.02, -1.74, -1.20, +1.19
-     - -1.12, -2.09, -1.54, -0.93, -0.71
+     - -1.62, -2.29, -3.82, -1.17, -0.83
+     - -1.19, -2.21, -2.20, -1.07, -0.79
+     - +1.18, -2.29, -1.95, -1.11, -0.91
 
 The clock-to-output figures beyond 2 ps are within 0.5% of delays near
 1,000 ps. The setup and hold arcs include ``scan_mode``, which is timed in
-func mode, and its check against the falling edge of ``clk_fabric`` at the
-fabric clock mux's release register. Against the writer's own tables, at the
+func mode, and its checks against the falling edge of ``clk_fabric`` at the
+fabric clock mux's release register. The layout also holds a setup and a
+hold check of a falling ``scan_mode`` against the rising edge of
+``clk_fabric``, at the mux's gate, which the release register's set now
+reaches with ``clk_fabric`` as data; the model's writer leaves them out, at
+every corner, and the comparison fails on those two arcs at each point.
+``scan_mode`` is asynchronous to ``clk_fabric``, and the interface
+specification gives the window around its changes instead (Scan shift), so
+no chip-level timing of those two arcs can stand for it. Against the writer's own tables, at the
 writer's index points, the filling moved setup figures by up to +6.4 ps
 (``disp_class[16]`` at the table's largest data port slew, about 274 ps, at
 every corner) and the hold figures of ``scan_mode``'s fall against
@@ -675,7 +698,7 @@ every corner) and the hold figures of ``scan_mode``'s fall against
 On 1.1 (t24), a probe run by hand with the same scripts, and not part of the
 check, found every arc within the tolerance at every corner at 120/120 ps
 and 40 fF, 280/280 ps and 40 fF, 0/200 ps and 4 fF, and 200/0 ps and 4 fF;
-it was not repeated on t28.
+it was not repeated on t37.
 
 With the writer's tables as written, the comparison failed on the 1.1 layout
 (the release run's ``make handoff``, at commit 7436b86), with every other arc
@@ -703,7 +726,7 @@ comparison with the writer's tables then passed at every corner, setup within
 +1.21 ps. t25 is not the released layout: it had sign-off's slack, electrical
 and clocks groups only, and costs 286 cells (``runs/release_1_1.rst``).
 
-Every port is on both sides, and the abstract matches the GDS on t28: its
+Every port is on both sides, and the abstract matches the GDS on t37: its
 1,295 signal pins are labelled in the GDS, each on the same rectangle, and the
 macro is 202.014 by 666.36 um at the origin, as the GDS cell is.
 
@@ -798,7 +821,7 @@ hardly moved: setup +77.89 ps in func mode at SS (sign-off reports
 +77.5 ps) and +182.52 against +182.48 ps in shift mode, hold +12.17 ps at FF
 in both modes, and the worst setup slack of any path into a slice input
 went from +117.56 to +117.46 ps. These slacks are of the 1.1 top (t24), and
-the probe was not repeated on t28. The slice c19 keeps its written model,
+the probe was not repeated on t37. The slice c19 keeps its written model,
 which the top's sign-off reads; filling it in the slice's flow changes the
 top's sign-off inputs and needs a record run and a release run of its own.
 

@@ -191,3 +191,36 @@ extracted parasitics:
   asynchronous to ``clk_fabric``.
 - The scan enable register's worst setup at SS is +588.4 ps, to the
   ``scan_en`` pin of slice 4.
+
+Record sign-off of t37 (73c56b9)
+--------------------------------
+
+One ``SIGNOFF_RECORD=1 make signoff`` in a clean clone of 73c56b9, with
+``build/`` an empty folder and an empty HOME, 92 minutes, peak 23.0 GB. The
+slice came out as c19 and the top as t37, both final DEFs equal to the trial
+build's but for date stamps. The clone had no locked copy beside it, so the
+lock group was not applicable there; ``signoff lock`` passes in the project.
+Excerpts are in runs/excerpts/signoff_73c56b9/.
+
+- ``iq_slice`` virus and shift: SIGNOFF PASS, 27 passed each.
+- ``iq_top`` virus: SIGNOFF FAIL on coverage, with bench, gatesim and mutants
+  open; 24 groups passed (setup +51.8 ps at SS, hold +2.8 ps at FF, power
+  91.1 mW, IR drop 0.766% VDD and 1.038% VSS, crossings 16 of 16).
+- ``iq_top`` shift: SIGNOFF FAIL on coverage, power and ir, with the same
+  three open; 22 groups passed. Coverage runs only once every bench run
+  passes, and power and ir take their activity from the shift run
+  (``the workload test=shift fails on the final netlist``). Those rows were
+  added to the pending list after the run (a8b913f, 64db02c); a run of the
+  lock, design, bench and coverage groups at a8b913f gave coverage OPEN.
+- Own checks: 14 of 17 steps passed; ``targets`` failed on the slice's
+  placed cells alone (55,349; the top's 23,662 met 24,000), and the two top
+  runs failed as above. Flat timing +43.2 ps setup at SS and +12.1 ps hold
+  at FF; the shift-mode check passed on the RTL and the final netlists.
+
+``make handoff HANDOFF_RUN=t37`` on those layouts failed its model
+comparison at every corner on ten arcs: a falling ``scan_mode``'s setup and
+hold against the rising edge of ``clk_fabric`` are on the layout, at the
+fabric mux's gate, and not in the model that the layout tool writes. Every
+arc of the model was within the tolerance at every point, and the abstract
+passed. Not tried: filling those two checks into the model. The manifest
+was not written.

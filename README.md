@@ -35,74 +35,83 @@ from pin to first cell, and `make handoff` at 7436b86 failed on them
 `build/` rebuilt both layouts and the hand-off from nothing in 20 minutes,
 equal to these but for the date stamps in the GDS.
 
-Since 1.1, three faults of the top are repaired (runs/top_reset_and_scan.rst):
-a short core reset no longer lets a write answered ERROR take effect, a
-`scan_mode` change with `clk_fabric` high no longer clocks the fabric
-registers, and `scan_en` and `scan_mode` are now timed. The repaired design
-is **signed off** at commit 8f7dfb1: one `SIGNOFF_RECORD=1 make signoff` in a
-clean checkout of that commit rebuilt both levels (slice run c19, as in 1.1,
-and top run t28) and gave SIGNOFF PASS for `iq_slice` and `iq_top` in both
-workloads, and every own check passed except the two 1.1 targets for placed
-cells, which stand in `signoff/pending`. That run wrote the record in
-runs/signoff.csv, and `make handoff` on its layouts passed (26 views). One
-`SIGNOFF_RELEASE=1 make signoff` in a clean checkout of commit b11985f then
-rebuilt the same final DEF of both levels and gave SIGNOFF PASS with the
-release bars for both levels in both workloads, every figure within that
-record, with the same own checks (runs/top_reset_and_scan.rst, excerpts in
-runs/excerpts/release_b11985f/). A checkout of b11985f rebuilds the repaired
-design. It has no release number, and 1.1 stays the last numbered release.
+Since 1.1, five faults of the top are repaired: a short core reset no longer
+lets a write answered ERROR take effect, a `scan_mode` change no longer adds
+or removes a rising edge of `clk_fabric` at the fabric registers at either
+level of that clock (runs/top_reset_and_scan.rst,
+runs/top_fabric_and_scan_enable.rst), and a register now drives every
+scan-enable pin, whose tree the sign-off times over the two core cycles that
+the burst start gives it. The last state signed off is commit 8f7dfb1 (top
+run t28, release run at b11985f), which has the two faults of the fabric
+clock and the scan enable.
+
+The design as it stands is **not signed off**. One `SIGNOFF_RECORD=1 make
+signoff` in a clean checkout of commit 73c56b9 rebuilt both levels (slice run
+c19, as before, and top run t37) and gave SIGNOFF PASS for `iq_slice` in both
+workloads. For `iq_top` it gave SIGNOFF FAIL in both workloads, with every
+group passed but those that rest on the locked top testbench: its run
+`shift` expects a burst's first E0 at the first core edge with `scan_en`
+high, which the repaired top gives two edges later, so that run fails, and
+with it gate-level simulation, mutants, coverage, and the power and IR drop
+of the shift workload, whose activity comes from that run. Bench, gate-level
+simulation and mutants stood open under their rows of `signoff/pending`;
+coverage and the shift workload's power and IR drop were added there after
+the run, so the top's verdict is now open until the bench follows the
+interface specification. Every own check passed except the slice's placed
+cells, a 1.1 target. That run wrote runs/signoff.csv. `make handoff` on its
+layouts fails one comparison of the top's timing model (Open, below).
 
 ## Targets and results
 
 Layout, sign-off and bench figures come from the record run at commit
-8f7dfb1 (runs c19 and t28, runs/top_reset_and_scan.rst, excerpts in
-runs/excerpts/signoff_8f7dfb1/). The virus's power and IR drop are taken
+73c56b9 (runs c19 and t37, runs/top_fabric_and_scan_enable.rst, excerpts in
+runs/excerpts/signoff_73c56b9/). The virus's power and IR drop are taken
 over the stretch of the run in which every slice picks every cycle.
 
-| Target | Specification | Measured (record run at 8f7dfb1) | Run |
+| Target | Specification | Measured (record run at 73c56b9) | Run |
 |---|---|---|---|
 | Sustained picks per cycle | at least 6.0 | 6.0 | top bench `sustained` |
 | Peak picks per cycle | 8 | 8 | top bench `peak` |
 | Local dependent gap | at most 1 cycle | 1 | top bench `chains`, slice bench `local_gap` |
 | Remote dependent gap | at most 4 cycles | 4 | top bench `chains` |
 | Cells per slice | about 26,000 | 45,288 after synthesis, 55,349 placed (1.1 target 53,000: missed) | c19 |
-| Cells in the top | about 15,000 | 11,434 after synthesis, 24,742 placed (1.1 target 24,000: missed) | t28 |
-| Setup at SS, 40 ps uncertainty | slack at least 0 | slice +28.7 ps; top +77.1 ps; flat +43.2 ps | c19, t28, flat |
-| Hold at SS and FF, 8 ps, both modes | slack at least 0 | slice +10.3 ps; top +11.6 ps; flat +12.1 ps | c19, t28, flat |
-| SLVT share | at most 25% of cells | 6.95% of the whole design (slice 6.38%, top 17.01%) | targets |
-| Port budgets | dispatch 550, issue 500, load pipe 625, AHB 900 ps | in the constraints; sign-off's sdc, clocks and slack checks pass | c19, t28 |
-| Hold buffers | under 8% of cell area | 2.08% of the whole design; slice 1.84%, top 6.98% | targets |
-| Static IR drop at 1.25 times power | at most 3% (slice 0.6%, top 1.8% at the workload's power) | slice 0.254% virus, 0.176% shift; top 1.034% virus, 0.555% shift; both levels at 1.25 times 1.597% virus, 0.914% shift | c19, t28 |
-| Virus power of the top with its slices | below 1.0's 93.7 mW (1.1 target) | 91.0 mW, of which the top's own 16.4 mW; slice 9.34 mW | t28, c19 |
+| Cells in the top | about 15,000 | 11,397 after synthesis, 23,662 placed (1.1 target 24,000: met) | t37 |
+| Setup at SS, 40 ps uncertainty | slack at least 0 | slice +28.7 ps; top +51.8 ps; flat +43.2 ps | c19, t37, flat |
+| Hold at SS and FF, 8 ps, both modes | slack at least 0 | slice +10.3 ps; top +2.8 ps; flat +12.1 ps | c19, t37, flat |
+| SLVT share | at most 25% of cells | 6.85% of the whole design (slice 6.38%, top 15.51%) | targets |
+| Port budgets | dispatch 550, issue 500, load pipe 625, AHB 900 ps | in the constraints; sign-off's sdc, clocks and slack checks pass | c19, t37 |
+| Hold buffers | under 8% of cell area | 2.06% of the whole design; slice 1.84%, top 6.43% | targets |
+| Static IR drop at 1.25 times power | at most 3% (slice 0.6%, top 1.8% at the workload's power) | slice 0.254% virus, 0.176% shift; top 1.038% virus, shift not measured (the workload run fails); both levels at 1.25 times 1.602% virus | c19, t37 |
+| Virus power of the top with its slices | below 1.0's 93.7 mW (1.1 target) | 91.1 mW, of which the top's own 16.4 mW; slice 9.34 mW | t37, c19 |
 | Channels between slices | at most 10 um | 5.47 um | targets |
 | Scan chains per slice | eight, within 5% | eight, balanced within 0.17% | targets |
 | Lockup latches | at every phase crossing | 24 of 24 crossings | targets |
 | Shift through every chain | all four phases | eight chains of the final netlists, aligned by `scan_phase` alone, with a burst stopped and restarted; lengths equal to the chain definitions | shift simulation, chain check |
-| Shift clocks across mode changes | bursts of whole periods, no slice clock edge at a mode change (interface specification, Scan shift) | on the RTL and on the final netlists of both levels, with the chains loaded through `scan_in` | shift-mode check |
+| Shift clocks across mode changes | bursts of whole periods, no slice clock edge at a mode change, scan-enable pins settled two core edges before use, no fabric clock edge added or lost (interface specification, Scan shift) | on the RTL and on the final netlists of both levels, with the chains loaded through `scan_in` | shift-mode check |
 | Control outputs after reset | never unknown | none unknown on the final netlists | four-state check |
-| Outline at RTL freeze | slice at most 12,775 um², top at most 134,615 um² | 12,774 um² and 134,615 um² | c19, t28 |
+| Outline at RTL freeze | slice at most 12,775 um², top at most 134,615 um² | 12,774 um² and 134,615 um² | c19, t37 |
 
-The releases and the repaired design, from their record files
+The releases and the later designs, from their record files
 (runs/record_1_1.rst for 1.0 and 1.1; the 1.1 release run gave the same
 figures):
 
-| Figure | 1.0 (c07, t13) | 1.1 (c19, t24) | repaired (c19, t28) |
-|---|---|---|---|
-| Placed cells: slice, top, whole block | 56,735; 38,115; 491,995 | 55,349; 24,306; 467,098 | 55,349; 24,742; 467,534 |
-| Virus power: top with slices, the top's own, slice | 93.7; 19.6; 9.26 mW | 90.7; 16.1; 9.34 mW | 91.0; 16.4; 9.34 mW |
-| Setup at SS: slice, top, flat | +12.8; +53.0; +14.8 ps | +28.7; +77.5; +43.2 ps | +28.7; +77.1; +43.2 ps |
-| Hold: slice, top, flat | +11.6; +9.3; +10.6 ps | +10.3; +12.0; +10.1 ps | +10.3; +11.6; +12.1 ps |
+| Figure | 1.0 (c07, t13) | 1.1 (c19, t24) | signed off at 8f7dfb1 (c19, t28) | present (c19, t37) |
+|---|---|---|---|---|
+| Placed cells: slice, top, whole block | 56,735; 38,115; 491,995 | 55,349; 24,306; 467,098 | 55,349; 24,742; 467,534 | 55,349; 23,662; 466,454 |
+| Virus power: top with slices, the top's own, slice | 93.7; 19.6; 9.26 mW | 90.7; 16.1; 9.34 mW | 91.0; 16.4; 9.34 mW | 91.1; 16.4; 9.34 mW |
+| Setup at SS: slice, top, flat | +12.8; +53.0; +14.8 ps | +28.7; +77.5; +43.2 ps | +28.7; +77.1; +43.2 ps | +28.7; +51.8; +43.2 ps |
+| Hold: slice, top, flat | +11.6; +9.3; +10.6 ps | +10.3; +12.0; +10.1 ps | +10.3; +11.6; +12.1 ps | +10.3; +2.8; +12.1 ps |
 
 "targets", "flat", "shift simulation", "chain check", "shift-mode check" and
 "four-state check" are the project's own checks (doc/checks.rst), run by
 `make signoff` on the final layouts. The timing and IR tables per mode,
 corner and rail, and the worst paths, are in doc/results.rst, generated by
-`make results` from the reports of the record run at 8f7dfb1. The slice's size is
+`make results` from the reports of the record run at 73c56b9. The slice's size is
 explained in runs/entries.rst, the placed cells of both levels by class in
 runs/placed_cells.rst (1.0) and runs/area_recovery.rst (1.1): the function
 needs about 45,000 cells a slice at the floor of 24 entries, 75% over the
-estimate, and the placed total is 467,534 (eight slices of 55,349 and the
-top's 24,742) against the estimate of 223,000.
+estimate, and the placed total is 466,454 (eight slices of 55,349 and the
+top's 23,662) against the estimate of 223,000.
 
 The runs are listed in [runs/](runs/README.rst), with a record of each run that
 decided something.
@@ -151,7 +160,8 @@ with a peak of 26 GB in the top's virus run, 171 minutes for the 1.1 record
 run, with a peak of 24.8 GB, and 199 minutes for the 1.1 release run, with a
 peak of 23.9 GB, beside a CI run and a trial layout, and 86 minutes for the
 record run of the repaired design at 8f7dfb1, with a peak of 24.4 GB, and
-88 minutes for its release run at b11985f, with a peak of 23.8 GB. `SIGNOFF_RECORD=1` renews
+88 minutes for its release run at b11985f, with a peak of 23.8 GB, and 92
+minutes for the record run at 73c56b9, with a peak of 23.0 GB. `SIGNOFF_RECORD=1` renews
 runs/signoff.csv from the runs, and `SIGNOFF_RELEASE=1` runs the four
 sign-off runs with the release bars (`--release`), which compare their
 figures with runs/signoff.csv and allow nothing open.
@@ -197,30 +207,38 @@ slice bench) changed it since.
 
 ## Open
 
+- The locked top testbench's run `shift` expects a burst's first E0 at the
+  first core edge at which `scan_en` is sampled high. The top starts it two
+  core edges later, once its scan enable register has reached every
+  scan-enable pin (interface specification, Scan shift), so that run fails
+  there, and with it the gate-level runs and the mutant runs, which all
+  stand in `signoff/pending` until the bench follows. The run's scan_mode
+  changes with `clk_fabric` low and high pass.
+- The fabric clock mux's release register is set and cleared by `scan_mode`,
+  which is asynchronous to `clk_fabric`, so no timer check holds the window
+  that the interface specification gives (no rising edge of `clk_fabric`
+  within 400 ps of a change of `scan_mode`). A layout-tool session on t37
+  found the set or clear at the mux's gate at most 175 ps (SS) after the
+  clock edge would reach it (runs/top_fabric_and_scan_enable.rst).
 - The sign-off reads `scan_mode`'s functional window against the mean clock
   arrival of the port registers, which moves with the clock tree, while the
   constraints give it from `clk_core` at the pin. The entry in
   `signoff/iq_top_scan_mode_layout.toml` (400 to 410 ps) is the part of the
-  window that every corner shares on t28 (395.2 to 419.8 ps), and a tree
+  window that every corner shares on t37 (396.8 to 423.4 ps), and a tree
   whose arrivals move by more than about 10 ps needs new bounds.
-- The sign-off holds the scan-enable pins of the registers, gates and slices
-  at 1 in shift mode, so it does not time `scan_en` to them. Layout-tool
-  sessions on t28 with those pins freed found that `scan_en` needs 2.05 ns
-  ahead of a burst's first E0 at SS to reach slices 0 and 4, and that,
-  falling at the earliest moment its port budget allows after the last E3,
-  it reaches slices 3 and 7 up to 42 ps (FF) before their last shift has
-  been held. The interface specification now asks the tester for 2.1 ns
-  ahead of E0 and for `scan_en` to stay 1 until 200 ps after the last E3
-  (was 2.0 ns and no hold after E3, read on t27). The shift-term select of
-  each clock mux is not checked by the timer. On t28 at SS `scan_mode`, at
-  the end of its window, reaches each by 1,297 ps after the rising edge
-  before the window, 181 ps before the earliest phase output can rise at the
-  next core edge (1,478 ps), and 18 ps before that core edge, less the
-  uncertainty, reaches the mux's functional gate (on t27 the latter was
-  about 140 ps). A rising select with the phases at rest changes no clock,
-  so the first of these is the margin that counts, and no check holds it.
-- The top's hold cells (6.98% of its cell area on t28, 6.93% on t24) were not
-  traced on t28.
+- `make handoff` fails on t37: the timing model that the layout tool writes
+  holds `scan_mode`'s setup and hold against the falling edge of
+  `clk_fabric` (the fabric mux's release register), but not the checks
+  against its rising edge that the layout shows at the mux's gate, where the
+  register's set now takes `clk_fabric` as data. `scan_mode` is asynchronous
+  to `clk_fabric`, and the interface specification gives its window instead.
+  Every other arc and the abstract matched the layout; the other views were
+  written.
+- The layout's sessions pick the register that the port budgets count from
+  by its earliest clock arrival (`flow/iq_top/port_reference.tcl`), and the
+  sign-off by its arrival midway between earliest and latest. On t37 the two
+  picks differ for the AHB inputs: the ECO stage left 12.1 ps of hold at FF,
+  and the sign-off reads +2.8 ps on `ahb_hwdata[8]`.
 - The top's timing model is held to the layout at port slews up to 60 ps. A
   probe at 120 ps and 40 fF found one setup arc 2.03 ps optimistic and one
   hold arc 2.38 ps pessimistic at SS, between the tables' index points at 80
@@ -233,16 +251,17 @@ slice bench) changed it since.
   c19. With its check tables filled from the timer, as the top's are, it
   passed at every corner and point, and the 1.1 top (t24) timed with it kept
   its worst setup (+77.89 ps at SS in that session) and hold (+12.17 ps at
-  FF) slacks, which was not repeated on t28;
+  FF) slacks, which was not repeated on t37;
   the worst path into a slice input lost 0.10 ps (doc/integration.rst, Slice
   model against the layout). Flat timing reads no slice model. The 1.1
   slice keeps the model that its sign-off read.
-- Two 1.1 targets are missed and stand in `signoff/pending` with their
-  attempts: the slice's placed cells (55,349 against 53,000) and the top's
-  (24,742 in t28, 24,306 in 1.1's t24, against 24,000) (runs/area_recovery.rst).
-- Three top mutants survive (29 of 30 and 18 of 20 caught). Each sits in
-  load-only state of a slice that never receives loads, which no port of the
-  top can show (doc/checks.rst, Top tests that reach every entry).
+- One 1.1 target is missed and stands in `signoff/pending` with its
+  attempts: the slice's placed cells (55,349 against 53,000)
+  (runs/area_recovery.rst).
+- Three top mutants survived in the last run of the mutants that passed
+  (29 of 30 and 18 of 20 caught). Each sits in load-only state of a slice
+  that never receives loads, which no port of the top can show
+  (doc/checks.rst, Top tests that reach every entry).
 - The top's virus stretch, in which every slice picks every cycle, lasts 48
   cycles: six dispatch lanes cannot refill eight slices that each pick once a
   cycle. Over the whole run the top averages 6.1 picks per cycle.
