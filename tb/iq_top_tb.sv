@@ -3215,7 +3215,7 @@ module iq_top_tb;
       fail($sformatf("%s: AHB outputs %h changed %s, %h after E0", name, ahb_outputs(), when, bus_at_e0));
   endfunction
 
-  // Called just after a falling edge, with scan_mode high and the phases at rest
+  // Called with clk_core low, scan_mode high and the phases at rest
   task automatic shift_burst(int periods, string name);
     bit toggled;
     int found = 0;
@@ -3223,11 +3223,19 @@ module iq_top_tb;
     logic [7:0] out_e1;
 
     phase_seen = scan_phase;
+    bus_at_e0 = ahb_outputs();
     scan_en = 1'b1;
 
-    // A period starts at the first edge with scan_mode and scan_en high
+    // The first period starts at the third of three core edges in a row with scan_mode and scan_en
+    // high, so no phase rises at the first two
+    for (int k = 1; k < 3; k++) begin
+      shift_edge(toggled);
+      if (toggled) fail($sformatf("%s: scan_phase toggled at edge %0d of the burst, before E0", name, k));
+      check_held(name, $sformatf("at edge %0d of the burst, before E0", k));
+      move_address();
+    end
     shift_edge(toggled);
-    if (!toggled) fail($sformatf("%s: scan_phase did not toggle at the first edge of the burst", name));
+    if (!toggled) fail($sformatf("%s: scan_phase did not toggle at the third edge of the burst", name));
     while (found < periods) begin
       if (toggled) begin
         if (found > 0 && since != 4) fail($sformatf("%s: scan_phase toggled %0d core edges after the previous E0", name, since));
@@ -3273,11 +3281,34 @@ module iq_top_tb;
 
   // MODE CHANGE WITH THE FABRIC CLOCK HIGH
   // scan_mode is set and cleared while clk_core is low and the phases are at
-  // rest, and clk_fabric is high in the first cycle of an ERROR response. No
-  // flop may see an edge, so the response keeps both of its cycles.
+  // rest, and clk_fabric is high in the first cycle of an ERROR response,
+  // 400 ps or more after its rising edge. No flop may see an edge, so the
+  // response keeps both of its cycles.
   real core_fall_ns = 0.0;
 
   always @(negedge clk_core) core_fall_ns = $realtime;
+
+  // MODE CHANGE MOMENTS
+  // scan_mode changes 100 to 400 ps after a falling edge of clk_core, and no rising edge of
+  // clk_fabric may come within 400 ps of a change. The fabric clock here has a fixed period of
+  // 2 ns, so its next rising edge is known. span is the time until the change back, if any.
+  real fabric_last_rise_ns = -10.0;
+
+  always @(posedge clk_fabric) fabric_last_rise_ns = $realtime;
+
+  function automatic bit mode_change_allowed(real span);
+    return clk_core === 1'b0 && $realtime - core_fall_ns >= 0.1 && $realtime + span - core_fall_ns <= 0.4
+        && $realtime - fabric_last_rise_ns >= 0.4 && fabric_last_rise_ns + 2.0 - ($realtime + span) >= 0.4;
+  endfunction
+
+  task automatic mode_change_moment();
+    int steps = 0;
+    while (!mode_change_allowed(0.0) && steps < 10000) begin
+      #0.01;
+      steps++;
+    end
+    if (steps == 10000) fail("no moment for a scan_mode change in 100 ns");
+  endtask
 
   task automatic mode_changes_fabric_high();
     logic [31:0] data;
@@ -3286,7 +3317,7 @@ module iq_top_tb;
     int blips = 0;
     real fabric_rise_ns;
 
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 24 && blips < 8; i++) begin
       fork
         ahb_access(1'b0, REG_ID + 12'd1, 3'd2, 32'h0, 2'b10, data, resp, waits);
         begin
@@ -3295,10 +3326,9 @@ module iq_top_tb;
             #0.01;
           end while (ahb_hresp !== 1'b1 || ahb_hreadyout !== 1'b0);
           fabric_rise_ns = $realtime - 0.01;
-          while (!(clk_core === 1'b0 && clk_fabric === 1'b1 && $realtime - core_fall_ns < 0.45)
-                 && $realtime - fabric_rise_ns < 0.85)
+          while (!(clk_fabric === 1'b1 && mode_change_allowed(0.05)) && $realtime - fabric_rise_ns < 0.95)
             #0.01;
-          if (clk_core === 1'b0 && clk_fabric === 1'b1 && $realtime - core_fall_ns < 0.45 && $realtime - fabric_rise_ns < 0.85) begin
+          if (clk_fabric === 1'b1 && mode_change_allowed(0.05)) begin
             scan_mode = 1'b1;
             #0.05;
             scan_mode = 1'b0;
@@ -3315,23 +3345,22 @@ module iq_top_tb;
 
   // MODE CHANGE WITH THE FABRIC CLOCK LOW
   // The same change while clk_fabric is low, 100 to 400 ps after a falling
-  // edge of clk_core, just before the fabric edge that samples a LATENCY write,
-  // or in the second half of the first cycle of an ERROR response. No flop may
-  // see an edge or lose one, so the write takes effect and the response keeps
-  // its two cycles.
+  // edge of clk_core and 400 ps or more before the fabric edge that samples a
+  // LATENCY write, or in the second half of the first cycle of an ERROR
+  // response. No flop may see an edge or lose one, so the write takes effect
+  // and the response keeps its two cycles.
   real fabric_fall_ns = 0.0;
 
   always @(negedge clk_fabric) fabric_fall_ns = $realtime;
 
   function automatic bit mode_change_window();
-    return clk_fabric === 1'b0 && $realtime - fabric_fall_ns < 0.85 && clk_core === 1'b0
-        && $realtime - core_fall_ns >= 0.1 && $realtime - core_fall_ns <= 0.4;
+    return clk_fabric === 1'b0 && mode_change_allowed(0.05);
   endfunction
 
   // Called just after a falling edge of clk_fabric
   task automatic blip_fabric_low(output bit done);
     done = 1'b0;
-    while (!mode_change_window() && clk_fabric === 1'b0 && $realtime - fabric_fall_ns < 0.85)
+    while (!mode_change_window() && clk_fabric === 1'b0 && $realtime - fabric_fall_ns < 0.95)
       #0.01;
     if (mode_change_window()) begin
       scan_mode = 1'b1;
@@ -3351,8 +3380,8 @@ module iq_top_tb;
     int write_blips = 0;
     int error_blips = 0;
 
-    for (int i = 0; i < 8; i++) begin
-      value = (LATENCY_RESET & 32'h0FFF_FFFF) | (32'(i + 1) << 28);
+    for (int i = 0; i < 24 && write_blips < 8; i++) begin
+      value = (LATENCY_RESET & 32'h0FFF_FFFF) | (32'(i % 15 + 1) << 28);
       fork
         ahb_write(REG_LATENCY, value, resp);
         begin
@@ -3375,7 +3404,7 @@ module iq_top_tb;
     end
     set_latency(LATENCY_RESET);
 
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 24 && error_blips < 8; i++) begin
       fork
         ahb_access(1'b0, REG_ID + 12'd1, 3'd2, 32'h0, 2'b10, data, resp, waits);
         begin
@@ -3407,15 +3436,17 @@ module iq_top_tb;
     mode_changes_fabric_low();
 
     // scan_mode changes with clk_core low and the phases at rest
-    @(negedge clk_core);
+    mode_change_moment();
     shift_active = 1'b1;
     scan_mode = 1'b1;
     phase_seen = scan_phase;
     shift_edge(toggled);
     if (toggled) fail("scan_phase toggled in shift mode with scan_en low");
 
-    // Continuous shift of random data, a capture cycle and a second burst
+    // Continuous shift of random data, a capture cycle and a second burst. scan_en has been 0 at
+    // the last four core edges when scan_mode falls.
     shift_burst(700, "first burst");
+    mode_change_moment();
     scan_mode = 1'b0;
     phase_before = phase_seen;
     shift_edge(toggled);
@@ -3424,10 +3455,14 @@ module iq_top_tb;
     if ($isunknown(scan_phase)) fail("scan_phase unknown after the capture edge in functional mode");
     else if (scan_phase !== ~phase_before && scan_phase !== 1'b0)
       fail("scan_phase neither toggled nor cleared at the capture edge in functional mode");
+    // The capture lasts until the next moment allowed for the mode change
+    mode_change_moment();
     scan_mode = 1'b1;
+    phase_seen = scan_phase;
     shift_edge(toggled);
     if (toggled) fail("scan_phase toggled in shift mode after the capture");
     shift_burst(40, "second burst");
+    mode_change_moment();
     scan_mode = 1'b0;
     scan_in = '0;
 
