@@ -102,8 +102,12 @@ $(HANDOFF_TOP_VIEWS)/iq_top.lef: $(HANDOFF_TOP_WRITTEN)/iq_top_typ.lib
 # margins at the table's index points, timed on the routed top at the corner,
 # on the model's basis. The index keeps the writer's values and takes 120 ps
 # besides, halfway along the writer's widest step below 160 ps, where a
-# straight line across the step missed the timer by 2.4 ps; the writer's
-# other arcs and all else stay.
+# straight line across the step missed the timer by 2.4 ps. The writer
+# leaves out the setup and hold of a falling scan_mode against the rising
+# edge of clk_fabric, which the layout holds at the fabric clock mux; the
+# timer's margins give them, and they are added on the template of that
+# input's other checks against clk_fabric. The writer's other arcs and all
+# else stay.
 HANDOFF_MODEL_ADDED_SLEWS ?= 120
 
 $(HANDOFF_TOP_WRITTEN)/iq_top_%.points: $(HANDOFF_TOP_WRITTEN)/iq_top_%.lib $(ROOT)/scripts/model_tables.py $(ROOT)/scripts/handoff.mk
@@ -233,7 +237,10 @@ handoff-slice-views-check: $(HANDOFF_CHECK_DIR)/iq_slice_views.txt
 # match it, and copies of the model edited by the rule. The check tables'
 # filling gets the same model with margins for its points, whole, with a
 # line missing and without its end line, and with points that have an added
-# slew, on which the margins were not timed. The abstract cases are
+# slew, on which the margins were not timed, and with a check that the model
+# lacks, once of an input against a clock that the model checks it against
+# (added) and once of an input that the model does not check (refused).
+# The abstract cases are
 # copies of the top's own abstract, edited, against its own GDS. The good
 # case of each must pass, and each bad one must fail with the line named.
 VIEWS_BAD   := $(HANDOFF_CHECK_DIR)/bad
@@ -283,9 +290,13 @@ handoff-views-bad-inputs: $(HANDOFF_TOP_VIEWS)/iq_top.lef $(HANDOFF_TOP_GDS)
 	@sed '/^done$$/d' $(VIEWS_CASES)/model_tables.margins > $(VIEWS_BAD)/tables_cut.margins
 	@$(MODEL_TABLES) points $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/tables_added.points --add 20 > $(VIEWS_BAD)/tables_added_points.log 2>&1 || \
 		{ echo "NOT AS EXPECTED tables_added_points: see $(VIEWS_BAD)/tables_added_points.log"; echo tables_added_points >> $(VIEWS_BAD)/missed; }
+	@awk '{ print } /^point / { print "setup " $$2 " data_in[1] clk fall fall 20.000" }' $(VIEWS_CASES)/model_tables.margins > $(VIEWS_BAD)/tables_added_arc.margins
+	@awk '{ print } /^point / { print "hold " $$2 " ready_in clk rise rise 30.000" }' $(VIEWS_CASES)/model_tables.margins > $(VIEWS_BAD)/tables_unchecked_input.margins
 	$(call views_case,tables_good,PASS,^model tables: 8 check tables filled,$(MODEL_TABLES) tables $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/tables.points $(VIEWS_CASES)/model_tables.margins $(VIEWS_BAD)/tables_good.lib)
 	$(call views_case,tables_missing,FAIL,no margin for setup fall of data_in\[1\] from clk rise at point 3,$(MODEL_TABLES) tables $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/tables.points $(VIEWS_BAD)/tables_missing.margins $(VIEWS_BAD)/tables_missing.lib)
 	$(call views_case,tables_cut,FAIL,tables_cut.margins: no end line,$(MODEL_TABLES) tables $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/tables.points $(VIEWS_BAD)/tables_cut.margins $(VIEWS_BAD)/tables_cut.lib)
+	$(call views_case,tables_added_arc,PASS,^  added setup fall of data_in\[1\] from clk fall$$,$(MODEL_TABLES) tables $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/tables.points $(VIEWS_BAD)/tables_added_arc.margins $(VIEWS_BAD)/tables_added_arc.lib)
+	$(call views_case,tables_unchecked_input,FAIL,hold rise of ready_in from clk rise is timed. and the model has no check of ready_in against clk,$(MODEL_TABLES) tables $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/tables.points $(VIEWS_BAD)/tables_unchecked_input.margins $(VIEWS_BAD)/tables_unchecked_input.lib)
 	$(call views_case,tables_other_points,FAIL,model_tables.margins was timed on other points than .*tables_added.points,$(MODEL_TABLES) tables $(VIEWS_CASES)/views_model.lib $(VIEWS_BAD)/tables_added.points $(VIEWS_CASES)/model_tables.margins $(VIEWS_BAD)/tables_other_points.lib)
 
 	@cp $(HANDOFF_TOP_VIEWS)/iq_top.lef $(VIEWS_BAD)/abstract_good.lef

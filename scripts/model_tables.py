@@ -8,7 +8,11 @@ on inputs whose pin lies far from the first cell (the wire adds its own slew).
 This script keeps the writer's model and fills each check table with the
 margins that the timer gives at the table's index points
 (flow/iq_top/model_slews.tcl), on the writer's index values and any slews
-added to them:
+added to them. A check that the timer gives for an input against a clock that
+the model already checks it against, and that the writer left out, is added
+as a table of its own on the same template: the writer leaves out the checks
+of scan_mode against the rising edge of clk_fabric at the fabric clock mux,
+which the layout holds.
 
   points  MODEL OUT [--add SLEW ...]
           the points to time: every pair of a clock slew of each clock's
@@ -17,9 +21,11 @@ added to them:
           lists the indices and, for each point, the slew of every port
   tables  MODEL POINTS MARGINS OUT
           the model with every check table filled at the indices of the
-          points file, and its templates given those indices
+          points file, its templates given those indices, and every check
+          of the margins that the writer left out added
 
-Anything that does not fit (a check without a margin, an index that differs
+Anything that does not fit (a check without a margin, a margin of an input
+against a clock that the model has no check table for, an index that differs
 between the checks of one port or one clock, a template that another kind of
 table shares, a table of another shape, a file that ends early) stops the
 script with an error and no output.
@@ -36,6 +42,7 @@ class ModelError(Exception):
 
 CHECK_TYPES = {"setup_rising": ("setup", "rise"), "setup_falling": ("setup", "fall"),
                "hold_rising": ("hold", "rise"), "hold_falling": ("hold", "fall")}
+TIMING_TYPES = {value: key for key, value in CHECK_TYPES.items()}
 
 TEMPLATE = re.compile(r'^\s*lu_table_template\((\S+)\)\s*\{\s*$')
 PIN = re.compile(r'^\s*pin\("([^"]+)"\)\s*\{\s*$')
@@ -68,6 +75,7 @@ class Model:
         self.tables = []
         self.kept = {}
         self.references = {}
+        self.pin_ends = {}
         self.read()
 
     def where(self, number):
@@ -110,7 +118,7 @@ class Model:
             elif TIMING.match(line):
                 if pin is None:
                     raise ModelError("%s: timing group outside a pin" % self.where(number))
-                timing = {"pin": pin, "line": number}
+                timing = {"pin": pin, "line": number, "indent": re.match(r'\s*', line).group()}
                 timing_depth = depth
             elif timing is not None and depth == timing_depth + 1 and ATTRIBUTE.match(line):
                 attribute = ATTRIBUTE.match(line)
@@ -145,6 +153,7 @@ class Model:
                 check, edge = CHECK_TYPES[kind]
                 self.tables.append({
                     "pin": timing["pin"], "clock": timing["related_pin"], "check": check, "edge": edge,
+                    "timing_indent": timing["indent"],
                     "transition": match.group(1), "template": match.group(2),
                     "start": start, "end": end, "values_indent": re.match(r'\s*', lines[start]).group(),
                     "values": [numbers(row, self.where(start)) for row in rows]})
@@ -157,6 +166,7 @@ class Model:
             if timing is not None and depth <= timing_depth:
                 timing = None
             if pin is not None and depth <= pin_depth:
+                self.pin_ends[pin] = number
                 pin = None
             number += 1
         if depth != 0:
@@ -331,11 +341,33 @@ def write_tables(model, points_path, margins_path, out):
         if templates.setdefault(table["template"], new) != new:
             raise ModelError("%s: template %s would take two indices" % (model.path, table["template"]))
 
+    # The checks of the margins that the writer left out, each on the template
+    # of the input's other checks against the same clock
+    written = {(table["check"], table["pin"], table["clock"], table["edge"], table["transition"])
+               for table in model.tables}
+    pairs = {}
+    for table in model.tables:
+        pairs.setdefault((table["pin"], table["clock"]), table)
+    added = []
+    for key in sorted({(check, port, clock, edge, transition)
+                       for check, point, port, clock, edge, transition in margins}):
+        if key in written:
+            continue
+        check, port, clock, edge, transition = key
+        other = pairs.get((port, clock))
+        if other is None:
+            raise ModelError("%s: %s %s of %s from %s %s is timed, and the model has no check of %s against %s"
+                             % (margins_path, check, transition, port, clock, edge, port, clock))
+        added.append({"pin": port, "clock": clock, "check": check, "edge": edge, "transition": transition,
+                      "template": other["template"], "timing_indent": other["timing_indent"],
+                      "values_indent": other["values_indent"]})
+
     replaced = {}
     largest = {}
-    for table in model.tables:
+    inserted = {}
+    for table in model.tables + added:
         clock_index, data_index = templates[table["template"]]
-        old_clock, old_data = model.axes(table)
+        old_clock, old_data = (model.axes(table) if "values" in table else ([], []))
         values = []
         for clock_slew in clock_index:
             new_row = []
@@ -362,7 +394,31 @@ def write_tables(model, points_path, margins_path, out):
         text = [indent + "values(" + rows[0] + (",\\" if len(rows) > 1 else ");")]
         for position, row in enumerate(rows[1:], 1):
             text.append(indent + row + (",\\" if position < len(rows) - 1 else ");"))
-        replaced[table["start"]] = (table["end"], text)
+        if "values" in table:
+            replaced[table["start"]] = (table["end"], text)
+        else:
+            group = (table["pin"], table["clock"], table["check"], table["edge"])
+            inserted.setdefault(group, {})[table["transition"]] = (table, text)
+    # An added check is a timing group of its own at the end of its pin, with
+    # its rise constraint before its fall constraint
+    ends = {}
+    for (pin, clock, check, edge), tables in sorted(inserted.items()):
+        line = model.pin_ends[pin]
+        some = next(iter(tables.values()))[0]
+        outer = some["timing_indent"]
+        inner = outer + "  "
+        text = [outer + "timing() {", inner + 'related_pin : "%s";' % clock,
+                inner + "timing_type : %s;" % TIMING_TYPES[(check, edge)]]
+        for transition in ("rise", "fall"):
+            if transition in tables:
+                table, values = tables[transition]
+                text += [inner + "%s_constraint(%s) {" % (transition, table["template"])] + values + [inner + "}"]
+        text.append(outer + "}")
+        ends.setdefault(line, []).extend(text)
+    for line, text in ends.items():
+        if line in replaced:
+            raise ModelError("%s:%d: the end of a pin is also a replaced line" % (model.path, line + 1))
+        replaced[line] = (line, text + [model.lines[line]])
     for name, (clock_index, data_index) in templates.items():
         template = model.templates[name]
         for key, index in (("index_1", clock_index), ("index_2", data_index)):
@@ -387,6 +443,11 @@ def write_tables(model, points_path, margins_path, out):
     print("model tables: %d check tables filled from %s; kept as written: %s"
           % (len(model.tables), margins_path,
              ", ".join("%d %s" % (count, kind) for kind, count in sorted(model.kept.items())) or "none"))
+    if added:
+        print("model tables: %d check tables added that the writer left out:" % len(added))
+        for table in added:
+            print("  added %s %s of %s from %s %s" % (table["check"], table["transition"], table["pin"],
+                                                     table["clock"], table["edge"]))
     for kind in sorted(largest):
         change, pin, transition, clock_slew, data_slew = largest[kind]
         print("  largest %s change at the writer's points %+.2f ps: %s %s at clock slew %g ps, data slew %g ps"
