@@ -31,7 +31,7 @@ iq_slice-virus,setup_slack_ns,0.028657
 iq_slice-virus,synth_cells,45288
 iq_slice-virus,timed_endpoints,18798
 iq_slice-virus,wire_length_um,551658
-iq_top-shift,bench_cycles,2163
+iq_top-shift,bench_cycles,4277
 iq_top-shift,bench_local_dependent_gap_cycles,1
 iq_top-shift,bench_peak_picks_per_cycle,8
 iq_top-shift,bench_remote_dependent_gap_cycles,4
@@ -49,6 +49,7 @@ iq_top-shift,hold_slack_ns,0.002805
 iq_top-shift,max_delays_ns,3.25
 iq_top-shift,multicycles,5
 iq_top-shift,period_ns,1.25
+iq_top-shift,power_mw,66.1776
 iq_top-shift,setup_slack_ns,0.05179
 iq_top-shift,synth_cells,11397
 iq_top-shift,timed_endpoints,24297
