@@ -12,14 +12,10 @@ here.
 
 The block is built in run c19 for the slice and t37 for the top, the layouts
 of the present design. One record ``make signoff`` in a clean checkout of
-commit 73c56b9 built both and ran the sign-off command on each level for both
-workloads, the functional power virus and continuous shift. The slice passed
-in both. The top passed every group but those that rest on the locked top
-testbench, whose shift run expects a burst's first E0 two core edges earlier
-than the interface specification now gives it, so the top's power and IR
-drop in continuous shift were not measured (runs/README.rst, run t37). Every
-measured figure below names its run, and "rec" marks a figure of that record
-run. Release 1.1 (commit 7436b86, runs c19 and t24) and release 1.0 (commit
+commit 1645b3a built both and ran the sign-off command on each level for both
+workloads, the functional power virus and continuous shift, and both levels
+passed in both (runs/top_signoff_t37.rst). Every measured figure below names
+its run, and "rec" marks a figure of that record run. Release 1.1 (commit 7436b86, runs c19 and t24) and release 1.0 (commit
 6b5c66d, runs c07 and t13) are described by these notes at their own commits.
 Coordinates are in um from the south-west corner of the die.
 
@@ -37,9 +33,8 @@ Views
 no layout, so each view comes from the target in the table. File names, the
 make variables and the chain definitions are described in Hand-off views at the
 end of these notes. The views of the present build are those of run t37 for
-the top and c19 for the slice, written by ``make handoff`` on the record
-run's layouts, which stopped at the comparison of the top's model (Top views
-against the layout) before it wrote the manifest.
+the top and c19 for the slice, collected by ``make handoff`` on the record
+run's layouts (HANDOFF PASS, 26 views).
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +321,7 @@ those pins to the cell rails.
    * - top
      - 1.8
      - 0.766, 1.038 (91.1 mW at TT)
-     - not measured
+     - 0.555, 0.439 (66.2 mW at TT)
      - rec on t37
    * - slice
      - 0.6
@@ -336,15 +331,14 @@ those pins to the cell rails.
    * - both, at 1.25 times the power
      - 3.0
      - 1.274, 1.602
-     - not measured
+     - 0.914, 0.754
      - rec on c19 and t37
 
-The block's virus power counts each slice with the power of the slice's own
-run. The top's shift workload is the locked top testbench's shift run, which
-fails on the final netlist where it expects E0 two core edges early, so the
-sign-off takes no activity from it; on t28 that workload drew 66.5 mW, with
-0.555% and 0.363% on VDD and VSS. The results per rail and workload are in *Leuser-IQ results*, section
-Static IR drop.
+The block's power counts each slice with the power of the slice's own run in
+the same workload. The shift workload is the top testbench's shift run on the
+final netlist, with its activity taken from a run without cell delays. The
+results per rail and workload are in *Leuser-IQ results*, section Static IR
+drop.
 
 The virus figures are taken over the stretch of the run in which every slice
 picks in every cycle, 275.3 to 335.3 ns at the top (48 core cycles) and 11.6
@@ -426,13 +420,6 @@ specification, section AHB-Lite registers.
 Open
 ----
 
-- The top's power and IR drop in continuous shift are not measured on t37,
-  because their workload, the locked top testbench's shift run, expects a
-  burst's first E0 two core edges earlier than the interface specification
-  gives it, and fails.
-- The top's timing model lacks ``scan_mode``'s setup and hold against the
-  rising edge of ``clk_fabric`` (Top views against the layout), and
-  ``make handoff`` fails on them.
 - The slice's timing model is up to 2.9 ps optimistic on setup at 30 ps of
   pin slew and 6.6 ps at 100 to 140 ps, on up to 228 of 1,566 setup arcs a
   corner (``make handoff-slice-views-check`` fails; Slice model against the
@@ -587,9 +574,16 @@ before it was added, a probe at 120 ps on the clock and data ports found
 the straight line across the writer's step from 80 to 160 ps missing the
 timer by 2.0 ps on one setup arc and 2.4 ps on one hold arc at SS. The
 writer's clock-to-output arcs, pin loads and limits, and the pulse width,
-period and clock tree arcs of the clock pins stay as written. The filling
+period and clock tree arcs of the clock pins stay as written. A check that
+the timer gives for an input against a clock, where the writer has other
+checks of that input against that clock but not this one, is added to the
+model as a timing group of its own on the template of those checks, filled
+at the same points: the writer leaves out the setup and hold of a falling
+``scan_mode`` against the rising edge of ``clk_fabric``, which the layout
+holds at the fabric clock mux's gate. The filling
 stops with an error, and writes no model, on a check without a figure for
-every point, on figures timed on other points than those listed, and on a
+every point, on a figure of an input against a clock that the model does not
+check it against, on figures timed on other points than those listed, and on a
 file that ends early; ``make handoff-views-bad-inputs`` shows each.
 
 For the comparison the layout is read the same way as for the model, one
@@ -648,8 +642,8 @@ Results on the present layout (t37 with the slice of c19), measured by
 ``make handoff`` on the record run's layouts, as the worst difference of
 model less layout in ps at points 0 to 4, with the number of arcs at each
 point. Every arc of the model is within the tolerance at every corner and
-point, but the comparison fails: the layout holds two checks of
-``scan_mode`` that the model lacks (below).
+point, every arc of the layout is in the model, and the abstract matches the
+GDS.
 
 .. list-table::
    :header-rows: 1
@@ -660,12 +654,12 @@ point, but the comparison fails: the layout holds two checks of
      - TT
      - FF
    * - setup
-     - 942
+     - 943
      - 0.00, -0.37, +0.87, -1.14, -0.30
      - 0.00, -0.42, +0.80, -1.11, -0.45
      - 0.00, -0.39, -0.82, -0.75, -0.31
    * - hold
-     - 944
+     - 945
      - 0.00, +0.35, -0.87, +1.12, +0.26
      - 0.00, +0.39, +0.56, +1.08, +0.44
      - 0.00, +0.40, +0.75, +0.74, +0.51
@@ -683,18 +677,20 @@ point, but the comparison fails: the layout holds two checks of
 The clock-to-output figures beyond 2 ps are within 0.5% of delays near
 1,000 ps. The setup and hold arcs include ``scan_mode``, which is timed in
 func mode, and its checks against the falling edge of ``clk_fabric`` at the
-fabric clock mux's release register. The layout also holds a setup and a
-hold check of a falling ``scan_mode`` against the rising edge of
-``clk_fabric``, at the mux's gate, which the release register's set now
-reaches with ``clk_fabric`` as data; the model's writer leaves them out, at
-every corner, and the comparison fails on those two arcs at each point.
-``scan_mode`` is asynchronous to ``clk_fabric``, and the interface
-specification gives the window around its changes instead (Scan shift), so
-no chip-level timing of those two arcs can stand for it. Against the writer's own tables, at the
-writer's index points, the filling moved setup figures by up to +6.4 ps
-(``disp_class[16]`` at the table's largest data port slew, about 274 ps, at
-every corner) and the hold figures of ``scan_mode``'s fall against
-``clk_fabric`` by -2,000 to -2,002 ps, one fabric period, at every corner.
+fabric clock mux's release register, and the setup and hold of a falling
+``scan_mode`` against the rising edge of ``clk_fabric`` at the mux's gate,
+which the release register's set reaches with ``clk_fabric`` as data. The
+writer leaves those two out, and the filling adds them. They come within
+0.8 ps of the layout at every corner and point, and at point 0 they are
+13.7 ps of setup and 29.7 ps of hold at SS. ``scan_mode`` is asynchronous
+to ``clk_fabric``, so a chip-level timer does not time these checks, and the
+interface specification gives the window around a change instead (Scan
+shift). Against the writer's own tables, at the
+writer's index points, the filling moved setup figures by up to +6.0,
++6.0 and +6.1 ps at SS, TT and FF (``ahb_hwdata[2]`` at the table's largest
+data port slew, about 277 ps) and the hold figures of ``scan_mode``
+against the falling edge of ``clk_fabric`` by up to -2,000 ps, one fabric period,
+at every corner (rec).
 On 1.1 (t24), a probe run by hand with the same scripts, and not part of the
 check, found every arc within the tolerance at every corner at 120/120 ps
 and 40 fF, 280/280 ps and 40 fF, 0/200 ps and 4 fF, and 200/0 ps and 4 fF;
@@ -749,8 +745,10 @@ model cases are a small model with the times that match it
 the rule: a late delay 10 ps too long, a pin left out, an arc measured that
 the model lacks, a cut model, cut times and a missing model. The filling of the check tables
 gets the same small model with margins for its four points
-(``tests/cases/model_tables.margins``), whole, with one margin left out and
-without its end line. The abstract
+(``tests/cases/model_tables.margins``), whole, with one margin left out,
+without its end line, with margins of a check that the model lacks on an
+input that it checks against that clock (the check is added), and with
+margins of an input that the model does not check (the filling stops). The abstract
 cases are copies of the top's own abstract against its GDS: a pin moved by
 1 um, a pin renamed, a wider macro, and a missing GDS.
 

@@ -772,6 +772,6 @@ top timing model has its input checks filled from the timer.
      - not read
      - not run
      - not read
-     - hold repairs read their constraints after the wires are estimated: hold cells 1,702 + 77 and 17 in the ECO, 6.43% of the top's area, 23,662 cells (1.1 target of 24,000 met), SLVT 15.51%; trial sign-off groups passed once the reset crossings got a shift-mode entry (:doc:`top_fabric_and_scan_enable`)
+     - hold repairs read their constraints after the wires are estimated: hold cells 1,702 + 77 and 17 in the ECO, 6.43% of the top's area, 23,662 cells (1.1 target of 24,000 met), SLVT 15.51%; trial sign-off groups passed once the reset crossings got a shift-mode entry (:doc:`top_fabric_and_scan_enable`); signed off with the locked top bench at 1645b3a (:doc:`top_signoff_t37`)
 
 Function runs are listed with their figures in the README's target table.

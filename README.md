@@ -21,54 +21,32 @@ what any limit or timing asked, with 1.0's RTL and testbench. It is
 `SIGNOFF_RELEASE=1 make signoff` in a clean checkout of that commit rebuilt
 both levels (slice run c19, top run t24) and gave SIGNOFF PASS with the
 release bars for `iq_slice` and `iq_top` in both workloads (the power virus in
-functional mode and continuous shift), against the record of runs/signoff.csv
-written by the record run at 7eeb667 (runs/record_1_1.rst). Every own check
-of that run passed except the two 1.1 targets for placed cells, which three
-or more attempts each missed and which stand in `signoff/pending`.
-A checkout of 7436b86 rebuilds 1.1. Its hand-off views were collected by
-`make handoff` at commit 14e6729 on the release run's layouts (HANDOFF PASS,
-26 views): from that commit the top's timing model has its input setup and
-hold tables filled from the timer on the routed top, since the model
-writer's own tables were up to 3 ps optimistic on 63 inputs with a long wire
-from pin to first cell, and `make handoff` at 7436b86 failed on them
-(runs/release_1_1.rst, Hand-off at 14e6729). A clean clone with an empty
-`build/` rebuilt both layouts and the hand-off from nothing in 20 minutes,
-equal to these but for the date stamps in the GDS.
+functional mode and continuous shift). Every own check of that run passed
+except the two 1.1 targets for placed cells, which stand in
+`signoff/pending`. Its hand-off views were collected by `make handoff` at
+commit 14e6729 on the release run's layouts (HANDOFF PASS, 26 views).
 
-Since 1.1, five faults of the top are repaired: a short core reset no longer
-lets a write answered ERROR take effect, a `scan_mode` change no longer adds
-or removes a rising edge of `clk_fabric` at the fabric registers at either
-level of that clock (runs/top_reset_and_scan.rst,
-runs/top_fabric_and_scan_enable.rst), and a register now drives every
-scan-enable pin, whose tree the sign-off times over the two core cycles that
-the burst start gives it. The last state signed off is commit 8f7dfb1 (top
-run t28, release run at b11985f), which has the two faults of the fabric
-clock and the scan enable.
-
-The design as it stands is **not signed off**. One `SIGNOFF_RECORD=1 make
-signoff` in a clean checkout of commit 73c56b9 rebuilt both levels (slice run
-c19, as before, and top run t37) and gave SIGNOFF PASS for `iq_slice` in both
-workloads. For `iq_top` it gave SIGNOFF FAIL in both workloads, with every
-group passed but those that rest on the locked top testbench: its run
-`shift` expects a burst's first E0 at the first core edge with `scan_en`
-high, which the repaired top gives two edges later, so that run fails, and
-with it gate-level simulation, mutants, coverage, and the power and IR drop
-of the shift workload, whose activity comes from that run. Bench, gate-level
-simulation and mutants stood open under their rows of `signoff/pending`;
-coverage and the shift workload's power and IR drop were added there after
-the run, so the top's verdict is now open until the bench follows the
-interface specification. Every own check passed except the slice's placed
-cells, a 1.1 target. That run wrote runs/signoff.csv. `make handoff` on its
-layouts fails one comparison of the top's timing model (Open, below).
+The present design keeps the slice of 1.1 (run c19) and has a new top
+(run t37). In it a write answered ERROR during a short core reset takes no
+effect, a change of `scan_mode` neither adds nor removes a rising edge of
+`clk_fabric` at the fabric registers, and a register drives every
+scan-enable pin, which the start of a burst gives two core cycles to settle
+(interface specification, Scan shift). It is **signed off** at commit
+1645b3a: one `SIGNOFF_RECORD=1 make signoff` in a clean checkout of that
+commit rebuilt both levels and gave SIGNOFF PASS for `iq_slice` and `iq_top`
+in both workloads. Every own check passed except the slice's placed cells, a
+1.1 target that stands in `signoff/pending`. That run wrote runs/signoff.csv,
+and `make handoff` on its layouts gave HANDOFF PASS with 26 views
+(runs/top_signoff_t37.rst). No release run was made at that commit.
 
 ## Targets and results
 
 Layout, sign-off and bench figures come from the record run at commit
-73c56b9 (runs c19 and t37, runs/top_fabric_and_scan_enable.rst, excerpts in
-runs/excerpts/signoff_73c56b9/). The virus's power and IR drop are taken
+1645b3a (runs c19 and t37, runs/top_signoff_t37.rst, excerpts in
+runs/excerpts/signoff_1645b3a/). The virus's power and IR drop are taken
 over the stretch of the run in which every slice picks every cycle.
 
-| Target | Specification | Measured (record run at 73c56b9) | Run |
+| Target | Specification | Measured (record run at 1645b3a) | Run |
 |---|---|---|---|
 | Sustained picks per cycle | at least 6.0 | 6.0 | top bench `sustained` |
 | Peak picks per cycle | 8 | 8 | top bench `peak` |
@@ -81,7 +59,7 @@ over the stretch of the run in which every slice picks every cycle.
 | SLVT share | at most 25% of cells | 6.85% of the whole design (slice 6.38%, top 15.51%) | targets |
 | Port budgets | dispatch 550, issue 500, load pipe 625, AHB 900 ps | in the constraints; sign-off's sdc, clocks and slack checks pass | c19, t37 |
 | Hold buffers | under 8% of cell area | 2.06% of the whole design; slice 1.84%, top 6.43% | targets |
-| Static IR drop at 1.25 times power | at most 3% (slice 0.6%, top 1.8% at the workload's power) | slice 0.254% virus, 0.176% shift; top 1.038% virus, shift not measured (the workload run fails); both levels at 1.25 times 1.602% virus | c19, t37 |
+| Static IR drop at 1.25 times power | at most 3% (slice 0.6%, top 1.8% at the workload's power) | slice 0.254% virus, 0.176% shift; top 1.038% virus, 0.555% shift; both levels at 1.25 times 1.602% virus, 0.914% shift | c19, t37 |
 | Virus power of the top with its slices | below 1.0's 93.7 mW (1.1 target) | 91.1 mW, of which the top's own 16.4 mW; slice 9.34 mW | t37, c19 |
 | Channels between slices | at most 10 um | 5.47 um | targets |
 | Scan chains per slice | eight, within 5% | eight, balanced within 0.17% | targets |
@@ -99,6 +77,7 @@ figures):
 |---|---|---|---|---|
 | Placed cells: slice, top, whole block | 56,735; 38,115; 491,995 | 55,349; 24,306; 467,098 | 55,349; 24,742; 467,534 | 55,349; 23,662; 466,454 |
 | Virus power: top with slices, the top's own, slice | 93.7; 19.6; 9.26 mW | 90.7; 16.1; 9.34 mW | 91.0; 16.4; 9.34 mW | 91.1; 16.4; 9.34 mW |
+| Shift power: top with slices, slice | 66.6; 7.06 mW | 66.5; 7.29 mW | 66.5; 7.29 mW | 66.2; 7.29 mW |
 | Setup at SS: slice, top, flat | +12.8; +53.0; +14.8 ps | +28.7; +77.5; +43.2 ps | +28.7; +77.1; +43.2 ps | +28.7; +51.8; +43.2 ps |
 | Hold: slice, top, flat | +11.6; +9.3; +10.6 ps | +10.3; +12.0; +10.1 ps | +10.3; +11.6; +12.1 ps | +10.3; +2.8; +12.1 ps |
 
@@ -106,7 +85,7 @@ figures):
 "four-state check" are the project's own checks (doc/checks.rst), run by
 `make signoff` on the final layouts. The timing and IR tables per mode,
 corner and rail, and the worst paths, are in doc/results.rst, generated by
-`make results` from the reports of the record run at 73c56b9. The slice's size is
+`make results` from the reports of the record run at 1645b3a. The slice's size is
 explained in runs/entries.rst, the placed cells of both levels by class in
 runs/placed_cells.rst (1.0) and runs/area_recovery.rst (1.1): the function
 needs about 45,000 cells a slice at the floor of 24 entries, 75% over the
@@ -154,14 +133,10 @@ each level's layout, runs the sign-off command on each level for both
 workloads (the power virus in functional mode and continuous shift in shift
 mode), and then the project's own checks on the final layouts. The slice's
 two runs share the machine with the top's layout, and the top's two runs go
-one after the other, since each peaks at about 21 GB (runs/signoff_memory.rst).
-In one piece on this machine (15 cores, 47 GB) it took 194 minutes for 1.0,
-with a peak of 26 GB in the top's virus run, 171 minutes for the 1.1 record
-run, with a peak of 24.8 GB, and 199 minutes for the 1.1 release run, with a
-peak of 23.9 GB, beside a CI run and a trial layout, and 86 minutes for the
-record run of the repaired design at 8f7dfb1, with a peak of 24.4 GB, and
-88 minutes for its release run at b11985f, with a peak of 23.8 GB, and 92
-minutes for the record run at 73c56b9, with a peak of 23.0 GB. `SIGNOFF_RECORD=1` renews
+one after the other, since each peaks at about 23 GB (runs/signoff_memory.rst).
+In one piece on this machine (15 cores, 47 GB) the record run at 1645b3a
+took 93 minutes, with a peak of 22.7 GB in the top's shift run; earlier runs'
+times are in their records. `SIGNOFF_RECORD=1` renews
 runs/signoff.csv from the runs, and `SIGNOFF_RELEASE=1` runs the four
 sign-off runs with the release bars (`--release`), which compare their
 figures with runs/signoff.csv and allow nothing open.
@@ -207,33 +182,21 @@ slice bench) changed it since.
 
 ## Open
 
-- The locked top testbench's run `shift` expects a burst's first E0 at the
-  first core edge at which `scan_en` is sampled high. The top starts it two
-  core edges later, once its scan enable register has reached every
-  scan-enable pin (interface specification, Scan shift), so that run fails
-  there, and with it the gate-level runs and the mutant runs, which all
-  stand in `signoff/pending` until the bench follows. The run's scan_mode
-  changes with `clk_fabric` low and high pass.
 - The fabric clock mux's release register is set and cleared by `scan_mode`,
   which is asynchronous to `clk_fabric`, so no timer check holds the window
   that the interface specification gives (no rising edge of `clk_fabric`
   within 400 ps of a change of `scan_mode`). A layout-tool session on t37
   found the set or clear at the mux's gate at most 175 ps (SS) after the
-  clock edge would reach it (runs/top_fabric_and_scan_enable.rst).
+  clock edge would reach it (runs/top_fabric_and_scan_enable.rst). The
+  top's timing model holds the setup and hold of a falling `scan_mode`
+  against the rising edge of `clk_fabric` at that gate (13.7 and 29.7 ps at
+  SS on t37), both well inside that window.
 - The sign-off reads `scan_mode`'s functional window against the mean clock
   arrival of the port registers, which moves with the clock tree, while the
   constraints give it from `clk_core` at the pin. The entry in
   `signoff/iq_top_scan_mode_layout.toml` (400 to 410 ps) is the part of the
   window that every corner shares on t37 (396.8 to 423.4 ps), and a tree
   whose arrivals move by more than about 10 ps needs new bounds.
-- `make handoff` fails on t37: the timing model that the layout tool writes
-  holds `scan_mode`'s setup and hold against the falling edge of
-  `clk_fabric` (the fabric mux's release register), but not the checks
-  against its rising edge that the layout shows at the mux's gate, where the
-  register's set now takes `clk_fabric` as data. `scan_mode` is asynchronous
-  to `clk_fabric`, and the interface specification gives its window instead.
-  Every other arc and the abstract matched the layout; the other views were
-  written.
 - The layout's sessions pick the register that the port budgets count from
   by its earliest clock arrival (`flow/iq_top/port_reference.tcl`), and the
   sign-off by its arrival midway between earliest and latest. On t37 the two
@@ -258,8 +221,8 @@ slice bench) changed it since.
 - One 1.1 target is missed and stands in `signoff/pending` with its
   attempts: the slice's placed cells (55,349 against 53,000)
   (runs/area_recovery.rst).
-- Three top mutants survived in the last run of the mutants that passed
-  (29 of 30 and 18 of 20 caught). Each sits in load-only state of a slice
+- Three top mutants survived in the record run at 1645b3a (29 of 30 and
+  18 of 20 caught). Each sits in load-only state of a slice
   that never receives loads, which no port of the top can show
   (doc/checks.rst, Top tests that reach every entry).
 - The top's virus stretch, in which every slice picks every cycle, lasts 48
