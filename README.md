@@ -123,8 +123,8 @@ global placement, proves that netlist equal to the RTL, checks the placed slice
 against its floorplan and scan targets, runs early sign-off on both levels,
 and checks the shift clocks across mode changes on the RTL. The top's
 mutants run apart from its bench and coverage, with threads of their own. In a
-clean clone with an empty home on this machine it took 20 minutes, while a
-sign-off run of the top shared the machine.
+clean clone with an empty home on this machine it took 10 minutes at commit
+9e21c28, with the machine to itself.
 
     make signoff
 
